@@ -1,0 +1,394 @@
+HSYNC interface
+===============
+
+HSYNC takes channelized samples of up to 40 carriers on an AXI4-Stream input,
+looks for the 32-symbol unique word (UW) of each MF-TDMA burst, and sends one
+64-bit report for each detection on an AXI4-Stream output. Configuration and
+readback travel in-band on the same two streams. This document gives what is
+seen at the ports, fully enough to build a testbench from it. The internal
+design is in the specification (doc/plan.rst).
+
+Ports
+-----
+
+All ports are synchronous to the rising edge of ``clk`` except ``rst_n``.
+
+==================  =====  ====  ==============================================
+Port                Dir    Bits  Use
+==================  =====  ====  ==============================================
+clk                 in     1     clock, 137.5 MHz (7.27 ns)
+rst_n               in     1     reset, asynchronous assertion, active low
+s_axis_tdata        in     40    two complex samples
+s_axis_tuser        in     8     carrier [5:0] and packet type [7:6]
+s_axis_tlast        in     1     last beat of a packet
+s_axis_tvalid       in     1     beat valid
+s_axis_tready       out    1     beat accepted when high together with tvalid
+m_axis_tdata        out    64    report word
+m_axis_tvalid       out    1     report valid
+m_axis_tready       in     1     report accepted when high together with tvalid
+bist_en             in     1     request the SRAMs for test
+bist_ready          out    1     the SRAMs belong to the BIST bus
+bist_sel            in     3     SRAM 0 to 6, or 7 for all seven
+bist_addr           in     8     SRAM row
+bist_wdata          in     64    write data
+bist_we             in     1     write strobe
+bist_re             in     1     read strobe
+bist_rdata          out    64    read data
+scan_en             in     1     scan shift enable
+test_mode           in     1     scan test mode
+scan_in             in     8     scan chain inputs
+scan_out            out    8     scan chain outputs
+==================  =====  ====  ==============================================
+
+In functional operation ``scan_en`` and ``test_mode`` are held low and
+``scan_in`` is ignored.
+
+Both streams follow AXI4-Stream: a beat is transferred in a cycle in which
+TVALID and TREADY are both high at the rising edge. HSYNC never takes back an
+asserted ``m_axis_tvalid`` and never changes ``m_axis_tdata`` while a report
+waits. The source may raise and drop ``s_axis_tvalid`` freely, and HSYNC
+reads ``s_axis_tuser`` and ``s_axis_tlast`` of a waiting beat before it
+accepts it. ``s_axis_tready`` and every output come straight from a register.
+
+Samples
+-------
+
+A beat carries two complex samples of one carrier, taken one after the other.
+Each component is a 10-bit two's complement number (-512 to 511).
+
+=============  ===========================================
+TDATA bits     Content
+=============  ===========================================
+[9:0]          first sample, I
+[19:10]        first sample, Q
+[29:20]        second sample, I
+[39:30]        second sample, Q
+=============  ===========================================
+
+The symbol rate is 2 Msym/s and the sample rate 4 Msps, two samples a symbol.
+The samples of a carrier are numbered from its sample count, which gives the
+index of the first sample of each turn. In a turn, beat b (0 to 31) holds
+samples count + 2b and count + 2b + 1.
+
+Packets
+-------
+
+A packet is one or more beats. The first beat's TUSER gives the carrier
+(TUSER[5:0]) and the packet type (TUSER[7:6]); TUSER of later beats is
+ignored.
+
+====  ===================  ======  =============================================
+Type  Packet               Beats   Effect
+====  ===================  ======  =============================================
+0     sample turn          32      64 samples of the carrier
+1     configuration        4       writes the carrier's configuration
+2     readback request     1       four readback reports
+3     reserved             any     one error report
+====  ===================  ======  =============================================
+
+A packet of type 0, 1 or 2 ends at its TLAST or after its type's number of
+beats, whichever comes first, and the next beat always starts a new packet.
+A reserved packet ends at its TLAST only. So a lost TLAST costs one error
+report and never takes the next packet into the current one.
+
+The carrier number must be below 40. Each packet gives at most one error
+report, which lists every cause that applies:
+
+====  ==================  =====================================================
+Bit   Cause               Condition
+====  ==================  =====================================================
+0     carrier             carrier number 40 or above
+1     type                packet type 3
+2     length              TLAST missing on the last beat, or set on an earlier one
+3     unconfigured        sample turn for a carrier without a valid configuration
+4     frame               configuration with enable set and frame length below 64
+====  ==================  =====================================================
+
+What a packet with an error does:
+
+* A packet with the carrier, type or unconfigured cause does nothing else.
+  Its beats are accepted and dropped.
+* A configuration or readback request with the length or frame cause does
+  nothing else.
+* A sample turn of a configured carrier below 40 is processed beat by beat as
+  it arrives, so its detections are reported even when its length turns out
+  wrong. A turn that ends early (TLAST before beat 32) also clears the
+  carrier's context, so its next turn starts as after a configuration. A turn
+  of 32 beats without TLAST on the last keeps its context.
+
+Configuration
+~~~~~~~~~~~~~
+
+The four beats of a configuration packet form a 160-bit word C, beat 0 in
+C[39:0] up to beat 3 in C[159:120].
+
+===========  =========================  ===========================================
+Bits         Field                      Meaning
+===========  =========================  ===========================================
+[19:0]       frame length L             burst period in samples, 64 or more
+[35:20]      factor F                   detection factor, unsigned 8.8
+[99:36]      patterns                   segment s, symbol k at [36+16s+2k +: 2]
+[100]        enable                     1 configures the carrier, 0 removes it
+[126:101]    start turn                 sample count after a clear is 64 times this
+[159:127]    reserved                   ignored
+===========  =========================  ===========================================
+
+A correct configuration packet writes the carrier's configuration, sets the
+carrier's configuration valid when enable is 1 and clears it when enable is 0,
+and always clears the carrier's context. After a clear the carrier's next turn
+starts with sample count 64 x start turn, an empty history, a noise average of
+zero, detection off for 384 samples, and the lock tracker in SEARCH. The start
+turn lets a user align the sample count to an outside time base. A turn sent
+for an unconfigured carrier is dropped with an error report.
+
+Segment s (0 to 3) holds UW symbols 8s to 8s+7, and symbol k of a segment is
+sent before symbol k+1. A symbol code q stands for the UW symbol j^q:
+
+====  ======
+Code  Symbol
+====  ======
+0     +1
+1     +j
+2     -1
+3     -j
+====  ======
+
+Readback
+~~~~~~~~
+
+A readback request gives four reports of kind 1 for its carrier, words 0 to 3
+in order. They show the carrier as a turn sent now would find it: after every
+earlier packet has taken effect, and with a cleared context shown as it will
+load (count 64 x start turn, average 0, SEARCH).
+
+=======  ===================================================================
+Word     Payload [47:0]
+=======  ===================================================================
+0        [19:0] frame length, [35:20] factor, [36] enable, [37] configuration
+         valid, [38] context valid
+1        [47:0] patterns [47:0]
+2        [15:0] patterns [63:48], [35:16] noise average, [37:36] lock state
+3        [31:0] sample count
+=======  ===================================================================
+
+Fields that are not listed are zero. The noise average is the value after the
+carrier's last sample, with 6 fraction bits. The sample count is the index of
+the carrier's next sample.
+
+Reports
+-------
+
+================  ===============  =================  ==================
+Bits              Detection (0)    Readback (1)       Error (2)
+================  ===============  =================  ==================
+[63:62]           0                1                  2
+[61:56]           carrier          carrier            TUSER[5:0]
+[55:24]           sample index     [55:54] word,      [55:54] type,
+                                   [53:48] zero,      [53:48] beats,
+                                   [47:24] payload    [47:5] zero,
+[23:0]            [23:10] metric,  payload [23:0]     [4:0] causes
+                  [9:8] lock
+                  state, [7:0]
+                  zero
+================  ===============  =================  ==================
+
+For a readback report, bits [47:0] are the payload of the table above. For an
+error report, beats is the packet's length as received (1 to 63, and 0 for 64
+or more) and type is TUSER[7:6].
+
+The lock state is 0 for SEARCH, 1 for VERIFY and 2 for LOCKED, as it stands
+after both samples of the reported beat.
+
+Order
+~~~~~
+
+Reports leave in the order of the packets that caused them. Within a turn,
+detection reports are in beat order, and a turn's error report comes after
+its detection reports. A beat gives at most one detection report. Nothing is
+ever dropped: when the report stream is held up, HSYNC stops taking beats.
+
+Detection
+---------
+
+This section defines the reports exactly. A reference model in model/
+implements it sample by sample.
+
+Correlation
+~~~~~~~~~~~
+
+The lane of a sample is its index modulo 2, so each lane sees one sample a
+symbol. For sample n with value x(n) = I + jQ, segment s gives
+
+    C_s(n) = sum over k = 0..7 of x(n - 14 + 2k) * conj(u(s, k))
+
+where u(s, k) is the pattern symbol. Multiplying by conj(j^q) is exact: q = 0
+gives (I, Q), q = 1 gives (Q, -I), q = 2 gives (-I, -Q), q = 3 gives (-Q, I).
+Samples before the first sample of a carrier's context count as zero. The
+sums are exact (14 bits with sign).
+
+The segment magnitude is
+
+    M_s(n) = min(4095, max(|Re C|, |Im C|) + floor(min(|Re C|, |Im C|) / 4))
+
+and the metric, 0 to 16380, is
+
+    m(n) = M_3(n) + M_2(n - 16) + M_1(n - 32) + M_0(n - 48)
+
+again with zero for samples before the context began.
+
+Noise average and threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The noise average a is an unsigned integer in units of 1/64 (20 bits). Each
+sample, in index order, moves it by
+
+    a <- a + m(n) - ceil(a / 64)
+
+which is the step (m - a/64)/64 rounded toward minus infinity, in integer
+form. Let A(b) be the average after both samples of beat b of the carrier's
+unbroken stream (beats numbered across turns), with A(b) = 0 for every beat
+before the context began. Both samples of beat b are compared against A(b-2):
+sample n is detected when
+
+    warm and m(n) x 16384 > F x A(b-2)
+
+which is m > (F/256) x (A/64) with nothing rounded. Warm means that the
+carrier has taken at least 384 samples (six full turns) since its context was
+cleared, counted in turns: detection is off for the first six turns after a
+clear and on from the seventh.
+
+Lock tracker
+~~~~~~~~~~~~
+
+The tracker of a carrier has a state (SEARCH, VERIFY, LOCKED), a hit count, a
+miss count, an expected index E, an anchor metric and a refine count. It sees
+every sample in index order with its metric and detected flag. Differences of
+indices are taken modulo 2^32 as signed numbers, so the tracker works across
+the wrap of the sample count. For each sample n with metric m:
+
+1. In SEARCH, a detection starts VERIFY with one hit: E = n + L, the anchor
+   metric is m, and the refine count is 16. Nothing else happens in SEARCH.
+2. Otherwise, while the refine count is above zero, the sample decrements it,
+   and if the sample is detected with a metric above the anchor metric, it
+   becomes the anchor: E = n + L and the anchor metric is m. The hit count
+   is not changed.
+3. Otherwise, with d = n - E: a detection with -2 <= d <= 2 is a hit. It sets
+   E = n + L, the anchor metric to m, the refine count to 16 and the miss
+   count to 0, and adds one to the hit count (at most 3). When the hit
+   count reaches 3 in VERIFY, the tracker moves to LOCKED. The starting
+   detection counts as the first hit, so a UW seen three times at the frame
+   period locks.
+4. Otherwise, when d > 2 the window has passed without a hit. In VERIFY the
+   tracker returns to SEARCH. In LOCKED the miss count goes up by one and E
+   moves on by L, and the fourth miss in a row returns to SEARCH. Entering
+   SEARCH clears the hit, miss and refine counts. The sample that closes a
+   window does nothing else, even if it is detected.
+
+Rule 2 lets the anchor follow a burst to its peak. A strong burst detects for
+a few samples before its peak, and without it the expected index would creep
+earlier by up to two samples a frame, until bursts that arrive on time fall
+outside the window. L is at least 64, so a refine period (16 samples) always
+ends before the next window (L - 2 after the anchor) opens.
+
+Reporting
+~~~~~~~~~
+
+Of the detected samples of a beat, the one with the larger metric is
+reported, the first sample on a tie. The report gives its index and metric
+and the lock state after both samples of the beat.
+
+Throughput and latency
+----------------------
+
+A turn takes at most 48 cycles when the next turn's first beat is waiting:
+32 cycles of beats and 10 cycles for the context swap. With 40 carriers at
+4 Msps a turn arrives every 55 cycles on average, so HSYNC keeps up with the
+input stream, and configuration and readback packets use the spare cycles.
+A packet other than a sample turn of a configured carrier, and a turn whose
+first beat arrives after the previous turn's swap has started, waits until
+the previous turn's context has been written back (at most 15 cycles after
+that turn's last beat).
+
+A detection report is valid on the output at most 11 cycles after the beat
+that holds the detected sample was accepted, while ``m_axis_tready`` is high.
+The design gives 8.
+
+When fewer than two of the eight report buffer entries are free, HSYNC stops
+the whole engine, including the input, until the report stream drains.
+
+Sequences that meet on one resource
+-----------------------------------
+
+Packets take effect in arrival order. Each case below gives the outcome.
+
+==============================================  ==============================================
+Sequence                                        Outcome
+==============================================  ==============================================
+Configuration for X just before X's turn        The turn uses the new configuration and a
+                                                cleared context.
+Configuration for X during X's turn             Not possible: packets do not interleave. The
+                                                configuration follows the turn and applies
+                                                to the next turn.
+Configuration for X right after X's turn        The configuration waits until X's context is
+                                                written back, then clears it. X's next turn
+                                                starts cleared, with zero average and SEARCH.
+Readback of X right after X's turn              Waits for the write-back and returns the state
+                                                after the turn.
+Readback of X before X's first turn             Returns the configuration, context valid 0,
+                                                count 64 x start turn.
+X's turn, then X's turn again (X, X)            The second turn continues the first exactly,
+                                                as one unbroken stream.
+X, Y, X                                         Each turn of X continues X's stream. Y does
+                                                not change X.
+X's turn ends early, then X's turn              The second turn starts cleared.
+Turn of 1 to 3 beats between full turns         The short turn is processed and reported,
+                                                gives a length error and clears its carrier's
+                                                context. Other carriers are unchanged.
+bist_en raised during a turn                    The turn and every packet already started
+                                                finish, with their write-backs, then
+                                                bist_ready rises. No further beat is accepted.
+rst_n during a swap                             Every carrier becomes unconfigured. Nothing
+                                                in flight is reported.
+m_axis_tready low during a swap                 The engine stops and resumes with no loss. All
+                                                reports equal those of an unstalled run.
+==============================================  ==============================================
+
+BIST
+----
+
+While ``bist_en`` is high, HSYNC starts no new packet. Once everything in
+flight has finished, it raises ``bist_ready`` and keeps ``s_axis_tready``
+low. From then on each cycle with ``bist_we`` or ``bist_re`` high makes one
+access to the SRAMs picked by ``bist_sel`` at row ``bist_addr``. A write with
+``bist_sel`` = 7 writes all seven SRAMs. A read returns its data on
+``bist_rdata`` four cycles after the cycle of ``bist_re``, and the value stays
+until the next read's data arrives. A read with ``bist_sel`` = 7 returns SRAM
+0's data. A cycle with both strobes high writes and returns the written data.
+The strobes are ignored until ``bist_ready`` is high.
+
+Entering BIST clears every carrier's configuration and context, because the
+test overwrites the SRAMs: after BIST every carrier is unconfigured, as after
+a reset. When ``bist_en`` falls, ``bist_ready`` falls in the next cycle and
+normal operation resumes.
+
+SRAM k holds bits 64k+63 to 64k of a 448-bit row; the rows are given in the
+specification.
+
+Reset
+-----
+
+``rst_n`` low resets the block at once, whatever the clock does. It must be
+held low for at least 4 cycles of ``clk``. The release passes through a
+two-stage synchronizer (bypassed when ``test_mode`` is high), so the block
+leaves reset on the second rising edge after ``rst_n`` rises. During reset
+and in the first cycle after it, ``s_axis_tready``, ``m_axis_tvalid`` and
+``bist_ready`` are low. After reset every carrier is unconfigured, the report
+stream is empty, and the SRAM contents are unused until written again.
+
+Scan
+----
+
+With ``test_mode`` high the reset synchronizer is bypassed and ``rst_n``
+reaches the registers directly. With ``scan_en`` high every register shifts
+along one of eight chains from ``scan_in[i]`` to ``scan_out[i]``, all clock
+gates are open, and the SRAMs are not enabled. Shift runs at up to 20 MHz.

@@ -1,0 +1,348 @@
+HSYNC specification
+===================
+
+HSYNC finds the 32-symbol unique word (UW) at the start of each MF-TDMA burst
+on up to 40 carriers of 2 Msym/s, sampled at two samples a symbol, and
+reports each detection with its carrier, sample index, metric and lock state.
+It is a hard macro in IHP SG13G2, closed at 137.5 MHz (7.27 ns) at the slow
+corner, with about 31,000 standard cells and seven 256x64 single-port SRAMs
+(RM_IHPSG13_1P_256x64_c2_bm_bist). The design is flat: one level, ``hsync``,
+whose top module is ``hsync``.
+
+The function seen at the ports (packets, reports, the exact detection rules,
+BIST and reset) is defined in doc/interface.rst. This document describes how
+the block does it.
+
+Processing
+----------
+
+One engine serves every carrier in turns. The channelizer sends a carrier's
+samples as a sample turn of 32 beats, two samples a beat. Before a turn the
+engine loads the carrier's context from the SRAMs, and after the turn it
+writes it back, overlapped with the next carrier's load. Within a turn the
+engine takes one beat a cycle. Lane 0 takes the first sample of a beat and
+lane 1 the second, so each lane sees one sample a symbol and works only on
+its own samples.
+
+Each lane keeps its last eight samples, the current one and seven earlier.
+Four segment correlators per lane correlate these eight samples with the four
+8-symbol segment patterns. A pattern symbol is 2 bits, so a term is a swap
+and a negation of I and Q. A term lies in -512 to +512, so the sums need 14
+bits a component to be exact (eight terms of +512 give +4096). Each
+correlator ends in max(|I|,|Q|) + min(|I|,|Q|)/4, truncated and saturated to
+12 bits.
+
+The history file keeps the segment magnitudes M0, M1 and M2 of the last 48
+samples of the carrier in turn, and the combiner forms the 14-bit metric
+
+    metric(n) = M3(n) + M2(n-16) + M1(n-32) + M0(n-48)
+
+The detector updates the carrier's noise average and compares each metric
+against the detection factor times the average. The lock tracker follows the
+header period, and the report unit turns at most one detection a beat into a
+report word.
+
+Pipeline
+~~~~~~~~
+
+Stage Sk of a beat accepted in cycle t loads its registers at the end of
+cycle t+k.
+
+=====  ==============================================================
+Stage  Work
+=====  ==============================================================
+S0     beat accepted into the input register
+S1     samples into the delay lines, pattern terms, first adder level
+S2     adder trees complete (four complex sums a lane)
+S3     magnitude: absolute values, larger and smaller
+S4     magnitude: larger + smaller/4, saturation
+S5     six history reads, metric sum, history write
+S6     threshold compare, noise average update
+S7     lock tracker, report selection and report word
+S8     report buffer output register, ``m_axis_tvalid``
+=====  ==============================================================
+
+A UW's last sample is accepted in cycle t and its report is valid from cycle
+t+8, against the bound of 11. The three cycles in hand are the budget for any
+stage added to close timing.
+
+Each stage's registers are clocked through a clock gate enabled by the
+engine's advance signal, which is low during a hold. Pipeline valid bits and
+the sample index travel with each beat, so the carrier's count register may
+change while the last beats of a turn are still in the pipeline.
+
+Lanes and correlators
+~~~~~~~~~~~~~~~~~~~~~
+
+Each lane's delay line holds its samples x(n), x(n-2), ..., x(n-14). The
+seven older ones are the lane's tail, saved with the context. Segment s of
+the correlator multiplies x(n-14+2k) by the conjugate of pattern symbol k
+and adds the eight terms (doc/interface.rst, Correlation). S1 forms the terms
+and the first adder level, S2 the rest of the tree. S3 takes the absolute
+values, 13 bits each, and orders them. S4 adds the larger to a quarter of the
+smaller (shifted right by two) and saturates the sum to 4095.
+
+History file and combiner
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Entry n mod 48 of the history file holds M0, M1 and M2 of sample n (36
+bits). The entry index comes from a ring phase kept in the context (the
+carrier's turn number mod 3), so a turn starts at entry 0, 16 or 32. The
+sample count is not used for this, because 2^32 is not a multiple of 48 and
+the ring would jump when the count wraps.
+
+Because 16, 32 and 48 are even, lane 0 only reads and writes even entries
+and lane 1 odd ones. The file is two banks of 24 entries, one a lane. Bank
+entry i of lane l is file entry 2i + l. For beat b of a turn with ring phase
+p, both lanes use bank entry
+
+    w = (8p + b) mod 24
+
+and read M2 at (w - 8) mod 24, M1 at (w - 16) mod 24 and M0 at w, then write
+the new M0, M1 and M2 at w. Reading n-48 and writing n hit the same entry in
+the same cycle, and the read returns the old value. A one-hot pointer
+register per bank, rotated each beat, drives the selects, so each read port
+is an AND-OR of 24 entries.
+
+The swap port moves one history word of 12 entries (432 bits) a cycle
+between the file and the SRAMs. Word v holds file entries 12v to 12v+11,
+entry 12v+i in bits 36i+35 to 36i with M2 in the top 12 bits and M0 in the
+bottom ones. Reads of the swap port are a 4-to-1 multiplexer onto the SRAM
+write data. Every entry has its own clock gate, enabled by a lane write or a
+swap write of its word, so the entry's input multiplexer has two inputs and
+no hold path.
+
+The combiner adds M3 of the lane's current sample to the three values read,
+a 4-input 14-bit sum, in S5.
+
+Detector
+~~~~~~~~
+
+The detector keeps the carrier's noise average with 6 fraction bits (20
+bits) and applies doc/interface.rst, Noise average and threshold. In integer
+form one step is
+
+    A' = A + m - ceil(A/64)
+
+a three-input sum of A, m and the complement of A[19:6] with a carry-in when
+A[5:0] is zero. The two chained steps of a beat are each one carry-save
+level and one carry-propagate adder, so they close in one cycle (S6).
+
+The threshold of beat b uses the average after beat b-2. The 20 x 16
+multiplier has a stage of its own. When a beat passes S6, the average
+register A moves to the previous-average register and takes the new value,
+and the product register P is loaded with F x A, the value that has just
+become the previous one. So when beat b reaches S6, P holds F x A(b-2)
+whatever bubbles came between. After a context change-over P is loaded once
+with F x A_prev of the new carrier. The comparison is m x 2^14 > P, exact.
+
+The context keeps the last two averages of a turn, so a turn's first two
+beats see the same thresholds as in one unbroken stream.
+
+A warm-up count of full turns since the context was cleared (0 to 6, 3 bits)
+is kept in the context. Detection is enabled in a turn whose count is 6.
+
+Lock tracker and reports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+S7 applies the tracker rules of doc/interface.rst to the beat's two samples
+in order, then selects at most one report: the detected sample with the
+larger metric, the first on a tie. Each beat in which neither sample is
+detected gives no report. A beat that ends a turn with a length error also
+carries the turn's error report, which S7 writes one cycle after the beat's
+own report.
+
+The report buffer has eight entries, the output register included. Reports
+from S7 and from the swap engine (readback and error reports) share its write
+port. The swap engine writes only while no turn is in the pipeline.
+
+Context and swap engine
+-----------------------
+
+SRAM k holds bits 64k+63 to 64k of a 448-bit row. Each SRAM has its own
+address and enables, so one access can use a subset. Rows for carrier c
+(0 to 39):
+
+==========  ====================================================  =========
+Rows        Content                                               SRAMs
+==========  ====================================================  =========
+40v + c     history word v (v = 0 to 3)                           0 to 6
+160 + c     tail, sample count, ring phase, warm-up count         0 to 4
+160 + c     last two averages, lock tracker state                 5, 6
+200 + c     configuration                                         5, 6
+==========  ====================================================  =========
+
+These are 200 of 256 rows. Bit fields of each row, counted from bit 0 of the
+first SRAM used:
+
+====================  ===========  ==========================================
+Row                   Bits         Field
+====================  ===========  ==========================================
+history word          [431:0]      entries 12v to 12v+11
+state, SRAMs 0 to 4   [279:0]      tail: lane l, age j (1 to 7) at
+                                   [20(7l + j - 1) +: 20]
+                      [311:280]    sample count
+                      [313:312]    ring phase
+                      [316:314]    warm-up count
+state, SRAMs 5, 6     [19:0]       average after the last beat
+                      [39:20]      average after the beat before
+                      [41:40]      lock state
+                      [43:42]      hit count
+                      [46:44]      miss count
+                      [78:47]      expected index
+                      [92:79]      anchor metric
+                      [97:93]      refine count
+configuration         [126:0]      C[126:0] of the configuration packet
+====================  ===========  ==========================================
+
+Two flags in flops for each carrier mark its configuration and its context
+as valid. A context that is not valid loads as zeros, except the sample
+count, which loads as 64 x start turn from the configuration row.
+
+Flags
+~~~~~
+
+* The configuration flag is set by a configuration packet with enable 1, and
+  cleared by one with enable 0, by reset and by entering BIST.
+* The context flag is set when a turn's load starts, never at write-back. It
+  is cleared by any configuration packet, by a turn that ends early, by reset
+  and by entering BIST. Because the flag is set at the start of a turn, a
+  later clear always wins over the write-back of that turn.
+
+Swap schedule
+~~~~~~~~~~~~~
+
+Take back-to-back turns, carrier A then carrier B. Cycle t is the cycle in
+which A's last beat is accepted, so S5 of that beat writes the history file at
+the end of t+5. An SRAM access in cycle c returns its data to its destination
+at the end of c+2: DOUT is captured at the end of c+1 by the capture register
+beside the SRAM, and moved on in the next cycle.
+
+=========  ======================================================================
+Cycle      SRAM access
+=========  ======================================================================
+t+2        write A's tail, count + 64, next ring phase and warm-up count (0 to 4)
+t+4        read B's averages and lock state (5, 6) into an incoming register
+t+5        read B's tail, count, ring phase and warm-up count (0 to 4) and B's
+           configuration (5, 6)
+t+6        write A's history word 0 (0 to 6)
+t+7        read B's history word 0 (lands at the end of t+9)
+t+8        write A's word 1
+t+9        read B's word 1
+t+10       write A's word 2
+t+11       read B's word 2
+t+12       write A's word 3
+t+13       read B's word 3 (lands at the end of t+15)
+t+14       write A's averages and lock state (5, 6) from an outgoing register
+=========  ======================================================================
+
+Each history word is written before its replacement lands. The t+5 read
+lands at the end of t+7, after A's last beat has left S7, which still uses
+A's factor and frame length in t+6 and t+7. The detector and lock registers
+change over at the end of t+8: the outgoing register takes A's final state
+and the working registers take the incoming one. The product register is
+loaded with B's factor times B's older average in t+9. B's first beat can be
+accepted at t+11, so its S5 reads a complete history at t+16. A turn then
+takes 42 cycles, 32 beats and 10 idle, against the bound of 48.
+
+The engine must know B by the end of t+3, from the TUSER of B's first beat
+waiting at the input. If B's first beat arrives later, A's write-back goes
+ahead alone and B's load starts once it is done, at t+15 or later. The load
+of B always follows the same pattern from its start s: s (5, 6), s+1 (all),
+s+3, s+5, s+7, s+9 (all), first beat at s+7 or later. Only s = t+4 and
+s >= t+15 avoid A's accesses, and the engine uses no other start.
+
+If B is A and A's context flag is set, the t+4 read returns A's state from
+before the turn. The engine then keeps the working detector and lock
+registers instead of loading the incoming register, and every other read
+follows the write of its row and returns the new data. If A's flag is clear
+(the turn ended early), B loads as zeros like any cleared context.
+
+A turn that ends early has its last beat at some t' before the previous
+turn's schedule is done. Its own write-back then starts as if its last beat
+had come at max(t', t_prev + 13), so that its first access follows the
+previous turn's t+14 access, and the next packet waits until then. Its
+history and state are written as usual, but its context flag is cleared, so
+the data is never loaded.
+
+Other packets
+~~~~~~~~~~~~~
+
+Configuration packets, readback requests, reserved packets and sample turns
+that will be dropped (carrier out of range or not configured) start only when
+the engine is idle, after the previous turn's t+14 access. A configuration
+packet is accepted in four cycles and writes its row in one access to SRAMs
+5 and 6. A readback request reads row 160 + c (SRAMs 0 to 6) and row 200 + c
+(SRAMs 5 and 6) and writes its four report words. An error report goes to the
+report buffer when its packet ends. The engine writes a report only when at
+least two entries are free.
+
+Hold
+~~~~
+
+When the report buffer has fewer than two free entries, one hold stops S0 to
+S7, the swap sequencer and the capture registers together, and forces every
+SRAM enable low. The output register keeps draining. With the SRAM enables
+low, DOUT keeps the data of a read in flight, and the access that was due in
+the held cycle is made in the first cycle after the hold. No report is ever
+dropped, and a hold never lets a beat meet another carrier's history. With
+one report a beat and ``m_axis_tready`` high, the hold never fires.
+
+BIST
+----
+
+The BIST bus reaches all seven SRAMs through the swap engine's SRAM
+interface. The bus inputs are registered at the block edge, drive the SRAM
+pins from the engine's address and data registers in the next cycle, and the
+picked SRAM's capture register returns through a registered multiplexer, so
+a read strobe in cycle c gives ``bist_rdata`` from cycle c+4. The macros' own
+BIST pins are tied off (A_BIST_EN low), and A_DLY is tied high. The engine
+grants the bus (``bist_ready``) only when no packet is in flight, and clears
+every carrier's flags as it does.
+
+Clock, reset and test
+---------------------
+
+There is one clock, ``clk``, on port clk. The modes are ``func`` (7.27 ns)
+and ``shift`` (50 ns, scan_en high, test_mode high).
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer, which test_mode bypasses. It must be held low for at least 4
+cycles. Every flop has an asynchronous reset, so the 4 cycles are only a
+margin for the source of the reset. During reset and in the first cycle after
+it, ``s_axis_tready``, ``m_axis_tvalid`` and ``bist_ready`` are low. Reset
+clears every flag, so all carriers are unconfigured afterward.
+
+The SRAM clock pins are clocked about 0.8 ns ahead of the registers (useful
+skew, set in the clock tree). This covers the SRAMs' input hold of up to
+1 ns at the slow corner and gives the read path the same 0.8 ns. Clock gates
+(sg13g2_slgcp_1 behind the wrapper hsync_clock_gate) sit on the history
+entries, the lane and combiner pipeline, the capture registers (one an SRAM,
+enabled by a read in flight) and the report buffer. Their test enable is
+scan_en. Every flop is a scan flop in one of eight chains of about equal
+length, stitched by placement after global placement, with scan_in and
+scan_out on the south edge. The SRAMs are not enabled while scan_en is high.
+
+Units
+-----
+
+=================  ==========================================================
+Module             Function
+=================  ==========================================================
+hsync              top: ports, unit instances, SRAM wrappers
+hsync_pkg          sizes, codes and field positions
+hsync_input        input register, packet parser, TREADY
+hsync_lane         delay line and four correlators of one lane
+hsync_correlator   one segment correlator with its magnitude
+hsync_magnitude    max + min/4 with saturation
+hsync_history      two banks of 24 entries, lane and swap ports
+hsync_combiner     metric sum
+hsync_detector     noise average, product register, threshold
+hsync_lock         lock tracker
+hsync_report       report selection, report word, report buffer
+hsync_swap         schedule, flags, SRAM interface, readback, hold
+hsync_sram         SRAM macro wrapper with its capture register
+hsync_bist         BIST bus registers and read multiplexer
+hsync_clock_gate   clock gate wrapper
+hsync_reset_sync   reset synchronizer
+=================  ==========================================================
