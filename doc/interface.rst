@@ -228,7 +228,7 @@ sums are exact (14 bits with sign).
 
 The segment magnitude is
 
-    M_s(n) = min(4095, max(|Re C|, |Im C|) + floor(min(|Re C|, |Im C|) / 4))
+    M_s(n) = min(4095, max(abs(Re C), abs(Im C)) + floor(min(abs(Re C), abs(Im C)) / 4))
 
 and the metric, 0 to 16380, is
 

@@ -29,7 +29,7 @@ Four segment correlators per lane correlate these eight samples with the four
 8-symbol segment patterns. A pattern symbol is 2 bits, so a term is a swap
 and a negation of I and Q. A term lies in -512 to +512, so the sums need 14
 bits a component to be exact (eight terms of +512 give +4096). Each
-correlator ends in max(|I|,|Q|) + min(|I|,|Q|)/4, truncated and saturated to
+correlator ends in max(abs(I),abs(Q)) + min(abs(I),abs(Q))/4, truncated and saturated to
 12 bits.
 
 The history file keeps the segment magnitudes M0, M1 and M2 of the last 48

@@ -1,0 +1,83 @@
+HSYNC design review
+===================
+
+The plan was reviewed twice before design work, each time by reading it
+against the statement of work and working concrete cases through it. Every
+fault below was shown by a failing case. The fix is in the specification,
+and the last column names the testbench run (``+test=NAME``) or flow run
+that would fail if the fault came back.
+
+First review
+------------
+
+====  ==============================================  ========  ==============================================  ==========================
+No.   Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ==========================
+R1    The next carrier's configuration and count      serious   The tail and configuration read moves to t+5    test=backtoback
+      landed under the current carrier's last two               and lands at the end of t+7, after the last
+      beats, so a UW ending in beat 30 or 31 was                beat has left S7.
+      judged with the wrong frame length and never
+      locked.
+R2    The report buffer's credit rule halved the      serious   One hold stops S0 to S7 and the swap            test=stall, test=workload
+      input rate, and freezing the pipeline alone               sequencer together when fewer than two          (turn_cycles_max)
+      let held beats meet the next carrier's                    entries are free.
+      history.
+R3    Two detections a beat outran a one-report-a-    serious   At most one report a beat, for the larger       test=workload (factor-zero
+      cycle port: the UW's report queued for up to              detected metric; the tracker still sees both.   carrier, report_latency_max)
+      22 cycles, and a factor of zero gave 64
+      reports a turn.
+R4    A packet consumed up to its TLAST swallowed     serious   A packet ends at its TLAST or at its type's     test=errors
+      the next carrier's turn when TLAST was lost.              length, whichever comes first.
+R5    Two chained noise-average updates as four       serious   Each step is one three-input sum,               placed timing of the average
+      carry-propagate additions took 8.1 to 8.9 ns              A + m - ceil(A/64): one carry-save level and    loop, reported by name
+      against 7.05 ns.                                          one adder.
+R6    A turn's first beats would need an average      minor     The context keeps the last two averages.        model test (cut stream),
+      from two beats back that the context did not                                                              test=workload
+      keep.
+R7    Indexing the ring by the 32-bit count jumps     minor     A 2-bit ring phase in the context, a warm-up    test=wrap
+      at the wrap, since 2^32 mod 48 is 16.                     count instead of a count compare, and a
+                                                                signed lock window.
+R8    Warm-up after 128 samples left the average      minor     Detection starts after 384 samples.             test=warmup
+      75% settled and raised false detections.
+R9    13-bit sums overflow at +4096.                  minor     14-bit sums, magnitude saturating to 4095.      test=fullscale
+R10   SRAM input hold of up to 1 ns at the slow       minor     SRAM clock pins about 0.8 ns early.             hold at slow and fast on the
+      corner was not counted.                                                                                   SRAM pins after the clock
+                                                                                                                tree
+R11   The stated core was at 59% and the flop         minor     Estimates corrected; the outline is derived     floorplan utilization report
+      count was low.                                            from the netlist at RTL freeze.
+W1    20 x 16 multiplier at about 6.7 ns derated.     watch     Own stage.                                      placed timing, reported by
+                                                                                                                name
+W2    bist_rdata output with 0.4 to 0.7 ns of         watch     Registered multiplexer near the south pins.     placed timing, reported by
+      slack.                                                                                                    name
+====  ==============================================  ========  ==============================================  ==========================
+
+Second review
+-------------
+
+====  ==============================================  ========  ==============================================  ==========================
+No.   Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ==========================
+C1    A strong burst detects a few samples before     serious   After a starting detection or a hit, a larger   test=peak
+      its peak. The first detection in the window               detected metric within the next 16 samples
+      re-anchored the tracker early, the anchor                 becomes the anchor. The anchor metric and
+      crept two samples a frame, and bursts that                refine count are kept in the lock state.
+      came on time later fell outside the window.
+C2    A hold starting in the cycle after a read       serious   A hold also forces every SRAM enable low, so    test=stall (hold started in
+      left the SRAM clocking the next access, so                DOUT keeps the read in flight and the due       each cycle of the swap)
+      the held capture register later took the                  access is made after the hold.
+      wrong row.
+C3    The same-carrier shortcut restored detector     serious   The shortcut is used only while the context     test=backtoback, test=errors
+      state that a clear had just removed, giving a             flag is set, and the flag is set at a turn's
+      false lock.                                               start, never at write-back. Configuration
+                                                                packets wait for the write-back, so they never
+                                                                fall between overlapped turns.
+C4    A turn of one to three beats started its own    serious   A turn's write-back starts only after the       test=errors
+      write-back while the previous one was still               previous turn's last access, and the next
+      running, on single-port SRAMs.                            packet waits.
+C5    One lane cannot meet the 48-cycle turn bound    serious   Two lanes, fixed. The one-lane option is        workload run
+      (74 cycles), and its delay line would                     removed.                                        (turn_cycles_max)
+      correlate over four symbols.
+C6    A readback right after a turn returned the      minor     A readback waits for the previous turn's        test=backtoback
+      new count with the old lock state.                        write-back and returns the state after every
+                                                                earlier packet.
+====  ==============================================  ========  ==============================================  ==========================
