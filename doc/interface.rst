@@ -171,7 +171,10 @@ Word     Payload [47:0]
 3        [31:0] sample count
 =======  ===================================================================
 
-Fields that are not listed are zero. The noise average is the value after the
+Fields that are not listed are zero. The configuration row of a carrier that
+has not been configured since reset or BIST holds whatever the SRAM held, so
+words 0 to 3 of such a carrier are undefined apart from the two valid flags,
+which read 0. The noise average is the value after the
 carrier's last sample, with 6 fraction bits. The sample count is the index of
 the carrier's next sample.
 

@@ -1,0 +1,732 @@
+import os
+import random
+
+import pytest
+
+import make_cases
+from hsync_model import (
+    CAUSE_CARRIER, CAUSE_FRAME, CAUSE_LENGTH, CAUSE_TYPE, CAUSE_UNCONFIGURED,
+    CONFIG, LOCKED, READBACK, RESERVED, SEARCH, TURN, VERIFY,
+    Configuration, HsyncModel, LockTracker, ModelError,
+    average_step, configuration_beats, decode_report, detection_word, error_word,
+    is_detected, magnitude, pack_samples, patterns_from_codes, readback_beats,
+    readback_word, segment_sum, select_report, signed32, tuser_of, turn_beats,
+    unpack_samples,
+)
+
+
+# Helpers
+
+def random_samples(rng, count, amplitude=200):
+    return [(rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude))
+            for _ in range(count)]
+
+
+def burst_samples(rng, count, codes, period, offset, amplitude=120, noise=40):
+    """Noise with the UW, two samples a symbol, every period samples from offset."""
+    samples = random_samples(rng, count, noise)
+    for start in range(offset, count, period):
+        for position in range(64):
+            if start + position < count:
+                i, q = samples[start + position]
+                symbol = complex(0, 1) ** codes[position // 2] * amplitude
+                samples[start + position] = (i + int(symbol.real), q + int(symbol.imag))
+    return samples
+
+
+def configured_model(*carriers):
+    model = HsyncModel()
+    for number, configuration in carriers:
+        assert model.run(configuration_beats(number, configuration)) == []
+    return model
+
+
+def run_turns(model, carrier, samples, turns, first_turn=0):
+    reports = []
+    for turn in range(first_turn, first_turn + turns):
+        reports += model.run(turn_beats(carrier, samples[64 * turn:64 * turn + 64]))
+    return reports
+
+
+def readback(model, carrier):
+    words = model.run(readback_beats(carrier))
+    return [decode_report(word)["payload"] for word in words]
+
+
+def detections(reports):
+    return [decode_report(word) for word in reports if decode_report(word)["kind"] == 0]
+
+
+def reference_metrics(samples, codes):
+    """m(n) written straight from the correlation formulas, for one unbroken stream."""
+    def x(n):
+        return samples[n] if n >= 0 else (0, 0)
+
+    def segment_magnitude(segment, n):
+        if n < 0:
+            return 0
+        real = imag = 0
+        for k in range(8):
+            i, q = x(n - 14 + 2 * k)
+            code = codes[8 * segment + k]
+            value = complex(i, q) * complex(0, -1) ** code
+            real += int(value.real)
+            imag += int(value.imag)
+        larger, smaller = max(abs(real), abs(imag)), min(abs(real), abs(imag))
+        return min(4095, larger + smaller // 4)
+
+    return [segment_magnitude(3, n) + segment_magnitude(2, n - 16)
+            + segment_magnitude(1, n - 32) + segment_magnitude(0, n - 48)
+            for n in range(len(samples))]
+
+
+RNG_CODES = random.Random(11)
+CODES = [RNG_CODES.randrange(4) for _ in range(32)]
+PATTERNS = patterns_from_codes(CODES)
+
+
+# Samples and packing
+
+def test_sample_packing_round_trip():
+    assert pack_samples((1, 0), (0, 0)) == 1
+    assert pack_samples((0, -1), (0, 0)) == 0x3FF << 10
+    first, second = (-512, 511), (-1, 0)
+    assert unpack_samples(pack_samples(first, second)) == (first, second)
+
+
+# Magnitude
+
+@pytest.mark.parametrize("code, sums", [
+    (0, (-4096, -4096)), (1, (-4096, 4096)), (2, (4096, 4096)), (3, (4096, -4096)),
+])
+def test_negative_full_scale_sums(code, sums):
+    taps = [(-512, -512)] * 8
+    assert segment_sum(taps, [code] * 8) == sums
+    assert magnitude(*sums) == 4095
+
+
+def test_positive_full_scale_saturates():
+    sums = segment_sum([(511, 511)] * 8, [1] * 8)
+    assert sums == (4088, -4088)
+    assert magnitude(*sums) == 4095
+
+
+def test_term_sign_per_code():
+    assert segment_sum([(5, 3)], [0]) == (5, 3)
+    assert segment_sum([(5, 3)], [1]) == (3, -5)
+    assert segment_sum([(5, 3)], [2]) == (-5, -3)
+    assert segment_sum([(5, 3)], [3]) == (-3, 5)
+
+
+@pytest.mark.parametrize("real, imag, expected", [
+    (7, -3, 7), (-9, 13, 15), (4096, 0, 4095), (0, -4096, 4095),
+    (4088, 28, 4095), (4088, 27, 4094), (4088, 32, 4095), (-4088, -27, 4094),
+])
+def test_magnitude_values(real, imag, expected):
+    assert magnitude(real, imag) == expected
+
+
+def test_full_scale_metric_in_model():
+    codes = [0] * 8 + [1] * 8 + [2] * 8 + [3] * 8
+    model = configured_model((3, Configuration(64, 0, patterns_from_codes(codes), 1, 0)))
+    reports = run_turns(model, 3, [(-512, -512)] * 64 * 8, 8)
+    found = detections(reports)
+    assert [report["metric"] for report in found[-8:]] == [16380] * 8
+
+
+# Noise average
+
+@pytest.mark.parametrize("average, metric, expected", [
+    (63, 0, 62), (64, 0, 63), (65, 0, 63), (0, 0, 0), (1, 0, 0),
+    (0, 100, 100), (64000, 1000, 64000), (1048320, 16380, 1048320),
+])
+def test_average_step(average, metric, expected):
+    assert average_step(average, metric) == expected
+
+
+def test_average_step_is_floor_of_exact_step():
+    rng = random.Random(3)
+    for _ in range(2000):
+        average = rng.randrange(1 << 20)
+        metric = rng.randrange(16381)
+        exact = average + (64 * metric - average) // 64
+        assert average_step(average, metric) == exact
+
+
+# Threshold
+
+def test_threshold_equality_does_not_detect():
+    assert not is_detected(100, 256, 64 * 100, True)
+    assert is_detected(101, 256, 64 * 100, True)
+
+
+def test_threshold_fractional_factor():
+    assert not is_detected(4, 384, 192, True)
+    assert is_detected(5, 384, 192, True)
+
+
+def test_threshold_needs_warm():
+    assert is_detected(1, 0, 0, True)
+    assert not is_detected(0, 0, 0, True)
+    assert not is_detected(1000, 0, 0, False)
+
+
+def test_threshold_uses_average_two_beats_back():
+    rng = random.Random(5)
+    samples = burst_samples(rng, 64 * 10, CODES, 100, 7)
+    factor = 360
+    model = configured_model((1, Configuration(100000, factor, PATTERNS, 1, 0)))
+    reports = run_turns(model, 1, samples, 10)
+
+    metrics = reference_metrics(samples, CODES)
+    averages = []
+    average = 0
+    for beat in range(len(samples) // 2):
+        for n in (2 * beat, 2 * beat + 1):
+            average = average_step(average, metrics[n])
+        averages.append(average)
+    expected = []
+    for beat in range(len(samples) // 2):
+        threshold_average = averages[beat - 2] if beat >= 2 else 0
+        hits = [(metrics[n], n) for n in (2 * beat, 2 * beat + 1)
+                if beat >= 6 * 32 and metrics[n] * 16384 > factor * threshold_average]
+        if hits:
+            best = max(hits, key=lambda hit: (hit[0], -hit[1]))
+            expected.append((best[1], best[0]))
+    found = [(report["index"], report["metric"]) for report in detections(reports)]
+    assert len(found) > 10
+    assert found == expected
+
+
+# Report selection
+
+@pytest.mark.parametrize("results, expected", [
+    ([(10, 50, True), (11, 60, True)], (11, 60)),
+    ([(10, 60, True), (11, 50, True)], (10, 60)),
+    ([(10, 60, True), (11, 60, True)], (10, 60)),
+    ([(10, 90, False), (11, 60, True)], (11, 60)),
+    ([(10, 60, True), (11, 95, False)], (10, 60)),
+    ([(10, 90, False), (11, 95, False)], None),
+])
+def test_report_selection(results, expected):
+    assert select_report(results) == expected
+
+
+# Lock tracker
+
+def tracker_at(state_samples, frame_length=100):
+    tracker = LockTracker()
+    for index, metric, detected in state_samples:
+        tracker.step(index, metric, detected, frame_length)
+    return tracker
+
+
+def quiet(tracker, first, last, frame_length=100):
+    for index in range(first, last):
+        tracker.step(index, 10, False, frame_length)
+
+
+def verify_tracker():
+    return tracker_at([(1000, 500, True)])
+
+
+def test_tracker_detection_starts_verify():
+    tracker = verify_tracker()
+    assert (tracker.state, tracker.hits, tracker.expected, tracker.anchor, tracker.refine) == \
+        (VERIFY, 1, 1100, 500, 16)
+
+
+def test_tracker_ignores_quiet_search():
+    tracker = tracker_at([(1000, 500, False)])
+    assert tracker.state == SEARCH
+
+
+@pytest.mark.parametrize("offset", [-2, 2])
+def test_tracker_hit_at_window_edge(offset):
+    tracker = verify_tracker()
+    quiet(tracker, 1001, 1100 + offset)
+    tracker.step(1100 + offset, 400, True, 100)
+    assert (tracker.state, tracker.hits, tracker.expected) == (VERIFY, 2, 1200 + offset)
+
+
+def test_tracker_detection_before_window_ignored():
+    tracker = verify_tracker()
+    quiet(tracker, 1001, 1097)
+    tracker.step(1097, 400, True, 100)
+    assert (tracker.state, tracker.hits, tracker.expected) == (VERIFY, 1, 1100)
+
+
+def test_tracker_miss_at_plus_three():
+    tracker = verify_tracker()
+    quiet(tracker, 1001, 1103)
+    tracker.step(1103, 400, True, 100)
+    assert (tracker.state, tracker.hits, tracker.refine) == (SEARCH, 0, 0)
+
+
+def test_tracker_three_hits_lock():
+    tracker = verify_tracker()
+    quiet(tracker, 1001, 1100)
+    tracker.step(1100, 400, True, 100)
+    quiet(tracker, 1101, 1200)
+    assert tracker.state == VERIFY
+    tracker.step(1200, 400, True, 100)
+    assert (tracker.state, tracker.hits) == (LOCKED, 3)
+
+
+def locked_tracker():
+    tracker = verify_tracker()
+    for peak in (1100, 1200):
+        quiet(tracker, peak - 99, peak)
+        tracker.step(peak, 400, True, 100)
+    return tracker
+
+
+def test_tracker_four_misses_drop():
+    tracker = locked_tracker()
+    quiet(tracker, 1201, 1504)
+    assert (tracker.state, tracker.misses, tracker.expected) == (LOCKED, 3, 1600)
+    quiet(tracker, 1504, 1603)
+    assert tracker.state == LOCKED
+    tracker.step(1603, 400, True, 100)
+    assert (tracker.state, tracker.misses, tracker.hits) == (SEARCH, 0, 0)
+
+
+def test_tracker_hit_clears_misses():
+    tracker = locked_tracker()
+    quiet(tracker, 1201, 1600)
+    assert tracker.misses == 3
+    tracker.step(1600, 400, True, 100)
+    assert (tracker.state, tracker.misses, tracker.hits, tracker.expected) == (LOCKED, 0, 3, 1700)
+
+
+def test_tracker_refines_to_larger_metric():
+    tracker = verify_tracker()
+    tracker.step(1001, 499, True, 100)
+    tracker.step(1002, 500, True, 100)
+    assert tracker.expected == 1100
+    tracker.step(1003, 900, False, 100)
+    assert tracker.expected == 1100
+    tracker.step(1005, 600, True, 100)
+    assert (tracker.expected, tracker.anchor, tracker.hits, tracker.refine) == (1105, 600, 1, 12)
+
+
+def test_tracker_hit_restarts_refine():
+    tracker = verify_tracker()
+    quiet(tracker, 1001, 1099)
+    tracker.step(1099, 400, True, 100)
+    assert (tracker.hits, tracker.expected, tracker.refine) == (2, 1199, 16)
+    tracker.step(1100, 450, True, 100)
+    assert (tracker.hits, tracker.expected, tracker.anchor) == (2, 1200, 450)
+
+
+def test_tracker_refine_period_is_sixteen_samples():
+    tracker = verify_tracker()
+    quiet(tracker, 1001, 1016)
+    tracker.step(1016, 900, True, 100)
+    assert tracker.expected == 1116
+    quiet(tracker, 1017, 1020)
+    tracker.step(1020, 950, True, 100)
+    assert (tracker.expected, tracker.refine, tracker.hits) == (1116, 0, 1)
+
+
+def test_tracker_wraps_with_signed_window():
+    last = (1 << 32) - 1
+    tracker = tracker_at([(last - 10, 500, True)])
+    assert tracker.expected == 89
+    quiet(tracker, last - 9, last + 1)
+    quiet(tracker, 0, 87)
+    assert tracker.state == VERIFY
+    tracker.step(87, 400, True, 100)
+    assert (tracker.state, tracker.hits, tracker.expected) == (VERIFY, 2, 187)
+
+
+def test_tracker_wrap_miss():
+    tracker = tracker_at([((1 << 32) - 50, 500, True)])
+    assert tracker.expected == 50
+    quiet(tracker, (1 << 32) - 49, 1 << 32)
+    quiet(tracker, 0, 52)
+    assert tracker.state == VERIFY
+    tracker.step(53, 10, False, 100)
+    assert tracker.state == SEARCH
+
+
+def test_signed32():
+    assert signed32(5 - 10) == -5
+    assert signed32(3 - ((1 << 32) - 2)) == 5
+    assert signed32(1 << 31) == -(1 << 31)
+
+
+# Report formats
+
+def test_detection_word_layout():
+    assert detection_word(39, 0xFEDCBA98, 16380, LOCKED) == \
+        (39 << 56) | (0xFEDCBA98 << 24) | (16380 << 10) | (2 << 8)
+
+
+def test_readback_word_layout():
+    assert readback_word(5, 3, 0xABCDEF012345) == (1 << 62) | (5 << 56) | (3 << 54) | 0xABCDEF012345
+
+
+def test_error_word_layout():
+    assert error_word(tuser_of(63, RESERVED), 70, CAUSE_CARRIER | CAUSE_TYPE) == \
+        (2 << 62) | (63 << 56) | (3 << 54) | 0x3
+    assert error_word(tuser_of(7, TURN), 32, CAUSE_LENGTH) == (2 << 62) | (7 << 56) | (32 << 48) | 4
+    assert error_word(tuser_of(7, RESERVED), 63, CAUSE_TYPE) == \
+        (2 << 62) | (7 << 56) | (3 << 54) | (63 << 48) | 2
+
+
+def test_detection_report_fields_in_model():
+    model = configured_model((9, Configuration(64, 0, PATTERNS, 1, 100)))
+    rng = random.Random(8)
+    reports = run_turns(model, 9, random_samples(rng, 64 * 7), 7)
+    found = detections(reports)
+    assert len(found) == 32
+    assert found[0]["carrier"] == 9
+    assert [report["index"] >> 1 for report in found] == list(range(3392, 3424))
+    assert all(word >> 62 == 0 and word & 0xFF == 0 for word in reports)
+
+
+# Packet errors
+
+def error_report(words):
+    assert len(words) == 1
+    report = decode_report(words[0])
+    assert report["kind"] == 2
+    return report
+
+
+def test_unconfigured_turn():
+    model = HsyncModel()
+    report = error_report(model.run(turn_beats(4, [(1, 1)] * 64)))
+    assert (report["carrier"], report["type"], report["beats"], report["causes"]) == \
+        (4, TURN, 32, CAUSE_UNCONFIGURED)
+
+
+def test_unconfigured_short_turn():
+    model = HsyncModel()
+    report = error_report(model.run(turn_beats(4, [(1, 1)] * 6, tlast_beat=2)))
+    assert (report["beats"], report["causes"]) == (3, CAUSE_UNCONFIGURED | CAUSE_LENGTH)
+
+
+@pytest.mark.parametrize("carrier", [40, 63])
+def test_carrier_out_of_range(carrier):
+    model = HsyncModel()
+    report = error_report(model.run(turn_beats(carrier, [(1, 1)] * 64)))
+    assert (report["carrier"], report["beats"], report["causes"]) == (carrier, 32, CAUSE_CARRIER)
+    report = error_report(model.run(readback_beats(carrier)))
+    assert (report["type"], report["causes"]) == (READBACK, CAUSE_CARRIER)
+    report = error_report(model.run(configuration_beats(carrier, Configuration(64, 1, 0, 1, 0))))
+    assert (report["type"], report["beats"], report["causes"]) == (CONFIG, 4, CAUSE_CARRIER)
+
+
+def test_reserved_packet_ends_at_tlast_only():
+    model = configured_model((2, Configuration(64, 0, PATTERNS, 1, 0)))
+    beats = [(tuser_of(2, RESERVED), 0, 0)]
+    beats += [(tuser_of(2, TURN), 0, 0)] * 4 + [(tuser_of(2, CONFIG), 1, 0)]
+    report = error_report(model.run(beats))
+    assert (report["carrier"], report["type"], report["beats"], report["causes"]) == \
+        (2, RESERVED, 6, CAUSE_TYPE)
+    assert model.context(2) is None
+
+
+def test_reserved_packet_of_64_beats_or_more():
+    model = HsyncModel()
+    for length in (63, 64, 70):
+        beats = [(tuser_of(45, RESERVED), 0, 0)] * (length - 1) + [(tuser_of(45, RESERVED), 1, 0)]
+        report = error_report(model.run(beats))
+        assert (report["beats"], report["causes"]) == (length if length < 64 else 0,
+                                                       CAUSE_CARRIER | CAUSE_TYPE)
+
+
+def test_frame_length_below_64():
+    model = configured_model((6, Configuration(64, 0, PATTERNS, 1, 0)))
+    report = error_report(model.run(configuration_beats(6, Configuration(63, 5, 0, 1, 7))))
+    assert (report["type"], report["beats"], report["causes"]) == (CONFIG, 4, CAUSE_FRAME)
+    assert readback(model, 6)[0] == 64 | 1 << 36 | 1 << 37
+
+
+def test_frame_length_below_64_with_enable_zero_removes():
+    model = configured_model((6, Configuration(64, 0, PATTERNS, 1, 0)))
+    assert model.run(configuration_beats(6, Configuration(10, 5, 0, 0, 7))) == []
+    assert readback(model, 6)[0] == 10 | 5 << 20
+    report = error_report(model.run(turn_beats(6, [(0, 0)] * 64)))
+    assert report["causes"] == CAUSE_UNCONFIGURED
+    assert readback(model, 6)[0] >> 38 == 0
+
+
+def test_configuration_without_tlast_does_nothing():
+    model = configured_model((6, Configuration(64, 0, PATTERNS, 1, 0)))
+    report = error_report(model.run(configuration_beats(6, Configuration(128, 9, 0, 1, 7),
+                                                        tlast_beat=None)))
+    assert (report["beats"], report["causes"]) == (4, CAUSE_LENGTH)
+    assert readback(model, 6)[0] == 64 | 1 << 36 | 1 << 37
+
+
+def test_configuration_short_then_next_packet():
+    model = configured_model((6, Configuration(64, 0, PATTERNS, 1, 0)))
+    beats = configuration_beats(6, Configuration(128, 9, 0, 1, 7), tlast_beat=1)[:2]
+    words = model.run(beats + readback_beats(6))
+    assert [decode_report(word)["kind"] for word in words] == [2, 1, 1, 1, 1]
+    assert words[0] == (2 << 62) | (6 << 56) | (1 << 54) | (2 << 48) | 4
+    assert readback(model, 6)[0] & 0xFFFFF == 64
+
+
+def test_readback_without_tlast():
+    model = configured_model((6, Configuration(64, 0, PATTERNS, 1, 0)))
+    report = error_report(model.run(readback_beats(6, tlast=0)))
+    assert (report["type"], report["beats"], report["causes"]) == (READBACK, 1, CAUSE_LENGTH)
+
+
+def test_turn_without_tlast_keeps_context_and_next_turn():
+    rng = random.Random(21)
+    samples_a = random_samples(rng, 64 * 9)
+    samples_b = random_samples(rng, 64 * 9)
+    configurations = ((1, Configuration(64, 0, PATTERNS, 1, 0)),
+                      (2, Configuration(64, 0, PATTERNS, 1, 0)))
+    clean = configured_model(*configurations)
+    faulty = configured_model(*configurations)
+    for turn in range(9):
+        part_a = samples_a[64 * turn:64 * turn + 64]
+        part_b = samples_b[64 * turn:64 * turn + 64]
+        expected = clean.run(turn_beats(1, part_a)) + clean.run(turn_beats(2, part_b))
+        tlast_beat = None if turn == 7 else 31
+        got = faulty.run(turn_beats(1, part_a, tlast_beat)) + faulty.run(turn_beats(2, part_b))
+        if turn == 7:
+            error = error_word(tuser_of(1, TURN), 32, CAUSE_LENGTH)
+            position = len([word for word in expected if decode_report(word)["carrier"] == 1])
+            expected.insert(position, error)
+        assert got == expected
+
+
+def test_short_turn_reports_then_clears():
+    model = configured_model((5, Configuration(64, 0, PATTERNS, 1, 3)))
+    rng = random.Random(4)
+    run_turns(model, 5, random_samples(rng, 64 * 7), 7)
+    reports = model.run(turn_beats(5, random_samples(rng, 20), tlast_beat=9))
+    kinds = [decode_report(word)["kind"] for word in reports]
+    assert kinds == [0] * 10 + [2]
+    assert decode_report(reports[-1])["beats"] == 10
+    assert readback(model, 5)[3] == 192
+    assert readback(model, 5)[0] >> 38 == 0
+
+
+@pytest.mark.parametrize("short_beats", [1, 2, 3])
+def test_short_turn_between_other_carriers(short_beats):
+    rng = random.Random(30 + short_beats)
+    samples = {carrier: random_samples(rng, 64 * 10) for carrier in (0, 1, 2)}
+    configurations = [(carrier, Configuration(64 + carrier, 0, PATTERNS, 1, carrier))
+                      for carrier in (0, 1, 2)]
+    clean = configured_model(*configurations)
+    faulty = configured_model(*configurations)
+    for turn in range(10):
+        for carrier in (0, 2):
+            part = samples[carrier][64 * turn:64 * turn + 64]
+            expected = clean.run(turn_beats(carrier, part))
+            assert faulty.run(turn_beats(carrier, part)) == expected
+        part = samples[1][64 * turn:64 * turn + 64]
+        if turn == 8:
+            reports = faulty.run(turn_beats(1, part[:2 * short_beats], tlast_beat=short_beats - 1))
+            assert decode_report(reports[-1])["causes"] == CAUSE_LENGTH
+        else:
+            faulty.run(turn_beats(1, part))
+    assert faulty.context(1).turns == 1
+    assert faulty.context(1).count == 128
+
+
+def test_turn_of_31_beats_clears():
+    model = configured_model((5, Configuration(64, 0, PATTERNS, 1, 3)))
+    rng = random.Random(4)
+    run_turns(model, 5, random_samples(rng, 64 * 2), 2)
+    reports = model.run(turn_beats(5, random_samples(rng, 62), tlast_beat=30))
+    assert reports == [error_word(tuser_of(5, TURN), 31, CAUSE_LENGTH)]
+    assert readback(model, 5)[3] == 192
+
+
+def test_error_report_follows_detections():
+    model = configured_model((8, Configuration(64, 0, PATTERNS, 1, 0)))
+    rng = random.Random(6)
+    run_turns(model, 8, random_samples(rng, 64 * 6), 6)
+    reports = model.run(turn_beats(8, random_samples(rng, 64), tlast_beat=None))
+    assert [decode_report(word)["kind"] for word in reports] == [0] * 32 + [2]
+
+
+# Configuration and readback
+
+def test_readback_before_first_turn():
+    model = configured_model((12, Configuration(300, 0x81A0, PATTERNS, 1, 0x3FFFFFF)))
+    words = model.run(readback_beats(12))
+    assert [decode_report(word)["word"] for word in words] == [0, 1, 2, 3]
+    payloads = [decode_report(word)["payload"] for word in words]
+    assert payloads == [300 | 0x81A0 << 20 | 1 << 36 | 1 << 37,
+                        PATTERNS & ((1 << 48) - 1),
+                        PATTERNS >> 48,
+                        (64 * 0x3FFFFFF) & 0xFFFFFFFF]
+
+
+def test_readback_after_turns():
+    model = configured_model((12, Configuration(300, 0x1A0, PATTERNS, 1, 10)))
+    rng = random.Random(9)
+    run_turns(model, 12, random_samples(rng, 64 * 3), 3)
+    payloads = readback(model, 12)
+    context = model.context(12)
+    assert payloads[0] >> 38 == 1
+    assert payloads[2] >> 16 == context.average | context.tracker.state << 20
+    assert context.average > 0
+    assert payloads[3] == 640 + 192
+
+
+def test_readback_of_locked_carrier():
+    rng = random.Random(15)
+    model = configured_model((20, Configuration(130, 600, PATTERNS, 1, 0)))
+    reports = run_turns(model, 20, burst_samples(rng, 64 * 12, CODES, 130, 20), 12)
+    assert decode_report(reports[-1])["lock"] == LOCKED
+    payloads = readback(model, 20)
+    assert payloads[2] == PATTERNS >> 48 | model.context(20).average << 16 | LOCKED << 36
+
+
+def test_reconfiguration_clears_context():
+    model = configured_model((12, Configuration(300, 0x1A0, PATTERNS, 1, 10)))
+    rng = random.Random(9)
+    run_turns(model, 12, random_samples(rng, 64 * 3), 3)
+    model.run(configuration_beats(12, Configuration(400, 0x100, PATTERNS, 1, 20)))
+    payloads = readback(model, 12)
+    assert payloads[2] >> 16 == 0
+    assert payloads[3] == 1280
+    assert payloads[0] == 400 | 0x100 << 20 | 1 << 36 | 1 << 37
+
+
+def test_reserved_configuration_bits_ignored():
+    model = HsyncModel()
+    word = Configuration(64, 1, 0, 1, 0).to_word() | ((1 << 33) - 1) << 127
+    assert model.run(configuration_beats(0, None, word=word)) == []
+    payloads = readback(model, 0)
+    assert payloads[0] == 64 | 1 << 20 | 1 << 36 | 1 << 37
+    assert payloads[3] == 0
+
+
+# Warm-up
+
+def test_warm_up_six_turns():
+    rng = random.Random(12)
+    samples = random_samples(rng, 64 * 8)
+    model = configured_model((0, Configuration(64, 0, PATTERNS, 1, 0)))
+    per_turn = [len(detections(model.run(turn_beats(0, samples[64 * turn:64 * turn + 64]))))
+                for turn in range(8)]
+    assert per_turn == [0] * 6 + [32, 32]
+
+
+def test_warm_up_restarts_after_configuration():
+    rng = random.Random(12)
+    samples = random_samples(rng, 64 * 8)
+    model = configured_model((0, Configuration(64, 0, PATTERNS, 1, 0)))
+    run_turns(model, 0, samples, 7)
+    model.run(configuration_beats(0, Configuration(64, 0, PATTERNS, 1, 0)))
+    per_turn = [len(detections(model.run(turn_beats(0, samples[64 * turn:64 * turn + 64]))))
+                for turn in range(7)]
+    assert per_turn == [0] * 6 + [32]
+
+
+# Stream continuity
+
+def test_interleaved_turns_equal_unbroken_stream():
+    rng = random.Random(13)
+    codes_b = [rng.randrange(4) for _ in range(32)]
+    configuration_a = Configuration(130, 600, PATTERNS, 1, 0)
+    configuration_b = Configuration(64, 0, patterns_from_codes(codes_b), 1, 5)
+    samples_a = burst_samples(rng, 64 * 12, CODES, 130, 20)
+    samples_b = random_samples(rng, 64 * 12)
+
+    alone = configured_model((1, configuration_a))
+    unbroken = run_turns(alone, 1, samples_a, 12)
+
+    shared = configured_model((1, configuration_a), (2, configuration_b))
+    interleaved = []
+    for turn in range(12):
+        interleaved += run_turns(shared, 2, samples_b, 1, turn)
+        interleaved += run_turns(shared, 1, samples_a, 1, turn)
+        if turn % 3 == 0:
+            interleaved += run_turns(shared, 2, samples_b[64:], 1, turn)
+    mine = [word for word in interleaved if decode_report(word)["carrier"] == 1]
+    assert decode_report(unbroken[-1])["lock"] == LOCKED
+    assert mine == unbroken
+
+
+def test_count_wraps():
+    model = configured_model((7, Configuration(64, 0, PATTERNS, 1, (1 << 26) - 6)))
+    rng = random.Random(14)
+    reports = run_turns(model, 7, random_samples(rng, 64 * 8), 8)
+    assert [report["index"] >> 1 for report in detections(reports)] == list(range(64))
+    assert readback(model, 7)[3] == 128
+
+
+# Reset and BIST
+
+def test_reset_unconfigures():
+    model = configured_model((3, Configuration(64, 0, PATTERNS, 1, 0)))
+    model.reset()
+    report = error_report(model.run(turn_beats(3, [(0, 0)] * 64)))
+    assert report["causes"] == CAUSE_UNCONFIGURED
+    with pytest.raises(ModelError):
+        model.run(readback_beats(3))
+
+
+def test_reset_drops_partial_packet():
+    model = HsyncModel()
+    model.run(configuration_beats(3, Configuration(64, 0, PATTERNS, 1, 0))[:2])
+    model.reset()
+    words = model.run(configuration_beats(3, Configuration(64, 0, PATTERNS, 1, 0))
+                      + turn_beats(3, [(0, 0)] * 64))
+    assert words == []
+
+
+def test_bist_unconfigures():
+    model = configured_model((3, Configuration(64, 0, PATTERNS, 1, 0)))
+    model.bist()
+    report = error_report(model.run(turn_beats(3, [(0, 0)] * 64)))
+    assert report["causes"] == CAUSE_UNCONFIGURED
+
+
+def test_bist_inside_packet_is_refused():
+    model = configured_model((3, Configuration(64, 0, PATTERNS, 1, 0)))
+    model.run(turn_beats(3, [(0, 0)] * 64)[:5])
+    with pytest.raises(ModelError):
+        model.bist()
+
+
+# Generated cases
+
+CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
+CASE_NAMES = [build.__name__[len("case_"):] for build in make_cases.CASES]
+
+
+def read_case_file(path, digits):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    assert lines[0].startswith("// Generated by model/make_cases.py")
+    values = []
+    for line in lines:
+        if line.startswith("//"):
+            continue
+        assert len(line) == digits and all(character in "0123456789ABCDEF" for character in line)
+        values.append(int(line, 16))
+    return values
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_case_files_match_model(name):
+    stim = read_case_file(os.path.join(CASE_DIR, name + ".stim"), 13)
+    expected = read_case_file(os.path.join(CASE_DIR, name + ".exp"), 16)
+    assert len(stim) <= 65536 and len(expected) <= 65536
+
+    model = HsyncModel()
+    reports = []
+    for item in stim:
+        tuser, code, tdata = item >> 44, (item >> 40) & 0xF, item & ((1 << 40) - 1)
+        if code == make_cases.SYNC:
+            assert tdata == len(reports)
+        elif code == make_cases.PACING:
+            assert tuser == 0 and tdata == 0
+        else:
+            assert code in (make_cases.BEAT, make_cases.LAST_BEAT)
+            reports += model.beat(tuser, code, tdata)
+    assert reports == expected
