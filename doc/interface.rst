@@ -46,9 +46,9 @@ In functional operation ``scan_en`` and ``test_mode`` are held low and
 Both streams follow AXI4-Stream: a beat is transferred in a cycle in which
 TVALID and TREADY are both high at the rising edge. HSYNC never takes back an
 asserted ``m_axis_tvalid`` and never changes ``m_axis_tdata`` while a report
-waits. The source may raise and drop ``s_axis_tvalid`` freely, and HSYNC
-reads ``s_axis_tuser`` and ``s_axis_tlast`` of a waiting beat before it
-accepts it. ``s_axis_tready`` and every output come straight from a register.
+waits. HSYNC reads ``s_axis_tuser`` and ``s_axis_tlast`` of a waiting beat before
+it accepts it. The source may drop ``s_axis_tvalid`` before a beat is
+accepted, but must then offer the same beat again. ``s_axis_tready`` and every output come straight from a register.
 
 Samples
 -------
@@ -100,7 +100,7 @@ Bit   Cause               Condition
 0     carrier             carrier number 40 or above
 1     type                packet type 3
 2     length              TLAST missing on the last beat, or set on an earlier one
-3     unconfigured        sample turn for a carrier without a valid configuration
+3     unconfigured        sample turn for a carrier below 40 without a valid configuration
 4     frame               configuration with enable set and frame length below 64
 ====  ==================  =====================================================
 

@@ -46,7 +46,9 @@ Pipeline
 ~~~~~~~~
 
 Stage Sk of a beat accepted in cycle t loads its registers at the end of
-cycle t+k.
+cycle t+k, for k = 0 to 7. The report word that S7 forms is written into the
+report buffer at the end of t+7, and an empty buffer takes it straight into
+its output register.
 
 =====  ==============================================================
 Stage  Work
@@ -58,12 +60,12 @@ S3     magnitude: absolute values, larger and smaller
 S4     magnitude: larger + smaller/4, saturation
 S5     six history reads, metric sum, history write
 S6     threshold compare, noise average update
-S7     lock tracker, report selection and report word
-S8     report buffer output register, ``m_axis_tvalid``
+S7     lock tracker, report selection, report word into the buffer
 =====  ==============================================================
 
-A UW's last sample is accepted in cycle t and its report is valid from cycle
-t+8, against the bound of 11. The three cycles in hand are the budget for any
+A UW's last sample is accepted in cycle t and its report is on
+``m_axis_tdata`` with ``m_axis_tvalid`` high from cycle t+8, against the bound
+of 11. The three cycles in hand are the budget for any
 stage added to close timing.
 
 Each stage's registers are clocked through a clock gate enabled by the
@@ -172,7 +174,7 @@ Rows        Content                                               SRAMs
 200 + c     configuration                                         5, 6
 ==========  ====================================================  =========
 
-These are 200 of 256 rows. Bit fields of each row, counted from bit 0 of the
+These are rows 0 to 239 of 256. Bit fields of each row, counted from bit 0 of the
 first SRAM used:
 
 ====================  ===========  ==========================================
