@@ -1,8 +1,9 @@
+// SRAM macro with the capture register beside its pins
 module hsync_sram (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        enable,
+  input  logic        read,
   input  logic        write,
   input  logic [7:0]  address,
   input  logic [63:0] write_data,
@@ -11,19 +12,18 @@ module hsync_sram (
 );
 
   logic        memory_enable;
-  logic        read_enable;
   logic [63:0] dout;
   logic        capture_clk;
 
   // no access while scan shifts through the registers that drive the pins
-  assign memory_enable = enable & ~scan_en;
-  assign read_enable   = enable & ~write;
+  assign memory_enable = (read | write) & ~scan_en;
 
+  // A read together with a write returns the written word, which BIST uses.
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (memory_enable),
     .A_WEN       (write),
-    .A_REN       (read_enable),
+    .A_REN       (read),
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
