@@ -69,9 +69,20 @@ of 11. The three cycles in hand are the budget for any
 stage added to close timing.
 
 Each stage's registers are clocked through a clock gate enabled by the
-engine's advance signal, which is low during a hold. Pipeline valid bits and
-the sample index travel with each beat, so the carrier's count register may
-change while the last beats of a turn are still in the pipeline.
+engine's advance signal, which is low during a hold. Valid bits travel with
+each beat. The sample index is formed at S6 as {count[31:6], beat, 0} from
+the working count and a 5-bit beat counter cleared at the change-over. The
+count, carrier, frame length, factor and warm-up registers change at the end
+of t+7, after the last beat has left S7, so a stage added to close timing
+must move that change with it.
+
+The input register S0 has a second entry. TREADY and the hold are both
+registered, so TREADY cannot see a hold a cycle ahead, and the second entry
+takes the one beat that TREADY still lets in during the first held cycle.
+TREADY's register also takes ``s_axis_tlast`` and ``bist_en`` from the ports
+through two gates each. Without the TLAST term the first beat of the next
+packet would be taken after an early TLAST and parked, and its report would
+come 20 cycles after acceptance.
 
 Lanes and correlators
 ~~~~~~~~~~~~~~~~~~~~~
@@ -151,8 +162,8 @@ S7 applies the tracker rules of doc/interface.rst to the beat's two samples
 in order, then selects at most one report: the detected sample with the
 larger metric, the first on a tie. Each beat in which neither sample is
 detected gives no report. A beat that ends a turn with a length error also
-carries the turn's error report, which S7 writes one cycle after the beat's
-own report.
+gives the turn's error report, which the swap engine writes at t+10, after
+the beat's own report has left S7.
 
 The report buffer has eight entries, the output register included. Reports
 from S7 and from the swap engine (readback and error reports) share its write
@@ -247,8 +258,8 @@ loaded with B's factor times B's older average in t+9. B's first beat can be
 accepted at t+11, so its S5 reads a complete history at t+16. A turn then
 takes 42 cycles, 32 beats and 10 idle, against the bound of 48.
 
-The engine must know B by the end of t+3, from the TUSER of B's first beat
-waiting at the input. If B's first beat arrives later, A's write-back goes
+The engine must know B by the end of t+3: it decides B in t+3 from the TUSER
+of B's first beat, which must be waiting on the port in t+2. If B's first beat arrives later, A's write-back goes
 ahead alone and B's load starts once it is done, at t+15 or later. The load
 of B always follows the same pattern from its start s: s (5, 6), s+1 (all),
 s+3, s+5, s+7, s+9 (all), first beat at s+7 or later. Only s = t+4 and
@@ -275,7 +286,9 @@ that will be dropped (carrier out of range or not configured) start only when
 the engine is idle, after the previous turn's t+14 access. A configuration
 packet is accepted in four cycles and writes its row in one access to SRAMs
 5 and 6. A readback request reads row 160 + c (SRAMs 0 to 6) and row 200 + c
-(SRAMs 5 and 6) and writes its four report words. An error report goes to the
+(SRAMs 5 and 6), then row 160 + c (SRAMs 4 and 5, which hold the count,
+averages and lock state), and writes its four report words over four
+cycles. An error report goes to the
 report buffer when its packet ends. The engine writes a report only when at
 least two entries are free.
 
@@ -293,11 +306,17 @@ one report a beat and ``m_axis_tready`` high, the hold never fires.
 BIST
 ----
 
-The BIST bus reaches all seven SRAMs through the swap engine's SRAM
-interface. The bus inputs are registered at the block edge, drive the SRAM
-pins from the engine's address and data registers in the next cycle, and the
-picked SRAM's capture register returns through a registered multiplexer, so
-a read strobe in cycle c gives ``bist_rdata`` from cycle c+4. The macros' own
+The BIST bus reaches all seven SRAMs through a multiplexer at the SRAM pins,
+between the swap engine's registers and the BIST bus registers. The bus
+inputs are registered at the block edge and drive the SRAM pins in the next
+cycle, and the picked SRAM's capture register returns through a registered
+multiplexer, so a read strobe in cycle c gives ``bist_rdata`` from cycle
+c+4. The pins follow ``bist_ready`` one cycle late, so a strobe in the
+grant's last cycle still completes. BIST accesses, the grant and the flag
+clear ignore the hold. If ``bist_en`` rises after the engine has decided a
+packet but before its first beat is taken, the packet is called off and
+decided again after BIST; a load already under way runs to its end and the
+context flag is put back as it was. The macros' own
 BIST pins are tied off (A_BIST_EN low), and A_DLY is tied high. The engine
 grants the bus (``bist_ready``) only when no packet is in flight, and clears
 every carrier's flags as it does.
