@@ -1,0 +1,18 @@
+# Commands of the tools behind the Makefile
+
+THREADS := 8
+
+# synthesis: tools/synth.tcl OUT_DIR SDC RTL_FILES..
+SYNTHESIS = gatesyn tools/synth.tcl
+
+# layout stages: one Tcl script each, in OpenROAD's commands
+LAYOUT = laypnr -exit
+
+# Messages that a constraint matched nothing, in synthesis and layout logs
+NO_MATCH_PATTERN = \[SDC-002\].*(nothing is named|names nothing)|STA-0(349|363|364|365|366|367|471)
+
+# equivalence of the placed netlist with the RTL: tools/equivalence.sh WORK_DIR NETLIST STAGES RTL_FILES..
+EQUIVALENCE = tools/equivalence.sh
+
+# sign-off before routing
+SIGNOFF_EARLY = signoff run -j $(THREADS)
