@@ -1,0 +1,137 @@
+# HSYNC build
+
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+SYNTH := build/synth
+FLOW := build/flow
+KIT := $(FLOW)/kit
+SDC := constraints/hsync.sdc
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(KIT)/$(SRAM)_$(corner).lib)
+PICTURE_FILE := doc/images/hsync_placed.png
+
+.PHONY: all synth floorplan scan pdn global stitch place picture congestion check-floorplan \
+	check-floorplan-bad ci-flow ci-checks equivalence early clean FORCE
+
+all: place picture check-floorplan
+
+# A stage's sum holds the hash of its scripts and of the stage before, and is rewritten only when
+# that changes, so stages rerun on new contents and never on new dates alone.
+content_sum = @mkdir -p $(@D); cat $(1) | sha256sum > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# run_stage SCRIPT LOG: one layout stage, stopped by a constraint that matches nothing
+run_stage = $(LAYOUT) flow/$(1).tcl > $(FLOW)/$(2).log 2>&1 || { tail -n 30 $(FLOW)/$(2).log; exit 1; }; \
+	if grep -E '$(NO_MATCH_PATTERN)' $(FLOW)/$(2).log; then echo "$(2): a constraint matches nothing"; exit 1; fi
+
+# synthesis
+$(SYNTH)/inputs.sum: FORCE
+	$(call content_sum,design.json $(RTL_FILES) $(SDC) tools/synth.tcl tools/synth_summary.py)
+
+$(SYNTH)/hsync.v: $(SYNTH)/inputs.sum
+	rm -rf $(SYNTH)/stages
+	$(SYNTHESIS) $(SYNTH) $(SDC) $(RTL_FILES) > $(SYNTH)/synth.log 2>&1 || { tail -n 30 $(SYNTH)/synth.log; exit 1; }
+	if grep -E '$(NO_MATCH_PATTERN)' $(SYNTH)/synth.log; then echo "synthesis: a constraint matches nothing"; exit 1; fi
+	python3 tools/synth_summary.py $(SYNTH)/cells.rpt $(SYNTH)/results.rpt > $(SYNTH)/summary.rpt
+	cat $(SYNTH)/summary.rpt
+
+synth: $(SYNTH)/hsync.v
+
+# run-time copies of the SRAM views, with the A_DOUT capacitance limit in pF
+$(KIT)/%.lib: $(PLATFORM)/lib/%.lib
+	@mkdir -p $(@D)
+	sed -e 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
+	grep -q 'max_capacitance  : "0.064"' $@
+
+# layout stages
+$(FLOW)/floorplan.sum: $(SYNTH)/inputs.sum FORCE
+	$(call content_sum,$< flow/settings.tcl flow/floorplan.tcl)
+$(FLOW)/scan.sum: $(FLOW)/floorplan.sum FORCE
+	$(call content_sum,$< flow/scan_insert.tcl)
+$(FLOW)/pdn.sum: $(FLOW)/scan.sum FORCE
+	$(call content_sum,$< flow/pdn.tcl)
+$(FLOW)/global.sum: $(FLOW)/pdn.sum FORCE
+	$(call content_sum,$< flow/place.tcl)
+$(FLOW)/stitch.sum: $(FLOW)/global.sum FORCE
+	$(call content_sum,$< flow/scan_stitch.tcl)
+$(FLOW)/placed.sum: $(FLOW)/stitch.sum FORCE
+	$(call content_sum,$< flow/detail_place.tcl flow/report_timing.tcl flow/timing_paths.tcl)
+
+$(FLOW)/1_floorplan.odb: $(FLOW)/floorplan.sum | $(SYNTH)/hsync.v $(SRAM_LIBS)
+	$(call run_stage,floorplan,1_floorplan)
+	cat $(FLOW)/floorplan.rpt
+$(FLOW)/2_scan.odb: $(FLOW)/scan.sum | $(FLOW)/1_floorplan.odb
+	$(call run_stage,scan_insert,2_scan)
+$(FLOW)/3_pdn.odb: $(FLOW)/pdn.sum | $(FLOW)/2_scan.odb
+	$(call run_stage,pdn,3_pdn)
+$(FLOW)/4_global.odb: $(FLOW)/global.sum | $(FLOW)/3_pdn.odb
+	$(call run_stage,place,4_global)
+$(FLOW)/5_stitch.odb: $(FLOW)/stitch.sum | $(FLOW)/4_global.odb
+	$(call run_stage,scan_stitch,5_stitch)
+	cat $(FLOW)/scan_chains.rpt
+$(FLOW)/6_placed.odb: $(FLOW)/placed.sum | $(FLOW)/5_stitch.odb
+	$(call run_stage,detail_place,6_placed)
+	sed -n '1,12p' $(FLOW)/placed_timing.rpt
+
+floorplan: $(FLOW)/1_floorplan.odb
+scan: $(FLOW)/2_scan.odb
+pdn: $(FLOW)/3_pdn.odb
+global: $(FLOW)/4_global.odb
+stitch: $(FLOW)/5_stitch.odb
+place: $(FLOW)/6_placed.odb
+
+# congestion estimate by a trial global route, not saved
+$(FLOW)/congestion.log: $(FLOW)/placed.sum flow/congestion.tcl | $(FLOW)/6_placed.odb
+	$(call run_stage,congestion,congestion)
+	grep -E 'overflow|Overflow|GRT-' $(FLOW)/congestion.log | tail -n 20
+
+congestion: $(FLOW)/congestion.log
+
+# picture for the README, cut to 16 colours to keep it small
+$(PICTURE_FILE): $(FLOW)/placed.sum flow/picture.tcl | $(FLOW)/6_placed.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1 \
+		|| { tail -n 20 $(FLOW)/picture.log; exit 1; }
+	mkdir -p $(@D)
+	convert $(FLOW)/placed_picture.png -colors 16 $@
+
+picture: $(PICTURE_FILE)
+
+# floorplan and scan targets
+check-floorplan: $(FLOW)/6_placed.odb
+	python3 scripts/check_floorplan.py --def $(FLOW)/placed.def --start-def $(FLOW)/2_scan.def
+
+# The check must fail on a placement with SRAM 3 turned to R180 and a sample pin moved east.
+check-floorplan-bad: $(FLOW)/6_placed.odb
+	mkdir -p $(FLOW)/bad
+	python3 scripts/check_floorplan.py --def $(FLOW)/placed.def --start-def $(FLOW)/2_scan.def \
+		--spoil $(FLOW)/bad/placed.def
+	if python3 scripts/check_floorplan.py --def $(FLOW)/bad/placed.def --start-def $(FLOW)/2_scan.def \
+		> $(FLOW)/bad/check.log 2>&1; then cat $(FLOW)/bad/check.log; echo "check_floorplan passed a bad placement"; exit 1; fi
+	grep -q 'FAIL orientation' $(FLOW)/bad/check.log
+	grep -q 'FAIL pin side' $(FLOW)/bad/check.log
+	echo "check_floorplan failed the bad placement, as it must:"; grep FAIL $(FLOW)/bad/check.log
+
+# CI: the flow through placement, its checks, equivalence with the RTL and sign-off before routing
+ci-checks: $(FLOW)/6_placed.odb
+	$(call run_stage,ci_checks,ci_checks)
+	cat $(FLOW)/ci_checks.rpt
+
+equivalence: $(FLOW)/6_placed.odb
+	$(EQUIVALENCE) $(shell readlink -f build)/flow/equivalence $(FLOW)/placed_func.v $(SYNTH)/stages $(RTL_FILES)
+
+early: $(FLOW)/6_placed.odb
+	$(SIGNOFF_EARLY) signoff/hsync.toml --early $(FLOW)/placed.def --out $(FLOW)/early
+
+ci-flow: ci-checks check-floorplan check-floorplan-bad equivalence early
+
+clean:
+	rm -rf $(SYNTH) $(FLOW)
+
+FORCE:

@@ -1,0 +1,140 @@
+# Layout settings for hsync, by stage
+
+# paths
+set flow_dir [file dirname [file normalize [info script]]]
+set root_dir [file dirname $flow_dir]
+set build_dir $root_dir/build/flow
+if {[info exists ::env(FLOW_BUILD)]} {
+    set build_dir [file normalize $::env(FLOW_BUILD)]
+}
+set synth_netlist $root_dir/build/synth/hsync.v
+if {[info exists ::env(SYNTH_NETLIST)]} {
+    set synth_netlist [file normalize $::env(SYNTH_NETLIST)]
+}
+set sdc_file $root_dir/constraints/hsync.sdc
+if {[info exists ::env(FLOW_SDC)]} {
+    set sdc_file [file normalize $::env(FLOW_SDC)]
+}
+set top hsync
+
+# kit
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set sram_lef $platform/lef/$sram_master.lef
+set site CoreSite
+
+# Corners: cells, then the SRAM, whose fast view is characterized at -55 C. The SRAM views are
+# run-time copies in the build folder with the A_DOUT capacitance limit in pF (the kit's is
+# written in farads), so that repair does not chase a limit that no wire meets.
+set sram_lib_dir $build_dir/kit
+set corner_libs [dict create \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $sram_lib_dir/${sram_master}_slow_1p08V_125C.lib] \
+    typ  [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+               $sram_lib_dir/${sram_master}_typ_1p20V_25C.lib] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+               $sram_lib_dir/${sram_master}_fast_1p32V_m55C.lib]]
+set place_corners {slow fast}
+
+set dont_use_cells {
+    sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*
+    sg13g2_sdfbbp_1 sg13g2_antennanp
+}
+
+set thread_count 8
+
+# floorplan
+set target_utilization 0.56
+set aspect_ratio 1.5
+set core_margin_x 10.08
+set core_margin_y 11.34
+set channel_north 80.0
+set channel_south 80.0
+set macro_halo 5.0
+# The floorplan stops on a core whose street or main band would be narrower than these.
+set street_min 100.0
+set band_min 150.0
+
+# pins
+set pin_hor_layers {Metal3}
+set pin_ver_layers {Metal2 Metal4}
+# Pins keep clear of the SRAM corners, where the macros block Metal1 to Metal4 and the routes
+# from a crowded edge have nowhere to go (at 10 um the west pins next to SRAM 2 overflowed most).
+set pin_edge_clearance 30.0
+
+# power grid
+set rail_width 0.44
+# Metal5 straps lie midway between two rails, clear of the via stacks from the rails up to
+# TopMetal1 (at 1.6 um the stacks of one net no longer fit beside them). VDD and VSS alternate
+# every four rows.
+set strap_m5_width 1.2
+set strap_m5_pitch 30.24
+set strap_m5_spacing [expr {30.24 / 2 - 1.2}]
+set strap_m5_offset [expr {3.78 / 2 - 1.2 / 2}]
+set sram_m5_width 2.0
+set sram_m5_pitch 20.0
+set strap_tm1_width 4.0
+set strap_tm1_pitch 60.0
+set strap_tm1_offset 15.0
+
+# scan
+set scan_chains 8
+# a chain runs up and down columns about this wide (um)
+set scan_column_width 30.0
+set scan_swap {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+# first stages of synchronizers, which no chain may end on
+set synchronizer_first_stages {*u_reset_sync.stage1*}
+
+# placement
+set place_density 0.60
+set signal_layers Metal2-Metal5
+
+# The SRAM clock pins will run ahead of the registers by this much once the tree is built. Until
+# then the flow sets it as a pin latency of its own; the sign-off constraints do not carry it.
+set sram_clock_advance 0.8
+
+# views and checkpoints
+proc read_views {} {
+    global tech_lef cell_lef sram_lef corner_libs place_corners thread_count
+    set_thread_count $thread_count
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $sram_lef
+    define_corners {*}$place_corners
+    foreach corner $place_corners {
+        foreach lib [dict get $corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc read_constraints {} {
+    global sdc_file platform dont_use_cells
+    read_sdc $sdc_file
+    source $platform/setRC.tcl
+    set_dont_use $dont_use_cells
+}
+
+proc load_checkpoint {name} {
+    global build_dir
+    read_views
+    read_db $build_dir/$name.odb
+    read_constraints
+}
+
+proc save_checkpoint {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+}
+
+proc set_sram_clock_advance {} {
+    global sram_clock_advance
+    set_clock_latency [expr {-$sram_clock_advance}] [get_pins */A_CLK]
+}
