@@ -18,7 +18,7 @@ SRAM_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(KI
 PICTURE_FILE := doc/images/hsync_placed.png
 
 .PHONY: all synth floorplan scan pdn global stitch place picture congestion check-floorplan \
-	check-floorplan-bad ci-flow ci-checks equivalence early clean FORCE
+	check-floorplan-bad ci-flow ci-checks equivalence early clean FORCE ci ci-signoff ci-model
 
 all: place picture check-floorplan
 
@@ -130,6 +130,25 @@ early: $(FLOW)/6_placed.odb
 	$(SIGNOFF_EARLY) signoff/hsync.toml --early $(FLOW)/placed.def --out $(FLOW)/early
 
 ci-flow: ci-checks check-floorplan check-floorplan-bad equivalence early
+
+# landing checks: sign-off on the sources, the model's own tests, and the flow through placement
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
+CI_STEPS := ci-signoff ci-model ci-checks check-floorplan check-floorplan-bad equivalence early
+
+ci-signoff:
+	signoff run -j $(THREADS) signoff/hsync.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+ci:
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(SYNTH) $(FLOW)
