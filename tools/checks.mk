@@ -1,0 +1,131 @@
+# Own checks of hsync beside sign-off: scan shift, unknowns after reset, floorplan targets
+# Each *-bad target runs its check on a broken input and passes only if the check fails there.
+
+CHECKS := build/checks
+CHECKS_FLOW := build/flow
+CHECKS_THREADS := 4
+
+# Layout the checks read: placed now, final once the back end has run (CHECKS_STAGE=final).
+CHECKS_STAGE ?= placed
+SCAN_NETLIST ?= $(CHECKS_FLOW)/$(CHECKS_STAGE).v
+SCAN_REPORT ?= $(CHECKS_FLOW)/scan_chains.rpt
+TARGETS_DB ?= $(if $(filter final,$(CHECKS_STAGE)),$(CHECKS_FLOW)/final.odb,$(CHECKS_FLOW)/6_placed.odb)
+TARGETS_SPEF ?= $(if $(filter final,$(CHECKS_STAGE)),$(CHECKS_FLOW)/final.spef,)
+TARGETS_START_DEF ?= $(CHECKS_FLOW)/2_scan.def
+TARGETS_FLOORPLAN ?= $(CHECKS_FLOW)/floorplan.rpt
+
+CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECKS_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+CHECKS_CELLS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CHECKS_SRAM := $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+CHECKS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Poppy in four states, the kit's cells without timing, the SRAM by its behavioural model
+CHECKS_SIM = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) -nospecify -DFUNCTIONAL
+
+# need FILES..: stop on a missing input instead of building it here
+checks_need = @for file in $(1); do [ -f "$$file" ] || { echo "missing $$file"; exit 1; }; done
+
+.PHONY: checks checks-bad scan-check scan-check-bad xcheck xcheck-bad targets targets-bad
+
+checks: scan-check xcheck targets
+checks-bad: scan-check-bad xcheck-bad targets-bad
+
+# scan shift
+scan_shift = $(CHECKS_SIM) --top hsync_scan_tb $(CHECKS_CELLS) $(CHECKS_SRAM) $(1) \
+	tb/hsync_scan_tb.sv -f $(2)
+
+scan-check:
+	$(call checks_need,$(SCAN_NETLIST) $(SCAN_REPORT) $(CHECKS_CELLS) $(CHECKS_SRAM))
+	mkdir -p $(CHECKS)/scan
+	python3 scripts/scan_chains.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
+		--plusargs $(CHECKS)/scan/lengths.f > $(CHECKS)/scan/chains.log \
+		|| { cat $(CHECKS)/scan/chains.log; exit 1; }
+	cat $(CHECKS)/scan/chains.log
+	$(call scan_shift,$(SCAN_NETLIST),$(CHECKS)/scan/lengths.f) > $(CHECKS)/scan/shift.log 2>&1 \
+		|| { grep -E '^(chain|ERROR|FATAL|SCAN)' $(CHECKS)/scan/shift.log | head -n 30; exit 1; }
+	grep -E '^(chain|SCAN)' $(CHECKS)/scan/shift.log
+	grep -q '^SCAN PASS' $(CHECKS)/scan/shift.log
+
+# Broken netlists: chain 2 with the scan input of its flop 300 left open, and chain 5 with the
+# scan inputs of its flops 200 and 500 exchanged, which cuts 300 flops out into a loop.
+scan-check-bad:
+	$(call checks_need,$(SCAN_NETLIST) $(SCAN_REPORT) $(CHECKS_CELLS) $(CHECKS_SRAM))
+	mkdir -p $(CHECKS)/scan-bad
+	python3 scripts/scan_chains.py --lengths-only --report $(SCAN_REPORT) --plusargs $(CHECKS)/scan-bad/lengths.f
+	python3 scripts/scan_spoil.py --netlist $(SCAN_NETLIST) --out $(CHECKS)/scan-bad/cut.v --chain 2 --cut 300
+	python3 scripts/scan_spoil.py --netlist $(SCAN_NETLIST) --out $(CHECKS)/scan-bad/swap.v --chain 5 --swap 200 500
+	for bad in cut swap; do \
+		if $(call scan_shift,$(CHECKS)/scan-bad/$$bad.v,$(CHECKS)/scan-bad/lengths.f) \
+				> $(CHECKS)/scan-bad/$$bad.log 2>&1; then \
+			echo "scan shift passed the $$bad netlist"; exit 1; fi; \
+		grep -q 'SCAN FAIL: [0-9]* mismatches' $(CHECKS)/scan-bad/$$bad.log \
+			|| { tail -n 20 $(CHECKS)/scan-bad/$$bad.log; echo "$$bad: the run ended without a verdict"; exit 1; }; \
+		if python3 scripts/scan_chains.py --netlist $(CHECKS)/scan-bad/$$bad.v --report $(SCAN_REPORT) \
+				--plusargs $(CHECKS)/scan-bad/$$bad.f > $(CHECKS)/scan-bad/$$bad.chains.log; then \
+			echo "the chain comparison passed the $$bad netlist"; exit 1; fi; \
+		echo "$$bad netlist failed, as it must:"; \
+		grep -E 'mismatches|SCAN FAIL' $(CHECKS)/scan-bad/$$bad.log | grep -v ' 0 mismatches'; \
+		grep FAIL $(CHECKS)/scan-bad/$$bad.chains.log; \
+	done
+
+# unknowns after reset, on the RTL
+xcheck_run = $(CHECKS_SIM) --top hsync_xcheck_tb $(CHECKS_CELLS) $(CHECKS_SRAM) $(1) tb/hsync_xcheck_tb.sv
+
+xcheck:
+	$(call checks_need,$(CHECKS_RTL) $(CHECKS_CELLS) $(CHECKS_SRAM))
+	mkdir -p $(CHECKS)/xcheck
+	$(call xcheck_run,$(CHECKS_RTL)) > $(CHECKS)/xcheck/xcheck.log 2>&1 \
+		|| { grep -E 'ERROR|FATAL|XCHECK' $(CHECKS)/xcheck/xcheck.log | head -n 30; exit 1; }
+	grep XCHECK $(CHECKS)/xcheck/xcheck.log
+	grep -q '^XCHECK PASS' $(CHECKS)/xcheck/xcheck.log
+
+# A copy of the RTL whose report buffer count has no reset must show unknown control outputs.
+XCHECK_FAULT := tests/faults/report_stored_reset.patch
+
+xcheck-bad:
+	$(call checks_need,$(CHECKS_RTL) $(XCHECK_FAULT))
+	rm -rf $(CHECKS)/xcheck-bad
+	mkdir -p $(CHECKS)/xcheck-bad
+	cp -r rtl $(CHECKS)/xcheck-bad/
+	patch -p1 -d $(CHECKS)/xcheck-bad < $(XCHECK_FAULT)
+	if $(call xcheck_run,$(addprefix $(CHECKS)/xcheck-bad/,$(CHECKS_RTL))) > $(CHECKS)/xcheck-bad/xcheck.log 2>&1; then \
+		echo "xcheck passed the RTL without the reset"; exit 1; fi
+	grep -qE 'cycle [0-9]+: (s_axis_tready|m_axis_tvalid|bist_ready|scan_out|m_axis_tdata) is' \
+		$(CHECKS)/xcheck-bad/xcheck.log || { tail -n 20 $(CHECKS)/xcheck-bad/xcheck.log; \
+		echo "xcheck-bad: the run failed without an unknown output"; exit 1; }
+	echo "xcheck failed the RTL without the reset, as it must:"
+	grep -E 'ERROR|FATAL' $(CHECKS)/xcheck-bad/xcheck.log | head -n 4
+
+# floorplan targets and history-file figures
+targets_figures = TARGETS_DB=$(1) TARGETS_SPEF=$(TARGETS_SPEF) TARGETS_OUT=$(2) \
+	laypnr -exit scripts/targets.tcl > $(2:.txt=.log) 2>&1 || { tail -n 20 $(2:.txt=.log); exit 1; }
+targets_report = python3 scripts/targets.py --figures $(1) --start-def $(TARGETS_START_DEF) \
+	--floorplan $(2) --netlist $(SCAN_NETLIST) --lef $(CHECKS_LEF)/sg13g2_stdcell.lef \
+	--lef $(CHECKS_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --out $(3)
+
+targets:
+	$(call checks_need,$(TARGETS_DB) $(TARGETS_SPEF) $(TARGETS_START_DEF) $(TARGETS_FLOORPLAN) $(SCAN_NETLIST))
+	mkdir -p $(CHECKS)/targets
+	$(call targets_figures,$(TARGETS_DB),$(CHECKS)/targets/figures.txt)
+	$(call targets_report,$(CHECKS)/targets/figures.txt,$(TARGETS_FLOORPLAN),$(CHECKS)/targets.rpt)
+
+# A database with a square die, and a floorplan report that states 0.600.
+targets-bad:
+	$(call checks_need,$(TARGETS_DB) $(TARGETS_SPEF) $(TARGETS_START_DEF) $(TARGETS_FLOORPLAN) $(SCAN_NETLIST))
+	mkdir -p $(CHECKS)/targets-bad
+	SPOIL_DB=$(TARGETS_DB) SPOIL_OUT=$(CHECKS)/targets-bad/square.odb laypnr -exit scripts/targets_spoil.tcl \
+		> $(CHECKS)/targets-bad/spoil.log 2>&1 || { tail -n 20 $(CHECKS)/targets-bad/spoil.log; exit 1; }
+	$(call targets_figures,$(TARGETS_DB),$(CHECKS)/targets-bad/figures.txt)
+	$(call targets_figures,$(CHECKS)/targets-bad/square.odb,$(CHECKS)/targets-bad/square.txt)
+	sed -E 's/^(starting utilization +)[0-9.]+$$/\10.600/' $(TARGETS_FLOORPLAN) > $(CHECKS)/targets-bad/floorplan.rpt
+	grep -q '^starting utilization *0.600$$' $(CHECKS)/targets-bad/floorplan.rpt
+	if $(call targets_report,$(CHECKS)/targets-bad/square.txt,$(TARGETS_FLOORPLAN),$(CHECKS)/targets-bad/square.rpt) \
+		> /dev/null; then echo "targets passed a square die"; exit 1; fi
+	grep -q '^die width over height.*FAIL$$' $(CHECKS)/targets-bad/square.rpt
+	if $(call targets_report,$(CHECKS)/targets-bad/figures.txt,$(CHECKS)/targets-bad/floorplan.rpt,$(CHECKS)/targets-bad/report.rpt) \
+		> /dev/null; then echo "targets passed a utilization of 0.600"; exit 1; fi
+	grep -q '^starting utilization in the floorplan report.*FAIL$$' $(CHECKS)/targets-bad/report.rpt
+	echo "targets failed both, as it must:"
+	grep -h FAIL $(CHECKS)/targets-bad/square.rpt $(CHECKS)/targets-bad/report.rpt
