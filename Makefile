@@ -1,6 +1,7 @@
 # HSYNC build
 
 include tools/tools.mk
+include tools/checks.mk
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c

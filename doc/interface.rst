@@ -395,3 +395,5 @@ With ``test_mode`` high the reset synchronizer is bypassed and ``rst_n``
 reaches the registers directly. With ``scan_en`` high every register shifts
 along one of eight chains from ``scan_in[i]`` to ``scan_out[i]``, all clock
 gates are open, and the SRAMs are not enabled. Shift runs at up to 20 MHz.
+In functional operation each ``scan_out`` shows the last register of its
+chain and carries no meaning: it may be unknown after reset.
