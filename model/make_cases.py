@@ -423,11 +423,13 @@ def case_errors():
     case.comment("frame length below 64 with enable 1")
     expect_error(case.configure(1, Configuration(63, 0x100, 0, 1, 3)), 0x10, 4)
     expect_error(case.configure(2, Configuration(0, 0x100, 0, 1, 3)), 0x10, 4)
-    require(case.configure(30, Configuration(40, 0x100, 0, 0, 3)) == [], "errors: enable 0")
+    # a short configuration follows one with enable set, so the enable bit it never
+    # received is still set in the packet register
     bad_frame = Configuration(10, 0x100, 0, 1, 3)
     expect_error(case.raw(configuration_beats(1, bad_frame, tlast_beat=1)[:2]), 0x04, 2)
     expect_error(case.configure(2, bad_frame, tlast_beat=None), 0x14, 4)
     expect_error(case.configure(45, bad_frame), 0x11, 4)
+    require(case.configure(30, Configuration(40, 0x100, 0, 0, 3)) == [], "errors: enable 0")
     full_round()
 
     case.comment("unconfigured carriers")
