@@ -344,6 +344,80 @@ scan_en. Every flop is a scan flop in one of eight chains of about equal
 length, stitched by placement after global placement, with scan_in and
 scan_out on the south edge. The SRAMs are not enabled while scan_en is high.
 
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, wider than tall, sized at 56% starting
+utilization. Starting utilization is the standard-cell area of the
+scan-inserted netlist before the clock tree and repair, plus the macro area,
+over the core area. The macro area must be counted, or the core would be too
+narrow for two SRAMs side by side. The floorplan stage computes the outline
+from the netlist by this rule and writes its figures to
+``build/flow/floorplan.rpt``. For the netlist of commit 7fbed3d:
+
+==============================================  ==================
+Figure                                          Value
+==============================================  ==================
+cell area, flops counted as scan flops          629,753 um2
+seven SRAMs (784.48 x 118.78 um each)           652,264 um2
+core by the rule, (629,753 + 652,264) / 0.56    2,289,315 um2
+core, on the site and row grid                  1853.3 x 1236.1 um
+die, with 10 um margins                         1873.4 x 1258.7 um
+street between the two SRAMs of a row           284.0 um
+main band between the north and south rows      595.6 um
+channels CN and CS                              81.6 um
+==============================================  ==================
+
+All SRAMs stand in R0 or MX, because their Metal4 supply pins run vertically
+and the Metal5 straps must cross them. Their signal pins are all on one long
+edge, which faces the logic or a channel.
+
+=====  ======  ===================================  ===========================
+Row    SRAMs   Place                                Pins face
+=====  ======  ===================================  ===========================
+N1     0, 1    north core edge, R0                  south, into channel CN
+N2     2, 3    below CN, R0                         south, into the main band
+S2     4       above channel CS, west half, MX      north, into the main band
+S1     5, 6    south core edge, MX                  north: SRAM 5 into CS,
+                                                    SRAM 6 into the main band
+=====  ======  ===================================  ===========================
+
+SRAMs 0 and 1 reach the main band through CN and the north street. CS opens
+east into the main band. The main band holds the input logic and both lanes
+at the west, the history file and combiner in the centre below the north
+street, and the detector, lock tracker, report buffer and BIST registers to
+the east and south. The placer puts them there from the connectivity; no
+region is fenced. Each SRAM has a 5 um halo. Pins follow the data: the
+sample stream on the west edge between S2 and N2, the reports on the east
+edge, clk and rst_n at the north street, and the BIST bus and scan ports (161
+pins) in the south gap between SRAMs 5 and 6, each at least 30 um from a
+corner so that its routes can leave the edge.
+
+The power grid has Metal1 followpin rails (0.44 um), horizontal Metal5
+straps over the rows (1.2 um, a pair every 30.24 um), a Metal5 grid of 2 um
+straps every 20 um across each SRAM's VDD!, VDDARRAY! and VSS! pins on
+Metal4, and vertical TopMetal1 straps (4 um every 60 um), which are the
+block's VDD and VSS pins. TopMetal2 is left to the chip. Signals route on
+Metal1 to Metal5.
+
+Sizes
+-----
+
+==============================  ===============  ================================
+Item                            Plan             First synthesis, commit 7fbed3d
+==============================  ===============  ================================
+standard cells                  about 31,000     33,804 (31,978 without buffers)
+flops                           about 5,400      5,775
+clock gates                     48 and more      75
+history file flops              1,728            1,728
+SRAM macro area                 652,000 um2      652,264 um2
+==============================  ===============  ================================
+
+The lanes take 7,853 cells each, the swap engine 6,200 and the history file
+6,100. Two lanes are fixed: a single lane would take 64 cycles for a turn's
+samples, 74 with the swap against the bound of 48, and its delay line would
+correlate over four symbols, so no one-lane variant is built.
+
 Units
 -----
 
