@@ -1,0 +1,85 @@
+# Back-end stages of hsync, from the placed database to GDS, and the full sign-off run
+# Include it at the end of the Makefile, after the paths and the stages that it builds on.
+
+PLATFORM_GDS = $(PLATFORM)/gds
+GDS_PYTHON = $(or $(PYTHON_EXE),python3)
+ROUTED_PICTURE := doc/images/hsync_routed.png
+SIGNOFF_OUT := build/signoff-full
+
+# The SRAM's layout holds placeholder cells without shapes.
+SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|$\
+	LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+.PHONY: cts grt route finish gds picture-routed signoff-full
+
+$(FLOW)/cts.sum: $(FLOW)/placed.sum FORCE
+	$(call content_sum,$< flow/settings_backend.tcl flow/cts.tcl)
+$(FLOW)/grt.sum: $(FLOW)/cts.sum FORCE
+	$(call content_sum,$< flow/global_route.tcl)
+$(FLOW)/route.sum: $(FLOW)/grt.sum FORCE
+	$(call content_sum,$< flow/detail_route.tcl)
+$(FLOW)/finish.sum: $(FLOW)/route.sum FORCE
+	$(call content_sum,$< flow/finish.tcl)
+$(FLOW)/gds.sum: $(FLOW)/finish.sum FORCE
+	$(call content_sum,$< scripts/gds_merge.py)
+$(FLOW)/picture_routed.sum: $(FLOW)/finish.sum FORCE
+	$(call content_sum,$< flow/picture_routed.tcl)
+
+$(FLOW)/7_cts.odb: $(FLOW)/cts.sum | $(FLOW)/6_placed.odb
+	$(call run_stage,cts,7_cts)
+	sed -n '1,20p' $(FLOW)/cts.rpt
+
+# The router's layer adjustments cut the capacity of the global route, and its overflow report
+# (GRT-9010) counts against the cut capacity and says whether the edges still have free tracks.
+# Detailed routing starts only where every overflowed edge has, unless GRT_ALLOW_CONGESTION=1.
+$(FLOW)/8_grt.odb: $(FLOW)/grt.sum | $(FLOW)/7_cts.odb
+	$(call run_stage,global_route,8_grt)
+	grep -q 'GRT-0018' $(FLOW)/8_grt.log || { echo "global route: no route in the log"; exit 1; }
+	awk '/Overflow of the first routes/ { line = "" } /GRT-9010/ { line = $$0 } END { \
+		adjusted = 0; real = 0; \
+		if (line != "") { split(line, word, " "); \
+			for (i = 1; i in word; i++) if (word[i] == "by") adjusted = word[i + 1]; \
+			if (line !~ /all have free tracks/) real = adjusted } \
+		printf "overflow_adjusted %d\noverflow_real %d\n", adjusted, real }' \
+		$(FLOW)/8_grt.log > $(FLOW)/grt_overflow.rpt
+	cat $(FLOW)/grt_overflow.rpt
+	sed -n '1,16p' $(FLOW)/grt.rpt
+	if ! grep -q 'overflow_real 0' $(FLOW)/grt_overflow.rpt \
+		&& [ "$(GRT_ALLOW_CONGESTION)" != 1 ]; then \
+		echo "global route: edges over their capacity, see $(FLOW)/grt_congestion.rpt"; exit 1; fi
+
+$(FLOW)/9_route.odb: $(FLOW)/route.sum | $(FLOW)/8_grt.odb
+	$(call run_stage,detail_route,9_route)
+	cat $(FLOW)/route.rpt
+
+$(FLOW)/final.odb: $(FLOW)/finish.sum | $(FLOW)/9_route.odb
+	$(call run_stage,finish,finish)
+	sed -n '1,16p' $(FLOW)/final.rpt
+
+$(FLOW)/final.gds: $(FLOW)/gds.sum | $(FLOW)/final.odb
+	$(GDS_PYTHON) scripts/gds_merge.py --def $(FLOW)/final.def \
+		--tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+		--lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+		--lef $(PLATFORM)/lef/$(SRAM).lef \
+		--gds $(PLATFORM_GDS)/sg13g2_stdcell.gds --gds $(PLATFORM_GDS)/$(SRAM).gds \
+		--allow-empty '$(SRAM_EMPTY_CELLS)' --top hsync --out $@ > $(FLOW)/gds.log 2>&1 \
+		|| { tail -n 20 $(FLOW)/gds.log; exit 1; }
+	cat $(FLOW)/gds.log
+
+$(ROUTED_PICTURE): $(FLOW)/picture_routed.sum | $(FLOW)/final.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit flow/picture_routed.tcl \
+		> $(FLOW)/picture_routed.log 2>&1 || { tail -n 20 $(FLOW)/picture_routed.log; exit 1; }
+
+cts: $(FLOW)/7_cts.odb
+grt: $(FLOW)/8_grt.odb
+route: $(FLOW)/9_route.odb
+finish: $(FLOW)/final.odb
+gds: $(FLOW)/final.gds
+picture-routed: $(ROUTED_PICTURE)
+
+# The whole sign-off of the routed layout; it empties its folder, so the log stands beside it.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+signoff-full: $(FLOW)/final.gds $(FLOW)/final.odb
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/hsync.toml --out $(SIGNOFF_OUT) \
+		> $(SIGNOFF_OUT).log 2>&1; \
+		status=$$?; tail -n 40 $(SIGNOFF_OUT).log; exit $$status
