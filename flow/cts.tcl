@@ -1,0 +1,154 @@
+# Clock tree and repair after it
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/settings_backend.tcl
+
+load_checkpoint 6_placed
+set_routing_layers -signal $signal_layers
+
+# Every port that switches gets a buffer of its own next to its pin, where synthesis left an
+# output on a register or logic, or the scan chains start on an input, and repairs keep every
+# port buffer from here on. The clock port is left to the tree.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set port_buffer_master [[ord::get_db] findMaster $port_buffer]
+set buffer_width [$port_buffer_master getWidth]
+set buffer_height [$port_buffer_master getHeight]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set direction [$bterm getIoType]
+    if {$direction ni {INPUT OUTPUT} || [$bterm getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in $clock_ports} continue
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    set drivers {}
+    set buffer_inputs 0
+    foreach iterm $iterms {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$master getName]
+        } elseif {[string match sg13g2_buf_* [$master getName]]} {
+            incr buffer_inputs
+        }
+    }
+    if {$direction eq "OUTPUT"} {
+        if {[llength $drivers] != 1 || [string match sg13g2_tie* [lindex $drivers 0]]} continue
+        if {[llength $iterms] == 1 && [string match sg13g2_buf_* [lindex $drivers 0]]} continue
+    } elseif {[llength $iterms] == 0 || [llength $iterms] == $buffer_inputs} {
+        continue
+    }
+
+    # The port keeps the net of its own name, and the cells move to a new net behind the
+    # buffer. An inner net by the port's name would be the port itself in a Verilog netlist.
+    set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$port_buffers"]
+    set inner_net [odb::dbNet_create $block "port_inner_$port_buffers"]
+    foreach iterm $iterms {
+        $iterm connect $inner_net
+    }
+    if {$direction eq "OUTPUT"} {
+        [$buffer findITerm A] connect $inner_net
+        [$buffer findITerm X] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner_net
+    }
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $buffer_width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $buffer_height)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+}
+set_opt_config -keep_port_buffers 1
+detailed_placement
+
+# The SRAM clock pins keep the negative latency that placement timed with, and the tree builds it
+# as skew: their branch comes out earlier than the registers' by that much.
+set_sram_clock_advance
+estimate_parasitics -placement
+
+# Leaves drive at most 8 pins, the libraries' fanout limit, and skew is bounded so that the
+# tree does not spend it on paths.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -max_skew $cts_max_skew -latency_as_skew
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM clock arrival against the registers
+set report [open $build_dir/cts.rpt w]
+puts $report "Clock tree of $top, arrivals midway between early and late (ns)"
+puts $report ""
+puts $report [format "%-6s %-10s %6s %8s %8s %8s" corner pins count min mean max]
+set advance_fault ""
+foreach corner {slow fast} {
+    lassign [clock_arrivals $corner] registers srams
+    lassign [spread $registers] register_min register_mean register_max
+    lassign [spread $srams] sram_min sram_mean sram_max
+    puts $report [format "%-6s %-10s %6d %8.3f %8.3f %8.3f" $corner registers \
+        [llength $registers] $register_min $register_mean $register_max]
+    puts $report [format "%-6s %-10s %6d %8.3f %8.3f %8.3f" $corner SRAMs \
+        [llength $srams] $sram_min $sram_mean $sram_max]
+    puts $report [format "%-6s %-10s %6s %8.3f %8.3f %8.3f" $corner advance "" \
+        [expr {$register_mean - $sram_max}] [expr {$register_mean - $sram_mean}] \
+        [expr {$register_mean - $sram_min}]]
+    if {$corner eq "slow" && ([llength $srams] != 7 \
+            || abs($register_mean - $sram_max - $sram_clock_advance) > $sram_advance_tolerance \
+            || abs($register_mean - $sram_min - $sram_clock_advance) > $sram_advance_tolerance)} {
+        set advance_fault "SRAM clock advance more than $sram_advance_tolerance ns off\
+            $sram_clock_advance ns"
+    }
+}
+puts $report ""
+close $report
+if {$advance_fault ne ""} {
+    error "cts: $advance_fault"
+}
+
+# Slew, load and fanout after the tree. The nets of scan_en and test_mode are under case analysis
+# and would keep all their loads without -case_ports.
+repair_design -case_ports
+
+# Hold into the SRAMs needs more margin than elsewhere. The larger uncertainty on their clock
+# pins lives in this session only.
+set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins */A_CLK]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+set figures [write_figures cts $build_dir/cts_figures.rpt]
+
+# report
+set report [open $build_dir/cts.rpt a]
+foreach {name value} $figures {
+    puts $report [format "%-30s %s" $name $value]
+}
+puts $report [format "%-30s %d" "port buffers added" $port_buffers]
+foreach pin {SCE RESET_B} {
+    lassign [pin_nets $pin] count largest
+    puts $report [format "%-30s %d nets, fanout at most %d" "nets into $pin" $count $largest]
+}
+close $report
+report_clock_skew -scenes slow >> $build_dir/cts.rpt
+report_clock_skew -hold -scenes fast >> $build_dir/cts.rpt
+report_checks -path_delay max -scene slow -format full_clock_expanded -fields {fanout cap slew} \
+    -digits 3 >> $build_dir/cts.rpt
+report_checks -path_delay min -scene fast -format full_clock_expanded -fields {fanout cap slew} \
+    -digits 3 >> $build_dir/cts.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/cts.rpt
+
+save_checkpoint 7_cts

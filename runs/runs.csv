@@ -1,0 +1,6 @@
+run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell area um2
+01_flow_trial,2026-12-25,c23c699,sign-off (layout timing decks),1.604,0.000,0.016,362,0,71315
+02_first_full,2026-12-25,d2ab5c7,final,0.983,0.000,0.006,1991,0,723604
+03_hold_margins,2026-12-25,d2ab5c7,final,0.837,0.000,0.034,1815,0,730434
+04_signoff_first,2026-12-25,015a228,sign-off (all checks),0.597,0.000,0.031,1815,0,730430
+05_signoff_pass,2026-12-25,96995af,sign-off (PASS),0.645,0.000,0.061,2676,0,730476
