@@ -9,7 +9,7 @@ set_thread_count 8
 
 # libraries, macros last
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 read_lef $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $platform/lef/$sram.lef
 
 # Scan flops are swapped in by the layout flow, so synthesis must leave them out. Delay cells
