@@ -10,12 +10,10 @@ SHELL := bash
 
 SYNTH := build/synth
 FLOW := build/flow
-KIT := $(FLOW)/kit
 SDC := constraints/hsync.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
-SRAM_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(KIT)/$(SRAM)_$(corner).lib)
 PICTURE_FILE := doc/images/hsync_placed.png
 
 .PHONY: all synth floorplan scan pdn global stitch place picture congestion check-floorplan \
@@ -45,12 +43,6 @@ $(SYNTH)/hsync.v: $(SYNTH)/inputs.sum
 
 synth: $(SYNTH)/hsync.v
 
-# run-time copies of the SRAM views, with the A_DOUT capacitance limit in pF
-$(KIT)/%.lib: $(PLATFORM)/lib/%.lib
-	@mkdir -p $(@D)
-	sed -e 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
-	grep -q 'max_capacitance  : "0.064"' $@
-
 # layout stages
 $(FLOW)/floorplan.sum: $(SYNTH)/inputs.sum FORCE
 	$(call content_sum,$< flow/settings.tcl flow/floorplan.tcl)
@@ -65,7 +57,7 @@ $(FLOW)/stitch.sum: $(FLOW)/global.sum FORCE
 $(FLOW)/placed.sum: $(FLOW)/stitch.sum FORCE
 	$(call content_sum,$< flow/detail_place.tcl flow/report_timing.tcl flow/timing_paths.tcl)
 
-$(FLOW)/1_floorplan.odb: $(FLOW)/floorplan.sum | $(SYNTH)/hsync.v $(SRAM_LIBS)
+$(FLOW)/1_floorplan.odb: $(FLOW)/floorplan.sum | $(SYNTH)/hsync.v
 	$(call run_stage,floorplan,1_floorplan)
 	cat $(FLOW)/floorplan.rpt
 $(FLOW)/2_scan.odb: $(FLOW)/scan.sum | $(FLOW)/1_floorplan.odb
@@ -155,3 +147,14 @@ clean:
 	rm -rf $(SYNTH) $(FLOW)
 
 FORCE:
+
+# the back end, from the placed database to GDS, and the full sign-off
+include tools/backend.mk
+
+# hand-off: every stage from a clean checkout to GDS, the full sign-off, and the project's own
+# checks on the final layout
+signoff:
+	$(MAKE) --no-print-directory signoff-full
+	$(MAKE) --no-print-directory checks CHECKS_STAGE=final
+
+.PHONY: signoff

@@ -35,11 +35,6 @@ if {![info exists ::hsync_views] || !$::hsync_views} {
 }
 set_load 0.020 [all_outputs]
 
-# SRAM read data
-# The SRAM's views limit A_DOUT to 6.4e-14 pF, which no wire meets. The limit meant is 64 fF, the
-# end of the views' load tables, and it is set here in its place.
-set_max_capacitance 0.064 [get_pins */A_DOUT*]
-
 # port budgets, from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -26,9 +26,8 @@ set sram_lef $platform/lef/$sram_master.lef
 set site CoreSite
 
 # Corners: cells, then the SRAM, whose fast view is characterized at -55 C. The SRAM views are
-# run-time copies in the build folder with the A_DOUT capacitance limit in pF (the kit's is
-# written in farads), so that repair does not chase a limit that no wire meets.
-set sram_lib_dir $build_dir/kit
+# the kit's own: the flow platform's copies write the A_DOUT capacitance limit in farads.
+set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set corner_libs [dict create \
     slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $sram_lib_dir/${sram_master}_slow_1p08V_125C.lib] \

@@ -1,7 +1,7 @@
 # Layout settings for hsync from the clock tree on, by stage
 
 # Six threads while other layout runs share the machine.
-set thread_count 6
+set thread_count 8
 
 # port buffers
 set port_buffer sg13g2_buf_4
