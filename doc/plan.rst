@@ -418,6 +418,26 @@ The lanes take 7,853 cells each, the swap engine 6,200 and the history file
 samples, 74 with the swap against the bound of 48, and its delay line would
 correlate over four symbols, so no one-lane variant is built.
 
+RTL freeze
+----------
+
+The RTL is frozen from commit 7fbed3d, the last change to rtl/. The full
+sign-off of its layout passed (run 06), with coverage at 99.5% of lines and
+99.0% of branches. A later RTL change needs a reason from a report, a review
+or a failing test, and is made as an ECO on the frozen layout.
+
+The outline that 56% starting utilization gives for the frozen netlist, by
+the rule of the Floorplan section:
+
+===========  ==================  ================
+Outline      Width x height      Area
+===========  ==================  ================
+die          1873.44 x 1258.74   2,358,174 um2
+core         1853.28 x 1236.06   2,290,765 um2
+===========  ==================  ================
+
+The starting utilization is (629,753 + 652,264) / 2,290,765 = 0.5596.
+
 Units
 -----
 
