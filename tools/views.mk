@@ -1,0 +1,62 @@
+# Hand-off views of hsync from the final layout, and their check
+# Include it after tools/backend.mk, whose stage sums it builds on.
+
+VIEWS := build/views
+VIEW_CORNERS := slow typ fast
+VIEW_FILES := $(VIEWS)/hsync.gds $(VIEWS)/hsync.lef $(VIEWS)/hsync.v $(VIEWS)/hsync_sim.v \
+	$(VIEWS)/hsync.spef $(VIEWS)/hsync.sdc $(VIEWS)/hsync_shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hsync_$(corner).lib)
+
+.PHONY: views views-check views-check-bad
+
+# view_session STEP MODE LOG: one laypnr session of flow/views.tcl, at four threads
+view_session = VIEWS_STEP=$(1) SIGNOFF_MODE=$(2) $(LAYOUT) flow/views.tcl > $(VIEWS)/$(3).log 2>&1 \
+	|| { tail -n 30 $(VIEWS)/$(3).log; exit 1; }; \
+	if grep -E '$(NO_MATCH_PATTERN)' $(VIEWS)/$(3).log; then echo "$(3): a constraint matches nothing"; exit 1; fi
+
+$(VIEWS)/views.sum: $(FLOW)/finish.sum FORCE
+	$(call content_sum,$< flow/views.tcl)
+
+$(VIEWS)/hsync.gds: $(FLOW)/gds.sum | $(FLOW)/final.gds
+	mkdir -p $(@D)
+	cp $(FLOW)/final.gds $@
+
+$(VIEWS)/hsync.spef: $(FLOW)/finish.sum | $(FLOW)/final.odb
+	mkdir -p $(@D)
+	cp $(FLOW)/final.spef $@
+
+$(VIEWS)/hsync.lef $(VIEWS)/hsync.v $(VIEWS)/hsync_sim.v &: $(VIEWS)/views.sum | $(FLOW)/final.odb
+	$(call view_session,abstract,func,abstract)
+
+# Each corner has a session of its own: with several loaded, every view gets the slow corner's
+# clock to output.
+$(VIEWS)/hsync_%.lib: $(VIEWS)/views.sum | $(FLOW)/final.odb
+	$(call view_session,$*,func,hsync_$*)
+	cat $(VIEWS)/hsync_$*.rpt
+
+$(VIEWS)/hsync.sdc: $(VIEWS)/views.sum | $(FLOW)/final.odb
+	$(call view_session,constraints,func,constraints_func)
+
+$(VIEWS)/hsync_shift.sdc: $(VIEWS)/views.sum | $(FLOW)/final.odb
+	$(call view_session,constraints,shift,constraints_shift)
+
+views: $(VIEW_FILES)
+
+views-check: $(VIEW_FILES)
+	python3 scripts/check_views.py --views $(VIEWS) --def $(FLOW)/final.def
+
+# Spoiled views: a LEF with m_axis_tready turned to an output, scan_out[7] gone and the width
+# grown by a site, a typical view without the arcs of s_axis_tvalid, and a fast view that
+# carries the slow delays.
+views-check-bad: $(VIEW_FILES)
+	rm -rf $(VIEWS)/bad
+	python3 scripts/check_views.py --views $(VIEWS) --def $(FLOW)/final.def --spoil $(VIEWS)/bad
+	if python3 scripts/check_views.py --views $(VIEWS)/bad --def $(FLOW)/final.def \
+		> $(VIEWS)/bad/check.log 2>&1; then cat $(VIEWS)/bad/check.log; \
+		echo "check_views passed the spoiled views"; exit 1; fi
+	grep -q '^FAIL lef pins: .*m_axis_tready (output in LEF, input in netlist), scan_out\[7\] (none in LEF' \
+		$(VIEWS)/bad/check.log
+	grep -q '^FAIL lef size' $(VIEWS)/bad/check.log
+	grep -q '^FAIL lib typ arcs: 1 ports lack an arc from clk: s_axis_tvalid' $(VIEWS)/bad/check.log
+	grep -q '^FAIL corners typ over fast' $(VIEWS)/bad/check.log
+	echo "check_views failed the spoiled views, as it must:"; grep FAIL $(VIEWS)/bad/check.log
