@@ -151,6 +151,9 @@ FORCE:
 # the back end, from the placed database to GDS, and the full sign-off
 include tools/backend.mk
 
+# hand-off views: LEF, Liberty by corner, netlists, SPEF, SDC and GDS in build/views
+include tools/views.mk
+
 # hand-off: every stage from a clean checkout to GDS, the full sign-off, and the project's own
 # checks on the final layout
 signoff:
