@@ -9,7 +9,8 @@ what a chip needs to place, supply, clock and time it.
 
 Unless a figure names another run, it comes from the layout built at commit cc60b90. Its DEF is
 byte for byte the one that sign-off passed in the run record *Run 05: input port buffers, and
-sign-off passes*, called run 05 below.
+sign-off passes*, called run 05 below. Run 06 rebuilt the same layout from a clean checkout and
+gave the same figures.
 
 Outline and pins
 ----------------
