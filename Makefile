@@ -154,10 +154,11 @@ include tools/backend.mk
 # hand-off views: LEF, Liberty by corner, netlists, SPEF, SDC and GDS in build/views
 include tools/views.mk
 
-# hand-off: every stage from a clean checkout to GDS, the full sign-off, and the project's own
-# checks on the final layout
+# hand-off: every stage from a clean checkout to GDS, the full sign-off, the project's own checks
+# on the final layout, and the hand-off views with their check
 signoff:
 	$(MAKE) --no-print-directory signoff-full
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=final
+	$(MAKE) --no-print-directory views-check
 
 .PHONY: signoff

@@ -79,8 +79,13 @@ missing and runs `make ci`:
 full `signoff run signoff/hsync.toml`, and runs the project's own checks:
 the scan shift simulation through all eight chains, the four-state
 simulation after reset, and the utilization, outline and history-file
-figures. Each of those checks has a `-bad` target that runs it on a broken
-input and expects it to fail.
+figures. It then writes the hand-off views (`make views`: LEF, Liberty for
+the slow, typical and fast corners, netlists, SPEF, SDC and GDS in
+`build/views/`) and checks them against the netlist and each other. Each of
+those checks has a `-bad` target that runs it on a broken input and expects
+it to fail. [doc/integration.rst](doc/integration.rst) gives what a chip
+needs to place, supply, clock and time the block, and the history file's
+area and read-path slack.
 
 The project needs these installed tools:
 
@@ -101,6 +106,7 @@ Build output goes to `build/`.
 | [doc/plan.rst](doc/plan.rst) | the specification: processing, pipeline, history file, context rows and swap schedule, hold, BIST, clocking, floorplan and sizes |
 | [doc/interface.rst](doc/interface.rst) | ports, packets, reports, exact detection rules, ordering, BIST and reset, as seen at the ports |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan, their fixes and the run that covers each |
+| [doc/integration.rst](doc/integration.rst) | outline, pins, supplies, clock, budgets, scan and hand-off views |
 | [runs/](runs/) | the table of layout runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | tool versions and which tool runs each step |
 
