@@ -29,8 +29,8 @@ checks_need = @for file in $(1); do [ -f "$$file" ] || { echo "missing $$file"; 
 
 .PHONY: checks checks-bad scan-check scan-check-bad xcheck xcheck-bad targets targets-bad
 
-checks: scan-check xcheck targets
-checks-bad: scan-check-bad xcheck-bad targets-bad
+checks: scan-check xcheck targets hold-check
+checks-bad: scan-check-bad xcheck-bad targets-bad hold-check-bad
 
 # scan shift
 scan_shift = $(CHECKS_SIM) --top hsync_scan_tb $(CHECKS_CELLS) $(CHECKS_SRAM) $(1) \
@@ -129,3 +129,48 @@ targets-bad:
 	grep -q '^starting utilization in the floorplan report.*FAIL$$' $(CHECKS)/targets-bad/report.rpt
 	echo "targets failed both, as it must:"
 	grep -h FAIL $(CHECKS)/targets-bad/square.rpt $(CHECKS)/targets-bad/report.rpt
+
+# ------------------------------------------------------------------------------------------------
+# Forced holds: a hold started at every offset of the swap schedule, on the RTL in Verilator and
+# in Poppy, with every report checked against the hold case
+
+HOLD := $(CHECKS)/hold
+HOLD_CASE := tests/cases/hold.stim tests/cases/hold.exp
+HOLD_FAULT := tests/faults/hold_sram_enable.patch
+
+# hold_build DIR RTL_FILES..
+hold_build = verilator --binary --timing -Wno-fatal -j $(CHECKS_THREADS) --timescale 1ns/1ps \
+	--top-module hsync_hold_tb -DFUNCTIONAL $(CHECKS_SRAM) tb/models/sg13g2_slgcp_1.v $(2) tb/hsync_hold_tb.sv \
+	--Mdir $(1) -o hsync_hold_tb > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
+hold_poppy = $(CHECKS_SIM) --top hsync_hold_tb $(CHECKS_CELLS) $(CHECKS_SRAM) $(1) tb/hsync_hold_tb.sv
+
+.PHONY: hold-check hold-check-bad
+
+hold-check:
+	$(call checks_need,$(CHECKS_RTL) $(CHECKS_CELLS) $(CHECKS_SRAM) $(HOLD_CASE))
+	mkdir -p $(HOLD)/verilator $(HOLD)/poppy
+	$(call hold_build,$(HOLD)/verilator,$(CHECKS_RTL))
+	$(HOLD)/verilator/hsync_hold_tb > $(HOLD)/verilator/run.log 2>&1 \
+		|| { grep -E 'HOLD|Error|Fatal' $(HOLD)/verilator/run.log | head -n 30; exit 1; }
+	sed -n '/^holds started/,/^HOLD/p' $(HOLD)/verilator/run.log
+	grep -q '^HOLD PASS' $(HOLD)/verilator/run.log
+	$(call hold_poppy,$(CHECKS_RTL)) > $(HOLD)/poppy/run.log 2>&1 \
+		|| { grep -E 'HOLD|ERROR|FATAL|error' $(HOLD)/poppy/run.log | head -n 30; exit 1; }
+	grep -E '^[0-9]+ holds|^HOLD' $(HOLD)/poppy/run.log
+	grep -q '^HOLD PASS' $(HOLD)/poppy/run.log
+
+# A copy of the RTL whose hold leaves the SRAM enables alone must give other reports. Its own
+# assertions are turned off, so that the report check alone has to find the fault.
+hold-check-bad:
+	$(call checks_need,$(CHECKS_RTL) $(CHECKS_SRAM) $(HOLD_CASE) $(HOLD_FAULT))
+	rm -rf $(HOLD)-bad
+	mkdir -p $(HOLD)-bad/verilator
+	cp -r rtl $(HOLD)-bad/
+	patch -p1 -d $(HOLD)-bad < $(HOLD_FAULT)
+	$(call hold_build,$(HOLD)-bad/verilator,$(addprefix $(HOLD)-bad/,$(CHECKS_RTL)))
+	if $(HOLD)-bad/verilator/hsync_hold_tb +verilator+noassert > $(HOLD)-bad/verilator/run.log 2>&1; then \
+		echo "hold-check passed the RTL whose hold leaves the SRAM enables alone"; exit 1; fi
+	grep -q '^HOLD FAIL: [0-9]* reports differ' $(HOLD)-bad/verilator/run.log || { tail -n 20 \
+		$(HOLD)-bad/verilator/run.log; echo "hold-check-bad: the run failed without a report mismatch"; exit 1; }
+	echo "hold-check failed the RTL whose hold leaves the SRAM enables alone, as it must:"
+	grep '^HOLD FAIL' $(HOLD)-bad/verilator/run.log
