@@ -62,13 +62,14 @@ C1    A strong burst detects a few samples before     serious   After a starting
       re-anchored the tracker early, the anchor                 becomes the anchor. The anchor metric and
       crept two samples a frame, and bursts that                refine count are kept in the lock state.
       came on time later fell outside the window.
-C2    A hold starting in the cycle after a read       serious   A hold also forces every SRAM enable low, so    test=stall (hold started in
-      left the SRAM clocking the next access, so                DOUT keeps the read in flight and the due       each cycle of the swap)
-      the held capture register later took the                  access is made after the hold.
+C2    A hold starting in the cycle after a read       serious   A hold also forces every SRAM enable low, so    test=stall, and make
+      left the SRAM clocking the next access, so                DOUT keeps the read in flight and the due       hold-check (a forced hold
+      the held capture register later took the                  access is made after the hold.                  at every offset t+1 to
+                                                                                                                t+15 of the swap)
       wrong row.
 C3    The same-carrier shortcut restored detector     serious   The shortcut is used only while the context     test=backtoback, test=errors
-      state that a clear had just removed, giving a             flag is set, and the flag is set at a turn's
-      false lock.                                               start, never at write-back. Configuration
+      state that a clear had just removed, giving a             flag is set, and the flag is set at a turn's    (a locked carrier's short
+      false lock.                                               start, never at write-back. Configuration       turn, then its next turn)
                                                                 packets wait for the write-back, so they never
                                                                 fall between overlapped turns.
 C4    A turn of one to three beats started its own    serious   A turn's write-back starts only after the       test=errors

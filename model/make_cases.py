@@ -452,6 +452,17 @@ def case_errors():
     for carrier in (3, 4, 5):
         require(case.model.context(carrier) is None, "errors: short turn did not clear")
 
+    case.comment("a short turn of a locked carrier directly followed by its next turn")
+    for _ in range(6):
+        full_round()
+    require(case.model.context(2).tracker.state == LOCKED, "errors: carrier 2 not locked")
+    case.turn(2, streams[2].take())
+    expect_error(case.turn(2, streams[2].take(10), tlast_beat=4), 0x04, 5)
+    case.turn(2, streams[2].take())
+    require(case.model.context(2).count == configurations[2].start_count() + 64
+            and case.model.context(2).tracker.state == SEARCH,
+            "errors: carrier 2 did not restart cleared after its short turn")
+
     case.comment("good traffic")
     for _ in range(8):
         full_round()
@@ -763,6 +774,38 @@ def case_stall():
     return case
 
 
+def case_hold():
+    rng = random.Random(112)
+    case = Case("hold")
+    plans = {30: (64, 640), 31: (96, 704), 32: (128, 640)}
+    carriers = list(plans)
+    turns = 136
+    streams = {}
+    for carrier, (frame_length, factor) in plans.items():
+        codes = random_codes(rng)
+        case.configure(carrier, Configuration(frame_length, factor, patterns_from_codes(codes), 1,
+                                              rng.randrange(1 << 20)))
+        streams[carrier] = Stream(burst_stream(rng, 64 * turns, codes, frame_length,
+                                               rng.randrange(frame_length)))
+
+    # Turns follow one of another carrier, one of the same carrier, and a sync marker in turn,
+    # so that each of the three kinds of context load comes 45 times.
+    case.comment("turns after another carrier, after the same carrier, and after a sync marker")
+    position = 0
+    case.turn(carriers[position], streams[carriers[position]].take())
+    for number in range(turns - 1):
+        kind = number % 3
+        if kind != 1:
+            position = (position + 1) % len(carriers)
+        if kind == 2:
+            case.sync()
+        case.turn(carriers[position], streams[carriers[position]].take())
+    for carrier in carriers:
+        require(case.lock_state(carrier) == LOCKED, "hold: carrier %d not locked" % carrier)
+    print("hold: %d detection reports" % len(reports_of(case.reports, kind=0)))
+    return case
+
+
 def reset_traffic(case, rng, carriers, rounds, sync_every=None):
     streams = {}
     for carrier in carriers:
@@ -810,7 +853,7 @@ def case_bist_after():
 
 
 CASES = [case_workload, case_config, case_errors, case_backtoback, case_fullscale, case_warmup,
-         case_wrap, case_peak, case_stall, case_reset_a, case_reset_b, case_bist_after]
+         case_wrap, case_peak, case_stall, case_reset_a, case_reset_b, case_bist_after, case_hold]
 
 
 def main():
