@@ -126,7 +126,8 @@ ci-flow: ci-checks check-floorplan check-floorplan-bad equivalence early
 
 # landing checks: sign-off on the sources, the model's own tests, and the flow through placement
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-signoff ci-model ci-checks check-floorplan check-floorplan-bad equivalence early
+CI_STEPS := ci-signoff ci-model hold-check hold-check-bad ci-checks check-floorplan check-floorplan-bad \
+	equivalence early
 
 ci-signoff:
 	signoff run -j $(THREADS) signoff/hsync.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci

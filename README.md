@@ -70,6 +70,7 @@ missing and runs `make ci`:
 |---|---|
 | `ci-signoff` | `signoff run signoff/hsync.toml --only lock,design,bench,coverage,mutants` |
 | `ci-model` | the reference model's own tests (`python3 -m pytest model`) |
+| `hold-check`, `hold-check-bad` | a hold forced at every cycle of the swap schedule must lose no report, and must fail on a copy whose SRAM enables run during a hold |
 | `ci-checks` | the flow through placement; fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
 | `check-floorplan`, `check-floorplan-bad` | the placed design and the flow settings against the floorplan and scan targets, and the same check on a spoiled placement, which must fail |
 | `equivalence` | the placed, scan-stitched netlist proved equal to the RTL |
