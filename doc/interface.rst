@@ -359,9 +359,10 @@ m_axis_tready low during a swap                 The engine stops and resumes wit
 BIST
 ----
 
-While ``bist_en`` is high, HSYNC starts no new packet. Once everything in
-flight has finished, it raises ``bist_ready`` and keeps ``s_axis_tready``
-low. From then on each cycle with ``bist_we`` or ``bist_re`` high makes one
+While ``bist_en`` is high, HSYNC starts no new packet. ``s_axis_tready``
+comes from a register, so a packet whose first beat is accepted in the cycle
+in which ``bist_en`` rises still counts as started. Once everything in flight
+has finished, HSYNC raises ``bist_ready`` and keeps ``s_axis_tready`` low. From then on each cycle with ``bist_we`` or ``bist_re`` high makes one
 access to the SRAMs picked by ``bist_sel`` at row ``bist_addr``. A write with
 ``bist_sel`` = 7 writes all seven SRAMs. A read returns its data on
 ``bist_rdata`` four cycles after the cycle of ``bist_re``, and the value stays
