@@ -13,11 +13,18 @@ set flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $scan_masters} {
         set box [$inst getBBox]
+        set clock_net [[$inst findITerm CLK] getNet]
+        set group [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
         lappend flops [list $inst \
-            [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+            $group]
     }
 }
 set count [llength $flops]
+set flop_groups [dict create]
+foreach entry $flops {
+    dict set flop_groups [lindex $entry 0] [lindex $entry 3]
+}
 if {$count < $scan_chains} {
     error "scan_stitch: $count flops for $scan_chains chains"
 }
@@ -26,6 +33,7 @@ if {$count < $scan_chains} {
 # down columns of its band, an even number of them, so that both of its ends lie to the south,
 # where the scan pins are.
 set flops [lsort -integer -index 1 $flops]
+set tile_size [expr {round($scan_column_width * $dbu)}]
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $count / $scan_chains}]
@@ -35,12 +43,35 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set columns [expr {max(2, 2 * round($width / $scan_column_width / 2))}]
     set size [llength $band]
     set order {}
+    set last_group ""
     for {set column 0} {$column < $columns} {incr column} {
         set part [lrange $band [expr {$column * $size / $columns}] \
             [expr {($column + 1) * $size / $columns - 1}]]
         set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
-        foreach entry [lsort -integer $direction -index 2 $part] {
-            lappend order [lindex $entry 0]
+        set part [lsort -integer $direction -index 2 $part]
+
+        # Each tile of the column takes its flops by clock gate, the gate of the last flop first,
+        # because a hop between two gates' branches of the tree is where hold needs delay cells.
+        set tiles [dict create]
+        foreach entry $part {
+            dict lappend tiles [expr {int([lindex $entry 2] / $tile_size)}] $entry
+        }
+        foreach tile [dict keys $tiles] {
+            set groups [dict create]
+            foreach entry [dict get $tiles $tile] {
+                dict lappend groups [lindex $entry 3] $entry
+            }
+            if {[dict exists $groups $last_group]} {
+                set first [dict get $groups $last_group]
+                dict unset groups $last_group
+                set groups [dict merge [dict create $last_group $first] $groups]
+            }
+            dict for {group entries} $groups {
+                foreach entry $entries {
+                    lappend order [lindex $entry 0]
+                }
+                set last_group $group
+            }
         }
     }
 
@@ -159,6 +190,16 @@ foreach chain $chains {
         [[lindex $chain 0] getName] [[lindex $chain end] getName]]
     incr index
 }
+set gate_hops 0
+foreach chain $chains {
+    foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
+        if {[dict get $flop_groups $from] ne [dict get $flop_groups $to]} {
+            incr gate_hops
+        }
+    }
+}
+puts $report ""
+puts $report "hops between clock gates: $gate_hops"
 puts $report ""
 puts $report "removed without loads: [llength $removed]"
 foreach line $removed {
