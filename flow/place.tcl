@@ -9,6 +9,42 @@ set_routing_layers -signal $signal_layers
 # input buffers; synthesis already drives every output through one
 buffer_ports -inputs
 
+# SRAM outlines in um, by the last number in the instance name
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set outlines [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    regexp {(\d+)\D*$} [string map {\\ {}} [$inst getName]] -> index
+    set box [$inst getBBox]
+    dict set outlines $index [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        expr {double($value) / $dbu}
+    }]
+}
+lassign [dict get $outlines 0] - north1_y0 north1_x1 -
+lassign [dict get $outlines 1] north1_x0
+lassign [dict get $outlines 2] - north2_y0 - north2_y1
+lassign [dict get $outlines 4] - south2_y0 south2_x1 -
+lassign [dict get $outlines 5] - - - south1_y1
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+
+# channel blockages, clear of the strips along the pin edges of SRAMs 0, 1 and 5
+set strip_north [expr {$north1_y0 - $macro_halo - $capture_strip}]
+set strip_south [expr {$south1_y1 + $macro_halo + $capture_strip}]
+set street_x0 [expr {$north1_x1 + $macro_halo}]
+set street_x1 [expr {$north1_x0 - $macro_halo}]
+foreach region [list \
+        [list $core_x0 [expr {$north2_y1 + $macro_halo}] $core_x1 $strip_north] \
+        [list $street_x0 $north2_y0 $street_x1 [expr {$north2_y1 + $macro_halo}]] \
+        [list $street_x0 [expr {$north1_y0 - $macro_halo}] $street_x1 $core_y1] \
+        [list $core_x0 $strip_south [expr {$south2_x1 + $macro_halo}] \
+            [expr {$south2_y0 - $macro_halo}]]] {
+    create_blockage -region $region -max_density $channel_density
+}
+
 global_placement -timing_driven -density $place_density
 
 save_checkpoint 4_global

@@ -93,6 +93,11 @@ set synchronizer_first_stages {*u_reset_sync.stage1*}
 
 # placement
 set place_density 0.60
+# Channels CN and CS and the north street carry the SRAM buses. A partial blockage keeps the lane
+# logic out of them but for a strip along each pin edge, which the capture registers and the hold
+# cells at the SRAM inputs need.
+set channel_density 20
+set capture_strip 30.0
 set signal_layers Metal2-Metal5
 
 # The SRAM clock pins will run ahead of the registers by this much once the tree is built. Until
