@@ -6,69 +6,8 @@ source $flow_dir/settings_backend.tcl
 load_checkpoint 6_placed
 set_routing_layers -signal $signal_layers
 
-# Every port that switches gets a buffer of its own next to its pin, where synthesis left an
-# output on a register or logic, or the scan chains start on an input, and repairs keep every
-# port buffer from here on. The clock port is left to the tree.
-set clock_ports {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        lappend clock_ports [get_full_name $source]
-    }
-}
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set port_buffer_master [[ord::get_db] findMaster $port_buffer]
-set buffer_width [$port_buffer_master getWidth]
-set buffer_height [$port_buffer_master getHeight]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    set direction [$bterm getIoType]
-    if {$direction ni {INPUT OUTPUT} || [$bterm getSigType] ne "SIGNAL"} continue
-    if {[$bterm getName] in $clock_ports} continue
-    set net [$bterm getNet]
-    set iterms [$net getITerms]
-    set drivers {}
-    set buffer_inputs 0
-    foreach iterm $iterms {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isOutputSignal]} {
-            lappend drivers [$master getName]
-        } elseif {[string match sg13g2_buf_* [$master getName]]} {
-            incr buffer_inputs
-        }
-    }
-    if {$direction eq "OUTPUT"} {
-        if {[llength $drivers] != 1 || [string match sg13g2_tie* [lindex $drivers 0]]} continue
-        if {[llength $iterms] == 1 && [string match sg13g2_buf_* [lindex $drivers 0]]} continue
-    } elseif {[llength $iterms] == 0 || [llength $iterms] == $buffer_inputs} {
-        continue
-    }
-
-    # The port keeps the net of its own name, and the cells move to a new net behind the
-    # buffer. An inner net by the port's name would be the port itself in a Verilog netlist.
-    set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$port_buffers"]
-    set inner_net [odb::dbNet_create $block "port_inner_$port_buffers"]
-    foreach iterm $iterms {
-        $iterm connect $inner_net
-    }
-    if {$direction eq "OUTPUT"} {
-        [$buffer findITerm A] connect $inner_net
-        [$buffer findITerm X] connect $net
-    } else {
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $inner_net
-    }
-    set pin [$bterm getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $buffer_width)}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $buffer_height)}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr port_buffers
-}
+# port buffers from placement stay
 set_opt_config -keep_port_buffers 1
-detailed_placement
 
 # The SRAM clock pins keep the negative latency that placement timed with, and the tree builds it
 # as skew: their branch comes out earlier than the registers' by that much.
@@ -137,7 +76,6 @@ set report [open $build_dir/cts.rpt a]
 foreach {name value} $figures {
     puts $report [format "%-30s %s" $name $value]
 }
-puts $report [format "%-30s %d" "port buffers added" $port_buffers]
 foreach pin {SCE RESET_B} {
     lassign [pin_nets $pin] count largest
     puts $report [format "%-30s %d nets, fanout at most %d" "nets into $pin" $count $largest]

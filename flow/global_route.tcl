@@ -47,7 +47,7 @@ set setup_before [worst_slack slow max]
 set hold_before [worst_slack fast min]
 if {$setup_before < 0 || $hold_before < $route_hold_margin} {
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $slew_margin
     if {$setup_before < 0} {
         repair_timing -setup -setup_margin 0
     }

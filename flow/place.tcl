@@ -6,7 +6,7 @@ load_checkpoint 3_pdn
 set_sram_clock_advance
 set_routing_layers -signal $signal_layers
 
-# input buffers; synthesis already drives every output through one
+# input buffers; the outputs and scan ports get theirs after stitching
 buffer_ports -inputs
 
 # SRAM outlines in um, by the last number in the instance name

@@ -93,6 +93,7 @@ set synchronizer_first_stages {*u_reset_sync.stage1*}
 
 # placement
 set place_density 0.60
+set port_buffer sg13g2_buf_4
 # Channels CN and CS and the north street carry the SRAM buses. A partial blockage keeps the lane
 # logic out of them but for a strip along each pin edge, which the capture registers and the hold
 # cells at the SRAM inputs need.

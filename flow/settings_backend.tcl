@@ -3,9 +3,6 @@
 # Six threads while other layout runs share the machine.
 set thread_count 8
 
-# port buffers
-set port_buffer sg13g2_buf_4
-
 # clock tree
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
