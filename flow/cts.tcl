@@ -58,7 +58,7 @@ if {$advance_fault ne ""} {
 
 # Slew, load and fanout after the tree. The nets of scan_en and test_mode are under case analysis
 # and would keep all their loads without -case_ports.
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin
 
 # Hold into the SRAMs needs more margin than elsewhere. The larger uncertainty on their clock
 # pins lives in this session only.
