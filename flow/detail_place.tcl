@@ -70,7 +70,7 @@ foreach bterm [$block getBTerms] {
 set_opt_config -keep_port_buffers 1
 
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin
 detailed_placement
 check_placement
 

@@ -94,6 +94,9 @@ set synchronizer_first_stages {*u_reset_sync.stage1*}
 # placement
 set place_density 0.60
 set port_buffer sg13g2_buf_4
+# Repairs keep slew under 1 ns, 60% below the library's 2.5 ns. Nets that only meet the limit cost
+# their loads up to a nanosecond and make hold depend on the wire.
+set slew_margin 60
 # Channels CN and CS and the north street carry the SRAM buses. A partial blockage keeps the lane
 # logic out of them but for a strip along each pin edge, which the capture registers and the hold
 # cells at the SRAM inputs need.

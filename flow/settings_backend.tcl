@@ -15,9 +15,6 @@ set sram_advance_tolerance 0.15
 
 # repair after the tree
 set setup_margin 0.05
-# Repairs after the tree keep slew under 1 ns, 60% below the library's 2.5 ns, because long nets
-# that only meet the limit cost their loads up to 1 ns of delay and make hold depend on the wire.
-set slew_margin 60
 # Hold on the estimates of placement must cover what routing and extraction take later (about
 # 0.03 ns on the port paths) and sign-off's lower capacitance at the fast corner. The SRAM inputs
 # get 0.04 ns more, by a larger hold uncertainty on their clock pins (the SDC's 0.05 ns and 0.04).
