@@ -41,23 +41,23 @@ global_route -congestion_report_file $build_dir/grt_congestion.rpt -verbose {*}$
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_placement
 
-# timing on the routes, and repair only where it misses or hold runs short of its margin
+# slew on the routes, and timing repair only where it misses or hold runs short of its margin
 estimate_parasitics -global_routing
 set setup_before [worst_slack slow max]
 set hold_before [worst_slack fast min]
+global_route -start_incremental
+repair_design -slew_margin $slew_margin
 if {$setup_before < 0 || $hold_before < $route_hold_margin} {
-    global_route -start_incremental
-    repair_design -slew_margin $slew_margin
     if {$setup_before < 0} {
         repair_timing -setup -setup_margin 0
     }
     set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins */A_CLK]
     repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
-    detailed_placement
-    check_placement
-    global_route -end_incremental {*}$route_options
-    estimate_parasitics -global_routing
 }
+detailed_placement
+check_placement
+global_route -end_incremental {*}$route_options
+estimate_parasitics -global_routing
 
 set antenna_count [check_antennas -report_file $build_dir/grt_antenna.rpt]
 
