@@ -16,7 +16,7 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
 PICTURE_FILE := doc/images/hsync_placed.png
 
-.PHONY: all synth floorplan scan pdn global stitch place picture congestion check-floorplan \
+.PHONY: all synth floorplan scan pdn global stitch place picture congestion slews check-floorplan \
 	check-floorplan-bad ci-flow ci-checks equivalence early clean FORCE ci ci-signoff ci-model
 
 all: place picture check-floorplan
@@ -95,6 +95,14 @@ $(PICTURE_FILE): $(FLOW)/placed.sum flow/picture.tcl | $(FLOW)/6_placed.odb
 	convert $(FLOW)/placed_picture.png -colors 16 $@
 
 picture: $(PICTURE_FILE)
+
+# nets over 1 ns of slew at placement, after the tree and at global route
+slews: $(FLOW)/8_grt.odb
+	for stage in 6_placed 7_cts 8_grt; do \
+		SLEW_STAGE=$$stage $(LAYOUT) scripts/slew_report.tcl > $(FLOW)/slew_$$stage.log 2>&1 \
+			|| { tail -n 20 $(FLOW)/slew_$$stage.log; exit 1; }; \
+		sed -n '1,5p' $(FLOW)/slew_$$stage.rpt; \
+	done
 
 # floorplan and scan targets
 check-floorplan: $(FLOW)/6_placed.odb
