@@ -387,7 +387,10 @@ east into the main band. The main band holds the input logic and both lanes
 at the west, the history file and combiner in the centre below the north
 street, and the detector, lock tracker, report buffer and BIST registers to
 the east and south. The placer puts them there from the connectivity; no
-region is fenced. Each SRAM has a 5 um halo. Pins follow the data: the
+region is fenced. Partial blockages, at 20% density at most, keep logic out
+of CN, CS and the north street, except for a 30 um strip along the pin edges
+of SRAMs 0, 1 and 5, where the capture registers and any hold cells at the
+SRAM inputs go. Each SRAM has a 5 um halo. Pins follow the data: the
 sample stream on the west edge between S2 and N2, the reports on the east
 edge, clk and rst_n at the north street, and the BIST bus and scan ports (161
 pins) in the south gap between SRAMs 5 and 6, each at least 30 um from a
