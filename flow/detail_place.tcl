@@ -67,6 +67,7 @@ foreach bterm [$block getBTerms] {
     $buffer setPlacementStatus PLACED
     incr port_buffers
 }
+global_connect
 set_opt_config -keep_port_buffers 1
 
 estimate_parasitics -placement
