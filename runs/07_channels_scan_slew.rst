@@ -114,10 +114,15 @@ layout read 0.051 ns. Every net met its slew, capacitance and fanout limit at si
 Not checked, and weaknesses
 ---------------------------
 
-* We have not found why sign-off's setup and hold slacks fell by 0.18 and 0.034 ns while the
-  flow's own figures stayed level. The blockage over the north street may lengthen the SRAM 0
-  write paths, and the port buffers now go through repair at placement, but neither was tested.
-  The hold slack of 0.028 ns is below the 0.03 ns that the flow keeps after routing.
+* The setup loss at sign-off comes from the write path into SRAM 0. Its last gates now stand
+  in the main band, below the blocked street, and two ``sg13g2_inv_1`` cells each drive about
+  125 fF of wire up to the strip (about 1.0 ns each at sign-off). Their slew stays under 1 ns,
+  so the slew target does not touch them, and the flow's nominal extraction gives the path
+  enough slack that setup repair leaves it. Sign-off, with 1.12 times the capacitance, reads
+  0.468 ns. We did not try a fix, such as a wider strip for the SRAM 0 and 1 input logic.
+* We have not found why hold at ``bist_sel[2]`` fell to 0.028 ns at sign-off, against 0.051 ns in
+  the flow. The port buffers now go through repair at placement, but that was not tested. The
+  figure is below the 0.03 ns that the flow keeps after routing.
 
 * The slew and hop figures come from the flow's own estimates (``make slews`` and the scan chain
   report), not from sign-off.
