@@ -114,9 +114,10 @@ layout read 0.051 ns. Every net met its slew, capacitance and fanout limit at si
 Not checked, and weaknesses
 ---------------------------
 
-* The setup loss at sign-off comes from the write path into SRAM 0. Its last gates now stand
-  in the main band, below the blocked street, and two ``sg13g2_inv_1`` cells each drive about
-  125 fF of wire up to the strip (about 1.0 ns each at sign-off). Their slew stays under 1 ns,
+* The setup loss at sign-off comes from the write path into SRAM 0. Its last logic gate stands
+  in the main band at y = 764 um, below the blocked street. One ``sg13g2_inv_1`` there drives
+  about 125 fF of wire up the street into the strip, and a second one drives as much along the
+  strip to x = 159 um (about 1.0 ns each at sign-off). Their slew stays under 1 ns,
   so the slew target does not touch them, and the flow's nominal extraction gives the path
   enough slack that setup repair leaves it. Sign-off, with 1.12 times the capacitance, reads
   0.468 ns. We did not try a fix, such as a wider strip for the SRAM 0 and 1 input logic.
