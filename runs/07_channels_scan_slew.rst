@@ -35,8 +35,9 @@ Of those 688 pins, 135 were in CN, 30 in the north street and 45 in CS. The rest
 nets in the main band.
 
 The hold cells at global route did not sit mainly between capture registers. Counted on run
-06's stitched database as the scan chain report now counts them, 2,870 of the 5,775 scan hops ran from a flop behind one clock gate to
-one behind another (history entries, swap engine registers, capture registers). A scan hop has
+06's stitched database as the scan chain report now counts them, 2,870 of the 5,775 scan hops
+ran from a flop behind one clock gate to one behind another (history entries, swap engine
+registers, capture registers). A scan hop has
 no logic, so its hold slack is the clock-to-output time less the skew between the two branches
 of the tree, and the estimate of the routed clock wires moved that skew. Most hops that took
 cells were 5 to 40 um long, and only 8 cells went on hops from SRAM 3's capture registers to
@@ -117,14 +118,13 @@ Not checked, and weaknesses
 * The setup loss at sign-off comes from the write path into SRAM 0. Its last logic gate stands
   in the main band at y = 764 um, below the blocked street. One ``sg13g2_inv_1`` there drives
   about 125 fF of wire up the street into the strip, and a second one drives as much along the
-  strip to x = 159 um (about 1.0 ns each at sign-off). Their slew stays under 1 ns,
-  so the slew target does not touch them, and the flow's nominal extraction gives the path
-  enough slack that setup repair leaves it. Sign-off, with 1.12 times the capacitance, reads
+  strip to x = 159 um (about 1.0 ns each at sign-off). Their slew stays under 1 ns, so the
+  slew target does not touch them, and the flow's nominal extraction gives the path enough
+  slack that setup repair leaves it. Sign-off, with 1.12 times the capacitance, reads
   0.468 ns. We did not try a fix, such as a wider strip for the SRAM 0 and 1 input logic.
 * We have not found why hold at ``bist_sel[2]`` fell to 0.028 ns at sign-off, against 0.051 ns in
   the flow. The port buffers now go through repair at placement, but that was not tested. The
   figure is below the 0.03 ns that the flow keeps after routing.
-
 * The slew and hop figures come from the flow's own estimates (``make slews`` and the scan chain
   report), not from sign-off.
 * The blockage density, strip width and tile size were set once from the floorplan and not
