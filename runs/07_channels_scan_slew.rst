@@ -3,9 +3,9 @@ Run 07: channel blockages, scan order by clock gate, slew target
 
 This run reworked placement, scan stitching and the repairs of the layout of run 06, for the
 slew and hold-cell weaknesses listed there. The netlist, the outline, the SRAM rows and the
-pins are unchanged. ``make signoff SIGNOFF_FLAGS=--record`` took the layout of commit 9f95b69
+pins are unchanged. ``make signoff SIGNOFF_FLAGS=--record`` took the layout of commit e8318a9
 to GDS and through the full sign-off, and then ran the project's own checks and the hand-off
-views, which all passed. Commit f651340 connects the supply pins of the port buffers at
+views, which all passed. Commit 970f7b6 connects the supply pins of the port buffers at
 placement and rebuilds a final DEF equal byte for byte to the one signed off.
 
 ::

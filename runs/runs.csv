@@ -5,4 +5,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cel
 04_signoff_first,2026-12-25,015a228,sign-off (all checks),0.597,0.000,0.031,1815,0,730430
 05_signoff_pass,2026-12-25,96995af,sign-off (PASS),0.645,0.000,0.061,2676,0,730476
 06_clean_rebuild,2026-12-25,cc60b90,sign-off (PASS),0.645,0.000,0.061,2676,0,730476
-07_channels_scan_slew,2026-12-25,9f95b69,sign-off (PASS),0.468,0.000,0.028,1059,0,725230
+07_channels_scan_slew,2026-12-25,e8318a9,sign-off (PASS),0.468,0.000,0.028,1059,0,725230
