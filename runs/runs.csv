@@ -6,3 +6,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cel
 05_signoff_pass,2026-12-25,96995af,sign-off (PASS),0.645,0.000,0.061,2676,0,730476
 06_clean_rebuild,2026-12-25,cc60b90,sign-off (PASS),0.645,0.000,0.061,2676,0,730476
 07_channels_scan_slew,2026-12-25,e8318a9,sign-off (PASS),0.468,0.000,0.028,1059,0,725230
+08_clean_rebuild,2026-12-25,3af3dad,sign-off (PASS),0.468,0.000,0.028,1059,0,725230

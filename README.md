@@ -18,41 +18,43 @@ the BIST bus and scan ports sit in the south gap.
 
 ## Targets and results
 
-Figures come from run 06 (`runs/06_clean_rebuild.rst`): `make signoff` from a
-fresh clone of commit cc60b90, whose RTL is the frozen RTL of commit 7fbed3d.
+Figures come from run 08 (`runs/08_clean_rebuild.rst`): `make signoff` from a
+fresh clone of commit 3af3dad, with the layout of run 07
+(`runs/07_channels_scan_slew.rst`) and the frozen RTL of commit 7fbed3d.
 The verdict of that run is **SIGNOFF PASS**: the design is signed off.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Setup at 137.5 MHz, slow corner, 5% OCV, 0.22 ns uncertainty | slack >= 0 | +0.645 ns (func), +21.98 ns (shift) | sign-off `slack` | met |
-| Hold at slow and fast, 0.05 ns uncertainty | slack >= 0 | +0.061 ns (fast, both modes), +0.267 ns (slow) | sign-off `slack` | met |
-| Port budgets (2.9, 3.3 and 3.6 ns) | as locked | all constrained, port-register skew 0.075 ns | sign-off `sdc`, `clocks` | met |
+| Setup at 137.5 MHz, slow corner, 5% OCV, 0.22 ns uncertainty | slack >= 0 | +0.468 ns (func), +22.87 ns (shift) | sign-off `slack` | met |
+| Hold at slow and fast, 0.05 ns uncertainty | slack >= 0 | +0.028 ns (fast, both modes), +0.194 ns (slow) | sign-off `slack` | met |
+| Port budgets (2.9, 3.3 and 3.6 ns) | as locked | all constrained, port-register skew 0.048 ns | sign-off `sdc`, `clocks` | met |
 | Outline | 3:2 at 56% starting utilization | core 1853.28 x 1236.06 um (1.4993), die 1873.44 x 1258.74 um, 0.5596 | `make targets`, sign-off `placement` | met |
 | Pin edges, SRAM rows and orientation | as planned | as planned | `make check-floorplan` | met |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 | sign-off `routing` | met |
-| Static IR drop | 3% per rail | 0.05% (0.62 mV) with the TopMetal1 pins as ideal sources | sign-off `ir` | met |
+| Static IR drop | 3% per rail | 0.04% (0.53 mV) with the TopMetal1 pins as ideal sources | sign-off `ir` | met |
 | DRC and LVS | no marker | 0 markers, LVS clean | sign-off `drc`, `lvs` | met |
 | Scan | 8 chains, full scan | 8 chains of 721 and 722 flops, all shift correctly | `make scan-check` | met |
 | Turn length | 48 cycles at most | 42 | bench workload run | met |
 | Sustained carriers at 4 Msps | 40 (20 per lane) | 40 | bench workload run | met |
 | Report latency | 11 cycles at most | 8 | bench workload run | met |
-| History file | no macro, no timing exception | flops, 166,061 um2 (estimate), worst read-path slack +0.936 ns | `make targets` | met |
+| History file | no macro, no timing exception | flops, 161,248 um2 (estimate), worst read-path slack +0.730 ns | `make targets` | met |
 | Cells | about 31,000 (limit 62,000) | 31,978 without buffers and ties, 33,804 synthesized | sign-off `size` | met |
 | Coverage | 90% of lines and branches | 99.5% and 99.0% | sign-off `coverage` | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` | met |
-| Power on the workload | not limited | 46.4 mW | sign-off `power` | recorded |
+| Power on the workload | not limited | 45.4 mW | sign-off `power` | recorded |
 
 What is open, with the reasons, is listed below. None of it is a miss of a
 check: `signoff/pending` is empty.
 
+* Hold at the fast corner has only 28 ps to spare, on `bist_sel[2]` into its
+  input register, against 51 ps in the flow's own timing. The cause of the
+  difference was not found.
+* The setup slack fell from 0.645 ns (run 06) to 0.468 ns when the channel
+  blockages moved the last gates of the SRAM 0 write path below the north
+  street, where two small inverters drive the SRAM pins.
 * The kit's density rules were not run, and the GDS has no metal fill.
 * The IR-drop figure is the block's own drop from its TopMetal1 pins. The
   chip's grid adds its own share, which is not known here.
-* About 600 nets have a slew above 1 ns at the slow corner (worst 2.06 ns
-  against the library's 2.5 ns), mostly lane registers that the placer put
-  in channel CN, far from their logic.
-* About 450 hold buffers sit on scan connections between the capture
-  registers of different SRAMs, because the chains are stitched by location.
 * Two mutants survive, in `rtl/hsync_swap.sv` line 486 and
   `rtl/hsync_detector.sv` line 110. By reasoning neither can change an
   output, but neither is proved.
@@ -60,6 +62,7 @@ check: `signoff/pending` is empty.
   reset bypass is exercised only by the scan shift simulation.
 * The history file's area counts its registers and clock gates exactly and
   its logic by cone, which is an estimate in a flat netlist.
+* The slew and scan-hop figures of run 07 come from the flow's own reports.
 
 ## Build and test
 
