@@ -7,10 +7,10 @@ one clock, one asynchronous reset, the sample and report streams, a BIST bus for
 eight scan chains. What it does at its ports is defined in *HSYNC interface*. These notes give
 what a chip needs to place, supply, clock and time it.
 
-Unless a figure names another run, it comes from the layout built at commit cc60b90. Its DEF is
-byte for byte the one that sign-off passed in the run record *Run 05: input port buffers, and
-sign-off passes*, called run 05 below. Run 06 rebuilt the same layout from a clean checkout and
-gave the same figures.
+Unless a figure names another run, it comes from the layout built at commit 3af3dad in the run
+record *Run 08: clean rebuild of the run 07 layout*, called run 08 below. Run 08 rebuilt the
+layout of *Run 07: channel blockages, scan order by clock gate, slew target* from a clean
+checkout, and sign-off passed on it with the same figures as in run 07.
 
 Outline and pins
 ----------------
@@ -44,14 +44,15 @@ TopVia2.
 =====  =========  ======  ==============  =====  ======  ========================
 Net    Layer      Straps  First strap x   Pitch  Width   y
 =====  =========  ======  ==============  =====  ======  ========================
-VSS    TopMetal1  31      23.08 um        60 um  4 um    11.12 to 1247.62 um
+VSS    TopMetal1  31      23.08 um        60 um  4 um    11.12 to 1247.62 um (five
+                                                         straps start at 10.71 um)
 VDD    TopMetal1  31      53.08 um        60 um  4 um    11.12 to 1247.62 um (four
                                                          straps reach 1248.03 um)
 =====  =========  ======  ==============  =====  ======  ========================
 
 The specification allows a static drop of 3% on each rail, and the drops of the chip's grid and
-the block's add. In run 05 the block took 0.049% on VDD (0.58 mV) and 0.052% on VSS (0.62 mV),
-at the 46.4 mW of the typical workload, with every strap held at the ideal supply along its
+the block's add. In run 08 the block took 0.044% on VDD (0.53 mV) and 0.041% on VSS (0.50 mV),
+at the 45.4 mW of the typical workload, with every strap held at the ideal supply along its
 whole length. That leaves about 2.95% to the chip, from its bumps to the straps. A chip grid that
 feeds only some of the straps, or only their ends, raises the block's share, and that case was
 not analysed.
@@ -65,24 +66,25 @@ derates on cells and nets.
 
 The table gives the clock arrival at the registers, from the ``clk`` pin with an ideal edge, as
 ``make views`` measures it on the final extraction (capacitance scaled as below). The SRAM
-clock pins are clocked ahead of the registers on purpose, by about 0.8 ns at the slow corner.
+clock pins are clocked ahead of the registers on purpose, by 0.8 to 0.9 ns at the slow corner.
 This covers the SRAMs' input hold and gives the read path the same time. The advance shrinks with
 the cell delays at the faster corners.
 
 ======  =============================  ==================  ===========================
-Corner  Registers min, mean, max (ns)  SRAM advance (ns)   Mean at sign-off, run 05 (ns)
+Corner  Registers min, mean, max (ns)  SRAM advance (ns)   Mean at sign-off, run 08 (ns)
 ======  =============================  ==================  ===========================
-slow    1.84, 1.91, 1.96               0.77 to 0.83        2.04
-typ     1.14, 1.19, 1.22               0.46 to 0.51        1.30
-fast    0.74, 0.78, 0.82               0.28 to 0.34        0.89
+slow    1.74, 1.80, 1.88               0.79 to 0.91        1.97
+typ     1.09, 1.12, 1.17               0.48 to 0.57        1.26
+fast    0.72, 0.74, 0.77               0.31 to 0.38        0.85
 ======  =============================  ==================  ===========================
 
-Sign-off reads 0.10 to 0.13 ns more, because it drives ``clk`` through a modelled
+Sign-off reads 0.11 to 0.17 ns more, because it drives ``clk`` through a modelled
 ``sg13g2_buf_4`` and extracts the layout afresh. The chip's tree drives the pin itself, so the
 mean in the first column is the insertion delay to balance against. Note that the Liberty views
-give the SRAM pins' earlier arrival as the minimum clock tree path (about 1.08 ns at slow), and
-the registers' as the maximum. Run 05 measured a skew of 0.148 ns over all registers, 0.075 ns
-over the registers on port paths, and a clock slew of 49.5 ps at the typical corner.
+give the SRAM pins' earlier arrival as the minimum clock tree path (about 0.90 ns at slow), and
+the registers' as the maximum. Run 08 measured a skew of 0.123 ns over all registers and 0.048 ns
+over the registers on port paths at the slow corner, and a clock slew of 52.2 ps at the typical
+corner.
 
 Reset
 -----
@@ -95,7 +97,7 @@ bypassed and ``rst_n`` reaches the registers directly.
 
 The paths from ``rst_n`` are bounded to one period from the pin, and have no hold check. In the
 Liberty views ``rst_n`` therefore has a setup arc and no hold arc. Its recovery slack at the
-synchronizer was 0.690 ns at the slow corner in run 05.
+synchronizer was 1.064 ns at the slow corner in run 08.
 
 Port budgets
 ------------
@@ -120,13 +122,14 @@ Reset and test          ``rst_n``, ``scan_en``, ``test_mode``,      3.6         
 Every port, mode shift  all                                         20.0        20.0
 ======================  ==========================================  ==========  ===========
 
-In run 05 the worst setup slack in mode func was 0.645 ns at the slow corner, from
-``m_axis_tready`` into the report output register, and the worst output setup slack 1.637 ns
-(``bist_rdata[31]``). The worst hold slack was 0.061 ns at the fast corner, at ``scan_in[1]``, and
-the worst output hold slack 0.135 ns (``m_axis_tdata[48]``). Every output comes straight from
-a register through one port buffer. Some inputs pass logic first. ``m_axis_tready`` holds the
-report output register, and ``s_axis_tlast`` and ``bist_en`` reach the TREADY register through
-two gates each.
+In run 08 the worst setup slack from an input in mode func was 0.907 ns at the slow corner, from
+``s_axis_tlast`` into the skid register ``u_input.skid_tlast``, and the worst output setup slack
+1.411 ns (``scan_out[5]``). The block's worst setup slack, 0.468 ns, lies inside it, on the write
+path into SRAM 0, and reaches no port. The worst hold slack was 0.028 ns at the fast corner, at
+``bist_sel[2]`` into ``u_bist.select[2]``, and the worst output hold slack 0.147 ns
+(``m_axis_tdata[5]``). Every output comes straight from a register through one port buffer. Some
+inputs pass logic first. ``m_axis_tready`` holds the report output register, and
+``s_axis_tlast`` and ``bist_en`` reach the TREADY register through two gates each.
 
 Scan
 ----
@@ -159,7 +162,7 @@ Hand-off views
 ``make views`` writes the views into ``build/views`` from the final layout, in one laypnr
 session for each corner and one for the abstract and netlists, at four threads. The sessions
 rerun only when the final layout or ``flow/views.tcl`` changes. From a built layout all of them
-took about 10 s on commit cc60b90.
+took about 8 s in run 08.
 
 ======================  ==================================================================
 File                    Content
@@ -190,8 +193,8 @@ which is pessimistic for setup and hold alike. The port delays in the two SDC fi
 clock pin of one register inside the block, so these files serve to time the block alone, from
 ``hsync.v`` and ``hsync.spef``.
 
-Clock to output at the 20 fF load, from the clock pin, was 2.24 to 3.78 ns at slow, 1.41 to
-2.27 ns at typ and 0.94 to 1.43 ns at fast (``make views``, ``build/views/hsync_CORNER.rpt``).
+Clock to output at the 20 fF load, from the clock pin, was 2.13 to 3.91 ns at slow, 1.34 to
+2.36 ns at typ and 0.89 to 1.49 ns at fast (``make views``, ``build/views/hsync_CORNER.rpt``).
 
 ``make views-check`` compares the views with each other and with the layout. The LEF's pins and
 directions must equal the netlist's ports, its size the die, and its supplies lie on TopMetal1
@@ -199,27 +202,27 @@ alone with TopMetal2 unused. Every Liberty file must have every port, an arc fro
 every port that is not held by case analysis (setup and hold for inputs, hold left out where
 the SDC sets a false path), and clock-to-output delays and insertion delay that fall from slow
 to typical to fast. The SDC files must budget every port, and the GDS must have one top cell of
-the die's size. On commit cc60b90 all 23 items passed. ``make views-check-bad`` spoils a copy of
-the views (a pin turned round and one left out of the LEF, the LEF one site wider, the arcs of
+the die's size. In run 08 all 23 items passed. ``make views-check-bad`` spoils a copy of the
+views (a pin turned round and one left out of the LEF, the LEF one site wider, the arcs of
 ``s_axis_tvalid`` taken out of the typical model, and the slow model copied as the fast one), and
-passes only when the check fails on each of them, as it did.
+passes only when the check fails on each of them. It passed on commit cc60b90, and run 08 did not
+run it.
 
 History file
 ------------
 
-The history file holds 1,824 registers and clock gates of 114,264 um2. A further 4,330 cells of
-51,797 um2 serve it alone, 2,906 on its read side and 1,424 on its write side, where a cell is
+The history file holds 1,824 registers and clock gates of 114,264 um2. A further 4,174 cells of
+46,984 um2 serve it alone, 2,769 on its read side and 1,405 on its write side, where a cell is
 counted only if every register behind it (read side) or ahead of it (write side) belongs to the
-history file. Its cell area is therefore 166,061 um2, of the block's 730,476 um2 of standard
-cells. The worst setup slack of its read path at the slow corner is 0.936 ns, from the one-hot
-pointer ``u_history.pointer[33]`` through a read port and the combiner's sum to
+history file. Its cell area is therefore 161,248 um2, of the block's 725,230 um2 of standard
+cells. The worst setup slack of its read path at the slow corner is 0.730 ns, from the one-hot
+pointer ``u_history.pointer[47]`` through a read port and the combiner's sum to
 ``g_lane[1].u_combiner.metric[12]``.
 
-Both figures come from ``make checks CHECKS_STAGE=final`` on commit cc60b90, the layout of
-run 05. The slack was timed on the final extraction at nominal capacitance. Sign-off takes 1.12
-times that capacitance at the slow corner, and the flow's worst setup slack read 0.09 ns above
-sign-off's in run 05, so expect the read path somewhat below 0.936 ns there. It was not measured
-at sign-off.
+Both figures come from ``make checks CHECKS_STAGE=final`` in run 08. The slack was timed on the
+final extraction at nominal capacitance. Sign-off, which takes 1.12 times that capacitance at the
+slow corner, timed the same path at 0.496 ns in run 08. It is the block's second worst setup
+path there, after the SRAM 0 write path.
 
 Figures that rest on the SRAM model
 -----------------------------------
@@ -232,7 +235,7 @@ and DRC. The following rest on those views:
   of those paths. No such path reaches a port, so the port arcs of the hand-off models do not
   depend on the SRAM views. Only the minimum clock tree path, which is the SRAM pins' arrival,
   does.
-* Power, 46.4 mW on the typical workload in run 05, of which 2.49 mW is the SRAMs'. Their
+* Power, 45.4 mW on the typical workload in run 08, of which 2.48 mW is the SRAMs'. Their
   internal power is a single value per access type, with no dependence on slew or load, so this
   share is an estimate. The IR drop above follows from this power.
 * The fast corner, where the SRAM view is characterized at -55 C and the cells at -40 C.
@@ -244,7 +247,9 @@ Not checked
 
 * No chip has read the views yet. They were not placed, routed or timed in a top.
 * The models use the flow's extraction, scaled, not sign-off's own. At the slow corner their
-  session read 0.676 ns of setup slack with an ideal clock edge, and at the fast corner 0.040 ns
-  of hold slack, against 0.645 ns and 0.061 ns at sign-off in run 05.
+  session read 0.433 ns of setup slack with an ideal clock edge, and at the fast corner 0.041 ns
+  of hold slack, against 0.468 ns and 0.028 ns at sign-off in run 08. The session reads
+  0.013 ns more hold slack than sign-off, so the hold arcs of the fast model may be less strict
+  than sign-off.
 * The LEF blocks TopMetal1 between the straps too, where the layout has no shape.
-* The GDS carries no metal fill, and density rules were not run (run 05).
+* The GDS carries no metal fill, and density rules were not run (run 08).

@@ -37,7 +37,7 @@ The verdict of that run is **SIGNOFF PASS**: the design is signed off.
 | Turn length | 48 cycles at most | 42 | bench workload run | met |
 | Sustained carriers at 4 Msps | 40 (20 per lane) | 40 | bench workload run | met |
 | Report latency | 11 cycles at most | 8 | bench workload run | met |
-| History file | no macro, no timing exception | flops, 161,248 um2 (estimate), worst read-path slack +0.730 ns | `make targets` | met |
+| History file | no macro, no timing exception | flops, 161,248 um2 (estimate), worst read-path slack +0.496 ns at sign-off (+0.730 ns on the flow's extraction) | sign-off `slack` report, `make targets` | met |
 | Cells | about 31,000 (limit 62,000) | 31,978 without buffers and ties, 33,804 synthesized | sign-off `size` | met |
 | Coverage | 90% of lines and branches | 99.5% and 99.0% | sign-off `coverage` | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` | met |
