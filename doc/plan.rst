@@ -425,7 +425,7 @@ RTL freeze
 ----------
 
 The RTL is frozen from commit 7fbed3d, the last change to rtl/. The full
-sign-off of its layout passed (run 06), with coverage at 99.5% of lines and
+sign-off of its layout passed (runs 06 and 08), with coverage at 99.5% of lines and
 99.0% of branches. A later RTL change needs a reason from a report, a review
 or a failing test, and is made as an ECO on the frozen layout.
 
