@@ -12,9 +12,10 @@ turns of 64 samples and swaps each carrier's context in and out of seven
 <img src="doc/images/hsync_routed.png" alt="Routed layout of HSYNC" width="560">
 
 The routed layout: SRAMs 0 and 1 (north edge) and 2 and 3 face south, SRAM 4
-and SRAMs 5 and 6 (south edge) face north, and the logic fills the main band
-and the streets. Samples enter at the west, reports leave at the east, and
-the BIST bus and scan ports sit in the south gap.
+and SRAMs 5 and 6 (south edge) face north. The logic fills the main band
+and the south street, while channels CN and CS and the north street carry
+the SRAM buses and the capture registers. Samples enter at the west, reports
+leave at the east, and the BIST bus and scan ports sit in the south gap.
 
 ## Targets and results
 
