@@ -108,7 +108,8 @@ slews: $(FLOW)/8_grt.odb
 check-floorplan: $(FLOW)/6_placed.odb
 	python3 scripts/check_floorplan.py --def $(FLOW)/placed.def --start-def $(FLOW)/2_scan.def
 
-# The check must fail on a placement with SRAM 3 turned to R180 and a sample pin moved east.
+# The check must fail on a placement with SRAM 3 turned to R180, a sample pin moved east and the
+# die one site wider.
 check-floorplan-bad: $(FLOW)/6_placed.odb
 	mkdir -p $(FLOW)/bad
 	python3 scripts/check_floorplan.py --def $(FLOW)/placed.def --start-def $(FLOW)/2_scan.def \
@@ -117,6 +118,7 @@ check-floorplan-bad: $(FLOW)/6_placed.odb
 		> $(FLOW)/bad/check.log 2>&1; then cat $(FLOW)/bad/check.log; echo "check_floorplan passed a bad placement"; exit 1; fi
 	grep -q 'FAIL orientation' $(FLOW)/bad/check.log
 	grep -q 'FAIL pin side' $(FLOW)/bad/check.log
+	grep -q 'FAIL outline frozen die' $(FLOW)/bad/check.log
 	echo "check_floorplan failed the bad placement, as it must:"; grep FAIL $(FLOW)/bad/check.log
 
 # CI: the flow through placement, its checks, equivalence with the RTL and sign-off before routing

@@ -36,19 +36,22 @@ foreach inst [$block getInsts] {
     incr cell_count
 }
 
-# core by the utilization formula, on the site and row grid
+# the frozen core against the utilization formula, on the site and row grid
 set site_width 0.48
 set row_height 3.78
 set core_needed [expr {($cell_area + $macro_area) / $target_utilization}]
 set formula_width [expr {sqrt($core_needed * $aspect_ratio)}]
 set formula_height [expr {$formula_width / $aspect_ratio}]
+foreach {size pitch} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $pitch - round($size / $pitch)) > 1e-6} {
+        error "floorplan: core size $size um is off the $pitch um grid"
+    }
+}
 
 # the core must hold two SRAMs a row with a street, and the four rows with their channels
 set sram [$db findMaster $sram_master]
 set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
-set core_width [expr {round($formula_width / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect_ratio / $row_height) * $row_height}]
 set street [expr {$core_width - 2 * $sram_width}]
 set band [expr {$core_height - 4 * $sram_height - $channel_north - $channel_south}]
 if {$street < $street_min || $band < $band_min} {
@@ -163,8 +166,8 @@ puts $report [format "%-44s %12.0f" "macro area, [llength $srams] SRAMs (um2)" $
 puts $report [format "%-44s %12.3f" "target starting utilization" $target_utilization]
 puts $report [format "%-44s %12.0f" "core area by the formula (um2)" $core_needed]
 puts $report [format "%-44s %6.1f x %6.1f" "core by the formula (um)" $formula_width $formula_height]
-puts $report [format "%-44s %6.1f x %6.1f" "core (um)" $core_width $core_height]
-puts $report [format "%-44s %6.1f x %6.1f" "die (um)" $die_x1 $die_y1]
+puts $report [format "%-44s %7.2f x %7.2f" "core, frozen (um)" $core_width $core_height]
+puts $report [format "%-44s %7.2f x %7.2f" "die (um)" $die_x1 $die_y1]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts $report [format "%-44s %12.3f" "starting utilization" $utilization]
 puts $report [format "%-44s %12.1f" "street between SRAMs (um)" [expr {$east_x - $west_x - $sram_width}]]

@@ -45,6 +45,10 @@ set dont_use_cells {
 set thread_count 8
 
 # floorplan
+# The outline is frozen since the RTL freeze: a core of 3861 sites by 327 rows, sized then for a
+# starting utilization of 0.56 at an aspect ratio of 1.5. Both stay as the figures it is held to.
+set core_width 1853.28
+set core_height 1236.06
 set target_utilization 0.56
 set aspect_ratio 1.5
 set core_margin_x 10.08

@@ -14,6 +14,8 @@ UTILIZATION = 0.56
 UTILIZATION_TOLERANCE = 0.005
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.005
+FROZEN_DIE = (1873.44, 1258.74)
+FROZEN_CORE = (1853.28, 1236.06)
 SRAM_COUNT = 7
 ORIENT = {0: "N", 1: "N", 2: "N", 3: "N", 4: "FS", 5: "FS", 6: "FS"}
 WEST = {0, 2, 4, 5}
@@ -28,7 +30,7 @@ SETTINGS = [
     "target_utilization", "aspect_ratio", "core_margin_x", "core_margin_y", "channel_north",
     "channel_south", "macro_halo", "scan_chains", "signal_layers", "pin_hor_layers",
     "pin_ver_layers", "synchronizer_first_stages", "sram_master", "tech_lef", "cell_lef", "sram_lef",
-    "scan_swap",
+    "scan_swap", "core_width", "core_height",
 ]
 
 
@@ -186,6 +188,25 @@ def check(design, start, settings, checks):
     aspect = core_width / core_height
     checks.item("outline", abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
                 f"core {core_width:.2f} x {core_height:.2f} um, width over height {aspect:.4f}")
+
+    # frozen outline: die, rows and settings
+    die_size = (die_x1 - die_x0, die_y1 - die_y0)
+    checks.item("outline frozen die", all(near(a, b, MANUFACTURING_GRID / 2) for a, b in zip(die_size, FROZEN_DIE)),
+                f"die {die_size[0]:.2f} x {die_size[1]:.2f} um, frozen {FROZEN_DIE[0]} x {FROZEN_DIE[1]}")
+    if design.rows:
+        row_box = (min(row[0] for row in design.rows), min(row[1] for row in design.rows),
+                   max(row[2] for row in design.rows), max(row[1] for row in design.rows) + row_height)
+        row_size = (row_box[2] - row_box[0], row_box[3] - row_box[1])
+        checks.item("outline frozen core",
+                    all(near(a, b, MANUFACTURING_GRID / 2) for a, b in zip(row_size, FROZEN_CORE))
+                    and all(near(a, b, MANUFACTURING_GRID / 2) for a, b in zip(row_box, core)),
+                    f"rows span {row_size[0]:.2f} x {row_size[1]:.2f} um from ({row_box[0]:.2f}, {row_box[1]:.2f}), "
+                    f"frozen core {FROZEN_CORE[0]} x {FROZEN_CORE[1]}")
+    else:
+        checks.item("outline frozen core", False, "no rows in the DEF")
+    settings_core = (float(settings["core_width"]), float(settings["core_height"]))
+    checks.item("outline frozen settings", settings_core == FROZEN_CORE,
+                f"core_width {settings_core[0]}, core_height {settings_core[1]}")
 
     # starting utilization, from the scan-inserted netlist before the tree and repair
     cell_area = 0.0
@@ -415,7 +436,8 @@ def check_scan(design, settings, checks):
 
 
 def spoil(design_path, out_path):
-    """A bad copy: SRAM 3 turned to R180, and s_axis_tvalid moved to the east edge."""
+    """A bad copy: SRAM 3 turned to R180, s_axis_tvalid moved to the east edge, and the die one
+    site wider."""
     settings = read_settings()
     design = Def(design_path)
     name = next(name for name, component in design.components.items()
@@ -426,7 +448,10 @@ def spoil(design_path, out_path):
                            r"\1S", text)
     text, moved = re.subn(r"(-\s+s_axis_tvalid\s+\+\s+NET.*?\+\s+PLACED\s+\(\s*)-?\d+(\s+-?\d+\s*\)\s+)\S+",
                           rf"\g<1>{round(design.die[2] * design.units)}\g<2>W", text, flags=re.S)
-    if not (turned and moved):
+    site = round(0.48 * design.units)
+    text, widened = re.subn(r"^(DIEAREA\s+\(\s*-?\d+\s+-?\d+\s*\)\s+\(\s*)(-?\d+)",
+                            lambda match: f"{match.group(1)}{int(match.group(2)) + site}", text, count=1, flags=re.M)
+    if not (turned and moved and widened):
         sys.exit("check_floorplan: could not spoil the placement")
     Path(out_path).write_text(text)
 
