@@ -17,7 +17,8 @@ SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
 PICTURE_FILE := doc/images/hsync_placed.png
 
 .PHONY: all synth floorplan scan pdn global stitch place picture congestion slews check-floorplan \
-	check-floorplan-bad ci-flow ci-checks equivalence early clean FORCE ci ci-signoff ci-model
+	check-floorplan-bad ci-flow ci-checks equivalence early clean FORCE ci ci-signoff ci-model \
+	correlation sram-inputs
 
 all: place picture check-floorplan
 
@@ -120,6 +121,21 @@ check-floorplan-bad: $(FLOW)/6_placed.odb
 	grep -q 'FAIL pin side' $(FLOW)/bad/check.log
 	grep -q 'FAIL outline frozen die' $(FLOW)/bad/check.log
 	echo "check_floorplan failed the bad placement, as it must:"; grep FAIL $(FLOW)/bad/check.log
+
+# Flow against sign-off at the worst endpoints, and the slowest stage into each input of SRAMs 0
+# to 3, on the final layout; the first needs a sign-off run of that layout.
+CORRELATION_SIGNOFF ?= build/signoff-full
+
+correlation: $(FLOW)/final.odb
+	python3 scripts/correlate_timing.py --flow $(FLOW)/final_endpoints.tsv \
+		--signoff $(CORRELATION_SIGNOFF) --out $(FLOW)/correlation.rpt
+
+sram-inputs: $(FLOW)/final.odb
+	SRAM_DB=$(FLOW)/final.odb SRAM_SPEF=$(FLOW)/final.spef SRAM_OUT=$(FLOW)/sram_inputs.tsv \
+		$(LAYOUT) scripts/sram_inputs.tcl > $(FLOW)/sram_inputs.log 2>&1 \
+		|| { tail -n 20 $(FLOW)/sram_inputs.log; exit 1; }
+	sort -t "$$(printf '\t')" -k6 -g -r $(FLOW)/sram_inputs.tsv > $(FLOW)/sram_inputs.rpt
+	sed -n '1,8p' $(FLOW)/sram_inputs.rpt
 
 # CI: the flow through placement, its checks, equivalence with the RTL and sign-off before routing
 ci-checks: $(FLOW)/6_placed.odb

@@ -48,7 +48,7 @@ foreach net {VDD VSS} {
 detailed_route -check_only -output_drc $build_dir/final_drc.rpt
 set drc_count [marker_count $build_dir/final_drc.rpt]
 set antenna_count [check_antennas -report_file $build_dir/final_antenna.rpt]
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_fault_count]
 
 # Views, written before extraction, which drops the router's patches. The netlist with supplies
 # is for LVS and power, the one without for gate-level simulation and equivalence.
@@ -57,11 +57,14 @@ write_def $build_dir/final.def
 write_verilog -remove_cells $fill_cells $build_dir/final.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $build_dir/final_pg.v
 
-# timing on extracted parasitics, one model for both corners
+# Timing on extracted parasitics, each corner at sign-off's capacitance. The SPEF itself is
+# nominal.
+set_cut_resistance
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+time_extracted $build_dir/final.spef
 set figures [write_figures final $build_dir/final_figures.rpt]
+write_endpoint_slacks $build_dir/final_endpoints.tsv
 
 set report [open $build_dir/final.rpt w]
 puts $report "Final checks of $top"

@@ -41,17 +41,21 @@ global_route -congestion_report_file $build_dir/grt_congestion.rpt -verbose {*}$
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_placement
 
-# slew on the routes, and timing repair only where it misses or hold runs short of its margin
+# Slew on the routes, then timing repair only where it misses or hold runs short of its margin.
+# The slew repair can cost setup on its own (0.4 ns once, by small cells on wide fanouts), so
+# setup is judged after it.
 estimate_parasitics -global_routing
 set setup_before [worst_slack slow max]
 set hold_before [worst_slack fast min]
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
-if {$setup_before < 0 || $hold_before < $route_hold_margin} {
-    if {$setup_before < 0} {
-        repair_timing -setup -setup_margin 0
-    }
-    set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins */A_CLK]
+estimate_parasitics -global_routing
+set setup_sized [worst_slack slow max]
+if {$setup_sized < 0} {
+    repair_timing -setup -setup_margin 0
+}
+set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins */A_CLK]
+if {[worst_slack fast min] < $route_hold_margin || [worst_slack slow min] < $route_hold_margin} {
     repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 }
 detailed_placement
@@ -67,6 +71,7 @@ puts $report "Global route of $top, timing on estimated parasitics of the routes
 puts $report ""
 puts $report [format "%-30s %s" "setup slack before repair" $setup_before]
 puts $report [format "%-30s %s" "hold slack before repair" $hold_before]
+puts $report [format "%-30s %s" "setup slack after slew repair" $setup_sized]
 puts $report [format "%-30s %s" "antenna violations" $antenna_count]
 foreach {name value} $figures {
     puts $report [format "%-30s %s" $name $value]

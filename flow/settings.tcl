@@ -98,9 +98,10 @@ set synchronizer_first_stages {*u_reset_sync.stage1*}
 # placement
 set place_density 0.60
 set port_buffer sg13g2_buf_4
-# Repairs keep slew under 1 ns, 60% below the library's 2.5 ns. Nets that only meet the limit cost
-# their loads up to a nanosecond and make hold depend on the wire.
-set slew_margin 60
+# Repairs keep slew under 0.63 ns, 75% below the library's 2.5 ns and near the SRAM inputs' own
+# 0.595 ns. With 1 ns, small cells drove up to 250 fF on the SRAM buses at about 1 ns a stage,
+# and nets that only met the limit made hold depend on the wire.
+set slew_margin 75
 # Channels CN and CS and the north street carry the SRAM buses. A partial blockage keeps the lane
 # logic out of them but for a strip along each pin edge, which the capture registers and the hold
 # cells at the SRAM inputs need.
@@ -127,11 +128,73 @@ proc read_views {} {
     }
 }
 
+# Sign-off extracts the slow corner with 1.12 times the nominal capacitance and the fast corner
+# with 0.88 times. Estimates and extracted parasitics in the flow follow it corner by corner. The
+# platform's wire values stay as fitted otherwise, its low via resistance too: with the LEF's
+# 20 ohm a cut, routes estimated 0.7 ns worse than they extracted.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
 proc read_constraints {} {
-    global sdc_file platform dont_use_cells
+    global sdc_file dont_use_cells
     read_sdc $sdc_file
-    source $platform/setRC.tcl
+    set_corner_rc
     set_dont_use $dont_use_cells
+}
+
+# The platform's wire values, scaled for each corner
+proc set_corner_rc {} {
+    global platform place_corners capacitance_scale
+    source $platform/setRC.tcl
+    set handle [open $platform/setRC.tcl]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    foreach corner $place_corners {
+        set scale [dict get $capacitance_scale $corner]
+        foreach line $lines {
+            if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} continue
+            set words [regexp -all -inline {\S+} $line]
+            set index [lsearch -exact $words -capacitance]
+            if {$index >= 0} {
+                incr index
+                lset words $index [expr {[lindex $words $index] * $scale}]
+            }
+            {*}$words -corner $corner
+        }
+    }
+}
+
+# Copy of a SPEF whose capacitance unit is scaled, which scales every capacitance in it
+proc scaled_spef {source target scale} {
+    set in [open $source]
+    set out [open $target w]
+    set found 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+            puts $out "*C_UNIT [expr {$value * $scale}] $unit"
+            set found 1
+            break
+        }
+        puts $out $line
+    }
+    if {!$found} {
+        close $in
+        close $out
+        error "scaled_spef: no *C_UNIT line in $source"
+    }
+    fcopy $in $out
+    close $in
+    close $out
+}
+
+# An extracted SPEF read for each corner at that corner's capacitance
+proc read_corner_spef {spef} {
+    global place_corners capacitance_scale build_dir
+    foreach corner $place_corners {
+        set copy $build_dir/parasitics_[pid]_$corner.spef
+        scaled_spef $spef $copy [dict get $capacitance_scale $corner]
+        read_spef -corner $corner $copy
+        file delete $copy
+    }
 }
 
 proc load_checkpoint {name} {

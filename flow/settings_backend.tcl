@@ -1,6 +1,8 @@
 # Layout settings for hsync from the clock tree on, by stage
 
-# Six threads while other layout runs share the machine.
+source $root_dir/tools/layout_hooks.tcl
+
+# Eight threads, with room beside for a second run of four.
 set thread_count 8
 
 # clock tree
@@ -21,7 +23,9 @@ set setup_margin 0.05
 set hold_margin 0.06
 set sram_hold_uncertainty 0.09
 set hold_buffer_percent 20
-set route_hold_margin 0.03
+set route_setup_margin 0.0
+set route_hold_margin 0.04
+set route_repair_rounds 3
 
 # global route
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -143,4 +147,55 @@ proc marker_count {path} {
     set text [read $handle]
     close $handle
     regexp -all -line {^\s*violation type:} $text
+}
+
+# Slack of the worst endpoints, setup at slow and hold at fast, for the comparison with sign-off.
+# The delay is that of the data path, from its first point to the endpoint.
+proc write_endpoint_slacks {path {count 200}} {
+    set out [open $path w]
+    puts $out "side\tcorner\tendpoint\tslack_ns\tdelay_ns"
+    foreach {side corner} {max slow min fast} {
+        set paths [find_timing_paths -path_delay $side -scene $corner -group_path_count $count \
+            -endpoint_path_count 1 -sort_by_slack]
+        foreach timing_path [lrange $paths 0 [expr {$count - 1}]] {
+            set first [lindex [get_property $timing_path points] 0]
+            set delay [expr {[get_property $timing_path arrival] - [get_property $first arrival]}]
+            puts $out [format "%s\t%s\t%s\t%.4f\t%.4f" $side $corner \
+                [get_full_name [get_property $timing_path endpoint]] \
+                [get_property $timing_path slack] $delay]
+        }
+    }
+    close $out
+}
+
+# Extraction takes a cut's resistance from the database, which reading the technology LEF leaves
+# low. Sign-off sets the LEF's values, so the flow does too before each extraction.
+proc set_cut_resistance {} {
+    global tech_lef
+    set handle [open $tech_lef]
+    set layer ""
+    set tech [ord::get_db_tech]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            set cut [$tech findLayer $layer]
+            if {[$cut getType] eq "CUT"} {
+                $cut setResistance $ohms
+            }
+        }
+    }
+    close $handle
+}
+
+# Extracted parasitics into the timer. Port budgets count from the mean clock arrival, which the
+# parasitics move, so the constraints are read again on them. Loads set by that second reading
+# are timed wrongly until the parasitics are read once more.
+proc time_extracted {spef} {
+    global sdc_file
+    read_corner_spef $spef
+    read_sdc $sdc_file
+    read_corner_spef $spef
 }

@@ -21,10 +21,11 @@ read_views
 read_db $database
 read_constraints
 
-# parasitics
+# parasitics, each corner at sign-off's capacitance
 if {$spef ne ""} {
     set_propagated_clock [all_clocks]
-    read_spef $spef
+    set build_dir [file dirname [file normalize $out_file]]
+    read_corner_spef $spef
 } else {
     set_sram_clock_advance
     set_routing_layers -signal $signal_layers
