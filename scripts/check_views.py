@@ -4,7 +4,11 @@ import argparse
 import re
 import shutil
 import sys
+from collections import Counter
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from netlist import Netlist, chain_order  # noqa: E402
 
 TOP = "hsync"
 CLOCK = "clk"
@@ -16,7 +20,9 @@ CHIP_LAYER = "TopMetal2"
 BLOCKED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 GRID = 0.005
 FILES = ["hsync.lef", "hsync.v", "hsync_sim.v", "hsync.spef", "hsync.sdc", "hsync_shift.sdc",
-         "hsync.gds"] + [f"hsync_{corner}.lib" for corner in CORNERS]
+         "hsync.gds", "hsync_scan.txt"] + [f"hsync_{corner}.lib" for corner in CORNERS]
+SCAN_COLUMNS = ["chain", "position", "flop", "cell", "pin", "net", "driver"]
+SCAN_SPOILED = (2, 300)
 
 
 class Results:
@@ -79,6 +85,23 @@ def read_die(def_path):
             if line.startswith("COMPONENTS"):
                 break
     fail_to_read(f"no UNITS and DIEAREA ahead of COMPONENTS in {def_path}")
+
+
+# scan chains
+def read_scan_table(path):
+    """Rows of the scan view as (chain, position, flop, cell), in file order."""
+    lines = [line.split() for line in Path(path).read_text().splitlines()
+             if line.strip() and not line.startswith("#")]
+    if not lines or lines[0] != SCAN_COLUMNS:
+        fail_to_read(f"{path} has no column line {' '.join(SCAN_COLUMNS)}")
+    rows = []
+    for words in lines[1:]:
+        if len(words) != len(SCAN_COLUMNS) or not words[0].isdigit() or not words[1].isdigit():
+            fail_to_read(f"unread line in {path}: {' '.join(words)}")
+        rows.append((int(words[0]), int(words[1]), words[2], words[3]))
+    if not rows:
+        fail_to_read(f"no flops in {path}")
+    return rows
 
 
 # LEF
@@ -263,6 +286,47 @@ def check(views, def_path):
     results.report("simulation netlist ports", sim_ports == signal_ports,
                    f"{len(sim_ports)} ports against {len(signal_ports)} signal ports of hsync.v")
 
+    # scan chains against the netlist without supplies
+    table = read_scan_table(views / "hsync_scan.txt")
+    chains = {}
+    for chain, position, flop, cell in table:
+        chains.setdefault(chain, []).append((position, flop, cell))
+    gaps = [f"chain {chain}" for chain, rows in sorted(chains.items())
+            if [row[0] for row in rows] != list(range(len(rows)))]
+    repeated = [name for name, count in Counter(row[2] for row in table).items() if count > 1]
+    results.report("scan positions", not gaps and not repeated,
+                   f"positions of {len(chains)} chains in order from 0, "
+                   f"{'gaps in ' + ', '.join(gaps) if gaps else 'no gaps'}, {len(repeated)} flops listed twice"
+                   + (f": {', '.join(repeated[:4])}" if repeated else ""))
+
+    scan_inputs = sorted(name for name in sim_ports if name.startswith("scan_in["))
+    scan_outputs = sorted(name for name in sim_ports if name.startswith("scan_out["))
+    results.report("scan chains", sorted(chains) == list(range(len(scan_inputs)))
+                   and len(scan_inputs) == len(scan_outputs),
+                   f"{len(chains)} chains in the view, {len(scan_inputs)} scan_in and "
+                   f"{len(scan_outputs)} scan_out ports in hsync_sim.v")
+
+    netlist = Netlist(views / "hsync_sim.v")
+    scan_flops = {name: inst.master for name, inst in netlist.instances.items() if "SCD" in inst.pins}
+    unknown = [f"{flop} ({cell})" for _, _, flop, cell in table if scan_flops.get(flop) != cell]
+    results.report("scan flops", len(table) == len(scan_flops) and not unknown,
+                   f"{len(table)} in the view, {len(scan_flops)} scan flops in hsync_sim.v, "
+                   f"{len(unknown)} not found with their cell" + (f": {', '.join(unknown[:4])}" if unknown else ""))
+
+    differing = []
+    for chain in range(len(scan_inputs)):
+        order, ending = chain_order(netlist, chain)
+        traced = [inst.name for inst in order]
+        listed = [row[1] for row in chains.get(chain, [])]
+        if traced != listed or ending != f"scan_out[{chain}]":
+            first = next((index for index, pair in enumerate(zip(traced, listed)) if pair[0] != pair[1]),
+                         min(len(traced), len(listed)))
+            differing.append(f"chain {chain} from position {first} ({len(traced)} traced, "
+                             f"{len(listed)} listed, ends {ending})")
+    results.report("scan order", not differing,
+                   "every chain of hsync_sim.v follows the view from scan_in to scan_out" if not differing
+                   else "; ".join(differing))
+
     # LEF against the netlist and the die
     lef = read_lef(views / "hsync.lef")
     die = read_die(def_path)
@@ -424,13 +488,13 @@ def check(views, def_path):
 def spoil(views, out):
     """A copy of the views with faults that the check must find: a LEF with one pin turned round,
     one missing and the width grown by a site, a typical view without the arcs of s_axis_tvalid,
-    and a fast view with the slow delays."""
+    a fast view with the slow delays, and a scan view without one flop."""
     out.mkdir(parents=True, exist_ok=True)
     for name in FILES:
         target = out / name
         if target.exists() or target.is_symlink():
             target.unlink()
-        if name not in ("hsync.lef", "hsync_typ.lib", "hsync_fast.lib"):
+        if name not in ("hsync.lef", "hsync_typ.lib", "hsync_fast.lib", "hsync_scan.txt"):
             target.symlink_to((views / name).resolve())
 
     lef = (views / "hsync.lef").read_text()
@@ -451,6 +515,12 @@ def spoil(views, out):
 
     slow = (views / "hsync_slow.lib").read_text()
     (out / "hsync_fast.lib").write_text(slow.replace("library (hsync_slow)", "library (hsync_fast)", 1))
+    chain, position = SCAN_SPOILED
+    lines = (views / "hsync_scan.txt").read_text().splitlines(keepends=True)
+    kept = [line for line in lines if line.split()[:2] != [str(chain), str(position)]]
+    if len(kept) != len(lines) - 1:
+        fail_to_read(f"the scan view to spoil has no flop {position} on chain {chain}")
+    (out / "hsync_scan.txt").write_text("".join(kept))
     print(f"spoiled views in {out}")
 
 
