@@ -9,6 +9,8 @@ CHECKS_THREADS := 4
 CHECKS_STAGE ?= placed
 SCAN_NETLIST ?= $(CHECKS_FLOW)/$(CHECKS_STAGE).v
 SCAN_REPORT ?= $(CHECKS_FLOW)/scan_chains.rpt
+# Both stages take the chain order from the scan view of the final layout (tools/views.mk).
+SCAN_VIEW ?= $(VIEWS)/hsync_scan.txt
 TARGETS_DB ?= $(if $(filter final,$(CHECKS_STAGE)),$(CHECKS_FLOW)/final.odb,$(CHECKS_FLOW)/6_placed.odb)
 TARGETS_SPEF ?= $(if $(filter final,$(CHECKS_STAGE)),$(CHECKS_FLOW)/final.spef,)
 TARGETS_START_DEF ?= $(CHECKS_FLOW)/2_scan.def
@@ -33,42 +35,60 @@ checks: scan-check xcheck targets hold-check
 checks-bad: scan-check-bad xcheck-bad targets-bad hold-check-bad
 
 # scan shift
+# scan_shift NETLIST PLUSARGS DIR: DIR holds the flop order from scan_order.py
 scan_shift = $(CHECKS_SIM) --top hsync_scan_tb $(CHECKS_CELLS) $(CHECKS_SRAM) $(1) \
-	tb/hsync_scan_tb.sv -f $(2)
+	tb/hsync_scan_tb.sv -f $(2) +incdir+$(3) +order=$(3)/order.txt
+scan_order = python3 scripts/scan_order.py --view $(SCAN_VIEW) --report $(SCAN_REPORT) \
+	--include $(1)/hsync_scan_flops.svh --order $(1)/order.txt > $(1)/order.log \
+	|| { cat $(1)/order.log; exit 1; }
 
 scan-check:
-	$(call checks_need,$(SCAN_NETLIST) $(SCAN_REPORT) $(CHECKS_CELLS) $(CHECKS_SRAM))
+	$(call checks_need,$(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_VIEW) $(CHECKS_CELLS) $(CHECKS_SRAM))
 	mkdir -p $(CHECKS)/scan
 	python3 scripts/scan_chains.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
 		--plusargs $(CHECKS)/scan/lengths.f > $(CHECKS)/scan/chains.log \
 		|| { cat $(CHECKS)/scan/chains.log; exit 1; }
 	cat $(CHECKS)/scan/chains.log
-	$(call scan_shift,$(SCAN_NETLIST),$(CHECKS)/scan/lengths.f) > $(CHECKS)/scan/shift.log 2>&1 \
-		|| { grep -E '^(chain|ERROR|FATAL|SCAN)' $(CHECKS)/scan/shift.log | head -n 30; exit 1; }
+	$(call scan_order,$(CHECKS)/scan)
+	cat $(CHECKS)/scan/order.log
+	$(call scan_shift,$(SCAN_NETLIST),$(CHECKS)/scan/lengths.f,$(CHECKS)/scan) > $(CHECKS)/scan/shift.log 2>&1 \
+		|| { grep -E '^(chain|ERROR|FATAL|SCAN)|: error:' $(CHECKS)/scan/shift.log | head -n 30; exit 1; }
 	grep -E '^(chain|SCAN)' $(CHECKS)/scan/shift.log
 	grep -q '^SCAN PASS' $(CHECKS)/scan/shift.log
 
-# Broken netlists: chain 2 with the scan input of its flop 300 left open, and chain 5 with the
-# scan inputs of its flops 200 and 500 exchanged, which cuts 300 flops out into a loop.
+# Broken netlists: chain 2 with the scan input of its flop 300 left open, chain 5 with the scan
+# inputs of its flops 200 and 500 exchanged, which cuts 300 flops out into a loop, and chain 3
+# with its flops 100 and 400 in each other's place. The last keeps every length, first and last
+# flop, so it shifts clean and only the position check can find it.
 scan-check-bad:
-	$(call checks_need,$(SCAN_NETLIST) $(SCAN_REPORT) $(CHECKS_CELLS) $(CHECKS_SRAM))
+	$(call checks_need,$(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_VIEW) $(CHECKS_CELLS) $(CHECKS_SRAM))
 	mkdir -p $(CHECKS)/scan-bad
 	python3 scripts/scan_chains.py --lengths-only --report $(SCAN_REPORT) --plusargs $(CHECKS)/scan-bad/lengths.f
+	$(call scan_order,$(CHECKS)/scan-bad)
 	python3 scripts/scan_spoil.py --netlist $(SCAN_NETLIST) --out $(CHECKS)/scan-bad/cut.v --chain 2 --cut 300
 	python3 scripts/scan_spoil.py --netlist $(SCAN_NETLIST) --out $(CHECKS)/scan-bad/swap.v --chain 5 --swap 200 500
-	for bad in cut swap; do \
-		if $(call scan_shift,$(CHECKS)/scan-bad/$$bad.v,$(CHECKS)/scan-bad/lengths.f) \
+	python3 scripts/scan_spoil.py --netlist $(SCAN_NETLIST) --out $(CHECKS)/scan-bad/reorder.v --chain 3 --reorder 100 400
+	for bad in cut swap reorder; do \
+		if $(call scan_shift,$(CHECKS)/scan-bad/$$bad.v,$(CHECKS)/scan-bad/lengths.f,$(CHECKS)/scan-bad) \
 				> $(CHECKS)/scan-bad/$$bad.log 2>&1; then \
 			echo "scan shift passed the $$bad netlist"; exit 1; fi; \
 		grep -q 'SCAN FAIL: [0-9]* mismatches' $(CHECKS)/scan-bad/$$bad.log \
 			|| { tail -n 20 $(CHECKS)/scan-bad/$$bad.log; echo "$$bad: the run ended without a verdict"; exit 1; }; \
+	done
+	for bad in cut swap; do \
 		if python3 scripts/scan_chains.py --netlist $(CHECKS)/scan-bad/$$bad.v --report $(SCAN_REPORT) \
 				--plusargs $(CHECKS)/scan-bad/$$bad.f > $(CHECKS)/scan-bad/$$bad.chains.log; then \
 			echo "the chain comparison passed the $$bad netlist"; exit 1; fi; \
 		echo "$$bad netlist failed, as it must:"; \
-		grep -E 'mismatches|SCAN FAIL' $(CHECKS)/scan-bad/$$bad.log | grep -v ' 0 mismatches'; \
+		grep -E 'mismatches|SCAN FAIL' $(CHECKS)/scan-bad/$$bad.log | grep -v ' 0 mismatches, 0 flops'; \
 		grep FAIL $(CHECKS)/scan-bad/$$bad.chains.log; \
 	done
+	grep -q 'SCAN FAIL: 0 mismatches in [0-9]* shift edges, 2 of [0-9]* flops out of place' \
+		$(CHECKS)/scan-bad/reorder.log
+	grep -q 'chain 3 position 100: .* holds the bits of position 400$$' $(CHECKS)/scan-bad/reorder.log
+	grep -q 'chain 3 position 400: .* holds the bits of position 100$$' $(CHECKS)/scan-bad/reorder.log
+	echo "reorder netlist failed, as it must:"
+	grep -E 'holds the bits|SCAN FAIL' $(CHECKS)/scan-bad/reorder.log
 
 # unknowns after reset, on the RTL
 xcheck_run = $(CHECKS_SIM) --top hsync_xcheck_tb $(CHECKS_CELLS) $(CHECKS_SRAM) $(1) tb/hsync_xcheck_tb.sv

@@ -4,13 +4,14 @@
 VIEWS := build/views
 VIEW_CORNERS := slow typ fast
 VIEW_FILES := $(VIEWS)/hsync.gds $(VIEWS)/hsync.lef $(VIEWS)/hsync.v $(VIEWS)/hsync_sim.v \
-	$(VIEWS)/hsync.spef $(VIEWS)/hsync.sdc $(VIEWS)/hsync_shift.sdc \
+	$(VIEWS)/hsync.spef $(VIEWS)/hsync.sdc $(VIEWS)/hsync_shift.sdc $(VIEWS)/hsync_scan.txt \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hsync_$(corner).lib)
 
 .PHONY: views views-check views-check-bad
 
 # view_session STEP MODE LOG: one laypnr session of flow/views.tcl, at four threads
-view_session = VIEWS_STEP=$(1) SIGNOFF_MODE=$(2) $(LAYOUT) flow/views.tcl > $(VIEWS)/$(3).log 2>&1 \
+view_session = FLOW_BUILD=$(FLOW) VIEWS_DIR=$(VIEWS) VIEWS_STEP=$(1) SIGNOFF_MODE=$(2) \
+	$(LAYOUT) flow/views.tcl > $(VIEWS)/$(3).log 2>&1 \
 	|| { tail -n 30 $(VIEWS)/$(3).log; exit 1; }; \
 	if grep -E '$(NO_MATCH_PATTERN)' $(VIEWS)/$(3).log; then echo "$(3): a constraint matches nothing"; exit 1; fi
 
@@ -40,14 +41,19 @@ $(VIEWS)/hsync.sdc: $(VIEWS)/views.sum | $(FLOW)/final.odb
 $(VIEWS)/hsync_shift.sdc: $(VIEWS)/views.sum | $(FLOW)/final.odb
 	$(call view_session,constraints,shift,constraints_shift)
 
+# chain order, walked from scan_in to scan_out in the final database
+$(VIEWS)/hsync_scan.txt: $(VIEWS)/views.sum | $(FLOW)/final.odb
+	$(call view_session,scan,func,scan)
+	sed -n 2p $@
+
 views: $(VIEW_FILES)
 
 views-check: $(VIEW_FILES)
 	python3 scripts/check_views.py --views $(VIEWS) --def $(FLOW)/final.def
 
 # Spoiled views: a LEF with m_axis_tready turned to an output, scan_out[7] gone and the width
-# grown by a site, a typical view without the arcs of s_axis_tvalid, and a fast view that
-# carries the slow delays.
+# grown by a site, a typical view without the arcs of s_axis_tvalid, a fast view that carries
+# the slow delays, and a scan view without flop 300 of chain 2.
 views-check-bad: $(VIEW_FILES)
 	rm -rf $(VIEWS)/bad
 	python3 scripts/check_views.py --views $(VIEWS) --def $(FLOW)/final.def --spoil $(VIEWS)/bad
@@ -59,4 +65,12 @@ views-check-bad: $(VIEW_FILES)
 	grep -q '^FAIL lef size' $(VIEWS)/bad/check.log
 	grep -q '^FAIL lib typ arcs: 1 ports lack an arc from clk: s_axis_tvalid' $(VIEWS)/bad/check.log
 	grep -q '^FAIL corners typ over fast' $(VIEWS)/bad/check.log
+	grep -q '^FAIL scan flops: [0-9]* in the view' $(VIEWS)/bad/check.log
+	grep -q '^FAIL scan order: chain 2 from position 300 ' $(VIEWS)/bad/check.log
 	echo "check_views failed the spoiled views, as it must:"; grep FAIL $(VIEWS)/bad/check.log
+
+# The scan shift check takes its chain order from the scan view, which it builds at the final
+# stage. At the placed stage the view of an earlier final layout must be there already.
+ifeq ($(CHECKS_STAGE),final)
+scan-check scan-check-bad: $(VIEWS)/hsync_scan.txt
+endif
