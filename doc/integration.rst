@@ -159,8 +159,9 @@ the chip can run the bus at the full clock rate within the budgets above.
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views`` from the final layout, in one laypnr
-session for each corner and one for the abstract and netlists, at four threads. The sessions
+``make views`` writes the views into ``build/views`` from the final layout, in one session of
+the layout tool for each corner and one for the abstract and netlists, at four threads
+(``tools/README.rst`` names the tool). The sessions
 rerun only when the final layout or ``flow/views.tcl`` changes. From a built layout all of them
 took about 8 s in run 08.
 
