@@ -47,4 +47,35 @@ foreach region [list \
 
 global_placement -timing_driven -density $place_density
 
+# The read-data registers of SRAMs 0, 1 and 5 belong in the strip along their SRAM's pin edge.
+# Timing-driven placement took 18 of SRAM 1's south of SRAM 3, and their inputs then ran round it
+# at the east edge, the worst overflow of run 08. Any that lies outside goes back below its
+# A_DOUT pin, and detailed placement legalizes it.
+set strips [dict create \
+    0 [expr {$north1_y0 - $macro_halo - $capture_strip / 2}] \
+    1 [expr {$north1_y0 - $macro_halo - $capture_strip / 2}] \
+    5 [expr {$south1_y1 + $macro_halo + $capture_strip / 2}]]
+set moved 0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^u_sram(\d)\.read_data\[(\d+)\]} $name -> index bit]} continue
+    if {![dict exists $strips $index]} continue
+    set middle [expr {round([dict get $strips $index] * $dbu)}]
+    set reach [expr {round($capture_strip / 2 * $dbu)}]
+    set box [$inst getBBox]
+    if {abs(([$box yMin] + [$box yMax]) / 2 - $middle) <= $reach} continue
+    set x [$box xMin]
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lassign [$iterm getAvgXY] found pin_x
+            if {$found} {
+                set x [expr {$pin_x - [$box dx] / 2}]
+            }
+        }
+    }
+    $inst setLocation $x [expr {$middle - [$box dy] / 2}]
+    incr moved
+}
+puts "place: $moved read-data registers moved into their strips"
+
 save_checkpoint 4_global
