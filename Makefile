@@ -181,11 +181,61 @@ include tools/backend.mk
 # hand-off views: LEF, Liberty by corner, netlists, SPEF, SDC and GDS in build/views
 include tools/views.mk
 
+# Static drop with the supply fed only where a chip TopMetal2 grid crosses the TopMetal1 straps
+IR_DIR ?= build/ir
+IR_SIGNOFF ?= build/signoff-full
+IR_PITCHES ?= 100 200 400
+IR_WIDTH ?= 10
+IR_PHASES ?= 4
+IR_OPENROAD = openroad -no_splash -no_init -threads 4 -exit scripts/chip_grid_ir.tcl
+
+.PHONY: chip-grid-ir chip-grid-ir-bad
+
+$(IR_DIR)/chip_grid_ir.rpt: $(FLOW)/final.def $(IR_SIGNOFF)/power/instances.tsv $(IR_SIGNOFF)/report.json \
+		scripts/chip_grid_ir.tcl scripts/chip_grid_ir.py
+	mkdir -p $(IR_DIR)
+	IR_DEF=$(FLOW)/final.def IR_POWER=$(IR_SIGNOFF)/power/instances.tsv IR_OUT=$(IR_DIR) IR_SOURCES= \
+		IR_PITCHES="$(IR_PITCHES)" IR_WIDTH=$(IR_WIDTH) IR_PHASES=$(IR_PHASES) \
+		$(IR_OPENROAD) > $(IR_DIR)/chip_grid_ir.log 2>&1 || { tail -n 20 $(IR_DIR)/chip_grid_ir.log; exit 1; }
+	python3 scripts/chip_grid_ir.py --cases $(IR_DIR)/cases.tsv --log $(IR_DIR)/chip_grid_ir.log \
+		--signoff $(IR_SIGNOFF)/report.json --def $(FLOW)/final.def --report $@ > /dev/null \
+		|| { cat $@; exit 1; }
+
+chip-grid-ir: $(IR_DIR)/chip_grid_ir.rpt
+	cat $<
+
+# ir_must_fail NAME SETTINGS MESSAGE: the analysis on a spoiled input stops with MESSAGE
+ir_must_fail = if IR_DEF=$(FLOW)/final.def IR_POWER=$(IR_SIGNOFF)/power/instances.tsv \
+		IR_OUT=$(IR_DIR)/bad/$(1) IR_SOURCES= $(2) $(IR_OPENROAD) > $(IR_DIR)/bad/$(1).log 2>&1; then \
+		echo "chip_grid_ir.tcl passed $(1)"; exit 1; fi; \
+	grep -q '$(3)' $(IR_DIR)/bad/$(1).log || { tail -n 5 $(IR_DIR)/bad/$(1).log; exit 1; }; \
+	echo "$(1): $$(grep -m1 '^Error' $(IR_DIR)/bad/$(1).log)"
+
+# The analysis must stop on a VDD source file with no point on a VDD strap (one on a VSS strap,
+# one between straps), on a chip grid that crosses no strap and on a power table short of one
+# instance, and the summary on a sign-off report of another layout with twice the drops.
+chip-grid-ir-bad: $(IR_DIR)/chip_grid_ir.rpt
+	mkdir -p $(IR_DIR)/bad
+	printf '25.080,600.000,10.000,1.2\n40.000,600.000,10.000,1.2\n' > $(IR_DIR)/bad/vdd_off_net.csv
+	head -n -1 $(IR_SIGNOFF)/power/instances.tsv > $(IR_DIR)/bad/instances.tsv
+	$(call ir_must_fail,off_net,IR_SOURCES=VDD=$(IR_DIR)/bad/vdd_off_net.csv,on no TopMetal1 strap of VDD)
+	$(call ir_must_fail,no_crossing,IR_PITCHES=5000 IR_PHASES=1,crosses no VDD strap)
+	$(call ir_must_fail,no_power,IR_POWER=$(IR_DIR)/bad/instances.tsv IR_PITCHES=400 IR_PHASES=1,have no power)
+	python3 scripts/chip_grid_ir.py --signoff $(IR_SIGNOFF)/report.json --spoil $(IR_DIR)/bad/report.json
+	if python3 scripts/chip_grid_ir.py --cases $(IR_DIR)/cases.tsv --log $(IR_DIR)/chip_grid_ir.log \
+		--signoff $(IR_DIR)/bad/report.json --def $(FLOW)/final.def --report $(IR_DIR)/bad/summary.rpt \
+		> /dev/null; then echo "chip_grid_ir.py passed a spoiled sign-off report"; exit 1; fi
+	grep -q '^FAIL full VDD' $(IR_DIR)/bad/summary.rpt
+	grep -q '^FAIL full VSS' $(IR_DIR)/bad/summary.rpt
+	grep -q '^FAIL .* is not the layout' $(IR_DIR)/bad/summary.rpt
+	echo "summary:"; grep '^FAIL ' $(IR_DIR)/bad/summary.rpt
+
 # hand-off: every stage from a clean checkout to GDS, the full sign-off, the project's own checks
-# on the final layout, and the hand-off views with their check
+# on the final layout, the hand-off views with their check, and the drop under a chip grid
 signoff:
 	$(MAKE) --no-print-directory signoff-full
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=final
 	$(MAKE) --no-print-directory views-check
+	$(MAKE) --no-print-directory chip-grid-ir
 
 .PHONY: signoff
