@@ -1,20 +1,11 @@
-# Fill, final checks and the views for sign-off
+# Final checks and the views for sign-off
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/settings_backend.tcl
 
 set ::clock_tree_built 1
-load_checkpoint 9_route
+load_checkpoint 10_fill
 set_propagated_clock [all_clocks]
-
-# Plain fill only: the kit's decap cells break M1.b.
-filler_placement $fill_cells
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
 
 # checks
 set faults {}

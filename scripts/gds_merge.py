@@ -8,6 +8,9 @@ import sys
 
 import klayout.db as db
 
+# the kit's datatype for fill, which its density rules count
+FILL_DATATYPE = 22
+
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -21,6 +24,21 @@ def parse_arguments():
                         help="pattern of cells that may have no layout")
     parser.add_argument("--out", required=True, help="GDS file to write")
     return parser.parse_args()
+
+
+def def_fill_count(path):
+    """Rectangles in the FILLS section of a DEF"""
+    count = 0
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                inside = line.startswith("FILLS ")
+            elif line.startswith("END FILLS"):
+                break
+            else:
+                count += line.count("RECT")
+    return count
 
 
 def main():
@@ -41,6 +59,17 @@ def main():
     top = layout.cell(args.top)
     if top is None:
         sys.exit(f"gds_merge: no cell {args.top} in {args.def_file}")
+
+    # The reader puts the DEF's fill into a cell of its own. Its shapes are moved into the top,
+    # where sign-off expects fill, before the cells below the top are cleared.
+    fill_cell = layout.cell(f"{args.top}_DEF_FILL")
+    if fill_cell is not None:
+        for instance in list(top.each_inst()):
+            if instance.cell_index == fill_cell.cell_index():
+                instance.flatten()
+        layout.delete_cell(fill_cell.cell_index())
+    fill_shapes = sum(top.shapes(index).size() for index in layout.layer_indexes()
+                      if layout.get_info(index).datatype == FILL_DATATYPE)
 
     # LEF views give way to the layouts; the vias that the DEF placed stay
     for cell in layout.each_cell():
@@ -72,6 +101,9 @@ def main():
         faults.append(f"cells outside {args.top}: {', '.join(orphans[:5])}")
     if vias == 0:
         faults.append("no via cells: the DEF's vias were not read")
+    def_fills = def_fill_count(args.def_file)
+    if fill_shapes != def_fills:
+        faults.append(f"{fill_shapes} fill shapes in the top against {def_fills} in the DEF")
     if faults:
         for fault in faults:
             print(f"gds_merge: {fault}", file=sys.stderr)
@@ -80,7 +112,7 @@ def main():
     merged.write(args.out)
     instances = sum(1 for _ in merged_top.each_inst())
     print(f"gds_merge: {args.out}, top {args.top}, {instances} instances, "
-          f"{merged.cells()} cells, {vias} via cells")
+          f"{merged.cells()} cells, {vias} via cells, {fill_shapes} fill shapes")
 
 
 if __name__ == "__main__":

@@ -10,6 +10,10 @@ gds = "build/flow/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# the kit's density rules, on the layout with its metal and Activ fill
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hsync.sdc"]

@@ -1,0 +1,123 @@
+# Filler cells and metal fill
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/settings_backend.tcl
+
+set ::clock_tree_built 1
+load_checkpoint 9_route
+
+# Plain fill only: the kit's decap cells break M1.b.
+filler_placement $fill_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+# Fill rules, a copy of the platform's made at run time. TopMetal2 is left out because it
+# belongs to the chip. The platform's shapes on Metal1 to Metal5 (2 x 5 um, 1.2 um apart and
+# 1.0 um from wires) reach only 23 to 30% on Metal2 to Metal5 and next to nothing on Metal1,
+# against the 35% of the global rules. The copy tries shapes from 5 x 5 um down to the kit's
+# 1 um minimum width of fill, 0.5 um apart and 0.6 um from wires (the kit's minimum is 0.42 for
+# both). The 0.6 um clears the 0.56 um spacing of the clock nets' non-default rule.
+set fill_rules $build_dir/fill_rules.json
+exec python3 - $platform/fill.json $fill_rules << {
+import json
+import sys
+
+rules = json.load(open(sys.argv[1]))
+del rules["layers"]["TopMetal2"]
+for name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
+    rules["layers"][name]["non-opc"].update(
+        width=[5.0, 3.0, 2.0, 1.0, 1.0, 1.0], height=[5.0, 5.0, 5.0, 5.0, 3.0, 1.0],
+        space_to_fill=0.5, space_to_non_fill=0.6)
+json.dump(rules, open(sys.argv[2], "w"), indent=2)
+}
+density_fill -rules $fill_rules
+
+# Fill keeps out of the SRAMs and their halo on Metal1 to Metal4, which the macros use. Their
+# layouts have no Metal5 or TopMetal1, so fill may cover them there between the grid's straps:
+# Metal5 reaches the kit's 35% only so.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($macro_halo * $dbu)}]
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+set macro_layers {Metal1 Metal2 Metal3 Metal4}
+set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+foreach layer [concat $fill_layers TopMetal2] {
+    set fill_count($layer) 0
+    set fill_area($layer) 0.0
+}
+foreach fill [$block getFills] {
+    set rect [$fill getRect]
+    set layer [[$fill getTechLayer] getName]
+    set inside 0
+    foreach keepout [expr {$layer in $macro_layers ? $keepouts : {}}] {
+        lassign $keepout x0 y0 x1 y1
+        if {[$rect xMax] > $x0 && [$rect xMin] < $x1 && [$rect yMax] > $y0 && [$rect yMin] < $y1} {
+            set inside 1
+            break
+        }
+    }
+    if {$inside} {
+        odb::dbFill_destroy $fill
+        continue
+    }
+    incr fill_count($layer)
+    set fill_area($layer) [expr {$fill_area($layer) + double([$rect dx]) * [$rect dy] / $dbu / $dbu}]
+}
+
+# checks
+set faults {}
+foreach layer $fill_layers {
+    if {$fill_count($layer) == 0} {
+        lappend faults "no fill on $layer"
+    }
+}
+if {$fill_count(TopMetal2)} {
+    lappend faults "$fill_count(TopMetal2) fill shapes on TopMetal2"
+}
+detailed_route -check_only -output_drc $build_dir/fill_drc.rpt
+set drc_count [marker_count $build_dir/fill_drc.rpt]
+if {$drc_count} {
+    lappend faults "$drc_count router DRC violations"
+}
+# The router's check leaves out spacing between fill and supply wires, which the full check
+# lists.
+drt::check_drc -output_file $build_dir/fill_check_drc.rpt
+set check_count [marker_count $build_dir/fill_check_drc.rpt]
+if {$check_count} {
+    lappend faults "$check_count violations in the full check"
+}
+
+set die [$block getDieArea]
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+set report [open $build_dir/fill.rpt w]
+puts $report "Metal fill of $top"
+puts $report ""
+puts $report [format "%-30s %d" "router DRC violations" $drc_count]
+puts $report [format "%-30s %d" "full check violations" $check_count]
+puts $report ""
+puts $report [format "%-10s %8s %12s %14s" layer shapes "area (um2)" "die share (%)"]
+foreach layer [concat $fill_layers TopMetal2] {
+    puts $report [format "%-10s %8d %12.0f %14.2f" $layer $fill_count($layer) $fill_area($layer) \
+        [expr {100.0 * $fill_area($layer) / $die_area}]]
+}
+foreach fault $faults {
+    puts $report "FAULT $fault"
+}
+close $report
+
+if {[llength $faults]} {
+    error "fill: [join $faults {; }]"
+}
+
+save_checkpoint 10_fill
