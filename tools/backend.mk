@@ -10,7 +10,7 @@ SIGNOFF_OUT := build/signoff-full
 SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|$\
 	LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: cts grt route finish gds picture-routed signoff-full
+.PHONY: cts grt route fill finish gds picture-routed signoff-full
 
 $(FLOW)/cts.sum: $(FLOW)/placed.sum FORCE
 	$(call content_sum,$< flow/settings_backend.tcl flow/cts.tcl)
@@ -18,10 +18,12 @@ $(FLOW)/grt.sum: $(FLOW)/cts.sum FORCE
 	$(call content_sum,$< flow/global_route.tcl)
 $(FLOW)/route.sum: $(FLOW)/grt.sum FORCE
 	$(call content_sum,$< flow/detail_route.tcl)
-$(FLOW)/finish.sum: $(FLOW)/route.sum FORCE
+$(FLOW)/fill.sum: $(FLOW)/route.sum FORCE
+	$(call content_sum,$< flow/fill.tcl)
+$(FLOW)/finish.sum: $(FLOW)/fill.sum FORCE
 	$(call content_sum,$< flow/finish.tcl)
 $(FLOW)/gds.sum: $(FLOW)/finish.sum FORCE
-	$(call content_sum,$< scripts/gds_merge.py)
+	$(call content_sum,$< scripts/gds_merge.py scripts/activ_fill.py)
 $(FLOW)/picture_routed.sum: $(FLOW)/finish.sum FORCE
 	$(call content_sum,$< flow/picture_routed.tcl)
 
@@ -52,7 +54,15 @@ $(FLOW)/9_route.odb: $(FLOW)/route.sum | $(FLOW)/8_grt.odb
 	$(call run_stage,detail_route,9_route)
 	cat $(FLOW)/route.rpt
 
-$(FLOW)/final.odb: $(FLOW)/finish.sum | $(FLOW)/9_route.odb
+# The router's check does not count fill inside a non-default rule's spacing; the full check
+# only warns of it (DRT-9801).
+$(FLOW)/10_fill.odb: $(FLOW)/fill.sum | $(FLOW)/9_route.odb
+	$(call run_stage,fill,10_fill)
+	cat $(FLOW)/fill.rpt
+	if grep -q 'DRT-9801' $(FLOW)/10_fill.log; then \
+		echo "fill: metal inside the clock nets' non-default spacing"; exit 1; fi
+
+$(FLOW)/final.odb: $(FLOW)/finish.sum | $(FLOW)/10_fill.odb
 	$(call run_stage,finish,finish)
 	sed -n '1,16p' $(FLOW)/final.rpt
 
@@ -62,8 +72,11 @@ $(FLOW)/final.gds: $(FLOW)/gds.sum | $(FLOW)/final.odb
 		--lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 		--lef $(PLATFORM)/lef/$(SRAM).lef \
 		--gds $(PLATFORM_GDS)/sg13g2_stdcell.gds --gds $(PLATFORM_GDS)/$(SRAM).gds \
-		--allow-empty '$(SRAM_EMPTY_CELLS)' --top hsync --out $@ > $(FLOW)/gds.log 2>&1 \
+		--allow-empty '$(SRAM_EMPTY_CELLS)' --top hsync --out $(FLOW)/merged.gds > $(FLOW)/gds.log 2>&1 \
 		|| { tail -n 20 $(FLOW)/gds.log; exit 1; }
+	$(GDS_PYTHON) scripts/activ_fill.py --gds $(FLOW)/merged.gds --out $@ >> $(FLOW)/gds.log 2>&1 \
+		|| { tail -n 20 $(FLOW)/gds.log; exit 1; }
+	rm -f $(FLOW)/merged.gds
 	cat $(FLOW)/gds.log
 
 $(ROUTED_PICTURE): $(FLOW)/picture_routed.sum | $(FLOW)/final.odb
@@ -73,6 +86,7 @@ $(ROUTED_PICTURE): $(FLOW)/picture_routed.sum | $(FLOW)/final.odb
 cts: $(FLOW)/7_cts.odb
 grt: $(FLOW)/8_grt.odb
 route: $(FLOW)/9_route.odb
+fill: $(FLOW)/10_fill.odb
 finish: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 picture-routed: $(ROUTED_PICTURE)
