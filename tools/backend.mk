@@ -10,7 +10,7 @@ SIGNOFF_OUT := build/signoff-full
 SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|$\
 	LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: cts grt route fill finish gds picture-routed signoff-full
+.PHONY: cts grt route fill fill-bad finish gds picture-routed signoff-full
 
 $(FLOW)/cts.sum: $(FLOW)/placed.sum FORCE
 	$(call content_sum,$< flow/settings_backend.tcl flow/cts.tcl)
@@ -61,6 +61,19 @@ $(FLOW)/10_fill.odb: $(FLOW)/fill.sum | $(FLOW)/9_route.odb
 	cat $(FLOW)/fill.rpt
 	if grep -q 'DRT-9801' $(FLOW)/10_fill.log; then \
 		echo "fill: metal inside the clock nets' non-default spacing"; exit 1; fi
+
+# The fill stage must stop on a fill across a supply strap, one too close to it and one on
+# TopMetal2, run on a copy of the routed database.
+fill-bad: $(FLOW)/9_route.odb
+	rm -rf $(FLOW)/fill-bad
+	mkdir -p $(FLOW)/fill-bad
+	cp $(FLOW)/9_route.odb $(FLOW)/fill-bad/
+	if FLOW_BUILD=$(FLOW)/fill-bad $(LAYOUT) scripts/fill_spoil.tcl > $(FLOW)/fill-bad/fill.log 2>&1; then \
+		echo "the fill stage passed a spoiled fill"; exit 1; fi
+	grep -q 'violations in the full check' $(FLOW)/fill-bad/fill.rpt
+	grep -q 'router DRC violations' $(FLOW)/fill-bad/fill.rpt
+	grep -q 'fill shapes on TopMetal2' $(FLOW)/fill-bad/fill.rpt
+	echo "the fill stage stopped on the spoiled fill, as it must:"; grep FAULT $(FLOW)/fill-bad/fill.rpt
 
 $(FLOW)/final.odb: $(FLOW)/finish.sum | $(FLOW)/10_fill.odb
 	$(call run_stage,finish,finish)
