@@ -7,7 +7,7 @@ load_checkpoint 6_placed
 set_routing_layers -signal $signal_layers
 
 # port buffers from placement stay
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 
 # The SRAM clock pins keep the negative latency that placement timed with, and the tree builds it
 # as skew: their branch comes out earlier than the registers' by that much.
@@ -16,9 +16,8 @@ estimate_parasitics -placement
 
 # Leaves drive at most 8 pins, the libraries' fanout limit, and skew is bounded so that the
 # tree does not spend it on paths.
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew $cts_max_skew -latency_as_skew
+clock_tree_with_latency $cts_max_skew -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 
 # port budgets from the built tree
 set ::clock_tree_built 1
@@ -57,8 +56,8 @@ if {$advance_fault ne ""} {
 }
 
 # Slew, load and fanout after the tree. The nets of scan_en and test_mode are under case analysis
-# and would keep all their loads without -case_ports.
-repair_design -case_ports -slew_margin $slew_margin
+# and would keep all their loads otherwise.
+repair_design_with_case_ports -slew_margin $slew_margin
 
 # Hold into the SRAMs needs more margin than elsewhere. The larger uncertainty on their clock
 # pins lives in this session only.

@@ -68,10 +68,10 @@ foreach bterm [$block getBTerms] {
     incr port_buffers
 }
 global_connect
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin $slew_margin
+repair_design_with_case_ports -slew_margin $slew_margin
 detailed_placement
 check_placement
 

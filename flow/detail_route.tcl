@@ -11,15 +11,14 @@ set_routing_layers -signal $signal_layers
 # The router stops early, with what it has, once this file exists.
 set stop_file $build_dir/route.stop
 file delete $stop_file
-set route_options [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-    -droute_stop_file $stop_file -verbose 1]
+set route_options [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1]
 
 proc route_and_protect {} {
-    global build_dir route_options antenna_diode antenna_margin
-    detailed_route -output_drc $build_dir/route_drc.rpt {*}$route_options
+    global build_dir route_options antenna_diode antenna_margin stop_file
+    detailed_route_stoppable $stop_file -output_drc $build_dir/route_drc.rpt {*}$route_options
     if {[check_antennas] > 0} {
         repair_antennas $antenna_diode -ratio_margin $antenna_margin
-        detailed_route -output_drc $build_dir/route_drc.rpt {*}$route_options
+        detailed_route_stoppable $stop_file -output_drc $build_dir/route_drc.rpt {*}$route_options
     }
 }
 
@@ -66,7 +65,7 @@ for {set round 0} {1} {incr round} {
 file delete $build_dir/route_round.spef
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 
-detailed_route -check_only -output_drc $build_dir/route_drc.rpt
+router_check $build_dir/route_drc.rpt
 set drc_count [marker_count $build_dir/route_drc.rpt]
 set antenna_count [check_antennas -report_file $build_dir/route_antenna.rpt]
 set wiring_faults [wiring_fault_count]

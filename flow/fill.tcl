@@ -85,7 +85,7 @@ foreach layer $fill_layers {
 if {$fill_count(TopMetal2)} {
     lappend faults "$fill_count(TopMetal2) fill shapes on TopMetal2"
 }
-detailed_route -check_only -output_drc $build_dir/fill_drc.rpt
+router_check $build_dir/fill_drc.rpt
 set drc_count [marker_count $build_dir/fill_drc.rpt]
 if {$drc_count} {
     lappend faults "$drc_count router DRC violations"

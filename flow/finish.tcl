@@ -36,7 +36,7 @@ foreach net {VDD VSS} {
         lappend faults "check_power_grid $net: $message"
     }
 }
-detailed_route -check_only -output_drc $build_dir/final_drc.rpt
+router_check $build_dir/final_drc.rpt
 set drc_count [marker_count $build_dir/final_drc.rpt]
 set antenna_count [check_antennas -report_file $build_dir/final_antenna.rpt]
 set wiring_faults [wiring_fault_count]

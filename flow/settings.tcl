@@ -17,6 +17,9 @@ if {[info exists ::env(FLOW_SDC)]} {
 }
 set top hsync
 
+# the layout tool's own commands and options, behind procedures
+source $root_dir/tools/layout_hooks.tcl
+
 # kit
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist

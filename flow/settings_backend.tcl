@@ -1,7 +1,5 @@
 # Layout settings for hsync from the clock tree on, by stage
 
-source $root_dir/tools/layout_hooks.tcl
-
 # Eight threads, with room beside for a second run of four.
 set thread_count 8
 

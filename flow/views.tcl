@@ -125,7 +125,7 @@ proc on_scan_enable {iterm} {
 }
 
 # Port budgets count from the built tree. The SDC leaves out the driving cell, whose delay
-# write_timing_model would count into every arc from clk.
+# the timing model would count into every arc from clk.
 proc read_view_constraints {} {
     global sdc_file
     set ::hsync_views 1
@@ -264,7 +264,7 @@ switch -- $step {
         read_spef -corner $corner $spef
         file delete $spef
 
-        write_timing_model -corner $corner -library_name hsync_$corner -cell_name hsync \
+        write_corner_model $corner -library_name hsync_$corner -cell_name hsync \
             $views_dir/hsync_$corner.lib
 
         # figures of the session, for the integration notes
