@@ -53,7 +53,7 @@
       "+test=peak +seed=7",
       "+test=stall +seed=8",
       "+test=resets",
-      "+test=bist +seed=9"
+      "+test=bist +seed=9", "+test=slowsink"
     ]
   },
   "spec": "doc/plan.rst",
