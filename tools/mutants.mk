@@ -1,0 +1,78 @@
+# Surviving mutants of the sign-off draw, settled by a proof or by a bench run
+# Each mutant is a patch in tests/mutants, applied to a copy of the RTL. The rules read SDC and
+# RTL_FILES of the Makefile, so this file is included after them.
+
+MUTANTS_BUILD ?= build/mutants
+MUTANTS_PATCHES := tests/mutants
+MUTANTS_SYNTH = $(MUTANTS_BUILD)/synth
+MUTANTS_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+# eqcheck refuses a path through a link, and build may be one
+mutants_real = $(shell mkdir -p $(MUTANTS_BUILD) && readlink -f $(MUTANTS_BUILD))
+
+.PHONY: mutant-proofs mutant-proofs-bad mutant-tests mutant-tests-bad
+
+# netlist of the RTL as it stands, the candidate of every proof
+$(MUTANTS_SYNTH)/hsync.v: design.json $(RTL_FILES) $(SDC) tools/synth.tcl tools/mutant_synth.tcl
+	rm -rf $(MUTANTS_SYNTH)
+	mkdir -p $(MUTANTS_SYNTH)
+	SYNTH_THREADS=$(THREADS) gatesyn tools/mutant_synth.tcl $(MUTANTS_SYNTH) $(SDC) $(RTL_FILES) \
+		> $(MUTANTS_SYNTH)/synth.log 2>&1 || { tail -n 30 $(MUTANTS_SYNTH)/synth.log; exit 1; }
+
+# mutant_proof NAME HINTS: the netlist against the RTL with tests/mutants/NAME.patch
+mutant_proof = tools/mutant_proof.sh $(mutants_real)/$(1) $(THREADS) $(MUTANTS_SYNTH)/hsync.v \
+	$(MUTANTS_SYNTH)/stages $(MUTANTS_PATCHES)/$(1).patch $(2) $(RTL_FILES)
+
+# mutant_bench DIR RTL_FILES..: the testbench in Verilator, as tb/run.sh builds it
+mutant_bench = mkdir -p $(1) && verilator --binary --timing -Wno-fatal -j $(THREADS) --timescale 1ns/1ps \
+	--top-module hsync_tb -DFUNCTIONAL $(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v tb/models/sg13g2_slgcp_1.v $(2) tb/hsync_tb.sv \
+	--Mdir $(1) -o hsync_tb > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
+
+# mutant_caught NAME TEST: the bench run +test=TEST on the RTL with tests/mutants/NAME.patch must
+# end on a report that differs from the expected one
+mutant_caught = rm -rf $(MUTANTS_BUILD)/bench/$(1) && mkdir -p $(MUTANTS_BUILD)/bench/$(1) \
+	&& cp -r rtl $(MUTANTS_BUILD)/bench/$(1)/ \
+	&& patch -p1 -d $(MUTANTS_BUILD)/bench/$(1) < $(MUTANTS_PATCHES)/$(1).patch > /dev/null \
+	&& $(call mutant_bench,$(MUTANTS_BUILD)/bench/$(1)/obj,$(addprefix $(MUTANTS_BUILD)/bench/$(1)/,$(RTL_FILES))); \
+	$(MUTANTS_BUILD)/bench/$(1)/obj/hsync_tb +test=$(2) > $(MUTANTS_BUILD)/bench/$(1)/$(2).log 2>&1; \
+	if [ "$$(grep -v '^- ' $(MUTANTS_BUILD)/bench/$(1)/$(2).log | tail -n 1)" = "BENCH PASS" ]; then \
+		echo "$(1): the $(2) run passed a mutant that changes an output"; exit 1; fi; \
+	grep -q 'BENCH FAIL test=$(2) .*: report [0-9]*: expected' $(MUTANTS_BUILD)/bench/$(1)/$(2).log \
+		|| { tail -n 5 $(MUTANTS_BUILD)/bench/$(1)/$(2).log; echo "$(1): the $(2) run failed without a report mismatch"; \
+			exit 1; }; \
+	echo "$(1): the $(2) run failed, as it must:"; grep -m 1 'BENCH FAIL' $(MUTANTS_BUILD)/bench/$(1)/$(2).log
+
+# load_active stuck at 1 in the tail_load of lane 0: proved equal
+mutant-proofs: $(MUTANTS_SYNTH)/hsync.v
+	$(call mutant_proof,tail_load_active_high,tools/mutant_load_step.lec)
+
+# load_active stuck at 0 there changes the reports of the workload run. The same proof must
+# then end without a pass, and its hint step must fail at the tail of lane 0. eqcheck finds no
+# trace for it within its budget, so the counterexample is the bench run's.
+mutant-proofs-bad: $(MUTANTS_SYNTH)/hsync.v
+	$(call mutant_caught,tail_load_active_low,workload)
+	if $(call mutant_proof,tail_load_active_low,tools/mutant_load_step.lec); then \
+		echo "mutant-proofs-bad: the proof passed a mutant that changes an output"; exit 1; fi
+	grep -q -E 'Verdict: (NOT-EQUIVALENT \(exit 1\)|INCONCLUSIVE \(exit 2\))' \
+		$(mutants_real)/tail_load_active_low/eqcheck.log \
+		|| { echo "mutant-proofs-bad: eqcheck ended without a verdict"; exit 1; }
+	grep -q -E 'false under this relation: [^;]*g_lane\[0\]\.u_lane\.u_tail_gate' \
+		$(mutants_real)/tail_load_active_low/report.json \
+		|| { echo "mutant-proofs-bad: the proof failed elsewhere than at the tail of lane 0"; exit 1; }
+	echo "mutant-proofs-bad: the proof failed on load_active stuck at 0, as it must:"
+	grep -m 1 'Verdict' $(mutants_real)/tail_load_active_low/eqcheck.log
+	grep -o -E 'false under this relation: [^;]*' $(mutants_real)/tail_load_active_low/report.json | sort -u
+
+# The hold mutants of the product register's enable are caught by the slow sink run, which must
+# pass on the RTL as it stands.
+mutant-tests:
+	rm -rf $(MUTANTS_BUILD)/bench/rtl
+	$(call mutant_bench,$(MUTANTS_BUILD)/bench/rtl,$(RTL_FILES))
+	$(MUTANTS_BUILD)/bench/rtl/hsync_tb +test=slowsink > $(MUTANTS_BUILD)/bench/rtl/slowsink.log 2>&1 || true
+	grep -v '^- ' $(MUTANTS_BUILD)/bench/rtl/slowsink.log | tail -n 3
+	test "$$(grep -v '^- ' $(MUTANTS_BUILD)/bench/rtl/slowsink.log | tail -n 1)" = "BENCH PASS"
+
+mutant-tests-bad:
+	$(call mutant_caught,product_hold_low,slowsink)
+	$(call mutant_caught,product_hold_high,slowsink)
