@@ -153,7 +153,7 @@ ci-flow: ci-checks check-floorplan check-floorplan-bad equivalence early
 # landing checks: sign-off on the sources, the model's own tests, and the flow through placement
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := ci-signoff ci-model hold-check hold-check-bad ci-checks check-floorplan check-floorplan-bad \
-	equivalence early
+	equivalence early mutant-proofs mutant-tests
 
 ci-signoff:
 	signoff run -j $(THREADS) signoff/hsync.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci
@@ -180,6 +180,9 @@ include tools/backend.mk
 
 # hand-off views: LEF, Liberty by corner, netlists, SPEF, SDC and GDS in build/views
 include tools/views.mk
+
+# the surviving mutants of the sign-off draw: a proof for one, a bench run for the other
+include tools/mutants.mk
 
 # Static drop with the supply fed only where a chip TopMetal2 grid crosses the TopMetal1 straps
 IR_DIR ?= build/ir
@@ -231,11 +234,13 @@ chip-grid-ir-bad: $(IR_DIR)/chip_grid_ir.rpt
 	echo "summary:"; grep '^FAIL ' $(IR_DIR)/bad/summary.rpt
 
 # hand-off: every stage from a clean checkout to GDS, the full sign-off, the project's own checks
-# on the final layout, the hand-off views with their check, and the drop under a chip grid
+# on the final layout, the hand-off views with their check, the drop under a chip grid, and the
+# surviving mutants with their controls
 signoff:
 	$(MAKE) --no-print-directory signoff-full
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=final
 	$(MAKE) --no-print-directory views-check
 	$(MAKE) --no-print-directory chip-grid-ir
+	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-bad mutant-tests mutant-tests-bad
 
 .PHONY: signoff
