@@ -1,16 +1,17 @@
 HSYNC integration notes
 =======================
 
-HSYNC is a flat hard macro, cell ``hsync``, in IHP SG13G2. It holds about 43,000 standard cells
-and seven 256x64 SRAMs, and it is signed off at 137.5 MHz (7.27 ns) at the slow corner. It has
+HSYNC is a flat hard macro, cell ``hsync``, in IHP SG13G2. It holds about 46,000 standard cells
+and seven 256x64 SRAMs, and it closes at 137.5 MHz (7.27 ns) at the slow corner. It has
 one clock, one asynchronous reset, the sample and report streams, a BIST bus for the SRAMs and
 eight scan chains. What it does at its ports is defined in *HSYNC interface*. These notes give
 what a chip needs to place, supply, clock and time it.
 
-Unless a figure names another run, it comes from the layout built at commit 3af3dad in the run
-record *Run 08: clean rebuild of the run 07 layout*, called run 08 below. Run 08 rebuilt the
-layout of *Run 07: channel blockages, scan order by clock gate, slew target* from a clean
-checkout, and sign-off passed on it with the same figures as in run 07.
+Unless a figure names another run, it comes from the layout built at commit 9e61792 in the run
+record *Run 09: closure at the frozen outline, flow timed as sign-off times*, called run 09
+below. Run 09 built the layout from a clean checkout. Sign-off passed every check on it but the
+kit's global TopMetal2 density, which the block leaves to the chip (section Metal fill), so its
+verdict is SIGNOFF OPEN with that one item pending.
 
 Outline and pins
 ----------------
@@ -51,11 +52,33 @@ VDD    TopMetal1  31      53.08 um        60 um  4 um    11.12 to 1247.62 um (fo
 =====  =========  ======  ==============  =====  ======  ========================
 
 The specification allows a static drop of 3% on each rail, and the drops of the chip's grid and
-the block's add. In run 08 the block took 0.044% on VDD (0.53 mV) and 0.041% on VSS (0.50 mV),
-at the 45.4 mW of the typical workload, with every strap held at the ideal supply along its
-whole length. That leaves about 2.95% to the chip, from its bumps to the straps. A chip grid that
-feeds only some of the straps, or only their ends, raises the block's share, and that case was
-not analysed.
+the block's add. In run 09 sign-off measured 0.033% on VDD (0.39 mV) and 0.050% on VSS
+(0.60 mV), at the 44.8 mW of the typical workload, with every strap held at the ideal supply
+along its whole length.
+
+A chip grid feeds the straps only where its TopMetal2 straps cross them, and the block's share
+then rises. ``make chip-grid-ir`` solves the block's static drop with the supply entering only
+at such crossings, for TopMetal2 straps 10 um wide every 100, 200 and 400 um, with the VSS
+straps half a pitch above the VDD straps. Each figure is the worst of four offsets of the grid.
+The "ideal" case holds the TopMetal1 node under each crossing at the supply, and the "vias"
+case feeds it through a TopVia2 array of 10 cuts (0.22 ohm). The analysis runs OpenROAD's IR
+solver on the final layout at the typical corner, with the kit's layer and via resistances and
+sign-off's power per instance. The resistance of the chip's TopMetal2 straps is not in these
+figures and belongs to the chip's share.
+
+=====================  =======================  =======================
+TopMetal2 pitch        Worst drop, ideal        Worst drop, vias
+=====================  =======================  =======================
+every strap, fed       0.60 mV (0.050%)         --
+100 um                 0.61 mV (0.051%)         0.67 mV (0.056%)
+200 um                 0.66 mV (0.055%)         0.76 mV (0.063%)
+400 um                 0.90 mV (0.075%)         1.11 mV (0.092%)
+=====================  =======================  =======================
+
+Even at a 400 um pitch the block takes under 0.1%, so the chip may budget about 2.9% of the 3%
+for its own grid, from its bumps to the crossings. The full-length case reproduces sign-off's
+own figure on the same layout, which checks the sources and resistances but not the solver,
+since both use the same one. Four offsets may miss the worst by a few percent at 400 um.
 
 Clock
 -----
@@ -71,20 +94,19 @@ This covers the SRAMs' input hold and gives the read path the same time. The adv
 the cell delays at the faster corners.
 
 ======  =============================  ==================  ===========================
-Corner  Registers min, mean, max (ns)  SRAM advance (ns)   Mean at sign-off, run 08 (ns)
+Corner  Registers min, mean, max (ns)  SRAM advance (ns)   Mean at sign-off, run 09 (ns)
 ======  =============================  ==================  ===========================
-slow    1.74, 1.80, 1.88               0.79 to 0.91        1.97
-typ     1.09, 1.12, 1.17               0.48 to 0.57        1.26
-fast    0.72, 0.74, 0.77               0.31 to 0.38        0.85
+slow    1.81, 1.89, 1.97               0.79 to 0.88        1.93
+typ     1.14, 1.20, 1.26               0.50 to 0.57        1.23
+fast    0.76, 0.81, 0.86               0.33 to 0.40        0.82
 ======  =============================  ==================  ===========================
 
-Sign-off reads 0.11 to 0.17 ns more, because it drives ``clk`` through a modelled
-``sg13g2_buf_4`` and extracts the layout afresh. The chip's tree drives the pin itself, so the
-mean in the first column is the insertion delay to balance against. Note that the Liberty views
-give the SRAM pins' earlier arrival as the minimum clock tree path (about 0.90 ns at slow), and
-the registers' as the maximum. Run 08 measured a skew of 0.123 ns over all registers and 0.048 ns
-over the registers on port paths at the slow corner, and a clock slew of 52.2 ps at the typical
-corner.
+Sign-off reads up to 0.04 ns more, because it drives ``clk`` through a modelled
+``sg13g2_buf_4``. The chip's tree drives the pin itself, so the mean in the first column is the
+insertion delay to balance against. Note that the Liberty views give the SRAM pins' earlier
+arrival as the minimum clock tree path (about 1.0 ns at slow), and the registers' as the
+maximum. Run 09 measured a skew of 0.154 ns over all registers and 0.079 ns over the registers
+on port paths at the slow corner, and a clock slew of 51.5 ps at the typical corner.
 
 Reset
 -----
@@ -97,7 +119,7 @@ bypassed and ``rst_n`` reaches the registers directly.
 
 The paths from ``rst_n`` are bounded to one period from the pin, and have no hold check. In the
 Liberty views ``rst_n`` therefore has a setup arc and no hold arc. Its recovery slack at the
-synchronizer was 1.064 ns at the slow corner in run 08.
+synchronizer was 1.046 ns at the slow corner in run 09.
 
 Port budgets
 ------------
@@ -122,12 +144,14 @@ Reset and test          ``rst_n``, ``scan_en``, ``test_mode``,      3.6         
 Every port, mode shift  all                                         20.0        20.0
 ======================  ==========================================  ==========  ===========
 
-In run 08 the worst setup slack from an input in mode func was 0.907 ns at the slow corner, from
-``s_axis_tlast`` into the skid register ``u_input.skid_tlast``, and the worst output setup slack
-1.411 ns (``scan_out[5]``). The block's worst setup slack, 0.468 ns, lies inside it, on the write
-path into SRAM 0, and reaches no port. The worst hold slack was 0.028 ns at the fast corner, at
-``bist_sel[2]`` into ``u_bist.select[2]``, and the worst output hold slack 0.147 ns
-(``m_axis_tdata[5]``). Every output comes straight from a register through one port buffer. Some
+In run 09 the block's worst setup slack in mode func, 0.723 ns at the slow corner, was on an input
+path, from ``m_axis_tready`` through the hold logic into the report output register
+``u_report.m_axis_tdata[26]``. The worst setup slack from a sample input was 0.945 ns
+(``s_axis_tvalid`` into ``u_input.s0_data[9]``), and the worst output setup slack 1.400 ns
+(``scan_out[5]``). The worst hold slack from an input was 0.088 ns at the fast corner, from
+``scan_in[4]`` into its first flop, 0.092 ns from a functional input (``bist_wdata[4]``), and the
+worst output hold slack 0.134 ns (``m_axis_tvalid``). The block's worst hold slack, 0.062 ns at
+fast, lies inside it, between scan flops. Every output comes straight from a register through one port buffer. Some
 inputs pass logic first. ``m_axis_tready`` holds the report output register, and
 ``s_axis_tlast`` and ``bist_en`` reach the TREADY register through two gates each.
 
@@ -140,10 +164,36 @@ has 721 flops and chains 1 to 7 have 722 each (5,775 in all). For shift, hold ``
 722 cycles, 36.1 us. While ``scan_en`` is high every clock gate is open and the SRAMs are not
 enabled. In functional operation both pins must be held low, and ``scan_out`` carries no meaning.
 
-A shift simulation of all eight chains on the final netlist passed (``make checks
-CHECKS_STAGE=final``, 2,952 shift edges). No test patterns were generated, and no scan
-description file for a pattern generator is delivered. The first and last flop of each chain
-are in ``build/flow/scan_chains.rpt``, and the order follows from ``hsync.v``.
+The hand-off views include ``hsync_scan.txt``, the order of every scan chain in the final
+layout. ``make views`` writes it by walking each chain from its ``scan_in`` port, through buffers
+and the inverter pairs that repair inserts, from one scan input (``SCD``) to the next, to the
+chain's ``scan_out`` port. The step stops with an error on an open, forked, looped or inverted
+chain, on a scan enable that does not come from ``scan_en``, and on a scan flop that is on no
+chain. The file starts with comment lines (``#``), then a column line, then one line per flop in
+shift order.
+
+==========  ==================================================================
+Column      Content
+==========  ==================================================================
+chain       chain number i, from ``scan_in[i]`` to ``scan_out[i]``
+position    0 for the flop next to ``scan_in``, then one higher per flop
+flop        instance name as in ``hsync.v``
+cell        scan flop cell
+pin         scan data input of the flop (``SCD``)
+net         net on that pin
+driver      cell pin or port that drives the net
+==========  ==================================================================
+
+With ``scan_en`` and ``test_mode`` high, each rising edge of ``clk`` moves every bit one position
+towards ``scan_out``. After N edges, position p holds the bit that was on ``scan_in[i]`` N-1-p
+edges earlier. The file is a plain table, not a pattern generator's own format, and no test
+patterns were generated.
+
+A shift simulation of all eight chains on the final netlist passed in run 09 (``make checks
+CHECKS_STAGE=final``, 10,172 shift edges). After its shift patterns it loads ten position codes
+and reads every flop by its name from the file, so a flop in another flop's place fails it.
+``make scan-check-bad`` shows that this finds two flops of one chain in each other's place,
+which keeps the chain's length.
 
 BIST bus
 --------
@@ -163,12 +213,12 @@ Hand-off views
 the layout tool for each corner and one for the abstract and netlists, at four threads
 (``tools/README.rst`` names the tool). The sessions
 rerun only when the final layout or ``flow/views.tcl`` changes. From a built layout all of them
-took about 8 s in run 08.
+took about 25 s in run 09.
 
 ======================  ==================================================================
 File                    Content
 ======================  ==================================================================
-``hsync.gds``           the final layout with the cells and SRAMs merged in, top cell
+``hsync.gds``           the final layout with the cells, SRAMs and fill merged in, top cell
                         ``hsync``
 ``hsync.lef``           abstract with the pins and their antenna figures, VDD and VSS on
                         TopMetal1, and Metal1 to TopMetal1 blocked over the whole die
@@ -179,9 +229,11 @@ File                    Content
 ``hsync.v``             final netlist with VDD and VSS, for LVS and power at the chip
 ``hsync_sim.v``         the same without supplies, for gate-level simulation with the kit's
                         cell models
-``hsync.spef``          parasitics of the final layout, nominal extraction
+``hsync.spef``          parasitics of the final layout, nominal extraction, metal fill
+                        included
 ``hsync.sdc``           the block's constraints in mode func, written flat
 ``hsync_shift.sdc``     the same in mode shift
+``hsync_scan.txt``      the order of every scan chain (section Scan)
 ======================  ==================================================================
 
 Each timing model is written in a session that loads only its own corner. With several corners
@@ -194,8 +246,9 @@ which is pessimistic for setup and hold alike. The port delays in the two SDC fi
 clock pin of one register inside the block, so these files serve to time the block alone, from
 ``hsync.v`` and ``hsync.spef``.
 
-Clock to output at the 20 fF load, from the clock pin, was 2.13 to 3.91 ns at slow, 1.34 to
-2.36 ns at typ and 0.89 to 1.49 ns at fast (``make views``, ``build/views/hsync_CORNER.rpt``).
+Clock to output at the 20 fF load, from the clock pin, was 2.24 to 4.10 ns at slow, 1.43 to
+2.50 ns at typ and 0.96 to 1.61 ns at fast in run 09 (``make views``,
+``build/views/hsync_CORNER.rpt``).
 
 ``make views-check`` compares the views with each other and with the layout. The LEF's pins and
 directions must equal the netlist's ports, its size the die, and its supplies lie on TopMetal1
@@ -203,27 +256,59 @@ alone with TopMetal2 unused. Every Liberty file must have every port, an arc fro
 every port that is not held by case analysis (setup and hold for inputs, hold left out where
 the SDC sets a false path), and clock-to-output delays and insertion delay that fall from slow
 to typical to fast. The SDC files must budget every port, and the GDS must have one top cell of
-the die's size. In run 08 all 23 items passed. ``make views-check-bad`` spoils a copy of the
-views (a pin turned round and one left out of the LEF, the LEF one site wider, the arcs of
-``s_axis_tvalid`` taken out of the typical model, and the slow model copied as the fast one), and
-passes only when the check fails on each of them. It passed on commit cc60b90, and run 08 did not
-run it.
+the die's size, and the scan order must hold every scan flop of the netlist once, in chains
+that the netlist traces the same way. In run 09 all 27 items passed. ``make views-check-bad``
+spoils a copy of the views (a pin turned round and one left out of the LEF, the LEF one site
+wider, the arcs of ``s_axis_tvalid`` taken out of the typical model, the slow model copied as the
+fast one, and a scan order with one flop missing), and passes only when the check fails on each
+of them.
 
 History file
 ------------
 
-The history file holds 1,824 registers and clock gates of 114,264 um2. A further 4,174 cells of
-46,984 um2 serve it alone, 2,769 on its read side and 1,405 on its write side, where a cell is
+The history file holds 1,824 registers and clock gates of 114,269 um2. A further 4,309 cells of
+47,494 um2 serve it alone, 2,782 on its read side and 1,527 on its write side, where a cell is
 counted only if every register behind it (read side) or ahead of it (write side) belongs to the
-history file. Its cell area is therefore 161,248 um2, of the block's 725,230 um2 of standard
-cells. The worst setup slack of its read path at the slow corner is 0.730 ns, from the one-hot
-pointer ``u_history.pointer[47]`` through a read port and the combiner's sum to
-``g_lane[1].u_combiner.metric[12]``.
+history file. Its cell area is therefore 161,763 um2, of the block's 746,751 um2 of standard
+cells. The worst setup slack of its read path at the slow corner is 0.680 ns, from the one-hot
+pointer ``u_history.pointer[17]`` through a read port and the combiner's sum to
+``g_lane[0].u_combiner.metric[12]``.
 
-Both figures come from ``make checks CHECKS_STAGE=final`` in run 08. The slack was timed on the
-final extraction at nominal capacitance. Sign-off, which takes 1.12 times that capacitance at the
-slow corner, timed the same path at 0.496 ns in run 08. It is the block's second worst setup
-path there, after the SRAM 0 write path.
+Both figures come from ``make checks CHECKS_STAGE=final`` in run 09, on the flow's extraction
+at 1.12 times the nominal capacitance, with the metal fill. Sign-off, whose extraction does not
+count the fill, timed the same endpoint at 0.808 ns.
+
+Metal fill
+----------
+
+The block carries its own metal fill on Metal1 to TopMetal1, placed after routing and streamed
+on the kit's fill datatype 22, and Activ fill where the kit's filler rules allow it. On Metal1 to
+Metal4 fill keeps 5 um from the SRAMs, and on Metal5 and TopMetal1 it covers them, since their
+layouts do not use these layers. The kit's density deck on the GDS of run 09 gave these global
+densities, and every 800 x 800 um window rule passed:
+
+=========  ===========  ===========
+Layer      Density (%)  Rule (%)
+=========  ===========  ===========
+Activ      39.4         35 to 55
+GatPoly    19.9         15 or more
+Metal1     42.2         35 to 60
+Metal2     35.3         35 to 60
+Metal3     35.9         35 to 60
+Metal4     43.6         35 to 60
+Metal5     49.6         35 to 60
+TopMetal1  37.8         25 to 70
+TopMetal2  0            25 to 70
+=========  ===========  ===========
+
+The chip must add no fill, wire or other shape on Metal1 to TopMetal1 anywhere over the die,
+where the abstract blocks these layers, and no Activ or GatPoly over it. Fill of the chip's own
+must keep the kit's spacing to the block's outline, inside which the block's Activ fill keeps
+1.5 um from the edge. TopMetal2 holds no shape of the block and is free over the whole die for
+the chip's grid, routing and fill. The chip's TopMetal2 must bring the block's area to the
+kit's 25%, the one density rule that the block does not meet on its own (sign-off pending item
+``rule/TM2.c``). Metal2 clears its minimum by only 0.3 points, so the chip should not count on
+more.
 
 Figures that rest on the SRAM model
 -----------------------------------
@@ -236,7 +321,7 @@ and DRC. The following rest on those views:
   of those paths. No such path reaches a port, so the port arcs of the hand-off models do not
   depend on the SRAM views. Only the minimum clock tree path, which is the SRAM pins' arrival,
   does.
-* Power, 45.4 mW on the typical workload in run 08, of which 2.48 mW is the SRAMs'. Their
+* Power, 44.8 mW on the typical workload in run 09, of which 2.48 mW is the SRAMs'. Their
   internal power is a single value per access type, with no dependence on slew or load, so this
   share is an estimate. The IR drop above follows from this power.
 * The fast corner, where the SRAM view is characterized at -55 C and the cells at -40 C.
@@ -247,10 +332,10 @@ Not checked
 -----------
 
 * No chip has read the views yet. They were not placed, routed or timed in a top.
-* The models use the flow's extraction, scaled, not sign-off's own. At the slow corner their
-  session read 0.433 ns of setup slack with an ideal clock edge, and at the fast corner 0.041 ns
-  of hold slack, against 0.468 ns and 0.028 ns at sign-off in run 08. The session reads
-  0.013 ns more hold slack than sign-off, so the hold arcs of the fast model may be less strict
-  than sign-off.
-* The LEF blocks TopMetal1 between the straps too, where the layout has no shape.
-* The GDS carries no metal fill, and density rules were not run (run 08).
+* The models use the flow's extraction, scaled, not sign-off's own, and that extraction counts
+  the metal fill. At the slow corner their session read 0.621 ns of setup slack with an ideal
+  clock edge, and at the fast corner 0.062 ns of hold slack, against 0.723 ns and 0.062 ns at
+  sign-off in run 09.
+* The LEF blocks TopMetal1 between the straps too, where the layout has fill but no wire.
+* Sign-off's extraction does not count the metal fill, so its timing is that of the block
+  without fill. The flow's extraction reads 0.065 ns less setup slack with the fill.

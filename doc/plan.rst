@@ -351,9 +351,11 @@ The outline is a 3:2 rectangle, wider than tall, sized at 56% starting
 utilization. Starting utilization is the standard-cell area of the
 scan-inserted netlist before the clock tree and repair, plus the macro area,
 over the core area. The macro area must be counted, or the core would be too
-narrow for two SRAMs side by side. The floorplan stage computes the outline
-from the netlist by this rule and writes its figures to
-``build/flow/floorplan.rpt``. For the netlist of commit 7fbed3d:
+narrow for two SRAMs side by side. The outline was sized by this rule for the
+netlist of commit 7fbed3d and is frozen since (section RTL freeze). The
+floorplan stage now takes the frozen core as given, and still reports the
+rule's figures and the starting utilization in ``build/flow/floorplan.rpt``.
+For the netlist of commit 7fbed3d:
 
 ==============================================  ==================
 Figure                                          Value
@@ -390,7 +392,10 @@ the east and south. The placer puts them there from the connectivity; no
 region is fenced. Partial blockages, at 20% density at most, keep logic out
 of CN, CS and the north street, except for a 30 um strip along the pin edges
 of SRAMs 0, 1 and 5, where the capture registers and any hold cells at the
-SRAM inputs go. Each SRAM has a 5 um halo. Pins follow the data: the
+SRAM inputs go. A read-data register of these three SRAMs that global
+placement leaves outside its strip is put back below its ``A_DOUT`` pin
+before the chains are stitched. Without that, 18 of SRAM 1's went south of
+SRAM 3, and their inputs ran round it at the east edge. Each SRAM has a 5 um halo. Pins follow the data: the
 sample stream on the west edge between S2 and N2, the reports on the east
 edge, clk and rst_n at the north street, and the BIST bus and scan ports (161
 pins) in the south gap between SRAMs 5 and 6, each at least 30 um from a
@@ -401,7 +406,11 @@ straps over the rows (1.2 um, a pair every 30.24 um), a Metal5 grid of 2 um
 straps every 20 um across each SRAM's VDD!, VDDARRAY! and VSS! pins on
 Metal4, and vertical TopMetal1 straps (4 um every 60 um), which are the
 block's VDD and VSS pins. TopMetal2 is left to the chip. Signals route on
-Metal1 to Metal5.
+Metal1 to Metal5. After routing, metal fill goes on Metal1 to TopMetal1 (on
+Metal1 to Metal4 at least 5 um from the SRAMs, over them on Metal5 and
+TopMetal1, which their layouts do not use), and Activ fill where the kit's
+filler rules allow, so that the block meets the kit's density rules but for
+TopMetal2.
 
 Sizes
 -----
@@ -430,7 +439,8 @@ sign-off of its layout passed (runs 06 and 08), with coverage at 99.5% of lines 
 or a failing test, and is made as an ECO on the frozen layout.
 
 The outline that 56% starting utilization gives for the frozen netlist, by
-the rule of the Floorplan section:
+the rule of the Floorplan section, is written into the flow settings as the
+frozen core, and the floorplan check fails on any other die or core:
 
 ===========  ==================  ================
 Outline      Width x height      Area
