@@ -82,3 +82,31 @@ C6    A readback right after a turn returned the      minor     A readback waits
       new count with the old lock state.                        write-back and returns the state after every
                                                                 earlier packet.
 ====  ==============================================  ========  ==============================================  ==========================
+
+Closure
+-------
+
+The closure of the frozen layout found these faults in the flow and the bench. Each fix is in
+the scripts or the testbench, and the last column names the check that would show the fault
+again. *Run 09: closure at the frozen outline, flow timed as sign-off times* gives the figures.
+
+====  ==============================================  ========  ==============================================  ==========================
+No.   Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ==========================
+L1    The flow timed both corners on one nominal      serious   Each corner at sign-off's capacitance in        ``make correlation``
+      extraction with half the cut resistance and               estimates and extraction, the LEF's cut
+      read SRAM 0's write path 0.51 ns better than              resistance set before extraction, the SDC
+      sign-off.                                                 read again on the parasitics.
+L2    Global routing judged setup before its slew     serious   Setup is judged after the slew repair.          grt report (setup after
+      repair, which then cost up to 0.4 ns unseen.                                                              slew repair)
+L3    Small cells drove up to 250 fF at about 1 ns    minor     Slew target 0.63 ns, near the SRAM inputs'      ``make sram-inputs``
+      a stage on the SRAM buses.                                own limit; a slew round after routing.
+L4    18 read-data registers of SRAM 1 were placed    minor     Read-data registers outside their strip go      ``place:`` line of the
+      south of SRAM 3, and their inputs overflowed              back below their ``A_DOUT`` pin after global    placement log,
+      the east edge.                                            placement.                                      ``scripts/congestion_tiles.py``
+L5    The bench could not see the detector's          minor     A run whose sink takes one report in 64         test=slowsink
+      product register move during a hold.                      cycles keeps the report buffer full.
+L6    The platform's fill left Metal2 to Metal5       minor     Fill shapes down to the kit's 1 um, Metal5      sign-off ``drc`` (density)
+      under the kit's 35% and Activ at 33.8%.                   fill over the SRAMs, Activ fill in the GDS.
+====  ==============================================  ========  ==============================================  ==========================
+

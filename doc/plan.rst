@@ -425,6 +425,11 @@ history file flops              1,728            1,728
 SRAM macro area                 652,000 um2      652,264 um2
 ==============================  ===============  ================================
 
+The closing layout of run 09 holds 45,866 standard cells of 746,751 um2 after
+the clock tree, repair and hold cells (fill cells aside), which with the SRAMs
+fills 61.1% of the core. The history file takes 161,763 um2 of it by the count
+of the integration notes.
+
 The lanes take 7,853 cells each, the swap engine 6,200 and the history file
 6,100. Two lanes are fixed: a single lane would take 64 cycles for a turn's
 samples, 74 with the swap against the bound of 48, and its delay line would

@@ -325,23 +325,24 @@ every layer.
 Figures
 -------
 
-=====================================  ==========  ==========
-Figure                                 Run 08      Run 09
-=====================================  ==========  ==========
-Setup slack, func, slow (ns)           0.468       0.723
-Setup slack, shift, slow (ns)          22.87       22.59
-Hold slack, fast, func and shift (ns)  0.028       0.062
-Hold slack, slow (ns)                  0.194       0.266
-Flow's final setup, slow (ns)          0.717       0.605
-Flow's final hold, fast (ns)           0.051       0.062
-Overflow against adjusted capacity     1,059       859
-Cell area (um2)                        725,230     746,751
-Cells placed                           43,199      45,866
-Power on the workload (mW)             45.4        44.8
-IR drop, TopMetal1 fed (mV)            0.53        0.60
-DRC markers                            0           1 (TM2.c)
-Mutants, all and control               29/30 19/20 29/30 20/20
-=====================================  ==========  ==========
+=====================================  ========  =========
+Figure                                 Run 08    Run 09
+=====================================  ========  =========
+Setup slack, func, slow (ns)           0.468     0.723
+Setup slack, shift, slow (ns)          22.87     22.59
+Hold slack, fast, func and shift (ns)  0.028     0.062
+Hold slack, slow (ns)                  0.194     0.266
+Flow's final setup, slow (ns)          0.717     0.605
+Flow's final hold, fast (ns)           0.051     0.062
+Overflow against adjusted capacity     1,059     859
+Cell area (um2)                        725,230   746,751
+Cells placed                           43,199    45,866
+Power on the workload (mW)             45.4      44.8
+IR drop, TopMetal1 fed (mV)            0.53      0.60
+DRC markers                            0         1 (TM2.c)
+Mutants caught, all                    29 of 30  29 of 30
+Mutants caught, control                19 of 20  20 of 20
+=====================================  ========  =========
 
 The project's checks on the final layout passed: scan shift with every flop's
 position checked (10,172 shift edges), the four-state run, the forced hold,
