@@ -19,51 +19,73 @@ leave at the east, and the BIST bus and scan ports sit in the south gap.
 
 ## Targets and results
 
-Figures come from run 08 (`runs/08_clean_rebuild.rst`): `make signoff` from a
-fresh clone of commit 3af3dad, with the layout of run 07
-(`runs/07_channels_scan_slew.rst`) and the frozen RTL of commit 7fbed3d.
-The verdict of that run is **SIGNOFF PASS**: the design is signed off.
+Figures come from run 09 (`runs/09_closure.rst`): `make signoff` from a fresh
+clone of commit 9e61792, beside the locked limits, with the frozen RTL of
+commit 7fbed3d. The verdict of that run is **SIGNOFF OPEN**: every check
+passed, `lock` and the die-area goal among them, except the kit's global
+TopMetal2 density rule, which stands in `signoff/pending`. The design is
+therefore not signed off. TopMetal2 is left free for the chip, so the block
+cannot meet that rule on its own (see below).
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Setup at 137.5 MHz, slow corner, 5% OCV, 0.22 ns uncertainty | slack >= 0 | +0.468 ns (func), +22.87 ns (shift) | sign-off `slack` | met |
-| Hold at slow and fast, 0.05 ns uncertainty | slack >= 0 | +0.028 ns (fast, both modes), +0.194 ns (slow) | sign-off `slack` | met |
-| Port budgets (2.9, 3.3 and 3.6 ns) | as locked | all constrained, port-register skew 0.048 ns | sign-off `sdc`, `clocks` | met |
-| Outline | 3:2 at 56% starting utilization | core 1853.28 x 1236.06 um (1.4993), die 1873.44 x 1258.74 um, 0.5596 | `make targets`, sign-off `placement` | met |
+| Setup at 137.5 MHz, slow corner, 5% OCV, 0.22 ns uncertainty | slack >= 0 | +0.723 ns (func), +22.59 ns (shift) | sign-off `slack` | met |
+| Hold at slow and fast, 0.05 ns uncertainty | slack >= 0 | +0.062 ns (fast, both modes), +0.266 ns (slow) | sign-off `slack` | met |
+| Port budgets (2.9, 3.3 and 3.6 ns) | as locked | all constrained, port-register skew 0.079 ns | sign-off `sdc`, `clocks` | met |
+| Outline | 3:2 at 56% starting utilization, frozen at RTL freeze | die 1873.44 x 1258.74 um (2,358,174 um2, goal 2,358,000 to 2,358,200), core 1853.28 x 1236.06 um, 0.5596 | sign-off `goals`, `make targets`, `make check-floorplan` | met |
 | Pin edges, SRAM rows and orientation | as planned | as planned | `make check-floorplan` | met |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 | sign-off `routing` | met |
-| Static IR drop | 3% per rail | 0.04% (0.53 mV) with the TopMetal1 pins as ideal sources | sign-off `ir` | met |
-| DRC and LVS | no marker | 0 markers, LVS clean | sign-off `drc`, `lvs` | met |
-| Scan | 8 chains, full scan | 8 chains of 721 and 722 flops, all shift correctly | `make scan-check` | met |
+| Static IR drop | 3% per rail | 0.050% (0.60 mV) with the TopMetal1 pins fed; 0.092% (1.11 mV) fed only under TopMetal2 straps every 400 um | sign-off `ir`, `make chip-grid-ir` | met |
+| DRC and LVS | no marker | no marker of the main and extra rules, LVS clean | sign-off `drc`, `lvs` | met |
+| Density | the kit's rules | all met but TopMetal2's global 25% (0%, TopMetal2 kept free) | sign-off `drc` | open |
+| Scan | 8 chains, full scan | 8 chains of 721 and 722 flops, every flop shifts and sits at its position | `make scan-check` | met |
 | Turn length | 48 cycles at most | 42 | bench workload run | met |
 | Sustained carriers at 4 Msps | 40 (20 per lane) | 40 | bench workload run | met |
 | Report latency | 11 cycles at most | 8 | bench workload run | met |
-| History file | no macro, no timing exception | flops, 161,248 um2 (estimate), worst read-path slack +0.496 ns at sign-off (+0.730 ns on the flow's extraction) | sign-off `slack` report, `make targets` | met |
-| Cells | about 31,000 (limit 62,000) | 31,978 without buffers and ties, 33,804 synthesized | sign-off `size` | met |
+| History file | no macro, no timing exception | flops, 161,763 um2 (estimate), worst read-path slack +0.808 ns at sign-off (+0.680 ns on the flow's extraction with fill) | sign-off `slack` report, `make targets` | met |
+| Cells | about 31,000 (limit 62,000) | 31,978 without buffers and ties, 33,804 synthesized, 45,866 placed | sign-off `size` | met |
 | Coverage | 90% of lines and branches | 99.5% and 99.0% | sign-off `coverage` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` | met |
-| Power on the workload | not limited | 45.4 mW | sign-off `power` | recorded |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved equivalent | sign-off `mutants`, `make mutant-proofs` | met |
+| Power on the workload | not limited | 44.8 mW | sign-off `power` | recorded |
+| Flow against sign-off | | all 40 worst endpoints within 30 ps or 5% of their delay | `make correlation` | recorded |
 
-What is open, with the reasons, is listed below. None of it is a miss of a
-check: `signoff/pending` is empty.
+What is open or was not checked, with the reasons:
 
-* Hold at the fast corner has only 28 ps to spare, on `bist_sel[2]` into its
-  input register, against 51 ps in the flow's own timing. The cause of the
-  difference was not found.
-* The setup slack fell from 0.645 ns (run 06) to 0.468 ns when the channel
-  blockages moved the last gates of the SRAM 0 write path below the north
-  street, where two small inverters drive the SRAM pins.
-* The kit's density rules were not run, and the GDS has no metal fill.
-* The IR-drop figure is the block's own drop from its TopMetal1 pins. The
-  chip's grid adds its own share, which is not known here.
-* Two mutants survive, in `rtl/hsync_swap.sv` line 486 and
-  `rtl/hsync_detector.sv` line 110. By reasoning neither can change an
-  output, but neither is proved.
-* Equivalence is proved with `scan_en` and `test_mode` low. The test-mode
-  reset bypass is exercised only by the scan shift simulation.
+* The kit's global TopMetal2 density (TM2.c, at least 25%) is not met. The
+  block keeps TopMetal2 free for the chip's grid and routing, as its
+  integration notes require, so it has no TopMetal2 shape. The chip's
+  TopMetal2 over the block must bring the figure up. The item stands in
+  `signoff/pending`, and it keeps the verdict at SIGNOFF OPEN.
+* Sign-off's extraction does not count the metal fill, so its timing is that
+  of the block without fill. The flow's extraction does, and reads 0.065 ns
+  less setup slack with it. The flow reads setup 0.04 to 0.20 ns worse than
+  sign-off; the last 0.05 ns of that gap, which was there before fill too,
+  was not traced.
+* Metal2 meets its 35% density with 0.3 points to spare.
+* The hold figure of the last stages, 0.062 ns at fast, is the flow's margin
+  of 0.04 ns plus what repair overshot, and it lies between scan flops.
+* Of the two mutants that survived the bench in run 08, the one in
+  `rtl/hsync_detector.sv` line 110 was not equivalent: the new bench run
+  `test=slowsink` catches it. The one in `rtl/hsync_swap.sv` line 486 is
+  proved equivalent by `make mutant-proofs` (the equivalence checker, from
+  reset, with a proved invariant on the load step), and sign-off still
+  counts it as a survivor, since its own analysis leaves it undecided.
+  `make mutant-proofs-bad` shows the same proof failing on a mutant of the
+  same line that changes the reports.
+* The slowsink run catches the detector mutant through one detection
+  (report 545 of the workload case), so a new workload case could lose it.
+* Equivalence is proved with `scan_en` and `test_mode` low, and sign-off's
+  equivalence rests 22 of its 19,430 compare points on 20,000 random cycles.
+  The test-mode reset bypass is exercised only by the scan shift simulation.
 * The history file's area counts its registers and clock gates exactly and
   its logic by cone, which is an estimate in a flat netlist.
-* The slew and scan-hop figures of run 07 come from the flow's own reports.
+* The drop under a chip grid leaves out the chip's own TopMetal2
+  resistance, and four offsets of the grid may miss its worst by a few
+  percent.
+* The duplicates tool lists the seven explicit SRAM instances in
+  `rtl/hsync.sv`, the port hookups that the testbenches repeat, the supply
+  connections that `flow/pdn.tcl` and `flow/fill.tcl` both make, and the
+  session set-up of the timing scripts.
 
 ## Build and test
 
@@ -79,14 +101,20 @@ missing and runs `make ci`:
 | `check-floorplan`, `check-floorplan-bad` | the placed design and the flow settings against the floorplan and scan targets, and the same check on a spoiled placement, which must fail |
 | `equivalence` | the placed, scan-stitched netlist proved equal to the RTL |
 | `early` | `signoff run --early` on the placed DEF |
+| `mutant-proofs`, `mutant-tests` | the equivalent survivor of the mutant draw proved equal to the RTL, and the bench run that catches the other |
 
-`make signoff` rebuilds every stage from a clean checkout to GDS, runs the
-full `signoff run signoff/hsync.toml`, and runs the project's own checks:
-the scan shift simulation through all eight chains, the four-state
-simulation after reset, and the utilization, outline and history-file
-figures. It then writes the hand-off views (`make views`: LEF, Liberty for
-the slow, typical and fast corners, netlists, SPEF, SDC and GDS in
-`build/views/`) and checks them against the netlist and each other. Each of
+`make signoff` rebuilds every stage from a clean checkout to GDS, with metal
+and Activ fill, runs the full `signoff run signoff/hsync.toml`, and runs the
+project's own checks: the scan shift simulation through all eight chains
+with every flop's position, the four-state simulation after reset, the
+forced hold, and the utilization, outline and history-file figures. It then
+writes the hand-off views (`make views`: LEF, Liberty for the slow, typical
+and fast corners, netlists, SPEF, SDC, scan order and GDS in
+`build/views/`) and checks them against the netlist and each other, solves
+the block's drop under a chip TopMetal2 grid (`make chip-grid-ir`), and runs
+the mutant proofs and bench runs with their controls. `make correlation`
+compares the flow's slack with sign-off's at the worst endpoints, and
+`make sram-inputs` lists the slowest stages into SRAMs 0 to 3. Each of
 those checks has a `-bad` target that runs it on a broken input and expects
 it to fail. [doc/integration.rst](doc/integration.rst) gives what a chip
 needs to place, supply, clock and time the block, and the history file's
@@ -98,7 +126,8 @@ The project needs these installed tools:
 * The synthesis, layout, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), with their versions and the steps
   each one runs. Everything that names them lives in `tools/`.
-* OpenROAD (pictures), KLayout (GDS merge), Verilator, Python 3 with pytest,
+* OpenROAD (pictures, the drop under a chip grid), KLayout (GDS merge, Activ
+  fill), Verilator, Python 3 with pytest,
   and the ihp-sg13g2 kit in `$PDK_ROOT` with the OpenROAD flow's platform
   files in `$FLOW_HOME`.
 
@@ -124,8 +153,9 @@ Build output goes to `build/`.
 | `model/` | the bit-exact reference model, its tests and the case generator |
 | `tests/cases/` | stimulus and expected reports written by `model/make_cases.py` |
 | `tests/faults/` | deliberate faults for the project's own checks |
+| `tests/mutants/` | the surviving mutants of the sign-off draw and their controls, as patches |
 | `constraints/` | the SDC for modes func and shift |
 | `flow/` | one layout script per stage, in OpenROAD's commands |
-| `scripts/` | floorplan, scan and target checks, GDS merge |
+| `scripts/` | floorplan, scan, target and view checks, GDS merge and Activ fill, timing and supply reports |
 | `signoff/` | sign-off configuration, the locked limits, and pending items |
 | `tools/` | make include, synthesis script and notes of the tools |
