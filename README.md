@@ -87,6 +87,48 @@ What is open or was not checked, with the reasons:
   connections that `flow/pdn.tcl` and `flow/fill.tcl` both make, and the
   session set-up of the timing scripts.
 
+## Release
+
+Release 1.0 is not made. Commit ce81edd was put forward as release 1.0, and
+run 10 (`runs/10_release_candidate.rst`) ran both release steps on it, one
+after the other in a fresh clone beside the locked limits:
+
+| Step | Verdict |
+|---|---|
+| `make signoff` | SIGNOFF OPEN: 29 checks passed, `drc` open on TM2.c alone |
+| `signoff run signoff/hsync.toml --release` | SIGNOFF FAIL: 29 checks passed, `drc` failed on TM2.c alone |
+
+The release bars allow no open item, and the kit's global TopMetal2 density
+(TM2.c) is open for as long as the block keeps TopMetal2 free for the chip.
+Either the chip's TopMetal2 over the block is accepted as meeting that rule,
+which sign-off cannot be told for IHP, or the block carries TopMetal2 fill,
+which the integration notes and the plan rule out. Everything else that the
+release asks for is in place, and run 10 reproduced run 09's final DEF
+byte for byte and every one of its sign-off figures, so the table of
+targets above stands for the candidate too. The spoiled-input checks of the
+views, the own checks, the fill, the chip-grid drop and the floorplan all
+failed their spoiled inputs on the candidate, as they must.
+
+`make views` writes the hand-off files into `build/views/`:
+
+| File | Content |
+|---|---|
+| `hsync.gds` | the final layout with cells, SRAMs and fill, top cell `hsync` |
+| `hsync.lef` | abstract: pins with antenna figures, VDD and VSS on TopMetal1, Metal1 to TopMetal1 blocked |
+| `hsync_slow.lib`, `hsync_typ.lib`, `hsync_fast.lib` | timing models by corner, each written in a session of its own |
+| `hsync.v`, `hsync_sim.v` | final netlist with and without supplies |
+| `hsync.spef` | parasitics of the final layout, nominal |
+| `hsync.sdc`, `hsync_shift.sdc` | the block's constraints in modes func and shift |
+| `hsync_scan.txt` | the order of every scan chain |
+
+[doc/integration.rst](doc/integration.rst) gives what a chip needs of them.
+Closed for the candidate: timing in both modes at all three corners,
+electrical limits, clocks, LVS, DRC with the main rules, every density rule
+but TopMetal2's, antennas, IR drop, the bench, coverage, mutants,
+equivalence, crossings, the project's own checks with their spoiled
+inputs, and the views with their check. The known limits are those listed
+under the table of targets.
+
 ## Build and test
 
 The test command is `bash .ci/run`, which installs pytest where it is
@@ -141,7 +183,7 @@ Build output goes to `build/`.
 | [doc/interface.rst](doc/interface.rst) | ports, packets, reports, exact detection rules, ordering, BIST and reset, as seen at the ports |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan, their fixes and the run that covers each |
 | [doc/integration.rst](doc/integration.rst) | outline, pins, supplies, clock, budgets, scan and hand-off views |
-| [runs/](runs/) | the table of layout runs and a record of each run that decided something |
+| [runs/](runs/) | the table of layout runs and a record of each run that decided something, the release candidate's among them |
 | [tools/README.rst](tools/README.rst) | tool versions and which tool runs each step |
 
 ## Repository
