@@ -106,7 +106,7 @@ L4    18 read-data registers of SRAM 1 were placed    minor     Read-data regist
       the east edge.                                            placement.                                      ``scripts/congestion_tiles.py``
 L5    The bench could not see the detector's          minor     A run whose sink takes one report in 64         test=slowsink
       product register move during a hold.                      cycles keeps the report buffer full.
-L6    The platform's fill left Metal2 to Metal5       minor     Fill shapes down to the kit's 1 um, Metal5      sign-off ``drc`` (density)
-      under the kit's 35% and Activ at 33.8%.                   fill over the SRAMs, Activ fill in the GDS.
+L6    The platform's fill left Metal2 to Metal5       minor     Fill shapes down to the kit's 1 um, Metal5      the kit's density deck,
+      under the kit's 35% and Activ at 33.8%.                   fill over the SRAMs, Activ fill in the GDS.      run 10 (integration notes)
 ====  ==============================================  ========  ==============================================  ==========================
 

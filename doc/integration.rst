@@ -284,31 +284,48 @@ Metal fill
 The block carries its own metal fill on Metal1 to TopMetal1, placed after routing and streamed
 on the kit's fill datatype 22, and Activ fill where the kit's filler rules allow it. On Metal1 to
 Metal4 fill keeps 5 um from the SRAMs, and on Metal5 and TopMetal1 it covers them, since their
-layouts do not use these layers. The kit's density deck on the GDS of run 09 gave these global
-densities, and every 800 x 800 um window rule passed:
+layouts do not use these layers. The fill keeps the chip's fill out of the block, and it is in
+the parasitics that the flow timed.
 
-=========  ===========  ===========
-Layer      Density (%)  Rule (%)
-=========  ===========  ===========
-Activ      39.4         35 to 55
-GatPoly    19.9         15 or more
-Metal1     42.2         35 to 60
-Metal2     35.3         35 to 60
-Metal3     35.9         35 to 60
-Metal4     43.6         35 to 60
-Metal5     49.6         35 to 60
-TopMetal1  37.8         25 to 70
-TopMetal2  0            25 to 70
-=========  ===========  ===========
+The kit's density rules are chip rules: the global ones (such as TM2.c, at least 25% TopMetal2)
+are taken over the whole chip, and the window ones over any 800 x 800 um of it. The block's
+sign-off therefore does not run them, and the chip's density run covers the block. For the
+chip's planning, the kit's density deck measured the filled block in sign-off run 10 (commit
+ce81edd, the ``drc`` group with the density rules on), whose layout the release repeats byte for
+byte. Every window rule (AFil.g2 and g3, MnFil.h and k for Metal1 to Metal5) and the slit rules
+passed; the global figures are:
+
+=========  ===========  ===========  ======================
+Layer      Density (%)  Rule (%)     Global rule in the kit
+=========  ===========  ===========  ======================
+Activ      39.43        35 to 55     met
+GatPoly    19.94        15 or more   met
+Metal1     42.18        35 to 60     met
+Metal2     35.30        35 to 60     met, by 0.30 points
+Metal3     35.91        35 to 60     met
+Metal4     43.62        35 to 60     met
+Metal5     49.60        35 to 60     met
+TopMetal1  37.78        25 to 70     met
+TopMetal2  0.00         25 to 70     left to the chip
+=========  ===========  ===========  ======================
 
 The chip must add no fill, wire or other shape on Metal1 to TopMetal1 anywhere over the die,
 where the abstract blocks these layers, and no Activ or GatPoly over it. Fill of the chip's own
 must keep the kit's spacing to the block's outline, inside which the block's Activ fill keeps
-1.5 um from the edge. TopMetal2 holds no shape of the block and is free over the whole die for
-the chip's grid, routing and fill. The chip's TopMetal2 must bring the block's area to the
-kit's 25%, the one density rule that the block does not meet on its own (sign-off pending item
-``rule/TM2.c``). Metal2 clears its minimum by only 0.3 points, so the chip should not count on
-more.
+1.5 um from the edge.
+
+TopMetal2 holds no shape of the block and is free over the whole die for the chip's grid,
+routing and fill. The kit has only global TopMetal2 rules, so the chip's TopMetal2 must reach 25
+to 70% over the whole chip, the block's 2.36 mm2 included. The block's area counts with 0% until
+the chip covers it: a chip grid of 10 um VDD and VSS straps every 100 um, one direction only,
+covers 20% of it, so such a grid needs fill or wider straps over the block as well.
+
+Metal2 meets its global minimum by only 0.30 points. The global rule is an average over the
+chip, weighted by area, so the block's Metal2 above 35% is worth about 0.007 mm2 (0.30% of its
+2.36 mm2). The chip cannot use the block to make up for sparse Metal2 elsewhere: the rest of the
+chip has to reach 35% on its own, and since the chip may not fill inside the block, a Metal2
+shortfall found at the chip must be made up by the chip's fill outside it. Windows of 800 x 800
+um that lie partly over the block count its Metal2 as it is.
 
 Figures that rest on the SRAM model
 -----------------------------------

@@ -409,8 +409,9 @@ block's VDD and VSS pins. TopMetal2 is left to the chip. Signals route on
 Metal1 to Metal5. After routing, metal fill goes on Metal1 to TopMetal1 (on
 Metal1 to Metal4 at least 5 um from the SRAMs, over them on Metal5 and
 TopMetal1, which their layouts do not use), and Activ fill where the kit's
-filler rules allow, so that the block meets the kit's density rules but for
-TopMetal2.
+filler rules allow, so that the block meets the kit's density rules on every
+layer that it uses. The density rules are the chip's: the block's sign-off
+does not run them, and TopMetal2 density is the chip's to meet.
 
 Sizes
 -----

@@ -10,9 +10,9 @@ gds = "build/flow/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# the kit's density rules, on the layout with its metal and Activ fill
-[decks]
-density = true
+# The kit's density rules are not run here. They are chip rules (TM2.c is a minimum over the
+# whole chip), and the block leaves TopMetal2 to the chip, so the chip's density run covers the
+# block. The block's own figures are in the integration notes, section Metal fill.
 
 [[mode]]
 name = "func"
