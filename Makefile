@@ -192,6 +192,9 @@ IR_WIDTH ?= 10
 IR_PHASES ?= 4
 IR_OPENROAD = openroad -no_splash -no_init -threads 4 -exit scripts/chip_grid_ir.tcl
 
+# the same step in the layout tool, which disagrees with sign-off there (tools/README.rst)
+include tools/layout_ir.mk
+
 .PHONY: chip-grid-ir chip-grid-ir-bad
 
 $(IR_DIR)/chip_grid_ir.rpt: $(FLOW)/final.def $(IR_SIGNOFF)/power/instances.tsv $(IR_SIGNOFF)/report.json \
