@@ -36,8 +36,9 @@ gatesyn ref --top hsync --lib "$cell_lib" --lib "$sram_lib" --threads "$threads"
 
 # Registers are free and both designs start from a reset, because a mutant can differ in states
 # that no run reaches. Functional mode holds scan_en and test_mode low, as in equivalence.sh.
-# A proof that holds takes under a minute. On a mutant that changes an output eqcheck has not
-# found a trace in 20 minutes, so the budget only bounds that run.
+# A proof that holds takes under a minute. On a mutant that changes the reports eqcheck traced
+# the difference after 4 to 8 minutes at 7 or 8 threads, so MUTANT_BUDGET gives such runs more.
+budget=${MUTANT_BUDGET:-300}
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['inputs/reference.v', 'inputs/reference.v.boxes']
@@ -54,7 +55,7 @@ clock: ['clk']
 constants: {scan_en: 0, test_mode: 0}
 hints: ['inputs/stages', 'inputs/hints.lec']
 threads: $threads
-budget_wall_s: 300
+budget_wall_s: $budget
 report_json: 'report.json'
 trace_vcd: 'difference.vcd'
 JOB

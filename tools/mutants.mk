@@ -47,22 +47,27 @@ mutant_caught = rm -rf $(MUTANTS_BUILD)/bench/$(1) && mkdir -p $(MUTANTS_BUILD)/
 mutant-proofs: $(MUTANTS_SYNTH)/hsync.v
 	$(call mutant_proof,tail_load_active_high,tools/mutant_load_step.lec)
 
-# load_active stuck at 0 there changes the reports of the workload run. The same proof must
-# then end without a pass, and its hint step must fail at the tail of lane 0. eqcheck finds no
-# trace for it within its budget, so the counterexample is the bench run's.
+# Controls on the same line, which change the reports: tail_load at load step 11 in both lanes,
+# and load_active stuck at 0 in lane 0. The workload run must catch each, and the same proof must
+# end with a difference that eqcheck traces from reset. eqcheck finds those traces only after
+# some minutes, so the controls get a larger budget than the proof.
+MUTANT_CONTROL_BUDGET := 900
+
+# mutant_refuted NAME: the proof of tests/mutants/NAME.patch ends not equivalent, with a trace
+mutant_refuted = if MUTANT_BUDGET=$(MUTANT_CONTROL_BUDGET) $(call mutant_proof,$(1),tools/mutant_load_step.lec); then \
+		echo "mutant-proofs-bad: the proof passed $(1), which changes the reports"; exit 1; fi; \
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(mutants_real)/$(1)/eqcheck.log \
+		|| { echo "mutant-proofs-bad: eqcheck found no difference on $(1) within its budget"; exit 1; }; \
+	test -s $(mutants_real)/$(1)/difference.vcd \
+		|| { echo "mutant-proofs-bad: eqcheck wrote no trace for $(1)"; exit 1; }; \
+	echo "mutant-proofs-bad: eqcheck refuted $(1), as it must:"; \
+	grep -o -E 'the designs differ at [^;"]*' $(mutants_real)/$(1)/report.json
+
 mutant-proofs-bad: $(MUTANTS_SYNTH)/hsync.v
+	$(call mutant_caught,tail_load_late,workload)
+	$(call mutant_refuted,tail_load_late)
 	$(call mutant_caught,tail_load_active_low,workload)
-	if $(call mutant_proof,tail_load_active_low,tools/mutant_load_step.lec); then \
-		echo "mutant-proofs-bad: the proof passed a mutant that changes an output"; exit 1; fi
-	grep -q -E 'Verdict: (NOT-EQUIVALENT \(exit 1\)|INCONCLUSIVE \(exit 2\))' \
-		$(mutants_real)/tail_load_active_low/eqcheck.log \
-		|| { echo "mutant-proofs-bad: eqcheck ended without a verdict"; exit 1; }
-	grep -q -E 'false under this relation: [^;]*g_lane\[0\]\.u_lane\.u_tail_gate' \
-		$(mutants_real)/tail_load_active_low/report.json \
-		|| { echo "mutant-proofs-bad: the proof failed elsewhere than at the tail of lane 0"; exit 1; }
-	echo "mutant-proofs-bad: the proof failed on load_active stuck at 0, as it must:"
-	grep -m 1 'Verdict' $(mutants_real)/tail_load_active_low/eqcheck.log
-	grep -o -E 'false under this relation: [^;]*' $(mutants_real)/tail_load_active_low/report.json | sort -u
+	$(call mutant_refuted,tail_load_active_low)
 
 # The hold mutants of the product register's enable are caught by the slow sink run, which must
 # pass on the RTL as it stands.
