@@ -9,9 +9,9 @@ what a chip needs to place, supply, clock and time it.
 
 Unless a figure names another run, it comes from the layout built at commit 9e61792 in the run
 record *Run 09: closure at the frozen outline, flow timed as sign-off times*, called run 09
-below. Run 09 built the layout from a clean checkout. Sign-off passed every check on it but the
-kit's global TopMetal2 density, which the block leaves to the chip (section Metal fill), so its
-verdict is SIGNOFF OPEN with that one item pending.
+below. Run 09 built the layout from a clean checkout, and sign-off passed every check on it but
+the kit's global TopMetal2 density, a chip rule that the block's sign-off no longer runs (section
+Metal fill).
 
 Outline and pins
 ----------------
@@ -356,3 +356,23 @@ Not checked
 * The LEF blocks TopMetal1 between the straps too, where the layout has fill but no wire.
 * Sign-off's extraction does not count the metal fill, so its timing is that of the block
   without fill. The flow's extraction reads 0.065 ns less setup slack with the fill.
+* The flow reads setup 0.04 to 0.20 ns worse than sign-off at its 40 worst endpoints. Most of
+  that is the fill, and about 0.05 ns, which was there before fill too, was not traced.
+* The fast-corner hold slack of 0.062 ns is the flow's own hold margin of 0.04 ns plus what
+  repair overshot. Its worst paths run between scan flops.
+* Sign-off's mutation check counts one survivor, load_active stuck at 1 in the tail load of
+  lane 0 (``hsync_swap.sv`` line 486), since its own analysis leaves it undecided. The load
+  step reads 3 only while a load runs, so the mutant cannot change an output, and
+  ``make mutant-proofs`` proves it equal to the design from reset with that invariant, which
+  the proof establishes first. ``make mutant-proofs-bad`` shows the same proof refuting two
+  mutants of that line which change the reports, each with a trace from reset.
+* The other survivor of the first mutation runs (``hsync_detector.sv`` line 110, the product
+  register's enable) is caught only by the slow-sink bench run (``test=slowsink``), and there
+  through one detection. A regenerated workload case could lose it.
+* Equivalence of the netlist with the RTL is proved with ``scan_en`` and ``test_mode`` low. The
+  test-mode reset bypass is exercised only by the scan shift simulation. Sign-off's own
+  equivalence check rests 22 of its 19,430 compare points on 20,000 random cycles.
+* The history file's area counts its registers and clock gates exactly, and its logic by cone,
+  which is an estimate in a flat netlist.
+* The drop under a chip grid leaves out the chip's TopMetal2 resistance, and its four grid
+  offsets may miss the worst one by a few percent.
