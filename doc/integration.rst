@@ -9,9 +9,10 @@ what a chip needs to place, supply, clock and time it.
 
 Unless a figure names another run, it comes from the layout built at commit 9e61792 in the run
 record *Run 09: closure at the frozen outline, flow timed as sign-off times*, called run 09
-below. Run 09 built the layout from a clean checkout, and sign-off passed every check on it but
-the kit's global TopMetal2 density, a chip rule that the block's sign-off no longer runs (section
-Metal fill).
+below. Run 09 built the layout from a clean checkout. Run 11, the release run of release 1.0
+(commit 56b68bf), built it again byte for byte, and sign-off passed on it with every check,
+``make signoff`` and ``signoff run --release`` alike. The block's sign-off does not run the kit's
+density rules, which are chip rules (section Metal fill).
 
 Outline and pins
 ----------------

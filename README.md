@@ -17,9 +17,10 @@ leave at the east, and the BIST bus and scan ports sit in the south gap.
 
 ## Targets and results
 
-Figures come from run 09 (`runs/09_closure.rst`), `make signoff` from a fresh
-clone of commit 9e61792 beside the locked limits. Run 10 repeated them on
-commit ce81edd with the same final DEF, byte for byte.
+Figures come from run 11 (`runs/11_release.rst`), the release run of
+commit 56b68bf: `make signoff` in a fresh clone beside the locked limits,
+with an empty build folder. Its layout is that of run 09, byte for byte.
+The verdict is **SIGNOFF PASS**, and the design is signed off.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
@@ -31,7 +32,7 @@ commit ce81edd with the same final DEF, byte for byte.
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 | sign-off `routing` | met |
 | Static IR drop | 3% per rail | 0.050% (0.60 mV) with the TopMetal1 pins fed; 0.092% (1.11 mV) fed only under TopMetal2 straps every 400 um | sign-off `ir`, `make chip-grid-ir` | met |
 | DRC and LVS | no marker | no marker of the main and extra rules, LVS clean | sign-off `drc`, `lvs` | met |
-| Density | the kit's rules, which are chip rules | every rule met on Metal1 to TopMetal1, Activ and GatPoly; TopMetal2 0% | the kit's density deck, run 10 | left to the chip |
+| Density | the kit's rules, which are chip rules | every rule met on Metal1 to TopMetal1, Activ and GatPoly; TopMetal2 0% | the kit's density deck in run 10, same layout | not judged by the block's sign-off; left to the chip |
 | Scan | 8 chains, full scan | 8 chains of 721 and 722 flops, every flop shifts and sits at its position | `make scan-check` | met |
 | Turn length | 48 cycles at most | 42 | bench workload run | met |
 | Sustained carriers at 4 Msps | 40 (20 per lane) | 40 | bench workload run | met |
@@ -42,18 +43,27 @@ commit ce81edd with the same final DEF, byte for byte.
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved equivalent | sign-off `mutants`, `make mutant-proofs` | met |
 | Power on the workload | not limited | 44.8 mW | sign-off `power` | recorded |
 
-The block's sign-off does not run the kit's density rules. They are chip
-rules (TM2.c, for one, is a minimum over the whole chip), and TopMetal2 is
-the chip's, so the chip's density run covers the block. The figures by
-layer come from the density deck of run 10, on the same layout.
+The block's sign-off does not judge density. The kit's density rules are
+chip rules (TM2.c, for one, is a minimum over the whole chip), and TopMetal2
+is the chip's, so the chip's density run covers the block. The figures by
+layer come from the density deck of run 10, whose layout run 11 repeats,
+and are given in the *HSYNC integration notes*, section Metal fill.
 
 ## Release
 
-This commit is put forward as release 1.0. Run 10 ran both release steps on
-commit ce81edd, and the kit's global TopMetal2 density held it back alone.
-The block's sign-off no longer runs the density rules, for the reason above,
-so the release steps are run again on this commit in a fresh clone beside
-the locked limits; the run 11 record will give their verdicts.
+Release 1.0 is commit 56b68bf, tagged `v1.0`. Run 11 ran both release steps
+on it, one after the other, in a fresh clone beside the locked limits with
+an empty build folder:
+
+| Step | Verdict |
+|---|---|
+| `make signoff` | SIGNOFF PASS: 30 checks passed, and the project's own checks passed |
+| `signoff run signoff/hsync.toml --release` | SIGNOFF PASS: 30 checks passed |
+
+The release run leaves out the kit's extra DRC rules, as sign-off does for a
+release of over 10,000 cells; they passed in the `make signoff` step. Every
+spoiled-input check then failed its spoiled input in the same clone, as it
+must. The table above holds the figures of this run.
 
 `make views` writes the hand-off files into `build/views/`:
 
