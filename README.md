@@ -17,10 +17,11 @@ leave at the east, and the BIST bus and scan ports sit in the south gap.
 
 ## Targets and results
 
-Figures come from run 11 (`runs/11_release.rst`), the release run of
-commit 56b68bf: `make signoff` in a fresh clone beside the locked limits,
-with an empty build folder. Its layout is that of run 09, byte for byte.
-The verdict is **SIGNOFF PASS**, and the design is signed off.
+Figures come from the run record *Run 11: release 1.0, commit 56b68bf*,
+the release run of that commit: `make signoff` in a fresh clone beside the
+locked limits, with an empty build folder. Its layout is that of run 09,
+byte for byte. The verdict is **SIGNOFF PASS**, and the design is signed
+off.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
