@@ -110,3 +110,20 @@ L6    The platform's fill left Metal2 to Metal5       minor     Fill shapes down
       under the kit's 35% and Activ at 33.8%.                   fill over the SRAMs, Activ fill in the GDS.      run 10 (integration notes)
 ====  ==============================================  ========  ==============================================  ==========================
 
+Release 1.1
+-----------
+
+The one change to rtl/ after the freeze at commit 7fbed3d. It changes what the
+ports show, so it has the same entry as a fault of the plan.
+
+====  ==============================================  ========  ==============================================  ==========================
+No.   Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ==========================
+E1    A chip test that reads back every carrier       minor     A readback of a carrier whose configuration     test=config (the readback
+      after reset or BIST cannot compare words 0                valid flag is 0 gives payload 0 in all four     case after reset, BIST and
+      to 3 of an unconfigured carrier: they carry               words. One gate in ``hsync_swap``, made as an   enable 0), ``make
+      the SRAM's old contents, unknown in a                     ECO on the 1.0 layout (plan, section ECO of     readback-mutants``
+      four-state simulation and the last BIST                   release 1.1).
+      pattern on silicon.
+====  ==============================================  ========  ==============================================  ==========================
+

@@ -171,12 +171,17 @@ Word     Payload [47:0]
 3        [31:0] sample count
 =======  ===================================================================
 
-Fields that are not listed are zero. The configuration row of a carrier that
-has not been configured since reset or BIST holds whatever the SRAM held, so
-words 0 to 3 of such a carrier are undefined apart from the two valid flags,
-which read 0. The noise average is the value after the
-carrier's last sample, with 6 fraction bits. The sample count is the index of
-the carrier's next sample.
+Fields that are not listed are zero. The noise average is the value after
+the carrier's last sample, with 6 fraction bits. The sample count is the index
+of the carrier's next sample.
+
+A carrier whose configuration valid flag is 0 gives the same four reports with
+a payload of zero in every word, context valid included. This holds after
+reset, after BIST and after a configuration with enable 0. Its configuration
+row may still hold old SRAM contents (from before the reset, from the last BIST
+pattern or from the removed configuration), and none of it reaches the port.
+Release 1.0 gave that row's contents in words 0 to 3, so they were undefined
+apart from the two valid flags. Release 1.1 makes them zero.
 
 Reports
 -------
@@ -339,6 +344,11 @@ Readback of X right after X's turn              Waits for the write-back and ret
                                                 after the turn.
 Readback of X before X's first turn             Returns the configuration, context valid 0,
                                                 count 64 x start turn.
+Readback of X while X is unconfigured           Four reports of kind 1 with payload 0, after
+                                                reset, after BIST or after enable 0.
+Readback of X between other carriers' turns     Its four reports come between those turns'
+                                                reports, in packet order, and do not change
+                                                the other carriers' streams.
 X's turn, then X's turn again (X, X)            The second turn continues the first exactly,
                                                 as one unbroken stream.
 X, Y, X                                         Each turn of X continues X's stream. Y does
