@@ -332,8 +332,8 @@ def decode_report(word):
 
 
 def readback_words(number, carrier):
-    if carrier.configuration is None:
-        raise ModelError("readback of carrier %d, whose configuration row is undefined" % number)
+    if not carrier.valid:
+        return [readback_word(number, word, 0) for word in range(4)]
     configuration = carrier.configuration
     context = carrier.context
     if context is None:

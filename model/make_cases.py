@@ -852,8 +852,115 @@ def case_bist_after():
     return case
 
 
+def case_readback():
+    rng = random.Random(113)
+    case = Case("readback")
+    burst, busy, removed, idle = 14, 15, 16, 33
+    codes = {carrier: random_codes(rng) for carrier in (burst, busy, removed)}
+    configurations = {
+        burst: Configuration(96, 640, patterns_from_codes(codes[burst]), 1, 0x2ABCDEF),
+        busy: Configuration(64, 0, patterns_from_codes(codes[busy]), 1, 0x1234567),
+        removed: Configuration(128, 0x02C0, patterns_from_codes(codes[removed]), 1, 0x3FFF001),
+    }
+    streams = {
+        burst: Stream(burst_stream(rng, 64 * 40, codes[burst], 96, 37)),
+        busy: Stream(burst_stream(rng, 64 * 40, data_only=True)),
+        removed: Stream(burst_stream(rng, 64 * 40, codes[removed], 128, 90)),
+    }
+    skipped_items = set()
+    skipped_reports = set()
+
+    def unconfigured_readback(carrier):
+        skipped_items.add(len(case.items))
+        first = len(case.reports)
+        words = reports_of(case.readback(carrier))
+        require([word["word"] for word in words] == [0, 1, 2, 3]
+                and all(word["kind"] == 1 and word["payload"] == 0 for word in words),
+                "readback: carrier %d not all zero" % carrier)
+        skipped_reports.update(range(first, len(case.reports)))
+
+    def turn(carrier):
+        return case.turn(carrier, streams[carrier].take())
+
+    case.comment("readback of carriers never configured since reset or BIST")
+    for carrier in (0, burst, busy, removed, idle, 39):
+        unconfigured_readback(carrier)
+
+    case.comment("configuration, and readback of a configured carrier before its first turn")
+    for carrier, configuration in configurations.items():
+        case.configure(carrier, configuration)
+    words = reports_of(case.readback(removed))
+    require(words[0]["payload"] >> 36 == 3 and words[3]["payload"] == 64 * 0x3FFF001 & 0xFFFFFFFF,
+            "readback: configured carrier before its first turn")
+
+    case.comment("readback of an unconfigured carrier between other carriers' turns")
+    for round_number in range(14):
+        turn(burst)
+        unconfigured_readback(idle)
+        turn(busy)
+        if round_number % 2:
+            turn(busy)
+        unconfigured_readback(idle)
+        turn(removed)
+        if round_number % 4 == 3:
+            case.readback(removed)
+    require(case.lock_state(burst) == LOCKED and case.lock_state(removed) == LOCKED,
+            "readback: a burst carrier did not lock")
+
+    case.comment("carrier %d removed right after its turn, then its readback" % removed)
+    turn(burst)
+    turn(removed)
+    removal = Configuration(200, 0xA5A5, rng.getrandbits(64), 0, 0x2AAAAAA)
+    require(case.configure(removed, removal) == [], "readback: removal refused")
+    unconfigured_readback(removed)
+    errors = reports_of(case.turn(removed, streams[removed].take()), kind=2)
+    require(len(errors) == 1 and errors[0]["causes"] == 0x08, "readback: removed carrier takes a turn")
+    unconfigured_readback(removed)
+
+    case.comment("readback of the removed carrier between other carriers' turns")
+    for round_number in range(6):
+        turn(busy)
+        unconfigured_readback(removed)
+        turn(burst)
+        if round_number % 3 == 0:
+            turn(burst)
+            unconfigured_readback(idle)
+
+    case.comment("carrier %d never configured, then configured with enable 0" % idle)
+    case.configure(idle, Configuration(0xFFFFF, 0xFFFF, (1 << 64) - 1, 0, (1 << 26) - 1))
+    unconfigured_readback(idle)
+    turn(busy)
+
+    case.comment("carrier %d configured again" % removed)
+    case.configure(removed, configurations[removed])
+    words = reports_of(case.readback(removed))
+    require(words[0]["payload"] >> 36 == 3, "readback: carrier %d not configured again" % removed)
+    for _ in range(3):
+        turn(removed)
+        turn(burst)
+        unconfigured_readback(idle)
+    for carrier in (burst, busy, removed):
+        words = reports_of(case.readback(carrier))
+        require(words[0]["payload"] >> 36 == 7, "readback: carrier %d has no context" % carrier)
+
+    # The stream without the readbacks of unconfigured carriers must give every other report.
+    twin = HsyncModel()
+    twin_reports = []
+    for position, item in enumerate(case.items):
+        if position not in skipped_items and not isinstance(item, str):
+            tuser, code, tdata = item
+            twin_reports += twin.beat(tuser, int(code == LAST_BEAT), tdata)
+    require(twin_reports == [word for position, word in enumerate(case.reports)
+                             if position not in skipped_reports],
+            "readback: readbacks of unconfigured carriers change other reports")
+    print("readback: %d readbacks of unconfigured carriers, %d detection reports"
+          % (len(skipped_items), len(reports_of(case.reports, kind=0))))
+    return case
+
+
 CASES = [case_workload, case_config, case_errors, case_backtoback, case_fullscale, case_warmup,
-         case_wrap, case_peak, case_stall, case_reset_a, case_reset_b, case_bist_after, case_hold]
+         case_wrap, case_peak, case_stall, case_reset_a, case_reset_b, case_bist_after, case_hold,
+         case_readback]
 
 
 def main():

@@ -448,10 +448,10 @@ def test_frame_length_below_64():
 def test_frame_length_below_64_with_enable_zero_removes():
     model = configured_model((6, Configuration(64, 0, PATTERNS, 1, 0)))
     assert model.run(configuration_beats(6, Configuration(10, 5, 0, 0, 7))) == []
-    assert readback(model, 6)[0] == 10 | 5 << 20
+    assert readback(model, 6) == [0, 0, 0, 0]
     report = error_report(model.run(turn_beats(6, [(0, 0)] * 64)))
     assert report["causes"] == CAUSE_UNCONFIGURED
-    assert readback(model, 6)[0] >> 38 == 0
+    assert readback(model, 6) == [0, 0, 0, 0]
 
 
 def test_configuration_without_tlast_does_nothing():
@@ -595,6 +595,58 @@ def test_reconfiguration_clears_context():
     assert payloads[0] == 400 | 0x100 << 20 | 1 << 36 | 1 << 37
 
 
+def unconfigured_words(carrier):
+    return [readback_word(carrier, word, 0) for word in range(4)]
+
+
+@pytest.mark.parametrize("carrier", [0, 17, 39])
+def test_readback_never_configured(carrier):
+    model = HsyncModel()
+    words = model.run(readback_beats(carrier))
+    assert words == unconfigured_words(carrier)
+    assert [decode_report(word)["word"] for word in words] == [0, 1, 2, 3]
+    assert all(decode_report(word)["kind"] == 1 for word in words)
+
+
+def test_readback_after_enable_zero():
+    rng = random.Random(16)
+    configuration = Configuration(130, 0xA5C3, PATTERNS, 1, 0x155555)
+    model = configured_model((21, configuration))
+    run_turns(model, 21, burst_samples(rng, 64 * 8, CODES, 130, 20), 8)
+    assert readback(model, 21)[0] >> 38 == 1
+    removal = Configuration(200, 0xFFFF, (1 << 64) - 1, 0, (1 << 26) - 1)
+    assert model.run(configuration_beats(21, removal)) == []
+    assert model.run(readback_beats(21)) == unconfigured_words(21)
+    error_report(model.run(turn_beats(21, [(0, 0)] * 64)))
+    assert model.run(readback_beats(21)) == unconfigured_words(21)
+
+    assert model.run(configuration_beats(21, configuration)) == []
+    assert readback(model, 21) == [130 | 0xA5C3 << 20 | 1 << 36 | 1 << 37,
+                                   PATTERNS & ((1 << 48) - 1),
+                                   PATTERNS >> 48,
+                                   64 * 0x155555]
+
+
+def test_readback_of_unconfigured_between_turns():
+    rng = random.Random(17)
+    samples = {1: burst_samples(rng, 64 * 12, CODES, 96, 5), 2: random_samples(rng, 64 * 12)}
+    configurations = ((1, Configuration(96, 640, PATTERNS, 1, 3)),
+                      (2, Configuration(64, 0, PATTERNS, 1, 9)))
+    alone = configured_model(*configurations)
+    shared = configured_model(*configurations)
+    expected = []
+    got = []
+    for turn in range(12):
+        for carrier in (1, 2):
+            expected += run_turns(alone, carrier, samples[carrier], 1, turn)
+            got += shared.run(readback_beats(30))
+            got += run_turns(shared, carrier, samples[carrier], 1, turn)
+    readbacks = [word for word in got if decode_report(word)["kind"] == 1]
+    assert readbacks == unconfigured_words(30) * 24
+    assert [word for word in got if decode_report(word)["kind"] != 1] == expected
+    assert len(detections(expected)) > 100
+
+
 def test_reserved_configuration_bits_ignored():
     model = HsyncModel()
     word = Configuration(64, 1, 0, 1, 0).to_word() | ((1 << 33) - 1) << 127
@@ -666,8 +718,7 @@ def test_reset_unconfigures():
     model.reset()
     report = error_report(model.run(turn_beats(3, [(0, 0)] * 64)))
     assert report["causes"] == CAUSE_UNCONFIGURED
-    with pytest.raises(ModelError):
-        model.run(readback_beats(3))
+    assert model.run(readback_beats(3)) == unconfigured_words(3)
 
 
 def test_reset_drops_partial_packet():
@@ -681,9 +732,11 @@ def test_reset_drops_partial_packet():
 
 def test_bist_unconfigures():
     model = configured_model((3, Configuration(64, 0, PATTERNS, 1, 0)))
+    model.run(turn_beats(3, [(0, 0)] * 64))
     model.bist()
     report = error_report(model.run(turn_beats(3, [(0, 0)] * 64)))
     assert report["causes"] == CAUSE_UNCONFIGURED
+    assert model.run(readback_beats(3)) == unconfigured_words(3)
 
 
 def test_bist_inside_packet_is_refused():
