@@ -1,5 +1,8 @@
 # HSYNC build
 
+# Release 1.1 is an ECO on the 1.0 layout, so the final layout is the ECO's (section ECO below).
+FINAL_FLOW := build/eco
+
 include tools/tools.mk
 include tools/checks.mk
 
@@ -20,7 +23,7 @@ PICTURE_FILE := doc/images/hsync_placed.png
 	check-floorplan-bad ci-flow ci-checks equivalence early clean FORCE ci ci-signoff ci-model \
 	correlation sram-inputs
 
-all: place picture check-floorplan
+all: place picture check-floorplan eco
 
 # A stage's sum holds the hash of its scripts and of the stage before, and is rewritten only when
 # that changes, so stages rerun on new contents and never on new dates alone.
@@ -126,16 +129,16 @@ check-floorplan-bad: $(FLOW)/6_placed.odb
 # to 3, on the final layout; the first needs a sign-off run of that layout.
 CORRELATION_SIGNOFF ?= build/signoff-full
 
-correlation: $(FLOW)/final.odb
-	python3 scripts/correlate_timing.py --flow $(FLOW)/final_endpoints.tsv \
-		--signoff $(CORRELATION_SIGNOFF) --out $(FLOW)/correlation.rpt
+correlation: $(FINAL_FLOW)/final.odb
+	python3 scripts/correlate_timing.py --flow $(FINAL_FLOW)/final_endpoints.tsv \
+		--signoff $(CORRELATION_SIGNOFF) --out $(FINAL_FLOW)/correlation.rpt
 
-sram-inputs: $(FLOW)/final.odb
-	SRAM_DB=$(FLOW)/final.odb SRAM_SPEF=$(FLOW)/final.spef SRAM_OUT=$(FLOW)/sram_inputs.tsv \
-		$(LAYOUT) scripts/sram_inputs.tcl > $(FLOW)/sram_inputs.log 2>&1 \
-		|| { tail -n 20 $(FLOW)/sram_inputs.log; exit 1; }
-	sort -t "$$(printf '\t')" -k6 -g -r $(FLOW)/sram_inputs.tsv > $(FLOW)/sram_inputs.rpt
-	sed -n '1,8p' $(FLOW)/sram_inputs.rpt
+sram-inputs: $(FINAL_FLOW)/final.odb
+	SRAM_DB=$(FINAL_FLOW)/final.odb SRAM_SPEF=$(FINAL_FLOW)/final.spef SRAM_OUT=$(FINAL_FLOW)/sram_inputs.tsv \
+		$(LAYOUT) scripts/sram_inputs.tcl > $(FINAL_FLOW)/sram_inputs.log 2>&1 \
+		|| { tail -n 20 $(FINAL_FLOW)/sram_inputs.log; exit 1; }
+	sort -t "$$(printf '\t')" -k6 -g -r $(FINAL_FLOW)/sram_inputs.tsv > $(FINAL_FLOW)/sram_inputs.rpt
+	sed -n '1,8p' $(FINAL_FLOW)/sram_inputs.rpt
 
 # CI: the flow through placement, its checks, equivalence with the RTL and sign-off before routing
 ci-checks: $(FLOW)/6_placed.odb
@@ -171,12 +174,107 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(SYNTH) $(FLOW)
+	rm -rf $(SYNTH) $(FLOW) $(BASE) $(ECO)
 
 FORCE:
 
 # the back end, from the placed database to GDS, and the full sign-off
 include tools/backend.mk
+
+# ------------------------------------------------------------------------------------------------
+# ECO of release 1.1 on the 1.0 layout
+
+# The 1.0 layout is built again from the release commit's own files, and must be run 11's to the
+# byte.
+BASE_COMMIT := 56b68bf206469bd8f97e1c404ac38b4aa5d0fdc6
+BASE_CHECKSUM := runs/11_release_def.sha256
+BASE := build/base
+BASE_FLOW := $(BASE)/tree/build/flow
+ECO := build/eco
+ECO_GDS_INPUTS := scripts/gds_merge.py scripts/activ_fill.py
+
+.PHONY: base eco spares-bad
+
+$(BASE)/base.sum: FORCE
+	@mkdir -p $(@D)
+	{ echo $(BASE_COMMIT); cat $(BASE_CHECKSUM); } | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BASE_FLOW)/final.odb: $(BASE)/base.sum
+	git cat-file -e $(BASE_COMMIT)^{commit} || { echo "base: commit $(BASE_COMMIT) is not in this clone"; exit 1; }
+	rm -rf $(BASE)/tree
+	mkdir -p $(BASE)/tree
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE)/tree
+	$(MAKE) --no-print-directory -C $(BASE)/tree build/flow/final.odb > $(BASE)/build.log 2>&1 \
+		|| { tail -n 30 $(BASE)/build.log; exit 1; }
+	if [ "$$(sha256sum < $(BASE_FLOW)/final.def | cut -d ' ' -f 1)" != "$$(cut -d ' ' -f 1 $(BASE_CHECKSUM))" ]; then \
+		echo "base: the rebuilt final DEF differs from run 11's ($(BASE_CHECKSUM))"; rm -f $@; exit 1; fi
+	echo "base: final DEF equal to run 11's, $$(cut -c 1-12 $(BASE_CHECKSUM))"
+
+base: $(BASE_FLOW)/final.odb
+
+# eco_stage SCRIPT LOG DATABASE: one stage on the ECO's database, stopped by a constraint that
+# matches nothing, and the spare cells counted in the database that it saves
+eco_stage = FLOW_BUILD=$(ECO) ECO_BASE=$(BASE_FLOW) $(LAYOUT) flow/$(1).tcl > $(ECO)/$(2).log 2>&1 \
+		|| { tail -n 30 $(ECO)/$(2).log; exit 1; }; \
+	if grep -E '$(NO_MATCH_PATTERN)' $(ECO)/$(2).log; then echo "$(2): a constraint matches nothing"; exit 1; fi; \
+	FLOW_BUILD=$(ECO) SPARE_STAGE=$(3) $(LAYOUT) scripts/spare_count.tcl > $(ECO)/spares_$(3).log 2>&1 \
+		|| { tail -n 5 $(ECO)/spares_$(3).log; exit 1; }; \
+	grep '^spares' $(ECO)/spares_$(3).log
+
+$(ECO)/eco.sum: $(BASE)/base.sum $(SYNTH)/inputs.sum FORCE
+	$(call content_sum,$(BASE)/base.sum $(SYNTH)/inputs.sum flow/settings.tcl flow/settings_backend.tcl \
+		flow/eco.tcl flow/spare_cells.tcl flow/spare_check.tcl scripts/eco_patch.py scripts/netlist.py \
+		scripts/spare_count.tcl)
+$(ECO)/fill.sum: $(ECO)/eco.sum FORCE
+	$(call content_sum,$< flow/fill.tcl)
+$(ECO)/finish.sum: $(ECO)/fill.sum FORCE
+	$(call content_sum,$< flow/finish.tcl)
+$(ECO)/gds.sum: $(ECO)/finish.sum FORCE
+	$(call content_sum,$< $(ECO_GDS_INPUTS))
+
+$(ECO)/9_route.odb: $(ECO)/eco.sum | $(BASE_FLOW)/final.odb $(SYNTH)/hsync.v
+	cp $(BASE_FLOW)/scan_chains.rpt $(BASE_FLOW)/2_scan.def $(BASE_FLOW)/floorplan.rpt $(ECO)/
+	$(call eco_stage,eco,eco,9_route)
+	sed -n '1,30p' $(ECO)/eco.rpt
+$(ECO)/10_fill.odb: $(ECO)/fill.sum | $(ECO)/9_route.odb
+	$(call eco_stage,fill,10_fill,10_fill)
+	cat $(ECO)/fill.rpt
+	if grep -q 'DRT-9801' $(ECO)/10_fill.log; then \
+		echo "fill: metal inside the clock nets' non-default spacing"; exit 1; fi
+$(ECO)/final.odb: $(ECO)/finish.sum | $(ECO)/10_fill.odb
+	$(call eco_stage,finish,finish,final)
+	sed -n '1,16p' $(ECO)/final.rpt
+
+$(ECO)/final.gds: $(ECO)/gds.sum | $(ECO)/final.odb
+	$(GDS_PYTHON) scripts/gds_merge.py --def $(ECO)/final.def \
+		--tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+		--lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+		--lef $(PLATFORM)/lef/$(SRAM).lef \
+		--gds $(PLATFORM_GDS)/sg13g2_stdcell.gds --gds $(PLATFORM_GDS)/$(SRAM).gds \
+		--allow-empty '$(SRAM_EMPTY_CELLS)' --top hsync --out $(ECO)/merged.gds > $(ECO)/gds.log 2>&1 \
+		|| { tail -n 20 $(ECO)/gds.log; exit 1; }
+	$(GDS_PYTHON) scripts/activ_fill.py --gds $(ECO)/merged.gds --out $@ >> $(ECO)/gds.log 2>&1 \
+		|| { tail -n 20 $(ECO)/gds.log; exit 1; }
+	rm -f $(ECO)/merged.gds
+	cat $(ECO)/gds.log
+
+eco: $(ECO)/final.gds
+
+# The spare check must fail on a copy of the ECO's final database with one spare moved by a site,
+# one resized, one removed and one added.
+spares-bad: $(ECO)/final.odb
+	rm -rf $(ECO)/spares-bad
+	mkdir -p $(ECO)/spares-bad
+	cp $(ECO)/final.odb $(ECO)/spares.tsv $(ECO)/spares-bad/
+	if FLOW_BUILD=$(ECO)/spares-bad $(LAYOUT) scripts/spare_spoil.tcl > $(ECO)/spares-bad/spoil.log 2>&1; then \
+		echo "the spare check passed a spoiled layout"; exit 1; fi
+	grep -q 'moved by a site): the check failed' $(ECO)/spares-bad/spoil.log
+	grep -q 'resized from sg13g2_inv_1 to sg13g2_inv_2' $(ECO)/spares-bad/spoil.log
+	grep -q 'sdfrbp_0 missing' $(ECO)/spares-bad/spoil.log
+	grep -q 'spare_c00_inv_9 new' $(ECO)/spares-bad/spoil.log
+	grep -q 'spare check: failed on all 4 spoils' $(ECO)/spares-bad/spoil.log
+	echo "the spare check stopped on each spoiled layout, as it must:"; grep -A2 '^spoil' $(ECO)/spares-bad/spoil.log
 
 # hand-off views: LEF, Liberty by corner, netlists, SPEF, SDC and GDS in build/views
 include tools/views.mk
@@ -197,21 +295,21 @@ include tools/layout_ir.mk
 
 .PHONY: chip-grid-ir chip-grid-ir-bad
 
-$(IR_DIR)/chip_grid_ir.rpt: $(FLOW)/final.def $(IR_SIGNOFF)/power/instances.tsv $(IR_SIGNOFF)/report.json \
+$(IR_DIR)/chip_grid_ir.rpt: $(FINAL_FLOW)/final.def $(IR_SIGNOFF)/power/instances.tsv $(IR_SIGNOFF)/report.json \
 		scripts/chip_grid_ir.tcl scripts/chip_grid_ir.py
 	mkdir -p $(IR_DIR)
-	IR_DEF=$(FLOW)/final.def IR_POWER=$(IR_SIGNOFF)/power/instances.tsv IR_OUT=$(IR_DIR) IR_SOURCES= \
+	IR_DEF=$(FINAL_FLOW)/final.def IR_POWER=$(IR_SIGNOFF)/power/instances.tsv IR_OUT=$(IR_DIR) IR_SOURCES= \
 		IR_PITCHES="$(IR_PITCHES)" IR_WIDTH=$(IR_WIDTH) IR_PHASES=$(IR_PHASES) \
 		$(IR_OPENROAD) > $(IR_DIR)/chip_grid_ir.log 2>&1 || { tail -n 20 $(IR_DIR)/chip_grid_ir.log; exit 1; }
 	python3 scripts/chip_grid_ir.py --cases $(IR_DIR)/cases.tsv --log $(IR_DIR)/chip_grid_ir.log \
-		--signoff $(IR_SIGNOFF)/report.json --def $(FLOW)/final.def --report $@ > /dev/null \
+		--signoff $(IR_SIGNOFF)/report.json --def $(FINAL_FLOW)/final.def --report $@ > /dev/null \
 		|| { cat $@; exit 1; }
 
 chip-grid-ir: $(IR_DIR)/chip_grid_ir.rpt
 	cat $<
 
 # ir_must_fail NAME SETTINGS MESSAGE: the analysis on a spoiled input stops with MESSAGE
-ir_must_fail = if IR_DEF=$(FLOW)/final.def IR_POWER=$(IR_SIGNOFF)/power/instances.tsv \
+ir_must_fail = if IR_DEF=$(FINAL_FLOW)/final.def IR_POWER=$(IR_SIGNOFF)/power/instances.tsv \
 		IR_OUT=$(IR_DIR)/bad/$(1) IR_SOURCES= $(2) $(IR_OPENROAD) > $(IR_DIR)/bad/$(1).log 2>&1; then \
 		echo "chip_grid_ir.tcl passed $(1)"; exit 1; fi; \
 	grep -q '$(3)' $(IR_DIR)/bad/$(1).log || { tail -n 5 $(IR_DIR)/bad/$(1).log; exit 1; }; \
@@ -229,18 +327,19 @@ chip-grid-ir-bad: $(IR_DIR)/chip_grid_ir.rpt
 	$(call ir_must_fail,no_power,IR_POWER=$(IR_DIR)/bad/instances.tsv IR_PITCHES=400 IR_PHASES=1,have no power)
 	python3 scripts/chip_grid_ir.py --signoff $(IR_SIGNOFF)/report.json --spoil $(IR_DIR)/bad/report.json
 	if python3 scripts/chip_grid_ir.py --cases $(IR_DIR)/cases.tsv --log $(IR_DIR)/chip_grid_ir.log \
-		--signoff $(IR_DIR)/bad/report.json --def $(FLOW)/final.def --report $(IR_DIR)/bad/summary.rpt \
+		--signoff $(IR_DIR)/bad/report.json --def $(FINAL_FLOW)/final.def --report $(IR_DIR)/bad/summary.rpt \
 		> /dev/null; then echo "chip_grid_ir.py passed a spoiled sign-off report"; exit 1; fi
 	grep -q '^FAIL full VDD' $(IR_DIR)/bad/summary.rpt
 	grep -q '^FAIL full VSS' $(IR_DIR)/bad/summary.rpt
 	grep -q '^FAIL .* is not the layout' $(IR_DIR)/bad/summary.rpt
 	echo "summary:"; grep '^FAIL ' $(IR_DIR)/bad/summary.rpt
 
-# hand-off: every stage from a clean checkout to GDS, the full sign-off, the project's own checks
-# on the final layout, the hand-off views with their check, the drop under a chip grid, and the
+# hand-off: every stage from a clean checkout to GDS, the 1.0 base and the ECO on it, the full
+# sign-off, the spare check on spoiled copies, the project's own checks on the final layout, the hand-off views with their check, the drop under a chip grid, and the
 # surviving mutants with their controls
 signoff:
 	$(MAKE) --no-print-directory signoff-full
+	$(MAKE) --no-print-directory spares-bad
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=final
 	$(MAKE) --no-print-directory views-check
 	$(MAKE) --no-print-directory chip-grid-ir

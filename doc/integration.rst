@@ -328,6 +328,48 @@ chip has to reach 35% on its own, and since the chip may not fill inside the blo
 shortfall found at the chip must be made up by the chip's fill outside it. Windows of 800 x 800
 um that lie partly over the block count its Metal2 as it is.
 
+Spare cells
+-----------
+
+From release 1.1 the block holds 468 spare cells in 26 clusters over the standard-cell area, so
+that a later fix can change the metal layers alone (*HSYNC specification*, section Spare cells).
+Their names start with ``spare_``. Their inputs are tied and their outputs open, so they never
+switch and cost only area and leakage. The table gives the area of each cell from the kit's LEF
+and its leakage from the slow Liberty view (1.08 V, 125 C) in the state that its ties hold.
+
+=================  =====  ===============  ==================
+Cell               Count  Area each (um2)  Leakage each (nW)
+=================  =====  ===============  ==================
+sg13g2_inv_1       52     5.44             0.135
+sg13g2_nand2_1     52     7.26             0.046
+sg13g2_nor2_1      52     7.26             0.270
+sg13g2_and2_1      26     9.07             0.515
+sg13g2_or2_1       26     9.07             0.660
+sg13g2_a21oi_1     26     9.07             0.181
+sg13g2_o21ai_1     26     9.07             0.110
+sg13g2_mux2_1      26     18.14            0.752
+sg13g2_xor2_1      26     14.52            0.674
+sg13g2_sdfrbp_1    26     68.95            3.121
+sg13g2_tielo       104    7.26             0.013
+sg13g2_tiehi       26     7.26             0.014
+=================  =====  ===============  ==================
+
+All 468 take 5,566.6 um2, 0.75% of the 746,751 um2 of standard cells of release 1.0, and leak
+181.5 nW at the slow corner.
+
+A fix takes the nearest spare of the kind that it needs. It cuts the tie wire at each input that
+it uses, on Metal1 or Metal2 next to the pin, and routes the inputs and the output to the nets of
+the fix. The tie keeps its other inputs. Only Metal1 to Metal5 and Via1 to Via4 change, with the
+metal fill on them redone around the new wires. The base layers, TopMetal1 and the pins stay as
+they are, so the abstract does not change, but the timing views, netlists and SPEF are written
+again and sign-off is run on the changed layout.
+
+A spare flop needs more than its data pins. Its CLK must be cut from the tie-low and joined to a
+leaf net of the clock tree near its cluster, and its RESET_B to the reset net. The extra load
+moves the clock arrival on that leaf, so the tree then needs balancing and its skew has to be
+timed again at every corner. A flop that keeps SCD and SCE tied low stays off the scan chains.
+No fix has used a spare yet, so this way of working is untried on the block.
+
 Figures that rest on the SRAM model
 -----------------------------------
 

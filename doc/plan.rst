@@ -439,10 +439,14 @@ correlate over four symbols, so no one-lane variant is built.
 RTL freeze
 ----------
 
-The RTL is frozen from commit 7fbed3d, the last change to rtl/. The full
-sign-off of its layout passed (runs 06 and 08), with coverage at 99.5% of lines and
-99.0% of branches. A later RTL change needs a reason from a report, a review
-or a failing test, and is made as an ECO on the frozen layout.
+The RTL is frozen from commit 7fbed3d, the last change to rtl/ for release
+1.0. The full sign-off of its layout passed (runs 06 and 08), with coverage at
+99.5% of lines and 99.0% of branches. A later RTL change needs a reason from a
+report, a review or a failing test, and is made as an ECO on the frozen layout.
+
+Release 1.1 has one such change, the zero readback of unconfigured carriers in
+``hsync_swap`` (section ECO of release 1.1, and the design review's table for
+release 1.1). Every other file in rtl/ is as it was at 7fbed3d.
 
 The outline that 56% starting utilization gives for the frozen netlist, by
 the rule of the Floorplan section, is written into the flow settings as the
@@ -480,3 +484,209 @@ hsync_bist         BIST bus registers and read multiplexer
 hsync_clock_gate   clock gate wrapper
 hsync_reset_sync   reset synchronizer
 =================  ==========================================================
+
+ECO of release 1.1
+------------------
+
+Release 1.1 changes one thing that a user sees: a readback of a carrier whose
+configuration valid flag is 0 gives four reports with a zero payload, where
+1.0 gave whatever the SRAM row held (interface, section Readback). In
+``hsync_swap`` this is a gate of the 48-bit readback payload by the carrier's
+configuration flag, with no new register. The gate lands on the report word,
+so it changes the inputs of the report buffer's seven entries and of its
+output register, 8 x 48 = 384 register inputs in all.
+
+We make the change as a functional ECO on the signed-off 1.0 layout, so that
+placement, pins, the clock tree and the SRAM buses stay as they were signed
+off. ``make eco`` runs these steps:
+
+#. The 1.0 layout is built again from the files of its release commit
+   (56b68bf), in the build folder, and its final DEF must equal run 11's to the
+   byte (checksum in runs/).
+#. The new RTL is synthesized as usual. Its netlist is the synthesized netlist
+   of sign-off from now on.
+#. A patch finder compares the two designs net by net over 4096 random
+   patterns on the register outputs and ports, which carry the same names in
+   both. A register input whose values differ has changed. Synthesis
+   restructures far more logic than the change touches, so a comparison by
+   structure finds thousands of changed inputs where the values find 384. The
+   new netlist's cone into each changed input is copied into the layout, down
+   to registers and ports, and stops early at a base net with the same values
+   that is not nearly constant. Sign-off's equivalence check proves the result.
+#. Every base cell is locked. The inputs move to the new cones, and the old
+   cones are swept: a gate or buffer whose output drives nothing is removed,
+   and its inputs are looked at next.
+#. Spare cells are added (section Spare cells), and the new cells go to free
+   sites near the cells they connect to. Fillers give way where needed.
+#. The new logic is repaired while the base cells are dont_touch: slew,
+   capacitance and setup at placement, then rounds on extracted wires if setup
+   or hold miss the route stage's margins. Hold is not repaired at placement,
+   because the base's own ends sit near that margin on estimates and buffers
+   there would change paths that the ECO did not touch.
+#. The wires of every touched net are taken out, and those nets are routed
+   again with antenna repair. The metal fill comes out before routing and is
+   laid again over the whole core by the fill stage, with the 1.0 rules.
+#. The finish stage writes the DEF, netlists and parasitics, and the GDS is
+   merged as before.
+
+The stage stops when the rebuilt base differs from 1.0, when a base cell has
+moved or changed its size, when a spare cell is missing, moved or resized
+after any later stage, or when routing leaves a DRC or antenna violation. Its
+report gives what changed and the slack into the changed registers against
+1.0. *Run 12: release 1.1, an ECO on the 1.0 layout* has the figures.
+
+Spare cells
+-----------
+
+From release 1.1 the layout carries spare cells, so that the next fix can be
+made in the metal layers alone. They are added in the ECO stage on the layout
+of release 1.0, with every base cell locked, before the stage's one detailed
+placement. No base cell is moved or resized for them.
+
+Spares come in clusters, all of the same content. Each cluster holds 13 spare
+cells, drive 1 throughout, and the ties for their inputs:
+
+=================  =====  ======================  ==========
+Cell               Count  Inputs tied low         Tied high
+=================  =====  ======================  ==========
+sg13g2_inv_1       2      A
+sg13g2_nand2_1     2      A, B
+sg13g2_nor2_1      2      A, B
+sg13g2_and2_1      1      A, B
+sg13g2_or2_1       1      A, B
+sg13g2_a21oi_1     1      A1, A2, B1
+sg13g2_o21ai_1     1      A1, A2, B1
+sg13g2_mux2_1      1      A0, A1, S
+sg13g2_xor2_1      1      A, B
+sg13g2_sdfrbp_1    1      CLK, D, SCD, SCE        RESET_B
+sg13g2_tielo       4
+sg13g2_tiehi       1
+=================  =====  ======================  ==========
+
+A cluster has 29 inputs to tie low. The Liberty views allow a fanout of 8, so
+they share four tie-low cells, the first three with eight inputs each and the
+last with five. The flop's RESET_B has a tie-high of its own. Outputs are left
+open. A cluster therefore has 18 cells of 214.1 um2. None of these cells is on
+the flow's dont-use list.
+
+Grid
+~~~~
+
+The target is about 1% of the 45,866 standard cells of release 1.0, ties
+included, which is about 460 cells or 25 to 26 clusters. We place about 18 of
+them on a regular grid and let the control units draw the rest.
+
+The grid has seven columns across the core and two rows in the main band. The
+core is 1853.28 um wide, so the pitch across is 264.75 um. The main band
+reaches from the halo of SRAM 4 (335.46 um) to that of SRAMs 2 and 3
+(921.10 um), 585.64 um, so the pitch up is 292.82 um and a grid cell is close
+to square. The columns stand a half pitch in from the core edge and the rows a
+half pitch in from the band edge. The grid goes on below the band, where only
+the area east of SRAM 4 is free. Every point of the main band is then within
+279 um of a cluster, measured along the routing directions (half of one pitch
+plus half of the other).
+
+The control units are where functional fixes are most likely to land: the
+input unit (``u_input``), the swap engine (``u_swap``), the detector
+(``u_detector``), the lock tracker (``u_lock``) and the report unit
+(``u_report``). The ECO stage finds their registers in the layout as the
+placed instances whose names start with the unit's prefix. A point of the grid at half the pitch
+(132.38 um across and 146.41 um up) also gets a cluster where the cell of that
+size centred on it holds at least 5% of the registers of one control unit.
+The share is taken per unit, so that the lock tracker with its 57 registers
+draws clusters as well as the swap engine with its 1,007.
+
+==============================================  =============================
+Figure                                          Value
+==============================================  =============================
+cells in a cluster, spares and ties             13 and 5, 214.1 um2
+pitch across, 1853.28 um / 7                    264.75 um
+pitch up, 585.64 um / 2                         292.82 um
+columns, x                                      142.46 + k x 264.75 um,
+                                                k = 0 to 6
+rows, y                                         189.05, 481.87, 774.69 um
+grid points clear of the keep-outs              18 (14 in the band, 4 below)
+half-pitch points near the control units        8 on the release 1.0 layout
+clusters                                        26
+spare cells, ties, all                          338, 130, 468
+share of the 45,866 cells of release 1.0        1.02%
+area                                            5,566.6 um2 (0.75% of the
+                                                746,751 um2 of cells)
+==============================================  =============================
+
+On the release 1.0 layout the control units draw these eight clusters (the
+registers of each unit that reach its 5% in the cell):
+
+=======  ==================  ==========================================
+Cluster  Point x, y (um)     Registers in the cell
+=======  ==================  ==========================================
+c02      1333.85, 189.05     u_input 11
+c05      1201.47, 335.46     u_input 9
+c06      1333.85, 335.46     u_swap 61, u_input 8, u_lock 3
+c07      1466.23, 335.46     u_swap 70, u_detector 39
+c08      1598.61, 335.46     u_report 32, u_detector 17
+c09      1730.98, 335.46     u_report 149
+c15      1333.85, 481.87     u_swap 57, u_lock 19
+c18      1466.23, 628.28     u_swap 52, u_lock 16
+=======  ==================  ==========================================
+
+The input unit's data registers stand at the west pins, away from its parser,
+and the grid's cluster c10 at (142.46, 481.87) serves them.
+
+Keep-outs
+~~~~~~~~~
+
+A cluster point must lie at least 20 um inside the core and 20 um from every
+keep-out, about the half-width over which detailed placement spreads a
+cluster. Its cells start in three rows around the point and are legalized
+onto free sites near it.
+
+============  =====================================  ===============================
+Keep-out      Extent                                 Reason
+============  =====================================  ===============================
+SRAM halo     each SRAM grown by 5 um                no rows
+channels      CN, CS and the north street, each      SRAM buses, capture registers,
+              partial blockage grown by the 30 um    hold cells at the SRAM inputs
+              capture strip
+pin zones     span of an edge's pins plus 30 um at   port buffers, routes from the
+              each end, 60 um into the core          pins
+============  =====================================  ===============================
+
+The channels carry the SRAM buses, and their blockages hold them at 20%
+density so that the buses can route. The capture strips along the pin edges
+of SRAMs 0, 1 and 5 are full of capture registers and hold cells. Spares
+there would take sites and tracks that these need, and a metal-only fix
+would find little free routing there, so the channels get no clusters. The
+cost is that the capture registers of SRAMs 0 and 1 are 330 to 465 um from
+the nearest cluster, and most of those of SRAM 5 over 300 um.
+
+The port buffers stand within 50 um of the core edge, so a zone 60 um deep
+keeps the clusters clear of them and of the pins' own routes. With the pins of
+release 1.0 the zones are x below 70.08 um for y 330.7 to 488.3 um (west),
+x above 1803.36 um for y 265.2 to 481.6 um (east), y below 71.34 um for x
+795.0 to 1077.9 um (south), and y above 1187.40 um for x 922.7 to 985.8 um
+(north, inside the street anyway).
+
+Names and handling
+~~~~~~~~~~~~~~~~~~
+
+A spare is named ``spare_cNN_KIND_I``. NN numbers the clusters by their point,
+row by row from the south and west to east within a row, KIND is the cell name
+without ``sg13g2_`` and the drive (``inv``, ``nand2``, ``nor2``, ``and2``,
+``or2``, ``a21oi``, ``o21ai``, ``mux2``, ``xor2``, ``sdfrbp``, ``tielo``,
+``tiehi``), and I counts the cells of that kind in the cluster from 0. For
+example ``spare_c07_nand2_1`` is the second NAND2 of cluster c07. The tie nets
+are ``spare_cNN_low_I`` and ``spare_cNN_high_0``.
+
+The gates and the ties are dont_touch, so that repair and sizing leave them
+alone. The flops are not, because the clock tree builder stops on a
+dont_touch register. With CLK tied low, RESET_B high and D, SCD and SCE low
+they get no clock, stay on no scan chain and hold whatever state they power
+up in. Steps that count registers without a clock or scan flops on no chain
+must leave ``spare_*`` out.
+
+The ECO stage writes the list of spares (instance, master, origin and
+orientation) after its detailed placement, checks the layout against it after
+every later step, and stops on a spare that is missing, moved, resized or new.
+``make spares-bad`` shows the check failing on a copy of the stage's database
+with one spare moved by a site, one resized, one removed and one added.

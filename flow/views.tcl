@@ -218,10 +218,12 @@ switch -- $step {
             error "views: $chains scan inputs against the scan outputs"
         }
 
-        # every scan flop on a chain
+        # Every scan flop is on a chain, but the spare flops, which stay off the chains until a
+        # fix wires them in.
         set unchained {}
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] getName] in $scan_masters
+                    && ![string match spare_* [$inst getName]]
                     && ![dict exists $chained [plain_name $inst]]} {
                 lappend unchained [plain_name $inst]
             }

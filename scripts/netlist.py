@@ -31,7 +31,9 @@ class Instance:
 class Netlist:
     def __init__(self, path):
         self.path = Path(path)
-        self.text = self.path.read_text()
+        # comments blanked to the same length, which keeps the spans of statements
+        self.text = re.sub(r"/\*.*?\*/|//[^\n]*", lambda match: " " * len(match.group(0)),
+                           self.path.read_text(), flags=re.S)
         self.instances = {}
         self.ports = {}
         for match in STATEMENT.finditer(self.text):

@@ -1,0 +1,12 @@
+# Spare cells of one saved stage of the ECO, against the list written at their placement.
+# Run with FLOW_BUILD at the ECO's folder and SPARE_STAGE at the stage's database.
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+source $flow_dir/spare_check.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_db $build_dir/$::env(SPARE_STAGE).odb
+set count [check_spare_list $build_dir/spares.tsv]
+puts "spares $count after $::env(SPARE_STAGE), none missing, moved or resized"
