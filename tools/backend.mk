@@ -24,7 +24,7 @@ $(FLOW)/finish.sum: $(FLOW)/fill.sum FORCE
 	$(call content_sum,$< flow/finish.tcl)
 $(FLOW)/gds.sum: $(FLOW)/finish.sum FORCE
 	$(call content_sum,$< scripts/gds_merge.py scripts/activ_fill.py)
-$(FLOW)/picture_routed.sum: $(FLOW)/finish.sum FORCE
+$(FINAL_FLOW)/picture_routed.sum: $(FINAL_FLOW)/finish.sum FORCE
 	$(call content_sum,$< flow/picture_routed.tcl)
 
 $(FLOW)/7_cts.odb: $(FLOW)/cts.sum | $(FLOW)/6_placed.odb
@@ -92,9 +92,9 @@ $(FLOW)/final.gds: $(FLOW)/gds.sum | $(FLOW)/final.odb
 	rm -f $(FLOW)/merged.gds
 	cat $(FLOW)/gds.log
 
-$(ROUTED_PICTURE): $(FLOW)/picture_routed.sum | $(FLOW)/final.odb
-	QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit flow/picture_routed.tcl \
-		> $(FLOW)/picture_routed.log 2>&1 || { tail -n 20 $(FLOW)/picture_routed.log; exit 1; }
+$(ROUTED_PICTURE): $(FINAL_FLOW)/picture_routed.sum | $(FINAL_FLOW)/final.odb
+	FLOW_BUILD=$(FINAL_FLOW) QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit flow/picture_routed.tcl \
+		> $(FINAL_FLOW)/picture_routed.log 2>&1 || { tail -n 20 $(FINAL_FLOW)/picture_routed.log; exit 1; }
 
 cts: $(FLOW)/7_cts.odb
 grt: $(FLOW)/8_grt.odb
@@ -106,7 +106,7 @@ picture-routed: $(ROUTED_PICTURE)
 
 # The whole sign-off of the routed layout; it empties its folder, so the log stands beside it.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-signoff-full: $(FLOW)/final.gds $(FLOW)/final.odb
+signoff-full: $(FINAL_FLOW)/final.gds $(FINAL_FLOW)/final.odb
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/hsync.toml --out $(SIGNOFF_OUT) \
 		> $(SIGNOFF_OUT).log 2>&1; \
 		status=$$?; tail -n 40 $(SIGNOFF_OUT).log; exit $$status

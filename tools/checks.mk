@@ -2,7 +2,8 @@
 # Each *-bad target runs its check on a broken input and passes only if the check fails there.
 
 CHECKS := build/checks
-CHECKS_FLOW := build/flow
+# The placed layout is the flow's, the final one the ECO's.
+CHECKS_FLOW = $(if $(filter final,$(CHECKS_STAGE)),$(FINAL_FLOW),build/flow)
 CHECKS_THREADS := 4
 
 # Layout the checks read: placed now, final once the back end has run (CHECKS_STAGE=final).

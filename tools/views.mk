@@ -10,54 +10,54 @@ VIEW_FILES := $(VIEWS)/hsync.gds $(VIEWS)/hsync.lef $(VIEWS)/hsync.v $(VIEWS)/hs
 .PHONY: views views-check views-check-bad
 
 # view_session STEP MODE LOG: one laypnr session of flow/views.tcl, at four threads
-view_session = FLOW_BUILD=$(FLOW) VIEWS_DIR=$(VIEWS) VIEWS_STEP=$(1) SIGNOFF_MODE=$(2) \
+view_session = FLOW_BUILD=$(FINAL_FLOW) VIEWS_DIR=$(VIEWS) VIEWS_STEP=$(1) SIGNOFF_MODE=$(2) \
 	$(LAYOUT) flow/views.tcl > $(VIEWS)/$(3).log 2>&1 \
 	|| { tail -n 30 $(VIEWS)/$(3).log; exit 1; }; \
 	if grep -E '$(NO_MATCH_PATTERN)' $(VIEWS)/$(3).log; then echo "$(3): a constraint matches nothing"; exit 1; fi
 
-$(VIEWS)/views.sum: $(FLOW)/finish.sum FORCE
+$(VIEWS)/views.sum: $(FINAL_FLOW)/finish.sum FORCE
 	$(call content_sum,$< flow/views.tcl)
 
-$(VIEWS)/hsync.gds: $(FLOW)/gds.sum | $(FLOW)/final.gds
+$(VIEWS)/hsync.gds: $(FINAL_FLOW)/gds.sum | $(FINAL_FLOW)/final.gds
 	mkdir -p $(@D)
-	cp $(FLOW)/final.gds $@
+	cp $(FINAL_FLOW)/final.gds $@
 
-$(VIEWS)/hsync.spef: $(FLOW)/finish.sum | $(FLOW)/final.odb
+$(VIEWS)/hsync.spef: $(FINAL_FLOW)/finish.sum | $(FINAL_FLOW)/final.odb
 	mkdir -p $(@D)
-	cp $(FLOW)/final.spef $@
+	cp $(FINAL_FLOW)/final.spef $@
 
-$(VIEWS)/hsync.lef $(VIEWS)/hsync.v $(VIEWS)/hsync_sim.v &: $(VIEWS)/views.sum | $(FLOW)/final.odb
+$(VIEWS)/hsync.lef $(VIEWS)/hsync.v $(VIEWS)/hsync_sim.v &: $(VIEWS)/views.sum | $(FINAL_FLOW)/final.odb
 	$(call view_session,abstract,func,abstract)
 
 # Each corner has a session of its own: with several loaded, every view gets the slow corner's
 # clock to output.
-$(VIEWS)/hsync_%.lib: $(VIEWS)/views.sum | $(FLOW)/final.odb
+$(VIEWS)/hsync_%.lib: $(VIEWS)/views.sum | $(FINAL_FLOW)/final.odb
 	$(call view_session,$*,func,hsync_$*)
 	cat $(VIEWS)/hsync_$*.rpt
 
-$(VIEWS)/hsync.sdc: $(VIEWS)/views.sum | $(FLOW)/final.odb
+$(VIEWS)/hsync.sdc: $(VIEWS)/views.sum | $(FINAL_FLOW)/final.odb
 	$(call view_session,constraints,func,constraints_func)
 
-$(VIEWS)/hsync_shift.sdc: $(VIEWS)/views.sum | $(FLOW)/final.odb
+$(VIEWS)/hsync_shift.sdc: $(VIEWS)/views.sum | $(FINAL_FLOW)/final.odb
 	$(call view_session,constraints,shift,constraints_shift)
 
 # chain order, walked from scan_in to scan_out in the final database
-$(VIEWS)/hsync_scan.txt: $(VIEWS)/views.sum | $(FLOW)/final.odb
+$(VIEWS)/hsync_scan.txt: $(VIEWS)/views.sum | $(FINAL_FLOW)/final.odb
 	$(call view_session,scan,func,scan)
 	sed -n 2p $@
 
 views: $(VIEW_FILES)
 
 views-check: $(VIEW_FILES)
-	python3 scripts/check_views.py --views $(VIEWS) --def $(FLOW)/final.def
+	python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL_FLOW)/final.def
 
 # Spoiled views: a LEF with m_axis_tready turned to an output, scan_out[7] gone and the width
 # grown by a site, a typical view without the arcs of s_axis_tvalid, a fast view that carries
 # the slow delays, and a scan view without flop 300 of chain 2.
 views-check-bad: $(VIEW_FILES)
 	rm -rf $(VIEWS)/bad
-	python3 scripts/check_views.py --views $(VIEWS) --def $(FLOW)/final.def --spoil $(VIEWS)/bad
-	if python3 scripts/check_views.py --views $(VIEWS)/bad --def $(FLOW)/final.def \
+	python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL_FLOW)/final.def --spoil $(VIEWS)/bad
+	if python3 scripts/check_views.py --views $(VIEWS)/bad --def $(FINAL_FLOW)/final.def \
 		> $(VIEWS)/bad/check.log 2>&1; then cat $(VIEWS)/bad/check.log; \
 		echo "check_views passed the spoiled views"; exit 1; fi
 	grep -q '^FAIL lef pins: .*m_axis_tready (output in LEF, input in netlist), scan_out\[7\] (none in LEF' \
