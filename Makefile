@@ -261,6 +261,37 @@ $(ECO)/final.gds: $(ECO)/gds.sum | $(ECO)/final.odb
 
 eco: $(ECO)/final.gds
 
+# The RTL change of release 1.1 is also kept as a patch against the 1.0 RTL. Applied to a copy of
+# the 1.0 RTL it must give ECO_RTL exactly, so every other file in rtl/ is as it was at 1.0.
+ECO_PATCH := eco/readback_zero.patch
+ECO_RTL ?= rtl
+
+eco-patch-check:
+	git cat-file -e $(BASE_COMMIT)^{commit} || { echo "eco-patch-check: commit $(BASE_COMMIT) is not in this clone"; exit 1; }
+	rm -rf $(ECO)/patch-check
+	mkdir -p $(ECO)/patch-check
+	git archive $(BASE_COMMIT) rtl | tar -x -C $(ECO)/patch-check
+	patch -p1 -d $(ECO)/patch-check < $(ECO_PATCH)
+	diff -r $(ECO)/patch-check/rtl $(ECO_RTL) || { echo "eco-patch-check: the 1.0 RTL with $(ECO_PATCH) is not $(ECO_RTL)"; exit 1; }
+	echo "eco-patch-check: the 1.0 RTL with $(ECO_PATCH) equals $(ECO_RTL)"
+
+.PHONY: eco-patch-check
+
+# Pictures of the ECO: new cells red, spare cells blue, on the whole block and on the region that
+# holds most of the new cells
+ECO_PICTURE = python3 scripts/eco_picture.py --def $(ECO)/final.def --base $(BASE_FLOW)/final.def \
+	--lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(PLATFORM)/lef/$(SRAM).lef
+
+doc/images/hsync_eco.png: $(ECO)/finish.sum scripts/eco_picture.py | $(ECO)/final.odb
+	$(ECO_PICTURE) --region die --width 640 --out $@
+
+doc/images/hsync_eco_region.png: $(ECO)/finish.sum scripts/eco_picture.py | $(ECO)/final.odb
+	$(ECO_PICTURE) --region patch --width 900 --out $@
+
+eco-pictures: doc/images/hsync_eco.png doc/images/hsync_eco_region.png
+
+.PHONY: eco-pictures
+
 # The spare check must fail on a copy of the ECO's final database with one spare moved by a site,
 # one resized, one removed and one added.
 spares-bad: $(ECO)/final.odb
@@ -339,7 +370,7 @@ chip-grid-ir-bad: $(IR_DIR)/chip_grid_ir.rpt
 # surviving mutants with their controls
 signoff:
 	$(MAKE) --no-print-directory signoff-full
-	$(MAKE) --no-print-directory spares-bad
+	$(MAKE) --no-print-directory spares-bad eco-patch-check
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=final
 	$(MAKE) --no-print-directory views-check
 	$(MAKE) --no-print-directory chip-grid-ir

@@ -284,7 +284,7 @@ foreach inst [$block getInsts] {
 # Hold is left to the rounds after routing: the base's own ends sit near the margin of
 # placement on estimates, and hold buffers there would change paths that the ECO did not touch.
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement
 check_placement
 check_base_cells

@@ -30,6 +30,12 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
+# ECO
+# The new logic of an ECO is repaired toward the setup slack that 1.0 had into the changed
+# registers (0.6 ns on the flow's figures). Sizing and buffering the new cells alone, with the
+# base cells dont_touch, reaches about 0.28 ns of it.
+set eco_setup_margin 0.6
+
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $platform/IHP_rcx_patterns.rules

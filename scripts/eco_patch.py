@@ -1,12 +1,12 @@
 """Netlist patch of a functional ECO: the gates that the base layout needs to take on a new
-netlist, found by structure.
+netlist.
 
-Each net of both designs gets a structural key: its driver's function (drive strength left
-aside) over the keys of its inputs, with buffers and inverter pairs seen through and the inputs
-of symmetric pins sorted. Registers, clock gates, macros, ports and ties are the leaves. A
-register, macro or output port of the new netlist whose input key differs from the base's has
-changed. Its new input is built in the base from the new netlist's gates, down to the first nets
-whose key the base already has, and the old input is left to the sweep in the layout script.
+Both designs are simulated over the same random patterns. Register, clock-gate and macro
+outputs and ports are the leaves, and a leaf's pattern follows from its name. A register or
+macro input of the new netlist whose values differ from the base's has changed. Its cone in the
+new netlist is copied into the base down to registers and ports, and with --reuse it stops at a
+base net of the same values that is not nearly constant. Buffers of the new netlist are left out,
+since the layout repairs the copy. The old cones are left to the sweep of the layout script.
 """
 import argparse
 import hashlib

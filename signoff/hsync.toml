@@ -9,6 +9,15 @@ synth = "build/synth/hsync.v"
 def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
+# Targets of the ECO: every base cell keeps its place and its size.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 # Except: the 26 spare flops, which the tree check counts as new sinks though their clock pins
 # are tied low and no tree reaches them, and the 434 gates and buffers of the old cones that the
 # ECO's sweep removes. The second list is the sweep's own, from the ECO report (build/eco/eco.rpt,
