@@ -29,8 +29,9 @@ mutant_bench = mkdir -p $(1) && verilator --binary --timing -Wno-fatal -j $(THRE
 	$(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v tb/models/sg13g2_slgcp_1.v $(2) tb/hsync_tb.sv \
 	--Mdir $(1) -o hsync_tb > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 
-# mutant_caught NAME TEST: the bench run +test=TEST on the RTL with tests/mutants/NAME.patch must
-# end on a report that differs from the expected one
+# mutant_caught NAME TEST [FAILURE]: the bench run +test=TEST on the RTL with tests/mutants/NAME.patch
+# must end on the failure FAILURE (a grep pattern), by default a report that differs from the
+# expected one
 mutant_caught = rm -rf $(MUTANTS_BUILD)/bench/$(1) && mkdir -p $(MUTANTS_BUILD)/bench/$(1) \
 	&& cp -r rtl $(MUTANTS_BUILD)/bench/$(1)/ \
 	&& patch -p1 -d $(MUTANTS_BUILD)/bench/$(1) < $(MUTANTS_PATCHES)/$(1).patch > /dev/null \
@@ -38,24 +39,28 @@ mutant_caught = rm -rf $(MUTANTS_BUILD)/bench/$(1) && mkdir -p $(MUTANTS_BUILD)/
 	$(MUTANTS_BUILD)/bench/$(1)/obj/hsync_tb +test=$(2) > $(MUTANTS_BUILD)/bench/$(1)/$(2).log 2>&1; \
 	if [ "$$(grep -v '^- ' $(MUTANTS_BUILD)/bench/$(1)/$(2).log | tail -n 1)" = "BENCH PASS" ]; then \
 		echo "$(1): the $(2) run passed a mutant that changes an output"; exit 1; fi; \
-	grep -q 'BENCH FAIL test=$(2) .*: report [0-9]*: expected' $(MUTANTS_BUILD)/bench/$(1)/$(2).log \
-		|| { tail -n 5 $(MUTANTS_BUILD)/bench/$(1)/$(2).log; echo "$(1): the $(2) run failed without a report mismatch"; \
-			exit 1; }; \
+	grep -q 'BENCH FAIL test=$(2) .*: $(or $(3),report [0-9]*: expected)' $(MUTANTS_BUILD)/bench/$(1)/$(2).log \
+		|| { tail -n 5 $(MUTANTS_BUILD)/bench/$(1)/$(2).log; \
+			echo "$(1): the $(2) run failed, but not with '$(or $(3),report [0-9]*: expected)'"; exit 1; }; \
 	echo "$(1): the $(2) run failed, as it must:"; grep -m 1 'BENCH FAIL' $(MUTANTS_BUILD)/bench/$(1)/$(2).log
 
-# load_active stuck at 1 in the tail_load of lane 0: proved equal
+# load_active stuck at 1 in the tail_load of lane 0, and the consume state stuck at 1 in
+# packet_abort: proved equal
 mutant-proofs: $(MUTANTS_SYNTH)/hsync.v
 	$(call mutant_proof,tail_load_active_high,tools/mutant_load_step.lec)
+	$(call mutant_proof,packet_abort_consume_high,tools/mutant_packet_front.lec)
 
-# Controls on the same line, which change the reports: tail_load at load step 11 in both lanes,
-# and load_active stuck at 0 in lane 0. The workload run must catch each, and the same proof must
-# end with a difference that eqcheck traces from reset. eqcheck finds those traces only after
-# some minutes, so the controls get a larger budget than the proof.
+# Controls on the line of each proved mutant. On the tail_load line, tail_load at load step 11 in
+# both lanes and load_active stuck at 0 in lane 0 change the reports, and the workload run must
+# catch each. On the packet_abort line, the consume state stuck at 0 leaves a consumed packet
+# that has taken no beat in front, so bist_ready never rises, and the bist run must catch it.
+# The same proof must end with a difference that eqcheck traces from reset. eqcheck finds those
+# traces only after some minutes, so the controls get a larger budget than the proofs.
 MUTANT_CONTROL_BUDGET := 900
 
-# mutant_refuted NAME: the proof of tests/mutants/NAME.patch ends not equivalent, with a trace
-mutant_refuted = if MUTANT_BUDGET=$(MUTANT_CONTROL_BUDGET) $(call mutant_proof,$(1),tools/mutant_load_step.lec); then \
-		echo "mutant-proofs-bad: the proof passed $(1), which changes the reports"; exit 1; fi; \
+# mutant_refuted NAME HINTS: the proof of tests/mutants/NAME.patch ends not equivalent, with a trace
+mutant_refuted = if MUTANT_BUDGET=$(MUTANT_CONTROL_BUDGET) $(call mutant_proof,$(1),$(2)); then \
+		echo "mutant-proofs-bad: the proof passed $(1), which changes an output"; exit 1; fi; \
 	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(mutants_real)/$(1)/eqcheck.log \
 		|| { echo "mutant-proofs-bad: eqcheck found no difference on $(1) within its budget"; exit 1; }; \
 	test -s $(mutants_real)/$(1)/difference.vcd \
@@ -65,9 +70,11 @@ mutant_refuted = if MUTANT_BUDGET=$(MUTANT_CONTROL_BUDGET) $(call mutant_proof,$
 
 mutant-proofs-bad: $(MUTANTS_SYNTH)/hsync.v
 	$(call mutant_caught,tail_load_late,workload)
-	$(call mutant_refuted,tail_load_late)
+	$(call mutant_refuted,tail_load_late,tools/mutant_load_step.lec)
 	$(call mutant_caught,tail_load_active_low,workload)
-	$(call mutant_refuted,tail_load_active_low)
+	$(call mutant_refuted,tail_load_active_low,tools/mutant_load_step.lec)
+	$(call mutant_caught,packet_abort_consume_low,bist,bist_ready not high)
+	$(call mutant_refuted,packet_abort_consume_low,tools/mutant_packet_front.lec)
 
 # The hold mutants of the product register's enable are caught by the slow sink run, which must
 # pass on the RTL as it stands.
@@ -81,3 +88,11 @@ mutant-tests:
 mutant-tests-bad:
 	$(call mutant_caught,product_hold_low,slowsink)
 	$(call mutant_caught,product_hold_high,slowsink)
+
+# readback gate of unconfigured carriers, caught by the config run
+.PHONY: readback-mutants
+readback-mutants:
+	$(call mutant_caught,readback_gate_removed,config)
+	$(call mutant_caught,readback_gate_context,config)
+	$(call mutant_caught,readback_gate_inverted,config)
+	$(call mutant_caught,readback_gate_upper,config)
