@@ -366,14 +366,15 @@ chip-grid-ir-bad: $(IR_DIR)/chip_grid_ir.rpt
 	echo "summary:"; grep '^FAIL ' $(IR_DIR)/bad/summary.rpt
 
 # hand-off: every stage from a clean checkout to GDS, the 1.0 base and the ECO on it, the full
-# sign-off, the spare check on spoiled copies, the project's own checks on the final layout, the hand-off views with their check, the drop under a chip grid, and the
-# surviving mutants with their controls
+# sign-off, the spare check on spoiled copies and the RTL patch check, the project's own checks
+# on the final layout, the hand-off views with their check, the drop under a chip grid, the
+# surviving mutants with their controls, and the mutants of the readback gate
 signoff:
 	$(MAKE) --no-print-directory signoff-full
 	$(MAKE) --no-print-directory spares-bad eco-patch-check
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=final
 	$(MAKE) --no-print-directory views-check
 	$(MAKE) --no-print-directory chip-grid-ir
-	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-bad mutant-tests mutant-tests-bad
+	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-bad mutant-tests mutant-tests-bad readback-mutants
 
 .PHONY: signoff
