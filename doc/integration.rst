@@ -7,12 +7,21 @@ one clock, one asynchronous reset, the sample and report streams, a BIST bus for
 eight scan chains. What it does at its ports is defined in *HSYNC interface*. These notes give
 what a chip needs to place, supply, clock and time it.
 
+Release 1.1 is a functional ECO on the layout of release 1.0. A readback of an unconfigured
+carrier now gives a zero payload (*HSYNC interface*, section Readback), and 468 spare cells stand
+ready for metal-only fixes (section Spare cells). The outline, the pins and their order, the
+supplies, the clock tree and the scan chains are those of 1.0, and no cell of 1.0 moved or
+changed its size. The ECO took out 434 gates of the old logic and added 622 cells of the new,
+so the block now holds 46,522 standard cells. Every hand-off view is written again from the
+1.1 layout. *Run 12: release 1.1, an ECO on the 1.0 layout* has its figures.
+
 Unless a figure names another run, it comes from the layout built at commit 9e61792 in the run
 record *Run 09: closure at the frozen outline, flow timed as sign-off times*, called run 09
-below. Run 09 built the layout from a clean checkout. Run 11, the release run of release 1.0
-(commit 56b68bf), built it again byte for byte, and sign-off passed on it with every check,
-``make signoff`` and ``signoff run --release`` alike. The block's sign-off does not run the kit's
-density rules, which are chip rules (section Metal fill).
+below, which is the 1.0 layout. The ECO moves none of the figures of outline, pins, supplies,
+clock and scan. Run 11, the release run of release 1.0 (commit 56b68bf), built that layout again
+byte for byte, and sign-off passed on it with every check, ``make signoff`` and ``signoff run
+--release`` alike. The block's sign-off does not run the kit's density rules, which are chip
+rules (section Metal fill).
 
 Outline and pins
 ----------------
@@ -145,9 +154,10 @@ Reset and test          ``rst_n``, ``scan_en``, ``test_mode``,      3.6         
 Every port, mode shift  all                                         20.0        20.0
 ======================  ==========================================  ==========  ===========
 
-In run 09 the block's worst setup slack in mode func, 0.723 ns at the slow corner, was on an input
-path, from ``m_axis_tready`` through the hold logic into the report output register
-``u_report.m_axis_tdata[26]``. The worst setup slack from a sample input was 0.945 ns
+In release 1.1 the block's worst setup slack in mode func is 0.332 ns at the slow corner, on an
+input path from ``m_axis_tready`` through the hold logic into the report output register
+``u_report.m_axis_tdata[26]``, whose data input the ECO changed. In run 09 the same path had
+0.723 ns. The other figures of this paragraph are those of run 09. The worst setup slack from a sample input was 0.945 ns
 (``s_axis_tvalid`` into ``u_input.s0_data[9]``), and the worst output setup slack 1.400 ns
 (``scan_out[5]``). The worst hold slack from an input was 0.088 ns at the fast corner, from
 ``scan_in[4]`` into its first flop, 0.092 ns from a functional input (``bist_wdata[4]``), and the
@@ -270,14 +280,19 @@ History file
 The history file holds 1,824 registers and clock gates of 114,269 um2. A further 4,309 cells of
 47,494 um2 serve it alone, 2,782 on its read side and 1,527 on its write side, where a cell is
 counted only if every register behind it (read side) or ahead of it (write side) belongs to the
-history file. Its cell area is therefore 161,763 um2, of the block's 746,751 um2 of standard
-cells. The worst setup slack of its read path at the slow corner is 0.680 ns, from the one-hot
-pointer ``u_history.pointer[17]`` through a read port and the combiner's sum to
-``g_lane[0].u_combiner.metric[12]``.
+history file. Its cell area is therefore 161,763 um2, of the block's 755,233 um2 of standard
+cells in release 1.1. The ECO did not touch it.
 
-Both figures come from ``make checks CHECKS_STAGE=final`` in run 09, on the flow's extraction
-at 1.12 times the nominal capacitance, with the metal fill. Sign-off, whose extraction does not
-count the fill, timed the same endpoint at 0.808 ns.
+The worst setup slack of its read path at the slow corner is 0.529 ns in release 1.1, from the
+one-hot pointer ``u_history.pointer[38]`` through a read port and the combiner's sum to
+``g_lane[1].u_combiner.metric[12]``. In 1.0 it was 0.680 ns. The path's cells and wires are
+those of 1.0, but the ECO's new wires run beside some of its nets, and their capacitance rose by
+up to 48% in sign-off's extraction (``net1961``, 21.5 to 31.8 fF).
+
+These figures come from ``make checks CHECKS_STAGE=final`` on the flow's extraction at 1.12
+times the nominal capacitance, with the metal fill, in run 12 (1.1) and run 09 (1.0). Sign-off,
+whose extraction does not count the fill, timed the 1.0 endpoint at 0.808 ns. In 1.1 the path is
+not among the 20 worst endpoints of sign-off, whose worst setup slack is 0.332 ns.
 
 Metal fill
 ----------
@@ -291,24 +306,25 @@ the parasitics that the flow timed.
 The kit's density rules are chip rules: the global ones (such as TM2.c, at least 25% TopMetal2)
 are taken over the whole chip, and the window ones over any 800 x 800 um of it. The block's
 sign-off therefore does not run them, and the chip's density run covers the block. For the
-chip's planning, the kit's density deck measured the filled block in sign-off run 10 (commit
-ce81edd, the ``drc`` group with the density rules on), whose layout the release repeats byte for
-byte. Every window rule (AFil.g2 and g3, MnFil.h and k for Metal1 to Metal5) and the slit rules
-passed; the global figures are:
+chip's planning, the kit's density deck measured the filled block of release 1.1 in run 12 (the
+``drc`` group of sign-off with the density rules on, run on the 1.1 layout as its own step), and
+that of 1.0 in run 10. The ECO took the fill out and laid it again over the whole core. Every
+window rule (AFil.g2 and g3, MnFil.h and k for Metal1 to Metal5) and the slit rules passed in
+both; the global figures are:
 
-=========  ===========  ===========  ======================
-Layer      Density (%)  Rule (%)     Global rule in the kit
-=========  ===========  ===========  ======================
-Activ      39.43        35 to 55     met
-GatPoly    19.94        15 or more   met
-Metal1     42.18        35 to 60     met
-Metal2     35.30        35 to 60     met, by 0.30 points
-Metal3     35.91        35 to 60     met
-Metal4     43.62        35 to 60     met
-Metal5     49.60        35 to 60     met
-TopMetal1  37.78        25 to 70     met
-TopMetal2  0.00         25 to 70     left to the chip
-=========  ===========  ===========  ======================
+=========  ================  ================  ===========  ======================
+Layer      1.1, run 12 (%)   1.0, run 10 (%)   Rule (%)     Global rule in the kit
+=========  ================  ================  ===========  ======================
+Activ      39.49             39.43             35 to 55     met
+GatPoly    19.86             19.94             15 or more   met
+Metal1     42.14             42.18             35 to 60     met
+Metal2     35.27             35.30             35 to 60     met, by 0.27 points
+Metal3     36.02             35.91             35 to 60     met
+Metal4     43.27             43.62             35 to 60     met
+Metal5     49.36             49.60             35 to 60     met
+TopMetal1  37.78             37.78             25 to 70     met
+TopMetal2  0.00              0.00              25 to 70     left to the chip
+=========  ================  ================  ===========  ======================
 
 The chip must add no fill, wire or other shape on Metal1 to TopMetal1 anywhere over the die,
 where the abstract blocks these layers, and no Activ or GatPoly over it. Fill of the chip's own
@@ -321,8 +337,8 @@ to 70% over the whole chip, the block's 2.36 mm2 included. The block's area coun
 the chip covers it: a chip grid of 10 um VDD and VSS straps every 100 um, one direction only,
 covers 20% of it, so such a grid needs fill or wider straps over the block as well.
 
-Metal2 meets its global minimum by only 0.30 points. The global rule is an average over the
-chip, weighted by area, so the block's Metal2 above 35% is worth about 0.007 mm2 (0.30% of its
+Metal2 meets its global minimum by only 0.27 points. The global rule is an average over the
+chip, weighted by area, so the block's Metal2 above 35% is worth about 0.006 mm2 (0.27% of its
 2.36 mm2). The chip cannot use the block to make up for sparse Metal2 elsewhere: the rest of the
 chip has to reach 35% on its own, and since the chip may not fill inside the block, a Metal2
 shortfall found at the chip must be made up by the chip's fill outside it. Windows of 800 x 800
@@ -403,12 +419,16 @@ Not checked
   that is the fill, and about 0.05 ns, which was there before fill too, was not traced.
 * The fast-corner hold slack of 0.062 ns is the flow's own hold margin of 0.04 ns plus what
   repair overshot. Its worst paths run between scan flops.
-* Sign-off's mutation check counts one survivor, load_active stuck at 1 in the tail load of
-  lane 0 (``hsync_swap.sv`` line 486), since its own analysis leaves it undecided. The load
-  step reads 3 only while a load runs, so the mutant cannot change an output, and
-  ``make mutant-proofs`` proves it equal to the design from reset with that invariant, which
-  the proof establishes first. ``make mutant-proofs-bad`` shows the same proof refuting two
-  mutants of that line which change the reports, each with a trace from reset.
+* Sign-off's mutation check counts two survivors in release 1.1, since its own analysis leaves
+  them undecided: load_active stuck at 1 in the tail load of lane 0 (``hsync_swap.sv`` line
+  487, line 486 in 1.0), and ``front == FRONT_CONSUME`` stuck at 1 in the logic of
+  ``u_input.packet_abort`` (line 262). The load step reads 3 only while a load runs, and the
+  parser holds a started packet only while the front is at load, turn or consume, so neither
+  mutant can change an output. ``make mutant-proofs`` proves each equal to the design from
+  reset with its invariant, which the proof establishes first. ``make mutant-proofs-bad`` shows
+  the same proofs refuting mutants of those lines that do change an output, each with a trace
+  from reset. No mutant of line 262 changes a report. Its control stops ``bist_ready`` from
+  rising, which only the bist run's requests of BIST right after a reset can see.
 * The other survivor of the first mutation runs (``hsync_detector.sv`` line 110, the product
   register's enable) is caught only by the slow-sink bench run (``test=slowsink``), and there
   through one detection. A regenerated workload case could lose it.
