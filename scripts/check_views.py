@@ -307,11 +307,15 @@ def check(views, def_path):
                    f"{len(scan_outputs)} scan_out ports in hsync_sim.v")
 
     netlist = Netlist(views / "hsync_sim.v")
-    scan_flops = {name: inst.master for name, inst in netlist.instances.items() if "SCD" in inst.pins}
+    # The spare flops stay off the chains until a fix wires them in.
+    scan_flops = {name: inst.master for name, inst in netlist.instances.items()
+                  if "SCD" in inst.pins and not name.startswith("spare_")}
+    spares = sum(1 for name, inst in netlist.instances.items() if "SCD" in inst.pins and name.startswith("spare_"))
     unknown = [f"{flop} ({cell})" for _, _, flop, cell in table if scan_flops.get(flop) != cell]
     results.report("scan flops", len(table) == len(scan_flops) and not unknown,
-                   f"{len(table)} in the view, {len(scan_flops)} scan flops in hsync_sim.v, "
-                   f"{len(unknown)} not found with their cell" + (f": {', '.join(unknown[:4])}" if unknown else ""))
+                   f"{len(table)} in the view, {len(scan_flops)} scan flops in hsync_sim.v and {spares} spare "
+                   f"flops apart, {len(unknown)} not found with their cell"
+                   + (f": {', '.join(unknown[:4])}" if unknown else ""))
 
     differing = []
     for chain in range(len(scan_inputs)):
