@@ -5,6 +5,7 @@ import argparse
 import csv
 import hashlib
 import json
+import os
 import re
 import sys
 import textwrap
@@ -101,9 +102,11 @@ def main():
     with open(args.signoff) as stream:
         report = json.load(stream)
 
-    # The power table must belong to this layout.
+    # The power table must belong to the DEF that sign-off read as the layout. An ECO's
+    # sign-off also lists the DEF it started from.
     def_hash = sha256(args.def_file)
-    signed = [value for key, value in report.get("inputs", {}).items() if key.endswith("final.def")]
+    signed = [value for key, value in report.get("inputs", {}).items()
+              if os.path.realpath(key) == os.path.realpath(args.def_file)]
     if signed != [def_hash]:
         faults.append(f"{args.def_file} (sha256 {def_hash[:12]}) is not the layout that "
                       f"{args.signoff} signed off ({', '.join(hash[:12] for hash in signed) or 'none'})")
