@@ -157,9 +157,11 @@ Every port, mode shift  all                                         20.0        
 In release 1.1 the block's worst setup slack in mode func is 0.332 ns at the slow corner, on an
 input path from ``m_axis_tready`` through the hold logic into the report output register
 ``u_report.m_axis_tdata[26]``, whose data input the ECO changed. In run 09 the same path had
-0.723 ns. The other figures of this paragraph are those of run 09. The worst setup slack from a sample input was 0.945 ns
-(``s_axis_tvalid`` into ``u_input.s0_data[9]``), and the worst output setup slack 1.400 ns
-(``scan_out[5]``). The worst hold slack from an input was 0.088 ns at the fast corner, from
+0.723 ns. The worst output setup slack is 0.949 ns in 1.1 (``scan_out[5]``), against 1.400 ns
+in run 09. Its source register ``u_sram6.read_data[19]`` now also drives a gate of the ECO's new
+readback logic directly, over about 80 fF of new wire, where in 1.0 it drove one buffer. The
+other figures of this paragraph are those of run 09. The worst setup slack from a sample input
+was 0.945 ns (``s_axis_tvalid`` into ``u_input.s0_data[9]``). The worst hold slack from an input was 0.088 ns at the fast corner, from
 ``scan_in[4]`` into its first flop, 0.092 ns from a functional input (``bist_wdata[4]``), and the
 worst output hold slack 0.134 ns (``m_axis_tvalid``). The block's worst hold slack, 0.062 ns at
 fast, lies inside it, between scan flops. Every output comes straight from a register through one port buffer. Some
@@ -409,9 +411,10 @@ Not checked
 
 * No chip has read the views yet. They were not placed, routed or timed in a top.
 * The models use the flow's extraction, scaled, not sign-off's own, and that extraction counts
-  the metal fill. At the slow corner their session read 0.621 ns of setup slack with an ideal
-  clock edge, and at the fast corner 0.062 ns of hold slack, against 0.723 ns and 0.062 ns at
-  sign-off in run 09.
+  the metal fill. For release 1.1 their session read 0.200 ns of setup slack at the slow corner
+  with an ideal clock edge, and 0.064 ns of hold slack at the fast corner, against 0.332 ns and
+  0.062 ns at sign-off in run 12 (0.621 and 0.062 ns in the session of 1.0, against 0.723 and
+  0.062 ns at sign-off in run 09).
 * The LEF blocks TopMetal1 between the straps too, where the layout has fill but no wire.
 * Sign-off's extraction does not count the metal fill, so its timing is that of the block
   without fill. The flow's extraction reads 0.065 ns less setup slack with the fill.
