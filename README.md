@@ -11,60 +11,75 @@ turns of 64 samples and swaps each carrier's context in and out of seven
 
 <img src="doc/images/hsync_routed.png" alt="Routed layout of HSYNC" width="560">
 
-The routed layout: SRAMs 0 and 1 (north edge) and 2 and 3 face south, SRAM 4
-and SRAMs 5 and 6 (south edge) face north. Samples enter at the west, reports
-leave at the east, and the BIST bus and scan ports sit in the south gap.
+The routed layout of release 1.1: SRAMs 0 and 1 (north edge) and 2 and 3
+face south, SRAM 4 and SRAMs 5 and 6 (south edge) face north. Samples enter
+at the west, reports leave at the east, and the BIST bus and scan ports sit
+in the south gap. `doc/images/hsync_eco.png` shows the cells that the ECO of
+1.1 added and its spare clusters.
+
+## Releases
+
+| Version | Commit | Run record | `make signoff` | `signoff run --release` |
+|---|---|---|---|---|
+| 1.0 | 56b68bf | *Run 11: release 1.0, commit 56b68bf* | SIGNOFF PASS | SIGNOFF PASS |
+| 1.1 | cfbe10d | *Run 12: release 1.1, an ECO on the 1.0 layout* | SIGNOFF PASS | SIGNOFF PASS |
+
+Releases are named by commit and run record. A clone of this repository
+carries no release tags.
+
+Release 1.1 is a functional ECO on the signed-off 1.0 layout. A readback of
+a carrier whose configuration valid flag is 0 now gives four reports with a
+zero payload (*HSYNC interface*, section Readback), where 1.0 gave the
+SRAM's old contents. The layout of 1.0 keeps every cell in its place and
+size, its pins, outline and clock tree; the ECO removed 434 gates of the old
+logic, added 622 cells of the new and 468 spare cells for metal-only fixes,
+and routed the touched nets again (*HSYNC specification*, sections ECO of
+release 1.1 and Spare cells).
+
+`make base` builds the 1.0 layout again from the files of commit 56b68bf
+(`git archive` into `build/base/`) and stops unless its final DEF equals run
+11's (`runs/11_release_def.sha256`); `make eco` runs the ECO on it. To build
+release 1.0 as it was released, check out commit 56b68bf and run `make
+signoff` there.
 
 ## Targets and results
 
-Figures come from the run record *Run 11: release 1.0, commit 56b68bf*,
-the release run of that commit: `make signoff` in a fresh clone beside the
-locked limits, with an empty build folder. Its layout is that of run 09,
-byte for byte. The verdict is **SIGNOFF PASS**, and the design is signed
-off.
+Figures come from the run record *Run 12: release 1.1, an ECO on the 1.0
+layout*, the release run of commit cfbe10d: `make signoff` in a
+fresh clone beside the locked limits, with an empty build folder. The
+verdicts above are both **SIGNOFF PASS**, and release 1.1 is signed off.
 
-| Target | Specification | Measured | Source | Status |
-|---|---|---|---|---|
-| Setup at 137.5 MHz, slow corner, 5% OCV, 0.22 ns uncertainty | slack >= 0 | +0.723 ns (func), +22.59 ns (shift) | sign-off `slack` | met |
-| Hold at slow and fast, 0.05 ns uncertainty | slack >= 0 | +0.062 ns (fast, both modes), +0.266 ns (slow) | sign-off `slack` | met |
-| Port budgets (2.9, 3.3 and 3.6 ns) | as locked | all constrained, port-register skew 0.079 ns | sign-off `sdc`, `clocks` | met |
-| Outline | 3:2 at 56% starting utilization, frozen at RTL freeze | die 1873.44 x 1258.74 um (2,358,174 um2), core 1853.28 x 1236.06 um, 0.5596 | sign-off `goals`, `make targets`, `make check-floorplan` | met |
-| Pin edges, SRAM rows and orientation | as planned | as planned | `make check-floorplan` | met |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 | sign-off `routing` | met |
-| Static IR drop | 3% per rail | 0.050% (0.60 mV) with the TopMetal1 pins fed; 0.092% (1.11 mV) fed only under TopMetal2 straps every 400 um | sign-off `ir`, `make chip-grid-ir` | met |
-| DRC and LVS | no marker | no marker of the main and extra rules, LVS clean | sign-off `drc`, `lvs` | met |
-| Density | the kit's rules, which are chip rules | every rule met on Metal1 to TopMetal1, Activ and GatPoly; TopMetal2 0% | the kit's density deck in run 10, same layout | not judged by the block's sign-off; left to the chip |
-| Scan | 8 chains, full scan | 8 chains of 721 and 722 flops, every flop shifts and sits at its position | `make scan-check` | met |
-| Turn length | 48 cycles at most | 42 | bench workload run | met |
-| Sustained carriers at 4 Msps | 40 (20 per lane) | 40 | bench workload run | met |
-| Report latency | 11 cycles at most | 8 | bench workload run | met |
-| History file | no macro, no timing exception | flops, 161,763 um2 (estimate), worst read-path slack +0.808 ns | sign-off `slack` report, `make targets` | met |
-| Cells | about 31,000 (limit 62,000) | 31,978 without buffers and ties, 33,804 synthesized, 45,866 placed | sign-off `size` | met |
-| Coverage | 90% of lines and branches | 99.5% and 99.0% | sign-off `coverage` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is proved equivalent | sign-off `mutants`, `make mutant-proofs` | met |
-| Power on the workload | not limited | 44.8 mW | sign-off `power` | recorded |
+| Target | Specification | Measured (1.1) | 1.0 | Source | Status |
+|---|---|---|---|---|---|
+| Setup at 137.5 MHz, slow corner, 5% OCV, 0.22 ns uncertainty | slack >= 0 | +0.332 ns (func), +22.60 ns (shift) | +0.723 ns, +22.59 ns | sign-off `slack` | met |
+| Hold at slow and fast, 0.05 ns uncertainty | slack >= 0 | +0.062 ns (fast, both modes), +0.263 ns (slow) | +0.062 ns, +0.266 ns | sign-off `slack` | met |
+| Flow against sign-off at the 20 worst endpoints | within 30 ps or 5% of the path | setup 0.12 to 0.16 ns pessimistic, all within 5%; hold within 5 ps | the same | `make correlation` | met |
+| Port budgets (2.9, 3.3 and 3.6 ns) | as locked | all constrained, port-register skew 0.079 ns | 0.079 ns | sign-off `sdc`, `clocks` | met |
+| Outline | 3:2 at 56% starting utilization, frozen at RTL freeze | die 1873.44 x 1258.74 um, core 1853.28 x 1236.06 um, 0.5596 | the same | sign-off `goals`, `frozen`, `make targets` | met |
+| Frozen 1.0 layout | no base cell moved or resized; pins, pin order, outline and clock tree kept | 0 moved, 0 resized, 434 swept gates and 26 spare flops excepted | | sign-off `frozen`, `goals` | met |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 | the same | sign-off `routing` | met |
+| Static IR drop | 3% per rail | 0.050% (0.60 mV) with the TopMetal1 pins fed | 0.050% | sign-off `ir`, `make chip-grid-ir` | met |
+| DRC and LVS | no marker | no marker of the main and extra rules, LVS clean | the same | sign-off `drc`, `lvs` | met |
+| Density | the kit's rules, which are chip rules | every window and slit rule met; Metal2 35.27%, TopMetal2 0% | Metal2 35.30% | the kit's density deck in run 12 | not judged by the block's sign-off; left to the chip |
+| Scan | 8 chains, full scan | 8 chains of 721 and 722 flops, every flop shifts and sits at its position; spare flops on no chain | the same | `make scan-check` | met |
+| Turn length | 48 cycles at most | 42 | 42 | bench workload run | met |
+| Sustained carriers at 4 Msps | 40 (20 per lane) | 40 | 40 | bench workload run | met |
+| Report latency | 11 cycles at most | 8 | 8 | bench workload run | met |
+| History file | no macro, no timing exception | flops, 161,763 um2 (estimate), worst read-path slack +0.529 ns in the flow | +0.680 ns in the flow | `make targets` | met |
+| Cells | about 31,000 (limit 62,000) | 31,788 without buffers and ties, 33,719 synthesized; 46,054 placed design cells and 468 spare cells (46,522) | 31,978, 33,804, 45,866 | sign-off `size`, ECO report | met |
+| Coverage | 90% of lines and branches | 99.5% and 99.0% | 99.5%, 99.0% | sign-off `coverage` | met |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; both survivors proved equivalent | 29 of 30, 20 of 20 | sign-off `mutants`, `make mutant-proofs` | met |
+| Power on the workload | not limited | 45.0 mW | 44.8 mW | sign-off `power` | recorded |
+
+Spare cells: 468 in 26 clusters (338 gates and flops, 130 ties), 5,567 um2,
+1.02% of the cells of 1.0. They are counted apart from the design's cells
+above; the cell area of 755,233 um2 includes them.
 
 The block's sign-off does not judge density. The kit's density rules are
 chip rules (TM2.c, for one, is a minimum over the whole chip), and TopMetal2
 is the chip's, so the chip's density run covers the block. The figures by
-layer come from the density deck of run 10, whose layout run 11 repeats,
-and are given in the *HSYNC integration notes*, section Metal fill.
-
-## Release
-
-Release 1.0 is commit 56b68bf, tagged `v1.0`. Run 11 ran both release steps
-on it, one after the other, in a fresh clone beside the locked limits with
-an empty build folder:
-
-| Step | Verdict |
-|---|---|
-| `make signoff` | SIGNOFF PASS: 30 checks passed, and the project's own checks passed |
-| `signoff run signoff/hsync.toml --release` | SIGNOFF PASS: 30 checks passed |
-
-The release run leaves out the kit's extra DRC rules, as sign-off does for a
-release of over 10,000 cells; they passed in the `make signoff` step. Every
-spoiled-input check then failed its spoiled input in the same clone, as it
-must. The table above holds the figures of this run.
+layer of the 1.1 layout are in the *HSYNC integration notes*, section Metal
+fill.
 
 `make views` writes the hand-off files into `build/views/`:
 
@@ -81,20 +96,35 @@ must. The table above holds the figures of this run.
 The [HSYNC integration notes](doc/integration.rst) give what a chip needs of
 them.
 
-## Known limits
+## Closed and open
 
-Each is explained in the *HSYNC integration notes*, section Not checked,
-unless another place is named.
+Closed in 1.1: the readback of unconfigured carriers, with its bench case,
+which fails on the 1.0 RTL and passes on the new one, and its four gate
+mutants caught; the ECO stage (`make eco`) with its checks; spare cells with
+their count after every later stage (`make spares-bad` sees it fail); and
+sign-off of the ECO layout with a `[frozen]` table.
+
+Open, and each explained in the *HSYNC integration notes*, section Not
+checked, unless another place is named:
 
 * TopMetal2 density is the chip's to meet over the block, and Metal2 clears
-  its 35% minimum by only 0.30 points (section Metal fill).
-* Sign-off's extraction does not count the metal fill. The flow's does, and
-  reads 0.065 ns less setup slack with it. About 0.05 ns of the flow's
-  pessimism against sign-off was not traced.
+  its 35% minimum by only 0.27 points (section Metal fill).
+* The ECO cost setup slack: 0.723 ns in 1.0, 0.332 ns now, on the changed
+  report-word paths. Untouched nets near the new wires gained coupling; the
+  history read path lost 0.15 ns in the flow with its wires unchanged
+  (section History file). The new cone takes SRAM 6's capture register
+  `u_sram6.read_data[19]` straight from its flop, over about 80 fF of new
+  wire, so the output path to `scan_out[5]` fell from 1.40 to 0.95 ns of
+  slack (section Port budgets). A later ECO should take such inputs from
+  the buffered copies of register outputs.
+* The ECO's patch finder matches nets by their values over 4096 random
+  patterns; sign-off's `equiv` and `rtl` checks are what prove the result.
+* Sign-off's extraction does not count the metal fill, and the flow reads
+  0.12 to 0.16 ns less setup slack than sign-off at its worst endpoints.
 * Hold at the fast corner, 0.062 ns, is the flow's 0.04 ns margin plus what
   repair overshot.
-* Sign-off counts one mutant as a survivor (`rtl/hsync_swap.sv` line 486).
-  `make mutant-proofs` proves it equivalent from reset.
+* Sign-off counts two mutants as survivors (`rtl/hsync_swap.sv` lines 262
+  and 487). `make mutant-proofs` proves both equivalent from reset.
 * The slow-sink bench run catches the detector's hold mutant through one
   detection, so a regenerated workload case could lose it.
 * Equivalence holds with `scan_en` and `test_mode` low, and 22 of sign-off's
@@ -103,7 +133,7 @@ unless another place is named.
 * The drop under a chip grid leaves out the chip's TopMetal2 resistance. It
   runs in OpenROAD, because the layout tool reads another drop than sign-off
   there (*Tools*, section Drop under a chip grid).
-* No chip has read the hand-off views yet.
+* No fix has used a spare cell yet, and no chip has read the hand-off views.
 
 ## Build and test
 
@@ -113,12 +143,17 @@ sign-off, the reference model's tests, the forced hold, the flow through
 placement with its constraint and floorplan checks, equivalence of the
 placed netlist, `signoff run --early`, and the mutant proofs and bench runs.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS, with metal
-and Activ fill, runs `signoff run signoff/hsync.toml`, the project's own
-checks (scan shift with every flop's position, four-state run, forced hold,
-targets), the hand-off views and their check, the drop under a chip grid and
-the mutant proofs. Every own check has a `-bad` target that must fail on a
-spoiled input. `make views` writes the hand-off files into `build/views/`.
+`make signoff` rebuilds the 1.0 layout from its commit and checks it
+against run 11, runs the ECO of 1.1 on it through metal and Activ fill and
+GDS, runs `signoff run signoff/hsync.toml` on the ECO layout, and then the
+project's own checks: the spare cells on spoiled copies, the RTL patch of
+`eco/` against the 1.0 RTL, scan shift with every flop's position, the
+four-state run, the forced hold, the targets, the hand-off views and their
+check, the drop under a chip grid, the mutant proofs and the readback gate's
+mutants. Every own check has a `-bad` target or a spoiled input that it must
+fail on. `make views` writes the hand-off files into `build/views/`. The CI
+flow through placement (`make ci`) builds the 1.1 RTL with the flow's own
+stages, not with the ECO.
 
 The project needs these installed tools:
 
