@@ -33,8 +33,9 @@ has the same cells and shapes as run 10's (KLayout's layout comparison).
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS hsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Both verdicts are SIGNOFF PASS, and the release is made from this commit
-(tag ``v1.0``). ``record`` found every one of the 18 recorded figures within
+Both verdicts are SIGNOFF PASS, and the release is made from this commit.
+A clone of the repository carries no release tag, so release 1.0 is named by
+this commit and this record. ``record`` found every one of the 18 recorded figures within
 2% of ``runs/signoff.csv``, so that file, written in run 09, stands. The
 project's own checks after sign-off passed: the scan shift simulation with
 every flop's position, the four-state run after reset, the forced hold, the
