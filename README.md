@@ -53,7 +53,7 @@ verdicts above are both **SIGNOFF PASS**, and release 1.1 is signed off.
 |---|---|---|---|---|---|
 | Setup at 137.5 MHz, slow corner, 5% OCV, 0.22 ns uncertainty | slack >= 0 | +0.332 ns (func), +22.60 ns (shift) | +0.723 ns, +22.59 ns | sign-off `slack` | met |
 | Hold at slow and fast, 0.05 ns uncertainty | slack >= 0 | +0.062 ns (fast, both modes), +0.263 ns (slow) | +0.062 ns, +0.266 ns | sign-off `slack` | met |
-| Flow against sign-off at the 20 worst endpoints | within 30 ps or 5% of the path | setup 0.12 to 0.16 ns pessimistic, all within 5%; hold within 5 ps | the same | `make correlation` | met |
+| Flow against sign-off at the 20 worst endpoints | within 30 ps or 5% of the path | setup 0.12 to 0.16 ns pessimistic, all within 5%; hold within 5 ps | setup 0.04 to 0.20 ns pessimistic | `make correlation` | met |
 | Port budgets (2.9, 3.3 and 3.6 ns) | as locked | all constrained, port-register skew 0.079 ns | 0.079 ns | sign-off `sdc`, `clocks` | met |
 | Outline | 3:2 at 56% starting utilization, frozen at RTL freeze | die 1873.44 x 1258.74 um, core 1853.28 x 1236.06 um, 0.5596 | the same | sign-off `goals`, `frozen`, `make targets` | met |
 | Frozen 1.0 layout | no base cell moved or resized; pins, pin order, outline and clock tree kept | 0 moved, 0 resized, 434 swept gates and 26 spare flops excepted | | sign-off `frozen`, `goals` | met |
