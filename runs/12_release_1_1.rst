@@ -66,7 +66,7 @@ RTL leaves a second survivor, ``front == FRONT_CONSUME`` stuck at 1 at
 ``hsync_swap.sv`` line 262, which cannot change an output. ``make
 mutant-proofs`` proves it equal in 24 s with a hints file of its own, and
 ``make mutant-proofs-bad`` has the bist run catch its control (the term stuck
-at 0, which keeps ``bist_ready`` low) and eqcheck refute it. Coverage stays at
+at 0, which keeps ``bist_ready`` low) and the equivalence check refute it. Coverage stays at
 99.5% of lines and 99.0% of branches, and the draw catches 28 of 30 mutants
 (29 in 1.0) and 20 of 20 in control logic.
 
