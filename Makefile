@@ -1,7 +1,8 @@
 # HSYNC build
 
-# Release 1.1 is an ECO on the 1.0 layout, so the final layout is the ECO's (section ECO below).
-FINAL_FLOW := build/eco
+# Release 1.2 is a metal-only ECO on the 1.1 layout, so the final layout is that ECO's (section
+# Metal-only ECO below).
+FINAL_FLOW := build/eco_metal
 
 include tools/tools.mk
 include tools/checks.mk
@@ -23,7 +24,7 @@ PICTURE_FILE := doc/images/hsync_placed.png
 	check-floorplan-bad ci-flow ci-checks equivalence early clean FORCE ci ci-signoff ci-model \
 	correlation sram-inputs
 
-all: place picture check-floorplan eco
+all: place picture check-floorplan eco-metal
 
 # A stage's sum holds the hash of its scripts and of the stage before, and is rewritten only when
 # that changes, so stages rerun on new contents and never on new dates alone.
@@ -174,7 +175,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(SYNTH) $(FLOW) $(BASE) $(ECO)
+	rm -rf $(SYNTH) $(FLOW) $(RELEASE11) $(ECO_METAL)
 
 FORCE:
 
@@ -182,130 +183,185 @@ FORCE:
 include tools/backend.mk
 
 # ------------------------------------------------------------------------------------------------
-# ECO of release 1.1 on the 1.0 layout
+# Releases 1.0 and 1.1, rebuilt from their commits
 
-# The 1.0 layout is built again from the release commit's own files, and must be run 11's to the
-# byte.
+# The 1.1 layout is built again from the files of its release commit, which build the 1.0 layout
+# from theirs in turn (make eco there). Both final DEFs must be those of runs 11 and 12 to the
+# byte. The nested builds read this clone's history through GIT_DIR.
 BASE_COMMIT := 56b68bf206469bd8f97e1c404ac38b4aa5d0fdc6
 BASE_CHECKSUM := runs/11_release_def.sha256
-BASE := build/base
-BASE_FLOW := $(BASE)/tree/build/flow
-ECO := build/eco
-ECO_GDS_INPUTS := scripts/gds_merge.py scripts/activ_fill.py
+RELEASE11_COMMIT := cfbe10d8191daa2a52d0a20f14ed7d7a15924882
+RELEASE11_CHECKSUM := runs/12_release_def.sha256
+RELEASE11 := build/release11
+RELEASE11_FLOW := $(RELEASE11)/tree/build/eco
+BASE_FLOW := $(RELEASE11)/tree/build/base/tree/build/flow
+GIT_DIR_ABSOLUTE = $(shell git rev-parse --absolute-git-dir)
 
-.PHONY: base eco spares-bad
+# same_def DEF CHECKSUM LABEL: the DEF's sha256 is the one recorded
+same_def = if [ "$$(sha256sum < $(1) | cut -d ' ' -f 1)" != "$$(cut -d ' ' -f 1 $(2))" ]; then \
+		echo "$(3): the rebuilt final DEF differs from $(2)"; exit 1; fi; \
+	echo "$(3): final DEF equal to $(2), $$(cut -c 1-12 $(2))"
 
-$(BASE)/base.sum: FORCE
+.PHONY: base eco eco-metal spares-bad
+
+$(RELEASE11)/release.sum: FORCE
 	@mkdir -p $(@D)
-	{ echo $(BASE_COMMIT); cat $(BASE_CHECKSUM); } | sha256sum > $@.new
+	{ echo $(RELEASE11_COMMIT) $(BASE_COMMIT); cat $(RELEASE11_CHECKSUM) $(BASE_CHECKSUM); } | sha256sum > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(BASE_FLOW)/final.odb: $(BASE)/base.sum
-	git cat-file -e $(BASE_COMMIT)^{commit} || { echo "base: commit $(BASE_COMMIT) is not in this clone"; exit 1; }
-	rm -rf $(BASE)/tree
-	mkdir -p $(BASE)/tree
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE)/tree
-	$(MAKE) --no-print-directory -C $(BASE)/tree build/flow/final.odb > $(BASE)/build.log 2>&1 \
-		|| { tail -n 30 $(BASE)/build.log; exit 1; }
-	if [ "$$(sha256sum < $(BASE_FLOW)/final.def | cut -d ' ' -f 1)" != "$$(cut -d ' ' -f 1 $(BASE_CHECKSUM))" ]; then \
-		echo "base: the rebuilt final DEF differs from run 11's ($(BASE_CHECKSUM))"; rm -f $@; exit 1; fi
-	echo "base: final DEF equal to run 11's, $$(cut -c 1-12 $(BASE_CHECKSUM))"
+$(RELEASE11_FLOW)/final.odb: $(RELEASE11)/release.sum
+	for commit in $(RELEASE11_COMMIT) $(BASE_COMMIT); do \
+		git cat-file -e $$commit^{commit} || { echo "release 1.1: commit $$commit is not in this clone"; exit 1; }; \
+	done
+	rm -rf $(RELEASE11)/tree
+	mkdir -p $(RELEASE11)/tree
+	git archive $(RELEASE11_COMMIT) | tar -x -C $(RELEASE11)/tree
+	GIT_DIR=$(GIT_DIR_ABSOLUTE) $(MAKE) --no-print-directory -C $(RELEASE11)/tree build/eco/final.odb \
+		> $(RELEASE11)/build.log 2>&1 || { tail -n 30 $(RELEASE11)/build.log; rm -f $@; exit 1; }
+	$(call same_def,$(BASE_FLOW)/final.def,$(BASE_CHECKSUM),release 1.0) || { rm -f $@; exit 1; }
+	$(call same_def,$(RELEASE11_FLOW)/final.def,$(RELEASE11_CHECKSUM),release 1.1) || { rm -f $@; exit 1; }
 
-base: $(BASE_FLOW)/final.odb
+base eco: $(RELEASE11_FLOW)/final.odb
 
-# eco_stage SCRIPT LOG DATABASE: one stage on the ECO's database, stopped by a constraint that
-# matches nothing, and the spare cells counted in the database that it saves
-eco_stage = FLOW_BUILD=$(ECO) ECO_BASE=$(BASE_FLOW) $(LAYOUT) flow/$(1).tcl > $(ECO)/$(2).log 2>&1 \
-		|| { tail -n 30 $(ECO)/$(2).log; exit 1; }; \
-	if grep -E '$(NO_MATCH_PATTERN)' $(ECO)/$(2).log; then echo "$(2): a constraint matches nothing"; exit 1; fi; \
-	FLOW_BUILD=$(ECO) SPARE_STAGE=$(3) $(LAYOUT) scripts/spare_count.tcl > $(ECO)/spares_$(3).log 2>&1 \
-		|| { tail -n 5 $(ECO)/spares_$(3).log; exit 1; }; \
-	grep '^spares' $(ECO)/spares_$(3).log
+# ------------------------------------------------------------------------------------------------
+# Metal-only ECO of release 1.2 on the 1.1 layout
 
-$(ECO)/eco.sum: $(BASE)/base.sum $(SYNTH)/inputs.sum FORCE
-	$(call content_sum,$(BASE)/base.sum $(SYNTH)/inputs.sum flow/settings.tcl flow/settings_backend.tcl \
-		flow/eco.tcl flow/spare_cells.tcl flow/spare_check.tcl scripts/eco_patch.py scripts/netlist.py \
-		scripts/spare_count.tcl)
-$(ECO)/fill.sum: $(ECO)/eco.sum FORCE
-	$(call content_sum,$< flow/fill.tcl)
-$(ECO)/finish.sum: $(ECO)/fill.sum FORCE
-	$(call content_sum,$< flow/finish.tcl)
-$(ECO)/gds.sum: $(ECO)/finish.sum FORCE
+ECO_METAL := build/eco_metal
+ECO_GDS_INPUTS := scripts/gds_merge.py scripts/activ_fill.py
+
+# eco_metal_stage SCRIPT LOG DATABASE: one stage on the ECO's database, stopped by a constraint
+# that matches nothing, and the spare cells counted in the database that it saves
+eco_metal_stage = FLOW_BUILD=$(ECO_METAL) ECO_START=$(RELEASE11_FLOW) $(LAYOUT) flow/$(1).tcl \
+		> $(ECO_METAL)/$(2).log 2>&1 || { tail -n 30 $(ECO_METAL)/$(2).log; exit 1; }; \
+	if grep -E '$(NO_MATCH_PATTERN)' $(ECO_METAL)/$(2).log; then echo "$(2): a constraint matches nothing"; exit 1; fi; \
+	FLOW_BUILD=$(ECO_METAL) SPARE_STAGE=$(3) $(LAYOUT) scripts/spare_count.tcl > $(ECO_METAL)/spares_$(3).log 2>&1 \
+		|| { tail -n 5 $(ECO_METAL)/spares_$(3).log; exit 1; }; \
+	grep '^spares' $(ECO_METAL)/spares_$(3).log
+
+$(ECO_METAL)/eco.sum: $(RELEASE11)/release.sum FORCE
+	$(call content_sum,$< flow/settings.tcl flow/settings_backend.tcl tools/layout_hooks.tcl \
+		flow/eco_metal.tcl flow/spare_check.tcl scripts/spare_count.tcl)
+$(ECO_METAL)/fill.sum: $(ECO_METAL)/eco.sum FORCE
+	$(call content_sum,$< flow/eco_metal_fill.tcl)
+$(ECO_METAL)/finish.sum: $(ECO_METAL)/fill.sum FORCE
+	$(call content_sum,$< flow/finish.tcl flow/eco_metal_report.tcl scripts/layer_changes.py)
+$(ECO_METAL)/gds.sum: $(ECO_METAL)/finish.sum FORCE
 	$(call content_sum,$< $(ECO_GDS_INPUTS))
 
-$(ECO)/9_route.odb: $(ECO)/eco.sum | $(BASE_FLOW)/final.odb $(SYNTH)/hsync.v
-	cp $(BASE_FLOW)/scan_chains.rpt $(BASE_FLOW)/2_scan.def $(BASE_FLOW)/floorplan.rpt $(ECO)/
-	$(call eco_stage,eco,eco,9_route)
-	sed -n '1,30p' $(ECO)/eco.rpt
-$(ECO)/10_fill.odb: $(ECO)/fill.sum | $(ECO)/9_route.odb
-	$(call eco_stage,fill,10_fill,10_fill)
-	cat $(ECO)/fill.rpt
-	if grep -q 'DRT-9801' $(ECO)/10_fill.log; then \
-		echo "fill: metal inside the clock nets' non-default spacing"; exit 1; fi
-$(ECO)/final.odb: $(ECO)/finish.sum | $(ECO)/10_fill.odb
-	$(call eco_stage,finish,finish,final)
-	sed -n '1,16p' $(ECO)/final.rpt
+$(ECO_METAL)/9_route.odb: $(ECO_METAL)/eco.sum | $(RELEASE11_FLOW)/final.odb
+	cp $(RELEASE11_FLOW)/scan_chains.rpt $(RELEASE11_FLOW)/2_scan.def $(RELEASE11_FLOW)/floorplan.rpt $(ECO_METAL)/
+	$(call eco_metal_stage,eco_metal,eco_metal,9_route)
+	sed -n '1,24p' $(ECO_METAL)/eco_metal.rpt
+$(ECO_METAL)/10_fill.odb: $(ECO_METAL)/fill.sum | $(ECO_METAL)/9_route.odb
+	$(call eco_metal_stage,eco_metal_fill,10_fill,10_fill)
+	cat $(ECO_METAL)/fill.rpt
 
-$(ECO)/final.gds: $(ECO)/gds.sum | $(ECO)/final.odb
-	$(GDS_PYTHON) scripts/gds_merge.py --def $(ECO)/final.def \
+# Final checks and views, then the timing through the changed pins against 1.1 and the layers
+# that the ECO changed, which are the masks of a metal-only spin
+$(ECO_METAL)/final.odb: $(ECO_METAL)/finish.sum | $(ECO_METAL)/10_fill.odb
+	$(call eco_metal_stage,finish,finish,final)
+	sed -n '1,16p' $(ECO_METAL)/final.rpt
+	FLOW_BUILD=$(ECO_METAL) $(LAYOUT) flow/eco_metal_report.tcl > $(ECO_METAL)/eco_metal_report.log 2>&1 \
+		|| { tail -n 20 $(ECO_METAL)/eco_metal_report.log; rm -f $@; exit 1; }
+	sed -n '1,24p' $(ECO_METAL)/eco_metal_timing.rpt
+	python3 scripts/layer_changes.py --start $(RELEASE11_FLOW)/final.def --final $(ECO_METAL)/final.def \
+		--lef $(PLATFORM)/lef/sg13g2_tech.lef --touched $(ECO_METAL)/touched_nets.txt \
+		--report $(ECO_METAL)/layers.rpt || { rm -f $@; exit 1; }
+	sed -n '1,24p' $(ECO_METAL)/layers.rpt
+
+$(ECO_METAL)/final.gds: $(ECO_METAL)/gds.sum | $(ECO_METAL)/final.odb
+	$(GDS_PYTHON) scripts/gds_merge.py --def $(ECO_METAL)/final.def \
 		--tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
 		--lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 		--lef $(PLATFORM)/lef/$(SRAM).lef \
 		--gds $(PLATFORM_GDS)/sg13g2_stdcell.gds --gds $(PLATFORM_GDS)/$(SRAM).gds \
-		--allow-empty '$(SRAM_EMPTY_CELLS)' --top hsync --out $(ECO)/merged.gds > $(ECO)/gds.log 2>&1 \
-		|| { tail -n 20 $(ECO)/gds.log; exit 1; }
-	$(GDS_PYTHON) scripts/activ_fill.py --gds $(ECO)/merged.gds --out $@ >> $(ECO)/gds.log 2>&1 \
-		|| { tail -n 20 $(ECO)/gds.log; exit 1; }
-	rm -f $(ECO)/merged.gds
-	cat $(ECO)/gds.log
+		--allow-empty '$(SRAM_EMPTY_CELLS)' --top hsync --out $(ECO_METAL)/merged.gds > $(ECO_METAL)/gds.log 2>&1 \
+		|| { tail -n 20 $(ECO_METAL)/gds.log; exit 1; }
+	$(GDS_PYTHON) scripts/activ_fill.py --gds $(ECO_METAL)/merged.gds --out $@ >> $(ECO_METAL)/gds.log 2>&1 \
+		|| { tail -n 20 $(ECO_METAL)/gds.log; exit 1; }
+	rm -f $(ECO_METAL)/merged.gds
+	cat $(ECO_METAL)/gds.log
 
-eco: $(ECO)/final.gds
+eco-metal: $(ECO_METAL)/final.gds
 
-# The RTL change of release 1.1 is also kept as a patch against the 1.0 RTL. Applied to a copy of
-# the 1.0 RTL it must give ECO_RTL exactly, so every other file in rtl/ is as it was at 1.0.
-ECO_PATCH := eco/readback_zero.patch
+# The RTL changes of releases 1.1 and 1.2 are also kept as patches, each against the RTL of the
+# release before. Applied in turn to a copy of the 1.0 RTL they must give ECO_RTL exactly, and so
+# must the second alone applied to the 1.1 RTL.
+ECO_PATCHES := eco/readback_zero.patch eco/detect_off.patch
 ECO_RTL ?= rtl
 
 eco-patch-check:
-	git cat-file -e $(BASE_COMMIT)^{commit} || { echo "eco-patch-check: commit $(BASE_COMMIT) is not in this clone"; exit 1; }
-	rm -rf $(ECO)/patch-check
-	mkdir -p $(ECO)/patch-check
-	git archive $(BASE_COMMIT) rtl | tar -x -C $(ECO)/patch-check
-	patch -p1 -d $(ECO)/patch-check < $(ECO_PATCH)
-	diff -r $(ECO)/patch-check/rtl $(ECO_RTL) || { echo "eco-patch-check: the 1.0 RTL with $(ECO_PATCH) is not $(ECO_RTL)"; exit 1; }
-	echo "eco-patch-check: the 1.0 RTL with $(ECO_PATCH) equals $(ECO_RTL)"
+	for commit in $(BASE_COMMIT) $(RELEASE11_COMMIT); do \
+		git cat-file -e $$commit^{commit} || { echo "eco-patch-check: commit $$commit is not in this clone"; exit 1; }; \
+	done
+	rm -rf $(ECO_METAL)/patch-check
+	mkdir -p $(ECO_METAL)/patch-check/1.0 $(ECO_METAL)/patch-check/1.1
+	git archive $(BASE_COMMIT) rtl | tar -x -C $(ECO_METAL)/patch-check/1.0
+	git archive $(RELEASE11_COMMIT) rtl | tar -x -C $(ECO_METAL)/patch-check/1.1
+	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_METAL)/patch-check/1.0 < $$patch || exit 1; done
+	patch -p1 -d $(ECO_METAL)/patch-check/1.1 < $(lastword $(ECO_PATCHES))
+	diff -r $(ECO_METAL)/patch-check/1.0/rtl $(ECO_RTL) || { echo "eco-patch-check: the 1.0 RTL with $(ECO_PATCHES) is not $(ECO_RTL)"; exit 1; }
+	diff -r $(ECO_METAL)/patch-check/1.1/rtl $(ECO_RTL) || { echo "eco-patch-check: the 1.1 RTL with $(lastword $(ECO_PATCHES)) is not $(ECO_RTL)"; exit 1; }
+	echo "eco-patch-check: the 1.0 RTL with $(ECO_PATCHES), and the 1.1 RTL with the last, equal $(ECO_RTL)"
 
 .PHONY: eco-patch-check
 
-# Pictures of the ECO: new cells red, spare cells blue, on the whole block and on the region that
-# holds most of the new cells
-ECO_PICTURE = python3 scripts/eco_picture.py --def $(ECO)/final.def --base $(BASE_FLOW)/final.def \
-	--lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(PLATFORM)/lef/$(SRAM).lef
+# Pictures of the ECO: spare cells in use red, the others blue, with the new wires, on the whole
+# block and on the region of the change
+ECO_PICTURE = python3 scripts/eco_picture.py --def $(ECO_METAL)/final.def --base $(RELEASE11_FLOW)/final.def \
+	--lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(PLATFORM)/lef/$(SRAM).lef --used $(ECO_METAL)/spares_used.tsv \
+	--tech $(PLATFORM)/lef/sg13g2_tech.lef
 
-doc/images/hsync_eco.png: $(ECO)/finish.sum scripts/eco_picture.py | $(ECO)/final.odb
+doc/images/hsync_eco_metal.png: $(ECO_METAL)/finish.sum scripts/eco_picture.py | $(ECO_METAL)/final.odb
 	$(ECO_PICTURE) --region die --width 640 --out $@
 
-doc/images/hsync_eco_region.png: $(ECO)/finish.sum scripts/eco_picture.py | $(ECO)/final.odb
+doc/images/hsync_eco_metal_region.png: $(ECO_METAL)/finish.sum scripts/eco_picture.py | $(ECO_METAL)/final.odb
 	$(ECO_PICTURE) --region patch --width 900 --out $@
 
-eco-pictures: doc/images/hsync_eco.png doc/images/hsync_eco_region.png
+eco-pictures: doc/images/hsync_eco_metal.png doc/images/hsync_eco_metal_region.png
 
 .PHONY: eco-pictures
 
 # The spare check must fail on a copy of the ECO's final database with one spare moved by a site,
-# one resized, one removed and one added.
-spares-bad: $(ECO)/final.odb
-	rm -rf $(ECO)/spares-bad
-	mkdir -p $(ECO)/spares-bad
-	cp $(ECO)/final.odb $(ECO)/spares.tsv $(ECO)/spares-bad/
-	if FLOW_BUILD=$(ECO)/spares-bad $(LAYOUT) scripts/spare_spoil.tcl > $(ECO)/spares-bad/spoil.log 2>&1; then \
+# one resized, one free spare put in use, one removed and one added.
+spares-bad: $(ECO_METAL)/final.odb
+	rm -rf $(ECO_METAL)/spares-bad
+	mkdir -p $(ECO_METAL)/spares-bad
+	cp $(ECO_METAL)/final.odb $(ECO_METAL)/spares.tsv $(ECO_METAL)/spares_used.tsv $(ECO_METAL)/spares-bad/
+	if FLOW_BUILD=$(ECO_METAL)/spares-bad $(LAYOUT) scripts/spare_spoil.tcl > $(ECO_METAL)/spares-bad/spoil.log 2>&1; then \
 		echo "the spare check passed a spoiled layout"; exit 1; fi
-	grep -q 'moved by a site): the check failed' $(ECO)/spares-bad/spoil.log
-	grep -q 'resized from sg13g2_inv_1 to sg13g2_inv_2' $(ECO)/spares-bad/spoil.log
-	grep -q 'sdfrbp_0 missing' $(ECO)/spares-bad/spoil.log
-	grep -q 'spare_c00_inv_9 new' $(ECO)/spares-bad/spoil.log
-	grep -q 'spare check: failed on all 4 spoils' $(ECO)/spares-bad/spoil.log
-	echo "the spare check stopped on each spoiled layout, as it must:"; grep -A2 '^spoil' $(ECO)/spares-bad/spoil.log
+	grep -q 'moved by a site): the check failed' $(ECO_METAL)/spares-bad/spoil.log
+	grep -q 'resized from sg13g2_inv_1 to sg13g2_inv_2' $(ECO_METAL)/spares-bad/spoil.log
+	grep -q 'sdfrbp_0 missing' $(ECO_METAL)/spares-bad/spoil.log
+	grep -q 'spare_c00_inv_9 new' $(ECO_METAL)/spares-bad/spoil.log
+	grep -q 'put in use): the use check failed' $(ECO_METAL)/spares-bad/spoil.log
+	grep -q 'spare check: failed on all 5 spoils' $(ECO_METAL)/spares-bad/spoil.log
+	echo "the spare check stopped on each spoiled layout, as it must:"; grep -A2 '^spoil' $(ECO_METAL)/spares-bad/spoil.log
+
+# Density by layer: the kit's density rules on the final layout, in a sign-off run of their own
+# (signoff/hsync_density.toml). That run fails on TM2.c alone, by design, and the figures script
+# stops on any other failure.
+DENSITY_OUT := build/density
+
+.PHONY: density density-bad
+
+density: $(FINAL_FLOW)/final.gds $(FINAL_FLOW)/final.odb
+	signoff run -j $(THREADS) signoff/hsync_density.toml --only drc --out $(DENSITY_OUT) \
+		> $(DENSITY_OUT).log 2>&1; status=$$?; tail -n 6 $(DENSITY_OUT).log; [ $$status -le 1 ]
+	python3 scripts/density_figures.py --signoff $(DENSITY_OUT) --report $(FINAL_FLOW)/density.rpt
+
+# The figures script must stop on a run in which another rule fails too, and on one in which
+# TM2.c passes.
+density-bad: $(DENSITY_OUT)/report.json
+	rm -rf $(DENSITY_OUT)-bad
+	python3 scripts/density_figures.py --signoff $(DENSITY_OUT) --spoil $(DENSITY_OUT)-bad
+	for case in extra_rule tm2_pass; do \
+		if python3 scripts/density_figures.py --signoff $(DENSITY_OUT) \
+			--use-report $(DENSITY_OUT)-bad/$$case/report.json > $(DENSITY_OUT)-bad/$$case.log; then \
+			echo "density_figures.py passed the spoiled run $$case"; exit 1; fi; \
+		grep FAULT $(DENSITY_OUT)-bad/$$case.log; \
+	done
+	echo "density_figures.py stopped on both spoiled runs, as it must"
 
 # hand-off views: LEF, Liberty by corner, netlists, SPEF, SDC and GDS in build/views
 include tools/views.mk

@@ -82,3 +82,54 @@ proc check_spare_list {path} {
     puts "spare check: [dict size $found] spare cells as listed in $path"
     dict size $found
 }
+
+# Spares in use: a spare whose output drives a net or whose inputs leave their ties
+proc spare_in_use {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+        if {[$iterm isOutputSignal]} {
+            if {[string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The spares in use must be exactly those of the ECO's list (name first on each line).
+proc check_spare_use {path} {
+    if {![file readable $path]} {
+        error "spare use: no list $path"
+    }
+    set handle [open $path]
+    set listed [lsort [lmap line [split [string trim [read $handle]] "\n"] {lindex $line 0}]]
+    close $handle
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [spare_in_use $inst]} {
+            lappend found [$inst getName]
+        }
+    }
+    set found [lsort $found]
+    if {$found ne $listed} {
+        set extra {}
+        foreach name $found {
+            if {$name ni $listed} {
+                lappend extra $name
+            }
+        }
+        set missing {}
+        foreach name $listed {
+            if {$name ni $found} {
+                lappend missing $name
+            }
+        }
+        error "spare use: [llength $found] spares in use where $path lists [llength $listed];\
+            in use but not listed: [join $extra { }]; listed but not in use: [join $missing { }]"
+    }
+    return $found
+}

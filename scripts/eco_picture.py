@@ -1,10 +1,13 @@
-"""Picture of an ECO layout: cells that the base lacks in red, spare cells in blue, base cells in
-grey and macros dark, drawn from the two DEF files and the cells' LEF sizes."""
+"""Picture of an ECO layout: cells that the base lacks (or, with --used, the spare cells in use) in
+red, other spare cells in blue, base cells in grey and macros dark, drawn from the two DEF files
+and the cells' LEF sizes. With --used the wires that the ECO added are drawn too."""
 import argparse
 import re
 import subprocess
 import tempfile
 from pathlib import Path
+
+import layer_changes
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
                        re.M)
@@ -40,20 +43,40 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--region", choices=("patch", "die"), default="patch")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--used", help="list of the spare cells in use, name first on each line")
+    parser.add_argument("--tech", help="technology LEF with the vias, for the wires of --used")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     cells = sizes(arguments.lef)
     die, placed = components(arguments.def_path)
     _, base = components(arguments.base)
-    new = {name for name in placed if name not in base and not name.startswith("spare_")
-           and not name.startswith("ECO_FILL_")}
+    wires = []
+    if arguments.used:
+        new = {line.split()[0] for line in Path(arguments.used).read_text().splitlines() if line.strip()}
+        if not new or not new <= set(placed):
+            raise SystemExit("eco_picture: the spare cells in use are not all in the layout")
+        final_sections, units = layer_changes.sections(arguments.def_path)
+        base_sections, _ = layer_changes.sections(arguments.base)
+        vias = layer_changes.via_layers([arguments.tech], final_sections["VIAS"] + base_sections["VIAS"])
+        added = (layer_changes.route_shapes(final_sections["NETS"], vias)
+                 - layer_changes.route_shapes(base_sections["NETS"], vias))
+        wires = [[(x / units, y / units) for x, y in key[3]] for key in added if key[0] == "wire"]
+    else:
+        new = {name for name in placed if name not in base and not name.startswith("spare_")
+               and not name.startswith("ECO_FILL_")}
     if not new:
         raise SystemExit("eco_picture: the layout has no cell that the base lacks")
 
     # The patch region leaves out the tenth of new cells farthest out on each side, which are
-    # single buffers near far registers.
-    if arguments.region == "patch":
+    # single buffers near far registers. With --used it holds every used spare and new wire.
+    if arguments.region == "patch" and arguments.used:
+        xs = [placed[name][1] for name in new] + [x for wire in wires for x, _ in wire]
+        ys = [placed[name][2] for name in new] + [y for wire in wires for _, y in wire]
+        margin = 20.0
+        x0, x1 = min(xs) - margin, max(xs) + margin
+        y0, y1 = min(ys) - margin, max(ys) + margin
+    elif arguments.region == "patch":
         xs = sorted(placed[name][1] for name in new)
         ys = sorted(placed[name][2] for name in new)
         cut = len(xs) // 10
@@ -88,6 +111,10 @@ def main():
     for kind in ("macro", "base", "spare", "new"):
         for box in layers[kind]:
             lines.append(rectangle(*box, colours[kind]))
+    line_width = max(1.0, 1.2 * scale)
+    for (xa, ya), (xb, yb) in wires:
+        lines.append(f"stroke #b00000 stroke-width {line_width:.2f} fill none line "
+                     f"{(xa - x0) * scale:.2f},{(y1 - ya) * scale:.2f} {(xb - x0) * scale:.2f},{(y1 - yb) * scale:.2f}")
 
     with tempfile.NamedTemporaryFile("w", suffix=".mvg", delete=False) as handle:
         handle.write("\n".join(lines) + "\n")
@@ -95,7 +122,7 @@ def main():
     subprocess.run(["convert", f"mvg:{drawing}", "-colors", "16", arguments.out], check=True)
     Path(drawing).unlink()
     print(f"eco_picture: {arguments.out}, region {x0:.0f} {y0:.0f} {x1:.0f} {y1:.0f} um, "
-          f"{len(layers['new'])} new cells, {len(layers['spare'])} spare cells")
+          f"{len(layers['new'])} marked cells, {len(layers['spare'])} other spare cells, {len(wires)} new wires")
 
 
 if __name__ == "__main__":

@@ -9,4 +9,6 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_db $build_dir/$::env(SPARE_STAGE).odb
 set count [check_spare_list $build_dir/spares.tsv]
-puts "spares $count after $::env(SPARE_STAGE), none missing, moved or resized"
+set used [check_spare_use $build_dir/spares_used.tsv]
+puts "spares $count after $::env(SPARE_STAGE), none missing, moved or resized, [llength $used] in use\
+    as the ECO lists them: [join $used { }]"

@@ -1,6 +1,7 @@
 # The spare check on a spoiled copy of a layout: one spare moved by a site, one given another
-# master, one removed and one added. Run with FLOW_BUILD at a scratch folder that holds a copy of
-# final.odb and spares.tsv; the script exits 1 once the check has failed on every spoil.
+# master, one free spare put in use, one removed and one added. Run with FLOW_BUILD at a scratch
+# folder that holds a copy of final.odb, spares.tsv and spares_used.tsv; the script exits 1 once
+# the check has failed on every spoil.
 
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
 source $flow_dir/spare_check.tcl
@@ -63,6 +64,37 @@ spoiled "$inverter resized"
 $inst swapMaster $master
 $inst setDoNotTouch 1
 restored "$inverter sized back"
+
+# One free spare put in use, its output on the net of a used one's input, which the use check
+# must catch. The list check does not look at nets.
+set use_list $build_dir/spares_used.tsv
+if {[catch {check_spare_use $use_list} message]} {
+    puts "restored (copy as written): the use check failed\n$message"
+    lappend misses "use check on the copy as written"
+}
+set handle [open $use_list]
+set used_spare [lindex [split [gets $handle] "\t"] 0]
+close $handle
+foreach iterm [[$block findInst $used_spare] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set used_net [$iterm getNet]
+        break
+    }
+}
+set free_gate [lindex [lsearch -all -inline -regexp $names {^spare_c\d+_nand2_}] end]
+set free_inst [$block findInst $free_gate]
+$free_inst setDoNotTouch 0
+set free_output [$free_inst findITerm Y]
+$free_output connect $used_net
+if {[catch {check_spare_use $use_list} message]} {
+    puts "spoil ($free_gate put in use): the use check failed, as it must\n$message"
+    incr caught
+} else {
+    puts "spoil ($free_gate put in use): the use check passed"
+    lappend misses "$free_gate put in use"
+}
+$free_output disconnect
+$free_inst setDoNotTouch 1
 
 # one removed, then one added
 set flop [lindex [lsearch -all -inline -regexp $names {^spare_c\d+_sdfrbp_}] 0]
