@@ -11,6 +11,7 @@ WINDOW = 2
 HIT_LIMIT = 3
 MISS_LIMIT = 4
 MAGNITUDE_MAX = 4095
+FACTOR_ONE = 256
 COUNT_MASK = 0xFFFFFFFF
 
 TURN, CONFIG, READBACK, RESERVED = 0, 1, 2, 3
@@ -96,6 +97,10 @@ def average_step(average, metric):
 
 
 def is_detected(metric, factor, threshold_average, warm):
+    # A factor below 1.0 turns detection off. Its threshold would lie under the carrier's
+    # own mean metric.
+    if factor < FACTOR_ONE:
+        return False
     return warm and metric * 16384 > factor * threshold_average
 
 

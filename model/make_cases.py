@@ -166,6 +166,12 @@ class Case:
     def lock_state(self, carrier):
         return self.model.lock_state(carrier)
 
+    def double_beats(self, carrier):
+        """Beats of a carrier in which both samples were detected."""
+        seen = self.samples_seen.get(carrier, [])
+        return sum(1 for position in range(0, len(seen) - 1, 2)
+                   if seen[position][2] and seen[position + 1][2])
+
     def detections(self, carrier, first=None, last=None):
         """Detected samples of a carrier, optionally between two indices (inclusive)."""
         found = []
@@ -231,6 +237,10 @@ def case_workload():
     burst_carriers = {2: 64, 5: 96, 9: 128, 14: 160, 18: 200, 23: 256, 27: 100, 31: 180,
                       36: 240, 38: 150}
     zero_factor_carrier = 13
+    # A constant sample at factor 1.0 gives two detections in every warm beat, because its
+    # average settles from below.
+    steady_carrier = 17
+    steady_sample = (137, -61)
 
     configurations = {}
     streams = {}
@@ -247,6 +257,9 @@ def case_workload():
             samples = burst_stream(rng, count, data_only=(carrier % 3 == 0))
         if carrier == zero_factor_carrier:
             factor = 0
+        if carrier == steady_carrier:
+            factor = 256
+            samples = [steady_sample] * count
         start_turn = rng.randrange(1 << 26)
         configurations[carrier] = Configuration(frame_length, factor, patterns_from_codes(codes),
                                                 1, start_turn)
@@ -269,13 +282,15 @@ def case_workload():
 
     for carrier in burst_carriers:
         require(case.lock_state(carrier) == LOCKED, "workload: carrier %d not locked" % carrier)
-    zero_factor_reports = reports_of(case.reports, zero_factor_carrier, 0)
-    require(len(zero_factor_reports) == 32 * (rounds - 6), "workload: factor-0 carrier")
+    require(not reports_of(case.reports, zero_factor_carrier, 0), "workload: factor-0 carrier detects")
+    double_beats = case.double_beats(steady_carrier)
+    require(double_beats == 32 * (rounds - 6), "workload: %d beats with two detections" % double_beats)
     quiet = [carrier for carrier in range(CARRIERS)
-             if carrier not in burst_carriers and carrier != zero_factor_carrier]
+             if carrier not in burst_carriers and carrier not in (zero_factor_carrier, steady_carrier)]
     false_detections = sum(len(reports_of(case.reports, carrier, 0)) for carrier in quiet)
-    print("workload: %d carriers locked, %d detection reports on carriers without bursts"
-          % (len(burst_carriers), false_detections))
+    print("workload: %d carriers locked, %d detection reports on carriers without bursts, "
+          "%d beats with two detections at factor 1.0"
+          % (len(burst_carriers), false_detections, double_beats))
     return case
 
 
@@ -343,7 +358,8 @@ def case_config():
     for carrier in range(5):
         case.readback(carrier)
 
-    require(reports_of(case.reports, 0, 0), "config: carrier 0 never detected")
+    require(not reports_of(case.reports, 0, 0), "config: carrier 0 detects at factor 0")
+    require(reports_of(case.reports, 1, 0), "config: carrier 1 never detected")
     return case
 
 
@@ -351,7 +367,7 @@ def case_errors():
     rng = random.Random(103)
     case = Case("errors")
     frame_lengths = {0: 64, 1: 100, 2: 128, 3: 64, 4: 96, 5: 64}
-    factors = {0: 0, 1: 0, 2: 640, 3: 0, 4: 600, 5: 0}
+    factors = {0: 256, 1: 256, 2: 640, 3: 255, 4: 600, 5: 0}
     codes = {carrier: random_codes(rng) for carrier in range(6)}
     streams = {carrier: Stream(burst_stream(rng, 64 * 40, codes[carrier],
                                             frame_lengths[carrier], 10))
@@ -544,8 +560,8 @@ def case_fullscale():
     falling_codes = [(segment + 2) % 4 for segment in range(4) for _ in range(8)]
     burst_codes = random_codes(rng)
     configurations = {
-        rising: Configuration(64, 0, patterns_from_codes(rising_codes), 1, 0),
-        falling: Configuration(100, 0, patterns_from_codes(falling_codes), 1, 50),
+        rising: Configuration(64, 256, patterns_from_codes(rising_codes), 1, 0),
+        falling: Configuration(100, 256, patterns_from_codes(falling_codes), 1, 50),
         bursts: Configuration(256, 640, patterns_from_codes(burst_codes), 1, 99),
     }
     for carrier, configuration in configurations.items():
@@ -657,19 +673,19 @@ def case_wrap():
         7: ((1 << 26) - 16, 192, 34),
         8: ((1 << 26) - 20, 250, 219),
     }
-    zero_factor = 9
+    noise_carrier = 9
     streams = {}
     for carrier, (start_turn, frame_length, first_burst) in plans.items():
         codes = random_codes(rng)
         case.configure(carrier, Configuration(frame_length, 640, patterns_from_codes(codes), 1,
                                               start_turn))
         streams[carrier] = Stream(burst_stream(rng, 64 * 32, codes, frame_length, first_burst))
-    case.configure(zero_factor, Configuration(64, 0, rng.getrandbits(64), 1, (1 << 26) - 8))
-    streams[zero_factor] = Stream(burst_stream(rng, 64 * 32))
+    case.configure(noise_carrier, Configuration(64, 256, rng.getrandbits(64), 1, (1 << 26) - 8))
+    streams[noise_carrier] = Stream(burst_stream(rng, 64 * 32))
 
     locked_from = {}
     for turn_number in range(32):
-        for carrier in (7, 8, zero_factor):
+        for carrier in (7, 8, noise_carrier):
             case.turn(carrier, streams[carrier].take())
         for carrier in plans:
             if case.lock_state(carrier) == LOCKED:
@@ -683,7 +699,7 @@ def case_wrap():
     for carrier, (start_turn, frame_length, first_burst) in plans.items():
         wrap_turn = (1 << 26) - start_turn
         require(locked_from[carrier] < wrap_turn, "wrap: carrier %d locks after the wrap" % carrier)
-    indices = [report["index"] for report in reports_of(case.reports, zero_factor, 0)]
+    indices = [report["index"] for report in reports_of(case.reports, noise_carrier, 0)]
     require(min(indices) < 64 and max(indices) > 0xFFFFFF00, "wrap: no index wrap")
     print("wrap: carriers locked from turns %s" % locked_from)
     return case
@@ -757,13 +773,15 @@ def case_peak():
 def case_stall():
     rng = random.Random(108)
     case = Case("stall")
-    plans = {20: (64, 0), 21: (100, 0), 22: (96, 640), 23: (128, 600), 24: (160, 704), 25: (200, 640)}
+    plans = {20: (64, 256), 21: (100, 256), 22: (96, 640), 23: (128, 600), 24: (160, 704),
+             25: (200, 640)}
+    noise_carriers = (20, 21)
     streams = {}
     for carrier, (frame_length, factor) in plans.items():
         codes = random_codes(rng)
         case.configure(carrier, Configuration(frame_length, factor, patterns_from_codes(codes), 1,
                                               rng.randrange(1 << 20)))
-        burst = factor != 0
+        burst = carrier not in noise_carriers
         streams[carrier] = Stream(burst_stream(rng, 64 * 24, codes if burst else None,
                                                frame_length, rng.randrange(frame_length)))
     for _ in range(24):
@@ -811,7 +829,7 @@ def reset_traffic(case, rng, carriers, rounds, sync_every=None):
     for carrier in carriers:
         codes = random_codes(rng)
         frame_length = rng.choice([96, 128, 160])
-        factor = 0 if carrier == carriers[0] else 640
+        factor = 256 if carrier == carriers[0] else 640
         case.configure(carrier, Configuration(frame_length, factor, patterns_from_codes(codes), 1,
                                               rng.randrange(1 << 26)))
         streams[carrier] = Stream(burst_stream(rng, 64 * rounds, codes, frame_length,
@@ -859,7 +877,7 @@ def case_readback():
     codes = {carrier: random_codes(rng) for carrier in (burst, busy, removed)}
     configurations = {
         burst: Configuration(96, 640, patterns_from_codes(codes[burst]), 1, 0x2ABCDEF),
-        busy: Configuration(64, 0, patterns_from_codes(codes[busy]), 1, 0x1234567),
+        busy: Configuration(64, 256, patterns_from_codes(codes[busy]), 1, 0x1234567),
         removed: Configuration(128, 0x02C0, patterns_from_codes(codes[removed]), 1, 0x3FFF001),
     }
     streams = {

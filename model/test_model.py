@@ -34,6 +34,11 @@ def burst_samples(rng, count, codes, period, offset, amplitude=120, noise=40):
     return samples
 
 
+def steady_samples(count, sample=(150, -70)):
+    """One constant sample: the metric settles from below, so F = 1.0 detects every warm sample."""
+    return [sample] * count
+
+
 def configured_model(*carriers):
     model = HsyncModel()
     for number, configuration in carriers:
@@ -128,7 +133,7 @@ def test_magnitude_values(real, imag, expected):
 
 def test_full_scale_metric_in_model():
     codes = [0] * 8 + [1] * 8 + [2] * 8 + [3] * 8
-    model = configured_model((3, Configuration(64, 0, patterns_from_codes(codes), 1, 0)))
+    model = configured_model((3, Configuration(64, 256, patterns_from_codes(codes), 1, 0)))
     reports = run_turns(model, 3, [(-512, -512)] * 64 * 8, 8)
     found = detections(reports)
     assert [report["metric"] for report in found[-8:]] == [16380] * 8
@@ -166,9 +171,71 @@ def test_threshold_fractional_factor():
 
 
 def test_threshold_needs_warm():
-    assert is_detected(1, 0, 0, True)
-    assert not is_detected(0, 0, 0, True)
-    assert not is_detected(1000, 0, 0, False)
+    assert is_detected(1, 256, 0, True)
+    assert not is_detected(0, 256, 0, True)
+    assert not is_detected(1000, 256, 0, False)
+
+
+# Factor below 1.0
+
+@pytest.mark.parametrize("factor, expected", [(0, False), (1, False), (255, False), (256, True),
+                                              (257, True), (0xFFFF, True)])
+def test_factor_below_one_never_detects(factor, expected):
+    assert is_detected(16380, factor, 0, True) == expected
+    assert not is_detected(16380, factor, 0, False)
+
+
+def test_factor_255_below_its_own_threshold_still_off():
+    assert not is_detected(101, 255, 64 * 100, True)
+    assert is_detected(101, 256, 64 * 100, True)
+    assert not is_detected(100, 256, 64 * 100, True)
+
+
+def test_factor_boundary_on_one_stream():
+    rng = random.Random(41)
+    samples = burst_samples(rng, 64 * 10, CODES, 128, 30)
+    found = {}
+    for factor in (0, 255, 256):
+        model = configured_model((4, Configuration(128, factor, PATTERNS, 1, 0)))
+        found[factor] = detections(run_turns(model, 4, samples, 10))
+        if factor < 256:
+            assert model.lock_state(4) == SEARCH
+    assert found[0] == [] and found[255] == []
+    assert len(found[256]) > 50
+    assert {report["lock"] for report in found[256]} & {VERIFY, LOCKED}
+
+
+def test_detect_off_keeps_average_count_and_readback():
+    rng = random.Random(42)
+    samples = burst_samples(rng, 64 * 9, CODES, 100, 12)
+    states = {}
+    for factor in (0, 255, 256):
+        model = configured_model((11, Configuration(100, factor, PATTERNS, 1, 77)))
+        reports = run_turns(model, 11, samples, 9)
+        context = model.context(11)
+        states[factor] = (context.averages, context.count, readback(model, 11))
+        if factor < 256:
+            assert reports == [] and model.lock_state(11) == SEARCH
+        else:
+            assert detections(reports) and len(detections(reports)) == len(reports)
+    for factor in (0, 255):
+        averages, count, payloads = states[factor]
+        assert averages == states[256][0]
+        assert count == states[256][1] == 64 * 77 + 64 * 9
+        assert payloads[0] == 100 | factor << 20 | 1 << 36 | 1 << 37 | 1 << 38
+        assert payloads[1] == states[256][2][1]
+        assert payloads[2] == PATTERNS >> 48 | averages[-1] << 16 | SEARCH << 36
+        assert payloads[3] == count
+
+
+def test_detect_off_keeps_error_reports():
+    rng = random.Random(43)
+    model = configured_model((5, Configuration(64, 255, PATTERNS, 1, 3)))
+    run_turns(model, 5, random_samples(rng, 64 * 7), 7)
+    reports = model.run(turn_beats(5, random_samples(rng, 20), tlast_beat=9))
+    assert reports == [error_word(tuser_of(5, TURN), 10, CAUSE_LENGTH)]
+    assert readback(model, 5)[0] == 64 | 255 << 20 | 1 << 36 | 1 << 37
+    assert readback(model, 5)[3] == 192
 
 
 def test_threshold_uses_average_two_beats_back():
@@ -376,9 +443,8 @@ def test_error_word_layout():
 
 
 def test_detection_report_fields_in_model():
-    model = configured_model((9, Configuration(64, 0, PATTERNS, 1, 100)))
-    rng = random.Random(8)
-    reports = run_turns(model, 9, random_samples(rng, 64 * 7), 7)
+    model = configured_model((9, Configuration(64, 256, PATTERNS, 1, 100)))
+    reports = run_turns(model, 9, steady_samples(64 * 7), 7)
     found = detections(reports)
     assert len(found) == 32
     assert found[0]["carrier"] == 9
@@ -481,8 +547,8 @@ def test_turn_without_tlast_keeps_context_and_next_turn():
     rng = random.Random(21)
     samples_a = random_samples(rng, 64 * 9)
     samples_b = random_samples(rng, 64 * 9)
-    configurations = ((1, Configuration(64, 0, PATTERNS, 1, 0)),
-                      (2, Configuration(64, 0, PATTERNS, 1, 0)))
+    configurations = ((1, Configuration(64, 256, PATTERNS, 1, 0)),
+                      (2, Configuration(64, 256, PATTERNS, 1, 0)))
     clean = configured_model(*configurations)
     faulty = configured_model(*configurations)
     for turn in range(9):
@@ -499,10 +565,9 @@ def test_turn_without_tlast_keeps_context_and_next_turn():
 
 
 def test_short_turn_reports_then_clears():
-    model = configured_model((5, Configuration(64, 0, PATTERNS, 1, 3)))
-    rng = random.Random(4)
-    run_turns(model, 5, random_samples(rng, 64 * 7), 7)
-    reports = model.run(turn_beats(5, random_samples(rng, 20), tlast_beat=9))
+    model = configured_model((5, Configuration(64, 256, PATTERNS, 1, 3)))
+    run_turns(model, 5, steady_samples(64 * 7), 7)
+    reports = model.run(turn_beats(5, steady_samples(20), tlast_beat=9))
     kinds = [decode_report(word)["kind"] for word in reports]
     assert kinds == [0] * 10 + [2]
     assert decode_report(reports[-1])["beats"] == 10
@@ -514,7 +579,7 @@ def test_short_turn_reports_then_clears():
 def test_short_turn_between_other_carriers(short_beats):
     rng = random.Random(30 + short_beats)
     samples = {carrier: random_samples(rng, 64 * 10) for carrier in (0, 1, 2)}
-    configurations = [(carrier, Configuration(64 + carrier, 0, PATTERNS, 1, carrier))
+    configurations = [(carrier, Configuration(64 + carrier, 256, PATTERNS, 1, carrier))
                       for carrier in (0, 1, 2)]
     clean = configured_model(*configurations)
     faulty = configured_model(*configurations)
@@ -543,10 +608,9 @@ def test_turn_of_31_beats_clears():
 
 
 def test_error_report_follows_detections():
-    model = configured_model((8, Configuration(64, 0, PATTERNS, 1, 0)))
-    rng = random.Random(6)
-    run_turns(model, 8, random_samples(rng, 64 * 6), 6)
-    reports = model.run(turn_beats(8, random_samples(rng, 64), tlast_beat=None))
+    model = configured_model((8, Configuration(64, 256, PATTERNS, 1, 0)))
+    run_turns(model, 8, steady_samples(64 * 6), 6)
+    reports = model.run(turn_beats(8, steady_samples(64), tlast_beat=None))
     assert [decode_report(word)["kind"] for word in reports] == [0] * 32 + [2]
 
 
@@ -631,7 +695,7 @@ def test_readback_of_unconfigured_between_turns():
     rng = random.Random(17)
     samples = {1: burst_samples(rng, 64 * 12, CODES, 96, 5), 2: random_samples(rng, 64 * 12)}
     configurations = ((1, Configuration(96, 640, PATTERNS, 1, 3)),
-                      (2, Configuration(64, 0, PATTERNS, 1, 9)))
+                      (2, Configuration(64, 256, PATTERNS, 1, 9)))
     alone = configured_model(*configurations)
     shared = configured_model(*configurations)
     expected = []
@@ -659,20 +723,18 @@ def test_reserved_configuration_bits_ignored():
 # Warm-up
 
 def test_warm_up_six_turns():
-    rng = random.Random(12)
-    samples = random_samples(rng, 64 * 8)
-    model = configured_model((0, Configuration(64, 0, PATTERNS, 1, 0)))
+    samples = steady_samples(64 * 8)
+    model = configured_model((0, Configuration(64, 256, PATTERNS, 1, 0)))
     per_turn = [len(detections(model.run(turn_beats(0, samples[64 * turn:64 * turn + 64]))))
                 for turn in range(8)]
     assert per_turn == [0] * 6 + [32, 32]
 
 
 def test_warm_up_restarts_after_configuration():
-    rng = random.Random(12)
-    samples = random_samples(rng, 64 * 8)
-    model = configured_model((0, Configuration(64, 0, PATTERNS, 1, 0)))
+    samples = steady_samples(64 * 8)
+    model = configured_model((0, Configuration(64, 256, PATTERNS, 1, 0)))
     run_turns(model, 0, samples, 7)
-    model.run(configuration_beats(0, Configuration(64, 0, PATTERNS, 1, 0)))
+    model.run(configuration_beats(0, Configuration(64, 256, PATTERNS, 1, 0)))
     per_turn = [len(detections(model.run(turn_beats(0, samples[64 * turn:64 * turn + 64]))))
                 for turn in range(7)]
     assert per_turn == [0] * 6 + [32]
@@ -684,7 +746,7 @@ def test_interleaved_turns_equal_unbroken_stream():
     rng = random.Random(13)
     codes_b = [rng.randrange(4) for _ in range(32)]
     configuration_a = Configuration(130, 600, PATTERNS, 1, 0)
-    configuration_b = Configuration(64, 0, patterns_from_codes(codes_b), 1, 5)
+    configuration_b = Configuration(64, 256, patterns_from_codes(codes_b), 1, 5)
     samples_a = burst_samples(rng, 64 * 12, CODES, 130, 20)
     samples_b = random_samples(rng, 64 * 12)
 
@@ -704,9 +766,8 @@ def test_interleaved_turns_equal_unbroken_stream():
 
 
 def test_count_wraps():
-    model = configured_model((7, Configuration(64, 0, PATTERNS, 1, (1 << 26) - 6)))
-    rng = random.Random(14)
-    reports = run_turns(model, 7, random_samples(rng, 64 * 8), 8)
+    model = configured_model((7, Configuration(64, 256, PATTERNS, 1, (1 << 26) - 6)))
+    reports = run_turns(model, 7, steady_samples(64 * 8), 8)
     assert [report["index"] >> 1 for report in detections(reports)] == list(range(64))
     assert readback(model, 7)[3] == 128
 
