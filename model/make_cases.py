@@ -976,9 +976,90 @@ def case_readback():
     return case
 
 
+def case_low_factor():
+    rng = random.Random(114)
+    case = Case("low_factor")
+    frame_length = 128
+    traffic = {26: 640, 27: 512, 28: 704, 29: 600}
+    off, edge, unit = 33, 34, 35
+    low_factors = {off: 0, edge: 255, unit: 256}
+    start_turn = 0x155AA
+    turns = 18
+
+    streams = {}
+    for carrier, factor in traffic.items():
+        codes = random_codes(rng)
+        case.configure(carrier, Configuration(frame_length + 32 * (carrier - 26), factor,
+                                              patterns_from_codes(codes), 1, rng.randrange(1 << 26)))
+        streams[carrier] = Stream(burst_stream(rng, 64 * (turns + 10), codes,
+                                               frame_length + 32 * (carrier - 26), rng.randrange(96)))
+
+    # The three low-factor carriers take the same samples, so each one's average and count
+    # must match the others' and only its detections may differ.
+    codes = random_codes(rng)
+    shared = burst_stream(rng, 64 * turns, codes, frame_length, 40)
+    for carrier in low_factors:
+        streams[carrier] = Stream(shared)
+
+    def turn(carrier):
+        return case.turn(carrier, streams[carrier].take())
+
+    case.comment("traffic of carriers 26 to 29")
+    for _ in range(8):
+        for carrier in traffic:
+            turn(carrier)
+
+    case.comment("carriers %d, %d and %d configured at factors 0, 255 and 256 between turns"
+                 % (off, edge, unit))
+    for carrier, factor in low_factors.items():
+        case.configure(carrier, Configuration(frame_length, factor, patterns_from_codes(codes), 1,
+                                              start_turn))
+        turn(26 + carrier - off)
+
+    case.comment("the same samples on all three, back to back in both orders, among traffic")
+    orders = [[off, edge, unit], [unit, edge, off], [edge, unit, off]]
+    for round_number in range(turns):
+        for position, carrier in enumerate(orders[round_number % 3]):
+            turn(carrier)
+            if position == 1:
+                turn(list(traffic)[round_number % 4])
+        for carrier in traffic:
+            if carrier != list(traffic)[round_number % 4]:
+                turn(carrier)
+        if round_number in (11, turns - 1):
+            for carrier in low_factors:
+                case.readback(carrier)
+
+    require(all(case.lock_state(carrier) == LOCKED for carrier in traffic),
+            "low_factor: traffic carriers not locked")
+    for carrier in (off, edge):
+        require(not reports_of(case.reports, carrier, 0), "low_factor: carrier %d detects" % carrier)
+        require(case.lock_state(carrier) == SEARCH, "low_factor: carrier %d left SEARCH" % carrier)
+    unit_reports = reports_of(case.reports, unit, 0)
+    require(len(unit_reports) >= 32 * 6, "low_factor: %d reports at factor 256" % len(unit_reports))
+    require(case.lock_state(unit) != SEARCH, "low_factor: carrier %d in SEARCH" % unit)
+    require(reports_of(case.reports, 27, 0), "low_factor: no detection at factor 512")
+    readbacks = {carrier: [report["payload"] for report in reports_of(case.reports, carrier, 1)]
+                 for carrier in low_factors}
+    for carrier in (off, edge):
+        for word in range(8):
+            mine, reference = readbacks[carrier][word], readbacks[unit][word]
+            if word % 4 == 0:
+                require(mine == reference & ~(0xFFFF << 20) | low_factors[carrier] << 20,
+                        "low_factor: readback word 0 of carrier %d" % carrier)
+            elif word % 4 == 2:
+                require(mine & ~(3 << 36) == reference & ~(3 << 36) and mine >> 36 == SEARCH,
+                        "low_factor: readback word 2 of carrier %d" % carrier)
+            else:
+                require(mine == reference, "low_factor: readback word %d of carrier %d" % (word, carrier))
+    print("low_factor: %d reports at factor 256, none at 0 and 255, lock state %d"
+          % (len(unit_reports), case.lock_state(unit)))
+    return case
+
+
 CASES = [case_workload, case_config, case_errors, case_backtoback, case_fullscale, case_warmup,
          case_wrap, case_peak, case_stall, case_reset_a, case_reset_b, case_bist_after, case_hold,
-         case_readback]
+         case_readback, case_low_factor]
 
 
 def main():
