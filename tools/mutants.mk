@@ -96,3 +96,12 @@ readback-mutants:
 	$(call mutant_caught,readback_gate_context,config)
 	$(call mutant_caught,readback_gate_inverted,config)
 	$(call mutant_caught,readback_gate_upper,config)
+
+# gate of detection by a factor of 1.0 or more, caught by the slow sink run on its low_factor case
+.PHONY: detect-mutants
+detect-mutants:
+	$(call mutant_caught,detect_gate_removed,slowsink)
+	$(call mutant_caught,detect_gate_inverted,slowsink)
+	$(call mutant_caught,detect_gate_low_bit,slowsink)
+	$(call mutant_caught,detect_gate_bit_eight,slowsink)
+	$(call mutant_caught,detect_gate_one_lane,slowsink)
