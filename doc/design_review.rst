@@ -22,10 +22,12 @@ R2    The report buffer's credit rule halved the      serious   One hold stops S
       input rate, and freezing the pipeline alone               sequencer together when fewer than two          (turn_cycles_max)
       let held beats meet the next carrier's                    entries are free.
       history.
-R3    Two detections a beat outran a one-report-a-    serious   At most one report a beat, for the larger       test=workload (factor-zero
-      cycle port: the UW's report queued for up to              detected metric; the tracker still sees both.   carrier, report_latency_max)
-      22 cycles, and a factor of zero gave 64
-      reports a turn.
+R3    Two detections a beat outran a one-report-a-    serious   At most one report a beat, for the larger       test=workload (carrier 17,
+      cycle port: the UW's report queued for up to              detected metric; the tracker still sees both.   a constant sample at
+      22 cycles, and a factor of zero gave 64                                                                   factor 1.0, both samples
+      reports a turn.                                                                                           of every warm beat
+                                                                                                                detected;
+                                                                                                                report_latency_max)
 R4    A packet consumed up to its TLAST swallowed     serious   A packet ends at its TLAST or at its type's     test=errors
       the next carrier's turn when TLAST was lost.              length, whichever comes first.
 R5    Two chained noise-average updates as four       serious   Each step is one three-input sum,               placed timing of the average
@@ -113,7 +115,7 @@ L6    The platform's fill left Metal2 to Metal5       minor     Fill shapes down
 Release 1.1
 -----------
 
-The one change to rtl/ after the freeze at commit 7fbed3d. It changes what the
+The first change to rtl/ after the freeze at commit 7fbed3d. It changes what the
 ports show, so it has the same entry as a fault of the plan.
 
 ====  ==============================================  ========  ==============================================  ==========================
@@ -122,8 +124,25 @@ No.   Failing case                                    Severity  Fix             
 E1    A chip test that reads back every carrier       minor     A readback of a carrier whose configuration     test=config (the readback
       after reset or BIST cannot compare words 0                valid flag is 0 gives payload 0 in all four     case after reset, BIST and
       to 3 of an unconfigured carrier: they carry               words. One gate in ``hsync_swap``, made as an   enable 0), ``make
-      the SRAM's old contents, unknown in a                     ECO on the 1.0 layout (plan, section ECO of     readback-mutants``
-      four-state simulation and the last BIST                   release 1.1).
+      the SRAM's old contents, unknown in a                     ECO on the 1.0 layout (specification, section   readback-mutants``
+      four-state simulation and the last BIST                   ECO of release 1.1).
       pattern on silicon.
 ====  ==============================================  ========  ==============================================  ==========================
 
+Release 1.2
+-----------
+
+The second change to rtl/ after the freeze, made on release 1.1 (commit cfbe10d).
+It changes which samples are reported, so it has an entry like E1.
+
+====  ==============================================  ========  ==============================================  ==========================
+No.   Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ==========================
+E2    A carrier configured with a factor below 1.0    serious   A factor below 1.0 turns detection off for the  test=slowsink (case
+      has its threshold under its own mean metric.              carrier. Both detected bits in                  low_factor: factors 0,
+      Once warm it detects on almost every beat of              ``hsync_detector`` are gated by the OR of       255 and 256 on the same
+      noise, up to 32 reports a turn. With a report             factor bits [15:8]. Made as a metal-only ECO    samples), ``make
+      sink slower than that the report buffer fills,            on the 1.1 layout with its spare cells          detect-mutants``
+      and the hold stops all 40 carriers.                       (specification, section Metal-only ECO of
+                                                                release 1.2).
+====  ==============================================  ========  ==============================================  ==========================

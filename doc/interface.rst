@@ -6,7 +6,7 @@ looks for the 32-symbol unique word (UW) of each MF-TDMA burst, and sends one
 64-bit report for each detection on an AXI4-Stream output. Configuration and
 readback travel in-band on the same two streams. This document gives what is
 seen at the ports, fully enough to build a testbench from it. The internal
-design is in the specification (doc/plan.rst).
+design is in the *HSYNC specification*.
 
 Ports
 -----
@@ -126,7 +126,8 @@ C[39:0] up to beat 3 in C[159:120].
 Bits         Field                      Meaning
 ===========  =========================  ===========================================
 [19:0]       frame length L             burst period in samples, 64 or more
-[35:20]      factor F                   detection factor, unsigned 8.8
+[35:20]      factor F                   detection factor, unsigned 8.8, which turns
+                                        detection off below 1.0 (F < 256)
 [99:36]      patterns                   segment s, symbol k at [36+16s+2k +: 2]
 [100]        enable                     1 configures the carrier, 0 removes it
 [126:101]    start turn                 sample count after a clear is 64 times this
@@ -258,12 +259,21 @@ unbroken stream (beats numbered across turns), with A(b) = 0 for every beat
 before the context began. Both samples of beat b are compared against A(b-2):
 sample n is detected when
 
-    warm and m(n) x 16384 > F x A(b-2)
+    F >= 256 and warm and m(n) x 16384 > F x A(b-2)
 
 which is m > (F/256) x (A/64) with nothing rounded. Warm means that the
 carrier has taken at least 384 samples (six full turns) since its context was
 cleared, counted in turns: detection is off for the first six turns after a
 clear and on from the seventh.
+
+A factor below 1.0 (F < 256) turns detection off for the carrier. Its
+threshold would lie under its own mean metric, so once warm it would detect
+on almost every beat of noise, and a report sink slower than one report a
+beat would let its reports fill the report buffer and stop all 40 carriers
+(section Throughput and latency). Such a carrier gives no detection report,
+and its lock tracker stays in SEARCH. Its noise average and sample count
+move as for any factor, a readback shows F as written, and its packets give
+the same error reports. F = 256 is the first factor that detects.
 
 Lock tracker
 ~~~~~~~~~~~~
@@ -354,6 +364,10 @@ X's turn, then X's turn again (X, X)            The second turn continues the fi
 X, Y, X                                         Each turn of X continues X's stream. Y does
                                                 not change X.
 X's turn ends early, then X's turn              The second turn starts cleared.
+X with F < 256 among other carriers' turns      X's turns give no detection report, and its
+                                                readback shows its average and count. The
+                                                other carriers' reports are as without X, and
+                                                X never adds to the report buffer.
 Turn of 1 to 3 beats between full turns         The short turn is processed and reported,
                                                 gives a length error and clears its carrier's
                                                 context. Other carriers are unchanged.

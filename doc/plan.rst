@@ -10,8 +10,8 @@ corner, with about 31,000 standard cells and seven 256x64 single-port SRAMs
 whose top module is ``hsync``.
 
 The function seen at the ports (packets, reports, the exact detection rules,
-BIST and reset) is defined in doc/interface.rst. This document describes how
-the block does it.
+BIST and reset) is defined in the *HSYNC interface*. This document describes
+how the block does it.
 
 Processing
 ----------
@@ -90,10 +90,10 @@ Lanes and correlators
 Each lane's delay line holds its samples x(n), x(n-2), ..., x(n-14). The
 seven older ones are the lane's tail, saved with the context. Segment s of
 the correlator multiplies x(n-14+2k) by the conjugate of pattern symbol k
-and adds the eight terms (doc/interface.rst, Correlation). S1 forms the terms
-and the first adder level, S2 the rest of the tree. S3 takes the absolute
-values, 13 bits each, and orders them. S4 adds the larger to a quarter of the
-smaller (shifted right by two) and saturates the sum to 4095.
+and adds the eight terms (*HSYNC interface*, section Correlation). S1 forms
+the terms and the first adder level, S2 the rest of the tree. S3 takes the
+absolute values, 13 bits each, and orders them. S4 adds the larger to a
+quarter of the smaller (shifted right by two) and saturates the sum to 4095.
 
 History file and combiner
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -132,8 +132,8 @@ Detector
 ~~~~~~~~
 
 The detector keeps the carrier's noise average with 6 fraction bits (20
-bits) and applies doc/interface.rst, Noise average and threshold. In integer
-form one step is
+bits) and applies the rules of the *HSYNC interface*, section Noise average
+and threshold. In integer form one step is
 
     A' = A + m - ceil(A/64)
 
@@ -155,12 +155,23 @@ beats see the same thresholds as in one unbroken stream.
 A warm-up count of full turns since the context was cleared (0 to 6, 3 bits)
 is kept in the context. Detection is enabled in a turn whose count is 6.
 
+A factor below 1.0 (F < 256) turns detection off for its carrier. Its
+threshold would lie under the carrier's own mean metric, so under a slow
+report sink its reports would fill the report buffer and hold back every
+carrier. Both detected bits of S6 are gated by ``detect_on``, the OR of
+factor bits [15:8] of the carrier in turn, and nothing else sees the gate.
+The average, the product register, the warm-up count and the saved context
+run as for any factor, so such a carrier reads back as usual and its lock
+tracker stays in SEARCH. For example, F = 255 (0.996) never detects, and
+F = 256 (1.0) detects a sample whose metric is above the average of two
+beats before.
+
 Lock tracker and reports
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-S7 applies the tracker rules of doc/interface.rst to the beat's two samples
-in order, then selects at most one report: the detected sample with the
-larger metric, the first on a tie. Each beat in which neither sample is
+S7 applies the tracker rules of the *HSYNC interface* to the beat's two
+samples in order, then selects at most one report: the detected sample with
+the larger metric, the first on a tie. Each beat in which neither sample is
 detected gives no report. A beat that ends a turn with a length error also
 gives the turn's error report, which the swap engine writes at t+10, after
 the beat's own report has left S7.
