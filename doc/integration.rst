@@ -7,6 +7,17 @@ one clock, one asynchronous reset, the sample and report streams, a BIST bus for
 eight scan chains. What it does at its ports is defined in *HSYNC interface*. These notes give
 what a chip needs to place, supply, clock and time it.
 
+Release 1.2 is a metal-only ECO on the layout of release 1.1. A carrier whose detection factor
+is below 1.0 (F < 256) no longer detects (*HSYNC interface*, section Detection): it gives no
+detection reports and its lock tracker stays in SEARCH, where in 1.1 it could fill the report
+buffer and hold back every carrier. Nine spare cells were wired in, and no cell was added,
+removed, moved or resized. Only Metal1 to Metal5 and Via1 to Via4 changed, so a metal-only spin
+of 1.1 needs those nine masks, and the base layers, TopVia1, TopMetal1, TopVia2 and TopMetal2
+stay as they are (Metal1 changes only by the enclosures of Via1 cuts on cell pins). The
+abstract, the pins and the supplies are those of 1.1, and the timing views, netlists, SPEF and
+GDS are written again. *Run 13: release 1.2, a metal-only ECO on the 1.1 layout* has its
+figures.
+
 Release 1.1 is a functional ECO on the layout of release 1.0. A readback of an unconfigured
 carrier now gives a zero payload (*HSYNC interface*, section Readback), and 468 spare cells stand
 ready for metal-only fixes (section Spare cells). The outline, the pins and their order, the
@@ -375,10 +386,10 @@ sg13g2_tiehi       26     7.26             0.014
 All 468 take 5,566.6 um2, 0.75% of the 746,751 um2 of standard cells of release 1.0, and leak
 181.5 nW at the slow corner.
 
-A fix takes the nearest spare of the kind that it needs. It cuts the tie wire at each input that
-it uses, on Metal1 or Metal2 next to the pin, and routes the inputs and the output to the nets of
-the fix. The tie keeps its other inputs. Only Metal1 to Metal5 and Via1 to Via4 change, with the
-metal fill on them redone around the new wires. The base layers, TopMetal1 and the pins stay as
+A fix takes the nearest spare of the kind that it needs, moves the inputs that it uses from the
+tie to the nets of the fix, and routes the tie net again with the inputs that it keeps. Only
+Metal1 to Metal5 and Via1 to Via4 change, with the metal fill on them taken out and laid again
+where the new wires run (release 1.2 did exactly this). The base layers, TopMetal1 and the pins stay as
 they are, so the abstract does not change, but the timing views, netlists and SPEF are written
 again and sign-off is run on the changed layout.
 
@@ -386,7 +397,23 @@ A spare flop needs more than its data pins. Its CLK must be cut from the tie-low
 leaf net of the clock tree near its cluster, and its RESET_B to the reset net. The extra load
 moves the clock arrival on that leaf, so the tree then needs balancing and its skew has to be
 timed again at every corner. A flop that keeps SCD and SCE tied low stays off the scan chains.
-No fix has used a spare yet, so this way of working is untried on the block.
+No spare flop has been used yet, so that way of working is untried on the block.
+
+Release 1.2 used nine spare gates, in clusters c07, c15 and c16 (*HSYNC specification*,
+section Metal-only ECO of release 1.2). Every other cluster still holds its full set. The
+spares left are:
+
+=======  ====  =====  ====  ====  ===  =====  =====  ====  ====  ======  =====  =====
+Cluster  inv   nand2  nor2  and2  or2  a21oi  o21ai  mux2  xor2  sdfrbp  tielo  tiehi
+=======  ====  =====  ====  ====  ===  =====  =====  ====  ====  ======  =====  =====
+c07      2     2      0     1     1    1      1      1     1     1       4      1
+c15      1     2      2     1     1    1      0      1     1     1       4      1
+c16      1     0      0     1     1    1      1      1     1     1       4      1
+others   2     2      2     1     1    1      1      1     1     1       4      1
+=======  ====  =====  ====  ====  ===  =====  =====  ====  ====  ======  =====  =====
+
+That is 329 gates and flops of the 338, and every tie. The used spares draw switching power now,
+which the power figure of run 13 includes.
 
 Figures that rest on the SRAM model
 -----------------------------------

@@ -457,7 +457,12 @@ report, a review or a failing test, and is made as an ECO on the frozen layout.
 
 Release 1.1 has one such change, the zero readback of unconfigured carriers in
 ``hsync_swap`` (section ECO of release 1.1, and the design review's table for
-release 1.1). Every other file in rtl/ is as it was at 7fbed3d.
+release 1.1). Release 1.2 has one more, detection off for a factor below 1.0 in
+``hsync_detector`` (section Metal-only ECO of release 1.2, and the design
+review's table for release 1.2). Every other file in rtl/ is as it was at
+7fbed3d. eco/ keeps each change as a patch against the RTL of the release
+before, and ``make eco-patch-check`` applies them to copies of the 1.0 and 1.1
+RTL and compares the result with rtl/.
 
 The outline that 56% starting utilization gives for the frozen netlist, by
 the rule of the Floorplan section, is written into the flow settings as the
@@ -509,7 +514,9 @@ output register, 8 x 48 = 384 register inputs in all.
 
 We make the change as a functional ECO on the signed-off 1.0 layout, so that
 placement, pins, the clock tree and the SRAM buses stay as they were signed
-off. ``make eco`` runs these steps:
+off. The ECO stage runs these steps. From release 1.2 on, ``make eco`` builds
+the 1.1 layout in a copy of the files of release commit cfbe10d, where these
+steps run as that commit has them, and its final DEF must equal run 12's:
 
 #. The 1.0 layout is built again from the files of its release commit
    (56b68bf), in the build folder, and its final DEF must equal run 11's to the
@@ -545,6 +552,78 @@ moved or changed its size, when a spare cell is missing, moved or resized
 after any later stage, or when routing leaves a DRC or antenna violation. Its
 report gives what changed and the slack into the changed registers against
 1.0. *Run 12: release 1.1, an ECO on the 1.0 layout* has the figures.
+
+Metal-only ECO of release 1.2
+-----------------------------
+
+Release 1.2 turns detection off for a carrier whose factor is below 1.0
+(interface, section Detection). In ``hsync_detector`` both detected bits are
+gated by the OR of factor bits [15:8], with no new register. We make it on the
+signed-off 1.1 layout with its spare cells and new wires alone, as a fix after
+the base masks would be made: no cell is added, removed, moved or resized,
+fillers, ties and spares included.
+
+The netlist already has the right place for the gate. One NOR2 in the swap
+unit forms warm and the beat's enable (``warmup == 6`` and a beat) for both
+detection registers, from a NAND3B and ``u_swap.warmup[0]``. We replace its
+warmup[0] input by ``warmup[0] | (F < 256)``, so the gate's output falls for a
+carrier with F < 256 and nothing else changes. Nine spares build that signal:
+
+=================  =======  ================================================
+Spare              Cluster  Function
+=================  =======  ================================================
+nor2 (two)         c16      F[15] nor F[14], F[13] nor F[12]
+inv                c16      F[10] again, from its existing inverted copy
+nor2 (two)         c07      F[11] nor F[10], F[9] nor F[8]
+nand2 (two)        c16      F[15:12] not zero, F[11:8] not zero
+inv                c15      not warmup[0]
+o21ai              c15      warmup[0], or both NAND2 outputs low
+=================  =======  ================================================
+
+Cluster c16 stands 70 um from the factor registers, c07 140 um south of it is
+the nearest cluster with two NOR2 left, and c15 is 110 um from the NOR2 that it
+feeds. The register of F[10] already drives eight loads, the library's limit,
+so the spare inverter re-forms F[10] from the inverter that the multiplier
+takes it from. The longest new net is 149 um, driven by a NOR2 at 0.58 ns of
+slew, so no spare inverter pair was needed as a repeater. The change leaves no
+logic dead: the NOR2 keeps its output and its other input, and only the pin
+that took warmup[0] moves.
+
+The same round moves one more pin. The 1.1 ECO hung a gate of the report
+word's cone on SRAM 6's capture register ``u_sram6.read_data[19]`` itself,
+over 84 fF of new wire, and the output path to ``scan_out[5]`` lost 0.45 ns.
+The register's 1.0 load is a buffer whose output carries the same value, so
+that gate's input moves to the buffer's output.
+
+``make eco-metal`` runs these steps on the 1.1 layout:
+
+#. The warm gate is found as the one cell with an input on ``warmup[0]`` in
+   the fan-in of both detection registers, the capture register's buffered
+   copy as its one buffer load, and each spare as the first free one of its
+   kind in its cluster (output on no net, inputs on ties).
+#. The spares' inputs move from their ties to the design's nets, the two pins
+   move, and the database is saved.
+#. The wires of every touched net come out: the factor, warmup and capture
+   nets, the ties that lost pins, and the nets that gained or lost a load.
+   These and the new nets are routed again on Metal2 to Metal5, with antenna
+   violations cured by metal alone.
+#. The router takes metal fill for fixed metal, so the fill comes out only
+   where the touched nets' global routes run, on their layers and the one
+   below. After routing, fill is laid again inside the outline of each shape
+   that came out, with the 1.1 rules, one layer at a time. Fill around such an
+   outline was laid at its spacing from it, so new fill inside keeps that
+   spacing.
+#. The finish stage writes the DEF, netlists and parasitics, and the GDS is
+   merged as before.
+
+No repair runs: a metal-only fix may choose other spares or other routes, and
+nothing else. The stage stops when the 1.1 layout differs from run 12's, when
+any cell is added, removed, moved or resized, when a spare is missing, moved,
+resized or in use outside the ECO's list, and on a router DRC, antenna or
+wiring fault. Its reports give the spares used, the nets rerouted, the slack
+through the changed pins against 1.1, and the layers that changed, which are
+the masks of a metal-only spin. *Run 13: release 1.2, a metal-only ECO on the
+1.1 layout* has the figures.
 
 Spare cells
 -----------
@@ -699,5 +778,9 @@ must leave ``spare_*`` out.
 The ECO stage writes the list of spares (instance, master, origin and
 orientation) after its detailed placement, checks the layout against it after
 every later step, and stops on a spare that is missing, moved, resized or new.
-``make spares-bad`` shows the check failing on a copy of the stage's database
-with one spare moved by a site, one resized, one removed and one added.
+From release 1.2 a second list names the spares in use, and the count after
+each step also stops when the spares in use are not exactly those. A spare is
+in use when its output drives a net or an input has left its tie. ``make
+spares-bad`` shows the checks failing on a copy of the final database with
+one spare moved by a site, one resized, one free spare put in use, one removed
+and one added.
