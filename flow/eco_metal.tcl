@@ -121,21 +121,35 @@ proc check_cells {} {
     }
 }
 
+# factor[10]'s register drives eight loads already, the library's limit, so the new logic takes
+# factor[10] again from its inverted copy through a spare inverter.
+set factor_10_copy {}
+foreach iterm [[$block findNet u_swap.factor\[10\]] getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend factor_10_copy [[[$iterm getInst] findITerm Y] getNet]
+    }
+}
+if {[llength $factor_10_copy] != 1} {
+    error "eco_metal: [llength $factor_10_copy] inverted copies of factor\[10\], where one was expected"
+}
+set factor_10_n [[lindex $factor_10_copy 0] getName]
+
 # The new logic, from spare cells. Each row gives the cluster, the kind, the output net and the
 # input pins with their nets. detect_blocked is warmup[0] or F < 256, and takes warmup[0]'s place
-# at the warm gate: the factor's upper byte is reduced next to its registers (cluster c16, with
+# at the warm gate. The factor's upper byte is reduced next to its registers (cluster c16, with
 # two NOR2 of c07, the nearest cluster that has them left), and the last gate stands in c15,
 # 110 um from the warm gate.
-set spare_patch {
+set spare_patch [subst -nocommands -nobackslashes {
     c16 nor2  detect_factor_15_14_zero {A u_swap.factor[15] B u_swap.factor[14]}
     c16 nor2  detect_factor_13_12_zero {A u_swap.factor[13] B u_swap.factor[12]}
-    c07 nor2  detect_factor_11_10_zero {A u_swap.factor[11] B u_swap.factor[10]}
+    c16 inv   detect_factor_10         {A $factor_10_n}
+    c07 nor2  detect_factor_11_10_zero {A u_swap.factor[11] B detect_factor_10}
     c07 nor2  detect_factor_9_8_zero   {A u_swap.factor[9] B u_swap.factor[8]}
     c16 nand2 detect_factor_15_12      {A detect_factor_15_14_zero B detect_factor_13_12_zero}
     c16 nand2 detect_factor_11_8       {A detect_factor_11_10_zero B detect_factor_9_8_zero}
     c15 inv   detect_warmup_0_n        {A u_swap.warmup[0]}
     c15 o21ai detect_blocked           {A1 detect_factor_15_12 A2 detect_factor_11_8 B1 detect_warmup_0_n}
-}
+}]
 
 # A spare is free while its output drives nothing and its inputs sit on ties.
 proc spare_free {inst} {

@@ -109,6 +109,8 @@ def route_shapes(section, vias):
             if token in vias:
                 bottom, cut, top = vias[token]
                 shapes[("via", cut, token, tuple(point), net)] += 1
+                shapes[("enclosure", bottom, token, tuple(point), net)] += 1
+                shapes[("enclosure", top, token, tuple(point), net)] += 1
                 layer = top if layer == bottom else bottom
                 index += 1
                 continue
@@ -173,12 +175,13 @@ def main():
     for layer in layers:
         row = {"layer": layer, "wire_added": 0.0, "wire_removed": 0.0, "vias_added": 0, "vias_removed": 0,
                "patches": 0, "fill_added": 0, "fill_removed": 0}
+        # a via's enclosures are metal of the layers below and above its cut
         for key, count in added_routes.items():
             if key[1] != layer:
                 continue
             if key[0] == "wire":
                 row["wire_added"] += count * length(key[3], units)
-            elif key[0] == "via":
+            elif key[0] in ("via", "enclosure"):
                 row["vias_added"] += count
             else:
                 row["patches"] += count
@@ -187,7 +190,7 @@ def main():
                 continue
             if key[0] == "wire":
                 row["wire_removed"] += count * length(key[3], units)
-            elif key[0] == "via":
+            elif key[0] in ("via", "enclosure"):
                 row["vias_removed"] += count
             else:
                 row["patches"] += count
@@ -209,6 +212,7 @@ def main():
         out.write(f"{'layer':<10} {'wire added':>11} {'removed':>9} {'vias added':>11} {'removed':>8} "
                   f"{'patches':>8} {'fill added':>11} {'removed':>8}  changed\n")
         out.write(f"{'':<10} {'(um)':>11} {'(um)':>9}\n")
+        out.write("On a metal layer the vias are those whose enclosures lie on it, from the cuts below and above.\n")
         for row in rows:
             out.write(f"{row['layer']:<10} {row['wire_added']:>11.1f} {row['wire_removed']:>9.1f} "
                       f"{row['vias_added']:>11d} {row['vias_removed']:>8d} {row['patches']:>8d} "
