@@ -421,16 +421,19 @@ chip-grid-ir-bad: $(IR_DIR)/chip_grid_ir.rpt
 	grep -q '^FAIL .* is not the layout' $(IR_DIR)/bad/summary.rpt
 	echo "summary:"; grep '^FAIL ' $(IR_DIR)/bad/summary.rpt
 
-# hand-off: every stage from a clean checkout to GDS, the 1.0 base and the ECO on it, the full
-# sign-off, the spare check on spoiled copies and the RTL patch check, the project's own checks
-# on the final layout, the hand-off views with their check, the drop under a chip grid, the
-# surviving mutants with their controls, and the mutants of the readback gate
+# hand-off: every stage from a clean checkout to GDS, with releases 1.0 and 1.1 rebuilt from their
+# commits and the metal-only ECO on them, the full sign-off, the spare check on spoiled copies and
+# the RTL patch check, the project's own checks on the final layout, the hand-off views with their
+# check, the drop under a chip grid, the density by layer, the surviving mutants with their
+# controls, and the mutants of the readback and detection gates
 signoff:
 	$(MAKE) --no-print-directory signoff-full
 	$(MAKE) --no-print-directory spares-bad eco-patch-check
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=final
 	$(MAKE) --no-print-directory views-check
 	$(MAKE) --no-print-directory chip-grid-ir
-	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-bad mutant-tests mutant-tests-bad readback-mutants
+	$(MAKE) --no-print-directory density density-bad
+	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-bad mutant-tests mutant-tests-bad readback-mutants \
+		detect-mutants
 
 .PHONY: signoff

@@ -1,0 +1,26 @@
+# The kit's density rules on the final layout of hsync, run by make density beside the sign-off.
+# They are chip rules, and the block leaves TopMetal2 to the chip, so TM2.c (a minimum over the
+# whole chip) fails here by design and the chip's own density run covers it.
+include = "signoff/hsync.limits.toml"
+name = "hsync-density"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/hsync.v"
+def = "build/eco_metal/final.def"
+gds = "build/eco_metal/final.gds"
+
+[decks]
+density = true
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hsync.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hsync.sdc"]
