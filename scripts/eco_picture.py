@@ -61,7 +61,9 @@ def main():
         vias = layer_changes.via_layers([arguments.tech], final_sections["VIAS"] + base_sections["VIAS"])
         added = (layer_changes.route_shapes(final_sections["NETS"], vias)
                  - layer_changes.route_shapes(base_sections["NETS"], vias))
-        wires = [[(x / units, y / units) for x, y in key[3]] for key in added if key[0] == "wire"]
+        base_nets = {key[4] for key in layer_changes.route_shapes(base_sections["NETS"], vias)}
+        wires = [([(x / units, y / units) for x, y in key[3]], key[4] not in base_nets)
+                 for key in added if key[0] == "wire"]
     else:
         new = {name for name in placed if name not in base and not name.startswith("spare_")
                and not name.startswith("ECO_FILL_")}
@@ -71,8 +73,8 @@ def main():
     # The patch region leaves out the tenth of new cells farthest out on each side, which are
     # single buffers near far registers. With --used it holds every used spare and new wire.
     if arguments.region == "patch" and arguments.used:
-        xs = [placed[name][1] for name in new] + [x for wire in wires for x, _ in wire]
-        ys = [placed[name][2] for name in new] + [y for wire in wires for _, y in wire]
+        xs = [placed[name][1] for name in new] + [x for wire, _ in wires for x, _ in wire]
+        ys = [placed[name][2] for name in new] + [y for wire, _ in wires for _, y in wire]
         margin = 20.0
         x0, x1 = min(xs) - margin, max(xs) + margin
         y0, y1 = min(ys) - margin, max(ys) + margin
@@ -111,10 +113,18 @@ def main():
     for kind in ("macro", "base", "spare", "new"):
         for box in layers[kind]:
             lines.append(rectangle(*box, colours[kind]))
+    # new nets dark red, rerouted nets of the base orange, and a ring round each marked cell
     line_width = max(1.0, 1.2 * scale)
-    for (xa, ya), (xb, yb) in wires:
-        lines.append(f"stroke #b00000 stroke-width {line_width:.2f} fill none line "
+    for ((xa, ya), (xb, yb)), new_net in wires:
+        colour = "#b00000" if new_net else "#f08000"
+        lines.append(f"stroke {colour} stroke-width {line_width:.2f} fill none line "
                      f"{(xa - x0) * scale:.2f},{(y1 - ya) * scale:.2f} {(xb - x0) * scale:.2f},{(y1 - yb) * scale:.2f}")
+    if arguments.used:
+        ring = 6.0
+        for x, y, width, cell_height in layers["new"]:
+            lines.append(f"stroke #e01010 stroke-width {max(1.5, 0.8 * scale):.2f} fill none rectangle "
+                         f"{(x - ring - x0) * scale:.2f},{(y1 - y - cell_height - ring) * scale:.2f} "
+                         f"{(x + width + ring - x0) * scale:.2f},{(y1 - y + ring) * scale:.2f}")
 
     with tempfile.NamedTemporaryFile("w", suffix=".mvg", delete=False) as handle:
         handle.write("\n".join(lines) + "\n")
