@@ -240,7 +240,8 @@ eco_metal_stage = FLOW_BUILD=$(ECO_METAL) ECO_START=$(RELEASE11_FLOW) $(LAYOUT) 
 
 $(ECO_METAL)/eco.sum: $(RELEASE11)/release.sum FORCE
 	$(call content_sum,$< flow/settings.tcl flow/settings_backend.tcl tools/layout_hooks.tcl \
-		flow/eco_metal.tcl flow/spare_check.tcl scripts/spare_count.tcl)
+		flow/eco_metal.tcl flow/spare_check.tcl scripts/spare_count.tcl scripts/fill_clearance.py \
+		scripts/layer_changes.py)
 $(ECO_METAL)/fill.sum: $(ECO_METAL)/eco.sum FORCE
 	$(call content_sum,$< flow/eco_metal_fill.tcl)
 $(ECO_METAL)/finish.sum: $(ECO_METAL)/fill.sum FORCE

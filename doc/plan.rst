@@ -609,10 +609,12 @@ that gate's input moves to the buffer's output.
    violations cured by metal alone.
 #. The router takes metal fill for fixed metal, so the fill comes out only
    where the touched nets' global routes run, on their layers and the one
-   below. After routing, fill is laid again inside the outline of each shape
-   that came out, with the 1.1 rules, one layer at a time. Fill around such an
-   outline was laid at its spacing from it, so new fill inside keeps that
-   spacing.
+   below. The router keeps only each layer's own spacing to fill, so after
+   routing the fill that stands closer to the new metal than the fill rules'
+   0.6 um comes out too. Fill is then laid again inside the outline of each
+   shape that came out, with the 1.1 rules, one layer at a time. Fill around
+   such an outline was laid at its spacing from it, so new fill inside keeps
+   that spacing.
 #. The finish stage writes the DEF, netlists and parasitics, and the GDS is
    merged as before.
 

@@ -264,6 +264,35 @@ foreach fill [$block getFills] {
         }
     }
 }
+set stop_file $build_dir/eco_metal_route.stop
+file delete $stop_file
+detailed_route_metal_only $stop_file -output_drc $build_dir/eco_metal_drc.rpt \
+    -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+check_cells
+check_spare_list $start_dir/spares.tsv
+
+# The router keeps only each layer's own spacing to fill, which is less than the fill rules ask
+# of fill next to other metal, so the fill that stands too close to the new metal comes out too.
+write_def $build_dir/eco_metal_routed.def
+exec python3 $root_dir/scripts/fill_clearance.py --start $start_dir/final.def \
+    --routed $build_dir/eco_metal_routed.def --lef $tech_lef --rules $start_dir/fill_rules.json \
+    --out $build_dir/fill_conflicts.tsv >@ stdout
+file delete $build_dir/eco_metal_routed.def
+set conflicts [dict create]
+set handle [open $build_dir/fill_conflicts.tsv]
+while {[gets $handle line] >= 0} {
+    dict incr conflicts [split $line "\t"]
+}
+close $handle
+foreach fill [$block getFills] {
+    set layer [[$fill getTechLayer] getName]
+    set rect [$fill getRect]
+    set key [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    if {[dict exists $conflicts $key]} {
+        dict lappend fill_removed $layer [lrange $key 1 end]
+        odb::dbFill_destroy $fill
+    }
+}
 set handle [open $build_dir/fill_windows.tsv w]
 dict for {layer rects} $fill_removed {
     foreach rect $rects {
@@ -272,12 +301,6 @@ dict for {layer rects} $fill_removed {
 }
 close $handle
 
-set stop_file $build_dir/eco_metal_route.stop
-file delete $stop_file
-detailed_route_metal_only $stop_file -output_drc $build_dir/eco_metal_drc.rpt \
-    -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
-check_cells
-check_spare_list $start_dir/spares.tsv
 router_check $build_dir/eco_metal_drc.rpt
 set drc_count [marker_count $build_dir/eco_metal_drc.rpt]
 set antenna_count [check_antennas]

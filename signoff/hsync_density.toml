@@ -11,8 +11,11 @@ synth = "build/synth/hsync.v"
 def = "build/eco_metal/final.def"
 gds = "build/eco_metal/final.gds"
 
+# The main and extra rules run in the sign-off itself, so this run takes the density rules and
+# the main ones alone.
 [decks]
 density = true
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
