@@ -19,7 +19,7 @@ def layer_widths(lef_path):
         words = line.split()
         if words[:1] == ["LAYER"] and len(words) == 2 and name is None:
             name = words[1]
-        elif name and words[:1] == ["WIDTH"]:
+        elif name and words[:1] == ["WIDTH"] and name not in widths:
             widths[name] = float(words[1])
         elif name and words[:2] == ["END", name]:
             name = None
