@@ -269,6 +269,8 @@ $(ECO_METAL)/final.odb: $(ECO_METAL)/finish.sum | $(ECO_METAL)/10_fill.odb
 		--lef $(PLATFORM)/lef/sg13g2_tech.lef --touched $(ECO_METAL)/touched_nets.txt \
 		--report $(ECO_METAL)/layers.rpt || { rm -f $@; exit 1; }
 	sed -n '1,24p' $(ECO_METAL)/layers.rpt
+	cat $(ECO_METAL)/eco_metal.rpt $(ECO_METAL)/eco_metal_timing.rpt $(ECO_METAL)/layers.rpt \
+		> $(ECO_METAL)/report.rpt
 
 $(ECO_METAL)/final.gds: $(ECO_METAL)/gds.sum | $(ECO_METAL)/final.odb
 	$(GDS_PYTHON) scripts/gds_merge.py --def $(ECO_METAL)/final.def \
@@ -423,12 +425,13 @@ chip-grid-ir-bad: $(IR_DIR)/chip_grid_ir.rpt
 	echo "summary:"; grep '^FAIL ' $(IR_DIR)/bad/summary.rpt
 
 # hand-off: every stage from a clean checkout to GDS, with releases 1.0 and 1.1 rebuilt from their
-# commits and the metal-only ECO on them, the full sign-off, the spare check on spoiled copies and
-# the RTL patch check, the project's own checks on the final layout, the hand-off views with their
-# check, the drop under a chip grid, the density by layer, the surviving mutants with their
-# controls, and the mutants of the readback and detection gates
+# commits and the metal-only ECO on them, the full sign-off with the flow's slack beside it, the
+# spare check on spoiled copies and the RTL patch check, the project's own checks on the final
+# layout, the hand-off views with their check, the drop under a chip grid, the density by layer,
+# the surviving mutants with their controls, and the mutants of the readback and detection gates
 signoff:
 	$(MAKE) --no-print-directory signoff-full
+	$(MAKE) --no-print-directory correlation
 	$(MAKE) --no-print-directory spares-bad eco-patch-check
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=final
 	$(MAKE) --no-print-directory views-check

@@ -134,21 +134,21 @@ if {[llength $factor_10_copy] != 1} {
 }
 set factor_10_n [[lindex $factor_10_copy 0] getName]
 
-# The new logic, from spare cells. Each row gives the cluster, the kind, the output net and the
-# input pins with their nets. detect_blocked is warmup[0] or F < 256, and takes warmup[0]'s place
-# at the warm gate. The factor's upper byte is reduced next to its registers (cluster c16, with
-# two NOR2 of c07, the nearest cluster that has them left), and the last gate stands in c15,
-# 110 um from the warm gate.
+# The new logic, from spare cells. Each row gives the cluster, the kind, the output net, the input
+# pins with their nets, and the gate's function. detect_blocked is warmup[0] or F < 256, and takes
+# warmup[0]'s place at the warm gate. The factor's upper byte is reduced next to its registers
+# (cluster c16, with two NOR2 of c07, the nearest cluster that has them left), and the last gate
+# stands in c15, 110 um from the warm gate.
 set spare_patch [subst -nocommands -nobackslashes {
-    c16 nor2  detect_factor_15_14_zero {A u_swap.factor[15] B u_swap.factor[14]}
-    c16 nor2  detect_factor_13_12_zero {A u_swap.factor[13] B u_swap.factor[12]}
-    c16 inv   detect_factor_10         {A $factor_10_n}
-    c07 nor2  detect_factor_11_10_zero {A u_swap.factor[11] B detect_factor_10}
-    c07 nor2  detect_factor_9_8_zero   {A u_swap.factor[9] B u_swap.factor[8]}
-    c16 nand2 detect_factor_15_12      {A detect_factor_15_14_zero B detect_factor_13_12_zero}
-    c16 nand2 detect_factor_11_8       {A detect_factor_11_10_zero B detect_factor_9_8_zero}
-    c15 inv   detect_warmup_0_n        {A u_swap.warmup[0]}
-    c15 o21ai detect_blocked           {A1 detect_factor_15_12 A2 detect_factor_11_8 B1 detect_warmup_0_n}
+    c16 nor2  detect_factor_15_14_zero {A u_swap.factor[15] B u_swap.factor[14]} "F[15] nor F[14]"
+    c16 nor2  detect_factor_13_12_zero {A u_swap.factor[13] B u_swap.factor[12]} "F[13] nor F[12]"
+    c16 inv   detect_factor_10         {A $factor_10_n}                          "F[10] from its inverted copy"
+    c07 nor2  detect_factor_11_10_zero {A u_swap.factor[11] B detect_factor_10}  "F[11] nor F[10]"
+    c07 nor2  detect_factor_9_8_zero   {A u_swap.factor[9] B u_swap.factor[8]}   "F[9] nor F[8]"
+    c16 nand2 detect_factor_15_12      {A detect_factor_15_14_zero B detect_factor_13_12_zero} "F[15:12] not zero"
+    c16 nand2 detect_factor_11_8       {A detect_factor_11_10_zero B detect_factor_9_8_zero}   "F[11:8] not zero"
+    c15 inv   detect_warmup_0_n        {A u_swap.warmup[0]}                      "not warmup[0]"
+    c15 o21ai detect_blocked           {A1 detect_factor_15_12 A2 detect_factor_11_8 B1 detect_warmup_0_n} "warmup[0] or F < 256"
 }]
 
 # A spare is free while its output drives nothing and its inputs sit on ties.
@@ -207,7 +207,7 @@ proc move_pin {iterm net} {
     $inst setDoNotTouch $keep
 }
 set used_spares {}
-foreach {cluster kind output inputs} $spare_patch {
+foreach {cluster kind output inputs function} $spare_patch {
     set inst [free_spare $cluster $kind]
     foreach {pin net} $inputs {
         move_pin [$inst findITerm $pin] [find_or_create_net $net]
@@ -217,7 +217,7 @@ foreach {cluster kind output inputs} $spare_patch {
             move_pin $iterm [find_or_create_net $output]
         }
     }
-    lappend used_spares [list [$inst getName] $cluster [[$inst getMaster] getName] $output]
+    lappend used_spares [list [$inst getName] $cluster [[$inst getMaster] getName] $output $function]
 }
 move_pin $warm_pin [$block findNet detect_blocked]
 move_pin $cone_pin $copy_net
@@ -343,9 +343,9 @@ puts $report [format "%-34s %d" "antenna violations" $antenna_count]
 puts $report [format "%-34s %d" "wiring faults" $wiring_faults]
 puts $report ""
 puts $report "Spare cells used"
-puts $report [format "  %-22s %-8s %-16s %s" spare cluster master "output net"]
+puts $report [format "  %-18s %-8s %-15s %-25s %s" spare cluster master "output net" function]
 foreach row $used_spares {
-    puts $report [format "  %-22s %-8s %-16s %s" {*}$row]
+    puts $report [format "  %-18s %-8s %-15s %-25s %s" {*}$row]
 }
 puts $report ""
 puts $report "Pins moved"

@@ -44,7 +44,7 @@ puts $report "New nets at the slow corner"
 puts $report [format "%-28s %-20s %10s %10s %10s" net driver "wire (um)" "load (pF)" "slew (ns)"]
 set handle [open $build_dir/spares_used.tsv]
 while {[gets $handle line] >= 0} {
-    lassign [split $line "\t"] spare cluster master net_name
+    lassign [split $line "\t"] spare cluster master net_name function
     set net [$block findNet $net_name]
     set wire [$net getWire]
     set length [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / $dbu}]
