@@ -7,11 +7,11 @@ hsync,core_area_um2,2.29077e+06
 hsync,die_area_um2,2.35817e+06
 hsync,excepted_endpoints,11556
 hsync,exceptions,4
-hsync,hold_slack_ns,0.061736
+hsync,hold_slack_ns,0.061735
 hsync,max_delays_ns,57.27
 hsync,period_ns,7.27
-hsync,power_mw,44.9788
-hsync,setup_slack_ns,0.332155
-hsync,synth_cells,33719
+hsync,power_mw,44.5856
+hsync,setup_slack_ns,0.33208
+hsync,synth_cells,33863
 hsync,timed_endpoints,35602
-hsync,wire_length_um,3.78034e+06
+hsync,wire_length_um,3.78249e+06
