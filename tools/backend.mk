@@ -105,8 +105,9 @@ gds: $(FLOW)/final.gds
 picture-routed: $(ROUTED_PICTURE)
 
 # The whole sign-off of the routed layout; it empties its folder, so the log stands beside it.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-signoff-full: $(FINAL_FLOW)/final.gds $(FINAL_FLOW)/final.odb
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. Sign-off also reads the
+# synthesized netlist of the RTL, which a metal-only ECO does not build on its own.
+signoff-full: $(FINAL_FLOW)/final.gds $(FINAL_FLOW)/final.odb $(SYNTH)/hsync.v
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/hsync.toml --out $(SIGNOFF_OUT) \
 		> $(SIGNOFF_OUT).log 2>&1; \
 		status=$$?; tail -n 40 $(SIGNOFF_OUT).log; exit $$status
