@@ -11,3 +11,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cel
 10_release_candidate,2026-12-25,ce81edd,sign-off (OPEN: TM2.c; release FAIL),0.723,0.000,0.062,859,1,746751
 11_release,2026-12-25,56b68bf,sign-off (PASS; release PASS),0.723,0.000,0.062,859,0,746751
 12_release_1_1,2026-12-25,cfbe10d,sign-off (PASS; release PASS),0.332,0.000,0.062,419,0,755233
+13_release_1_2,2026-12-25,45c206d,sign-off (PASS; release PASS),0.332,0.000,0.062,-,0,755233
