@@ -87,12 +87,14 @@ solver on the final layout at the typical corner, with the kit's layer and via r
 sign-off's power per instance. The resistance of the chip's TopMetal2 straps is not in these
 figures and belongs to the chip's share.
 
+The figures below are those of the 1.2 layout in run 13, at 44.6 mW.
+
 =====================  =======================  =======================
 TopMetal2 pitch        Worst drop, ideal        Worst drop, vias
 =====================  =======================  =======================
-every strap, fed       0.60 mV (0.050%)         --
-100 um                 0.61 mV (0.051%)         0.67 mV (0.056%)
-200 um                 0.66 mV (0.055%)         0.76 mV (0.063%)
+every strap, fed       0.59 mV (0.050%)         --
+100 um                 0.61 mV (0.051%)         0.66 mV (0.055%)
+200 um                 0.66 mV (0.055%)         0.75 mV (0.063%)
 400 um                 0.90 mV (0.075%)         1.11 mV (0.092%)
 =====================  =======================  =======================
 
@@ -165,13 +167,14 @@ Reset and test          ``rst_n``, ``scan_en``, ``test_mode``,      3.6         
 Every port, mode shift  all                                         20.0        20.0
 ======================  ==========================================  ==========  ===========
 
-In release 1.1 the block's worst setup slack in mode func is 0.332 ns at the slow corner, on an
-input path from ``m_axis_tready`` through the hold logic into the report output register
-``u_report.m_axis_tdata[26]``, whose data input the ECO changed. In run 09 the same path had
-0.723 ns. The worst output setup slack is 0.949 ns in 1.1 (``scan_out[5]``), against 1.400 ns
-in run 09. Its source register ``u_sram6.read_data[19]`` now also drives a gate of the ECO's new
-readback logic directly, over about 80 fF of new wire, where in 1.0 it drove one buffer. The
-other figures of this paragraph are those of run 09. The worst setup slack from a sample input
+In releases 1.1 and 1.2 the block's worst setup slack in mode func is 0.332 ns at the slow
+corner, on an input path from ``m_axis_tready`` through the hold logic into the report output
+register ``u_report.m_axis_tdata[26]``, whose data input the ECO of 1.1 changed. In run 09 the
+same path had 0.723 ns. The worst output setup slack is 1.335 ns in 1.2 (``scan_out[5]``),
+against 0.949 ns in 1.1 and 1.400 ns in run 09. In 1.1 its source register
+``u_sram6.read_data[19]`` also drove a gate of the new readback logic directly, over about
+80 fF of new wire; the ECO of 1.2 moved that gate onto the register's buffered copy. The other
+figures of this paragraph are those of run 09. The worst setup slack from a sample input
 was 0.945 ns (``s_axis_tvalid`` into ``u_input.s0_data[9]``). The worst hold slack from an input was 0.088 ns at the fast corner, from
 ``scan_in[4]`` into its first flop, 0.092 ns from a functional input (``bist_wdata[4]``), and the
 worst output hold slack 0.134 ns (``m_axis_tvalid``). The block's worst hold slack, 0.062 ns at
@@ -294,16 +297,18 @@ The history file holds 1,824 registers and clock gates of 114,269 um2. A further
 47,494 um2 serve it alone, 2,782 on its read side and 1,527 on its write side, where a cell is
 counted only if every register behind it (read side) or ahead of it (write side) belongs to the
 history file. Its cell area is therefore 161,763 um2, of the block's 755,233 um2 of standard
-cells in release 1.1. The ECO did not touch it.
+cells in releases 1.1 and 1.2. Neither ECO touched its cells.
 
-The worst setup slack of its read path at the slow corner is 0.529 ns in release 1.1, from the
+The worst setup slack of its read path at the slow corner is 0.529 ns in releases 1.1 and 1.2,
+from the
 one-hot pointer ``u_history.pointer[38]`` through a read port and the combiner's sum to
 ``g_lane[1].u_combiner.metric[12]``. In 1.0 it was 0.680 ns. The path's cells and wires are
 those of 1.0, but the ECO's new wires run beside some of its nets, and their capacitance rose by
 up to 48% in sign-off's extraction (``net1961``, 21.5 to 31.8 fF).
 
 These figures come from ``make checks CHECKS_STAGE=final`` on the flow's extraction at 1.12
-times the nominal capacitance, with the metal fill, in run 12 (1.1) and run 09 (1.0). Sign-off,
+times the nominal capacitance, with the metal fill, in run 13 (1.2), run 12 (1.1) and run 09
+(1.0). The ECO of 1.2 did not touch the path. Sign-off,
 whose extraction does not count the fill, timed the 1.0 endpoint at 0.808 ns. In 1.1 the path is
 not among the 20 worst endpoints of sign-off, whose worst setup slack is 0.332 ns.
 
@@ -319,25 +324,27 @@ the parasitics that the flow timed.
 The kit's density rules are chip rules: the global ones (such as TM2.c, at least 25% TopMetal2)
 are taken over the whole chip, and the window ones over any 800 x 800 um of it. The block's
 sign-off therefore does not run them, and the chip's density run covers the block. For the
-chip's planning, the kit's density deck measured the filled block of release 1.1 in run 12 (the
-``drc`` group of sign-off with the density rules on, run on the 1.1 layout as its own step), and
-that of 1.0 in run 10. The ECO took the fill out and laid it again over the whole core. Every
-window rule (AFil.g2 and g3, MnFil.h and k for Metal1 to Metal5) and the slit rules passed in
-both; the global figures are:
+chip's planning, ``make density`` runs the kit's density rules on the final layout in a sign-off
+run of its own (``signoff/hsync_density.toml``, the ``drc`` group with density on and the extra
+rules off), and fails on any failed rule but TM2.c. It measured the 1.2 layout in run 13. The
+1.1 layout was measured in run 12 by a copy of the configuration that was not kept, and that of
+1.0 in run 10. The ECO of 1.1 took the fill out and laid it again over the whole core; that of
+1.2 laid it again only where its new wires run. Every window rule (AFil.g2 and g3, MnFil.h and k
+for Metal1 to Metal5) and the slit rules passed in all three; the global figures are:
 
-=========  ================  ================  ===========  ======================
-Layer      1.1, run 12 (%)   1.0, run 10 (%)   Rule (%)     Global rule in the kit
-=========  ================  ================  ===========  ======================
-Activ      39.49             39.43             35 to 55     met
-GatPoly    19.86             19.94             15 or more   met
-Metal1     42.14             42.18             35 to 60     met
-Metal2     35.27             35.30             35 to 60     met, by 0.27 points
-Metal3     36.02             35.91             35 to 60     met
-Metal4     43.27             43.62             35 to 60     met
-Metal5     49.36             49.60             35 to 60     met
-TopMetal1  37.78             37.78             25 to 70     met
-TopMetal2  0.00              0.00              25 to 70     left to the chip
-=========  ================  ================  ===========  ======================
+=========  ================  ================  ================  ===========  ====================
+Layer      1.2, run 13 (%)   1.1, run 12 (%)   1.0, run 10 (%)   Rule (%)     Global rule in the kit
+=========  ================  ================  ================  ===========  ====================
+Activ      39.49             39.49             39.43             35 to 55     met
+GatPoly    19.86             19.86             19.94             15 or more   met
+Metal1     42.14             42.14             42.18             35 to 60     met
+Metal2     35.26             35.27             35.30             35 to 60     met, by 0.26 points
+Metal3     36.01             36.02             35.91             35 to 60     met
+Metal4     43.27             43.27             43.62             35 to 60     met
+Metal5     49.36             49.36             49.60             35 to 60     met
+TopMetal1  37.78             37.78             37.78             25 to 70     met
+TopMetal2  0.00              0.00              0.00              25 to 70     left to the chip
+=========  ================  ================  ================  ===========  ====================
 
 The chip must add no fill, wire or other shape on Metal1 to TopMetal1 anywhere over the die,
 where the abstract blocks these layers, and no Activ or GatPoly over it. Fill of the chip's own
@@ -350,8 +357,8 @@ to 70% over the whole chip, the block's 2.36 mm2 included. The block's area coun
 the chip covers it: a chip grid of 10 um VDD and VSS straps every 100 um, one direction only,
 covers 20% of it, so such a grid needs fill or wider straps over the block as well.
 
-Metal2 meets its global minimum by only 0.27 points. The global rule is an average over the
-chip, weighted by area, so the block's Metal2 above 35% is worth about 0.006 mm2 (0.27% of its
+Metal2 meets its global minimum by only 0.26 points. The global rule is an average over the
+chip, weighted by area, so the block's Metal2 above 35% is worth about 0.006 mm2 (0.26% of its
 2.36 mm2). The chip cannot use the block to make up for sparse Metal2 elsewhere: the rest of the
 chip has to reach 35% on its own, and since the chip may not fill inside the block, a Metal2
 shortfall found at the chip must be made up by the chip's fill outside it. Windows of 800 x 800
@@ -438,10 +445,10 @@ Not checked
 
 * No chip has read the views yet. They were not placed, routed or timed in a top.
 * The models use the flow's extraction, scaled, not sign-off's own, and that extraction counts
-  the metal fill. For release 1.1 their session read 0.200 ns of setup slack at the slow corner
+  the metal fill. For release 1.2 their session read 0.194 ns of setup slack at the slow corner
   with an ideal clock edge, and 0.064 ns of hold slack at the fast corner, against 0.332 ns and
-  0.062 ns at sign-off in run 12 (0.621 and 0.062 ns in the session of 1.0, against 0.723 and
-  0.062 ns at sign-off in run 09).
+  0.062 ns at sign-off in run 13 (0.200 and 0.064 ns for 1.1 in run 12, and 0.621 and 0.062 ns
+  in the session of 1.0, against 0.723 and 0.062 ns at sign-off in run 09).
 * The LEF blocks TopMetal1 between the straps too, where the layout has fill but no wire.
 * Sign-off's extraction does not count the metal fill, so its timing is that of the block
   without fill. The flow's extraction reads 0.065 ns less setup slack with the fill.
@@ -459,9 +466,12 @@ Not checked
   the same proofs refuting mutants of those lines that do change an output, each with a trace
   from reset. No mutant of line 262 changes a report. Its control stops ``bist_ready`` from
   rising, which only the bist run's requests of BIST right after a reset can see.
-* The other survivor of the first mutation runs (``hsync_detector.sv`` line 110, the product
-  register's enable) is caught only by the slow-sink bench run (``test=slowsink``), and there
-  through one detection. A regenerated workload case could lose it.
+* The other survivor of the first mutation runs (the product register's enable in
+  ``hsync_detector.sv``, line 115 in 1.2) is caught only by the slow-sink bench run
+  (``test=slowsink``). Since release 1.2 that run catches both of its mutants in its first case,
+  ``low_factor``, ahead of the workload.
+* Sign-off's mutant draw holds no mutant of the detection gate of release 1.2. Only ``make
+  detect-mutants`` covers it, with five mutants caught by the slow-sink run.
 * Equivalence of the netlist with the RTL is proved with ``scan_en`` and ``test_mode`` low. The
   test-mode reset bypass is exercised only by the scan shift simulation. Sign-off's own
   equivalence check rests 22 of its 19,430 compare points on 20,000 random cycles.

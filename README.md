@@ -11,11 +11,12 @@ turns of 64 samples and swaps each carrier's context in and out of seven
 
 <img src="doc/images/hsync_routed.png" alt="Routed layout of HSYNC" width="560">
 
-The routed layout of release 1.1: SRAMs 0 and 1 (north edge) and 2 and 3
+The routed layout of release 1.2: SRAMs 0 and 1 (north edge) and 2 and 3
 face south, SRAM 4 and SRAMs 5 and 6 (south edge) face north. Samples enter
 at the west, reports leave at the east, and the BIST bus and scan ports sit
-in the south gap. `doc/images/hsync_eco.png` shows the cells that the ECO of
-1.1 added and its spare clusters.
+in the south gap. `doc/images/hsync_eco_metal_region.png` shows the spare
+cells that the metal-only ECO of 1.2 put in use and its new wires, and
+`doc/images/hsync_eco.png` the cells that the ECO of 1.1 added.
 
 ## Releases
 
@@ -23,63 +24,75 @@ in the south gap. `doc/images/hsync_eco.png` shows the cells that the ECO of
 |---|---|---|---|---|
 | 1.0 | 56b68bf | *Run 11: release 1.0, commit 56b68bf* | SIGNOFF PASS | SIGNOFF PASS |
 | 1.1 | cfbe10d | *Run 12: release 1.1, an ECO on the 1.0 layout* | SIGNOFF PASS | SIGNOFF PASS |
+| 1.2 | 45c206d | *Run 13: release 1.2, a metal-only ECO on the 1.1 layout* | SIGNOFF PASS | SIGNOFF PASS |
 
 Releases are named by commit and run record. A clone of this repository
 carries no release tags.
 
-Release 1.1 is a functional ECO on the signed-off 1.0 layout. A readback of
-a carrier whose configuration valid flag is 0 now gives four reports with a
-zero payload (*HSYNC interface*, section Readback), where 1.0 gave the
-SRAM's old contents. The layout of 1.0 keeps every cell in its place and
-size, its pins, outline and clock tree; the ECO removed 434 gates of the old
-logic, added 622 cells of the new and 468 spare cells for metal-only fixes,
-and routed the touched nets again (*HSYNC specification*, sections ECO of
-release 1.1 and Spare cells).
+Release 1.2 is a metal-only ECO on the signed-off 1.1 layout. A carrier
+whose detection factor is below 1.0 (F < 256) no longer detects, so one
+misconfigured carrier can no longer fill the report buffer and hold back all
+40 (*HSYNC interface*, section Detection). Nine of the 468 spare cells were
+wired in; no cell was added, removed, moved or resized, and only Metal1 to
+Metal5 and Via1 to Via4 changed (*HSYNC specification*, section Metal-only
+ECO of release 1.2). The same round moved the 1.1 cone's input from SRAM 6's
+capture flop to its buffered copy.
 
-`make base` builds the 1.0 layout again from the files of commit 56b68bf
-(`git archive` into `build/base/`) and stops unless its final DEF equals run
-11's (`runs/11_release_def.sha256`); `make eco` runs the ECO on it. To build
-release 1.0 as it was released, check out commit 56b68bf and run `make
-signoff` there.
+Release 1.1 is a functional ECO on the signed-off 1.0 layout. A readback of
+a carrier whose configuration valid flag is 0 gives four reports with a zero
+payload (*HSYNC interface*, section Readback), where 1.0 gave the SRAM's old
+contents. It kept every cell of 1.0 in its place and size, removed 434 gates
+of the old logic, and added 622 cells of the new and 468 spare cells
+(*HSYNC specification*, sections ECO of release 1.1 and Spare cells).
+
+`make eco` builds the 1.1 layout again from the files of commit cfbe10d
+(`git archive` into `build/release11/`), whose own Makefile builds the 1.0
+layout from commit 56b68bf in turn; it stops unless both final DEFs equal
+those of runs 11 and 12 (`runs/11_release_def.sha256`,
+`runs/12_release_def.sha256`). `make eco-metal` runs the metal-only ECO on
+that layout. To build release 1.0 or 1.1 as it was released, check out its
+commit and run `make signoff` there.
 
 ## Targets and results
 
-Figures come from the run record *Run 12: release 1.1, an ECO on the 1.0
-layout*, the release run of commit cfbe10d: `make signoff` in a
+Figures come from the run record *Run 13: release 1.2, a metal-only ECO on
+the 1.1 layout*, the release run of commit 45c206d: `make signoff` in a
 fresh clone beside the locked limits, with an empty build folder. The
-verdicts above are both **SIGNOFF PASS**, and release 1.1 is signed off.
+verdicts above are both **SIGNOFF PASS**, and release 1.2 is signed off.
 
-| Target | Specification | Measured (1.1) | 1.0 | Source | Status |
+| Target | Specification | Measured (1.2) | 1.1 | Source | Status |
 |---|---|---|---|---|---|
-| Setup at 137.5 MHz, slow corner, 5% OCV, 0.22 ns uncertainty | slack >= 0 | +0.332 ns (func), +22.60 ns (shift) | +0.723 ns, +22.59 ns | sign-off `slack` | met |
-| Hold at slow and fast, 0.05 ns uncertainty | slack >= 0 | +0.062 ns (fast, both modes), +0.263 ns (slow) | +0.062 ns, +0.266 ns | sign-off `slack` | met |
-| Flow against sign-off at the 20 worst endpoints | within 30 ps or 5% of the path | setup 0.12 to 0.16 ns pessimistic, all within 5%; hold within 5 ps | setup 0.04 to 0.20 ns pessimistic | `make correlation` | met |
-| Port budgets (2.9, 3.3 and 3.6 ns) | as locked | all constrained, port-register skew 0.079 ns | 0.079 ns | sign-off `sdc`, `clocks` | met |
+| Setup at 137.5 MHz, slow corner, 5% OCV, 0.22 ns uncertainty | slack >= 0 | +0.332 ns (func), +22.60 ns (shift) | +0.332 ns, +22.60 ns | sign-off `slack` | met |
+| Hold at slow and fast, 0.05 ns uncertainty | slack >= 0 | +0.062 ns (fast, both modes), +0.263 ns (slow) | +0.062 ns, +0.263 ns | sign-off `slack` | met |
+| Flow against sign-off at the 20 worst endpoints | within 30 ps or 5% of the path | setup 0.12 to 0.16 ns pessimistic, all within 5%; hold within 5 ps | setup 0.12 to 0.16 ns pessimistic, within 5% | `make correlation` | met |
+| Port budgets (2.9, 3.3 and 3.6 ns) | as locked | all constrained, port-register skew 0.079 ns; worst output `scan_out[5]` +1.335 ns | 0.079 ns; +0.949 ns | sign-off `sdc`, `clocks`, `slack` | met |
 | Outline | 3:2 at 56% starting utilization, frozen at RTL freeze | die 1873.44 x 1258.74 um, core 1853.28 x 1236.06 um, 0.5596 | the same | sign-off `goals`, `frozen`, `make targets` | met |
-| Frozen 1.0 layout | no base cell moved or resized; pins, pin order, outline and clock tree kept | 0 moved, 0 resized, 434 swept gates and 26 spare flops excepted | | sign-off `frozen`, `goals` | met |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 | the same | sign-off `routing` | met |
-| Static IR drop | 3% per rail | 0.050% (0.60 mV) with the TopMetal1 pins fed | 0.050% | sign-off `ir`, `make chip-grid-ir` | met |
+| Frozen 1.1 layout | no cell added, removed, moved or resized; base layers, placement, pins, pin order, outline, clock tree and the layers above Metal5 kept | 0 added, 0 removed, 0 moved, 0 resized; nothing excepted; 32 nets rerouted by sign-off's count | | sign-off `frozen`, `goals` | met |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2; the ECO changed Metal1 to Metal5 and Via1 to Via4 | the same | sign-off `routing`, `build/eco_metal/layers.rpt` | met |
+| Static IR drop | 3% per rail | 0.050% (0.59 mV) with the TopMetal1 pins fed | 0.050% | sign-off `ir`, `make chip-grid-ir` | met |
 | DRC and LVS | no marker | no marker of the main and extra rules, LVS clean | the same | sign-off `drc`, `lvs` | met |
-| Density | the kit's rules, which are chip rules | every window and slit rule met; Metal2 35.27%, TopMetal2 0% | Metal2 35.30% | the kit's density deck in run 12 | not judged by the block's sign-off; left to the chip |
+| Density | the kit's rules, which are chip rules | every window and slit rule met; Metal2 35.26%, TopMetal2 0% (TM2.c, the chip's) | Metal2 35.27% | `make density` | not judged by the block's sign-off; left to the chip |
 | Scan | 8 chains, full scan | 8 chains of 721 and 722 flops, every flop shifts and sits at its position; spare flops on no chain | the same | `make scan-check` | met |
 | Turn length | 48 cycles at most | 42 | 42 | bench workload run | met |
-| Sustained carriers at 4 Msps | 40 (20 per lane) | 40 | 40 | bench workload run | met |
+| Sustained carriers at 4 Msps | 40 (20 per lane) | 40, one carrier at F = 0 | 40 | bench workload run | met |
 | Report latency | 11 cycles at most | 8 | 8 | bench workload run | met |
-| History file | no macro, no timing exception | flops, 161,763 um2 (estimate), worst read-path slack +0.529 ns in the flow | +0.680 ns in the flow | `make targets` | met |
-| Cells | about 31,000 (limit 62,000) | 31,788 without buffers and ties, 33,719 synthesized; 46,054 placed design cells and 468 spare cells (46,522) | 31,978, 33,804, 45,866 | sign-off `size`, ECO report | met |
+| History file | no macro, no timing exception | flops, 161,763 um2 (estimate), worst read-path slack +0.529 ns in the flow | +0.529 ns in the flow | `make targets` | met |
+| Cells | about 31,000 (limit 62,000) | 31,865 without buffers and ties, 33,863 synthesized; 46,522 placed cells, 468 of them spare, 9 of those in use | 31,788, 33,719, 46,522 | sign-off `size`, ECO report | met |
 | Coverage | 90% of lines and branches | 99.5% and 99.0% | 99.5%, 99.0% | sign-off `coverage` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; both survivors proved equivalent | 29 of 30, 20 of 20 | sign-off `mutants`, `make mutant-proofs` | met |
-| Power on the workload | not limited | 45.0 mW | 44.8 mW | sign-off `power` | recorded |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor proved equivalent | 28 of 30, 20 of 20 | sign-off `mutants`, `make mutant-proofs` | met |
+| Power on the workload | not limited | 44.6 mW | 45.0 mW | sign-off `power` | recorded |
 
-Spare cells: 468 in 26 clusters (338 gates and flops, 130 ties), 5,567 um2,
-1.02% of the cells of 1.0. They are counted apart from the design's cells
-above; the cell area of 755,233 um2 includes them.
+Spare cells: 468 in 26 clusters (338 gates and flops, 130 ties), 5,567 um2.
+Release 1.2 uses 9 of them (clusters c07, c15 and c16), and 329 gates and
+flops stand free; the *HSYNC integration notes*, section Spare cells, list
+them by cluster. The cell area of 755,233 um2 includes every spare.
 
 The block's sign-off does not judge density. The kit's density rules are
 chip rules (TM2.c, for one, is a minimum over the whole chip), and TopMetal2
-is the chip's, so the chip's density run covers the block. The figures by
-layer of the 1.1 layout are in the *HSYNC integration notes*, section Metal
-fill.
+is the chip's, so the chip's density run covers the block. `make density`
+runs them on the final layout (`signoff/hsync_density.toml`) and fails on
+anything but TM2.c; the figures by layer are in the *HSYNC integration
+notes*, section Metal fill.
 
 `make views` writes the hand-off files into `build/views/`:
 
@@ -98,42 +111,50 @@ them.
 
 ## Closed and open
 
-Closed in 1.1: the readback of unconfigured carriers, with its bench case,
-which fails on the 1.0 RTL and passes on the new one, and its four gate
-mutants caught; the ECO stage (`make eco`) with its checks; spare cells with
-their count after every later stage (`make spares-bad` sees it fail); and
-sign-off of the ECO layout with a `[frozen]` table.
+Closed in 1.2: a factor below 1.0 (F < 256) turns detection off for its
+carrier, with its bench case (the slow-sink run's `low_factor`, which fails
+on the 1.1 RTL and passes on the new one) and the gate's five mutants caught
+(`make detect-mutants`); the metal-only ECO stage (`make eco-metal`) on the
+1.1 layout rebuilt from its commit, with both checksums checked, nine spares
+in use and none added, removed, moved or resized, and a report of the spares
+used, the nets rerouted, the wire and layers changed and the slack against
+1.1; the 1.1 cone's input moved onto the buffered copy of SRAM 6's capture
+register, which gave `scan_out[5]` back 0.39 ns; the spare count that knows
+the spares in use (`make spares-bad` sees it fail); density by layer from a
+committed configuration (`make density`, `make density-bad`); and sign-off
+of the metal-only layout with `[frozen]` keeping the base layers and the
+layers above Metal5.
 
 Open, and each explained in the *HSYNC integration notes*, section Not
 checked, unless another place is named:
 
 * TopMetal2 density is the chip's to meet over the block, and Metal2 clears
-  its 35% minimum by only 0.27 points (section Metal fill).
-* The ECO cost setup slack: 0.723 ns in 1.0, 0.332 ns now, on the changed
-  report-word paths. Untouched nets near the new wires gained coupling; the
-  history read path lost 0.15 ns in the flow with its wires unchanged
-  (section History file). The new cone takes SRAM 6's capture register
-  `u_sram6.read_data[19]` straight from its flop, over about 80 fF of new
-  wire, so the output path to `scan_out[5]` fell from 1.40 to 0.95 ns of
-  slack (section Port budgets). A later ECO should take such inputs from
-  the buffered copies of register outputs.
-* The ECO's patch finder matches nets by their values over 4096 random
-  patterns; sign-off's `equiv` and `rtl` checks are what prove the result.
+  its 35% minimum by only 0.26 points (section Metal fill).
+* A metal-only spin of 1.1 needs nine masks, Metal1 to Metal5 and Via1 to
+  Via4: the ECO's removed wires lie on Metal4 and Metal5, and Metal1 changes
+  by the enclosures of Via1 cuts on cell pins.
+* The router moved 5 untouched nets of 1.1 to make way for the new wires
+  (`build/eco_metal/layers.rpt`).
+* The setup cost of the 1.1 ECO stays: 0.723 ns in 1.0, 0.332 ns since 1.1,
+  on the report-word paths that it changed, and the history read path lost
+  0.15 ns in the flow to coupling from its new wires (section History file).
 * Sign-off's extraction does not count the metal fill, and the flow reads
   0.12 to 0.16 ns less setup slack than sign-off at its worst endpoints.
 * Hold at the fast corner, 0.062 ns, is the flow's 0.04 ns margin plus what
   repair overshot.
-* Sign-off counts two mutants as survivors (`rtl/hsync_swap.sv` lines 262
-  and 487). `make mutant-proofs` proves both equivalent from reset.
-* The slow-sink bench run catches the detector's hold mutant through one
-  detection, so a regenerated workload case could lose it.
+* Sign-off counts one mutant as a survivor (`rtl/hsync_swap.sv` line 487);
+  `make mutant-proofs` proves it and the line-262 survivor of 1.1 equivalent
+  from reset. Sign-off's draw holds no mutant of the new detection gate, so
+  only `make detect-mutants` covers it.
+* Design review entry R3, two detections in a beat, now rests on a carrier
+  at factor 1.0 on a constant sample, an artificial worst case.
 * Equivalence holds with `scan_en` and `test_mode` low, and 22 of sign-off's
   19,430 compare points rest on random simulation.
 * The history file's area is an estimate by cone in a flat netlist.
 * The drop under a chip grid leaves out the chip's TopMetal2 resistance. It
   runs in OpenROAD, because the layout tool reads another drop than sign-off
   there (*Tools*, section Drop under a chip grid).
-* No fix has used a spare cell yet, and no chip has read the hand-off views.
+* No spare flop has been used yet, and no chip has read the hand-off views.
 
 ## Build and test
 
@@ -143,17 +164,19 @@ sign-off, the reference model's tests, the forced hold, the flow through
 placement with its constraint and floorplan checks, equivalence of the
 placed netlist, `signoff run --early`, and the mutant proofs and bench runs.
 
-`make signoff` rebuilds the 1.0 layout from its commit and checks it
-against run 11, runs the ECO of 1.1 on it through metal and Activ fill and
-GDS, runs `signoff run signoff/hsync.toml` on the ECO layout, and then the
-project's own checks: the spare cells on spoiled copies, the RTL patch of
-`eco/` against the 1.0 RTL, scan shift with every flop's position, the
-four-state run, the forced hold, the targets, the hand-off views and their
-check, the drop under a chip grid, the mutant proofs and the readback gate's
-mutants. Every own check has a `-bad` target or a spoiled input that it must
-fail on. `make views` writes the hand-off files into `build/views/`. The CI
-flow through placement (`make ci`) builds the 1.1 RTL with the flow's own
-stages, not with the ECO.
+`make signoff` rebuilds the 1.1 layout from its commit (and with it the 1.0
+layout from its own) and checks both against runs 11 and 12, runs the
+metal-only ECO of 1.2 on it through fill and GDS, runs `signoff run
+signoff/hsync.toml` on the ECO layout with the flow's slack beside it, and
+then the project's own checks: the spare cells on spoiled copies, the RTL
+patches of `eco/` against the 1.0 and 1.1 RTL, scan shift with every flop's
+position, the four-state run, the forced hold, the targets, the hand-off
+views and their check, the drop under a chip grid, the density by layer, the
+mutant proofs and the mutants of the readback and detection gates. Every own
+check has a `-bad` target or a spoiled input that it must fail on. `make
+views` writes the hand-off files into `build/views/`. The CI flow through
+placement (`make ci`) builds the 1.2 RTL with the flow's own stages, not
+with the ECOs.
 
 The project needs these installed tools:
 
