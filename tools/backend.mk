@@ -10,7 +10,7 @@ SIGNOFF_OUT := build/signoff-full
 SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|$\
 	LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: cts grt route fill fill-bad finish gds picture-routed signoff-full
+.PHONY: cts grt route fill fill-bad finish gds picture-routed signoff-full signoff-137
 
 $(FLOW)/cts.sum: $(FLOW)/placed.sum FORCE
 	$(call content_sum,$< flow/settings_backend.tcl flow/cts.tcl)
@@ -29,6 +29,7 @@ $(FINAL_FLOW)/picture_routed.sum: $(FINAL_FLOW)/finish.sum FORCE
 
 $(FLOW)/7_cts.odb: $(FLOW)/cts.sum | $(FLOW)/6_placed.odb
 	$(call run_stage,cts,7_cts)
+	$(call spare_count,7_cts)
 	sed -n '1,20p' $(FLOW)/cts.rpt
 
 # The router's layer adjustments cut the capacity of the global route, and its overflow report
@@ -36,6 +37,7 @@ $(FLOW)/7_cts.odb: $(FLOW)/cts.sum | $(FLOW)/6_placed.odb
 # Detailed routing starts only where every overflowed edge has, unless GRT_ALLOW_CONGESTION=1.
 $(FLOW)/8_grt.odb: $(FLOW)/grt.sum | $(FLOW)/7_cts.odb
 	$(call run_stage,global_route,8_grt)
+	$(call spare_count,8_grt)
 	grep -q 'GRT-0018' $(FLOW)/8_grt.log || { echo "global route: no route in the log"; exit 1; }
 	awk '/Overflow of the first routes/ { line = "" } /GRT-9010/ { line = $$0 } END { \
 		adjusted = 0; real = 0; \
@@ -52,12 +54,14 @@ $(FLOW)/8_grt.odb: $(FLOW)/grt.sum | $(FLOW)/7_cts.odb
 
 $(FLOW)/9_route.odb: $(FLOW)/route.sum | $(FLOW)/8_grt.odb
 	$(call run_stage,detail_route,9_route)
+	$(call spare_count,9_route)
 	cat $(FLOW)/route.rpt
 
 # The router's check does not count fill inside a non-default rule's spacing; the full check
 # only warns of it (DRT-9801).
 $(FLOW)/10_fill.odb: $(FLOW)/fill.sum | $(FLOW)/9_route.odb
 	$(call run_stage,fill,10_fill)
+	$(call spare_count,10_fill)
 	cat $(FLOW)/fill.rpt
 	if grep -q 'DRT-9801' $(FLOW)/10_fill.log; then \
 		echo "fill: metal inside the clock nets' non-default spacing"; exit 1; fi
@@ -77,6 +81,7 @@ fill-bad: $(FLOW)/9_route.odb
 
 $(FLOW)/final.odb: $(FLOW)/finish.sum | $(FLOW)/10_fill.odb
 	$(call run_stage,finish,finish)
+	$(call spare_count,final)
 	sed -n '1,16p' $(FLOW)/final.rpt
 
 $(FLOW)/final.gds: $(FLOW)/gds.sum | $(FLOW)/final.odb
@@ -104,10 +109,17 @@ finish: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 picture-routed: $(ROUTED_PICTURE)
 
-# The whole sign-off of the routed layout; it empties its folder, so the log stands beside it.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. Sign-off also reads the
-# synthesized netlist of the RTL, which a metal-only ECO does not build on its own.
+# The whole sign-off of the routed layout at 160 MHz, and at the specification's 137.5 MHz on the
+# same layout; each empties its folder, so the log stands beside it. SIGNOFF_FLAGS=--record writes
+# the run's figures to runs/signoff.csv.
+SIGNOFF_137_OUT := build/signoff-137
+
 signoff-full: $(FINAL_FLOW)/final.gds $(FINAL_FLOW)/final.odb $(SYNTH)/hsync.v
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/hsync.toml --out $(SIGNOFF_OUT) \
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/hsync_160.toml --out $(SIGNOFF_OUT) \
 		> $(SIGNOFF_OUT).log 2>&1; \
 		status=$$?; tail -n 40 $(SIGNOFF_OUT).log; exit $$status
+
+signoff-137: $(FINAL_FLOW)/final.gds $(FINAL_FLOW)/final.odb $(SYNTH)/hsync.v
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/hsync.toml --out $(SIGNOFF_137_OUT) \
+		> $(SIGNOFF_137_OUT).log 2>&1; \
+		status=$$?; tail -n 40 $(SIGNOFF_137_OUT).log; exit $$status

@@ -2,7 +2,7 @@
 # Each *-bad target runs its check on a broken input and passes only if the check fails there.
 
 CHECKS := build/checks
-# The placed layout is the flow's, the final one the ECO's.
+# Both stages are the flow's: placed, or final once the back end has run.
 CHECKS_FLOW = $(if $(filter final,$(CHECKS_STAGE)),$(FINAL_FLOW),build/flow)
 CHECKS_THREADS := 4
 
