@@ -9,7 +9,13 @@ if {$mode ni {func shift}} {
 }
 
 # clk
-set period [dict get {func 7.27 shift 50.0} $mode]
+# The 160 MHz speed grade is the same design at 6.25 ns. HSYNC_FUNC_PERIOD selects it, and
+# without it the period is the specification's 7.27 ns.
+set func_period 7.27
+if {[info exists ::env(HSYNC_FUNC_PERIOD)] && $::env(HSYNC_FUNC_PERIOD) ne ""} {
+    set func_period $::env(HSYNC_FUNC_PERIOD)
+}
+set period [dict get [list func $func_period shift 50.0] $mode]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]

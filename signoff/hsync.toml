@@ -2,38 +2,12 @@ include = "signoff/hsync.limits.toml"
 design = "design.json"
 patience = 3
 
-# Release 1.2 is a metal-only ECO on the 1.1 layout: synth is the netlist of the new RTL, and the
-# layout is the ECO's, on the 1.1 layout built again from its own commit.
+# Release 2.0 at the specification's 137.5 MHz: the layout of the 160 MHz speed grade
+# (signoff/hsync_160.toml), timed at 7.27 ns.
 [files]
 synth = "build/synth/hsync.v"
-def = "build/eco_metal/final.def"
-gds = "build/eco_metal/final.gds"
-
-# Targets of a metal-only ECO: every cell of 1.1, spares and fillers included, stays as it is.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The ECO changes wires and vias on Metal1 to Metal5 (build/eco_metal/layers.rpt), Metal1 by the
-# enclosures of new and removed Via1 cuts on the cells' pins. The layers above keep their wires,
-# vias and fill.
-[frozen]
-start = "build/release11/tree/build/eco/final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.2 is a metal-only fix of the 1.1 layout, made with its spare cells"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
