@@ -1,8 +1,7 @@
 # HSYNC build
 
-# Release 1.2 is a metal-only ECO on the 1.1 layout, so the final layout is that ECO's (section
-# Metal-only ECO below).
-FINAL_FLOW := build/eco_metal
+# Release 2.0 is built from its RTL by the flow, at 160 MHz.
+FINAL_FLOW := build/flow
 
 include tools/tools.mk
 include tools/checks.mk
@@ -24,24 +23,33 @@ PICTURE_FILE := doc/images/hsync_placed.png
 	check-floorplan-bad ci-flow ci-checks equivalence early clean FORCE ci ci-signoff ci-model \
 	correlation sram-inputs
 
-all: place picture check-floorplan eco-metal
+all: place picture check-floorplan gds
 
 # A stage's sum holds the hash of its scripts and of the stage before, and is rewritten only when
 # that changes, so stages rerun on new contents and never on new dates alone.
 content_sum = @mkdir -p $(@D); cat $(1) | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# spare_count DATABASE: the spare cells of a saved stage, as placed and none in use
+spare_count = FLOW_BUILD=$(FLOW) SPARE_STAGE=$(1) $(LAYOUT) scripts/spare_count.tcl > $(FLOW)/spares_$(1).log 2>&1 \
+		|| { tail -n 5 $(FLOW)/spares_$(1).log; exit 1; }; \
+	grep '^spares' $(FLOW)/spares_$(1).log
+
 # run_stage SCRIPT LOG: one layout stage, stopped by a constraint that matches nothing
 run_stage = $(LAYOUT) flow/$(1).tcl > $(FLOW)/$(2).log 2>&1 || { tail -n 30 $(FLOW)/$(2).log; exit 1; }; \
 	if grep -E '$(NO_MATCH_PATTERN)' $(FLOW)/$(2).log; then echo "$(2): a constraint matches nothing"; exit 1; fi
 
-# synthesis
+# synthesis, at the layout's period (flow/settings.tcl)
+FUNC_PERIOD := $(shell sed -n 's/^set func_period //p' flow/settings.tcl)
+
 $(SYNTH)/inputs.sum: FORCE
-	$(call content_sum,design.json $(RTL_FILES) $(SDC) tools/synth.tcl tools/synth_summary.py)
+	@mkdir -p $(@D)
+	{ echo $(FUNC_PERIOD); cat design.json $(RTL_FILES) $(SDC) tools/synth.tcl tools/synth_summary.py; } \
+		| sha256sum > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH)/hsync.v: $(SYNTH)/inputs.sum
 	rm -rf $(SYNTH)/stages
-	$(SYNTHESIS) $(SYNTH) $(SDC) $(RTL_FILES) > $(SYNTH)/synth.log 2>&1 || { tail -n 30 $(SYNTH)/synth.log; exit 1; }
+	HSYNC_FUNC_PERIOD=$(FUNC_PERIOD) $(SYNTHESIS) $(SYNTH) $(SDC) $(RTL_FILES) > $(SYNTH)/synth.log 2>&1 || { tail -n 30 $(SYNTH)/synth.log; exit 1; }
 	if grep -E '$(NO_MATCH_PATTERN)' $(SYNTH)/synth.log; then echo "synthesis: a constraint matches nothing"; exit 1; fi
 	python3 tools/synth_summary.py $(SYNTH)/cells.rpt $(SYNTH)/results.rpt > $(SYNTH)/summary.rpt
 	cat $(SYNTH)/summary.rpt
@@ -50,7 +58,7 @@ synth: $(SYNTH)/hsync.v
 
 # layout stages
 $(FLOW)/floorplan.sum: $(SYNTH)/inputs.sum FORCE
-	$(call content_sum,$< flow/settings.tcl flow/floorplan.tcl)
+	$(call content_sum,$< flow/settings.tcl flow/floorplan.tcl flow/pins_release12.tsv)
 $(FLOW)/scan.sum: $(FLOW)/floorplan.sum FORCE
 	$(call content_sum,$< flow/scan_insert.tcl)
 $(FLOW)/pdn.sum: $(FLOW)/scan.sum FORCE
@@ -60,7 +68,8 @@ $(FLOW)/global.sum: $(FLOW)/pdn.sum FORCE
 $(FLOW)/stitch.sum: $(FLOW)/global.sum FORCE
 	$(call content_sum,$< flow/scan_stitch.tcl)
 $(FLOW)/placed.sum: $(FLOW)/stitch.sum FORCE
-	$(call content_sum,$< flow/detail_place.tcl flow/report_timing.tcl flow/timing_paths.tcl)
+	$(call content_sum,$< flow/detail_place.tcl flow/report_timing.tcl flow/timing_paths.tcl \
+		flow/spare_cells.tcl flow/spare_check.tcl scripts/spare_count.tcl)
 
 $(FLOW)/1_floorplan.odb: $(FLOW)/floorplan.sum | $(SYNTH)/hsync.v
 	$(call run_stage,floorplan,1_floorplan)
@@ -76,6 +85,7 @@ $(FLOW)/5_stitch.odb: $(FLOW)/stitch.sum | $(FLOW)/4_global.odb
 	cat $(FLOW)/scan_chains.rpt
 $(FLOW)/6_placed.odb: $(FLOW)/placed.sum | $(FLOW)/5_stitch.odb
 	$(call run_stage,detail_place,6_placed)
+	$(call spare_count,6_placed)
 	sed -n '1,12p' $(FLOW)/placed_timing.rpt
 
 floorplan: $(FLOW)/1_floorplan.odb
@@ -150,7 +160,7 @@ equivalence: $(FLOW)/6_placed.odb
 	$(EQUIVALENCE) $(shell readlink -f build)/flow/equivalence $(FLOW)/placed_func.v $(SYNTH)/stages $(RTL_FILES)
 
 early: $(FLOW)/6_placed.odb
-	$(SIGNOFF_EARLY) signoff/hsync.toml --early $(FLOW)/placed.def --out $(FLOW)/early
+	$(SIGNOFF_EARLY) signoff/hsync_160.toml --early $(FLOW)/placed.def --out $(FLOW)/early
 
 ci-flow: ci-checks check-floorplan check-floorplan-bad equivalence early
 
@@ -160,7 +170,7 @@ CI_STEPS := ci-signoff ci-model hold-check hold-check-bad ci-checks check-floorp
 	equivalence early mutant-proofs mutant-tests
 
 ci-signoff:
-	signoff run -j $(THREADS) signoff/hsync.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci
+	signoff run -j $(THREADS) signoff/hsync_160.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -175,7 +185,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(SYNTH) $(FLOW) $(RELEASE11) $(ECO_METAL)
+	rm -rf $(SYNTH) $(FLOW) $(RELEASE12) $(PATCH_CHECK)
 
 FORCE:
 
@@ -183,18 +193,17 @@ FORCE:
 include tools/backend.mk
 
 # ------------------------------------------------------------------------------------------------
-# Releases 1.0 and 1.1, rebuilt from their commits
+# Releases 1.0 to 1.2, rebuilt from their commits
 
-# The 1.1 layout is built again from the files of its release commit, which build the 1.0 layout
-# from theirs in turn (make eco there). Both final DEFs must be those of runs 11 and 12 to the
-# byte. The nested builds read this clone's history through GIT_DIR.
+# Release 1.2 is a metal-only ECO on the 1.1 layout, which is an ECO on the 1.0 layout. Each is
+# built from the files of its own release commit: the 1.2 tree builds the 1.1 tree inside it,
+# which builds the 1.0 tree in turn, and all three final DEFs must equal those of runs 11 to 13
+# to the byte. The nested builds read this clone's history through GIT_DIR.
 BASE_COMMIT := 56b68bf206469bd8f97e1c404ac38b4aa5d0fdc6
-BASE_CHECKSUM := runs/11_release_def.sha256
 RELEASE11_COMMIT := cfbe10d8191daa2a52d0a20f14ed7d7a15924882
-RELEASE11_CHECKSUM := runs/12_release_def.sha256
-RELEASE11 := build/release11
-RELEASE11_FLOW := $(RELEASE11)/tree/build/eco
-BASE_FLOW := $(RELEASE11)/tree/build/base/tree/build/flow
+RELEASE12_COMMIT := 45c206dd51d9f548478e13c69a8806266eabe2fc
+RELEASE12 := build/release12
+RELEASE12_TREE := $(RELEASE12)/tree
 GIT_DIR_ABSOLUTE = $(shell git rev-parse --absolute-git-dir)
 
 # same_def DEF CHECKSUM LABEL: the DEF's sha256 is the one recorded
@@ -202,144 +211,143 @@ same_def = if [ "$$(sha256sum < $(1) | cut -d ' ' -f 1)" != "$$(cut -d ' ' -f 1 
 		echo "$(3): the rebuilt final DEF differs from $(2)"; exit 1; fi; \
 	echo "$(3): final DEF equal to $(2), $$(cut -c 1-12 $(2))"
 
-.PHONY: base eco eco-metal spares-bad
+.PHONY: release12
 
-$(RELEASE11)/release.sum: FORCE
+$(RELEASE12)/release.sum: FORCE
 	@mkdir -p $(@D)
-	{ echo $(RELEASE11_COMMIT) $(BASE_COMMIT); cat $(RELEASE11_CHECKSUM) $(BASE_CHECKSUM); } | sha256sum > $@.new
+	{ echo $(RELEASE12_COMMIT); cat runs/11_release_def.sha256 runs/12_release_def.sha256 \
+		runs/13_release_def.sha256; } | sha256sum > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(RELEASE11_FLOW)/final.odb: $(RELEASE11)/release.sum
-	for commit in $(RELEASE11_COMMIT) $(BASE_COMMIT); do \
-		git cat-file -e $$commit^{commit} || { echo "release 1.1: commit $$commit is not in this clone"; exit 1; }; \
+$(RELEASE12_TREE)/build/eco_metal/final.gds: $(RELEASE12)/release.sum
+	for commit in $(RELEASE12_COMMIT) $(RELEASE11_COMMIT) $(BASE_COMMIT); do \
+		git cat-file -e $$commit^{commit} || { echo "release 1.2: commit $$commit is not in this clone"; exit 1; }; \
 	done
-	rm -rf $(RELEASE11)/tree
-	mkdir -p $(RELEASE11)/tree
-	git archive $(RELEASE11_COMMIT) | tar -x -C $(RELEASE11)/tree
-	GIT_DIR=$(GIT_DIR_ABSOLUTE) $(MAKE) --no-print-directory -C $(RELEASE11)/tree build/eco/final.odb \
-		> $(RELEASE11)/build.log 2>&1 || { tail -n 30 $(RELEASE11)/build.log; rm -f $@; exit 1; }
-	$(call same_def,$(BASE_FLOW)/final.def,$(BASE_CHECKSUM),release 1.0) || { rm -f $@; exit 1; }
-	$(call same_def,$(RELEASE11_FLOW)/final.def,$(RELEASE11_CHECKSUM),release 1.1) || { rm -f $@; exit 1; }
+	rm -rf $(RELEASE12_TREE)
+	mkdir -p $(RELEASE12_TREE)
+	git archive $(RELEASE12_COMMIT) | tar -x -C $(RELEASE12_TREE)
+	GIT_DIR=$(GIT_DIR_ABSOLUTE) $(MAKE) --no-print-directory -C $(RELEASE12_TREE) eco-metal \
+		> $(RELEASE12)/build.log 2>&1 || { tail -n 30 $(RELEASE12)/build.log; rm -f $@; exit 1; }
+	$(call same_def,$(RELEASE12_TREE)/build/release11/tree/build/base/tree/build/flow/final.def,\
+		runs/11_release_def.sha256,release 1.0) || { rm -f $@; exit 1; }
+	$(call same_def,$(RELEASE12_TREE)/build/release11/tree/build/eco/final.def,\
+		runs/12_release_def.sha256,release 1.1) || { rm -f $@; exit 1; }
+	$(call same_def,$(RELEASE12_TREE)/build/eco_metal/final.def,runs/13_release_def.sha256,release 1.2) \
+		|| { rm -f $@; exit 1; }
 
-base eco: $(RELEASE11_FLOW)/final.odb
+release12: $(RELEASE12_TREE)/build/eco_metal/final.gds
 
-# ------------------------------------------------------------------------------------------------
-# Metal-only ECO of release 1.2 on the 1.1 layout
-
-ECO_METAL := build/eco_metal
-ECO_GDS_INPUTS := scripts/gds_merge.py scripts/activ_fill.py
-
-# eco_metal_stage SCRIPT LOG DATABASE: one stage on the ECO's database, stopped by a constraint
-# that matches nothing, and the spare cells counted in the database that it saves
-eco_metal_stage = FLOW_BUILD=$(ECO_METAL) ECO_START=$(RELEASE11_FLOW) $(LAYOUT) flow/$(1).tcl \
-		> $(ECO_METAL)/$(2).log 2>&1 || { tail -n 30 $(ECO_METAL)/$(2).log; exit 1; }; \
-	if grep -E '$(NO_MATCH_PATTERN)' $(ECO_METAL)/$(2).log; then echo "$(2): a constraint matches nothing"; exit 1; fi; \
-	FLOW_BUILD=$(ECO_METAL) SPARE_STAGE=$(3) $(LAYOUT) scripts/spare_count.tcl > $(ECO_METAL)/spares_$(3).log 2>&1 \
-		|| { tail -n 5 $(ECO_METAL)/spares_$(3).log; exit 1; }; \
-	grep '^spares' $(ECO_METAL)/spares_$(3).log
-
-$(ECO_METAL)/eco.sum: $(RELEASE11)/release.sum FORCE
-	$(call content_sum,$< flow/settings.tcl flow/settings_backend.tcl tools/layout_hooks.tcl \
-		flow/eco_metal.tcl flow/spare_check.tcl scripts/spare_count.tcl scripts/fill_clearance.py \
-		scripts/layer_changes.py)
-$(ECO_METAL)/fill.sum: $(ECO_METAL)/eco.sum FORCE
-	$(call content_sum,$< flow/eco_metal_fill.tcl)
-$(ECO_METAL)/finish.sum: $(ECO_METAL)/fill.sum FORCE
-	$(call content_sum,$< flow/finish.tcl flow/eco_metal_report.tcl scripts/layer_changes.py)
-$(ECO_METAL)/gds.sum: $(ECO_METAL)/finish.sum FORCE
-	$(call content_sum,$< $(ECO_GDS_INPUTS))
-
-$(ECO_METAL)/9_route.odb: $(ECO_METAL)/eco.sum | $(RELEASE11_FLOW)/final.odb
-	cp $(RELEASE11_FLOW)/scan_chains.rpt $(RELEASE11_FLOW)/2_scan.def $(RELEASE11_FLOW)/floorplan.rpt $(ECO_METAL)/
-	$(call eco_metal_stage,eco_metal,eco_metal,9_route)
-	sed -n '1,24p' $(ECO_METAL)/eco_metal.rpt
-$(ECO_METAL)/10_fill.odb: $(ECO_METAL)/fill.sum | $(ECO_METAL)/9_route.odb
-	$(call eco_metal_stage,eco_metal_fill,10_fill,10_fill)
-	cat $(ECO_METAL)/fill.rpt
-
-# Final checks and views, then the timing through the changed pins against 1.1 and the layers
-# that the ECO changed, which are the masks of a metal-only spin
-$(ECO_METAL)/final.odb: $(ECO_METAL)/finish.sum | $(ECO_METAL)/10_fill.odb
-	$(call eco_metal_stage,finish,finish,final)
-	sed -n '1,16p' $(ECO_METAL)/final.rpt
-	FLOW_BUILD=$(ECO_METAL) $(LAYOUT) flow/eco_metal_report.tcl > $(ECO_METAL)/eco_metal_report.log 2>&1 \
-		|| { tail -n 20 $(ECO_METAL)/eco_metal_report.log; rm -f $@; exit 1; }
-	sed -n '1,24p' $(ECO_METAL)/eco_metal_timing.rpt
-	python3 scripts/layer_changes.py --start $(RELEASE11_FLOW)/final.def --final $(ECO_METAL)/final.def \
-		--lef $(PLATFORM)/lef/sg13g2_tech.lef --touched $(ECO_METAL)/touched_nets.txt \
-		--report $(ECO_METAL)/layers.rpt || { rm -f $@; exit 1; }
-	sed -n '1,24p' $(ECO_METAL)/layers.rpt
-	cat $(ECO_METAL)/eco_metal.rpt $(ECO_METAL)/eco_metal_timing.rpt $(ECO_METAL)/layers.rpt \
-		> $(ECO_METAL)/report.rpt
-
-$(ECO_METAL)/final.gds: $(ECO_METAL)/gds.sum | $(ECO_METAL)/final.odb
-	$(GDS_PYTHON) scripts/gds_merge.py --def $(ECO_METAL)/final.def \
-		--tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
-		--lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
-		--lef $(PLATFORM)/lef/$(SRAM).lef \
-		--gds $(PLATFORM_GDS)/sg13g2_stdcell.gds --gds $(PLATFORM_GDS)/$(SRAM).gds \
-		--allow-empty '$(SRAM_EMPTY_CELLS)' --top hsync --out $(ECO_METAL)/merged.gds > $(ECO_METAL)/gds.log 2>&1 \
-		|| { tail -n 20 $(ECO_METAL)/gds.log; exit 1; }
-	$(GDS_PYTHON) scripts/activ_fill.py --gds $(ECO_METAL)/merged.gds --out $@ >> $(ECO_METAL)/gds.log 2>&1 \
-		|| { tail -n 20 $(ECO_METAL)/gds.log; exit 1; }
-	rm -f $(ECO_METAL)/merged.gds
-	cat $(ECO_METAL)/gds.log
-
-eco-metal: $(ECO_METAL)/final.gds
-
-# The RTL changes of releases 1.1 and 1.2 are also kept as patches, each against the RTL of the
+# The RTL changes of releases 1.1 and 1.2 are kept as patches, each against the RTL of the
 # release before. Applied in turn to a copy of the 1.0 RTL they must give ECO_RTL exactly, and so
-# must the second alone applied to the 1.1 RTL.
+# must the second alone applied to the 1.1 RTL. Release 2.0 has the RTL of 1.2.
 ECO_PATCHES := eco/readback_zero.patch eco/detect_off.patch
 ECO_RTL ?= rtl
+PATCH_CHECK := build/patch-check
 
 eco-patch-check:
 	for commit in $(BASE_COMMIT) $(RELEASE11_COMMIT); do \
 		git cat-file -e $$commit^{commit} || { echo "eco-patch-check: commit $$commit is not in this clone"; exit 1; }; \
 	done
-	rm -rf $(ECO_METAL)/patch-check
-	mkdir -p $(ECO_METAL)/patch-check/1.0 $(ECO_METAL)/patch-check/1.1
-	git archive $(BASE_COMMIT) rtl | tar -x -C $(ECO_METAL)/patch-check/1.0
-	git archive $(RELEASE11_COMMIT) rtl | tar -x -C $(ECO_METAL)/patch-check/1.1
-	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_METAL)/patch-check/1.0 < $$patch || exit 1; done
-	patch -p1 -d $(ECO_METAL)/patch-check/1.1 < $(lastword $(ECO_PATCHES))
-	diff -r $(ECO_METAL)/patch-check/1.0/rtl $(ECO_RTL) || { echo "eco-patch-check: the 1.0 RTL with $(ECO_PATCHES) is not $(ECO_RTL)"; exit 1; }
-	diff -r $(ECO_METAL)/patch-check/1.1/rtl $(ECO_RTL) || { echo "eco-patch-check: the 1.1 RTL with $(lastword $(ECO_PATCHES)) is not $(ECO_RTL)"; exit 1; }
+	rm -rf $(PATCH_CHECK)
+	mkdir -p $(PATCH_CHECK)/1.0 $(PATCH_CHECK)/1.1
+	git archive $(BASE_COMMIT) rtl | tar -x -C $(PATCH_CHECK)/1.0
+	git archive $(RELEASE11_COMMIT) rtl | tar -x -C $(PATCH_CHECK)/1.1
+	for patch in $(ECO_PATCHES); do patch -p1 -d $(PATCH_CHECK)/1.0 < $$patch || exit 1; done
+	patch -p1 -d $(PATCH_CHECK)/1.1 < $(lastword $(ECO_PATCHES))
+	diff -r $(PATCH_CHECK)/1.0/rtl $(ECO_RTL) || { echo "eco-patch-check: the 1.0 RTL with $(ECO_PATCHES) is not $(ECO_RTL)"; exit 1; }
+	diff -r $(PATCH_CHECK)/1.1/rtl $(ECO_RTL) || { echo "eco-patch-check: the 1.1 RTL with $(lastword $(ECO_PATCHES)) is not $(ECO_RTL)"; exit 1; }
 	echo "eco-patch-check: the 1.0 RTL with $(ECO_PATCHES), and the 1.1 RTL with the last, equal $(ECO_RTL)"
 
 .PHONY: eco-patch-check
 
-# Pictures of the ECO: spare cells in use red, the others blue, with the new wires, on the whole
-# block and on the region of the change
-ECO_PICTURE = python3 scripts/eco_picture.py --def $(ECO_METAL)/final.def --base $(RELEASE11_FLOW)/final.def \
-	--lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(PLATFORM)/lef/$(SRAM).lef --used $(ECO_METAL)/spares_used.tsv \
-	--tech $(PLATFORM)/lef/sg13g2_tech.lef
+# Clock tree of the final layout at every corner and mode, one session each, since with several
+# corners loaded some clock latencies mix. All blocks are gathered into clock_tree.rpt before the
+# rule fails on a failed check or session.
+CLOCK_CORNERS := slow typ fast
+CLOCK_MODES := func shift
 
-doc/images/hsync_eco_metal.png: $(ECO_METAL)/finish.sum scripts/eco_picture.py | $(ECO_METAL)/final.odb
-	$(ECO_PICTURE) --region die --width 640 --out $@
+.PHONY: clock-tree clock-tree-bad
 
-doc/images/hsync_eco_metal_region.png: $(ECO_METAL)/finish.sum scripts/eco_picture.py | $(ECO_METAL)/final.odb
-	$(ECO_PICTURE) --region patch --width 900 --out $@
+clock-tree: $(FINAL_FLOW)/final.odb
+	failed=0; \
+	for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+		block=$(FINAL_FLOW)/clock_tree_$${corner}_$$mode; rm -f $$block.rpt; \
+		FLOW_BUILD=$(FINAL_FLOW) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode $(LAYOUT) scripts/clock_tree.tcl \
+			> $$block.log 2>&1 || { tail -n 3 $$block.log >&2; failed=1; }; \
+		if grep -E '$(NO_MATCH_PATTERN)' $$block.log; then echo "a constraint matches nothing"; failed=1; fi; \
+		if [ -f $$block.rpt ]; then cat $$block.rpt; else echo "Clock tree at $$corner, $$mode: no report"; failed=1; fi; \
+	done; done > $(FINAL_FLOW)/clock_tree.rpt; \
+	grep -E '^(Clock tree|registers|SRAMs|advance|register skew|PASS|FAIL|a constraint)' $(FINAL_FLOW)/clock_tree.rpt; \
+	exit $$failed
 
-eco-pictures: doc/images/hsync_eco_metal.png doc/images/hsync_eco_metal_region.png
+# The check must fail on each spoil, made in memory only: a register clock pin taken off its tree
+# net, one moved onto the net of the clk port, the leaf buffer with the largest load resized to
+# sg13g2_buf_1, an SRAM clock limit of 0.02 ns in a copy of its Liberty, a max_transition of
+# 0.05 ns on the clock, and an SRAM clock pin moved onto a register leaf net.
+CLOCK_SPOILS := reach:typ tree:typ slew:typ liberty:typ sdc:typ advance:slow
+CLOCK_BAD := $(FINAL_FLOW)/clock-tree-bad
 
-.PHONY: eco-pictures
+clock-tree-bad: $(FINAL_FLOW)/final.odb
+	rm -rf $(CLOCK_BAD)
+	for case in $(CLOCK_SPOILS); do \
+		spoil=$${case%:*}; corner=$${case#*:}; mkdir -p $(CLOCK_BAD)/$$spoil; \
+		if FLOW_BUILD=$(FINAL_FLOW) CLOCK_OUT=$(CLOCK_BAD)/$$spoil CLOCK_CORNER=$$corner CLOCK_MODE=func \
+			CLOCK_SPOIL=$$spoil $(LAYOUT) scripts/clock_tree.tcl > $(CLOCK_BAD)/$$spoil/clock_tree.log 2>&1; then \
+			echo "the clock tree check passed the spoil $$spoil"; exit 1; fi; \
+		grep -q 'checks failed at corner' $(CLOCK_BAD)/$$spoil/clock_tree.log \
+			|| { tail -n 5 $(CLOCK_BAD)/$$spoil/clock_tree.log; echo "spoil $$spoil: no check failed"; exit 1; }; \
+	done
+	grep -q '^FAIL reach .*clock pins have clk propagated, not ' $(CLOCK_BAD)/reach/clock_tree_typ_func.rpt
+	grep -q '^FAIL tree .* 1 not driven by a tree buffer: clk (port)' $(CLOCK_BAD)/tree/clock_tree_typ_func.rpt
+	grep -q '^FAIL clock-pin slew ' $(CLOCK_BAD)/slew/clock_tree_typ_func.rpt
+	grep -q '^FAIL slew limits .*/A_CLK (slew [0-9.]*, limit 0.020)' $(CLOCK_BAD)/liberty/clock_tree_typ_func.rpt
+	grep -q '^FAIL slew limits .*limit 0.050).*set_max_transition -clock_path 0.05' $(CLOCK_BAD)/sdc/clock_tree_typ_func.rpt
+	grep -q '^FAIL SRAM advance ' $(CLOCK_BAD)/advance/clock_tree_slow_func.rpt
+	echo "the clock tree check failed each spoil, as it must:"; grep -h -e '^SPOILED' -e '^FAIL' $(CLOCK_BAD)/*/clock_tree_*.rpt
 
-# The spare check must fail on a copy of the ECO's final database with one spare moved by a site,
-# one resized, one free spare put in use, one removed and one added.
-spares-bad: $(ECO_METAL)/final.odb
-	rm -rf $(ECO_METAL)/spares-bad
-	mkdir -p $(ECO_METAL)/spares-bad
-	cp $(ECO_METAL)/final.odb $(ECO_METAL)/spares.tsv $(ECO_METAL)/spares_used.tsv $(ECO_METAL)/spares-bad/
-	if FLOW_BUILD=$(ECO_METAL)/spares-bad $(LAYOUT) scripts/spare_spoil.tcl > $(ECO_METAL)/spares-bad/spoil.log 2>&1; then \
+# Pins and die of release 2.0 against release 1.2's table, which make pins-table PINS_DEF=... writes
+# from the 1.2 layout's final DEF
+PINS_TABLE := flow/pins_release12.tsv
+
+.PHONY: pins-check pins-check-bad pins-table
+
+pins-check: $(FLOW)/final.odb
+	python3 scripts/pin_table.py --def $(FLOW)/final.def --check $(PINS_TABLE) --report $(FLOW)/pins.rpt
+
+# The spoiled copy is checked against a table of its own unspoiled DEF, so that only the three
+# spoils differ.
+pins-check-bad: $(FLOW)/final.odb
+	mkdir -p $(FLOW)/pins-bad
+	python3 scripts/pin_table.py --def $(FLOW)/final.def --write $(FLOW)/pins-bad/table.tsv --source "the unspoiled layout"
+	python3 scripts/pin_table.py --def $(FLOW)/final.def --spoil $(FLOW)/pins-bad/final.def
+	if python3 scripts/pin_table.py --def $(FLOW)/pins-bad/final.def --check $(FLOW)/pins-bad/table.tsv \
+		> $(FLOW)/pins-bad/check.log 2>&1; then cat $(FLOW)/pins-bad/check.log; echo "pin_table passed a bad layout"; exit 1; fi
+	grep -q 'FAIL moved' $(FLOW)/pins-bad/check.log
+	grep -q 'FAIL layer' $(FLOW)/pins-bad/check.log
+	grep -q 'FAIL missing' $(FLOW)/pins-bad/check.log
+	test $$(grep -c FAIL $(FLOW)/pins-bad/check.log) -eq 3
+	echo "pin_table failed the bad layout, as it must:"; grep FAIL $(FLOW)/pins-bad/check.log
+
+pins-table:
+	python3 scripts/pin_table.py --def $(PINS_DEF) --write $(PINS_TABLE)
+
+# The spare check must fail on a copy of the final database with one spare moved by a site, one
+# resized, one free spare put in use, one removed and one added.
+spares-bad: $(FLOW)/final.odb
+	rm -rf $(FLOW)/spares-bad
+	mkdir -p $(FLOW)/spares-bad
+	cp $(FLOW)/final.odb $(FLOW)/spares.tsv $(FLOW)/spares_used.tsv $(FLOW)/spares-bad/
+	if FLOW_BUILD=$(FLOW)/spares-bad $(LAYOUT) scripts/spare_spoil.tcl > $(FLOW)/spares-bad/spoil.log 2>&1; then \
 		echo "the spare check passed a spoiled layout"; exit 1; fi
-	grep -q 'moved by a site): the check failed' $(ECO_METAL)/spares-bad/spoil.log
-	grep -q 'resized from sg13g2_inv_1 to sg13g2_inv_2' $(ECO_METAL)/spares-bad/spoil.log
-	grep -q 'sdfrbp_0 missing' $(ECO_METAL)/spares-bad/spoil.log
-	grep -q 'spare_c00_inv_9 new' $(ECO_METAL)/spares-bad/spoil.log
-	grep -q 'put in use): the use check failed' $(ECO_METAL)/spares-bad/spoil.log
-	grep -q 'spare check: failed on all 5 spoils' $(ECO_METAL)/spares-bad/spoil.log
-	echo "the spare check stopped on each spoiled layout, as it must:"; grep -A2 '^spoil' $(ECO_METAL)/spares-bad/spoil.log
+	grep -q 'moved by a site): the check failed' $(FLOW)/spares-bad/spoil.log
+	grep -q 'resized from sg13g2_inv_1 to sg13g2_inv_2' $(FLOW)/spares-bad/spoil.log
+	grep -q 'sdfrbp_0 missing' $(FLOW)/spares-bad/spoil.log
+	grep -q 'spare_c00_inv_9 new' $(FLOW)/spares-bad/spoil.log
+	grep -q 'put in use): the use check failed' $(FLOW)/spares-bad/spoil.log
+	grep -q 'spare check: failed on all 5 spoils' $(FLOW)/spares-bad/spoil.log
+	echo "the spare check stopped on each spoiled layout, as it must:"; grep -A2 '^spoil' $(FLOW)/spares-bad/spoil.log
+
+.PHONY: spares-bad
 
 # Density by layer: the kit's density rules on the final layout, in a sign-off run of their own
 # (signoff/hsync_density.toml). That run fails on TM2.c alone, by design, and the figures script
@@ -424,15 +432,19 @@ chip-grid-ir-bad: $(IR_DIR)/chip_grid_ir.rpt
 	grep -q '^FAIL .* is not the layout' $(IR_DIR)/bad/summary.rpt
 	echo "summary:"; grep '^FAIL ' $(IR_DIR)/bad/summary.rpt
 
-# hand-off: every stage from a clean checkout to GDS, with releases 1.0 and 1.1 rebuilt from their
-# commits and the metal-only ECO on them, the full sign-off with the flow's slack beside it, the
-# spare check on spoiled copies and the RTL patch check, the project's own checks on the final
-# layout, the hand-off views with their check, the drop under a chip grid, the density by layer,
-# the surviving mutants with their controls, and the mutants of the readback and detection gates
+# hand-off: every stage from a clean checkout to GDS, the full sign-off at 160 MHz and again at
+# 137.5 MHz on the same layout, the flow's slack beside sign-off's, the pin, spare and clock tree
+# checks with their spoiled inputs, the RTL patch check of the 1.x line, the project's own checks
+# on the final layout, the hand-off views with their check, the drop under a chip grid, the
+# density by layer, the surviving mutants with their controls, and the mutants of the readback
+# and detection gates
 signoff:
 	$(MAKE) --no-print-directory signoff-full
+	$(MAKE) --no-print-directory signoff-137
 	$(MAKE) --no-print-directory correlation
+	$(MAKE) --no-print-directory pins-check pins-check-bad
 	$(MAKE) --no-print-directory spares-bad eco-patch-check
+	$(MAKE) --no-print-directory clock-tree clock-tree-bad
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=final
 	$(MAKE) --no-print-directory views-check
 	$(MAKE) --no-print-directory chip-grid-ir

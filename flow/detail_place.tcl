@@ -70,10 +70,26 @@ foreach bterm [$block getBTerms] {
 global_connect
 keep_port_buffers
 
+# Spare cells for metal-only fixes, with their ties. They are legalized with the rest and locked
+# from then on, and every later stage checks them against the list written here.
+source $flow_dir/spare_cells.tcl
+source $flow_dir/spare_check.tcl
+global_connect
+
 estimate_parasitics -placement
 repair_design_with_case_ports -slew_margin $slew_margin
 detailed_placement
 check_placement
+
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+write_spare_list $build_dir/spares.tsv
+check_spare_list $build_dir/spares.tsv
+close [open $build_dir/spares_used.tsv w]
+check_spare_use $build_dir/spares_used.tsv
 
 estimate_parasitics -placement
 source $flow_dir/report_timing.tcl

@@ -126,34 +126,30 @@ foreach {index x y orient} $plan {
 # halos: no rows within them
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins: sample stream west, reports east, clock and reset at the north street, BIST and scan
-# south between SRAM 5 and 6
-set sram_top [expr {$south1_y + $sram_height}]
-set band_low [expr {$south2_y + $sram_height + $pin_edge_clearance}]
-set band_high [expr {$north2_y - $pin_edge_clearance}]
-set east_low [expr {$sram_top + $pin_edge_clearance}]
-set gap_low [expr {$west_x + $sram_width + $pin_edge_clearance}]
-set gap_high [expr {$east_x - $pin_edge_clearance}]
-set street_middle [expr {($west_x + $sram_width + $east_x) / 2}]
-
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            lappend names [get_full_name $port]
-        }
+# Pins stand exactly where release 1.2 has them, so that the 160 MHz grade is a drop-in for the
+# 1.2 macro: sample stream west, reports east, clock and reset at the north street, BIST and scan
+# south between SRAMs 5 and 6. The table was written from the 1.2 layout by scripts/pin_table.py.
+# Supply pins come with the grid.
+set pin_table [open $flow_dir/pins_release12.tsv]
+set placed_pins {}
+foreach line [split [read $pin_table] "\n"] {
+    if {$line eq "" || [string match #* $line]} continue
+    lassign [split $line "\t"] kind name direction use layer x0 y0 x1 y1
+    if {$kind ne "pin" || $use ne "SIGNAL"} continue
+    if {$name in $placed_pins} {
+        error "floorplan: pin $name has more than one shape in the table"
     }
-    return $names
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    lappend placed_pins $name
 }
-set_io_pin_constraint -region left:$band_low-$band_high \
-    -pin_names [port_names {s_axis_*}]
-set_io_pin_constraint -region right:$east_low-$band_high \
-    -pin_names [port_names {m_axis_*}]
-set_io_pin_constraint -region top:[expr {$street_middle - 20}]-[expr {$street_middle + 20}] \
-    -pin_names [port_names {clk rst_n}]
-set_io_pin_constraint -region bottom:$gap_low-$gap_high \
-    -pin_names [port_names {bist_* scan_* test_mode}]
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+close $pin_table
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $placed_pins} {
+        error "floorplan: port [$bterm getName] has no place in the pin table"
+    }
+}
 
 # report
 set report [open $build_dir/floorplan.rpt w]

@@ -17,6 +17,11 @@ if {[info exists ::env(FLOW_SDC)]} {
 }
 set top hsync
 
+# The layout is built for the 160 MHz speed grade. The constraints read the period from the
+# environment, so that the same file serves 137.5 MHz.
+set func_period 6.25
+set ::env(HSYNC_FUNC_PERIOD) $func_period
+
 # the layout tool's own commands and options, behind procedures
 source $root_dir/tools/layout_hooks.tcl
 
@@ -64,8 +69,6 @@ set street_min 100.0
 set band_min 150.0
 
 # pins
-set pin_hor_layers {Metal3}
-set pin_ver_layers {Metal2 Metal4}
 # Pins keep clear of the SRAM corners, where the macros block Metal1 to Metal4 and the routes
 # from a crowded edge have nowhere to go (at 10 um the west pins next to SRAM 2 overflowed most).
 set pin_edge_clearance 30.0

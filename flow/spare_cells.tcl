@@ -1,4 +1,4 @@
-# Spare cells for metal-only fixes, sourced by the ECO stage on the locked base layout
+# Spare cells for metal-only fixes, sourced by the detailed placement stage
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -149,8 +149,7 @@ proc cluster_fits {x y} {
     return 1
 }
 
-# Registers of the control units, by name prefix. New cells of the ECO are not placed yet and
-# do not count.
+# Registers of the control units, by name prefix. Cells that are not placed yet do not count.
 set control_units {u_input u_swap u_detector u_lock u_report}
 foreach unit $control_units {
     set registers($unit) {}

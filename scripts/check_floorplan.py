@@ -28,9 +28,8 @@ MANUFACTURING_GRID = 0.005
 
 SETTINGS = [
     "target_utilization", "aspect_ratio", "core_margin_x", "core_margin_y", "channel_north",
-    "channel_south", "macro_halo", "scan_chains", "signal_layers", "pin_hor_layers",
-    "pin_ver_layers", "synchronizer_first_stages", "sram_master", "tech_lef", "cell_lef", "sram_lef",
-    "scan_swap", "core_width", "core_height",
+    "channel_south", "macro_halo", "scan_chains", "signal_layers", "synchronizer_first_stages",
+    "sram_master", "tech_lef", "cell_lef", "sram_lef", "scan_swap", "core_width", "core_height",
 ]
 
 
@@ -174,9 +173,6 @@ def check(design, start, settings, checks):
     low, _, high = settings["signal_layers"].partition("-")
     checks.item("settings routing layers", low in SIGNAL_LAYERS and high == SIGNAL_LAYERS[-1],
                 f"signal_layers {settings['signal_layers']}, highest allowed {SIGNAL_LAYERS[-1]}")
-    pin_layers = settings["pin_hor_layers"].split() + settings["pin_ver_layers"].split()
-    checks.item("settings pin layers", all(layer in PIN_LAYERS for layer in pin_layers),
-                f"pins on {' '.join(pin_layers)}")
     checks.item("settings halo", halo > 0, f"macro_halo {halo} um")
 
     # outline

@@ -1,5 +1,5 @@
-# Spare cells of one saved stage of the ECO, against the list written at their placement.
-# Run with FLOW_BUILD at the ECO's folder and SPARE_STAGE at the stage's database.
+# Spare cells of one saved stage, against the list written at their placement.
+# Run with FLOW_BUILD at the build folder and SPARE_STAGE at the stage's database.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source $flow_dir/spare_check.tcl
@@ -11,4 +11,4 @@ read_db $build_dir/$::env(SPARE_STAGE).odb
 set count [check_spare_list $build_dir/spares.tsv]
 set used [check_spare_use $build_dir/spares_used.tsv]
 puts "spares $count after $::env(SPARE_STAGE), none missing, moved or resized, [llength $used] in use\
-    as the ECO lists them: [join $used { }]"
+    as listed: [join $used { }]"
