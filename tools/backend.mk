@@ -21,7 +21,7 @@ $(FLOW)/route.sum: $(FLOW)/grt.sum FORCE
 $(FLOW)/fill.sum: $(FLOW)/route.sum FORCE
 	$(call content_sum,$< flow/fill.tcl)
 $(FLOW)/finish.sum: $(FLOW)/fill.sum FORCE
-	$(call content_sum,$< flow/finish.tcl)
+	$(call content_sum,$< flow/finish.tcl flow/report_timing.tcl flow/timing_paths.tcl)
 $(FLOW)/gds.sum: $(FLOW)/finish.sum FORCE
 	$(call content_sum,$< scripts/gds_merge.py scripts/activ_fill.py)
 $(FINAL_FLOW)/picture_routed.sum: $(FINAL_FLOW)/finish.sum FORCE
