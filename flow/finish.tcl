@@ -48,14 +48,29 @@ write_def $build_dir/final.def
 write_verilog -remove_cells $fill_cells $build_dir/final.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $build_dir/final_pg.v
 
-# Timing on extracted parasitics, each corner at sign-off's capacitance. The SPEF itself is
-# nominal.
+# Parasitics for the hand-off views, nominal and with the metal fill
 set_cut_resistance
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
 time_extracted $build_dir/final.spef
+set fill_setup_slack [worst_slack slow max]
+
+# The figures and endpoint slacks are timed without the metal fill, each corner at sign-off's
+# capacitance. Sign-off extracts the layout without its fill, and with it the flow read less
+# setup slack than sign-off at the same endpoints, most where short nets such as those of the
+# ports gain much of their load from the fill.
+foreach fill [$block getFills] {
+    odb::dbFill_destroy $fill
+}
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/final_no_fill.spef
+time_extracted $build_dir/final_no_fill.spef
+file delete $build_dir/final_no_fill.spef
 set figures [write_figures final $build_dir/final_figures.rpt]
 write_endpoint_slacks $build_dir/final_endpoints.tsv
+set timing_report $build_dir/final_timing.rpt
+set timing_title "Final timing of $top on extracted parasitics without the metal fill"
+source $flow_dir/report_timing.tcl
 
 set report [open $build_dir/final.rpt w]
 puts $report "Final checks of $top"
@@ -66,6 +81,7 @@ puts $report [format "%-30s %d" "wiring faults" $wiring_faults]
 foreach {name value} $figures {
     puts $report [format "%-30s %s" $name $value]
 }
+puts $report [format "%-30s %s" setup_wns_slow_fill_ns $fill_setup_slack]
 puts $report ""
 puts $report [format "%-6s %-10s %8s %8s %8s" corner "SRAM clock" min mean max]
 foreach corner {slow fast} {

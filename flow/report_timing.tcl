@@ -1,7 +1,12 @@
-# Placed timing report
+# Timing report by path class, of the placed layout unless the stage names another
 
 source $flow_dir/timing_paths.tcl
-set report $build_dir/placed_timing.rpt
+if {![info exists timing_report]} {
+    set timing_report $build_dir/placed_timing.rpt
+    set timing_title "Placed timing of $top, corners [join $place_corners {, }], SRAM clock pins\
+        at -$sram_clock_advance ns"
+}
+set report $timing_report
 
 # ports first, then pins, then instances
 proc path_objects {option pattern} {
@@ -20,7 +25,7 @@ proc path_objects {option pattern} {
 }
 
 set out [open $report w]
-puts $out "Placed timing of $top, corners [join $place_corners {, }], SRAM clock pins at -$sram_clock_advance ns"
+puts $out $timing_title
 puts $out ""
 close $out
 report_wns >> $report

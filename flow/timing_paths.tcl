@@ -5,8 +5,8 @@ set timing_paths {
     sram_read       {-through {*u_macro/A_DOUT*}}
     history_read    {-from {*u_history.*}}
     metric_sum      {-from {*u_history.*} -to {*u_combiner.metric*}}
-    metric          {-to {*u_combiner.metric*}}
-    lock_current    {-to {*u_lock.current*}}
+    metric          {-to {*u_combiner.metric*/D}}
+    lock_current    {-to {*u_lock.current*/D}}
     sram_inputs     {-to {*u_macro/A_*}}
     noise_average   {-from {*u_detector.average*} -to {*u_detector.average*}}
     multiplier      {-to {*u_detector.product*}}

@@ -30,7 +30,10 @@ def sections(lines):
 
 
 def worst_path(body):
+    """The first path of a section. Its data path runs from the startpoint's own line, after any
+    clock network stages, to the data arrival time."""
     path = {"start": None, "end": None, "slack": None, "stages": []}
+    state = "clock"
     for line in body:
         if line.startswith("nothing matches"):
             raise ValueError(line.strip())
@@ -38,8 +41,13 @@ def worst_path(body):
         if match:
             path["start" if match.group(1) == "Startpoint" else "end"] = match.group(2)
             continue
+        if "data arrival time" in line and state == "data":
+            state = "done"
+            continue
+        if state == "clock" and path["start"] and (f" {path['start']}/" in line or f" {path['start']} (" in line):
+            state = "data"
         match = STAGE.match(line)
-        if match and path["slack"] is None:
+        if match and state == "data":
             path["stages"].append(match.group(2))
             continue
         match = SLACK.match(line)
