@@ -152,7 +152,7 @@ foreach chain $chains input $scan_inputs output $scan_outputs {
 }
 global_connect
 
-# ties and buffers left without loads, such as the tie that held the scan outputs low
+# ties, buffers and inverters left without loads, such as the tie that held the scan outputs low
 set removed {}
 set swept 1
 while {$swept} {
@@ -160,7 +160,8 @@ while {$swept} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![string match sg13g2_tie* [$master getName]] \
-                && ![string match sg13g2_buf_* [$master getName]]} continue
+                && ![string match sg13g2_buf_* [$master getName]] \
+                && ![string match sg13g2_inv_* [$master getName]]} continue
         set outputs 0
         set loads 0
         foreach iterm [$inst getITerms] {

@@ -99,10 +99,37 @@ if {$failed} {
 }
 set_propagated_clock [all_clocks]
 
-with_output_to_variable text {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+# Outputs that drive nothing, those of the spare cells among them, have no wire to annotate.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $text -> listed]
         || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     error "clock_tree: no annotation count after reading $spef"
+}
+set unannotated 0
+set open_outputs 0
+set section [lindex [split $text "\n"] 0]
+foreach line [split $text "\n"] {
+    if {[string match "Found * unannotated drivers*" $line]} {
+        set section unannotated
+        continue
+    }
+    if {[string match "Found *" $line]} {
+        set section other
+        continue
+    }
+    set name [string trim $line]
+    if {$section ne "unannotated" || $name eq ""} continue
+    set pin [get_pins -quiet $name]
+    set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
+    if {[llength $pin] && (![llength $net] || [llength [get_pins -quiet -of_objects $net]] +
+            [llength [get_ports -quiet -of_objects $net]] <= 1)} {
+        incr open_outputs
+    } else {
+        incr unannotated
+    }
+}
+if {$unannotated + $open_outputs != $listed} {
+    error "clock_tree: $listed unannotated drivers reported, [expr {$unannotated + $open_outputs}] read"
 }
 if {$unannotated || $partial} {
     error "clock_tree: $unannotated drivers without parasitics and $partial with some, from $spef"
@@ -119,6 +146,8 @@ set sram_pins [get_pins -quiet */A_CLK]
 set register_pins {}
 foreach pin [all_registers -clock_pins] {
     if {[string match */A_CLK [get_full_name $pin]]} continue
+    # spare flops have CLK tied low and no clock by design
+    if {[string match spare_* [get_full_name $pin]]} continue
     lappend register_pins $pin
 }
 if {![llength $register_pins] || ![llength $sram_pins]} {

@@ -65,8 +65,8 @@ $inst swapMaster $master
 $inst setDoNotTouch 1
 restored "$inverter sized back"
 
-# One free spare put in use, its output on the net of a used one's input, which the use check
-# must catch. The list check does not look at nets.
+# One free spare put in use, its output on the net of a used one's input, or on the reset's net
+# where no spare is in use, which the use check must catch. The list check does not look at nets.
 set use_list $build_dir/spares_used.tsv
 if {[catch {check_spare_use $use_list} message]} {
     puts "restored (copy as written): the use check failed\n$message"
@@ -75,10 +75,13 @@ if {[catch {check_spare_use $use_list} message]} {
 set handle [open $use_list]
 set used_spare [lindex [split [gets $handle] "\t"] 0]
 close $handle
-foreach iterm [[$block findInst $used_spare] getITerms] {
-    if {[$iterm isInputSignal]} {
-        set used_net [$iterm getNet]
-        break
+set used_net [[$block findBTerm rst_n] getNet]
+if {$used_spare ne ""} {
+    foreach iterm [[$block findInst $used_spare] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set used_net [$iterm getNet]
+            break
+        }
     }
 }
 set free_gate [lindex [lsearch -all -inline -regexp $names {^spare_c\d+_nand2_}] end]
