@@ -74,9 +74,9 @@ fill-bad: $(FLOW)/9_route.odb
 	cp $(FLOW)/9_route.odb $(FLOW)/fill-bad/
 	if FLOW_BUILD=$(FLOW)/fill-bad $(LAYOUT) scripts/fill_spoil.tcl > $(FLOW)/fill-bad/fill.log 2>&1; then \
 		echo "the fill stage passed a spoiled fill"; exit 1; fi
-	grep -q 'violations in the full check' $(FLOW)/fill-bad/fill.rpt
-	grep -q 'router DRC violations' $(FLOW)/fill-bad/fill.rpt
-	grep -q 'fill shapes on TopMetal2' $(FLOW)/fill-bad/fill.rpt
+	grep -q '^FAULT [0-9]* violations in the full check' $(FLOW)/fill-bad/fill.rpt
+	grep -q '^FAULT [0-9]* router DRC violations' $(FLOW)/fill-bad/fill.rpt
+	grep -q '^FAULT [0-9]* fill shapes on TopMetal2' $(FLOW)/fill-bad/fill.rpt
 	echo "the fill stage stopped on the spoiled fill, as it must:"; grep FAULT $(FLOW)/fill-bad/fill.rpt
 
 $(FLOW)/final.odb: $(FLOW)/finish.sum | $(FLOW)/10_fill.odb
