@@ -21,33 +21,46 @@ global_connect
 # against the 35% of the global rules. The copy tries shapes from 5 x 5 um down to the kit's
 # 1 um minimum width of fill, 0.5 um apart and 0.6 um from wires (the kit's minimum is 0.42 for
 # both). The 0.6 um clears the 0.56 um spacing of the clock nets' non-default rule.
+set fill_clearance 0.6
 set fill_rules $build_dir/fill_rules.json
-exec python3 - $platform/fill.json $fill_rules << {
+exec python3 - $platform/fill.json $fill_rules $fill_clearance << {
 import json
 import sys
 
 rules = json.load(open(sys.argv[1]))
+clearance = float(sys.argv[3])
 del rules["layers"]["TopMetal2"]
 for name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
     rules["layers"][name]["non-opc"].update(
         width=[5.0, 3.0, 2.0, 1.0, 1.0, 1.0], height=[5.0, 5.0, 5.0, 5.0, 3.0, 1.0],
-        space_to_fill=0.5, space_to_non_fill=0.6)
+        space_to_fill=0.5, space_to_non_fill=clearance)
 json.dump(rules, open(sys.argv[2], "w"), indent=2)
 }
-density_fill -rules $fill_rules
 
-# Fill keeps out of the SRAMs and their halo on Metal1 to Metal4, which the macros use. Their
-# layouts have no Metal5 or TopMetal1, so fill may cover them there between the grid's straps:
-# Metal5 reaches the kit's 35% only so.
+# By default the tool fills the core alone, which left the band between the rows and the die
+# edge bare on every layer. The whole die is filled, and fill keeps its clearance from the edge
+# too, so that the chip's metal may come up to the outline.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set halo [expr {round($macro_halo * $dbu)}]
+set die [$block getDieArea]
+density_fill -rules $fill_rules -area [list \
+    [expr {double([$die xMin]) / $dbu + $fill_clearance}] \
+    [expr {double([$die yMin]) / $dbu + $fill_clearance}] \
+    [expr {double([$die xMax]) / $dbu - $fill_clearance}] \
+    [expr {double([$die yMax]) / $dbu - $fill_clearance}]]
+
+# On Metal1 to Metal4 the SRAM layouts reach their outline, so fill keeps the same clearance from
+# each macro's box, whatever the LEF's obstructions hold. The placement halo around them is
+# filled: it carries only the wires to their pins, which fill keeps clear of anyway. Their
+# layouts have no Metal5 or TopMetal1, so fill may cover them there between the grid's straps:
+# Metal5 reaches the kit's 35% only so.
+set margin [expr {round($fill_clearance * $dbu)}]
 set keepouts {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     }
 }
 set macro_layers {Metal1 Metal2 Metal3 Metal4}
@@ -98,7 +111,6 @@ if {$check_count} {
     lappend faults "$check_count violations in the full check"
 }
 
-set die [$block getDieArea]
 set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
 set report [open $build_dir/fill.rpt w]
 puts $report "Metal fill of $top"
