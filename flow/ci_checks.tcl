@@ -18,12 +18,35 @@ with_output_to_variable text {
 if {!$clean || [string trim $text] ne ""} {
     lappend faults "unconstrained endpoints:\n$text"
 }
+# The spare flops have CLK tied low by design (specification, section Spare cells), so their
+# clock pins are the only unclocked ones allowed.
 with_output_to_variable text {
-    set clean [check_setup -verbose]
+    check_setup -verbose
 }
-if {!$clean || [string trim $text] ne ""} {
-    lappend faults "check_setup:\n$text"
+set kept {}
+set spare_pins 0
+set header ""
+foreach line [split [string trim $text] "\n"] {
+    if {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} {
+        set header $line
+        continue
+    }
+    if {$header ne "" && [regexp {^\s+spare_c\d+_sdfrbp_\d+/CLK$} $line]} {
+        incr spare_pins
+        continue
+    }
+    if {$header ne "" && [regexp {^\s+\S} $line]} {
+        lappend kept $header
+        set header ""
+    } elseif {![regexp {^\s} $line]} {
+        set header ""
+    }
+    lappend kept $line
 }
+if {[llength $kept]} {
+    lappend faults "check_setup:\n[join $kept \n]"
+}
+lappend lines "unclocked spare flops left out of check_setup: $spare_pins"
 lappend lines "constraints checked: check_setup, unconstrained endpoints"
 
 # macros: placed and fixed, inside the core, on the manufacturing grid, apart from each other
