@@ -25,6 +25,7 @@ PIN_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = ["Metal1", "Metal5", "TopMetal1"]
 SUPPLY_PIN_LAYERS = ["TopMetal1"]
 MANUFACTURING_GRID = 0.005
+SPARE = re.compile(r"spare_c\d+_sdfrbp_\d+$")
 
 SETTINGS = [
     "target_utilization", "aspect_ratio", "core_margin_x", "core_margin_y", "channel_north",
@@ -341,10 +342,15 @@ def check(design, start, settings, checks):
 def check_scan(design, settings, checks):
     scan_masters = set(settings["scan_swap"].split()[1::2])
     plain_masters = set(settings["scan_swap"].split()[0::2])
-    flops = {name for name, component in design.components.items() if component["master"] in scan_masters}
+    # spare flops stand on no chain by design, with their clock and scan inputs tied
+    spares = {name for name, component in design.components.items()
+              if component["master"] in scan_masters and SPARE.match(name)}
+    flops = {name for name, component in design.components.items()
+             if component["master"] in scan_masters and name not in spares}
     plain = [name for name, component in design.components.items() if component["master"] in plain_masters]
     checks.item("scan flops", not plain and flops,
-                f"{len(flops)} scan flops, {len(plain)} flops without scan" + (f", such as {plain[0]}" if plain else ""))
+                f"{len(flops)} scan flops and {len(spares)} spare flops apart, {len(plain)} flops without scan"
+                + (f", such as {plain[0]}" if plain else ""))
 
     loads = {}
     pins_of = {}
@@ -442,7 +448,7 @@ def spoil(design_path, out_path):
     escaped = re.escape(name.replace("[", "\\[").replace("]", "\\]"))
     text, turned = re.subn(rf"(-\s+{escaped}\s+\S+\s+\+\s+(?:FIXED|FIRM|PLACED)\s+\(\s*-?\d+\s+-?\d+\s*\)\s+)N\b",
                            r"\1S", text)
-    text, moved = re.subn(r"(-\s+s_axis_tvalid\s+\+\s+NET.*?\+\s+PLACED\s+\(\s*)-?\d+(\s+-?\d+\s*\)\s+)\S+",
+    text, moved = re.subn(r"(-\s+s_axis_tvalid\s+\+\s+NET.*?\+\s+(?:PLACED|FIXED)\s+\(\s*)-?\d+(\s+-?\d+\s*\)\s+)\S+",
                           rf"\g<1>{round(design.die[2] * design.units)}\g<2>W", text, flags=re.S)
     site = round(0.48 * design.units)
     text, widened = re.subn(r"^(DIEAREA\s+\(\s*-?\d+\s+-?\d+\s*\)\s+\(\s*)(-?\d+)",
