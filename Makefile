@@ -204,6 +204,8 @@ RELEASE11_COMMIT := cfbe10d8191daa2a52d0a20f14ed7d7a15924882
 RELEASE12_COMMIT := 45c206dd51d9f548478e13c69a8806266eabe2fc
 RELEASE12 := build/release12
 RELEASE12_TREE := $(RELEASE12)/tree
+RELEASE11_DEF := $(RELEASE12_TREE)/build/release11/tree/build/eco/final.def
+RELEASE10_DEF := $(RELEASE12_TREE)/build/release11/tree/build/base/tree/build/flow/final.def
 GIT_DIR_ABSOLUTE = $(shell git rev-parse --absolute-git-dir)
 
 # same_def DEF CHECKSUM LABEL: the DEF's sha256 is the one recorded
@@ -228,10 +230,8 @@ $(RELEASE12_TREE)/build/eco_metal/final.gds: $(RELEASE12)/release.sum
 	git archive $(RELEASE12_COMMIT) | tar -x -C $(RELEASE12_TREE)
 	GIT_DIR=$(GIT_DIR_ABSOLUTE) $(MAKE) --no-print-directory -C $(RELEASE12_TREE) eco-metal \
 		> $(RELEASE12)/build.log 2>&1 || { tail -n 30 $(RELEASE12)/build.log; rm -f $@; exit 1; }
-	$(call same_def,$(RELEASE12_TREE)/build/release11/tree/build/base/tree/build/flow/final.def,\
-		runs/11_release_def.sha256,release 1.0) || { rm -f $@; exit 1; }
-	$(call same_def,$(RELEASE12_TREE)/build/release11/tree/build/eco/final.def,\
-		runs/12_release_def.sha256,release 1.1) || { rm -f $@; exit 1; }
+	$(call same_def,$(RELEASE10_DEF),runs/11_release_def.sha256,release 1.0) || { rm -f $@; exit 1; }
+	$(call same_def,$(RELEASE11_DEF),runs/12_release_def.sha256,release 1.1) || { rm -f $@; exit 1; }
 	$(call same_def,$(RELEASE12_TREE)/build/eco_metal/final.def,runs/13_release_def.sha256,release 1.2) \
 		|| { rm -f $@; exit 1; }
 
