@@ -146,3 +146,12 @@ E2    A carrier configured with a factor below 1.0    serious   A factor below 1
       and the hold stops all 40 carriers.                       (specification, section Metal-only ECO of
                                                                 release 1.2).
 ====  ==============================================  ========  ==============================================  ==========================
+
+Release 2.0
+-----------
+
+The 160 MHz speed grade keeps the RTL of release 1.2 as it is. The trial at
+6.25 ns met the aim for placed timing in every path class, and the layout
+closed without a new pipeline stage or a change of the swap schedule
+(specification, section Release 2.0, the 160 MHz speed grade), so there is no
+architecture change to review and no new entry.

@@ -16,7 +16,7 @@ All ports are synchronous to the rising edge of ``clk`` except ``rst_n``.
 ==================  =====  ====  ==============================================
 Port                Dir    Bits  Use
 ==================  =====  ====  ==============================================
-clk                 in     1     clock, 137.5 MHz (7.27 ns)
+clk                 in     1     clock, 137.5 MHz, or 160 MHz from release 2.0
 rst_n               in     1     reset, asynchronous assertion, active low
 s_axis_tdata        in     40    two complex samples
 s_axis_tuser        in     8     carrier [5:0] and packet type [7:6]

@@ -5,7 +5,7 @@ HSYNC finds the 32-symbol unique word (UW) at the start of each MF-TDMA burst
 on up to 40 carriers of 2 Msym/s, sampled at two samples a symbol, and
 reports each detection with its carrier, sample index, metric and lock state.
 It is a hard macro in IHP SG13G2, closed at 137.5 MHz (7.27 ns) at the slow
-corner, with about 31,000 standard cells and seven 256x64 single-port SRAMs
+corner, and from release 2.0 also at 160 MHz (6.25 ns), with about 31,000 standard cells and seven 256x64 single-port SRAMs
 (RM_IHPSG13_1P_256x64_c2_bm_bist). The design is flat: one level, ``hsync``,
 whose top module is ``hsync``.
 
@@ -335,8 +335,8 @@ every carrier's flags as it does.
 Clock, reset and test
 ---------------------
 
-There is one clock, ``clk``, on port clk. The modes are ``func`` (7.27 ns)
-and ``shift`` (50 ns, scan_en high, test_mode high).
+There is one clock, ``clk``, on port clk. The modes are ``func`` (7.27 ns, or
+6.25 ns in the 160 MHz speed grade) and ``shift`` (50 ns, scan_en high, test_mode high).
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer, which test_mode bypasses. It must be held low for at least 4
@@ -627,13 +627,78 @@ through the changed pins against 1.1, and the layers that changed, which are
 the masks of a metal-only spin. *Run 13: release 1.2, a metal-only ECO on the
 1.1 layout* has the figures.
 
+Release 2.0, the 160 MHz speed grade
+------------------------------------
+
+Release 2.0 is the same design closed at 160 MHz (6.25 ns), as a drop-in for the
+1.2 macro: the RTL of 1.2, the same outline, and every pin with the name,
+layer, size and place that it has in 1.2. It is a new layout, built by the flow
+from the RTL, not an ECO. A chip can place either macro in the same spot; the
+160 MHz one only needs its own timing views and constraints.
+
+The constraints take the period from the environment variable
+``HSYNC_FUNC_PERIOD``, which the flow's settings set to 6.25 ns, and fall back
+to the specification's 7.27 ns. Uncertainty, OCV and the port budgets are
+unchanged. The budgets stay absolute, because the channelizer's and the frame
+aligner's timing does not scale with our clock, so every port path loses the
+whole 1.02 ns inside the block. A sample input, for example, has 6.25 - 2.9 -
+0.22 = 3.13 ns left for its internal path, against 4.15 ns at 137.5 MHz.
+
+We first ran the 1.2 RTL through synthesis and placement at 6.25 ns on the 1.2
+floorplan, with scan flops, clock gates, OCV and uncertainty in. The worst
+placed path of each class, at the slow corner with ideal clocks and the SRAM
+clock advance, was:
+
+====================================  =======  =====  ===================================
+Class                                 Slack    Depth  Worst path
+====================================  =======  =====  ===================================
+lock tracker, current count           -0.018   35/29  ``u_lock.current[29]`` to
+                                                      ``u_lock.current[18]``
+combiner metric, history read port    +0.645   24/19  ``u_history.pointer[9]`` to
+                                                      ``g_lane[0].u_combiner.metric[12]``
+``m_axis_tready`` into report output  +0.353   13/4   to ``u_report.m_axis_tdata[18]``
+SRAM data and control inputs          +0.900   11/3   ``u_report.hold`` to SRAM 1
+SRAM read data                        +0.310   2/0    SRAM 2 to its capture register
+noise average                         +0.409   30/26  ``u_detector.average[2]`` to
+                                                      ``u_detector.average[19]``
+====================================  =======  =====  ===================================
+
+Depth counts the cells after the launching register, then those that are not
+buffers or inverters. The placed worst slack was -0.02 ns with 33,920 cells from
+synthesis, inside the aim of -0.31 ns (5% of the period). The same trial run on
+to routing closed every class after the clock tree and repair, and sign-off
+timed it at +0.141 ns of setup (the reset's bound from ``rst_n``) and +0.050 ns
+of hold. No class had a logic depth that the cell library could not carry in
+6.25 ns, so no RTL change was made. The pipeline, the swap schedule, the report
+latency of 8 cycles and the turn of 42 cycles are those of 1.2, and the design
+review has no entry for 2.0.
+
+Three things of the 2.0 layout differ from the trial:
+
+* Pins are placed from a table of the 1.2 layout's pins (``flow/pins_release12.tsv``,
+  written by ``scripts/pin_table.py`` from its final DEF), not by the pin placer.
+  In the trial the pin placer had kept each group on its edge but moved 271 of
+  the 280 signal pins along it. ``make pins-check`` compares the final layout
+  with the table.
+* The spare cells are placed by the flow (section Spare cells).
+* The metal fill covers the whole die and keeps 0.6 um from the SRAMs, where the
+  1.x fill kept to the core and stood 5 um off them. Metal2, which cleared the
+  kit's 35% global minimum by 0.26 points in 1.2, then clears it by about three.
+
+*Run 14: the 160 MHz speed grade, trial and closure* has the trial and the
+closing runs, and *Run 15: release 2.0* the release run.
+
 Spare cells
 -----------
 
 From release 1.1 the layout carries spare cells, so that the next fix can be
-made in the metal layers alone. They are added in the ECO stage on the layout
-of release 1.0, with every base cell locked, before the stage's one detailed
-placement. No base cell is moved or resized for them.
+made in the metal layers alone. In 1.1 they were added in the ECO stage on the
+layout of release 1.0, with every base cell locked, before the stage's one
+detailed placement, and no base cell was moved or resized for them. In release
+2.0 the flow places them itself. The detailed placement stage adds them by the
+same rule after global placement and the scan chains, legalizes them with the
+rest, and locks them. The control units draw their clusters from the
+placement, so 2.0 has 27 clusters (486 cells), one more than 1.1.
 
 Spares come in clusters, all of the same content. Each cluster holds 13 spare
 cells, drive 1 throughout, and the ties for their inputs:
@@ -777,11 +842,11 @@ they get no clock, stay on no scan chain and hold whatever state they power
 up in. Steps that count registers without a clock or scan flops on no chain
 must leave ``spare_*`` out.
 
-The ECO stage writes the list of spares (instance, master, origin and
-orientation) after its detailed placement, checks the layout against it after
-every later step, and stops on a spare that is missing, moved, resized or new.
-From release 1.2 a second list names the spares in use, and the count after
-each step also stops when the spares in use are not exactly those. A spare is
+The stage that places the spares writes their list (instance, master, origin
+and orientation) after its detailed placement. A count after every later step
+checks the layout against it and stops on a spare that is missing, moved,
+resized or new. From release 1.2 a second list names the spares in use (none in
+2.0), and the count also stops when the spares in use are not exactly those. A spare is
 in use when its output drives a net or an input has left its tie. ``make
 spares-bad`` shows the checks failing on a copy of the final database with
 one spare moved by a site, one resized, one free spare put in use, one removed
