@@ -2,16 +2,32 @@ name,figure,value
 hsync,bench_report_latency_max,8
 hsync,bench_sustained_carriers,40
 hsync,bench_turn_cycles_max,42
-hsync,cell_area_um2,755233
+hsync,cell_area_um2,758497
 hsync,core_area_um2,2.29077e+06
 hsync,die_area_um2,2.35817e+06
 hsync,excepted_endpoints,11556
 hsync,exceptions,4
-hsync,hold_slack_ns,0.061735
+hsync,hold_slack_ns,0.089833
 hsync,max_delays_ns,57.27
 hsync,period_ns,7.27
-hsync,power_mw,44.5856
-hsync,setup_slack_ns,0.33208
-hsync,synth_cells,33863
+hsync,power_mw,44.4455
+hsync,setup_slack_ns,1.25498
+hsync,synth_cells,33920
 hsync,timed_endpoints,35602
-hsync,wire_length_um,3.78249e+06
+hsync,wire_length_um,3.63202e+06
+hsync_160,bench_report_latency_max,8
+hsync_160,bench_sustained_carriers,40
+hsync_160,bench_turn_cycles_max,42
+hsync_160,cell_area_um2,758497
+hsync_160,core_area_um2,2.29077e+06
+hsync_160,die_area_um2,2.35817e+06
+hsync_160,excepted_endpoints,11556
+hsync_160,exceptions,4
+hsync_160,hold_slack_ns,0.089833
+hsync_160,max_delays_ns,56.25
+hsync_160,period_ns,6.25
+hsync_160,power_mw,51.6972
+hsync_160,setup_slack_ns,0.234981
+hsync_160,synth_cells,33920
+hsync_160,timed_endpoints,35602
+hsync_160,wire_length_um,3.63202e+06
