@@ -143,6 +143,68 @@ On the trial layout Metal2 rose to 38.01% and no other density rule came
 closer to its limit than the Metal2 window at (800, 0), at 27.30% against
 25%.
 
+Closure
+-------
+
+The layout with all five fixes was built at commit fa23efd; the commits
+up to 486af33 changed only the CI and floorplan checks, which build nothing.
+Both full sign-offs of it passed, each with every check but ``record``, which
+they wrote (``--record``) into ``runs/signoff.csv``:
+
+::
+
+    signoff run signoff/hsync_160.toml --record
+    PASS  drc          3 of 3 items passed
+    figures: ... power_mw=51.697 period_ns=6.25 setup_slack_ns=0.23498 hold_slack_ns=0.089833
+    SIGNOFF PASS hsync_160: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    signoff run signoff/hsync.toml --record
+    figures: ... power_mw=44.446 period_ns=7.27 setup_slack_ns=1.255 hold_slack_ns=0.089833
+    SIGNOFF PASS hsync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Worst path of each class on the final layout, from the flow's extraction
+without fill at the slow corner with the clock tree propagated
+(``build/flow/final_timing.rpt``), against the placed trial:
+
+=====================================  =========  =========  =====
+Class                                  Trial      Final      Depth
+=====================================  =========  =========  =====
+lock tracker, current count            -0.018     +0.265     37/27
+combiner metric, history read port     +0.645     +0.252     24/21
+``m_axis_tready`` into report output   +0.353     +0.386     10/4
+SRAM data and control inputs           +0.900     +0.714     14/2
+SRAM read data                         +0.310     +0.252     1/0
+noise average                          +0.409     +0.590     27/25
+=====================================  =========  =========  =====
+
+The placed figures have ideal clocks and the final ones the built tree, so
+the classes that end at flops far down the tree lose slack between the two.
+Sign-off's 20 worst setup endpoints at 160 MHz are the reset synchronizer
+(+0.235 ns, ``set_max_delay`` from ``rst_n``), SRAM 5's capture registers
+(+0.254 ns), the correlators' adder trees (+0.289 ns), the combiner's metric
+(+0.305 ns) and the lock tracker's current count (+0.344 ns).
+
+``make correlation`` on this layout, flow against sign-off at sign-off's 20
+worst endpoints: setup 0.001 to 0.080 ns pessimistic (mean 0.054), all
+within 30 ps or 5% of the path, with the reset and SRAM read paths within
+2 ps; hold at the fast corner within 3 ps. With the fill the flow reads
++0.166 ns of setup, against +0.233 ns without.
+
+``make density``: Metal2 38.25% (margin 3.25 points), Metal3 39.06%,
+Metal1 45.65%, Metal4 45.67%, Metal5 51.74%, TopMetal1 38.45%, Activ 39.51%,
+and only TM2.c failing, as expected. ``make clock-tree``: register skew
+0.157 ns and SRAM advance 0.776 to 0.900 ns at the slow corner, clock-pin
+slew 0.053 ns at the typical corner, every register and SRAM reached, in both
+modes. ``make pins-check``: every pin and the die equal to 1.2. The spare
+count after every stage from placement on: 486 spares, none missing, moved,
+resized or in use.
+
+The CI placement check listed the 27 spare flops as unclocked, and the
+floorplan check counted them as scan flops off the chains; both now leave
+exactly the spare flops out (commits b4a6479 and 486af33). With one lock
+tracker register's clock disconnected in a scratch copy, the CI check still
+failed on that pin.
+
 Not run
 -------
 
