@@ -14,3 +14,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cel
 13_release_1_2,2026-12-25,45c206d,sign-off (PASS; release PASS),0.332,0.000,0.062,-,0,755233
 14_trial_160,2026-12-25,4951ead,sign-off (slack; electrical; clocks),0.141,0.000,0.050,1061,0,761779
 14_closure_160,2026-12-25,486af33,sign-off (PASS at 160 and 137.5 MHz),0.235,0.000,0.090,1220,0,758497
+15_release_2_0,2026-12-25,5d6a72f,sign-off (PASS at 160 and 137.5 MHz; release PASS),0.235,0.000,0.090,1220,0,758497
