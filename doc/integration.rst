@@ -1,38 +1,33 @@
 HSYNC integration notes
 =======================
 
-HSYNC is a flat hard macro, cell ``hsync``, in IHP SG13G2. It holds about 46,000 standard cells
-and seven 256x64 SRAMs, and it closes at 137.5 MHz (7.27 ns) at the slow corner. It has
+HSYNC is a flat hard macro, cell ``hsync``, in IHP SG13G2. It holds about 46,700 standard cells
+and seven 256x64 SRAMs, and release 2.0 closes at 160 MHz (6.25 ns) at the slow corner. It has
 one clock, one asynchronous reset, the sample and report streams, a BIST bus for the SRAMs and
 eight scan chains. What it does at its ports is defined in *HSYNC interface*. These notes give
 what a chip needs to place, supply, clock and time it.
 
-Release 1.2 is a metal-only ECO on the layout of release 1.1. A carrier whose detection factor
-is below 1.0 (F < 256) no longer detects (*HSYNC interface*, section Detection): it gives no
-detection reports and its lock tracker stays in SEARCH, where in 1.1 it could fill the report
-buffer and hold back every carrier. Nine spare cells were wired in, and no cell was added,
-removed, moved or resized. Only Metal1 to Metal5 and Via1 to Via4 changed, so a metal-only spin
-of 1.1 needs those nine masks, and the base layers, TopVia1, TopMetal1, TopVia2 and TopMetal2
-stay as they are (Metal1 changes only by the enclosures of Via1 cuts on cell pins). The
-abstract, the pins and the supplies are those of 1.1, and the timing views, netlists, SPEF and
-GDS are written again. *Run 13: release 1.2, a metal-only ECO on the 1.1 layout* has its
-figures.
+Release 2.0 is the 160 MHz speed grade. It has the RTL of release 1.2, so its function, its
+report latency of 8 cycles and its turn of 42 cycles are those of 1.2. That includes the two
+changes that 1.1 and 1.2 made to 1.0: a readback of an unconfigured carrier gives a zero payload
+(*HSYNC interface*, section Readback), and a carrier whose detection factor is below 1.0
+(F < 256) does not detect (*HSYNC interface*, section Detection). The layout is new, built by
+the flow from the RTL at 6.25 ns, where 1.1 and 1.2 were ECOs on the 1.0 layout.
 
-Release 1.1 is a functional ECO on the layout of release 1.0. A readback of an unconfigured
-carrier now gives a zero payload (*HSYNC interface*, section Readback), and 468 spare cells stand
-ready for metal-only fixes (section Spare cells). The outline, the pins and their order, the
-supplies, the clock tree and the scan chains are those of 1.0, and no cell of 1.0 moved or
-changed its size. The ECO took out 434 gates of the old logic and added 622 cells of the new,
-so the block now holds 46,522 standard cells. Every hand-off view is written again from the
-1.1 layout. *Run 12: release 1.1, an ECO on the 1.0 layout* has its figures.
+The 2.0 macro is a drop-in for 1.2. The outline, every pin with its name, layer, size and
+position, and the VDD and VSS straps are those of 1.2, so a chip can place it where it placed
+1.2. Everything inside is new, so a chip that used 1.2 takes every hand-off view again (section
+Hand-off views) and needs a full mask set, since none of the masks of 1.2 carries over. The
+points where a chip that used 1.2 must look again are the clock period and the port slacks
+(sections Clock and Port budgets), the power and the drop under its grid (section Supplies), the
+density by layer (section Metal fill) and the spare cells, which now stand elsewhere (section
+Spare cells).
 
-Unless a figure names another run, it comes from the layout built at commit 9e61792 in the run
-record *Run 09: closure at the frozen outline, flow timed as sign-off times*, called run 09
-below, which is the 1.0 layout. The ECO moves none of the figures of outline, pins, supplies,
-clock and scan. Run 11, the release run of release 1.0 (commit 56b68bf), built that layout again
-byte for byte, and sign-off passed on it with every check, ``make signoff`` and ``signoff run
---release`` alike. The block's sign-off does not run the kit's density rules, which are chip
-rules (section Metal fill).
+Unless a figure names another run, it comes from the run record *Run 15: release 2.0, the
+160 MHz speed grade*, called run 15 below. Sign-off passed on that layout at 160 MHz and again
+at the specification's 137.5 MHz (7.27 ns), with every check that applies to the block. The
+block's sign-off does not run the kit's density rules, which are chip rules (section Metal
+fill).
 
 Outline and pins
 ----------------
@@ -52,16 +47,19 @@ South  ``bist_*``, ``scan_in``, ``scan_out``,        161   Metal2, Metal4  x 825
        ``scan_en``, ``test_mode``
 =====  ============================================  ====  ==============  ================
 
-The order of the pins along an edge follows the placement of the logic behind them, not the bit
-order, so take the positions from the LEF. The sample stream faces the channelizer on the west.
-The south pins stand in the gap between SRAMs 5 and 6, at least 30 um from either.
+The floorplan places every pin from a table of the 1.2 layout's pins, and ``make pins-check``
+compares the final layout with that table. In run 15 it found the die and all 282 pins equal.
+The order of the pins along an edge is therefore that of 1.2, which followed the placement of
+the 1.0 logic behind them and not the bit order, so take the positions from the LEF. The sample
+stream faces the channelizer on the west. The south pins stand in the gap between SRAMs 5 and 6,
+at least 30 um from either.
 
 Supplies
 --------
 
-VDD and VSS are vertical TopMetal1 straps, which are the block's supply pins. TopMetal2 is left
-free over the whole block for the chip's grid, which should cross every strap and join it with
-TopVia2.
+VDD and VSS are vertical TopMetal1 straps, which are the block's supply pins. They are the
+straps of 1.2, wire for wire. TopMetal2 is left free over the whole block for the chip's grid,
+which should cross every strap and join it with TopVia2.
 
 =====  =========  ======  ==============  =====  ======  ========================
 Net    Layer      Straps  First strap x   Pitch  Width   y
@@ -73,9 +71,10 @@ VDD    TopMetal1  31      53.08 um        60 um  4 um    11.12 to 1247.62 um (fo
 =====  =========  ======  ==============  =====  ======  ========================
 
 The specification allows a static drop of 3% on each rail, and the drops of the chip's grid and
-the block's add. In run 09 sign-off measured 0.033% on VDD (0.39 mV) and 0.050% on VSS
-(0.60 mV), at the 44.8 mW of the typical workload, with every strap held at the ideal supply
-along its whole length.
+the block's add. In run 15 sign-off measured 0.048% on VDD (0.58 mV) and 0.042% on VSS
+(0.51 mV), at the 51.7 mW of the typical workload at 160 MHz, with every strap held at the
+ideal supply along its whole length. The power of 1.2 on the same workload at 137.5 MHz was
+44.6 mW (run 13), and the 2.0 layout draws 44.4 mW at that clock.
 
 A chip grid feeds the straps only where its TopMetal2 straps cross them, and the block's share
 then rises. ``make chip-grid-ir`` solves the block's static drop with the supply entering only
@@ -87,49 +86,61 @@ solver on the final layout at the typical corner, with the kit's layer and via r
 sign-off's power per instance. The resistance of the chip's TopMetal2 straps is not in these
 figures and belongs to the chip's share.
 
-The figures below are those of the 1.2 layout in run 13, at 44.6 mW.
+The figures below are those of the 2.0 layout in run 15, at 51.7 mW.
 
 =====================  =======================  =======================
 TopMetal2 pitch        Worst drop, ideal        Worst drop, vias
 =====================  =======================  =======================
-every strap, fed       0.59 mV (0.050%)         --
-100 um                 0.61 mV (0.051%)         0.66 mV (0.055%)
-200 um                 0.66 mV (0.055%)         0.75 mV (0.063%)
-400 um                 0.90 mV (0.075%)         1.11 mV (0.092%)
+every strap, fed       0.58 mV (0.048%)         --
+100 um                 0.60 mV (0.050%)         0.65 mV (0.054%)
+200 um                 0.65 mV (0.054%)         0.74 mV (0.061%)
+400 um                 1.08 mV (0.090%)         1.29 mV (0.107%)
 =====================  =======================  =======================
 
-Even at a 400 um pitch the block takes under 0.1%, so the chip may budget about 2.9% of the 3%
-for its own grid, from its bumps to the crossings. The full-length case reproduces sign-off's
-own figure on the same layout, which checks the sources and resistances but not the solver,
-since both use the same one. Four offsets may miss the worst by a few percent at 400 um.
+At 100 and 200 um the worst point is the VDD pin of ``_51730_`` at (669.1, 831.2). At 400 um
+it is the VSS pin of ``_34416_`` at (1245.1, 200.0), and the drop there passes 0.1%. Even so the
+block takes about 0.11% at most, so the chip may budget about 2.9% of the 3% for its own grid,
+from its bumps to the crossings. The full-length case reproduces sign-off's own figure on the
+same layout, which checks the sources and resistances but not the solver, since both use the
+same one. Four offsets may miss the worst by a few percent at 400 um.
 
 Clock
 -----
 
-There is one clock, ``clk``. Mode func runs it at 7.27 ns, and mode shift at 50 ns (20 MHz). The
-block was closed with 0.22 ns of setup and 0.05 ns of hold uncertainty and 5% early and late
-derates on cells and nets.
+There is one clock, ``clk``. Mode func runs it at 6.25 ns (160 MHz), and mode shift at 50 ns
+(20 MHz). The block was closed with 0.22 ns of setup and 0.05 ns of hold uncertainty and 5%
+early and late derates on cells and nets. The same layout also passed sign-off at 7.27 ns, with
+1.255 ns of setup slack at the slow corner, so a chip may run it at 137.5 MHz as it ran 1.2.
 
-The table gives the clock arrival at the registers, from the ``clk`` pin with an ideal edge, as
-``make views`` measures it on the final extraction (capacitance scaled as below). The SRAM
-clock pins are clocked ahead of the registers on purpose, by 0.8 to 0.9 ns at the slow corner.
-This covers the SRAMs' input hold and gives the read path the same time. The advance shrinks with
-the cell delays at the faster corners.
+The table gives the clock arrival at the registers as ``make clock-tree`` measures it on the
+final layout, in one session per corner, on the flow's extraction with the metal fill
+(capacitance scaled as in section Hand-off views). The arrivals count from the clock edge at the
+``clk`` port through the ``sg13g2_buf_4`` that the constraints model as its driver, midway
+between early and late. Mode shift gives the same figures. The SRAM clock pins are clocked ahead
+of the registers on purpose, by 0.78 to 0.90 ns at the slow corner, within the 0.65 to 0.95 ns
+that ``make clock-tree`` allows. This covers the SRAMs' input hold and gives the read path the
+same time. The advance shrinks with the cell delays at the faster corners.
 
-======  =============================  ==================  ===========================
-Corner  Registers min, mean, max (ns)  SRAM advance (ns)   Mean at sign-off, run 09 (ns)
-======  =============================  ==================  ===========================
-slow    1.81, 1.89, 1.97               0.79 to 0.88        1.93
-typ     1.14, 1.20, 1.26               0.50 to 0.57        1.23
-fast    0.76, 0.81, 0.86               0.33 to 0.40        0.82
-======  =============================  ==================  ===========================
+======  =============================  ==================  =============  ==============
+Corner  Registers min, mean, max (ns)  SRAM advance (ns)   Mean at the    Mean at
+                                                           pin (ns)       sign-off (ns)
+======  =============================  ==================  =============  ==============
+slow    1.891, 1.953, 2.048            0.776 to 0.900      1.856          1.900
+typ     1.185, 1.241, 1.304            0.472 to 0.580      1.186          1.210
+fast    0.792, 0.837, 0.888            0.303 to 0.396      0.807          0.818
+======  =============================  ==================  =============  ==============
 
-Sign-off reads up to 0.04 ns more, because it drives ``clk`` through a modelled
-``sg13g2_buf_4``. The chip's tree drives the pin itself, so the mean in the first column is the
-insertion delay to balance against. Note that the Liberty views give the SRAM pins' earlier
-arrival as the minimum clock tree path (about 1.0 ns at slow), and the registers' as the
-maximum. Run 09 measured a skew of 0.154 ns over all registers and 0.079 ns over the registers
-on port paths at the slow corner, and a clock slew of 51.5 ps at the typical corner.
+The chip's tree drives the pin itself, so the insertion delay to balance against is the mean
+measured from the pin with an ideal edge, as ``make views`` measures it for the timing models
+(fourth column). In 1.2 it was 1.89 ns at slow. Sign-off, which models the driver but leaves
+the fill out of its extraction, reads the last column. Note that the Liberty views give the SRAM
+pins' earlier arrival as the minimum clock tree path (about 1.0 ns at slow), and the registers'
+as the maximum.
+
+``make clock-tree`` measured a register skew of 0.157 ns at slow, 0.119 ns at typ and 0.096 ns
+at fast. Over the 330 registers on port paths sign-off measured 0.083 ns at slow. The worst
+clock-pin slew at the typical corner is 53 ps, against the specification's 150 ps. The tree has
+2,422 buffers and 75 clock gates and no inverters.
 
 Reset
 -----
@@ -142,7 +153,8 @@ bypassed and ``rst_n`` reaches the registers directly.
 
 The paths from ``rst_n`` are bounded to one period from the pin, and have no hold check. In the
 Liberty views ``rst_n`` therefore has a setup arc and no hold arc. Its recovery slack at the
-synchronizer was 1.046 ns at the slow corner in run 09.
+synchronizer is 0.235 ns at the slow corner, the least setup or recovery slack of the block at
+160 MHz.
 
 Port budgets
 ------------
@@ -167,29 +179,44 @@ Reset and test          ``rst_n``, ``scan_en``, ``test_mode``,      3.6         
 Every port, mode shift  all                                         20.0        20.0
 ======================  ==========================================  ==========  ===========
 
-In releases 1.1 and 1.2 the block's worst setup slack in mode func is 0.332 ns at the slow
-corner, on an input path from ``m_axis_tready`` through the hold logic into the report output
-register ``u_report.m_axis_tdata[26]``, whose data input the ECO of 1.1 changed. In run 09 the
-same path had 0.723 ns. The worst output setup slack is 1.335 ns in 1.2 (``scan_out[5]``),
-against 0.949 ns in 1.1 and 1.400 ns in run 09. In 1.1 its source register
-``u_sram6.read_data[19]`` also drove a gate of the new readback logic directly, over about
-80 fF of new wire; the ECO of 1.2 moved that gate onto the register's buffered copy. The other
-figures of this paragraph are those of run 09. The worst setup slack from a sample input
-was 0.945 ns (``s_axis_tvalid`` into ``u_input.s0_data[9]``). The worst hold slack from an input was 0.088 ns at the fast corner, from
-``scan_in[4]`` into its first flop, 0.092 ns from a functional input (``bist_wdata[4]``), and the
-worst output hold slack 0.134 ns (``m_axis_tvalid``). The block's worst hold slack, 0.062 ns at
-fast, lies inside it, between scan flops. Every output comes straight from a register through one port buffer. Some
-inputs pass logic first. ``m_axis_tready`` holds the report output register, and
-``s_axis_tlast`` and ``bist_en`` reach the TREADY register through two gates each.
+The budgets are those of 1.2. They are absolute, since the timing of the channelizer and the
+frame aligner does not scale with our clock, so every port path has 1.02 ns less inside the
+block than at 137.5 MHz. A sample input, for example, leaves 6.25 - 2.9 - 0.22 = 3.13 ns for its
+internal path. The worst slacks of each port class in sign-off, in mode func, are:
+
+======================  ============  ============  ============  ============
+Ports                   Input setup   Input hold    Output setup  Output hold
+                        (ns)          (ns)          (ns)          (ns)
+======================  ============  ============  ============  ============
+Sample stream           0.494         0.107         0.965         0.603
+Report stream           0.419         0.194         1.824         0.173
+BIST bus                0.586         0.090         0.822         0.241
+Scan chains             1.015         0.099         1.232         0.216
+``rst_n``, recovery     0.235         no check
+======================  ============  ============  ============  ============
+
+Setup is at the slow corner and hold at the fast one. The worst input setup path runs from
+``m_axis_tready`` through the hold logic into the report output register
+``u_report.m_axis_tdata[49]``, and the worst sample input is ``s_axis_tvalid`` into the input
+unit's port count (``u_input.port_count[4]``). The worst output setup slack is that of
+``bist_ready``. The worst hold slacks are 0.090 ns from ``bist_wdata[48]`` into its register,
+which is also the block's worst hold slack, and 0.173 ns at the output ``m_axis_tdata[58]``.
+Every output comes from a register through buffers only, the port buffer and on some ports a
+buffer or inverter pair that repair added. Some inputs pass logic first. ``m_axis_tready``
+holds the report output register, ``s_axis_tvalid`` passes about eight gates on its way into
+the port count, and ``s_axis_tlast`` and ``bist_en`` reach the TREADY register through two
+gates each.
 
 Scan
 ----
 
-Every flop is a scan flop on one of eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain 0
-has 721 flops and chains 1 to 7 have 722 each (5,775 in all). For shift, hold ``scan_en`` and
-``test_mode`` high and run ``clk`` at up to 20 MHz. A load of the longest chain then takes
-722 cycles, 36.1 us. While ``scan_en`` is high every clock gate is open and the SRAMs are not
-enabled. In functional operation both pins must be held low, and ``scan_out`` carries no meaning.
+Every flop but the 27 spare flops is a scan flop on one of eight chains, from ``scan_in[i]`` to
+``scan_out[i]``. The spare flops stand on no chain (section Spare cells). Chain 0 has 721 flops
+and chains 1 to 7 have 722 each (5,775 in all). For shift, hold ``scan_en`` and ``test_mode``
+high and run ``clk`` at up to 20 MHz. A load of the longest chain then takes 722 cycles,
+36.1 us. While ``scan_en`` is high every clock gate is open and the SRAMs are not enabled. In
+functional operation both pins must be held low, and ``scan_out`` carries no meaning. The chains
+of 2.0 were stitched afresh, so their order differs from that of 1.2.
 
 The hand-off views include ``hsync_scan.txt``, the order of every scan chain in the final
 layout. ``make views`` writes it by walking each chain from its ``scan_in`` port, through buffers
@@ -216,11 +243,12 @@ towards ``scan_out``. After N edges, position p holds the bit that was on ``scan
 edges earlier. The file is a plain table, not a pattern generator's own format, and no test
 patterns were generated.
 
-A shift simulation of all eight chains on the final netlist passed in run 09 (``make checks
-CHECKS_STAGE=final``, 10,172 shift edges). After its shift patterns it loads ten position codes
-and reads every flop by its name from the file, so a flop in another flop's place fails it.
-``make scan-check-bad`` shows that this finds two flops of one chain in each other's place,
-which keeps the chain's length.
+``make checks CHECKS_STAGE=final`` simulates the shift of all eight chains on the final netlist.
+After its shift patterns it loads ten position codes and reads every flop by its name from the
+file, so a flop in another flop's place fails it. ``make scan-check-bad`` shows that this finds
+two flops of one chain in each other's place, which keeps the chain's length. The simulation
+passed on the 2.0 netlist in run 15 (10,172 shift edges, every one of the 5,775 flops in place
+after 10 loads).
 
 BIST bus
 --------
@@ -238,9 +266,8 @@ Hand-off views
 
 ``make views`` writes the views into ``build/views`` from the final layout, in one session of
 the layout tool for each corner and one for the abstract and netlists, at four threads
-(``tools/README.rst`` names the tool). The sessions
-rerun only when the final layout or ``flow/views.tcl`` changes. From a built layout all of them
-took about 25 s in run 09.
+(``tools/README.rst`` names the tool). The sessions rerun only when the final layout or
+``flow/views.tcl`` changes.
 
 ======================  ==================================================================
 File                    Content
@@ -258,10 +285,16 @@ File                    Content
                         cell models
 ``hsync.spef``          parasitics of the final layout, nominal extraction, metal fill
                         included
-``hsync.sdc``           the block's constraints in mode func, written flat
-``hsync_shift.sdc``     the same in mode shift
+``hsync.sdc``           the block's constraints in mode func, written flat, ``clk`` at 6.25 ns
+``hsync_shift.sdc``     the same in mode shift, ``clk`` at 50 ns
 ``hsync_scan.txt``      the order of every scan chain (section Scan)
 ======================  ==================================================================
+
+A chip that used 1.2 replaces every file. The LEF of 2.0 has the outline, pins, obstructions and
+supply shapes of the 1.2 LEF line for line, and only the antenna figures of the pins differ,
+since the wires behind the pins are new. A chip's antenna check therefore needs the 2.0 LEF. The
+timing models and SDC files are those of the 160 MHz layout, and the GDS, netlists, SPEF and scan
+order are those of a new layout.
 
 Each timing model is written in a session that loads only its own corner. With several corners
 loaded, the fast model would carry the slow clock-to-output delay and hide hold misses at the
@@ -271,11 +304,12 @@ held by case analysis, have no arcs, and there is no model for mode shift. The a
 block's own 5% derates, so a chip that derates the ``hsync`` instance again counts them twice,
 which is pessimistic for setup and hold alike. The port delays in the two SDC files refer to the
 clock pin of one register inside the block, so these files serve to time the block alone, from
-``hsync.v`` and ``hsync.spef``.
+``hsync.v`` and ``hsync.spef``. The models carry no period of their own, only a minimum period
+on ``clk`` from the block's internal paths, 6.05 ns in the slow model (7.08 ns in that of 1.2).
+A chip that runs the block at 137.5 MHz uses the same models with its own clock.
 
-Clock to output at the 20 fF load, from the clock pin, was 2.24 to 4.10 ns at slow, 1.43 to
-2.50 ns at typ and 0.96 to 1.61 ns at fast in run 09 (``make views``,
-``build/views/hsync_CORNER.rpt``).
+Clock to output at the 20 fF load, from the clock pin, is 2.368 to 3.588 ns at slow, 1.490 to
+2.212 ns at typ and 0.995 to 1.449 ns at fast (``make views``, ``build/views/hsync_CORNER.rpt``).
 
 ``make views-check`` compares the views with each other and with the layout. The LEF's pins and
 directions must equal the netlist's ports, its size the die, and its supplies lie on TopMetal1
@@ -284,7 +318,7 @@ every port that is not held by case analysis (setup and hold for inputs, hold le
 the SDC sets a false path), and clock-to-output delays and insertion delay that fall from slow
 to typical to fast. The SDC files must budget every port, and the GDS must have one top cell of
 the die's size, and the scan order must hold every scan flop of the netlist once, in chains
-that the netlist traces the same way. In run 09 all 27 items passed. ``make views-check-bad``
+that the netlist traces the same way. In run 15 all 27 items passed. ``make views-check-bad``
 spoils a copy of the views (a pin turned round and one left out of the LEF, the LEF one site
 wider, the arcs of ``s_axis_tvalid`` taken out of the typical model, the slow model copied as the
 fast one, and a scan order with one flop missing), and passes only when the check fails on each
@@ -293,63 +327,58 @@ of them.
 History file
 ------------
 
-The history file holds 1,824 registers and clock gates of 114,269 um2. A further 4,309 cells of
-47,494 um2 serve it alone, 2,782 on its read side and 1,527 on its write side, where a cell is
+The history file holds 1,824 registers and clock gates of 114,267 um2. A further 4,435 cells of
+49,324 um2 serve it alone, 2,927 on its read side and 1,508 on its write side, where a cell is
 counted only if every register behind it (read side) or ahead of it (write side) belongs to the
-history file. Its cell area is therefore 161,763 um2, of the block's 755,233 um2 of standard
-cells in releases 1.1 and 1.2. Neither ECO touched its cells.
+history file. Its cell area is therefore 163,592 um2, of the block's 758,497 um2 of standard
+cells.
 
-The worst setup slack of its read path at the slow corner is 0.529 ns in releases 1.1 and 1.2,
-from the
-one-hot pointer ``u_history.pointer[38]`` through a read port and the combiner's sum to
-``g_lane[1].u_combiner.metric[12]``. In 1.0 it was 0.680 ns. The path's cells and wires are
-those of 1.0, but the ECO's new wires run beside some of its nets, and their capacitance rose by
-up to 48% in sign-off's extraction (``net1961``, 21.5 to 31.8 fF).
-
-These figures come from ``make checks CHECKS_STAGE=final`` on the flow's extraction at 1.12
-times the nominal capacitance, with the metal fill, in run 13 (1.2), run 12 (1.1) and run 09
-(1.0). The ECO of 1.2 did not touch the path. Sign-off,
-whose extraction does not count the fill, timed the 1.0 endpoint at 0.808 ns. In 1.1 the path is
-not among the 20 worst endpoints of sign-off, whose worst setup slack is 0.332 ns.
+The worst setup slack of its read path at the slow corner is 0.228 ns, from the one-hot pointer
+``u_history.pointer[13]`` through a read port and the combiner's sum to
+``g_lane[0].u_combiner.metric[12]``. In 1.2, at 7.27 ns, it was 0.529 ns. These figures come
+from ``make targets CHECKS_STAGE=final``, one of the project's own checks, on the flow's
+extraction at 1.12 times the nominal capacitance, with the metal fill. Sign-off, whose
+extraction does not count the fill, timed the same endpoint at 0.305 ns, its fifth worst
+endpoint at 160 MHz.
 
 Metal fill
 ----------
 
 The block carries its own metal fill on Metal1 to TopMetal1, placed after routing and streamed
-on the kit's fill datatype 22, and Activ fill where the kit's filler rules allow it. On Metal1 to
-Metal4 fill keeps 5 um from the SRAMs, and on Metal5 and TopMetal1 it covers them, since their
-layouts do not use these layers. The fill keeps the chip's fill out of the block, and it is in
-the parasitics that the flow timed.
+on the kit's fill datatype 22, and Activ fill where the kit's filler rules allow it. In 2.0 the
+metal fill covers the whole die and comes to 0.6 um from its edge on Metal1 to Metal5. On Metal1
+to Metal4 it keeps 0.6 um from each SRAM's box, and on Metal5 and TopMetal1 it covers the SRAMs,
+since their layouts do not use these layers. In 1.2 the fill kept to the core and stood 5 um off
+the SRAMs. The fill keeps the chip's fill out of the block, and it is in the parasitics of the
+hand-off views but not in sign-off's timing (section Not checked).
 
 The kit's density rules are chip rules: the global ones (such as TM2.c, at least 25% TopMetal2)
 are taken over the whole chip, and the window ones over any 800 x 800 um of it. The block's
 sign-off therefore does not run them, and the chip's density run covers the block. For the
 chip's planning, ``make density`` runs the kit's density rules on the final layout in a sign-off
 run of its own (``signoff/hsync_density.toml``, the ``drc`` group with density on and the extra
-rules off), and fails on any failed rule but TM2.c. It measured the 1.2 layout in run 13. The
-1.1 layout was measured in run 12 by a copy of the configuration that was not kept, and that of
-1.0 in run 10. The ECO of 1.1 took the fill out and laid it again over the whole core; that of
-1.2 laid it again only where its new wires run. Every window rule (AFil.g2 and g3, MnFil.h and k
-for Metal1 to Metal5) and the slit rules passed in all three; the global figures are:
+rules off), and fails on any failed rule but TM2.c. On the 2.0 layout only TM2.c failed, and
+every window rule (AFil.g2 and g3, MnFil.h and k for Metal1 to Metal5) passed. The global
+figures, with those of 1.2 from run 13, are:
 
-=========  ================  ================  ================  ===========  ====================
-Layer      1.2, run 13 (%)   1.1, run 12 (%)   1.0, run 10 (%)   Rule (%)     Global rule in the kit
-=========  ================  ================  ================  ===========  ====================
-Activ      39.49             39.49             39.43             35 to 55     met
-GatPoly    19.86             19.86             19.94             15 or more   met
-Metal1     42.14             42.14             42.18             35 to 60     met
-Metal2     35.26             35.27             35.30             35 to 60     met, by 0.26 points
-Metal3     36.01             36.02             35.91             35 to 60     met
-Metal4     43.27             43.27             43.62             35 to 60     met
-Metal5     49.36             49.36             49.60             35 to 60     met
-TopMetal1  37.78             37.78             37.78             25 to 70     met
-TopMetal2  0.00              0.00              0.00              25 to 70     left to the chip
-=========  ================  ================  ================  ===========  ====================
+=========  ================  ================  ===========  ====================
+Layer      2.0, run 15 (%)   1.2, run 13 (%)   Rule (%)     Global rule in the kit
+=========  ================  ================  ===========  ====================
+Activ      39.51             39.49             35 to 55     met
+GatPoly    19.84             19.86             15 or more   met
+Metal1     45.65             42.14             35 to 60     met
+Metal2     38.25             35.26             35 to 60     met, by 3.25 points
+Metal3     39.06             36.01             35 to 60     met
+Metal4     45.67             43.27             35 to 60     met
+Metal5     51.74             49.36             35 to 60     met
+TopMetal1  38.45             37.78             25 to 70     met
+TopMetal2  0.00              0.00              25 to 70     left to the chip
+=========  ================  ================  ===========  ====================
 
 The chip must add no fill, wire or other shape on Metal1 to TopMetal1 anywhere over the die,
-where the abstract blocks these layers, and no Activ or GatPoly over it. Fill of the chip's own
-must keep the kit's spacing to the block's outline, inside which the block's Activ fill keeps
-1.5 um from the edge.
+where the abstract blocks these layers, and no Activ or GatPoly over it. Shapes of the chip next
+to the block must keep the kit's spacing to the block's metal fill, which on Metal1 to Metal5
+lies 0.6 um inside the outline, and to its Activ fill, which keeps 1.5 um from the edge.
 
 TopMetal2 holds no shape of the block and is free over the whole die for the chip's grid,
 routing and fill. The kit has only global TopMetal2 rules, so the chip's TopMetal2 must reach 25
@@ -357,70 +386,78 @@ to 70% over the whole chip, the block's 2.36 mm2 included. The block's area coun
 the chip covers it: a chip grid of 10 um VDD and VSS straps every 100 um, one direction only,
 covers 20% of it, so such a grid needs fill or wider straps over the block as well.
 
-Metal2 meets its global minimum by only 0.26 points. The global rule is an average over the
-chip, weighted by area, so the block's Metal2 above 35% is worth about 0.006 mm2 (0.26% of its
-2.36 mm2). The chip cannot use the block to make up for sparse Metal2 elsewhere: the rest of the
-chip has to reach 35% on its own, and since the chip may not fill inside the block, a Metal2
-shortfall found at the chip must be made up by the chip's fill outside it. Windows of 800 x 800
-um that lie partly over the block count its Metal2 as it is.
+Metal2 clears its global minimum by 3.25 points, where 1.2 cleared it by 0.26. The global rule
+is an average over the chip, weighted by area, so the block's Metal2 above 35% is worth about
+0.077 mm2 (3.25% of its 2.36 mm2) towards a chip whose Metal2 is short elsewhere, against
+0.006 mm2 in 1.2. Since the chip may not fill inside the block, any further shortfall found at
+the chip must be made up by the chip's fill outside it. Windows of 800 x 800 um that lie partly
+over the block count its Metal2 as it is.
 
 Spare cells
 -----------
 
-From release 1.1 the block holds 468 spare cells in 26 clusters over the standard-cell area, so
-that a later fix can change the metal layers alone (*HSYNC specification*, section Spare cells).
-Their names start with ``spare_``. Their inputs are tied and their outputs open, so they never
-switch and cost only area and leakage. The table gives the area of each cell from the kit's LEF
-and its leakage from the slow Liberty view (1.08 V, 125 C) in the state that its ties hold.
+The block holds 486 spare cells in 27 clusters over the standard-cell area, so that a later fix
+can change the metal layers alone (*HSYNC specification*, section Spare cells). In 2.0 the flow
+places them itself, in the detailed placement stage, by the rule that placed the 468 spares of
+1.1 in 26 clusters. The points of the regular grid are those of 1.2, but the control units drew
+other points from the new placement, so a cluster's name and its cells' places differ from 1.2.
+Their names start with ``spare_``. Their inputs are tied and their outputs open, so they never switch and cost only
+area and leakage. None of them is in use: the flow's spare count after the final stage finds
+all 486 as placed and none in use. The table gives the area of each cell from the kit's LEF and
+its leakage from the slow Liberty view (1.08 V, 125 C) in the state that its ties hold.
 
 =================  =====  ===============  ==================
 Cell               Count  Area each (um2)  Leakage each (nW)
 =================  =====  ===============  ==================
-sg13g2_inv_1       52     5.44             0.135
-sg13g2_nand2_1     52     7.26             0.046
-sg13g2_nor2_1      52     7.26             0.270
-sg13g2_and2_1      26     9.07             0.515
-sg13g2_or2_1       26     9.07             0.660
-sg13g2_a21oi_1     26     9.07             0.181
-sg13g2_o21ai_1     26     9.07             0.110
-sg13g2_mux2_1      26     18.14            0.752
-sg13g2_xor2_1      26     14.52            0.674
-sg13g2_sdfrbp_1    26     68.95            3.121
-sg13g2_tielo       104    7.26             0.013
-sg13g2_tiehi       26     7.26             0.014
+sg13g2_inv_1       54     5.44             0.135
+sg13g2_nand2_1     54     7.26             0.046
+sg13g2_nor2_1      54     7.26             0.270
+sg13g2_and2_1      27     9.07             0.515
+sg13g2_or2_1       27     9.07             0.660
+sg13g2_a21oi_1     27     9.07             0.181
+sg13g2_o21ai_1     27     9.07             0.110
+sg13g2_mux2_1      27     18.14            0.752
+sg13g2_xor2_1      27     14.52            0.674
+sg13g2_sdfrbp_1    27     68.95            3.121
+sg13g2_tielo       108    7.26             0.013
+sg13g2_tiehi       27     7.26             0.014
 =================  =====  ===============  ==================
 
-All 468 take 5,566.6 um2, 0.75% of the 746,751 um2 of standard cells of release 1.0, and leak
-181.5 nW at the slow corner.
+All 486 take 5,780.7 um2, 0.76% of the 758,497 um2 of standard cells, and leak 188.5 nW at the
+slow corner.
+
+Every cluster holds the same 18 cells: two each of ``inv``, ``nand2`` and ``nor2``, one each of
+``and2``, ``or2``, ``a21oi``, ``o21ai``, ``mux2``, ``xor2`` and ``sdfrbp``, four ``tielo`` and one
+``tiehi``. A cluster's cells stand within about 20 um of its point. Eighteen points lie on a
+grid of 264.75 x 292.82 um over the core, and nine are points of the half-pitch grid near the
+registers of the control units.
+
+============  ==================================================  ===========================
+Point y (um)  On the grid, cluster at x (um)                      Near the control units,
+                                                                  cluster at x (um)
+============  ==================================================  ===========================
+189.05        c00 936.72, c01 1201.47, c03 1466.23, c05 1730.98   c02 1333.85, c04 1598.61
+335.46        none                                                c06 1333.85, c07 1466.23,
+                                                                  c08 1598.61, c09 1730.98
+481.87        c10 142.46, c11 407.21, c12 671.97, c13 936.72,     c15 1333.85, c17 1598.61
+              c14 1201.47, c16 1466.23, c18 1730.98
+628.28        none                                                c19 142.46
+774.69        c20 142.46, c21 407.21, c22 671.97, c23 936.72,     none
+              c24 1201.47, c25 1466.23, c26 1730.98
+============  ==================================================  ===========================
 
 A fix takes the nearest spare of the kind that it needs, moves the inputs that it uses from the
 tie to the nets of the fix, and routes the tie net again with the inputs that it keeps. Only
 Metal1 to Metal5 and Via1 to Via4 change, with the metal fill on them taken out and laid again
-where the new wires run (release 1.2 did exactly this). The base layers, TopMetal1 and the pins stay as
-they are, so the abstract does not change, but the timing views, netlists and SPEF are written
-again and sign-off is run on the changed layout.
+where the new wires run, as release 1.2 did on the 1.1 layout with nine of its spares. The base
+layers, TopMetal1 and the pins stay as they are, so the abstract does not change, but the timing
+views, netlists and SPEF are written again and sign-off is run on the changed layout.
 
 A spare flop needs more than its data pins. Its CLK must be cut from the tie-low and joined to a
 leaf net of the clock tree near its cluster, and its RESET_B to the reset net. The extra load
 moves the clock arrival on that leaf, so the tree then needs balancing and its skew has to be
 timed again at every corner. A flop that keeps SCD and SCE tied low stays off the scan chains.
 No spare flop has been used yet, so that way of working is untried on the block.
-
-Release 1.2 used nine spare gates, in clusters c07, c15 and c16 (*HSYNC specification*,
-section Metal-only ECO of release 1.2). Every other cluster still holds its full set. The
-spares left are:
-
-=======  ====  =====  ====  ====  ===  =====  =====  ====  ====  ======  =====  =====
-Cluster  inv   nand2  nor2  and2  or2  a21oi  o21ai  mux2  xor2  sdfrbp  tielo  tiehi
-=======  ====  =====  ====  ====  ===  =====  =====  ====  ====  ======  =====  =====
-c07      2     2      0     1     1    1      1      1     1     1       4      1
-c15      1     2      2     1     1    1      0      1     1     1       4      1
-c16      1     0      0     1     1    1      1      1     1     1       4      1
-others   2     2      2     1     1    1      1      1     1     1       4      1
-=======  ====  =====  ====  ====  ===  =====  =====  ====  ====  ======  =====  =====
-
-That is 329 gates and flops of the 338, and every tie. The used spares draw switching power now,
-which the power figure of run 13 includes.
 
 Figures that rest on the SRAM model
 -----------------------------------
@@ -430,10 +467,11 @@ and DRC. The following rest on those views:
 
 * The SRAM clock advance, which is sized for the SRAMs' input hold and read path (the view
   gives 5.15 ns or more from ``A_CLK`` to ``A_DOUT`` at the slow corner), and the internal slack
-  of those paths. No such path reaches a port, so the port arcs of the hand-off models do not
-  depend on the SRAM views. Only the minimum clock tree path, which is the SRAM pins' arrival,
-  does.
-* Power, 44.8 mW on the typical workload in run 09, of which 2.48 mW is the SRAMs'. Their
+  of those paths. At 160 MHz the read path from SRAM 5 into its capture register has 0.254 ns,
+  the least setup slack of the block. No such path reaches a port, so the port arcs of the
+  hand-off models do not depend on the SRAM views. Only the minimum clock tree path, which is
+  the SRAM pins' arrival, does.
+* Power, 51.7 mW on the typical workload at 160 MHz, of which 2.88 mW is the SRAMs'. Their
   internal power is a single value per access type, with no dependence on slew or load, so this
   share is an estimate. The IR drop above follows from this power.
 * The fast corner, where the SRAM view is characterized at -55 C and the cells at -40 C.
@@ -445,29 +483,33 @@ Not checked
 
 * No chip has read the views yet. They were not placed, routed or timed in a top.
 * The models use the flow's extraction, scaled, not sign-off's own, and that extraction counts
-  the metal fill. For release 1.2 their session read 0.194 ns of setup slack at the slow corner
-  with an ideal clock edge, and 0.064 ns of hold slack at the fast corner, against 0.332 ns and
-  0.062 ns at sign-off in run 13 (0.200 and 0.064 ns for 1.1 in run 12, and 0.621 and 0.062 ns
-  in the session of 1.0, against 0.723 and 0.062 ns at sign-off in run 09).
+  the metal fill. Their sessions read 0.203 ns of setup slack at the slow corner with an ideal
+  clock edge, and 0.080 ns of hold slack at the fast corner, against 0.235 ns and 0.090 ns at
+  sign-off.
 * The LEF blocks TopMetal1 between the straps too, where the layout has fill but no wire.
 * Sign-off's extraction does not count the metal fill, so its timing is that of the block
-  without fill. The flow's extraction reads 0.065 ns less setup slack with the fill.
-* The flow reads setup 0.04 to 0.20 ns worse than sign-off at its 40 worst endpoints. Most of
-  that is the fill, and about 0.05 ns, which was there before fill too, was not traced.
-* The fast-corner hold slack of 0.062 ns is the flow's own hold margin of 0.04 ns plus what
-  repair overshot. Its worst paths run between scan flops.
-* Sign-off's mutation check counts two survivors in release 1.1, since its own analysis leaves
-  them undecided: load_active stuck at 1 in the tail load of lane 0 (``hsync_swap.sv`` line
-  487, line 486 in 1.0), and ``front == FRONT_CONSUME`` stuck at 1 in the logic of
+  without fill. The flow's final stage reads 0.233 ns of setup slack without the fill and
+  0.166 ns with it.
+* Timed without the fill, as sign-off times the block, the flow reads setup 0.001 to 0.080 ns
+  below sign-off at sign-off's 20 worst endpoints (0.054 ns on average) and hold within 3 ps
+  (``make correlation``). *Run 14: the 160 MHz speed grade, trial and closure* traced the setup
+  gap to the two extraction engines, which read different capacitance on small nets.
+* The fast-corner hold slack of 0.090 ns is the flow's own hold margin of 0.04 ns plus what
+  repair overshot. Its worst paths run from the BIST write data inputs into their registers.
+  Inside the block the worst hold slack is 0.104 ns, between scan flops.
+* Sign-off's mutation check of 2.0 counts one survivor, which its own analysis leaves
+  undecided: load_active stuck at 1 in the tail load of lane 0 (``hsync_swap.sv`` line 487).
+  Release 1.1 had a second, ``front == FRONT_CONSUME`` stuck at 1 in the logic of
   ``u_input.packet_abort`` (line 262). The load step reads 3 only while a load runs, and the
   parser holds a started packet only while the front is at load, turn or consume, so neither
-  mutant can change an output. ``make mutant-proofs`` proves each equal to the design from
-  reset with its invariant, which the proof establishes first. ``make mutant-proofs-bad`` shows
-  the same proofs refuting mutants of those lines that do change an output, each with a trace
-  from reset. No mutant of line 262 changes a report. Its control stops ``bist_ready`` from
-  rising, which only the bist run's requests of BIST right after a reset can see.
+  mutant can change an output. ``make mutant-proofs`` proves each equal to the design from reset
+  with its invariant, which the proof establishes first. ``make mutant-proofs-bad`` shows the
+  same proofs refuting mutants of those lines that do change an output, each with a trace from
+  reset. No mutant of line 262 changes a report. Its control stops ``bist_ready`` from rising,
+  which only the bist run's requests of BIST right after a reset can see. The RTL is that of
+  1.2, on which run 13 ran these proofs.
 * The other survivor of the first mutation runs (the product register's enable in
-  ``hsync_detector.sv``, line 115 in 1.2) is caught only by the slow-sink bench run
+  ``hsync_detector.sv``, line 115) is caught only by the slow-sink bench run
   (``test=slowsink``). Since release 1.2 that run catches both of its mutants in its first case,
   ``low_factor``, ahead of the workload.
 * Sign-off's mutant draw holds no mutant of the detection gate of release 1.2. Only ``make

@@ -514,9 +514,10 @@ output register, 8 x 48 = 384 register inputs in all.
 
 We make the change as a functional ECO on the signed-off 1.0 layout, so that
 placement, pins, the clock tree and the SRAM buses stay as they were signed
-off. The ECO stage runs these steps. From release 1.2 on, ``make eco`` builds
-the 1.1 layout in a copy of the files of release commit cfbe10d, where these
-steps run as that commit has them, and its final DEF must equal run 12's:
+off. The ECO stage runs these steps. From release 2.0 on they run only in the
+files of the release commits: ``make release12`` builds the 1.1 layout in a
+copy of the files of commit cfbe10d, inside a copy of those of 45c206d, and
+its final DEF must equal run 12's:
 
 #. The 1.0 layout is built again from the files of its release commit
    (56b68bf), in the build folder, and its final DEF must equal run 11's to the
@@ -595,7 +596,8 @@ over 84 fF of new wire, and the output path to ``scan_out[5]`` lost 0.45 ns.
 The register's 1.0 load is a buffer whose output carries the same value, so
 that gate's input moves to the buffer's output.
 
-``make eco-metal`` runs these steps on the 1.1 layout:
+The ``make eco-metal`` of release commit 45c206d, which ``make release12``
+runs, takes these steps on the 1.1 layout:
 
 #. The warm gate is found as the one cell with an input on ``warmup[0]`` in
    the fan-in of both detection registers, the capture register's buffered
