@@ -6,7 +6,9 @@ on up to 40 carriers of 2 Msym/s, sampled at two samples a symbol, and
 reports each detection with its carrier, sample index, metric and lock state.
 It is a hard macro in IHP SG13G2, closed at 137.5 MHz (7.27 ns) at the slow
 corner, and from release 2.0 also at 160 MHz (6.25 ns), with about 31,000 standard cells and seven 256x64 single-port SRAMs
-(RM_IHPSG13_1P_256x64_c2_bm_bist). The design is flat: one level, ``hsync``,
+(RM_IHPSG13_1P_256x64_c2_bm_bist). From release 2.1 the workload of the
+testbench draws at most 46.5 mW at 160 MHz (typical corner), 10% under the
+51.7 mW of release 2.0. The design is flat: one level, ``hsync``,
 whose top module is ``hsync``.
 
 The function seen at the ports (packets, reports, the exact detection rules,
@@ -689,6 +691,17 @@ Three things of the 2.0 layout differ from the trial:
 
 *Run 14: the 160 MHz speed grade, trial and closure* has the trial and the
 closing runs, and *Run 15: release 2.0* the release run.
+
+Release 2.1, power recovery
+---------------------------
+
+Release 2.1 is release 2.0 with its power cut, as a drop-in for it. The target
+is 46.5 mW on the workload at 160 MHz, as sign-off measures it: the workload
+run of the testbench on the final netlist, mode func, typical corner, over the
+whole run. Release 2.0 draws 51.7 mW there and 44.4 mW at 137.5 MHz, so nearly
+all of it is dynamic. Function, report latency (8 cycles), turn (42 cycles),
+outline, pins, power grid, scan chains, spare cells, constraints and margins
+are those of 2.0. The pipeline and the swap schedule do not change.
 
 Spare cells
 -----------

@@ -2,7 +2,7 @@ include = "signoff/hsync_160.limits.toml"
 design = "design_160.json"
 patience = 3
 
-# Release 2.0, the 160 MHz speed grade, built from its RTL by the flow
+# Release 2.1, the 160 MHz speed grade with power recovered, built from its RTL by the flow
 [files]
 synth = "build/synth/hsync.v"
 def = "build/flow/final.def"
@@ -10,6 +10,11 @@ gds = "build/flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# workload power of release 2.1, at least 10% under release 2.0's 51.7 mW
+[[goal]]
+figure = "power_mw"
+max = 46.5
 
 # The kit's density rules are not run here. They are chip rules (TM2.c is a minimum over the
 # whole chip), and the block leaves TopMetal2 to the chip, so the chip's density run covers the
