@@ -352,8 +352,10 @@ skew, set in the clock tree). This covers the SRAMs' input hold of up to
 1 ns at the slow corner and gives the read path the same 0.8 ns. Clock gates
 (sg13g2_slgcp_1 behind the wrapper hsync_clock_gate) sit on the history
 entries, the lane and combiner pipeline, the capture registers (one an SRAM,
-enabled by a read in flight) and the report buffer. Their test enable is
-scan_en. Every flop is a scan flop in one of eight chains of about equal
+enabled by a read in flight) and the report buffer. From release 2.1 the swap
+engine's write data, its working and state registers and its carrier flags have
+a gate each, and so have the BIST bus registers and the BIST read-data register
+(section Release 2.1, power recovery). Their test enable is scan_en. Every flop is a scan flop in one of eight chains of about equal
 length, stitched by placement after global placement, with scan_in and
 scan_out on the south edge. The SRAMs are not enabled while scan_en is high.
 

@@ -263,6 +263,7 @@ module hsync
   hsync_swap u_swap (
     .clk                 (clk),
     .rst_n               (rst_n_sync),
+    .scan_en             (scan_en),
     .advance             (advance),
     .head_valid          (head_valid),
     .head_tuser          (head_tuser),
@@ -325,6 +326,7 @@ module hsync
   hsync_bist u_bist (
     .clk          (clk),
     .rst_n        (rst_n_sync),
+    .scan_en      (scan_en),
     .bist_en      (bist_en),
     .bist_ready   (bist_ready),
     .bist_sel     (bist_sel),

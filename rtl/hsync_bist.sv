@@ -7,6 +7,7 @@ module hsync_bist
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   input  logic                     bist_en,
   output logic                     bist_ready,
@@ -37,23 +38,44 @@ module hsync_bist
   logic [2:0]       capture_pick;
   logic [2:0]       output_pick;
   logic             output_load;
+  logic             bus_enable;
+  logic             bus_clk;
+  logic             output_clk;
 
   // bus registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request      <= 1'b0;
-      select       <= '0;
-      address      <= '0;
-      write_data   <= '0;
       write_strobe <= 1'b0;
       read_strobe  <= 1'b0;
     end else begin
       request      <= bist_en;
-      select       <= bist_sel;
-      address      <= bist_addr;
-      write_data   <= bist_wdata;
       write_strobe <= bist_we & bist_ready;
       read_strobe  <= bist_re & bist_ready;
+    end
+  end
+
+  // Select, address and write data follow the ports only while bist_en or request is high.
+  // Every strobe is taken with one of them high, the grant's last cycle included, so the
+  // values that a strobe uses are loaded as before.
+  assign bus_enable = bist_en | request;
+
+  hsync_clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (bus_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select     <= '0;
+      address    <= '0;
+      write_data <= '0;
+    end else begin
+      select     <= bist_sel;
+      address    <= bist_addr;
+      write_data <= bist_wdata;
     end
   end
 
@@ -86,17 +108,30 @@ module hsync_bist
       capture_pick <= '0;
       output_pick  <= '0;
       output_load  <= 1'b0;
-      bist_rdata   <= '0;
     end else begin
       sram_capture <= sram_read;
       capture_pick <= (select == SELECT_ALL) ? 3'd0 : select;
       output_pick  <= capture_pick;
       output_load  <= |sram_capture;
-      if (output_load) begin
-        for (int k = 0; k < SRAMS; k++) begin
-          if (output_pick == 3'(k)) begin
-            bist_rdata <= read_data[k];
-          end
+    end
+  end
+
+  hsync_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  // The output register takes the capture only in the cycles of output_load, which the gate
+  // alone selects.
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_rdata <= '0;
+    end else begin
+      for (int k = 0; k < SRAMS; k++) begin
+        if (output_pick == 3'(k)) begin
+          bist_rdata <= read_data[k];
         end
       end
     end

@@ -9,6 +9,7 @@ module hsync_swap
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
   input  logic                               advance,
 
   // input unit
@@ -214,6 +215,14 @@ module hsync_swap
   logic [CARRIERS-1:0]   head_select;
   logic [CARRIERS-1:0]   front_select;
 
+  // clock gates
+  logic                  flags_enable;
+  logic                  flags_clk;
+  logic                  context_enable;
+  logic                  context_clk;
+  logic                  data_enable;
+  logic                  data_clk;
+
   // readback payloads
   logic                  readback_config;
   logic                  readback_context;
@@ -348,14 +357,28 @@ module hsync_swap
 
   // Flags. The context flag is set as a turn's load starts, so a later clear always wins
   // over that turn's write-back. Entering BIST clears both, hold or not.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate opens on a cheap cover of the update conditions below: an idle front with a
+  // packet waiting stands for start_live, and the decide state for config_write, which keeps
+  // the flag lookup and the frame check off the enable.
+  assign flags_enable = bist_clear
+                      | (advance & (((front == FRONT_IDLE) & head_valid) | turn_end
+                                    | (front == FRONT_DECIDE) | packet_abort));
+
+  hsync_clock_gate u_flags_gate (
+    .clk         (clk),
+    .enable      (flags_enable),
+    .test_enable (scan_en),
+    .gated_clk   (flags_clk)
+  );
+
+  always_ff @(posedge flags_clk or negedge rst_n) begin
     if (!rst_n) begin
       config_valid  <= '0;
       context_valid <= '0;
     end else if (bist_clear) begin
       config_valid  <= '0;
       context_valid <= '0;
-    end else if (advance) begin
+    end else begin
       if (start_live) begin
         context_valid <= context_valid | head_select;
       end
@@ -429,7 +452,20 @@ module hsync_swap
   assign config_row_low  = sram_read_data[5];
   assign config_row_high = sram_read_data[6][62:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Working and state registers load at load steps 2 to 5 and in write-back phase 8 only.
+  // Like the other gates here, it takes advance, so a hold stops these registers too.
+  assign context_enable = advance
+                        & ((load_active & (load_step >= LOAD_INCOMING) & (load_step <= LOAD_CHANGE + 4'd1))
+                           | (wb_phase == WB_FINAL));
+
+  hsync_clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (context_enable),
+    .test_enable (scan_en),
+    .gated_clk   (context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
       working_carrier <= '0;
       turns           <= '0;
@@ -442,8 +478,7 @@ module hsync_swap
       patterns        <= '0;
       incoming        <= '0;
       outgoing        <= '0;
-      s6_beat         <= '0;
-    end else if (advance) begin
+    end else begin
       if (load_active && (load_step == LOAD_INCOMING)) begin
         incoming <= read_row[5*64 +: STATE_BITS];
       end
@@ -475,6 +510,14 @@ module hsync_swap
         turns_next[TURNS_BITS-1:TURNS_LOW] <= turns[TURNS_BITS-1:TURNS_LOW]
                                             + (TURNS_BITS-TURNS_LOW)'(turns_carry);
       end
+    end
+  end
+
+  // beat of the metric in S6
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s6_beat <= '0;
+    end else if (advance) begin
       if (changeover) begin
         s6_beat <= '1;
       end else if (metric_valid) begin
@@ -597,12 +640,21 @@ module hsync_swap
 
   // Write data. SRAMs 0 to 4 take the state row in the cycle of the turn's last beat, which
   // is never earlier than the previous write-back's last use of them (its phase 12).
+  assign data_enable = advance & (turn_end | plan_wb_word | plan_wb_state
+                                  | ((front == FRONT_CONSUME) & beat_valid));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  hsync_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       data_low <= '0;
       data_top <= '0;
-    end else if (advance) begin
+    end else begin
       if (turn_end) begin
         for (int k = 0; k < LOW_SRAMS; k++) begin
           data_low[k] <= state_row[64*k +: 64];
