@@ -193,7 +193,7 @@ FORCE:
 include tools/backend.mk
 
 # ------------------------------------------------------------------------------------------------
-# Releases 1.0 to 1.2, rebuilt from their commits
+# Releases 1.0 to 2.0, rebuilt from their commits
 
 # Release 1.2 is a metal-only ECO on the 1.1 layout, which is an ECO on the 1.0 layout. Each is
 # built from the files of its own release commit: the 1.2 tree builds the 1.1 tree inside it,
@@ -237,21 +237,50 @@ $(RELEASE12_TREE)/build/eco_metal/final.gds: $(RELEASE12)/release.sum
 
 release12: $(RELEASE12_TREE)/build/eco_metal/final.gds
 
+# Release 2.0 is built by the flow from its RTL, so its own tree needs no history. Its final DEF
+# must equal run 15's.
+RELEASE20_COMMIT := 5d6a72ffdb465ee027d63e4b70fe6fa8746a99c1
+RELEASE20 := build/release20
+RELEASE20_TREE := $(RELEASE20)/tree
+
+.PHONY: release20 releases
+
+$(RELEASE20)/release.sum: FORCE
+	@mkdir -p $(@D)
+	{ echo $(RELEASE20_COMMIT); cat runs/15_release_def.sha256; } | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RELEASE20_TREE)/build/flow/final.gds: $(RELEASE20)/release.sum
+	git cat-file -e $(RELEASE20_COMMIT)^{commit} || { echo "release 2.0: commit $(RELEASE20_COMMIT) is not in this clone"; exit 1; }
+	rm -rf $(RELEASE20_TREE)
+	mkdir -p $(RELEASE20_TREE)
+	git archive $(RELEASE20_COMMIT) | tar -x -C $(RELEASE20_TREE)
+	$(MAKE) --no-print-directory -C $(RELEASE20_TREE) gds > $(RELEASE20)/build.log 2>&1 \
+		|| { tail -n 30 $(RELEASE20)/build.log; rm -f $@; exit 1; }
+	$(call same_def,$(RELEASE20_TREE)/build/flow/final.def,runs/15_release_def.sha256,release 2.0) \
+		|| { rm -f $@; exit 1; }
+
+release20: $(RELEASE20_TREE)/build/flow/final.gds
+
+releases: release12 release20
+
 # The RTL changes of releases 1.1 and 1.2 are kept as patches, each against the RTL of the
-# release before. Applied in turn to a copy of the 1.0 RTL they must give ECO_RTL exactly, and so
-# must the second alone applied to the 1.1 RTL. Release 2.0 has the RTL of 1.2.
+# release before. Applied in turn to a copy of the 1.0 RTL they must give the 1.2 RTL exactly,
+# and so must the second alone applied to the 1.1 RTL. Release 2.0 has the RTL of 1.2, and 2.1
+# adds clock gates to it.
 ECO_PATCHES := eco/readback_zero.patch eco/detect_off.patch
-ECO_RTL ?= rtl
 PATCH_CHECK := build/patch-check
+ECO_RTL ?= $(PATCH_CHECK)/1.2/rtl
 
 eco-patch-check:
-	for commit in $(BASE_COMMIT) $(RELEASE11_COMMIT); do \
+	for commit in $(BASE_COMMIT) $(RELEASE11_COMMIT) $(RELEASE12_COMMIT); do \
 		git cat-file -e $$commit^{commit} || { echo "eco-patch-check: commit $$commit is not in this clone"; exit 1; }; \
 	done
 	rm -rf $(PATCH_CHECK)
-	mkdir -p $(PATCH_CHECK)/1.0 $(PATCH_CHECK)/1.1
+	mkdir -p $(PATCH_CHECK)/1.0 $(PATCH_CHECK)/1.1 $(PATCH_CHECK)/1.2
 	git archive $(BASE_COMMIT) rtl | tar -x -C $(PATCH_CHECK)/1.0
 	git archive $(RELEASE11_COMMIT) rtl | tar -x -C $(PATCH_CHECK)/1.1
+	git archive $(RELEASE12_COMMIT) rtl | tar -x -C $(PATCH_CHECK)/1.2
 	for patch in $(ECO_PATCHES); do patch -p1 -d $(PATCH_CHECK)/1.0 < $$patch || exit 1; done
 	patch -p1 -d $(PATCH_CHECK)/1.1 < $(lastword $(ECO_PATCHES))
 	diff -r $(PATCH_CHECK)/1.0/rtl $(ECO_RTL) || { echo "eco-patch-check: the 1.0 RTL with $(ECO_PATCHES) is not $(ECO_RTL)"; exit 1; }
@@ -453,3 +482,4 @@ signoff:
 		detect-mutants
 
 .PHONY: signoff
+
