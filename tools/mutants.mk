@@ -29,14 +29,14 @@ mutant_bench = mkdir -p $(1) && verilator --binary --timing -Wno-fatal -j $(THRE
 	$(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v tb/models/sg13g2_slgcp_1.v $(2) tb/hsync_tb.sv \
 	--Mdir $(1) -o hsync_tb > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 
-# mutant_caught NAME TEST [FAILURE]: the bench run +test=TEST on the RTL with tests/mutants/NAME.patch
-# must end on the failure FAILURE (a grep pattern), by default a report that differs from the
-# expected one
+# mutant_caught NAME TEST [FAILURE] [PLUSARGS]: the bench run +test=TEST PLUSARGS on the RTL with
+# tests/mutants/NAME.patch must end on the failure FAILURE (a grep pattern), by default a report
+# that differs from the expected one
 mutant_caught = rm -rf $(MUTANTS_BUILD)/bench/$(1) && mkdir -p $(MUTANTS_BUILD)/bench/$(1) \
 	&& cp -r rtl $(MUTANTS_BUILD)/bench/$(1)/ \
 	&& patch -p1 -d $(MUTANTS_BUILD)/bench/$(1) < $(MUTANTS_PATCHES)/$(1).patch > /dev/null \
 	&& $(call mutant_bench,$(MUTANTS_BUILD)/bench/$(1)/obj,$(addprefix $(MUTANTS_BUILD)/bench/$(1)/,$(RTL_FILES))); \
-	$(MUTANTS_BUILD)/bench/$(1)/obj/hsync_tb +test=$(2) > $(MUTANTS_BUILD)/bench/$(1)/$(2).log 2>&1; \
+	$(MUTANTS_BUILD)/bench/$(1)/obj/hsync_tb +test=$(2) $(4) > $(MUTANTS_BUILD)/bench/$(1)/$(2).log 2>&1; \
 	if [ "$$(grep -v '^- ' $(MUTANTS_BUILD)/bench/$(1)/$(2).log | tail -n 1)" = "BENCH PASS" ]; then \
 		echo "$(1): the $(2) run passed a mutant that changes an output"; exit 1; fi; \
 	grep -q 'BENCH FAIL test=$(2) .*: $(or $(3),report [0-9]*: expected)' $(MUTANTS_BUILD)/bench/$(1)/$(2).log \
@@ -105,3 +105,87 @@ detect-mutants:
 	$(call mutant_caught,detect_gate_low_bit,slowsink)
 	$(call mutant_caught,detect_gate_bit_eight,slowsink)
 	$(call mutant_caught,detect_gate_one_lane,slowsink)
+
+# ------------------------------------------------------------------------------------------------
+# Clock gates of release 2.1: the gate testbench and the mutants of the gate enables
+
+GATE_TESTS := grant_end called_off called_off_open
+BIST_READ_FAILURE := bist_rdata [0-9a-f]*, expected
+
+# gate_bench DIR RTL_FILES..: the gate testbench in Verilator, built like the locked one
+gate_bench = mkdir -p $(1) && verilator --binary --timing -Wno-fatal -j $(THREADS) --timescale 1ns/1ps \
+	--top-module hsync_gate_tb -DFUNCTIONAL $(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v tb/models/sg13g2_slgcp_1.v $(2) tb/hsync_gate_tb.sv \
+	--Mdir $(1) -o hsync_gate_tb > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
+
+# gate_caught NAME TEST FAILURE: the gate testbench run +test=TEST on the RTL with
+# tests/mutants/NAME.patch must end on the failure FAILURE (a grep pattern)
+gate_caught = rm -rf $(MUTANTS_BUILD)/gate/$(1) && mkdir -p $(MUTANTS_BUILD)/gate/$(1) \
+	&& cp -r rtl $(MUTANTS_BUILD)/gate/$(1)/ \
+	&& patch -p1 -d $(MUTANTS_BUILD)/gate/$(1) < $(MUTANTS_PATCHES)/$(1).patch > /dev/null \
+	&& $(call gate_bench,$(MUTANTS_BUILD)/gate/$(1)/obj,$(addprefix $(MUTANTS_BUILD)/gate/$(1)/,$(RTL_FILES))); \
+	$(MUTANTS_BUILD)/gate/$(1)/obj/hsync_gate_tb +test=$(2) > $(MUTANTS_BUILD)/gate/$(1)/$(2).log 2>&1; \
+	if [ "$$(grep -v '^- ' $(MUTANTS_BUILD)/gate/$(1)/$(2).log | tail -n 1)" = "BENCH PASS" ]; then \
+		echo "$(1): the gate $(2) run passed a mutant that changes an output"; exit 1; fi; \
+	grep -q 'BENCH FAIL test=$(2) .*: $(3)' $(MUTANTS_BUILD)/gate/$(1)/$(2).log \
+		|| { tail -n 5 $(MUTANTS_BUILD)/gate/$(1)/$(2).log; \
+			echo "$(1): the gate $(2) run failed, but not with '$(3)'"; exit 1; }; \
+	echo "$(1): the gate $(2) run failed, as it must:"; grep -m 1 'BENCH FAIL' $(MUTANTS_BUILD)/gate/$(1)/$(2).log
+
+# mutant_asserted NAME TEST SCOPE: as mutant_caught, for a mutant that stops every bench run on an
+# assertion of the RTL before any report differs. The run must stop on the assertion in SCOPE
+# (a grep pattern for its scope under the design).
+mutant_asserted = rm -rf $(MUTANTS_BUILD)/bench/$(1) && mkdir -p $(MUTANTS_BUILD)/bench/$(1) \
+	&& cp -r rtl $(MUTANTS_BUILD)/bench/$(1)/ \
+	&& patch -p1 -d $(MUTANTS_BUILD)/bench/$(1) < $(MUTANTS_PATCHES)/$(1).patch > /dev/null \
+	&& $(call mutant_bench,$(MUTANTS_BUILD)/bench/$(1)/obj,$(addprefix $(MUTANTS_BUILD)/bench/$(1)/,$(RTL_FILES))); \
+	$(MUTANTS_BUILD)/bench/$(1)/obj/hsync_tb +test=$(2) > $(MUTANTS_BUILD)/bench/$(1)/$(2).log 2>&1; \
+	if [ "$$(grep -v '^- ' $(MUTANTS_BUILD)/bench/$(1)/$(2).log | tail -n 1)" = "BENCH PASS" ]; then \
+		echo "$(1): the $(2) run passed a mutant that changes an output"; exit 1; fi; \
+	grep -q 'Assertion failed in hsync_tb\.dut\.$(3)' $(MUTANTS_BUILD)/bench/$(1)/$(2).log \
+		|| { tail -n 5 $(MUTANTS_BUILD)/bench/$(1)/$(2).log; \
+			echo "$(1): the $(2) run failed, but not on the assertion in $(3)"; exit 1; }; \
+	echo "$(1): the $(2) run stopped on an assertion, as it must:"; \
+	grep -m 1 'Assertion failed' $(MUTANTS_BUILD)/bench/$(1)/$(2).log
+
+.PHONY: gate-tests gate-mutants
+
+# Every run of the gate testbench on the RTL must end on BENCH PASS. The called_off_open run fails
+# on the RTL as it stands: a one-cycle bist_en pulse that calls a turn off in the two cycles
+# before s_axis_tready rises lets the turn's first beat in afterwards, and a BIST request that
+# follows is then granted with the rest of that started turn not taken.
+gate-tests:
+	rm -rf $(MUTANTS_BUILD)/gate/rtl
+	$(call gate_bench,$(MUTANTS_BUILD)/gate/rtl,$(RTL_FILES))
+	status=0; for test in $(GATE_TESTS); do \
+		log=$(MUTANTS_BUILD)/gate/rtl/$$test.log; \
+		$(MUTANTS_BUILD)/gate/rtl/hsync_gate_tb +test=$$test > $$log 2>&1; \
+		if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+			echo "$$test: BENCH PASS"; \
+		else \
+			echo "$$test: FAIL $$(grep -m 1 'BENCH FAIL\|Assertion failed' $$log)"; status=1; \
+		fi; \
+	done; exit $$status
+
+# Each mutant of the gate enables must be caught by one run. Two mutants change only what the
+# locked bench never drives, a strobe in the last cycle of a BIST grant and a turn called off
+# by a one-cycle bist_en pulse, and the gate testbench catches those. Two others stop every
+# locked bench run on an RTL assertion first.
+gate-mutants:
+	$(call mutant_caught,power_flags_no_start,workload)
+	$(call mutant_caught,power_flags_no_turn_end,errors,report [0-9]*: expected,+seed=2)
+	$(call mutant_caught,power_flags_no_decide,workload)
+	$(call gate_caught,power_flags_no_abort,called_off,report [0-9]*: expected)
+	$(call mutant_caught,power_flags_no_clear,config)
+	$(call mutant_asserted,power_context_closed,workload,u_swap\.tail_row_of_turn)
+	$(call mutant_caught,power_context_late,workload)
+	$(call mutant_caught,power_context_short,workload)
+	$(call mutant_caught,power_context_no_final,workload)
+	$(call mutant_caught,power_data_closed,workload)
+	$(call mutant_caught,power_data_no_turn_end,workload)
+	$(call mutant_caught,power_data_no_word,workload)
+	$(call mutant_asserted,power_data_no_state,workload,u_lock:)
+	$(call mutant_caught,power_data_no_config,workload)
+	$(call mutant_caught,power_bus_closed,resets,$(BIST_READ_FAILURE))
+	$(call gate_caught,power_bus_no_request,grant_end,$(BIST_READ_FAILURE))
+	$(call mutant_caught,power_output_closed,resets,$(BIST_READ_FAILURE))
