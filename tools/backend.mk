@@ -13,11 +13,11 @@ SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_
 .PHONY: cts grt route fill fill-bad finish gds picture-routed signoff-full signoff-137
 
 $(FLOW)/cts.sum: $(FLOW)/placed.sum FORCE
-	$(call content_sum,$< flow/settings_backend.tcl flow/cts.tcl)
+	$(call content_sum,$< flow/settings_backend.tcl flow/cts.tcl tools/layout_hooks.tcl)
 $(FLOW)/grt.sum: $(FLOW)/cts.sum FORCE
 	$(call content_sum,$< flow/global_route.tcl)
 $(FLOW)/route.sum: $(FLOW)/grt.sum FORCE
-	$(call content_sum,$< flow/detail_route.tcl)
+	$(call content_sum,$< flow/detail_route.tcl tools/layout_hooks.tcl)
 $(FLOW)/fill.sum: $(FLOW)/route.sum FORCE
 	$(call content_sum,$< flow/fill.tcl)
 $(FLOW)/finish.sum: $(FLOW)/fill.sum FORCE

@@ -16,9 +16,11 @@ proc repair_design_with_case_ports {args} {
     repair_design -case_ports {*}$args
 }
 
-# Clock tree with its skew bounded, which builds the latency set on clock pins as skew
-proc clock_tree_with_latency {max_skew args} {
-    clock_tree_synthesis {*}$args -max_skew $max_skew -latency_as_skew
+# Clock tree with its skew and clock-pin slew bounded, the leaves aiming at slew_aim. A latency
+# set on a clock pin is built as skew.
+proc clock_tree_with_latency {max_skew slew_limit slew_aim args} {
+    clock_tree_synthesis {*}$args -max_skew $max_skew -max_sink_slew $slew_limit -max_slew $slew_aim \
+        -latency_as_skew
 }
 
 # Detailed route that stops early, with what it has, once the stop file exists
