@@ -9,15 +9,77 @@ set_routing_layers -signal $signal_layers
 # port buffers from placement stay
 keep_port_buffers
 
-# The SRAM clock pins keep the negative latency that placement timed with, and the tree builds it
-# as skew: their branch comes out earlier than the registers' by that much.
-set_sram_clock_advance
+# Clock gates to the centre of their registers. Placement leaves them by their enable logic, up to
+# 1.4 mm away. The tree builder moves them too, but from gates already in place the register
+# latency came out steadier.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {![llength $xs]} continue
+    set box [$inst getBBox]
+    set x [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs]) - [$box getDX] / 2}]
+    set y [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys]) - [$box getDY] / 2}]
+    $inst setLocation $x $y
+}
+detailed_placement
+check_placement
+
+# The SRAMs get a tree of their own from the clk port. It is three levels deep and brings their
+# clock out 0.75 to 0.85 ns ahead of the registers at the slow corner, and the check below stops
+# the flow if that leaves the planned advance. Built as skew inside the registers' tree, the
+# advance made the registers later instead, by up to 0.7 ns and differently from build to build,
+# and the rst_n recovery path loses all of that through its port budget.
+set clk_bterm [$block findBTerm clk]
+set clk_net [$clk_bterm getNet]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set iterm [$inst findITerm A_CLK]
+    if {[$iterm getNet] ne $clk_net} {
+        error "cts: [$inst getName]/A_CLK is not on the clk port net"
+    }
+    $iterm disconnect
+    lappend sram_clock_pins $iterm
+}
 estimate_parasitics -placement
 
-# Leaves drive at most 8 pins, the libraries' fanout limit, and skew is bounded so that the
-# tree does not spend it on paths.
-clock_tree_with_latency $cts_max_skew -buf_list $cts_buffers -root_buf $cts_root_buffer \
+# Register tree. Leaves drive at most 8 pins, the libraries' fanout limit, and skew is bounded so
+# that the tree does not spend it on paths.
+clock_tree_with_latency $cts_max_skew $cts_slew_limit $cts_slew_aim -buf_list $cts_buffers \
+    -root_buf $cts_root_buffer -sink_clustering_buffer $cts_leaf_buffer \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+
+# SRAM tree, from a driver at the clk pin
+set driver [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] sram_clock_driver]
+set sram_clock_net [odb::dbNet_create $block sram_clock]
+$sram_clock_net setSigType CLOCK
+[$driver findITerm A] connect $clk_net
+[$driver findITerm X] connect $sram_clock_net
+foreach iterm $sram_clock_pins {
+    $iterm connect $sram_clock_net
+}
+set core [$block getCoreArea]
+set pin [$clk_bterm getBBox]
+set master [$driver getMaster]
+set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+$driver setLocation $x $y
+$driver setPlacementStatus PLACED
+global_connect
+detailed_placement
+estimate_parasitics -placement
+clock_tree_with_latency $cts_max_skew $cts_slew_limit $cts_slew_aim -clk_nets sram_clock \
+    -buf_list $cts_buffers -root_buf $cts_root_buffer
 
 # port budgets from the built tree
 set ::clock_tree_built 1

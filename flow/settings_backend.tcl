@@ -6,10 +6,19 @@ set thread_count 8
 # clock tree
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+# A buf_2 takes about half the internal energy of a buf_4 on each clock edge and still drives five
+# or so registers within the slew aim, so the leaves cost less even though there are more of them.
+set cts_leaf_buffer sg13g2_buf_2
 # IHP's libraries allow a fanout of 8 on every net, clock nets too.
 set cts_cluster_size 8
-set cts_cluster_diameter 60
+# The registers behind one clock gate are spread over several hundred microns, and clusters of
+# 60 um held about three of them.
+set cts_cluster_diameter 150
 set cts_max_skew 0.25
+# Clock-pin slew limit at the slow corner, and the aim of the leaves, 4/5 of it to leave room for
+# routing. Without the aim the leaves take the libraries' 84 ps.
+set cts_slew_limit 0.150
+set cts_slew_aim 0.120
 # Every SRAM clock pin must lie within this of the planned advance at the slow corner.
 set sram_advance_tolerance 0.15
 

@@ -172,8 +172,12 @@ switch -- $spoil {
         set spoil_note "[get_full_name $pin] moved onto the net of the clk port"
     }
     slew {
+        # The two leaf nets with the most load are joined behind the first one's buffer, resized
+        # to sg13g2_buf_1. A buf_2 leaf built for the limit stays under it with a buf_1 alone.
         set largest ""
         set largest_load 0.0
+        set second ""
+        set second_load 0.0
         foreach pin $register_pins {
             set net [get_nets -of_objects $pin]
             set driver [lindex [sta::net_driver_pins $net] 0]
@@ -181,16 +185,31 @@ switch -- $spoil {
             set cell [get_cells -of_objects $driver]
             if {![get_property $cell is_buffer]} continue
             set load [get_property $net capacitance]
+            if {$cell eq $largest || $cell eq $second} continue
             if {$load > $largest_load} {
+                set second $largest
+                set second_load $largest_load
                 set largest $cell
                 set largest_load $load
+            } elseif {$load > $second_load} {
+                set second $cell
+                set second_load $load
             }
         }
         set inst [sta::sta_to_db_inst $largest]
         set old_master [[$inst getMaster] getName]
         $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
+        set target [[$inst findITerm X] getNet]
+        set moved 0
+        foreach iterm [[[[sta::sta_to_db_inst $second] findITerm X] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            $iterm disconnect
+            $iterm connect $target
+            incr moved
+        }
         set spoil_note "leaf buffer [get_full_name $largest] ($old_master, [format %.3f $largest_load] pF)\
-            resized to sg13g2_buf_1"
+            resized to sg13g2_buf_1, with the $moved loads of leaf [get_full_name $second]\
+            ([format %.3f $second_load] pF) moved onto it"
     }
     sdc {
         set_max_transition -clock_path 0.05 $clock
