@@ -409,6 +409,9 @@ include tools/views.mk
 # the surviving mutants of the sign-off draw: a proof for one, a bench run for the other
 include tools/mutants.mk
 
+# power on the workload's activity at placement, global route and the final layout
+include tools/power.mk
+
 # Static drop with the supply fed only where a chip TopMetal2 grid crosses the TopMetal1 straps
 IR_DIR ?= build/ir
 IR_SIGNOFF ?= build/signoff-full
