@@ -486,3 +486,39 @@ signoff:
 
 .PHONY: signoff
 
+# ------------------------------------------------------------------------------------------------
+# Power by unit, clock network and clock gate
+
+# The table, netlist and SAIF must come from one power run: sign-off's on the final layout, or the
+# flow's own run of a stage in build/power/STAGE (then set BREAKDOWN_REPORT_JSON empty). The
+# register clock-pin power is read from the flow's power.rpt when that file exists.
+BREAKDOWN_TABLE ?= build/signoff-full/power/instances.tsv
+BREAKDOWN_REPORT_JSON ?= build/signoff-full/report.json
+BREAKDOWN_NETLIST ?= $(FINAL_FLOW)/final.v
+BREAKDOWN_SAIF ?= build/power/final/workload.saif
+BREAKDOWN_FLOW_REPORT ?= build/power/final/power.rpt
+BREAKDOWN_DIR ?= build/power
+BREAKDOWN_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM)/lib/$(SRAM)_typ_1p20V_25C.lib
+BREAKDOWN = python3 scripts/power_breakdown.py --netlist $(BREAKDOWN_NETLIST) --saif $(BREAKDOWN_SAIF) \
+	$(foreach lib,$(BREAKDOWN_LIBERTY),--liberty $(lib)) --rtl-top rtl/hsync.sv
+
+.PHONY: power-breakdown power-breakdown-bad
+
+power-breakdown: $(BREAKDOWN_TABLE) $(BREAKDOWN_NETLIST) $(BREAKDOWN_SAIF) $(BREAKDOWN_REPORT_JSON)
+	mkdir -p $(BREAKDOWN_DIR)
+	$(BREAKDOWN) --instances $(BREAKDOWN_TABLE) $(if $(BREAKDOWN_REPORT_JSON),--report-json $(BREAKDOWN_REPORT_JSON)) \
+		$(if $(wildcard $(BREAKDOWN_FLOW_REPORT)),--flow-power-report $(BREAKDOWN_FLOW_REPORT)) \
+		--report $(BREAKDOWN_DIR)/breakdown.rpt
+
+# The script must stop on a copy of the table in which the first synthesis cell is renamed to
+# stray_NNN_, a name under no unit and of no pattern of the flow.
+power-breakdown-bad: $(BREAKDOWN_TABLE) $(BREAKDOWN_NETLIST) $(BREAKDOWN_SAIF)
+	mkdir -p $(BREAKDOWN_DIR)/bad
+	awk -F '\t' -v OFS='\t' '!renamed && $$1 ~ /^_[0-9]+_$$/ { $$1 = "stray" $$1; renamed = 1 } { print }' \
+		$(BREAKDOWN_TABLE) > $(BREAKDOWN_DIR)/bad/instances.tsv
+	$(BREAKDOWN) --instances $(BREAKDOWN_DIR)/bad/instances.tsv > $(BREAKDOWN_DIR)/bad/breakdown.log 2>&1; \
+	status=$$?; if [ $$status -ne 1 ]; then cat $(BREAKDOWN_DIR)/bad/breakdown.log; \
+		echo "power_breakdown.py ended with status $$status on the spoiled table, not 1"; exit 1; fi
+	grep -q '^power_breakdown: no rule assigns instance stray_[0-9]*_ ' $(BREAKDOWN_DIR)/bad/breakdown.log \
+		|| { cat $(BREAKDOWN_DIR)/bad/breakdown.log; echo "power_breakdown.py failed for another reason"; exit 1; }
+	echo "power_breakdown.py stopped on the spoiled table, as it must:"; cat $(BREAKDOWN_DIR)/bad/breakdown.log
