@@ -155,3 +155,26 @@ The 160 MHz speed grade keeps the RTL of release 1.2 as it is. The trial at
 closed without a new pipeline stage or a change of the swap schedule
 (specification, section Release 2.0, the 160 MHz speed grade), so there is no
 architecture change to review and no new entry.
+
+Release 2.1
+-----------
+
+Release 2.1 adds clock gates and a new clock tree to release 2.0. Neither
+changes the pipeline, the swap schedule or what the ports show, so there is no
+architecture change to review. The directed testbench written for the new
+gates found a fault that has been in the input unit since release 1.0. It is
+listed here like the faults of the plan, and left unfixed in 2.1, whose
+function is frozen at 2.0's.
+
+====  ==============================================  ========  ==============================================  ==========================
+No.   Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ==========================
+E3    A one-cycle ``bist_en`` pulse that calls a      minor     None in 2.1. The integration notes ask the      gate testbench,
+      live turn off (``packet_abort``) in the two               chip to hold ``bist_en`` high until             test=called_off_open
+      cycles before ``s_axis_tready`` rises for it.             ``bist_ready`` rises. A fix would block TREADY  (fails, listed in
+      ``bist_en`` is low again in the call-off                  while ``request`` is high and no beat of the    tb/pending)
+      cycle, so TREADY still rises and the turn's               packet has come.
+      first beat is taken after the call-off. A
+      BIST request that follows is granted with
+      the rest of that started turn not taken.
+====  ==============================================  ========  ==============================================  ==========================

@@ -705,6 +705,78 @@ all of it is dynamic. Function, report latency (8 cycles), turn (42 cycles),
 outline, pins, power grid, scan chains, spare cells, constraints and margins
 are those of 2.0. The pipeline and the swap schedule do not change.
 
+In 2.0 half of the power went into the registers and a fifth into the clock
+tree. The registers behind a clock gate were clocked in few cycles: the
+history entries in 4% of them, and the lane and combiner stages in 60.5%, the
+share of cycles that carry a beat on the workload (25,600 beats in 42,342
+cycles). The other 1,499 registers were clocked in every cycle, and two thirds
+of them were the swap engine's, which loads its write data, working registers
+and flags a few times a turn. *Run 16: where the power of release 2.0 goes* has
+the figures, the candidate changes and their estimates.
+
+Clock gates of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five clock gates were added. Each enable covers the load conditions of its
+registers, which keep their own conditions inside, so every register except
+the BIST bus registers loads the same values in the same cycles as in 2.0.
+The swap engine's gates take ``advance``, so a hold still stops every register
+of the engine.
+
+=================  =========  =========================================  ========
+Gate               Registers  Enable                                     Open
+=================  =========  =========================================  ========
+swap write data    447        advance and (last beat of a turn, a        11.7%
+                              write-back word or state phase, or a
+                              configuration beat in the consume state)
+swap context       359        advance and (load steps 2 to 5, or         9.1%
+                              write-back phase 8)
+swap flags         80         entering BIST, or advance and (an idle     4.8%
+                              front with a packet waiting, the last
+                              beat of a turn, the decide state, or a
+                              call-off)
+BIST bus           75         bist_en or request                         0%
+BIST read data     64         output_load                                0%
+=================  =========  =========================================  ========
+
+Open is the share of cycles in which the gate opens on the workload, from a
+simulation of the RTL. The flag gate's enable is a cover that is cheaper to
+form than the exact conditions: an idle front with a packet waiting stands for
+``start_live`` and the decide state for ``config_write``, which keeps the flag
+lookup and the frame check off the enable path. The metric's beat counter
+``s6_beat`` moved out of the context registers onto the free clock, since it
+counts every beat.
+
+The BIST bus registers (select, address, write data) used to take the ports in
+every cycle. They now hold while ``bist_en`` and ``request`` are both low.
+Their values reach the SRAMs only through a strobe (``write_strobe`` or
+``read_strobe``), and the select also through ``capture_pick`` for the read
+data. A strobe is registered only while ``bist_ready`` is high, and
+``bist_ready`` high means that ``bist_en`` was high at the edge before, so
+``request`` is high in the same cycle, the grant's last cycle included. Every
+strobe therefore finds the bus registers loaded in its own cycle, as in 2.0,
+and what they hold between BIST sessions reaches no output.
+
+Clock tree of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 2.0 tree had 2,422 buffers for 5,775 registers, seven SRAM clock pins and
+75 gates, with about three registers on each leaf. Its leaves aimed at the
+library's 84 ps, and clusters of 60 um held few registers, since the registers
+behind one gate lie spread over several hundred microns. The 2.1 tree aims the
+leaves at 120 ps against the 150 ps clock-pin limit at the slow corner, builds
+them of sg13g2_buf_2 in clusters of up to 150 um, and moves each gate to the
+centre of its registers before the tree is built.
+
+The SRAM clock pins now have a tree of their own, three levels from a buffer at
+the clk pin. The SRAMs' 0.8 ns advance comes from that tree being shorter than
+the registers' (about 0.8 ns at the slow corner), not from a latency that the
+tree builder turns into skew. In 2.0 the builder made that skew by delaying
+every register instead, by a different amount from one build to the next, and
+the ``rst_n`` recovery path, whose port budget counts from the mean clock
+arrival but whose bound does not, lost all of it. The registers' insertion
+delay at the slow corner falls from 1.91 ns to 1.58 ns (mean of the registers).
+
 Spare cells
 -----------
 
