@@ -482,7 +482,15 @@ signoff:
 	$(MAKE) --no-print-directory chip-grid-ir
 	$(MAKE) --no-print-directory density density-bad
 	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-bad mutant-tests mutant-tests-bad readback-mutants \
-		detect-mutants
+		detect-mutants gate-mutants
+	$(MAKE) --no-print-directory power-final power-bad power-breakdown power-breakdown-bad
+	@# called_off_open is a listed miss (tb/pending): the other runs must pass, and it must still fail
+	$(MAKE) --no-print-directory gate-tests > build/gate-tests.log 2>&1; status=$$?; cat build/gate-tests.log; \
+		if [ $$status -eq 0 ]; then echo "gate-tests passed: remove its row from tb/pending"; exit 1; fi; \
+		grep -q '^grant_end: BENCH PASS' build/gate-tests.log && grep -q '^called_off: BENCH PASS' build/gate-tests.log \
+			&& grep -q '^called_off_open: FAIL' build/gate-tests.log \
+			|| { echo "gate-tests: a run other than the listed miss failed"; exit 1; }; \
+		echo "gate-tests: called_off_open fails, the listed miss of tb/pending; the other runs pass"
 
 .PHONY: signoff
 
