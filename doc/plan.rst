@@ -775,7 +775,8 @@ tree builder turns into skew. In 2.0 the builder made that skew by delaying
 every register instead, by a different amount from one build to the next, and
 the ``rst_n`` recovery path, whose port budget counts from the mean clock
 arrival but whose bound does not, lost all of it. The registers' insertion
-delay at the slow corner falls from 1.91 ns to 1.58 ns (mean of the registers).
+delay at the slow corner falls from 1.91 ns to 1.58 ns (mean of the registers
+after the tree stage), and on the final layout from 1.95 ns to 1.64 ns.
 
 Spare cells
 -----------
@@ -787,7 +788,8 @@ detailed placement, and no base cell was moved or resized for them. In release
 2.0 the flow places them itself. The detailed placement stage adds them by the
 same rule after global placement and the scan chains, legalizes them with the
 rest, and locks them. The control units draw their clusters from the
-placement, so 2.0 has 27 clusters (486 cells), one more than 1.1.
+placement, so 2.0 has 27 clusters (486 cells), one more than 1.1, and 2.1 has
+30 (540 cells).
 
 Spares come in clusters, all of the same content. Each cluster holds 13 spare
 cells, drive 1 throughout, and the ties for their inputs:
