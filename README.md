@@ -8,11 +8,12 @@ correlators, tracks each carrier's header period, and reports every
 detection on a 64-bit AXI4-Stream output. One engine serves all carriers in
 turns of 64 samples and swaps each carrier's context in and out of seven
 256x64 SRAMs. The block is a flat hard macro in IHP SG13G2 at 137.5 MHz,
-and from release 2.0 on it closes at 160 MHz too.
+and from release 2.0 on it closes at 160 MHz too. Release 2.1 draws 41.3 mW
+on the workload at 160 MHz, 20% under 2.0.
 
 <img src="doc/images/hsync_routed.png" alt="Routed layout of HSYNC" width="560">
 
-The routed layout of release 2.0: SRAMs 0 and 1 (north edge) and 2 and 3
+The routed layout of release 2.1: SRAMs 0 and 1 (north edge) and 2 and 3
 face south, SRAM 4 and SRAMs 5 and 6 (south edge) face north. Samples enter
 at the west, reports leave at the east, and the BIST bus and scan ports sit
 in the south gap. The pictures of the 1.x ECOs stay in `doc/images/`:
@@ -28,9 +29,24 @@ ECO of 1.1 added.
 | 1.1 | cfbe10d | *Run 12: release 1.1, an ECO on the 1.0 layout* | SIGNOFF PASS | SIGNOFF PASS |
 | 1.2 | 45c206d | *Run 13: release 1.2, a metal-only ECO on the 1.1 layout* | SIGNOFF PASS | SIGNOFF PASS |
 | 2.0 | 5d6a72f | *Run 15: release 2.0, the 160 MHz speed grade* | SIGNOFF PASS at 160 and 137.5 MHz | SIGNOFF PASS |
+| 2.1 | bc41308 | *Run 17: release 2.1, power recovery* | SIGNOFF PASS at 160 and 137.5 MHz | SIGNOFF PASS |
 
 Releases are named by commit and run record. A clone of this repository
 carries no release tags.
+
+Release 2.1 is release 2.0 with its power cut by 20%, and a drop-in for it:
+the same function, report latency (8 cycles), turn (42 cycles), outline,
+pins, straps and scan chains. Five clock gates in the RTL stop the swap
+engine's and the BIST bus's registers in the cycles where they loaded or held
+for nothing, and the clock tree is built for its slew limit, with the SRAMs on
+a tree of their own (*HSYNC specification*, section Release 2.1, power
+recovery; *Run 16: where the power of release 2.0 goes, and the changes of
+2.1*). The layout is new, so the chip takes every hand-off view again. The
+testbench written for the new gates found a fault of the input unit that
+every release since 1.0 has (design review entry E3): a one-cycle `bist_en`
+pulse can call off a started turn and still take its first beat. 2.1 keeps
+2.0's function, so the fault stays, and the *HSYNC integration notes* give
+the rule that avoids it.
 
 Release 2.0 is a 160 MHz speed grade of 1.2 and a drop-in for it: the RTL
 of 1.2, implemented again by the flow at 6.25 ns, on the same outline and
@@ -59,46 +75,67 @@ contents. It kept every cell of 1.0 in its place and size, removed 434 gates
 of the old logic, and added 622 cells of the new and 468 spare cells
 (*HSYNC specification*, sections ECO of release 1.1 and Spare cells).
 
-`make release12` builds releases 1.0 to 1.2 again from the files of their
-own commits: it extracts commit 45c206d into `build/release12/`, whose
-Makefile builds 1.1 from cfbe10d, which builds 1.0 from 56b68bf in turn, and
-it stops unless the three final DEFs equal those of runs 11 to 13
-(`runs/11_release_def.sha256` to `runs/13_release_def.sha256`). To sign off
-release 1.0, 1.1 or 1.2 as it was released, check out its commit and run
-`make signoff` there.
+`make releases` builds releases 1.0 to 2.0 again from the files of their
+own commits. `make release12` extracts commit 45c206d into
+`build/release12/`, whose Makefile builds 1.1 from cfbe10d, which builds 1.0
+from 56b68bf in turn, and it stops unless the three final DEFs equal those of
+runs 11 to 13 (`runs/11_release_def.sha256` to `runs/13_release_def.sha256`).
+`make release20` builds 2.0 from 5d6a72f and compares its final DEF with run
+15's (`runs/15_release_def.sha256`). To sign off an earlier release as it was
+released, check out its commit and run `make signoff` there.
 
 ## Targets and results
 
-Figures come from the run record *Run 15: release 2.0, the 160 MHz speed
-grade*, the release run of commit 5d6a72f: `make signoff` in a fresh clone
-beside the locked limits, with an empty build folder, which signs the one
-layout off at 160 MHz and at 137.5 MHz. The 1.2 column is that of run 13.
-Both verdicts of 2.0 are **SIGNOFF PASS**, and release 2.0 is signed off.
+Figures come from the run record *Run 17: release 2.1, power recovery*, the
+release run of commit bc41308: `make signoff` in a fresh clone beside the
+locked limits, with an empty build folder, which signs the one layout off at
+160 MHz and at 137.5 MHz. The 2.0 column is that of run 15. Both verdicts of
+2.1 are **SIGNOFF PASS**, the power goal of 46.5 mW included, and release
+2.1 is signed off.
 
-| Target | Specification | 2.0 at 160 MHz | 2.0 at 137.5 MHz | 1.2 | Source | Status |
+| Target | Specification | 2.1 at 160 MHz | 2.1 at 137.5 MHz | 2.0 at 160 MHz | Source | Status |
 |---|---|---|---|---|---|---|
-| Setup, slow corner, 5% OCV, 0.22 ns uncertainty | slack >= 0 | +0.235 ns (func), +23.41 ns (shift) | +1.255 ns, +23.41 ns | +0.332 ns, +22.60 ns | sign-off `slack` | met |
-| Hold at slow and fast, 0.05 ns uncertainty | slack >= 0 | +0.090 ns (fast), +0.287 ns (slow), both modes | the same | +0.062 ns, +0.263 ns | sign-off `slack` | met |
-| Flow against sign-off at the 20 worst endpoints | within 30 ps or 5% of the path | setup 0.001 to 0.080 ns pessimistic (mean 0.054), all within; hold within 3 ps | | 0.12 to 0.16 ns pessimistic | `make correlation` | met |
-| Port budgets (2.9, 3.3 and 3.6 ns, absolute) | as locked | all constrained, port-register skew 0.083 ns | the same | 0.079 ns | sign-off `sdc`, `clocks`, `slack` | met |
-| Outline and pins | die 1873.44 x 1258.74 um; 2.0 a drop-in for 1.2 | the same die; all 282 pins as in 1.2 | the same | | sign-off `goals`, `make pins-check` | met |
-| Clock tree | clock-pin slew 150 ps at typical; SRAMs 0.8 ns early | 52 ps; skew 0.18 ns, insertion 1.90 ns mean at slow; SRAM advance 0.78 to 0.90 ns | the same | 51.5 ps | sign-off `clocks`, `make clock-tree` | met |
+| Power on the workload | 46.5 mW at 160 MHz from 2.1 (typical corner) | 41.3 mW | 35.5 mW | 51.7 mW (44.4 at 137.5) | sign-off `power`, `goals` | met |
+| Setup, slow corner, 5% OCV, 0.22 ns uncertainty | slack >= 0 | +0.347 ns (func), +27.46 ns (shift) | +1.367 ns, +27.46 ns | +0.235 ns, +23.41 ns | sign-off `slack` | met |
+| Hold at slow and fast, 0.05 ns uncertainty | slack >= 0 | +0.100 ns (fast), +0.318 ns (slow), both modes | the same | +0.090 ns, +0.287 ns | sign-off `slack` | met |
+| Flow against sign-off at the 20 worst endpoints | within 30 ps or 5% of the path | setup 0.000 to 0.081 ns pessimistic (mean 0.044), all within | | 0.001 to 0.080 ns, mean 0.054 | `make correlation` | met |
+| Port budgets (2.9, 3.3 and 3.6 ns, absolute) | as locked | all constrained, port-register skew 0.139 ns | the same | 0.083 ns | sign-off `sdc`, `clocks`, `slack` | met |
+| Outline and pins | die 1873.44 x 1258.74 um; a drop-in for 1.2 and 2.0 | the same die; all 282 pins as in 1.2 | the same | the same | sign-off `goals`, `make pins-check` | met |
+| Clock tree | clock-pin slew 150 ps at typical; SRAMs 0.8 ns early | 69 ps; skew 0.25 ns, insertion 1.64 ns mean at slow; SRAM advance 0.85 to 0.88 ns | the same | 52 ps; 0.18 ns, 1.90 ns; 0.78 to 0.90 ns | sign-off `clocks`, `make clock-tree` | met |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 | the same | the same | sign-off `routing` | met |
-| Static IR drop | 3% per rail | 0.048% (0.58 mV) with the TopMetal1 pins fed | 0.041% | 0.050% | sign-off `ir`, `make chip-grid-ir` | met |
+| Static IR drop | 3% per rail | 0.041% (0.49 mV) with the TopMetal1 pins fed | 0.035% | 0.048% | sign-off `ir`, `make chip-grid-ir` | met |
 | DRC and LVS | no marker | no marker of the main and extra rules, LVS clean | the same | the same | sign-off `drc`, `lvs` | met |
-| Density | the kit's rules, which are chip rules | every window and slit rule met; Metal2 38.25%, TopMetal2 0% (TM2.c, the chip's) | the same | Metal2 35.26% | `make density` | not judged by the block's sign-off; left to the chip |
+| Density | the kit's rules, which are chip rules | {DENSITY} | the same | Metal2 38.25% | `make density` | not judged by the block's sign-off; left to the chip |
 | Scan | 8 chains, full scan, shift at 20 MHz | 8 chains of 721 and 722 flops, every flop shifts and sits at its position; spare flops on no chain | the same | the same | `make scan-check` | met |
 | Turn length | 48 cycles at most | 42 | 42 | 42 | bench workload run | met |
 | Sustained carriers at 4 Msps | 40 (20 per lane) | 40 | 40 | 40 | bench workload run | met |
 | Report latency | 11 cycles at most | 8 | 8 | 8 | bench workload run | met |
-| History file | no macro, no timing exception | flops, 163,592 um2 (estimate); worst read path +0.228 ns in the flow, +0.305 ns at sign-off | | 161,763 um2, +0.529 ns in the flow | `make targets` | met |
-| Cells | about 31,000 (limit 62,000) | 32,848 without buffers and ties, 33,920 synthesized; 46,698 placed cells, 486 of them spare | the same | 31,865, 33,863, 46,522 | sign-off `size` | met |
+| History file | no macro, no timing exception | {HISTORY} | | 163,592 um2; +0.228 ns, +0.305 ns | `make targets` | met |
+| Cells | about 31,000 (limit 62,000) | 32,682 without buffers and ties, 34,018 synthesized; 46,099 placed cells, 540 of them spare | the same | 32,848, 33,920, 46,698 | sign-off `size` | met |
 | Coverage | 90% of lines and branches | 99.5% and 99.0% | the same | 99.5%, 99.0% | sign-off `coverage` | met |
-| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20; the survivor proved equivalent | the same | 29 of 30, 20 of 20 | sign-off `mutants`, `make mutant-proofs` | met |
-| Power on the workload | not limited | 51.7 mW | 44.4 mW | 44.6 mW | sign-off `power` | recorded |
+| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20; the survivor proved equivalent; 17 of 17 gate mutants caught | the same | 29 of 30, 20 of 20 | sign-off `mutants`, `make mutant-proofs`, `make gate-mutants` | met |
+| Gate testbench | the interface's BIST rules | 2 of 3 runs pass; `called_off_open` fails (E3) | | not run | `make gate-tests` | open, listed in `tb/pending` |
 
-Spare cells: 486 in 27 clusters (351 gates and flops, 135 ties), 5,781 um2,
-placed by the flow and none in use; the *HSYNC integration notes*, section
+Power by group at 160 MHz (sign-off, mW):
+
+| Group | 2.1 | 2.0 | Change |
+|---|---|---|---|
+| Sequential (registers with their clock pins) | 20.11 | 25.76 | -5.65 |
+| Clock (tree buffers and gates) | 7.01 | 11.69 | -4.68 |
+| Combinational | 11.35 | 11.37 | -0.02 |
+| Macro (seven SRAMs) | 2.87 | 2.88 | -0.01 |
+| Internal | 26.91 | 35.51 | -8.60 |
+| Switching | 14.42 | 16.18 | -1.76 |
+| Leakage | 0.011 | 0.011 | 0 |
+| Total | 41.34 | 51.70 | -10.36 (-20.0%) |
+
+At 137.5 MHz the groups are 17.29, 6.03, 9.75 and 2.47 mW (35.54 in all).
+`make power-breakdown` splits the power by unit and by clock gate: the swap
+engine fell from 7.42 to 2.72 mW and the BIST bus from 1.12 to 0.18 mW,
+and *Run 17* has the table by unit against run 15.
+
+Spare cells: 540 in 30 clusters, placed by the flow by the 1.1 rule and none
+in use (486 in 27 clusters in 2.0); the *HSYNC integration notes*, section
 Spare cells, list them by cluster.
 
 The block's sign-off does not judge density. The kit's density rules are
@@ -125,47 +162,56 @@ them.
 
 ## Closed and open
 
-Closed in 2.0: the 160 MHz speed grade, signed off at 160 MHz and at 137.5
-MHz on one layout, from the RTL of 1.2 with no change (the trial's worst
-placed paths by class are in the *HSYNC specification*, section Release 2.0,
-the 160 MHz speed grade); the pins of 1.2 kept exactly (`make pins-check`,
-with `make pins-check-bad`); the spare cells placed by the flow and counted
-after every stage; the clock tree measured at every corner and mode (`make
-clock-tree`, with `make clock-tree-bad`); the flow's final timing taken
-without the metal fill, as sign-off takes it, which brought the flow from
-0.12 to 0.16 ns under sign-off to within 30 ps or 5% at every one of the 20
-worst endpoints; Metal2 density from 0.26 to 3.25 points over its minimum;
-and `make release12`, which builds releases 1.0 to 1.2 from their commits.
+Closed in 2.1: the power target of 46.5 mW at 160 MHz, met at 41.3 mW
+(sign-off's `goals` judges it); the power split by group, unit and clock
+gate with a script that stops on an instance it cannot assign (`make
+power-breakdown`, with `-bad`); the flow's own power report on the workload at
+placement, global route and the final layout (`make power-placed`,
+`power-grt`, `power-final`, with `power-bad`); the five clock gates, each with
+its specification, the locked bench, coverage and draw as in 2.0, and 17
+mutants of their enables all caught (`make gate-mutants`); the clock tree built
+for the slew limit, with the SRAMs on their own tree, which also took the
+`rst_n` recovery path off its knife edge; the pins, grid, scan chains and
+spare rule of 2.0; and `make releases`, which builds 1.0 to 2.0 from their
+commits.
 
 Open, and each explained in the *HSYNC integration notes*, section Not
 checked, unless another place is named:
 
+* Design review entry E3: a one-cycle `bist_en` pulse in the two cycles
+  before `s_axis_tready` rises calls a turn off and still takes its first
+  beat. Every release since 1.0 has it; 2.1 keeps 2.0's function, and the
+  run `called_off_open` of `make gate-tests` fails as a listed miss
+  (`tb/pending`). The integration notes give the rule that avoids it.
+* The flow's power report counts the registers' clock-pin energy about half
+  as sign-off does, so it reads 15% under sign-off on 2.0 and a cut in
+  clock-pin power shows twice as large at sign-off (*Tools*, section Power
+  report). Which reading of the Liberty tables is right was reasoned, not
+  checked against a third tool.
+* Neither power figure counts glitches: the activity comes from simulations
+  without delays.
 * TopMetal2 density is the chip's to meet over the block (section Metal
   fill).
-* Sign-off's extraction does not count the metal fill. With the fill the
-  flow reads 0.07 ns less setup slack at 160 MHz (+0.166 against +0.233 ns
-  in `build/flow/final.rpt`); both are positive.
+* Sign-off's extraction does not count the metal fill; the flow's final
+  timing leaves it out for that reason, and with it the flow reads less
+  setup slack.
 * The flow still reads up to 0.08 ns less setup slack than sign-off on deep
-  paths of small nets. The two extraction engines differ there (14% more
-  capacitance on nets under 2 fF); only a second extractor in the flow would
-  close it, and it cost no cells in this run (*Run 14: the 160 MHz speed
-  grade, trial and closure*).
-* The rule for spare clusters gives 27 clusters on the 2.0 placement, one
-  more than the 26 of 1.1, because the control units draw their clusters
-  from the placement.
-* Sign-off counts one mutant as a survivor (`rtl/hsync_swap.sv` line 487);
+  paths of small nets (two extraction engines).
+* The spare rule gives 30 clusters on the 2.1 placement (27 in 2.0, 26 in
+  1.1), because the control units draw their clusters from the placement.
+* Sign-off counts one mutant as a survivor (`rtl/hsync_swap.sv` line 530);
   `make mutant-proofs` proves it equivalent from reset. Sign-off's draw holds
-  no mutant of the detection gate of 1.2, so only `make detect-mutants`
-  covers it.
+  no mutant of the detection gate of 1.2 or of the 2.1 gates, so `make
+  detect-mutants` and `make gate-mutants` cover them.
 * Design review entry R3, two detections in a beat, rests on a carrier at
   factor 1.0 on a constant sample, an artificial worst case.
 * Equivalence holds with `scan_en` and `test_mode` low, and 22 of sign-off's
-  19,430 compare points rest on random simulation.
+  compare points rest on random simulation.
 * The history file's area is an estimate by cone in a flat netlist.
 * The drop under a chip grid leaves out the chip's TopMetal2 resistance. It
   runs in OpenROAD, because the layout tool reads another drop than sign-off
   there (*Tools*, section Drop under a chip grid).
-* No spare has been used in 2.0, and no chip has read the hand-off views.
+* No spare has been used in 2.x, and no chip has read the hand-off views.
 
 ## Build and test
 
@@ -176,18 +222,20 @@ hold, the flow through placement at 6.25 ns with its constraint and
 floorplan checks, equivalence of the placed netlist, `signoff run --early`,
 and the mutant proofs and bench runs.
 
-`make signoff` builds the 2.0 layout from the RTL through fill and GDS, runs
-`signoff run signoff/hsync_160.toml` on it and `signoff run
-signoff/hsync.toml` on the same layout at 137.5 MHz, the flow's slack beside
-sign-off's, and then the project's own checks: the pins against 1.2, the
-spare cells on spoiled copies, the clock tree at every corner and mode, the
-RTL patches of `eco/` against the 1.0 and 1.1 RTL, scan shift with every
-flop's position, the four-state run, the forced hold, the targets, the
+`make signoff` builds the 2.1 layout from the RTL through fill and GDS, runs
+`signoff run signoff/hsync_160.toml` on it (the power goal included) and
+`signoff run signoff/hsync.toml` on the same layout at 137.5 MHz, the flow's
+slack beside sign-off's, and then the project's own checks: the pins against
+1.2, the spare cells on spoiled copies, the clock tree at every corner and
+mode, the RTL patches of `eco/` against the 1.0 and 1.1 RTL, scan shift with
+every flop's position, the four-state run, the forced hold, the targets, the
 hand-off views and their check, the drop under a chip grid, the density by
-layer, the mutant proofs and the mutants of the readback and detection
-gates. Every own check has a `-bad` target or a spoiled input that it must
-fail on. `make views` writes the hand-off files into `build/views/`, and
-`make release12` builds releases 1.0 to 1.2 from their commits.
+layer, the mutant proofs, the mutants of the readback and detection gates and
+of the 2.1 clock gates, the flow's power report and the breakdown by unit,
+and the gate testbench, whose run `called_off_open` must still fail as the
+listed miss. Every own check has a `-bad` target or a spoiled input that it
+must fail on. `make views` writes the hand-off files into `build/views/`, and
+`make releases` builds releases 1.0 to 2.0 from their commits.
 
 The project needs these installed tools:
 
