@@ -149,7 +149,7 @@ Layout                  Placed  Global      Final,      Sign-off,   Setup /
 ======================  ======  ==========  ==========  ==========  =========
 2.0 (run 15)            31.97   42.70       43.57       51.70       +0.233 /
                                                                     +0.092
-gates (a247d70)         28.79   38.45       39.33       44.2        +0.004 /
+gates (a247d70)         28.79   38.45       39.33       45.19       +0.004 /
                                                                     +0.049
 gates and tree          28.79   34.64       35.47       41.34       +0.285 /
 (e3ee987)                                                           +0.105
@@ -157,8 +157,11 @@ gates and tree          28.79   34.64       35.47       41.34       +0.285 /
 
 The gates took 3.2 mW off the placed figure and 4.3 mW off the global-route
 one; at sign-off, which counts the registers' clock pins twice, they took
-7.5 mW. The tree then took 3.8 mW off the flow's global-route figure, all of
-it in the clock group (11.03 to 7.24 mW), and 2.9 mW off sign-off's.
+6.5 mW. The tree then took 3.8 mW off the flow's global-route figure, all of
+it in the clock group (11.03 to 7.24 mW), and 3.9 mW off sign-off's. The old
+tree's power moved from build to build: a first layout with the gates, from
+the RTL before the cleanup below and otherwise the same, read 44.21 mW at
+sign-off with a clock group of 9.07 mW, against 10.65 mW here.
 
 The gates left the old tree with a setup slack of +0.004 ns in the flow. The
 worst path is the ``rst_n`` recovery bound, a ``set_max_delay`` of one period
