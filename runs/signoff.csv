@@ -3,22 +3,15 @@ hsync,bench_report_latency_max,8
 hsync,bench_sustained_carriers,40
 hsync,bench_turn_cycles_max,42
 hsync,cell_area_um2,745065
-hsync,clock_power_mw,6.02869
-hsync,combinational_power_mw,9.75428
 hsync,core_area_um2,2.29077e+06
 hsync,die_area_um2,2.35817e+06
 hsync,excepted_endpoints,11556
 hsync,exceptions,4
 hsync,hold_slack_ns,0.100386
-hsync,internal_power_mw,23.1365
-hsync,leakage_power_mw,0.0110735
-hsync,macro_power_mw,2.47064
 hsync,max_delays_ns,57.27
 hsync,period_ns,7.27
 hsync,power_mw,35.5425
-hsync,sequential_power_mw,17.2889
 hsync,setup_slack_ns,1.36686
-hsync,switching_power_mw,12.3949
 hsync,synth_cells,34018
 hsync,timed_endpoints,35612
 hsync,wire_length_um,3.70368e+06
@@ -26,22 +19,15 @@ hsync_160,bench_report_latency_max,8
 hsync_160,bench_sustained_carriers,40
 hsync_160,bench_turn_cycles_max,42
 hsync_160,cell_area_um2,745065
-hsync_160,clock_power_mw,7.01244
-hsync_160,combinational_power_mw,11.3454
 hsync_160,core_area_um2,2.29077e+06
 hsync_160,die_area_um2,2.35817e+06
 hsync_160,excepted_endpoints,11556
 hsync_160,exceptions,4
 hsync_160,hold_slack_ns,0.100386
-hsync_160,internal_power_mw,26.9123
-hsync_160,leakage_power_mw,0.0110735
-hsync_160,macro_power_mw,2.87362
 hsync_160,max_delays_ns,56.25
 hsync_160,period_ns,6.25
 hsync_160,power_mw,41.3412
-hsync_160,sequential_power_mw,20.1097
 hsync_160,setup_slack_ns,0.346857
-hsync_160,switching_power_mw,14.4178
 hsync_160,synth_cells,34018
 hsync_160,timed_endpoints,35612
 hsync_160,wire_length_um,3.70368e+06
