@@ -29,7 +29,7 @@ ECO of 1.1 added.
 | 1.1 | cfbe10d | *Run 12: release 1.1, an ECO on the 1.0 layout* | SIGNOFF PASS | SIGNOFF PASS |
 | 1.2 | 45c206d | *Run 13: release 1.2, a metal-only ECO on the 1.1 layout* | SIGNOFF PASS | SIGNOFF PASS |
 | 2.0 | 5d6a72f | *Run 15: release 2.0, the 160 MHz speed grade* | SIGNOFF PASS at 160 and 137.5 MHz | SIGNOFF PASS |
-| 2.1 | bc41308 | *Run 17: release 2.1, power recovery* | SIGNOFF PASS at 160 and 137.5 MHz | SIGNOFF PASS |
+| 2.1 | 9313099 | *Run 17: release 2.1, power recovery* | SIGNOFF PASS at 160 and 137.5 MHz | SIGNOFF PASS |
 
 Releases are named by commit and run record. A clone of this repository
 carries no release tags.
@@ -87,7 +87,7 @@ released, check out its commit and run `make signoff` there.
 ## Targets and results
 
 Figures come from the run record *Run 17: release 2.1, power recovery*, the
-release run of commit bc41308: `make signoff` in a fresh clone beside the
+release run of commit 9313099: `make signoff` in a fresh clone beside the
 locked limits, with an empty build folder, which signs the one layout off at
 160 MHz and at 137.5 MHz. The 2.0 column is that of run 15. Both verdicts of
 2.1 are **SIGNOFF PASS**, the power goal of 46.5 mW included, and release
@@ -101,16 +101,16 @@ locked limits, with an empty build folder, which signs the one layout off at
 | Flow against sign-off at the 20 worst endpoints | within 30 ps or 5% of the path | setup 0.000 to 0.081 ns pessimistic (mean 0.044), all within | | 0.001 to 0.080 ns, mean 0.054 | `make correlation` | met |
 | Port budgets (2.9, 3.3 and 3.6 ns, absolute) | as locked | all constrained, port-register skew 0.139 ns | the same | 0.083 ns | sign-off `sdc`, `clocks`, `slack` | met |
 | Outline and pins | die 1873.44 x 1258.74 um; a drop-in for 1.2 and 2.0 | the same die; all 282 pins as in 1.2 | the same | the same | sign-off `goals`, `make pins-check` | met |
-| Clock tree | clock-pin slew 150 ps at typical; SRAMs 0.8 ns early | 69 ps; skew 0.25 ns, insertion 1.64 ns mean at slow; SRAM advance 0.85 to 0.88 ns | the same | 52 ps; 0.18 ns, 1.90 ns; 0.78 to 0.90 ns | sign-off `clocks`, `make clock-tree` | met |
+| Clock tree | clock-pin slew 150 ps at typical; SRAMs 0.8 ns early | 69 ps; skew 0.25 ns, insertion 1.64 ns mean at slow (`make clock-tree`); SRAM advance 0.85 to 0.88 ns | the same | 52 ps; 0.16 ns, 1.95 ns; 0.78 to 0.90 ns | sign-off `clocks`, `make clock-tree` | met |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, nothing on TopMetal2 | the same | the same | sign-off `routing` | met |
 | Static IR drop | 3% per rail | 0.041% (0.49 mV) with the TopMetal1 pins fed | 0.035% | 0.048% | sign-off `ir`, `make chip-grid-ir` | met |
 | DRC and LVS | no marker | no marker of the main and extra rules, LVS clean | the same | the same | sign-off `drc`, `lvs` | met |
-| Density | the kit's rules, which are chip rules | {DENSITY} | the same | Metal2 38.25% | `make density` | not judged by the block's sign-off; left to the chip |
+| Density | the kit's rules, which are chip rules | every window and slit rule met; Metal2 38.10%, TopMetal2 0% (TM2.c, the chip's) | the same | Metal2 38.25% | `make density` | not judged by the block's sign-off; left to the chip |
 | Scan | 8 chains, full scan, shift at 20 MHz | 8 chains of 721 and 722 flops, every flop shifts and sits at its position; spare flops on no chain | the same | the same | `make scan-check` | met |
 | Turn length | 48 cycles at most | 42 | 42 | 42 | bench workload run | met |
 | Sustained carriers at 4 Msps | 40 (20 per lane) | 40 | 40 | 40 | bench workload run | met |
 | Report latency | 11 cycles at most | 8 | 8 | 8 | bench workload run | met |
-| History file | no macro, no timing exception | {HISTORY} | | 163,592 um2; +0.228 ns, +0.305 ns | `make targets` | met |
+| History file | no macro, no timing exception | flops, 154,454 um2 (estimate); worst read path +0.247 ns in the flow, +0.347 ns at sign-off (the block's worst path) | | 163,592 um2; +0.228 ns, +0.305 ns | `make targets` | met |
 | Cells | about 31,000 (limit 62,000) | 32,682 without buffers and ties, 34,018 synthesized; 46,099 placed cells, 540 of them spare | the same | 32,848, 33,920, 46,698 | sign-off `size` | met |
 | Coverage | 90% of lines and branches | 99.5% and 99.0% | the same | 99.5%, 99.0% | sign-off `coverage` | met |
 | Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20; the survivor proved equivalent; 17 of 17 gate mutants caught | the same | 29 of 30, 20 of 20 | sign-off `mutants`, `make mutant-proofs`, `make gate-mutants` | met |
