@@ -110,25 +110,25 @@ cycle (sign-off's count, 9.81 mW over 1,499 bits, with most data pins still),
 and about 2 uW of tree for each sink of the free clock, before building any of
 them.
 
-==  ==========================================================  ========  ==================================
-No. Candidate                                                   Estimate  Done
-==  ==========================================================  ========  ==================================
-1   gates on the swap engine's write data, working and state    6.0 mW    yes
-    registers and flags (886 bits, open about 10%)
-2   clock tree for the 150 ps limit: buf_2 leaves, larger       3.0 mW    yes
-    clusters (2.0's leaves held about three registers each)
-3   gates on the BIST bus and read-data registers (139 bits,    1.0 mW    yes
-    idle on the workload)
-4   input queue: hold the skid and s0 data on no beat           0.3 mW    no: small, on the port paths
-5   detector: clock the metric and average registers on         0.3 mW    no: the noise-average class is
-    metric_valid only                                                     among the deepest at 160 MHz
-6   lock tracker current state on its load condition            0.3 mW    no: the deepest class at 160 MHz
-7   swap SRAM address only before an access                     0.25 mW   no: it puts the engine's
-                                                                          decisions on the address path,
-                                                                          which the plan keeps off
-8   history pointers on a lane write only                       0.15 mW   no
-9   hold buffers (349 cells, 0.007 mW) and sizing               none      no: no cause in the report
-==  ==========================================================  ========  ==================================
+===  ==========================================================  ========  ==================================
+No.  Candidate                                                   Estimate  Done
+===  ==========================================================  ========  ==================================
+1    gates on the swap engine's write data, working and state    6.0 mW    yes
+     registers and flags (886 bits, open about 10%)
+2    clock tree for the 150 ps limit: buf_2 leaves, larger       3.0 mW    yes
+     clusters (2.0's leaves held about three registers each)
+3    gates on the BIST bus and read-data registers (139 bits,    1.0 mW    yes
+     idle on the workload)
+4    input queue: hold the skid and s0 data on no beat           0.3 mW    no: small, on the port paths
+5    detector: clock the metric and average registers on         0.3 mW    no: the noise-average class is
+     metric_valid only                                                     among the deepest at 160 MHz
+6    lock tracker current state on its load condition            0.3 mW    no: the deepest class at 160 MHz
+7    swap SRAM address only before an access                     0.25 mW   no: it puts the engine's
+                                                                           decisions on the address path,
+                                                                           which the plan keeps off
+8    history pointers on a lane write only                       0.15 mW   no
+9    hold buffers (349 cells, 0.007 mW) and sizing               none      no: no cause in the report
+===  ==========================================================  ========  ==================================
 
 Candidates 1 to 3 reach the target with margin, so 4 to 9 were left.
 
