@@ -171,10 +171,67 @@ No.   Failing case                                    Severity  Fix             
 ====  ==============================================  ========  ==============================================  ==========================
 E3    A one-cycle ``bist_en`` pulse that calls a      minor     None in 2.1. The integration notes ask the      gate testbench,
       live turn off (``packet_abort``) in the two               chip to hold ``bist_en`` high until             test=called_off_open
-      cycles before ``s_axis_tready`` rises for it.             ``bist_ready`` rises. A fix would block TREADY  (fails, listed in
-      ``bist_en`` is low again in the call-off                  while ``request`` is high and no beat of the    tb/pending)
-      cycle, so TREADY still rises and the turn's               packet has come.
+      cycles before ``s_axis_tready`` rises for it.             ``bist_ready`` rises. Fixed in release 2.2      (fails, listed in
+      ``bist_en`` is low again in the call-off                  (section Release 2.2 below).                    tb/pending)
+      cycle, so TREADY still rises and the turn's
       first beat is taken after the call-off. A
       BIST request that follows is granted with
       the rest of that started turn not taken.
 ====  ==============================================  ========  ==============================================  ==========================
+
+Release 2.2
+-----------
+
+Release 2.2 fixes E3. The fix changes what the ports show in the cases of the
+entry, so it is listed here with its check, in the manner of E1 and E2. A
+reading of the fix against the RTL widened the entry (E3.1), set how the new
+term must be formed (E3.2 to E3.4) and found two behaviours that the
+specification now states (E3.5). Each finding has its answer in the fix
+column.
+
+=====  ==============================================  ========  ==============================================  ==========================
+No.    Failing case or finding                         Severity  Fix                                             Covered by
+=====  ==============================================  ========  ==============================================  ==========================
+E3     As in 2.1: a ``bist_en`` pulse that has         minor     The input of the ``s_axis_tready`` register     the BIST testbench,
+       fallen by the cycle of the call-off lets the              takes one more term, ``!(request &&             tb/hsync_bist_tb.sv (the
+       called-off packet's first beat in, and a                  port_count == 0)``, which holds TREADY low in   pulse swept over every
+       grant that follows leaves the rest of the                 the cycle after a call-off. A packet is then    cycle of a packet's start
+       packet on the port.                                       either called off with none of its beats        at lengths 1, 2, 3 and
+                                                                 taken, or it completes before the grant         held, live turns and
+                                                                 (interface, section BIST; specification,        configuration packets);
+                                                                 section Release 2.2, fix of design review       gate testbench,
+                                                                 entry E3). Made as a metal-only change on the   test=called_off_open
+                                                                 2.1 layout.
+E3.1   E3 is wider than the entry says. Every packet   minor     The same term. It holds for every packet        the BIST testbench
+       that goes straight to the consume state                   type, since it depends only on the request      (configuration and
+       (configuration, readback, reserved, and                   and the beat count.                             readback packets with the
+       turns of unconfigured or out-of-range                                                                     pulse in their start
+       carriers) has TREADY enabled from its first                                                               cycle and the next)
+       cycle, so a one-cycle pulse in its start
+       cycle or the next gives the same stray beat.
+E3.2   Gating ``s_axis_tready`` after its register     minor     The term goes into the register's input, and    the BIST testbench, and
+       comes a cycle too late: the request of the                the port stays a register output.               the ECO report's slack of
+       call-off cycle has fallen again by the cycle                                                              the ``s_axis_tready``
+       in which TREADY must be low, and the output                                                               output path against 2.1
+       would no longer come from a register.
+E3.3   Timing. The BIST bus gate's enable, or a        watch     The term taps nets that registers alone         sign-off timing of the
+       gate at the register's own input pin, would               drive: the request, the input unit's beat       ``bist_en`` and sample
+       put a spare cell in series with the                       count, or the engine's front state or its       stream inputs against
+       ``bist_en`` input path (0.599 ns of slack in              call-off net. Tapping the call-off net also     2.1
+       2.1, run 17) and with the sample-stream                   loads the enable of the flag clock gate.
+       input paths.
+E3.4   Equivalence. The candidate terms (the request   watch     The RTL is written in the form of the netlist   sign-off's equivalence
+       and the beat count, the call-off net, or the              change, the request and ``port_count == 0``,    check of the 2.2 netlist
+       front state) differ only in states that                   so the check compares like with like.
+       cannot be reached, so a term in another form
+       than the netlist's would need an invariant
+       in the equivalence check.
+E3.5   A call-off of a carrier whose context is        minor     Both are stated in the specification (section   the BIST testbench (a
+       valid puts its context flag back, and the                 BIST) and the interface (section BIST): the     valid context called off,
+       turn restarts on the keep path, which the                 turn continues its carrier's stream, and a      and the engine held by a
+       gate testbench's ``called_off`` run never                 pulse dropped in a hold gives no call-off and   full report buffer during
+       reaches, as it uses cleared contexts only. A              no grant, so the packet goes on whole.          the window)
+       pulse that falls inside a hold, with
+       ``advance`` low until the request has
+       fallen, is dropped.
+=====  ==============================================  ========  ==============================================  ==========================

@@ -298,15 +298,24 @@ clock rate within the budgets above. In 2.1 the bus and read-data registers are 
 The bus registers take the ports only while ``bist_en`` or a pending request is high, and the
 read-data registers load only when read data arrives. This changes nothing that the bus shows.
 
-The chip must hold ``bist_en`` high from the cycle in which it raises it until ``bist_ready``
-rises (*HSYNC design review*, entry E3). A pulse that ends earlier can call off a turn that the
-swap engine has started but whose first beat has not come. If ``bist_en`` is high for one cycle
-in the two cycles before ``s_axis_tready`` rises for that turn, and low again in the cycle of the
-call-off, TREADY still rises and the block takes the turn's first beat after the call-off. A
-BIST request that follows is then granted with the rest of that started turn not taken. Every
-release since 1.0 has this fault, and 2.1 keeps it, since its function is frozen at that of 2.0.
-Once ``bist_ready`` has risen, the chip may lower ``bist_en`` at any time, and normal operation
-resumes.
+From release 2.2 the chip may raise and lower ``bist_en`` in any cycle. A packet on the sample
+stream is never split by a grant. A packet whose first beat the block has taken completes before
+``bist_ready`` rises. A packet whose first beat still waits has none of its beats taken before
+the grant, and the block calls it off if it has already started it. A pulse of ``bist_en`` too
+short for a grant (one cycle is always too short) calls off such a packet, and the block takes
+the packet again afterwards, whole, as if the pulse had not come. *HSYNC interface*, section
+BIST, gives each case by the cycle of the pulse. Once ``bist_ready`` has risen, the chip may
+lower ``bist_en`` at any time, and normal operation resumes.
+
+In 2.1 and every release before it, the chip must hold ``bist_en`` high from the cycle in which
+it raises it until ``bist_ready`` rises (*HSYNC design review*, entry E3). A pulse that ends
+earlier can call off a turn that the swap engine has started but whose first beat has not come.
+If ``bist_en`` is high for one cycle in the two cycles before ``s_axis_tready`` rises for that
+turn, and low again in the cycle of the call-off, TREADY still rises and the block takes the
+turn's first beat after the call-off. A BIST request that follows is then granted with the rest
+of that started turn not taken. The same holds for a configuration, readback or reserved packet,
+or a turn of an unconfigured or out-of-range carrier, with the pulse in the cycle in which the
+block starts the packet or the next.
 
 Hand-off views
 --------------

@@ -371,9 +371,20 @@ X with F < 256 among other carriers' turns      X's turns give no detection repo
 Turn of 1 to 3 beats between full turns         The short turn is processed and reported,
                                                 gives a length error and clears its carrier's
                                                 context. Other carriers are unchanged.
-bist_en raised during a turn                    The turn and every packet already started
-                                                finish, with their write-backs, then
-                                                bist_ready rises. No further beat is accepted.
+bist_en raised during a turn                    The turn and every packet whose first beat
+                                                has been accepted finish, with their
+                                                write-backs, then bist_ready rises. No further
+                                                beat is accepted.
+bist_en raised while a packet's first beat      None of its beats is accepted before
+waits                                           bist_ready rises. The packet is accepted whole
+                                                after BIST, as any packet then (a sample turn
+                                                finds its carrier unconfigured).
+One-cycle bist_en pulse while a packet's first  No grant. The packet is accepted whole
+beat waits                                      afterwards, and a sample turn of a carrier
+                                                with a context continues its stream.
+bist_en pulse while the engine is stopped by    Dropped when bist_en has fallen by the cycle
+the report stream                               in which the engine runs again: no grant, and
+                                                the packet goes on.
 rst_n during a swap                             Every carrier becomes unconfigured. Nothing
                                                 in flight is reported.
 m_axis_tready low during a swap                 The engine stops and resumes with no loss. All
@@ -383,10 +394,9 @@ m_axis_tready low during a swap                 The engine stops and resumes wit
 BIST
 ----
 
-While ``bist_en`` is high, HSYNC starts no new packet. ``s_axis_tready``
-comes from a register, so a packet whose first beat is accepted in the cycle
-in which ``bist_en`` rises still counts as started. Once everything in flight
-has finished, HSYNC raises ``bist_ready`` and keeps ``s_axis_tready`` low. From then on each cycle with ``bist_we`` or ``bist_re`` high makes one
+While ``bist_en`` is high, HSYNC starts no new packet. Once everything in
+flight has finished, HSYNC raises ``bist_ready`` and keeps ``s_axis_tready``
+low. From then on each cycle with ``bist_we`` or ``bist_re`` high makes one
 access to the SRAMs picked by ``bist_sel`` at row ``bist_addr``. A write with
 ``bist_sel`` = 7 writes all seven SRAMs. A read returns its data on
 ``bist_rdata`` four cycles after the cycle of ``bist_re``, and the value stays
@@ -398,6 +408,68 @@ Entering BIST clears every carrier's configuration and context, because the
 test overwrites the SRAMs: after BIST every carrier is unconfigured, as after
 a reset. When ``bist_en`` falls, ``bist_ready`` falls in the next cycle and
 normal operation resumes.
+
+``bist_ready`` rises only after ``bist_en`` has been high for two cycles
+running with nothing in flight, and then stays high as long as ``bist_en``
+does. So it rises two cycles after ``bist_en`` at the earliest, and a
+one-cycle pulse of ``bist_en`` never gets it.
+
+Entering BIST around a packet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``bist_en`` may rise and fall in any cycle. A packet on the input stream is
+never split by a grant: either every beat of it is accepted before
+``bist_ready`` rises, or none is, and it is then accepted whole later. Which
+of the two happens depends only on whether its first beat has been accepted
+when ``bist_en`` is high.
+
+Before it accepts a packet's first beat, HSYNC reads its TUSER and starts the
+packet, at the earliest in the cycle after the beat appears on the port. A
+configuration, readback or reserved packet, and a sample turn of a carrier
+that is unconfigured or 40 or above, can have its first beat accepted two
+cycles after its start. A sample turn of a configured carrier first loads the
+carrier's context and can have it accepted eight cycles after its start. With
+the block idle, ``s_axis_tready`` therefore rises three cycles after the
+first beat appears, or nine for a turn of a configured carrier. The start is
+not seen at the ports, and the rules below hold for every packet whichever
+cycle it falls in. Cycle c is a cycle in which ``bist_en`` is high:
+
+=====================================  ==========================================
+Cycle c                                Outcome
+=====================================  ==========================================
+the packet's first beat waits, and is  ``s_axis_tready`` is low in c+1 and c+2.
+not accepted in c or before            A packet already started is called off,
+                                       and none of its beats is accepted before
+                                       ``bist_ready`` rises. After a pulse too
+                                       short for a grant the block takes the
+                                       packet again at once, or once a context
+                                       load already under way has ended.
+the cycle in which the first beat is   The packet completes. ``bist_en`` holds
+accepted                               ``s_axis_tready`` low in c+1 only. Held
+                                       ``bist_en`` gets ``bist_ready`` once the
+                                       packet and its work are done (for a
+                                       sample turn, after its write-back).
+a later cycle of the packet, the       The packet completes, as above, and
+cycle of its last beat included        ``bist_en`` does not touch
+                                       ``s_axis_tready``.
+=====================================  ==========================================
+
+A call-off takes effect in the first cycle after c in which the engine runs.
+While the engine is stopped by the report stream (section Throughput and
+latency), the call-off waits, and a pulse of ``bist_en`` that has fallen by
+the time the engine runs again is dropped: nothing is called off,
+``bist_ready`` stays low and the packet goes on. A longer pulse calls the
+packet off in the first cycle in which the engine runs, if its first beat has
+still not been accepted.
+
+A sample turn that is called off keeps its carrier's configuration and context
+as they were, so after a pulse with no grant the carrier's stream goes on as
+if the pulse had not come. After a grant the carrier is unconfigured like
+every other, and the turn gives the error report of an unconfigured carrier.
+
+Releases 2.1 and earlier accept the first beat of a packet called off by a
+pulse that has fallen in the cycle of the call-off, and a grant that follows
+leaves the rest of the packet on the port (*HSYNC design review*, entry E3).
 
 SRAM k holds bits 64k+63 to 64k of a 448-bit row; the rows are given in the
 specification.

@@ -84,7 +84,9 @@ takes the one beat that TREADY still lets in during the first held cycle.
 TREADY's register also takes ``s_axis_tlast`` and ``bist_en`` from the ports
 through two gates each. Without the TLAST term the first beat of the next
 packet would be taken after an early TLAST and parked, and its report would
-come 20 cycles after acceptance.
+come 20 cycles after acceptance. From release 2.2 the register's input also
+takes the registered BIST request while no beat of the packet has come
+(section BIST). That term taps registers only, so no port path grows.
 
 Lanes and correlators
 ~~~~~~~~~~~~~~~~~~~~~
@@ -326,13 +328,38 @@ cycle, and the picked SRAM's capture register returns through a registered
 multiplexer, so a read strobe in cycle c gives ``bist_rdata`` from cycle
 c+4. The pins follow ``bist_ready`` one cycle late, so a strobe in the
 grant's last cycle still completes. BIST accesses, the grant and the flag
-clear ignore the hold. If ``bist_en`` rises after the engine has decided a
-packet but before its first beat is taken, the packet is called off and
-decided again after BIST; a load already under way runs to its end and the
-context flag is put back as it was. The macros' own
-BIST pins are tied off (A_BIST_EN low), and A_DLY is tied high. The engine
-grants the bus (``bist_ready``) only when no packet is in flight, and clears
-every carrier's flags as it does.
+clear ignore the hold. The macros' own BIST pins are tied off (A_BIST_EN
+low), and A_DLY is tied high.
+
+The request register ``request`` is ``bist_en`` delayed by one cycle. The
+engine starts no packet while it is high, and grants the bus
+(``bist_ready``) in the cycle after one with ``bist_en``, ``request`` and an
+idle engine, so a one-cycle pulse of ``bist_en`` never gets the bus. The
+grant clears every carrier's flags.
+
+A packet that the engine has started but whose first beat has not come, so
+that the input unit's beat count ``port_count`` still reads 0, is called off
+(``packet_abort``) in a cycle with ``request`` high and the engine running.
+The front returns to idle, a load already under way runs to its end, and a
+turn's context flag is put back as it was. The engine decides on the packet
+again once ``request`` is low and the engine is quiet: after a pulse too short
+for a grant, or after the grant. Without a grant, a turn of a carrier with a
+valid context then restarts on the keep path, since the load that ran to its
+end has made that carrier the working one. Two terms at the input of the
+TREADY register keep the called-off packet's first beat out. With ``bist_en``
+high in cycle c, the ``bist_en`` term holds TREADY low in c+1 and the
+``request`` term in c+2, both only while ``port_count`` is 0. The call-off
+comes in c+1 when the engine runs then, so its TREADY is low whatever
+``bist_en`` does after c. Release 2.1 and earlier have only the ``bist_en``
+term (*HSYNC design review*, entry E3).
+
+A call-off needs the engine to run while ``request`` is high. When a hold
+covers every cycle from c+1 to the first one with ``bist_en`` low again, the
+pulse is dropped, with no call-off and no grant, and the packet goes on. Once
+the first beat is in, ``port_count`` is no longer 0: the packet completes, and
+a held ``bist_en`` is granted once the engine is idle, after the write-back of
+a turn. ``bist_en`` high in the cycle of the first beat still holds TREADY low
+for one cycle after it, as in 2.1.
 
 Clock, reset and test
 ---------------------
@@ -463,10 +490,12 @@ Release 1.1 has one such change, the zero readback of unconfigured carriers in
 ``hsync_swap`` (section ECO of release 1.1, and the design review's table for
 release 1.1). Release 1.2 has one more, detection off for a factor below 1.0 in
 ``hsync_detector`` (section Metal-only ECO of release 1.2, and the design
-review's table for release 1.2). Every other file in rtl/ is as it was at
-7fbed3d. eco/ keeps each change as a patch against the RTL of the release
-before, and ``make eco-patch-check`` applies them to copies of the 1.0 and 1.1
-RTL and compares the result with rtl/.
+review's table for release 1.2). Up to release 1.2, every other file in rtl/
+was as it was at 7fbed3d. Release 2.2 adds one term at the input of the TREADY
+register in ``hsync_input`` (section Release 2.2, fix of design review entry
+E3). eco/ keeps each change as a patch against the RTL of the release
+before, and ``make eco-patch-check`` applies them to copies of the 1.0, 1.1 and
+2.1 RTL and compares the results with the 1.2 RTL and with rtl/.
 
 The outline that 56% starting utilization gives for the frozen netlist, by
 the rule of the Floorplan section, is written into the flow settings as the
@@ -777,6 +806,37 @@ the ``rst_n`` recovery path, whose port budget counts from the mean clock
 arrival but whose bound does not, lost all of it. The registers' insertion
 delay at the slow corner falls from 1.91 ns to 1.58 ns (mean of the registers
 after the tree stage), and on the final layout from 1.95 ns to 1.64 ns.
+
+Release 2.2, fix of design review entry E3
+------------------------------------------
+
+Release 2.2 is release 2.1 with the fault of design review entry E3 fixed, as
+a drop-in for it. A ``bist_en`` pulse that ended before the engine called off
+a started packet let that packet's first beat in after the call-off, and a
+grant that followed left the rest of the packet on the port. The fix keeps
+TREADY low in the cycle after a call-off, so that a packet is never split
+across a grant (*HSYNC interface*, section BIST).
+
+One term changes, at the input of the TREADY register in ``hsync_input``.
+The unit takes the BIST request register ``u_bist.request`` as a new input,
+and the register's input becomes::
+
+    tready <= advance && accept_enable && !newest_tlast && !port_full && room
+           && !(accept && s_axis_tlast) && !(bist_en && port_count == 0)
+           && !(bist_request && port_count == 0)
+
+The new term is formed from registers alone (the request and the beat count),
+so it adds no stage to the ``bist_en`` or sample-stream input paths, and
+``s_axis_tready`` still comes straight from its register. The netlist change
+taps the same nets, which is why the RTL is written in this form (design
+review, section Release 2.2). It is made as a metal-only change with spare
+cells on the 2.1 layout, in the manner of section Metal-only ECO of release
+1.2: no cell is added, removed, moved or resized.
+
+Everything else is that of 2.1: the function apart from the cases of entry
+E3, the report latency of 8 cycles, the turn of 42 cycles, the pipeline and
+the swap schedule, the pins, the outline, the power grid, the scan chains and
+the clock gates and tree.
 
 Spare cells
 -----------

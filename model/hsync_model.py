@@ -401,6 +401,13 @@ class HsyncModel:
         self.packet = None
 
     def bist(self):
+        """The grant of the SRAMs to the BIST bus.
+
+        The block grants only between packets. A packet whose first beat has been taken
+        completes first, and one that has taken none is called off and comes whole after the
+        grant, so to the model it is simply the next packet. A bist_en pulse too short for a
+        grant is no event here. A grant inside a packet was fault E3 of release 2.1 and earlier.
+        """
         if self.packet is not None:
             raise ModelError("BIST entered inside a packet")
         for carrier in self.carriers:

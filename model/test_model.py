@@ -807,6 +807,36 @@ def test_bist_inside_packet_is_refused():
         model.bist()
 
 
+def called_off_packets():
+    return {
+        "turn": turn_beats(3, [(0, 0)] * 64),
+        "configuration": configuration_beats(4, Configuration(64, 256, PATTERNS, 1, 0)),
+        "readback": readback_beats(3),
+        "reserved": [(tuser_of(3, RESERVED), 1, 0)],
+        "unconfigured turn": turn_beats(9, [(0, 0)] * 64),
+    }
+
+
+@pytest.mark.parametrize("name", sorted(called_off_packets()))
+def test_called_off_packet_comes_whole_after_bist(name):
+    beats = called_off_packets()[name]
+    model = configured_model((3, Configuration(64, 0, PATTERNS, 1, 0)))
+    model.run(turn_beats(3, [(0, 0)] * 64))
+    model.bist()
+    after_reset = HsyncModel()
+    assert model.run(beats) == after_reset.run(beats)
+    assert readback(model, 3) == readback(after_reset, 3)
+    assert readback(model, 4) == readback(after_reset, 4)
+
+
+@pytest.mark.parametrize("name", ["turn", "configuration", "unconfigured turn"])
+def test_grant_after_a_stray_first_beat_is_refused(name):
+    model = configured_model((3, Configuration(64, 0, PATTERNS, 1, 0)))
+    model.run(called_off_packets()[name][:1])
+    with pytest.raises(ModelError):
+        model.bist()
+
+
 # Generated cases
 
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
