@@ -1,7 +1,9 @@
 # HSYNC build
 
-# Release 2.0 is built from its RTL by the flow, at 160 MHz.
-FINAL_FLOW := build/flow
+# Release 2.2 is a metal-only ECO on the 2.1 layout, so the final layout is that ECO's (section
+# Metal-only ECO of release 2.2 below). build/flow builds the current RTL from scratch, for the
+# checks through placement.
+FINAL_FLOW := build/eco_metal
 
 include tools/tools.mk
 include tools/checks.mk
@@ -23,7 +25,7 @@ PICTURE_FILE := doc/images/hsync_placed.png
 	check-floorplan-bad ci-flow ci-checks equivalence early clean FORCE ci ci-signoff ci-model \
 	correlation sram-inputs
 
-all: place picture check-floorplan gds
+all: place picture check-floorplan eco-metal
 
 # A stage's sum holds the hash of its scripts and of the stage before, and is rewritten only when
 # that changes, so stages rerun on new contents and never on new dates alone.
@@ -185,7 +187,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(SYNTH) $(FLOW) $(RELEASE12) $(PATCH_CHECK)
+	rm -rf $(SYNTH) $(FLOW) $(RELEASE12) $(RELEASE20) $(RELEASE21) $(ECO_METAL) $(PATCH_CHECK)
 
 FORCE:
 
@@ -262,13 +264,123 @@ $(RELEASE20_TREE)/build/flow/final.gds: $(RELEASE20)/release.sum
 
 release20: $(RELEASE20_TREE)/build/flow/final.gds
 
-releases: release12 release20
+# Release 2.1 likewise, from its own commit; its final DEF must equal run 17's. It is the start
+# of the metal-only ECO of release 2.2.
+RELEASE21_COMMIT := 9313099e42ceb8fcc6807f4b9e3ff5f78ba340ca
+RELEASE21 := build/release21
+RELEASE21_TREE := $(RELEASE21)/tree
+RELEASE21_FLOW := $(RELEASE21_TREE)/build/flow
+
+.PHONY: release21
+
+$(RELEASE21)/release.sum: FORCE
+	@mkdir -p $(@D)
+	{ echo $(RELEASE21_COMMIT); cat runs/17_release_def.sha256; } | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RELEASE21_FLOW)/final.gds: $(RELEASE21)/release.sum
+	git cat-file -e $(RELEASE21_COMMIT)^{commit} || { echo "release 2.1: commit $(RELEASE21_COMMIT) is not in this clone"; exit 1; }
+	rm -rf $(RELEASE21_TREE)
+	mkdir -p $(RELEASE21_TREE)
+	git archive $(RELEASE21_COMMIT) | tar -x -C $(RELEASE21_TREE)
+	$(MAKE) --no-print-directory -C $(RELEASE21_TREE) gds > $(RELEASE21)/build.log 2>&1 \
+		|| { tail -n 30 $(RELEASE21)/build.log; rm -f $@; exit 1; }
+	$(call same_def,$(RELEASE21_FLOW)/final.def,runs/17_release_def.sha256,release 2.1) \
+		|| { rm -f $@; exit 1; }
+
+release21: $(RELEASE21_FLOW)/final.gds
+
+releases: release12 release20 release21
+
+# ------------------------------------------------------------------------------------------------
+# Metal-only ECO of release 2.2 on the 2.1 layout
+
+ECO_METAL := build/eco_metal
+
+# eco_metal_stage SCRIPT LOG DATABASE: one stage on the ECO's database, stopped by a constraint
+# that matches nothing, and the spare cells counted in the database that it saves, against the
+# ECO's list of spares in use
+eco_metal_stage = FLOW_BUILD=$(ECO_METAL) ECO_START=$(RELEASE21_FLOW) $(LAYOUT) flow/$(1).tcl \
+		> $(ECO_METAL)/$(2).log 2>&1 || { tail -n 30 $(ECO_METAL)/$(2).log; exit 1; }; \
+	if grep -E '$(NO_MATCH_PATTERN)' $(ECO_METAL)/$(2).log; then echo "$(2): a constraint matches nothing"; exit 1; fi; \
+	FLOW_BUILD=$(ECO_METAL) SPARE_STAGE=$(3) $(LAYOUT) scripts/spare_count.tcl > $(ECO_METAL)/spares_$(3).log 2>&1 \
+		|| { tail -n 5 $(ECO_METAL)/spares_$(3).log; exit 1; }; \
+	grep '^spares' $(ECO_METAL)/spares_$(3).log
+
+$(ECO_METAL)/eco.sum: $(RELEASE21)/release.sum FORCE
+	$(call content_sum,$< flow/settings.tcl flow/settings_backend.tcl tools/layout_hooks.tcl \
+		flow/eco_metal.tcl flow/eco_metal_slack.tcl flow/spare_check.tcl scripts/spare_count.tcl \
+		scripts/fill_clearance.py)
+$(ECO_METAL)/fill.sum: $(ECO_METAL)/eco.sum FORCE
+	$(call content_sum,$< flow/eco_metal_fill.tcl)
+$(ECO_METAL)/finish.sum: $(ECO_METAL)/fill.sum FORCE
+	$(call content_sum,$< flow/finish.tcl flow/report_timing.tcl flow/timing_paths.tcl \
+		flow/eco_metal_report.tcl scripts/layer_changes.py)
+$(ECO_METAL)/gds.sum: $(ECO_METAL)/finish.sum FORCE
+	$(call content_sum,$< scripts/gds_merge.py scripts/activ_fill.py)
+
+$(ECO_METAL)/9_route.odb: $(ECO_METAL)/eco.sum | $(RELEASE21_FLOW)/final.gds
+	$(call same_def,$(RELEASE21_FLOW)/final.def,runs/17_release_def.sha256,release 2.1 as the start of the ECO)
+	cp $(RELEASE21_FLOW)/scan_chains.rpt $(RELEASE21_FLOW)/2_scan.def $(RELEASE21_FLOW)/floorplan.rpt $(ECO_METAL)/
+	$(call eco_metal_stage,eco_metal,eco_metal,9_route)
+	sed -n '1,30p' $(ECO_METAL)/eco_metal.rpt
+$(ECO_METAL)/10_fill.odb: $(ECO_METAL)/fill.sum | $(ECO_METAL)/9_route.odb
+	$(call eco_metal_stage,eco_metal_fill,10_fill,10_fill)
+	cat $(ECO_METAL)/fill.rpt
+
+# Final checks and views, then the timing through the changed nets against 2.1 and the layers
+# that the ECO changed, which are the masks of a metal-only spin
+$(ECO_METAL)/final.odb: $(ECO_METAL)/finish.sum | $(ECO_METAL)/10_fill.odb
+	$(call eco_metal_stage,finish,finish,final)
+	sed -n '1,16p' $(ECO_METAL)/final.rpt
+	FLOW_BUILD=$(ECO_METAL) $(LAYOUT) flow/eco_metal_report.tcl > $(ECO_METAL)/eco_metal_report.log 2>&1 \
+		|| { tail -n 20 $(ECO_METAL)/eco_metal_report.log; rm -f $@; exit 1; }
+	sed -n '1,30p' $(ECO_METAL)/eco_metal_timing.rpt
+	python3 scripts/layer_changes.py --start $(RELEASE21_FLOW)/final.def --final $(ECO_METAL)/final.def \
+		--lef $(PLATFORM)/lef/sg13g2_tech.lef --touched $(ECO_METAL)/touched_nets.txt \
+		--report $(ECO_METAL)/layers.rpt || { rm -f $@; exit 1; }
+	sed -n '1,30p' $(ECO_METAL)/layers.rpt
+	cat $(ECO_METAL)/eco_metal.rpt $(ECO_METAL)/eco_metal_timing.rpt $(ECO_METAL)/layers.rpt \
+		> $(ECO_METAL)/report.rpt
+
+$(ECO_METAL)/final.gds: $(ECO_METAL)/gds.sum | $(ECO_METAL)/final.odb
+	$(GDS_PYTHON) scripts/gds_merge.py --def $(ECO_METAL)/final.def \
+		--tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+		--lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+		--lef $(PLATFORM)/lef/$(SRAM).lef \
+		--gds $(PLATFORM_GDS)/sg13g2_stdcell.gds --gds $(PLATFORM_GDS)/$(SRAM).gds \
+		--allow-empty '$(SRAM_EMPTY_CELLS)' --top hsync --out $(ECO_METAL)/merged.gds > $(ECO_METAL)/gds.log 2>&1 \
+		|| { tail -n 20 $(ECO_METAL)/gds.log; exit 1; }
+	$(GDS_PYTHON) scripts/activ_fill.py --gds $(ECO_METAL)/merged.gds --out $@ >> $(ECO_METAL)/gds.log 2>&1 \
+		|| { tail -n 20 $(ECO_METAL)/gds.log; exit 1; }
+	rm -f $(ECO_METAL)/merged.gds
+	cat $(ECO_METAL)/gds.log
+
+.PHONY: eco-metal eco-pictures
+
+eco-metal: $(ECO_METAL)/final.gds
+
+# Pictures of the ECO: spare cells in use red, the others blue, with the new wires, on the whole
+# block and on the region of the change
+ECO_PICTURE = python3 scripts/eco_picture.py --def $(ECO_METAL)/final.def --base $(RELEASE21_FLOW)/final.def \
+	--lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(PLATFORM)/lef/$(SRAM).lef --used $(ECO_METAL)/spares_used.tsv \
+	--tech $(PLATFORM)/lef/sg13g2_tech.lef
+
+doc/images/hsync_eco_metal.png: $(ECO_METAL)/finish.sum scripts/eco_picture.py | $(ECO_METAL)/final.odb
+	$(ECO_PICTURE) --region die --width 640 --out $@
+
+doc/images/hsync_eco_metal_region.png: $(ECO_METAL)/finish.sum scripts/eco_picture.py | $(ECO_METAL)/final.odb
+	$(ECO_PICTURE) --region patch --width 900 --out $@
+
+eco-pictures: doc/images/hsync_eco_metal.png doc/images/hsync_eco_metal_region.png
 
 # The RTL changes of releases 1.1 and 1.2 are kept as patches, each against the RTL of the
 # release before. Applied in turn to a copy of the 1.0 RTL they must give the 1.2 RTL exactly,
 # and so must the second alone applied to the 1.1 RTL. Release 2.0 has the RTL of 1.2, and 2.1
-# adds clock gates to it.
+# adds clock gates to it. The fix of release 2.2 is a patch against the 2.1 RTL, which must give
+# the RTL of this tree.
 ECO_PATCHES := eco/readback_zero.patch eco/detect_off.patch
+RELEASE22_PATCH := eco/bist_call_off.patch
 PATCH_CHECK := build/patch-check
 ECO_RTL ?= $(PATCH_CHECK)/1.2/rtl
 
@@ -286,6 +398,12 @@ eco-patch-check:
 	diff -r $(PATCH_CHECK)/1.0/rtl $(ECO_RTL) || { echo "eco-patch-check: the 1.0 RTL with $(ECO_PATCHES) is not $(ECO_RTL)"; exit 1; }
 	diff -r $(PATCH_CHECK)/1.1/rtl $(ECO_RTL) || { echo "eco-patch-check: the 1.1 RTL with $(lastword $(ECO_PATCHES)) is not $(ECO_RTL)"; exit 1; }
 	echo "eco-patch-check: the 1.0 RTL with $(ECO_PATCHES), and the 1.1 RTL with the last, equal $(ECO_RTL)"
+	git cat-file -e $(RELEASE21_COMMIT)^{commit} || { echo "eco-patch-check: commit $(RELEASE21_COMMIT) is not in this clone"; exit 1; }
+	mkdir -p $(PATCH_CHECK)/2.1
+	git archive $(RELEASE21_COMMIT) rtl | tar -x -C $(PATCH_CHECK)/2.1
+	patch -p1 -d $(PATCH_CHECK)/2.1 < $(RELEASE22_PATCH)
+	diff -r $(PATCH_CHECK)/2.1/rtl rtl || { echo "eco-patch-check: the 2.1 RTL with $(RELEASE22_PATCH) is not rtl"; exit 1; }
+	echo "eco-patch-check: the 2.1 RTL with $(RELEASE22_PATCH) equals rtl"
 
 .PHONY: eco-patch-check
 
@@ -334,47 +452,47 @@ clock-tree-bad: $(FINAL_FLOW)/final.odb
 	grep -q '^FAIL SRAM advance ' $(CLOCK_BAD)/advance/clock_tree_slow_func.rpt
 	echo "the clock tree check failed each spoil, as it must:"; grep -h -e '^SPOILED' -e '^FAIL' $(CLOCK_BAD)/*/clock_tree_*.rpt
 
-# Pins and die of release 2.0 against release 1.2's table, which make pins-table PINS_DEF=... writes
+# Pins and die of the final layout against release 1.2's table, which make pins-table PINS_DEF=... writes
 # from the 1.2 layout's final DEF
 PINS_TABLE := flow/pins_release12.tsv
 
 .PHONY: pins-check pins-check-bad pins-table
 
-pins-check: $(FLOW)/final.odb
-	python3 scripts/pin_table.py --def $(FLOW)/final.def --check $(PINS_TABLE) --report $(FLOW)/pins.rpt
+pins-check: $(FINAL_FLOW)/final.odb
+	python3 scripts/pin_table.py --def $(FINAL_FLOW)/final.def --check $(PINS_TABLE) --report $(FINAL_FLOW)/pins.rpt
 
 # The spoiled copy is checked against a table of its own unspoiled DEF, so that only the three
 # spoils differ.
-pins-check-bad: $(FLOW)/final.odb
-	mkdir -p $(FLOW)/pins-bad
-	python3 scripts/pin_table.py --def $(FLOW)/final.def --write $(FLOW)/pins-bad/table.tsv --source "the unspoiled layout"
-	python3 scripts/pin_table.py --def $(FLOW)/final.def --spoil $(FLOW)/pins-bad/final.def
-	if python3 scripts/pin_table.py --def $(FLOW)/pins-bad/final.def --check $(FLOW)/pins-bad/table.tsv \
-		> $(FLOW)/pins-bad/check.log 2>&1; then cat $(FLOW)/pins-bad/check.log; echo "pin_table passed a bad layout"; exit 1; fi
-	grep -q 'FAIL moved' $(FLOW)/pins-bad/check.log
-	grep -q 'FAIL layer' $(FLOW)/pins-bad/check.log
-	grep -q 'FAIL missing' $(FLOW)/pins-bad/check.log
-	test $$(grep -c FAIL $(FLOW)/pins-bad/check.log) -eq 3
-	echo "pin_table failed the bad layout, as it must:"; grep FAIL $(FLOW)/pins-bad/check.log
+pins-check-bad: $(FINAL_FLOW)/final.odb
+	mkdir -p $(FINAL_FLOW)/pins-bad
+	python3 scripts/pin_table.py --def $(FINAL_FLOW)/final.def --write $(FINAL_FLOW)/pins-bad/table.tsv --source "the unspoiled layout"
+	python3 scripts/pin_table.py --def $(FINAL_FLOW)/final.def --spoil $(FINAL_FLOW)/pins-bad/final.def
+	if python3 scripts/pin_table.py --def $(FINAL_FLOW)/pins-bad/final.def --check $(FINAL_FLOW)/pins-bad/table.tsv \
+		> $(FINAL_FLOW)/pins-bad/check.log 2>&1; then cat $(FINAL_FLOW)/pins-bad/check.log; echo "pin_table passed a bad layout"; exit 1; fi
+	grep -q 'FAIL moved' $(FINAL_FLOW)/pins-bad/check.log
+	grep -q 'FAIL layer' $(FINAL_FLOW)/pins-bad/check.log
+	grep -q 'FAIL missing' $(FINAL_FLOW)/pins-bad/check.log
+	test $$(grep -c FAIL $(FINAL_FLOW)/pins-bad/check.log) -eq 3
+	echo "pin_table failed the bad layout, as it must:"; grep FAIL $(FINAL_FLOW)/pins-bad/check.log
 
 pins-table:
 	python3 scripts/pin_table.py --def $(PINS_DEF) --write $(PINS_TABLE)
 
 # The spare check must fail on a copy of the final database with one spare moved by a site, one
 # resized, one free spare put in use, one removed and one added.
-spares-bad: $(FLOW)/final.odb
-	rm -rf $(FLOW)/spares-bad
-	mkdir -p $(FLOW)/spares-bad
-	cp $(FLOW)/final.odb $(FLOW)/spares.tsv $(FLOW)/spares_used.tsv $(FLOW)/spares-bad/
-	if FLOW_BUILD=$(FLOW)/spares-bad $(LAYOUT) scripts/spare_spoil.tcl > $(FLOW)/spares-bad/spoil.log 2>&1; then \
+spares-bad: $(FINAL_FLOW)/final.odb
+	rm -rf $(FINAL_FLOW)/spares-bad
+	mkdir -p $(FINAL_FLOW)/spares-bad
+	cp $(FINAL_FLOW)/final.odb $(FINAL_FLOW)/spares.tsv $(FINAL_FLOW)/spares_used.tsv $(FINAL_FLOW)/spares-bad/
+	if FLOW_BUILD=$(FINAL_FLOW)/spares-bad $(LAYOUT) scripts/spare_spoil.tcl > $(FINAL_FLOW)/spares-bad/spoil.log 2>&1; then \
 		echo "the spare check passed a spoiled layout"; exit 1; fi
-	grep -q 'moved by a site): the check failed' $(FLOW)/spares-bad/spoil.log
-	grep -q 'resized from sg13g2_inv_1 to sg13g2_inv_2' $(FLOW)/spares-bad/spoil.log
-	grep -q 'sdfrbp_0 missing' $(FLOW)/spares-bad/spoil.log
-	grep -q 'spare_c00_inv_9 new' $(FLOW)/spares-bad/spoil.log
-	grep -q 'put in use): the use check failed' $(FLOW)/spares-bad/spoil.log
-	grep -q 'spare check: failed on all 5 spoils' $(FLOW)/spares-bad/spoil.log
-	echo "the spare check stopped on each spoiled layout, as it must:"; grep -A2 '^spoil' $(FLOW)/spares-bad/spoil.log
+	grep -q 'moved by a site): the check failed' $(FINAL_FLOW)/spares-bad/spoil.log
+	grep -q 'resized from sg13g2_inv_1 to sg13g2_inv_2' $(FINAL_FLOW)/spares-bad/spoil.log
+	grep -q 'sdfrbp_0 missing' $(FINAL_FLOW)/spares-bad/spoil.log
+	grep -q 'spare_c00_inv_9 new' $(FINAL_FLOW)/spares-bad/spoil.log
+	grep -q 'put in use): the use check failed' $(FINAL_FLOW)/spares-bad/spoil.log
+	grep -q 'spare check: failed on all 5 spoils' $(FINAL_FLOW)/spares-bad/spoil.log
+	echo "the spare check stopped on each spoiled layout, as it must:"; grep -A2 '^spoil' $(FINAL_FLOW)/spares-bad/spoil.log
 
 .PHONY: spares-bad
 
@@ -464,12 +582,13 @@ chip-grid-ir-bad: $(IR_DIR)/chip_grid_ir.rpt
 	grep -q '^FAIL .* is not the layout' $(IR_DIR)/bad/summary.rpt
 	echo "summary:"; grep '^FAIL ' $(IR_DIR)/bad/summary.rpt
 
-# hand-off: every stage from a clean checkout to GDS, the full sign-off at 160 MHz and again at
-# 137.5 MHz on the same layout, the flow's slack beside sign-off's, the pin, spare and clock tree
-# checks with their spoiled inputs, the RTL patch check of the 1.x line, the project's own checks
-# on the final layout, the hand-off views with their check, the drop under a chip grid, the
-# density by layer, the surviving mutants with their controls, and the mutants of the readback
-# and detection gates
+# hand-off: the 2.1 layout rebuilt from its commit and the metal-only ECO on it, the full sign-off
+# at 160 MHz and again at 137.5 MHz on the same layout, the flow's slack beside sign-off's, the
+# pin, spare and clock tree checks with their spoiled inputs, the RTL patch checks, the project's
+# own checks on the final layout, the hand-off views with their check, the drop under a chip grid,
+# the density by layer, the surviving mutants with their controls, the mutants of the readback,
+# detection, clock gate and BIST call-off logic, and the BIST runs on the RTL and on the final
+# netlists of 2.1 (which must fail) and 2.2
 signoff:
 	$(MAKE) --no-print-directory signoff-full
 	$(MAKE) --no-print-directory signoff-137
@@ -484,13 +603,7 @@ signoff:
 	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-bad mutant-tests mutant-tests-bad readback-mutants \
 		detect-mutants gate-mutants
 	$(MAKE) --no-print-directory power-final power-bad power-breakdown power-breakdown-bad
-	@# called_off_open is a listed miss (tb/pending): the other runs must pass, and it must still fail
-	$(MAKE) --no-print-directory gate-tests > build/gate-tests.log 2>&1; status=$$?; cat build/gate-tests.log; \
-		if [ $$status -eq 0 ]; then echo "gate-tests passed: remove its row from tb/pending"; exit 1; fi; \
-		grep -q '^grant_end: BENCH PASS' build/gate-tests.log && grep -q '^called_off: BENCH PASS' build/gate-tests.log \
-			&& grep -q '^called_off_open: FAIL' build/gate-tests.log \
-			|| { echo "gate-tests: a run other than the listed miss failed"; exit 1; }; \
-		echo "gate-tests: called_off_open fails, the listed miss of tb/pending; the other runs pass"
+	$(MAKE) --no-print-directory gate-tests
 
 .PHONY: signoff
 

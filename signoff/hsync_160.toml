@@ -2,16 +2,44 @@ include = "signoff/hsync_160.limits.toml"
 design = "design_160.json"
 patience = 3
 
-# Release 2.1, the 160 MHz speed grade with power recovered, built from its RTL by the flow
+# Release 2.2, the 160 MHz speed grade: a metal-only ECO on the 2.1 layout. synth is the netlist
+# of the new RTL, and the layout is the ECO's, on the 2.1 layout built again from its own commit.
 [files]
 synth = "build/synth/hsync.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/eco_metal/final.def"
+gds = "build/eco_metal/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# workload power of release 2.1, at least 10% under release 2.0's 51.7 mW
+# Targets of a metal-only ECO: every cell of 2.1, spares, fillers and the clock tree included,
+# stays as it is.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The ECO changes wires and vias on Metal1 to Metal3 (build/eco_metal/layers.rpt), Metal1 by the
+# enclosures of new and removed Via1 cuts on the cells' pins. Via3 and the layers above keep
+# their wires, vias and fill.
+[frozen]
+start = "build/release21/tree/build/flow/final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 2.2 is a metal-only fix of the 2.1 layout, made with its spare cells"
+
+# workload power of release 2.1 and later, at least 10% under release 2.0's 51.7 mW
 [[goal]]
 figure = "power_mw"
 max = 46.5

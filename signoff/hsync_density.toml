@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/synth/hsync.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/eco_metal/final.def"
+gds = "build/eco_metal/final.gds"
 
 # The main and extra rules run in the sign-off itself, so this run takes the density rules and
 # the main ones alone.
