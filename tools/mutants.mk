@@ -150,10 +150,10 @@ mutant_asserted = rm -rf $(MUTANTS_BUILD)/bench/$(1) && mkdir -p $(MUTANTS_BUILD
 
 .PHONY: gate-tests gate-mutants
 
-# Every run of the gate testbench on the RTL must end on BENCH PASS. The called_off_open run fails
-# on the RTL as it stands: a one-cycle bist_en pulse that calls a turn off in the two cycles
-# before s_axis_tready rises lets the turn's first beat in afterwards, and a BIST request that
-# follows is then granted with the rest of that started turn not taken.
+# Every run of the gate testbench on the RTL must end on BENCH PASS. The called_off_open run
+# failed on 2.1, where a one-cycle bist_en pulse that calls a turn off in the two cycles before
+# s_axis_tready rises let the turn's first beat in afterwards. With the 2.2 call-off term at the
+# TREADY input it passes, and bist-tests has the directed runs of the fix.
 gate-tests:
 	rm -rf $(MUTANTS_BUILD)/gate/rtl
 	$(call gate_bench,$(MUTANTS_BUILD)/gate/rtl,$(RTL_FILES))
