@@ -527,6 +527,9 @@ include tools/views.mk
 # the surviving mutants of the sign-off draw: a proof for one, a bench run for the other
 include tools/mutants.mk
 
+# directed runs of bist_en against the start of a packet, and the mutants of the call-off term
+include tools/bist.mk
+
 # power on the workload's activity at placement, global route and the final layout
 include tools/power.mk
 
@@ -603,7 +606,9 @@ signoff:
 	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-bad mutant-tests mutant-tests-bad readback-mutants \
 		detect-mutants gate-mutants
 	$(MAKE) --no-print-directory power-final power-bad power-breakdown power-breakdown-bad
-	$(MAKE) --no-print-directory gate-tests
+	$(MAKE) --no-print-directory gate-tests bist-tests bist-tests-21 bist-mutants bist-mutant-proof
+	$(MAKE) --no-print-directory bist-netlist NETLIST=$(FINAL_FLOW)/final.v
+	$(MAKE) --no-print-directory bist-netlist-21 NETLIST=$(RELEASE21_FLOW)/final.v
 
 .PHONY: signoff
 

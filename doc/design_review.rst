@@ -193,18 +193,17 @@ column.
 No.    Failing case or finding                         Severity  Fix                                             Covered by
 =====  ==============================================  ========  ==============================================  ==========================
 E3     As in 2.1: a ``bist_en`` pulse that has         minor     The input of the ``s_axis_tready`` register     the BIST testbench,
-       fallen by the cycle of the call-off lets the              takes one more term, ``!(request &&             tb/hsync_bist_tb.sv (the
-       called-off packet's first beat in, and a                  port_count == 0)``, which holds TREADY low in   pulse swept over every
-       grant that follows leaves the rest of the                 the cycle after a call-off. A packet is then    cycle of a packet's start
-       packet on the port.                                       either called off with none of its beats        at lengths 1, 2, 3 and
-                                                                 taken, or it completes before the grant         held, live turns and
-                                                                 (interface, section BIST; specification,        configuration packets);
-                                                                 section Release 2.2, fix of design review       gate testbench,
-                                                                 entry E3). Made as a metal-only change on the   test=called_off_open
-                                                                 2.1 layout.
-E3.1   E3 is wider than the entry says. Every packet   minor     The same term. It holds for every packet        the BIST testbench
-       that goes straight to the consume state                   type, since it depends only on the request      (configuration and
-       (configuration, readback, reserved, and                   and the beat count.                             readback packets with the
+       fallen by the cycle of the call-off lets the              takes one more term, ``!packet_abort``, which   tb/hsync_bist_tb.sv (the
+       called-off packet's first beat in, and a                  holds TREADY low in the cycle after a           pulse swept over every
+       grant that follows leaves the rest of the                 call-off. A packet is then either called off    cycle of a packet's start
+       packet on the port.                                       none of its beats taken, or it completes        at lengths 1, 2, 3 and
+                                                                 before the grant (interface, section BIST;      held, live turns and
+                                                                 specification, section Release 2.2, fix of      configuration packets);
+                                                                 design review entry E3). Made as a metal-only   gate testbench,
+                                                                 change on the 2.1 layout.                       test=called_off_open
+E3.1   E3 is wider than the entry says. Every packet   minor     The same term. It holds for every packet type,  the BIST testbench
+       that goes straight to the consume state                   since every started packet that has taken no    (configuration and
+       (configuration, readback, reserved, and                   beat is called off alike.                       readback packets with the
        turns of unconfigured or out-of-range                                                                     pulse in their start
        carriers) has TREADY enabled from its first                                                               cycle and the next)
        cycle, so a one-cycle pulse in its start
@@ -214,14 +213,14 @@ E3.2   Gating ``s_axis_tready`` after its register     minor     The term goes i
        call-off cycle has fallen again by the cycle                                                              the ``s_axis_tready``
        in which TREADY must be low, and the output                                                               output path against 2.1
        would no longer come from a register.
-E3.3   Timing. The BIST bus gate's enable, or a        watch     The term taps nets that registers alone         sign-off timing of the
-       gate at the register's own input pin, would               drive: the request, the input unit's beat       ``bist_en`` and sample
-       put a spare cell in series with the                       count, or the engine's front state or its       stream inputs against
-       ``bist_en`` input path (0.599 ns of slack in              call-off net. Tapping the call-off net also     2.1
-       2.1, run 17) and with the sample-stream                   loads the enable of the flag clock gate.
+E3.3   Timing. The BIST bus gate's enable, or a        watch     The term taps a net that registers alone        sign-off timing of the
+       gate at the register's own input pin, would               drive, the engine's call-off net (the request,  ``bist_en`` and sample
+       put a spare cell in series with the                       the beat count, ``in_packet`` and the front     stream inputs against
+       ``bist_en`` input path (0.599 ns of slack in              state). It also loads the enable of the flag    2.1
+       2.1, run 17) and with the sample-stream                   clock gate, whose path the ECO report times.
        input paths.
 E3.4   Equivalence. The candidate terms (the request   watch     The RTL is written in the form of the netlist   sign-off's equivalence
-       and the beat count, the call-off net, or the              change, the request and ``port_count == 0``,    check of the 2.2 netlist
+       and the beat count, the call-off net, or the              change, the call-off ``packet_abort`` itself,   check of the 2.2 netlist
        front state) differ only in states that                   so the check compares like with like.
        cannot be reached, so a term in another form
        than the netlist's would need an invariant

@@ -85,8 +85,8 @@ TREADY's register also takes ``s_axis_tlast`` and ``bist_en`` from the ports
 through two gates each. Without the TLAST term the first beat of the next
 packet would be taken after an early TLAST and parked, and its report would
 come 20 cycles after acceptance. From release 2.2 the register's input also
-takes the registered BIST request while no beat of the packet has come
-(section BIST). That term taps registers only, so no port path grows.
+takes the engine's call-off of a packet that has taken no beat (section
+BIST). That term comes from registers only, so no port path grows.
 
 Lanes and correlators
 ~~~~~~~~~~~~~~~~~~~~~
@@ -347,11 +347,11 @@ for a grant, or after the grant. Without a grant, a turn of a carrier with a
 valid context then restarts on the keep path, since the load that ran to its
 end has made that carrier the working one. Two terms at the input of the
 TREADY register keep the called-off packet's first beat out. With ``bist_en``
-high in cycle c, the ``bist_en`` term holds TREADY low in c+1 and the
-``request`` term in c+2, both only while ``port_count`` is 0. The call-off
-comes in c+1 when the engine runs then, so its TREADY is low whatever
-``bist_en`` does after c. Release 2.1 and earlier have only the ``bist_en``
-term (*HSYNC design review*, entry E3).
+high in cycle c, the ``bist_en`` term holds TREADY low in c+1 while
+``port_count`` is 0, and the call-off itself (``packet_abort``, high in c+1
+when ``request`` meets a started packet that has taken no beat) holds it low
+in c+2, whatever ``bist_en`` does after c. Release 2.1 and earlier have only
+the ``bist_en`` term (*HSYNC design review*, entry E3).
 
 A call-off needs the engine to run while ``request`` is high. When a hold
 covers every cycle from c+1 to the first one with ``bist_en`` low again, the
@@ -817,21 +817,23 @@ grant that followed left the rest of the packet on the port. The fix keeps
 TREADY low in the cycle after a call-off, so that a packet is never split
 across a grant (*HSYNC interface*, section BIST).
 
-One term changes, at the input of the TREADY register in ``hsync_input``.
-The unit takes the BIST request register ``u_bist.request`` as a new input,
-and the register's input becomes::
+One term changes, at the input of the TREADY register in ``hsync_input``,
+which already takes the engine's call-off. The register's input becomes::
 
     tready <= advance && accept_enable && !newest_tlast && !port_full && room
            && !(accept && s_axis_tlast) && !(bist_en && port_count == 0)
-           && !(bist_request && port_count == 0)
+           && !packet_abort
 
-The new term is formed from registers alone (the request and the beat count),
-so it adds no stage to the ``bist_en`` or sample-stream input paths, and
-``s_axis_tready`` still comes straight from its register. The netlist change
-taps the same nets, which is why the RTL is written in this form (design
-review, section Release 2.2). It is made as a metal-only change with spare
-cells on the 2.1 layout, in the manner of section Metal-only ECO of release
-1.2: no cell is added, removed, moved or resized.
+The call-off is formed from registers alone (the request, the beat count,
+``in_packet`` and the front state), so the term adds no stage to the
+``bist_en`` or sample-stream input paths, and ``s_axis_tready`` still comes
+straight from its register. In the states that can be reached it equals
+blocking TREADY while the request is high and no beat of the packet has come.
+The netlist change taps the call-off net itself, which is why the RTL is
+written in this form (design review, section Release 2.2). It is made as a
+metal-only change with a spare cell on the 2.1 layout, in the manner of
+section Metal-only ECO of release 1.2: no cell is added, removed, moved or
+resized.
 
 Everything else is that of 2.1: the function apart from the cases of entry
 E3, the report latency of 8 cycles, the turn of 42 cycles, the pipeline and
