@@ -356,7 +356,20 @@ $(ECO_METAL)/final.gds: $(ECO_METAL)/gds.sum | $(ECO_METAL)/final.odb
 	rm -f $(ECO_METAL)/merged.gds
 	cat $(ECO_METAL)/gds.log
 
-.PHONY: eco-metal eco-pictures
+# The ECO's fill stage must stop on a fill across a supply strap, one too close to it and one on
+# TopMetal2, laid by a spoiled copy of the stage on a copy of the ECO's routed database.
+eco-fill-bad: $(ECO_METAL)/final.odb
+	rm -rf $(ECO_METAL)/fill-bad
+	mkdir -p $(ECO_METAL)/fill-bad
+	cp $(ECO_METAL)/9_route.odb $(ECO_METAL)/fill_windows.tsv $(ECO_METAL)/fill-bad/
+	if FLOW_BUILD=$(ECO_METAL)/fill-bad ECO_START=$(RELEASE21_FLOW) $(LAYOUT) scripts/eco_fill_spoil.tcl \
+		> $(ECO_METAL)/fill-bad/fill.log 2>&1; then echo "the ECO's fill stage passed a spoiled fill"; exit 1; fi
+	grep -q '^FAULT [0-9]* violations in the full check' $(ECO_METAL)/fill-bad/fill.rpt
+	grep -q '^FAULT [0-9]* router DRC violations' $(ECO_METAL)/fill-bad/fill.rpt
+	grep -q '^FAULT [0-9]* fill shapes on TopMetal2' $(ECO_METAL)/fill-bad/fill.rpt
+	echo "the ECO's fill stage stopped on the spoiled fill, as it must:"; grep FAULT $(ECO_METAL)/fill-bad/fill.rpt
+
+.PHONY: eco-metal eco-pictures eco-fill-bad
 
 eco-metal: $(ECO_METAL)/final.gds
 
@@ -597,7 +610,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-137
 	$(MAKE) --no-print-directory correlation
 	$(MAKE) --no-print-directory pins-check pins-check-bad
-	$(MAKE) --no-print-directory spares-bad eco-patch-check
+	$(MAKE) --no-print-directory spares-bad eco-fill-bad eco-patch-check
 	$(MAKE) --no-print-directory clock-tree clock-tree-bad
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=final
 	$(MAKE) --no-print-directory views-check

@@ -64,6 +64,9 @@ set check_count [marker_count $build_dir/fill_check_drc.rpt]
 if {$check_count} {
     lappend faults "$check_count violations in the full check"
 }
+if {[dict exists $after TopMetal2]} {
+    lappend faults "[dict get $after TopMetal2] fill shapes on TopMetal2"
+}
 
 set report [open $build_dir/fill.rpt w]
 puts $report "Metal fill of $top, laid again in $windows windows of the metal-only ECO"
