@@ -271,7 +271,7 @@ RELEASE21 := build/release21
 RELEASE21_TREE := $(RELEASE21)/tree
 RELEASE21_FLOW := $(RELEASE21_TREE)/build/flow
 
-.PHONY: release21
+.PHONY: release21 release21-check-bad
 
 $(RELEASE21)/release.sum: FORCE
 	@mkdir -p $(@D)
@@ -289,6 +289,17 @@ $(RELEASE21_FLOW)/final.gds: $(RELEASE21)/release.sum
 		|| { rm -f $@; exit 1; }
 
 release21: $(RELEASE21_FLOW)/final.gds
+
+# The check of the rebuilt start must stop on a checksum with its first digit changed.
+release21-check-bad: $(RELEASE21_FLOW)/final.gds
+	mkdir -p $(RELEASE21)/bad
+	awk '{ first = substr($$1, 1, 1); $$1 = (first == "0" ? "1" : "0") substr($$1, 2); print }' \
+		runs/17_release_def.sha256 > $(RELEASE21)/bad/release_def.sha256
+	if ( $(call same_def,$(RELEASE21_FLOW)/final.def,$(RELEASE21)/bad/release_def.sha256,release 2.1) ) \
+		> $(RELEASE21)/bad/check.log 2>&1; then cat $(RELEASE21)/bad/check.log; \
+		echo "the DEF check passed a spoiled checksum"; exit 1; fi
+	grep -q 'the rebuilt final DEF differs' $(RELEASE21)/bad/check.log
+	echo "the DEF check stopped on a spoiled checksum, as it must:"; cat $(RELEASE21)/bad/check.log
 
 releases: release12 release20 release21
 
@@ -610,7 +621,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-137
 	$(MAKE) --no-print-directory correlation
 	$(MAKE) --no-print-directory pins-check pins-check-bad
-	$(MAKE) --no-print-directory spares-bad eco-fill-bad eco-patch-check
+	$(MAKE) --no-print-directory spares-bad eco-fill-bad eco-patch-check release21-check-bad
 	$(MAKE) --no-print-directory clock-tree clock-tree-bad
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=final
 	$(MAKE) --no-print-directory views-check
