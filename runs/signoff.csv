@@ -10,11 +10,11 @@ hsync,exceptions,4
 hsync,hold_slack_ns,0.100386
 hsync,max_delays_ns,57.27
 hsync,period_ns,7.27
-hsync,power_mw,35.5425
+hsync,power_mw,35.5429
 hsync,setup_slack_ns,1.36686
-hsync,synth_cells,34018
+hsync,synth_cells,34049
 hsync,timed_endpoints,35612
-hsync,wire_length_um,3.70368e+06
+hsync,wire_length_um,3.70404e+06
 hsync_160,bench_report_latency_max,8
 hsync_160,bench_sustained_carriers,40
 hsync_160,bench_turn_cycles_max,42
@@ -26,8 +26,8 @@ hsync_160,exceptions,4
 hsync_160,hold_slack_ns,0.100386
 hsync_160,max_delays_ns,56.25
 hsync_160,period_ns,6.25
-hsync_160,power_mw,41.3412
-hsync_160,setup_slack_ns,0.346857
-hsync_160,synth_cells,34018
+hsync_160,power_mw,41.3416
+hsync_160,setup_slack_ns,0.346862
+hsync_160,synth_cells,34049
 hsync_160,timed_endpoints,35612
-hsync_160,wire_length_um,3.70368e+06
+hsync_160,wire_length_um,3.70404e+06
