@@ -2,37 +2,79 @@ HSYNC integration notes
 =======================
 
 HSYNC is a flat hard macro, cell ``hsync``, in IHP SG13G2. It holds about 46,100 standard cells
-and seven 256x64 SRAMs, and release 2.1 closes at 160 MHz (6.25 ns) at the slow corner. It has
+and seven 256x64 SRAMs, and release 2.2 closes at 160 MHz (6.25 ns) at the slow corner. It has
 one clock, one asynchronous reset, the sample and report streams, a BIST bus for the SRAMs and
 eight scan chains. What it does at its ports is defined in *HSYNC interface*. These notes give
 what a chip needs to place, supply, clock and time it.
+
+Release 2.2 is release 2.1 with the fault of *HSYNC design review*, entry E3, fixed by a change
+of the metal layers alone. A ``bist_en`` pulse that called off a packet whose first beat had not
+come could still let that beat in, and a grant that followed left the rest of the packet on the
+port. In 2.2 the chip may raise and lower ``bist_en`` in any cycle (section BIST bus). One spare
+cell of the 2.1 layout was wired in, and no cell was added, removed, moved or resized. Only
+Metal1, Via1, Metal2, Via2 and Metal3 changed, so a chip that has 2.1's masks needs these five
+new masks and keeps every other (section Release 2.2 for the chip).
 
 Release 2.1 is release 2.0 with its power cut by a fifth. Five clock gates were added in the RTL,
 on the swap engine's write data, working and state registers and flags and on the BIST bus and
 read-data registers, and the clock tree was rebuilt for its slew limit, with the SRAM clock pins
 on a tree of their own from the ``clk`` pin (*HSYNC specification*, section Release 2.1, power
-recovery). The gates change nothing that a port shows, so the function, the report latency of 8
-cycles and the turn of 42 cycles are those of 2.0 and 1.2. That includes the two changes that 1.1
-and 1.2 made to 1.0: a readback of an unconfigured carrier gives a zero payload (*HSYNC
-interface*, section Readback), and a carrier whose detection factor is below 1.0 (F < 256) does
-not detect (*HSYNC interface*, section Detection). The layout is new, built by the flow from the
-2.1 RTL at 6.25 ns.
+recovery). The gates change nothing that a port shows, so apart from E3 the function, the report
+latency of 8 cycles and the turn of 42 cycles are those of 2.0 and 1.2. That includes the two
+changes that 1.1 and 1.2 made to 1.0: a readback of an unconfigured carrier gives a zero payload
+(*HSYNC interface*, section Readback), and a carrier whose detection factor is below 1.0 (F <
+256) does not detect (*HSYNC interface*, section Detection).
 
-The 2.1 macro is a drop-in for 2.0. The outline, every pin with its name, layer, size and
-position, and the VDD and VSS straps are those of 2.0 (and of 1.2), so a chip can place it where
-it placed 2.0. Everything inside is new, so a chip that used 2.0 takes every hand-off view again
-(section Hand-off views) and needs a full mask set, since none of the masks of 2.0 carries over.
-The points where a chip that used 2.0 must look again are the power and the drop under its grid
-(section Supplies), the clock insertion delay (section Clock), the port slacks (section Port
-budgets), the density by layer (section Metal fill) and the spare cells, which now stand
-elsewhere and number 30 clusters (section Spare cells). The BIST bus has a rule of use that
-every release has needed and that these notes did not give before (section BIST bus).
+The 2.2 macro is a drop-in for 2.1, and 2.1 for 2.0. The outline, every pin with its name,
+layer, size and position, and the VDD and VSS straps are those of 2.0 (and of 1.2), so a chip can
+place it where it placed 2.0 or 2.1. A chip that moves from 2.0 takes every hand-off view again
+and a full mask set, since the 2.1 layout is new, and must look again at the power and the drop
+under its grid (section Supplies), the clock insertion delay (section Clock), the port slacks
+(section Port budgets), the density by layer (section Metal fill) and the spare cells (section
+Spare cells).
 
-Unless a figure names another run, it comes from the run record *Run 17: release 2.1, power
-recovery*, called run 17 below. Sign-off passed on that layout at 160 MHz and again at the
-specification's 137.5 MHz (7.27 ns), with every check that applies to the block, the power goal
-of 46.5 mW at 160 MHz included. The block's sign-off does not run the kit's density rules, which
-are chip rules (section Metal fill).
+Unless a figure names another run, it comes from the run record *Run 18: release 2.2, the fix of
+design review entry E3 as a metal-only ECO*, called run 18 below, or, for what the ECO did not
+change, from *Run 17: release 2.1, power recovery*, called run 17. Sign-off passed on the 2.2
+layout at 160 MHz and again at the specification's 137.5 MHz (7.27 ns), with every check that
+applies to the block, the power goal of 46.5 mW at 160 MHz included. The block's sign-off does
+not run the kit's density rules, which are chip rules (section Metal fill).
+
+Release 2.2 for the chip
+------------------------
+
+The ECO took the 2.1 layout, rebuilt from its commit to the same final DEF as run 17, and wired
+the spare ``sg13g2_or2_1`` of cluster c16 (``spare_c16_or2_0``, at x 1461 um, y 480 um) into the
+input cone of the ``s_axis_tready`` register. It routed three nets again, one of them new, and
+added a branch to a fourth. The router also moved two untouched nets on Metal2 and Metal3 to make
+room. Fill came out of Metal1 to Metal3 only where the new wires needed it and was laid again
+there. By a comparison of the two final DEFs, the cells, pins, supply wires and everything on
+Via3 and above are those of 2.1.
+
+==========================  ====================================================================
+Item                        2.2 against 2.1
+==========================  ====================================================================
+Masks that change           Metal1, Via1, Metal2, Via2, Metal3
+Masks that stay             every base layer (Activ to Cont), Via3, Metal4, Via4, Metal5,
+                            TopVia1, TopMetal1, TopVia2, TopMetal2
+``hsync.gds``               new, with the five changed layers
+``hsync.v``,                new: one more cell in use and four nets that differ
+``hsync_sim.v``
+``hsync.spef``              new
+``hsync_slow.lib``          the ``clk`` to ``s_axis_tready`` arc 1.5 to 1.8 ps slower; every
+                            other table within 1 ps of 2.1's
+``hsync_typ.lib``,          every table within 1 ps of 2.1's
+``hsync_fast.lib``
+``hsync.lef``               unchanged, byte for byte
+``hsync.sdc``,              unchanged
+``hsync_shift.sdc``
+``hsync_scan.txt``          unchanged: no flop moved, and the chains are those of 2.1
+==========================  ====================================================================
+
+The new logic taps the engine's call-off net, which registers alone drive, and adds no path from
+a port to a register. The paths through it have at least 1.52 ns of setup slack at the slow
+corner, and the ``s_axis_tready`` output path and the ``bist_en`` input path are within 2 ps of
+2.1 (run 18, section The ECO).
 
 Outline and pins
 ----------------
@@ -417,23 +459,24 @@ are taken over the whole chip, and the window ones over any 800 x 800 um of it. 
 sign-off therefore does not run them, and the chip's density run covers the block. For the
 chip's planning, ``make density`` runs the kit's density rules on the final layout in a sign-off
 run of its own (``signoff/hsync_density.toml``, the ``drc`` group with density on and the extra
-rules off), and fails on any failed rule but TM2.c. On the 2.1 layout, as on 2.0, only TM2.c
-failed, and every window rule (AFil.g2 and g3, MnFil.h and k for Metal1 to Metal5) passed. The
-global figures, with those of 2.0 from run 15, are:
+rules off), and fails on any failed rule but TM2.c. On the 2.2 layout, as on 2.1 and 2.0, only
+TM2.c failed, and every window rule (AFil.g2 and g3, MnFil.h and k for Metal1 to Metal5) passed.
+The ECO took fill out only where its new wires needed room and laid it again there, so the
+figures moved by 0.01 point at most. The global figures, with those of 2.1 and 2.0, are:
 
-=========  ================  ================  ===========  ====================
-Layer      2.1, run 17 (%)   2.0, run 15 (%)   Rule (%)     Global rule in the kit
-=========  ================  ================  ===========  ====================
-Activ      39.41             39.51             35 to 55     met
-GatPoly    19.96             19.84             15 or more   met
-Metal1     45.61             45.65             35 to 60     met
-Metal2     38.10             38.25             35 to 60     met, by 3.10 points
-Metal3     38.63             39.06             35 to 60     met
-Metal4     45.08             45.67             35 to 60     met
-Metal5     50.80             51.74             35 to 60     met
-TopMetal1  38.45             38.45             25 to 70     met
-TopMetal2  0.00              0.00              25 to 70     left to the chip
-=========  ================  ================  ===========  ====================
+=========  ================  ================  ================  ===========  ====================
+Layer      2.2, run 18 (%)   2.1, run 17 (%)   2.0, run 15 (%)   Rule (%)     Global rule in the kit
+=========  ================  ================  ================  ===========  ====================
+Activ      39.41             39.41             39.51             35 to 55     met
+GatPoly    19.96             19.96             19.84             15 or more   met
+Metal1     45.61             45.61             45.65             35 to 60     met
+Metal2     38.10             38.10             38.25             35 to 60     met, by 3.10 points
+Metal3     38.64             38.63             39.06             35 to 60     met
+Metal4     45.08             45.08             45.67             35 to 60     met
+Metal5     50.80             50.80             51.74             35 to 60     met
+TopMetal1  38.45             38.45             38.45             25 to 70     met
+TopMetal2  0.00              0.00              0.00              25 to 70     left to the chip
+=========  ================  ================  ================  ===========  ====================
 
 The chip must add no fill, wire or other shape on Metal1 to TopMetal1 anywhere over the die,
 where the abstract blocks these layers, and no Activ or GatPoly over it. Shapes of the chip next
@@ -462,8 +505,10 @@ flow places them itself, in the detailed placement stage, by the rule that place
 of 1.1 in 26 clusters. The points of the regular grid are those of 2.0 and 1.2, but the control
 units drew other points from the new placement (12, where 2.0 had 9), so a cluster's name and
 its cells' places differ from 2.0. Their names start with ``spare_``. Their inputs are tied and
-their outputs open, so they never switch and cost only area and leakage. None of them is in
-use: the flow's spare count after the final stage finds all 540 as placed and none in use. The
+their outputs open, so they never switch and cost only area and leakage. Release 2.2 put one of
+them in use, the ``or2`` of cluster c16, so 539 are left: every cluster still has its 18 cells
+but c16, which has 17 and no ``or2``. The spare count after each stage of the ECO finds all 540
+as placed, with that one in use and no other. The
 table gives the area of each cell from the kit's LEF and its leakage from the slow Liberty view
 (1.08 V, 125 C) in the state that its ties hold.
 
@@ -561,9 +606,16 @@ Not checked
   repair overshot. Its worst path runs between scan flops, from ``u_sram2.read_data[34]`` into
   the scan input of a correlator register. The worst hold slack at a port is 0.111 ns, at
   ``s_axis_tdata[21]``.
-* The fault of *HSYNC design review*, entry E3, is not fixed in 2.1, and the rule of section
-  BIST bus takes the place of a fix. The gate testbench's run ``called_off_open`` drives the
-  one-cycle ``bist_en`` pulse and fails on 2.1. It is kept as a listed miss.
+* The fault of *HSYNC design review*, entry E3, is fixed in 2.2. The gate testbench's run
+  ``called_off_open`` and eight of the ten runs of the BIST testbench fail on the 2.1 RTL and
+  pass on 2.2. The sweep of the BIST testbench also ran in the simulator on the final netlists,
+  where the same eight runs fail on 2.1's and all ten pass on 2.2's. It checks at the ports
+  only. In its run with a full report buffer the hold can begin only in the cycle in which the
+  turn's TREADY would rise, so it covers the end of the window and not its first cycles, and its
+  reset run does not offer the packet that the reset cut off again.
+* Sign-off's mutation check of 2.2 draws its mutants afresh and counts two survivors, the two of
+  the next item, both proved equal to the design by ``make mutant-proofs``. It caught 28 of 30
+  and 20 of 20 in control logic (2.1: 29 of 30).
 * The enables of the five clock gates of 2.1 are checked by the locked bench and the gate
   testbench, which together catch all 17 mutants of ``make gate-mutants`` (*Run 16: where the
   power of release 2.0 goes, and the changes of 2.1*). The locked bench alone misses two of
@@ -592,6 +644,7 @@ Not checked
 * The power comes from a simulation of the workload without cell delays, so glitch power is in
   neither the 2.1 nor the 2.0 figure.
 * The scan shift simulation and the history file's area count were not run on the 2.1 layout
-  for these notes (sections Scan and History file).
+  for these notes (sections Scan and History file). ``make signoff`` ran both on the 2.2
+  layout, whose chains and history file are those of 2.1, and both passed.
 * The drop under a chip grid leaves out the chip's TopMetal2 resistance, and its four grid
   offsets may miss the worst one by a few percent.

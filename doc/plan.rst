@@ -835,6 +835,24 @@ metal-only change with a spare cell on the 2.1 layout, in the manner of
 section Metal-only ECO of release 1.2: no cell is added, removed, moved or
 resized.
 
+The netlist has the right place for the term. The registers' part of the
+TREADY input comes from a NOR2 of two terms (the front's accept enable with
+the queue's TLAST, and the hold with the queue's room), which feeds the o21ai
+that adds the ports' TVALID and TLAST. We replace the NOR2's second input by
+that term or ``packet_abort``, so one spare does it: the ``or2`` of cluster
+c16, 100 um from the inverter that drives ``packet_abort`` and 155 um from
+the NOR2. The call-off net gets a branch to it and keeps its wires, and the
+new net is 155 um long, driven at 0.24 ns of slew at the slow corner, so no
+inverter pair was needed as a repeater. No logic is left dead, since the
+NOR2's old input now feeds the or2, and no register was needed.
+
+We route the touched nets on Metal2 and Metal3 only, so that the masks of
+Via3 and above stay those of 2.1. Two earlier forms of the change tapped the
+request and ``port_count`` nets, which have wire on Metal4 that a narrower
+layer range would route anew, and both changed Metal4. The ``or2`` form
+changes Metal1 (the via enclosures on the cells' pins), Via1, Metal2, Via2
+and Metal3, which are the masks of the spin.
+
 Everything else is that of 2.1: the function apart from the cases of entry
 E3, the report latency of 8 cycles, the turn of 42 cycles, the pipeline and
 the swap schedule, the pins, the outline, the power grid, the scan chains and

@@ -18,3 +18,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cel
 16_gates_2_1,2026-12-26,a247d70,final (flow WNS and hold); sign-off power only (45.19 mW),0.004,0.000,0.049,1081,0,770783
 16_gates_tree_2_1,2026-12-26,e3ee987,sign-off (all checks pass but record; 41.34 mW),0.347,0.000,0.100,933,0,745065
 17_release_2_1,2026-12-26,9313099,sign-off (PASS at 160 and 137.5 MHz; release PASS),0.347,0.000,0.100,933,0,745065
+18_release_2_2,2026-12-26,de14b5b,sign-off (PASS at 160 and 137.5 MHz; release PASS),0.347,0.000,0.100,-,0,745065
