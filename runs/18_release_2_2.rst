@@ -340,6 +340,15 @@ Not run, and weaknesses
 * The router moved two untouched nets, ``_12193_`` and ``u_lock.current[39]``,
   on Metal2 and Metal3 to make room for the new wire. They lie on the changed
   masks, and sign-off's ``nets_rerouted`` counts them.
+* Sign-off's mutation figure is 28 of 30 (93.3%), below 2.1's 29 of 30. The
+  draw for the 2.2 RTL took ``front == FRONT_CONSUME`` stuck at 1 in
+  ``packet_abort`` (line 271), which no test can catch, since a started
+  packet is only ever at load, turn or consume; ``make mutant-proofs``
+  proves it equal from reset, as it did for 1.1. The 20 of 20 in control
+  logic, coverage (99.5% and 99.0%), the bench, forced hold, four-state run
+  and the gate, detection and readback mutants are at 2.1's figures.
+* The eighth mutant of the new term is proved equivalent, not caught; the
+  other seven are caught.
 * The ECO's slack table is the flow's, on its own extraction with the fill.
   Sign-off timed the whole layout, so every path of the change is in its
   ``slack`` check, but it reports no table by path against 2.1.

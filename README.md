@@ -142,7 +142,7 @@ change included, and release 2.2 is signed off.
 | History file | no macro, no timing exception | flops, 154,454 um2 (estimate); worst read path +0.247 ns in the flow, +0.347 ns at sign-off (the block's worst path) | | the same | `make targets` | met |
 | Cells | about 31,000 (limit 62,000) | 46,099 placed cells as in 2.1, 540 of them spare and one in use; 34,049 synthesized from the 2.2 RTL | the same | 34,018 synthesized | sign-off `size`, `frozen` | met |
 | Coverage | 90% of lines and branches | 99.5% and 99.0% | the same | 99.5%, 99.0% | sign-off `coverage` | met |
-| Mutants | 85% of all, 70% in control | 28 of 30, 20 of 20; both survivors proved equivalent; 17 of 17 gate and 7 of 7 call-off mutants caught, an eighth proved equivalent | the same | 29 of 30, 20 of 20 | sign-off `mutants`, `make mutant-proofs`, `gate-mutants`, `bist-mutants` | met |
+| Mutants | 85% of all, 70% in control | 28 of 30, 20 of 20; both survivors proved equivalent (the redraw for the 2.2 RTL took one more equivalent mutant, so the figure is below 2.1's); 17 of 17 gate and 7 of 7 call-off mutants caught, an eighth proved equivalent | the same | 29 of 30, 20 of 20 | sign-off `mutants`, `make mutant-proofs`, `gate-mutants`, `bist-mutants` | met |
 
 Power by group at 160 MHz (sign-off, mW). The ECO's or2 and wires moved
 the total by under 0.001 mW:
