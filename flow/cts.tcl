@@ -87,6 +87,25 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+set dbu [$block getDbUnitsPerMicron]
+# The SRAM tree's latency is set against the registers', not left to its depth. Buffers go in
+# ahead of its driver while the SRAMs run more than sram_advance_aim ahead of the planned advance
+# at the slow corner; a smaller die has a shorter register tree, and the advance grows with it.
+set sram_delay_buffers 0
+while {$sram_delay_buffers < $sram_delay_buffer_limit} {
+    lassign [clock_arrivals slow] registers srams
+    set advance [expr {[lindex [spread $registers] 1] - [lindex [spread $srams] 1]}]
+    if {$advance - $sram_clock_advance <= $sram_advance_aim} break
+    lassign [[$driver findITerm A] getAvgXY] - x y
+    insert_buffer -load_pins [list [get_pins [$driver getName]/A]] -buffer_cell $cts_leaf_buffer \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name sram_clock_delay -net_name sram_clock_delay
+    incr sram_delay_buffers
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "cts: $sram_delay_buffers delay buffers at the SRAM tree's root"
+
 # SRAM clock arrival against the registers
 set report [open $build_dir/cts.rpt w]
 puts $report "Clock tree of $top, arrivals midway between early and late (ns)"
@@ -111,6 +130,7 @@ foreach corner {slow fast} {
             $sram_clock_advance ns"
     }
 }
+puts $report [format "%-30s %d" "SRAM tree delay buffers" $sram_delay_buffers]
 puts $report ""
 close $report
 if {$advance_fault ne ""} {

@@ -36,17 +36,10 @@ foreach inst [$block getInsts] {
     incr cell_count
 }
 
-# the frozen core against the utilization formula, on the site and row grid
-set site_width 0.48
-set row_height 3.78
+# the level's core against the utilization formula, on the site and row grid
 set core_needed [expr {($cell_area + $macro_area) / $target_utilization}]
 set formula_width [expr {sqrt($core_needed * $aspect_ratio)}]
 set formula_height [expr {$formula_width / $aspect_ratio}]
-foreach {size pitch} [list $core_width $site_width $core_height $row_height] {
-    if {abs($size / $pitch - round($size / $pitch)) > 1e-6} {
-        error "floorplan: core size $size um is off the $pitch um grid"
-    }
-}
 
 # the core must hold two SRAMs a row with a street, and the four rows with their channels
 set sram [$db findMaster $sram_master]
@@ -65,6 +58,15 @@ set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $core_margin_x}]
 set die_y1 [expr {$core_y1 + $core_margin_y}]
+
+# The die keeps the chip's 3:2 slot within 1% (2.x: 1.488) and the level's area.
+set die_area [expr {$die_x1 * $die_y1}]
+if {abs($die_x1 / $die_y1 / $aspect_ratio - 1) > 0.01} {
+    error [format "floorplan: die %.2f x %.2f um is not %.2f:1" $die_x1 $die_y1 $aspect_ratio]
+}
+if {$die_area_max ne "" && $die_area > $die_area_max} {
+    error [format "floorplan: die of %.0f um2 over the level's %.0f um2" $die_area $die_area_max]
+}
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_x1 $die_y1] \
@@ -126,11 +128,8 @@ foreach {index x y orient} $plan {
 # halos: no rows within them
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins stand exactly where release 1.2 has them, so that the 160 MHz grade is a drop-in for the
-# 1.2 macro: sample stream west, reports east, clock and reset at the north street, BIST and scan
-# south between SRAMs 5 and 6. The table was written from the 1.2 layout by scripts/pin_table.py.
-# Supply pins come with the grid.
-set pin_table [open $flow_dir/pins_release12.tsv]
+# Pins come from the level's table, supply pins with the grid.
+set pin_table [open $flow_dir/$pins_table]
 set placed_pins {}
 foreach line [split [read $pin_table] "\n"] {
     if {$line eq "" || [string match #* $line]} continue
@@ -162,8 +161,11 @@ puts $report [format "%-44s %12.0f" "macro area, [llength $srams] SRAMs (um2)" $
 puts $report [format "%-44s %12.3f" "target starting utilization" $target_utilization]
 puts $report [format "%-44s %12.0f" "core area by the formula (um2)" $core_needed]
 puts $report [format "%-44s %6.1f x %6.1f" "core by the formula (um)" $formula_width $formula_height]
-puts $report [format "%-44s %7.2f x %7.2f" "core, frozen (um)" $core_width $core_height]
+puts $report [format "%-44s %12s" "level" $level]
+puts $report [format "%-44s %7.2f x %7.2f" "core (um)" $core_width $core_height]
 puts $report [format "%-44s %7.2f x %7.2f" "die (um)" $die_x1 $die_y1]
+puts $report [format "%-44s %12.0f" "die area (um2)" $die_area]
+puts $report [format "%-44s %12s" "pins table" $pins_table]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts $report [format "%-44s %12.3f" "starting utilization" $utilization]
 puts $report [format "%-44s %12.1f" "street between SRAMs (um)" [expr {$east_x - $west_x - $sram_width}]]

@@ -53,20 +53,23 @@ set dont_use_cells {
 set thread_count 8
 
 # floorplan
-# The outline is frozen since the RTL freeze: a core of 3861 sites by 327 rows, sized then for a
-# starting utilization of 0.56 at an aspect ratio of 1.5. Both stay as the figures it is held to.
-set core_width 1853.28
-set core_height 1236.06
-set target_utilization 0.56
-set aspect_ratio 1.5
+# Outline, pins and placement density belong to the level (the sign-off level of the layout):
+# hsync_compact for release 3.0, hsync_160 for the 2.x outline (and the 137.5 MHz level hsync).
+set level hsync_compact
+if {[info exists ::env(HSYNC_LEVEL)]} {
+    set level $::env(HSYNC_LEVEL)
+}
+if {![file exists $flow_dir/level_$level.tcl]} {
+    error "settings: no floorplan settings for level $level"
+}
+source $flow_dir/level_$level.tcl
+set site_width 0.48
+set row_height 3.78
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set core_margin_x 10.08
 set core_margin_y 11.34
-set channel_north 80.0
-set channel_south 80.0
 set macro_halo 5.0
-# The floorplan stops on a core whose street or main band would be narrower than these.
-set street_min 100.0
-set band_min 150.0
 
 # pins
 # Pins keep clear of the SRAM corners, where the macros block Metal1 to Metal4 and the routes
@@ -102,7 +105,6 @@ set scan_swap {
 set synchronizer_first_stages {*u_reset_sync.stage1*}
 
 # placement
-set place_density 0.60
 set port_buffer sg13g2_buf_4
 # Repairs keep slew under 0.63 ns, 75% below the library's 2.5 ns and near the SRAM inputs' own
 # 0.595 ns. With 1 ns, small cells drove up to 250 fF on the SRAM buses at about 1 ns a stage,
@@ -218,4 +220,61 @@ proc save_checkpoint {name} {
 proc set_sram_clock_advance {} {
     global sram_clock_advance
     set_clock_latency [expr {-$sram_clock_advance}] [get_pins */A_CLK]
+}
+
+# SRAM outlines in um, {x0 y0 x1 y1} by the last number in the instance name
+proc sram_outlines {} {
+    global sram_master
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set outlines [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $sram_master} continue
+        regexp {(\d+)\D*$} [string map {\\ {}} [$inst getName]] -> index
+        set box [$inst getBBox]
+        dict set outlines $index [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+            expr {double($value) / $dbu}
+        }]
+    }
+    return $outlines
+}
+
+# The streets between the two SRAMs of rows N1 and N2 and of row S1, inside the halos
+proc street_regions {} {
+    global macro_halo
+    set outlines [sram_outlines]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core_y1 [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+    lassign [dict get $outlines 0] - - west_x1 -
+    lassign [dict get $outlines 1] east_x0
+    lassign [dict get $outlines 2] - north2_y0
+    lassign [dict get $outlines 5] - south1_y0 - south1_y1
+    set x0 [expr {$west_x1 + $macro_halo}]
+    set x1 [expr {$east_x0 - $macro_halo}]
+    return [dict create \
+        north [list $x0 [expr {$north2_y0 - $macro_halo}] $x1 $core_y1] \
+        south [list $x0 $south1_y0 $x1 [expr {$south1_y1 + $macro_halo}]]]
+}
+
+# The strips between the die edge and the SRAMs that stand at the core's west or east edge
+proc margin_regions {} {
+    global macro_halo
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set die [$block getDieArea]
+    set regions {}
+    foreach {index outline} [sram_outlines] {
+        lassign $outline x0 y0 x1 y1
+        set y0 [expr {$y0 - $macro_halo}]
+        set y1 [expr {$y1 + $macro_halo}]
+        if {abs($x0 - double([$core xMin]) / $dbu) < 1.0} {
+            lappend regions [list [expr {double([$die xMin]) / $dbu}] $y0 $x0 $y1]
+        }
+        if {abs(double([$core xMax]) / $dbu - $x1) < 1.0} {
+            lappend regions [list $x1 $y0 [expr {double([$die xMax]) / $dbu}] $y1]
+        }
+    }
+    return $regions
 }

@@ -21,6 +21,10 @@ set cts_slew_limit 0.150
 set cts_slew_aim 0.120
 # Every SRAM clock pin must lie within this of the planned advance at the slow corner.
 set sram_advance_tolerance 0.15
+# the advance may run this far over the plan before the SRAM tree gets a delay buffer, at most
+# sram_delay_buffer_limit of them
+set sram_advance_aim 0.04
+set sram_delay_buffer_limit 4
 
 # repair after the tree
 set setup_margin 0.05

@@ -2,6 +2,7 @@
 """Holds the placed design and the layout settings to the floorplan and scan targets of HSYNC."""
 import argparse
 import fnmatch
+import os
 import re
 import subprocess
 import sys
@@ -9,13 +10,23 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
+# Outline of each level: die and core (um), starting utilization, the core's tolerance on the
+# aspect ratio and the largest die area (um2). The compact core is 1.510 wide over high, since
+# its die, not its core, is held to 3:2.
+LEVELS = {
+    "hsync_160": {"die": (1873.44, 1258.74), "core": (1853.28, 1236.06), "utilization": 0.56,
+                  "aspect_tolerance": 0.005, "die_area_max": None},
+    "hsync_compact": {"die": (1732.80, 1156.68), "core": (1712.64, 1134.00), "utilization": 0.661,
+                      "aspect_tolerance": 0.01, "die_area_max": 2004448},
+}
+LEVEL_ALIASES = {"hsync": "hsync_160"}
+
 # targets of the specification
-UTILIZATION = 0.56
 UTILIZATION_TOLERANCE = 0.005
 ASPECT = 1.5
-ASPECT_TOLERANCE = 0.005
-FROZEN_DIE = (1873.44, 1258.74)
-FROZEN_CORE = (1853.28, 1236.06)
+DIE_ASPECT_TOLERANCE = 0.01
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
 SRAM_COUNT = 7
 ORIENT = {0: "N", 1: "N", 2: "N", 3: "N", 4: "FS", 5: "FS", 6: "FS"}
 WEST = {0, 2, 4, 5}
@@ -28,18 +39,25 @@ MANUFACTURING_GRID = 0.005
 SPARE = re.compile(r"spare_c\d+_sdfrbp_\d+$")
 
 SETTINGS = [
-    "target_utilization", "aspect_ratio", "core_margin_x", "core_margin_y", "channel_north",
-    "channel_south", "macro_halo", "scan_chains", "signal_layers", "synchronizer_first_stages",
-    "sram_master", "tech_lef", "cell_lef", "sram_lef", "scan_swap", "core_width", "core_height",
+    "level", "core_sites", "core_rows", "die_area_max", "target_utilization", "aspect_ratio",
+    "core_margin_x", "core_margin_y", "channel_north", "channel_south", "street_min", "band_min",
+    "pin_edge_clearance", "macro_halo", "scan_chains", "signal_layers", "synchronizer_first_stages",
+    "sram_master", "tech_lef", "cell_lef", "sram_lef", "scan_swap",
 ]
 
 
-def read_settings():
-    lines = [f"source {{{ROOT / 'flow' / 'settings.tcl'}}}"]
+def read_settings(level):
+    """The flow's settings as the flow reads them for this level, from flow/level_<level>.tcl."""
+    # tclsh reading a script on its input goes on after an error, so the source is caught.
+    lines = [f"if {{[catch {{source {{{ROOT / 'flow' / 'settings.tcl'}}}}} message]}} "
+             "{puts stderr $message; exit 1}"]
     for name in SETTINGS:
         lines.append(f'puts "{name}=[join [set {name}] " "]"')
     script = "\n".join(lines) + "\n"
-    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+    environment = dict(os.environ, HSYNC_LEVEL=level)
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, env=environment)
+    if result.returncode != 0:
+        sys.exit(f"check_floorplan: settings of level {level} unread: {result.stderr.strip()}")
     settings = {}
     for line in result.stdout.splitlines():
         name, _, value = line.partition("=")
@@ -156,17 +174,20 @@ def on_grid(value, pitch):
     return abs(value / pitch - round(value / pitch)) < 1e-6
 
 
-def check(design, start, settings, checks):
+def check(design, start, settings, level, checks):
+    outline = LEVELS[level]
     sizes = read_lef_sizes([settings["cell_lef"], settings["sram_lef"]])
     sram_master = settings["sram_master"]
     sram_width, sram_height = sizes[sram_master]
     halo = float(settings["macro_halo"])
     row_height = sizes["sg13g2_inv_1"][1]
-    site_width = 0.48
+    site_width = SITE_WIDTH
 
     # settings against the targets
-    checks.item("settings utilization", float(settings["target_utilization"]) == UTILIZATION,
-                f"target_utilization {settings['target_utilization']}, specified {UTILIZATION}")
+    checks.item("settings level", settings["level"] == level,
+                f"flow settings read for level {settings['level']}, checked as {level}")
+    checks.item("settings utilization", float(settings["target_utilization"]) == outline["utilization"],
+                f"target_utilization {settings['target_utilization']}, specified {outline['utilization']}")
     checks.item("settings aspect", float(settings["aspect_ratio"]) == ASPECT,
                 f"aspect_ratio {settings['aspect_ratio']}, specified {ASPECT}")
     checks.item("settings chains", int(settings["scan_chains"]) == CHAINS,
@@ -183,27 +204,41 @@ def check(design, start, settings, checks):
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
     aspect = core_width / core_height
-    checks.item("outline", abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
-                f"core {core_width:.2f} x {core_height:.2f} um, width over height {aspect:.4f}")
+    checks.item("outline", abs(aspect - ASPECT) <= outline["aspect_tolerance"] * ASPECT,
+                f"core {core_width:.2f} x {core_height:.2f} um, width over height {aspect:.4f}, "
+                f"{ASPECT} +/- {outline['aspect_tolerance']:.1%}")
 
-    # frozen outline: die, rows and settings
+    # the level's outline: die, rows and settings
+    level_die, level_core = outline["die"], outline["core"]
     die_size = (die_x1 - die_x0, die_y1 - die_y0)
-    checks.item("outline frozen die", all(near(a, b, MANUFACTURING_GRID / 2) for a, b in zip(die_size, FROZEN_DIE)),
-                f"die {die_size[0]:.2f} x {die_size[1]:.2f} um, frozen {FROZEN_DIE[0]} x {FROZEN_DIE[1]}")
+    checks.item("outline die", all(near(a, b, MANUFACTURING_GRID / 2) for a, b in zip(die_size, level_die)),
+                f"die {die_size[0]:.2f} x {die_size[1]:.2f} um, level {level} {level_die[0]:.2f} x {level_die[1]:.2f}")
+    die_aspect = die_size[0] / die_size[1]
+    checks.item("outline die aspect", abs(die_aspect / ASPECT - 1) <= DIE_ASPECT_TOLERANCE,
+                f"die width over height {die_aspect:.4f}, {ASPECT} +/- {DIE_ASPECT_TOLERANCE:.0%}")
+    if outline["die_area_max"] is not None:
+        die_area = die_size[0] * die_size[1]
+        checks.item("outline die area", die_area <= outline["die_area_max"],
+                    f"{die_area:.0f} um2, at most {outline['die_area_max']} um2")
     if design.rows:
         row_box = (min(row[0] for row in design.rows), min(row[1] for row in design.rows),
                    max(row[2] for row in design.rows), max(row[1] for row in design.rows) + row_height)
         row_size = (row_box[2] - row_box[0], row_box[3] - row_box[1])
-        checks.item("outline frozen core",
-                    all(near(a, b, MANUFACTURING_GRID / 2) for a, b in zip(row_size, FROZEN_CORE))
+        checks.item("outline core",
+                    all(near(a, b, MANUFACTURING_GRID / 2) for a, b in zip(row_size, level_core))
                     and all(near(a, b, MANUFACTURING_GRID / 2) for a, b in zip(row_box, core)),
                     f"rows span {row_size[0]:.2f} x {row_size[1]:.2f} um from ({row_box[0]:.2f}, {row_box[1]:.2f}), "
-                    f"frozen core {FROZEN_CORE[0]} x {FROZEN_CORE[1]}")
+                    f"level core {level_core[0]:.2f} x {level_core[1]:.2f}")
     else:
-        checks.item("outline frozen core", False, "no rows in the DEF")
-    settings_core = (float(settings["core_width"]), float(settings["core_height"]))
-    checks.item("outline frozen settings", settings_core == FROZEN_CORE,
-                f"core_width {settings_core[0]}, core_height {settings_core[1]}")
+        checks.item("outline core", False, "no rows in the DEF")
+    settings_core = (int(settings["core_sites"]) * SITE_WIDTH, int(settings["core_rows"]) * ROW_HEIGHT)
+    settings_area = float(settings["die_area_max"]) if settings["die_area_max"] else None
+    checks.item("outline settings",
+                all(near(a, b, 1e-6) for a, b in zip(settings_core, level_core))
+                and settings_area == outline["die_area_max"],
+                f"core_sites {settings['core_sites']}, core_rows {settings['core_rows']}: "
+                f"core {settings_core[0]:.2f} x {settings_core[1]:.2f} um, "
+                f"die_area_max {settings['die_area_max'] or 'none'}")
 
     # starting utilization, from the scan-inserted netlist before the tree and repair
     cell_area = 0.0
@@ -222,9 +257,9 @@ def check(design, start, settings, checks):
         checks.item("utilization", False, f"no size for {', '.join(sorted(unknown))}")
     else:
         utilization = (cell_area + macro_area) / (core_width * core_height)
-        checks.item("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+        checks.item("utilization", abs(utilization - outline["utilization"]) <= UTILIZATION_TOLERANCE,
                     f"({cell_area:.0f} + {macro_area:.0f}) / {core_width * core_height:.0f} um2 = "
-                    f"{utilization:.4f}, specified {UTILIZATION}")
+                    f"{utilization:.4f}, specified {outline['utilization']}")
 
     # SRAMs: count, orientation, rows and edges
     srams = {}
@@ -263,8 +298,12 @@ def check(design, start, settings, checks):
         checks.item("row S2", near(channel_south, float(settings["channel_south"]), 2 * row_height),
                     f"channel CS {channel_south:.2f} um")
         streets = [boxes[1][0] - boxes[0][2], boxes[3][0] - boxes[2][2], boxes[6][0] - boxes[5][2]]
-        checks.item("streets", min(streets) > 0 and max(streets) - min(streets) < site_width,
-                    "streets " + ", ".join(f"{street:.2f}" for street in streets) + " um")
+        street_min = float(settings["street_min"])
+        checks.item("streets", min(streets) >= street_min and max(streets) - min(streets) < site_width,
+                    "streets " + ", ".join(f"{street:.2f}" for street in streets) + f" um, at least {street_min}")
+        band = boxes[2][1] - boxes[4][3]
+        band_min = float(settings["band_min"])
+        checks.item("main band", band >= band_min, f"{band:.2f} um between SRAMs 4 and 2, at least {band_min}")
 
         # halos: no cell within them
         inside = []
@@ -283,16 +322,14 @@ def check(design, start, settings, checks):
         checks.item("halos", not inside,
                     f"{len(inside)} cells within {halo} um of an SRAM" + (f", such as {inside[0]}" if inside else ""))
 
-        # pin sides
-        regions = {
-            "s_axis_": ("west", boxes[4][3], boxes[2][1]),
-            "m_axis_": ("east", boxes[6][3], boxes[3][1]),
-            "clk": ("north", boxes[0][2], boxes[1][0]),
-            "rst_n": ("north", boxes[0][2], boxes[1][0]),
-            "bist_": ("south", boxes[5][2], boxes[6][0]),
-            "scan_": ("south", boxes[5][2], boxes[6][0]),
-            "test_mode": ("south", boxes[5][2], boxes[6][0]),
-        }
+        # pin sides, clear of the SRAM corners
+        clear = float(settings["pin_edge_clearance"])
+        west = ("west", boxes[4][3] + clear, boxes[2][1] - clear)
+        east = ("east", boxes[6][3] + clear, boxes[3][1] - clear)
+        north = ("north", boxes[0][2] + clear, boxes[1][0] - clear)
+        south = ("south", boxes[5][2] + clear, boxes[6][0] - clear)
+        regions = {"s_axis_": west, "m_axis_": east, "clk": north, "rst_n": north,
+                   "bist_": south, "scan_": south, "test_mode": south}
         wrong = []
         layers = []
         for name, pin in design.pins.items():
@@ -437,10 +474,10 @@ def check_scan(design, settings, checks):
                 + (f", and {len(inverted)} inverted" if inverted else ""))
 
 
-def spoil(design_path, out_path):
+def spoil(design_path, out_path, level):
     """A bad copy: SRAM 3 turned to R180, s_axis_tvalid moved to the east edge, and the die one
     site wider."""
-    settings = read_settings()
+    settings = read_settings(level)
     design = Def(design_path)
     name = next(name for name, component in design.components.items()
                 if component["master"] == settings["sram_master"] and sram_index(name) == 3)
@@ -450,7 +487,7 @@ def spoil(design_path, out_path):
                            r"\1S", text)
     text, moved = re.subn(r"(-\s+s_axis_tvalid\s+\+\s+NET.*?\+\s+(?:PLACED|FIXED)\s+\(\s*)-?\d+(\s+-?\d+\s*\)\s+)\S+",
                           rf"\g<1>{round(design.die[2] * design.units)}\g<2>W", text, flags=re.S)
-    site = round(0.48 * design.units)
+    site = round(SITE_WIDTH * design.units)
     text, widened = re.subn(r"^(DIEAREA\s+\(\s*-?\d+\s+-?\d+\s*\)\s+\(\s*)(-?\d+)",
                             lambda match: f"{match.group(1)}{int(match.group(2)) + site}", text, count=1, flags=re.M)
     if not (turned and moved and widened):
@@ -463,13 +500,16 @@ def main():
     parser.add_argument("--def", dest="design", required=True, help="placed DEF")
     parser.add_argument("--start-def", required=True, help="DEF of the scan-inserted netlist before placement")
     parser.add_argument("--spoil", help="write a bad copy of the placed DEF here and stop")
+    parser.add_argument("--level", default="hsync_compact", choices=sorted(LEVELS) + sorted(LEVEL_ALIASES),
+                        help="level whose outline the layout must have")
     arguments = parser.parse_args()
+    level = LEVEL_ALIASES.get(arguments.level, arguments.level)
     if arguments.spoil:
-        spoil(arguments.design, arguments.spoil)
+        spoil(arguments.design, arguments.spoil, level)
         return 0
-    settings = read_settings()
+    settings = read_settings(level)
     checks = Checks()
-    check(Def(arguments.design), Def(arguments.start_def), settings, checks)
+    check(Def(arguments.design), Def(arguments.start_def), settings, level, checks)
     print(f"check_floorplan: {checks.failures} failed" if checks.failures else "check_floorplan: all passed")
     return 1 if checks.failures else 0
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Pins and die area of a layout's DEF against the table of the release 1.2 layout, which release
-2.0 must keep as they are."""
+"""Pins and die area of a layout's DEF against a pin table: the release 1.2 layout's, which every
+2.x release keeps as it is, or a level's own, whose pins keep the 1.2 order along each edge."""
 import argparse
 import hashlib
 import re
@@ -285,29 +285,128 @@ def compare_pin(table_pin, pin):
     return lines
 
 
-def check(layout, table_path):
+def supply_names(pins):
+    return {name for name, pin in pins.items() if pin["use"] in SUPPLY_USES}
+
+
+def check(layout, table_path, signals=False):
     lines = [f"FAIL {kind} {problem}" for kind, problem in layout.problems]
     table_pins, table_die, table_problems = read_table(table_path)
     lines += [f"FAIL table {problem}" for problem in table_problems]
     if layout.die is not None and table_die is not None and layout.die != table_die:
         lines.append(f"FAIL die {um_box(table_die)} in the table, {um_box(layout.die)} in the DEF")
+    # A level whose supply pins come with the power grid has a table of signal pins alone.
+    names = set(layout.entries)
+    scope = ""
+    if signals:
+        left_out = (supply_names(layout.pins), supply_names(table_pins))
+        names -= left_out[0]
+        table_pins = {name: pin for name, pin in table_pins.items() if name not in left_out[1]}
+        scope = (f"signal pins only ({len(left_out[0])} supply pins of the DEF and {len(left_out[1])} "
+                 "of the table left out), ")
+        if not table_pins:
+            lines.append("FAIL table no signal pins")
     # pin by pin only where both sides were read
     if any(kind == "read" for kind, _ in layout.problems) or not table_pins:
-        return lines, f"pin_table: pins not compared, {len(lines)} failed"
-    for name in sorted(set(table_pins) | set(layout.entries), key=natural):
-        if name not in layout.entries:
+        return lines, f"pin_table: {scope}pins not compared, {len(lines)} failed"
+    for name in sorted(set(table_pins) | names, key=natural):
+        if name not in names:
             lines.append(f"FAIL missing {name}: in the table, not in the DEF")
         elif name not in table_pins:
             lines.append(f"FAIL extra {name}: in the DEF, not in the table")
         elif name in layout.pins:
             lines += compare_pin(table_pins[name], layout.pins[name])
-    summary = (f"pin_table: {len(layout.pins)} pins of the DEF against {len(table_pins)} of the table, "
+    count = len([name for name in layout.pins if name in names])
+    summary = (f"pin_table: {scope}{count} pins of the DEF against {len(table_pins)} of the table, "
                + (f"{len(lines)} failed" if lines else "every pin and the die equal"))
     return lines, summary
 
 
-def edge_of(layout, box):
-    x0, y0, x1, y1 = layout.die[0], layout.die[1], layout.die[-2], layout.die[-1]
+def along(edge, box):
+    """Twice the centre of a shape along its edge."""
+    return box[1] + box[3] if edge in ("west", "east") else box[0] + box[2]
+
+
+def sign(value):
+    return (value > 0) - (value < 0)
+
+
+def check_order(layout, reference_path):
+    """Signal pins of the DEF against those of a reference table, whose outline may differ: the
+    same names, directions, layers, sizes and edges, and the same order along each edge. Pins that
+    share a place along an edge in the reference (stacked on two layers) may come in either order."""
+    reference, reference_die, problems = read_table(reference_path)
+    lines = [f"FAIL table {problem}" for problem in problems]
+    if any(kind == "read" for kind, _ in layout.problems) or layout.die is None or len(layout.die) != 4 \
+            or reference_die is None or len(reference_die) != 4:
+        lines.append(f"FAIL order not compared: no rectangular die read from the DEF or from {reference_path}")
+        return lines, f"pin_table: order not compared, {len(lines)} failed"
+    reference = {name: pin for name, pin in reference.items() if pin["use"] not in SUPPLY_USES}
+    names = set(layout.entries) - supply_names(layout.pins)
+
+    places = {}
+    for name in sorted(set(reference) | names, key=natural):
+        if name not in names:
+            lines.append(f"FAIL missing {name}: in {reference_path}, not in the DEF")
+            continue
+        if name not in reference:
+            lines.append(f"FAIL extra {name}: in the DEF, not in {reference_path}")
+            continue
+        if name not in layout.pins:
+            continue
+        pin, other = layout.pins[name], reference[name]
+        if pin["direction"] != other["direction"]:
+            lines.append(f"FAIL direction {name}: {other['direction']} in {reference_path}, "
+                         f"{pin['direction']} in the DEF")
+        if len(pin["shapes"]) != len(other["shapes"]):
+            lines.append(f"FAIL shapes {name}: {len(other['shapes'])} in {reference_path}, "
+                         f"{len(pin['shapes'])} in the DEF")
+            continue
+        edges = []
+        for (other_layer, other_box, _), (layer, box, _) in zip(other["shapes"], pin["shapes"]):
+            if other_layer != layer:
+                lines.append(f"FAIL layer {name}: {other_layer} in {reference_path}, {layer} in the DEF")
+            other_size = (other_box[2] - other_box[0], other_box[3] - other_box[1])
+            size = (box[2] - box[0], box[3] - box[1])
+            if other_size != size:
+                lines.append(f"FAIL size {name}: {um_box(other_size)} in {reference_path}, "
+                             f"{um_box(size)} in the DEF")
+            other_edge, edge = edge_of(reference_die, other_box), edge_of(layout.die, box)
+            if other_edge != edge:
+                lines.append(f"FAIL edge {name}: {other_edge or 'no edge'} in {reference_path}, "
+                             f"{edge or 'no edge'} in the DEF")
+            edges.append(edge if other_edge == edge else None)
+        if edges and edges[0] is not None:
+            places[name] = (edges[0], along(edges[0], pin["shapes"][0][1]), along(edges[0], other["shapes"][0][1]))
+
+    # order along each edge, pair by pair
+    for edge in ("west", "east", "south", "north"):
+        members = sorted((name for name, place in places.items() if place[0] == edge),
+                         key=lambda name: (places[name][1], natural(name)))
+        faults = []
+        for index, first in enumerate(members):
+            for second in members[index + 1:]:
+                _, here_first, there_first = places[first]
+                _, here_second, there_second = places[second]
+                if there_first != there_second and sign(here_second - here_first) != sign(there_second - there_first):
+                    faults.append((first, second))
+        if faults:
+            first, second = faults[0]
+            axis = "y" if edge in ("west", "east") else "x"
+            involved = {name for pair in faults for name in pair}
+            lines.append(
+                f"FAIL order {edge}: {len(involved)} of {len(members)} pins out of the order of "
+                f"{reference_path}, such as {first} and {second} at {axis} "
+                f"{places[first][1] / 2:.3f} and {places[second][1] / 2:.3f} um in the DEF, "
+                f"{places[first][2] / 2:.3f} and {places[second][2] / 2:.3f} um in {reference_path}")
+    summary = (f"pin_table: {len(names)} signal pins of the DEF against {len(reference)} of "
+               f"{reference_path}, " + (f"{len(lines)} failed" if lines else
+                                        "names, directions, layers, sizes, edges and order equal"))
+    return lines, summary
+
+
+def edge_of(die, box):
+    x0, y0, x1, y1 = die[0], die[1], die[-2], die[-1]
     if box[0] <= x0:
         return "west"
     if box[2] >= x1:
@@ -319,9 +418,9 @@ def edge_of(layout, box):
     return None
 
 
-def spoil(layout, out_path):
+def spoil(layout, out_path, swap=False):
     """A bad copy of the DEF: one signal pin a track along its edge, one on another layer and one
-    left out."""
+    left out; with swap, also two neighbours on one edge in each other's places."""
     if layout.problems or layout.die is None or len(layout.die) != 4:
         sys.exit("pin_table: the DEF must read cleanly, with a rectangular die, to spoil it")
     candidates = [layout.pins[name] for name in sorted(layout.pins, key=natural)
@@ -329,11 +428,23 @@ def spoil(layout, out_path):
                   and len(layout.pins[name]["shapes"]) == 1]
     edits = []
 
+    def edge_line(edge):
+        members = [pin for pin in candidates if edge_of(layout.die, pin["shapes"][0][1]) == edge]
+        return sorted(members, key=lambda pin: (along(edge, pin["shapes"][0][1]), natural(pin["name"])))
+
+    def between_neighbours(pin, edge, box):
+        """Whether a pin moved to box keeps its place in the order along its edge."""
+        line = edge_line(edge)
+        index = line.index(pin)
+        centre = along(edge, box)
+        return all(along(edge, other["shapes"][0][1]) < centre for other in line[:index]) \
+            and all(along(edge, other["shapes"][0][1]) > centre for other in line[index + 1:])
+
     # one track along the edge
     moved = None
     for pin in candidates:
         layer, box, _ = pin["shapes"][0]
-        edge = edge_of(layout, box)
+        edge = edge_of(layout.die, box)
         axis = "Y" if edge in ("west", "east") else "X"
         step = layout.tracks.get((axis, layer))
         if edge is None or step is None:
@@ -344,6 +455,10 @@ def spoil(layout, out_path):
         shifted = [v + (layout.um(step) if (i % 2 == 1) == (axis == "Y") else 0) for i, v in enumerate(box)]
         if shifted[2 if axis == "X" else 3] > layout.die[2 if axis == "X" else 3]:
             target = int(token[0]) - step
+            shifted = [v - (layout.um(step) if (i % 2 == 1) == (axis == "Y") else 0) for i, v in enumerate(box)]
+        # With the swap, the move keeps the order, so that only the swap breaks it.
+        if swap and not between_neighbours(pin, edge, shifted):
+            continue
         edits.append((token[1], token[2], str(target)))
         moved = pin
         break
@@ -354,9 +469,9 @@ def spoil(layout, out_path):
         if pin is moved:
             continue
         layer, box, layer_token = pin["shapes"][0]
-        edge = edge_of(layout, box)
+        edge = edge_of(layout.die, box)
         others = sorted({other["shapes"][0][0] for other in candidates
-                         if edge_of(layout, other["shapes"][0][1]) == edge} - {layer})
+                         if edge_of(layout.die, other["shapes"][0][1]) == edge} - {layer})
         if edge is None or not others:
             continue
         edits.append((layer_token[1], layer_token[2], others[0]))
@@ -367,6 +482,29 @@ def spoil(layout, out_path):
     removed = next((pin for pin in candidates if pin is not moved and pin is not relayered), None)
     if moved is None or relayered is None or removed is None:
         sys.exit("pin_table: found no pins to spoil")
+    # two neighbours of the same layer and shape swapped
+    swapped = None
+    if swap:
+        spoiled = {moved["name"], relayered["name"], removed["name"]}
+        for edge in ("south", "west", "east", "north"):
+            line = edge_line(edge)
+            for first, second in zip(line, line[1:]):
+                shape = [(rect[0][0], [v[0] for point in rect[1:] for v in point]) + (port["place"][2][0],)
+                         for port in (first["ports"][0], second["ports"][0]) for rect in port["rects"]]
+                if first["name"] in spoiled or second["name"] in spoiled or shape[0] != shape[1]:
+                    continue
+                for one, other in ((first, second), (second, first)):
+                    x, y, _ = one["ports"][0]["place"]
+                    other_x, other_y, _ = other["ports"][0]["place"]
+                    edits.append((x[1], x[2], other_x[0]))
+                    edits.append((y[1], y[2], other_y[0]))
+                swapped = (first, second)
+                break
+            if swapped:
+                break
+        if swapped is None:
+            sys.exit("pin_table: found no neighbours to swap")
+
     start, end = layout.entries[removed["name"]]
     line_start = layout.text.rfind("\n", 0, start) + 1
     line_end = layout.text.find("\n", end)
@@ -378,20 +516,34 @@ def spoil(layout, out_path):
         text = text[:begin] + replacement + text[finish:]
     Path(out_path).write_text(text)
     print(f"pin_table: moved {moved['name']}, changed the layer of {relayered['name']}, "
-          f"left out {removed['name']}")
+          f"left out {removed['name']}"
+          + (f", swapped {swapped[0]['name']} and {swapped[1]['name']}" if swapped else ""))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="design", metavar="DEF", required=True, help="DEF of the layout")
-    action = parser.add_mutually_exclusive_group(required=True)
+    action = parser.add_mutually_exclusive_group()
     action.add_argument("--write", metavar="TABLE", help="write the pin table of this DEF")
     action.add_argument("--check", metavar="TABLE", help="compare the DEF with this pin table")
     action.add_argument("--spoil", metavar="OUT", help="write a spoiled copy of the DEF")
+    parser.add_argument("--signals", action="store_true",
+                        help="with --check, leave supply pins out on both sides")
+    parser.add_argument("--order-of", metavar="TABLE",
+                        help="compare the DEF's signal pins with this table's, edge and order along it")
+    parser.add_argument("--swap", action="store_true", help="with --spoil, also swap two neighbouring pins")
     parser.add_argument("--source", default="the release 1.2 layout",
                         help="with --write, the layout named in the table's first line")
-    parser.add_argument("--report", help="with --check, also write the result here")
+    parser.add_argument("--report", help="with --check or --order-of, also write the result here")
     arguments = parser.parse_args()
+    if not (arguments.write or arguments.check or arguments.spoil or arguments.order_of):
+        parser.error("one of --write, --check, --spoil or --order-of is required")
+    if (arguments.write or arguments.spoil) and arguments.order_of:
+        parser.error("--order-of goes with --check or alone")
+    if arguments.signals and not arguments.check:
+        parser.error("--signals goes with --check")
+    if arguments.swap and not arguments.spoil:
+        parser.error("--swap goes with --spoil")
     layout = Layout(arguments.design)
 
     if arguments.write:
@@ -404,11 +556,21 @@ def main():
         return 0
 
     if arguments.spoil:
-        spoil(layout, arguments.spoil)
+        spoil(layout, arguments.spoil, arguments.swap)
         return 0
 
-    lines, summary = check(layout, arguments.check)
-    output = "\n".join(lines + [summary]) + "\n"
+    lines, summaries = [], []
+    if arguments.check:
+        found, summary = check(layout, arguments.check, arguments.signals)
+        lines += found
+        summaries.append(summary)
+    else:
+        lines += [f"FAIL {kind} {problem}" for kind, problem in layout.problems]
+    if arguments.order_of:
+        found, summary = check_order(layout, arguments.order_of)
+        lines += found
+        summaries.append(summary)
+    output = "\n".join(lines + summaries) + "\n"
     print(output, end="")
     if arguments.report:
         Path(arguments.report).write_text(output)

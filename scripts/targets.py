@@ -6,15 +6,16 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_floorplan import LEVEL_ALIASES, LEVELS  # noqa: E402
 from netlist import Netlist, read_lef  # noqa: E402
 
 # targets of the floorplan
-UTILIZATION = 0.56
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
-# the floorplan report rounds to three places
+# The floorplan report rounds to three places, and its sizes to two.
 AGREEMENT = 0.0015
+SIZE_AGREEMENT = 0.005
 
 SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl[hl]|s?lgcp)|RM_")
 HISTORY = "u_history."
@@ -167,6 +168,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist of the database")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--level", default="hsync_compact", choices=sorted(LEVELS) + sorted(LEVEL_ALIASES),
+                        help="level whose outline the database must have")
     arguments = parser.parse_args()
 
     cells = read_lef(arguments.lef)
@@ -177,23 +180,49 @@ def main():
     missing = [name for name in needed if name not in figures]
     if missing:
         sys.exit(f"targets: {arguments.figures} lacks {', '.join(missing)}")
+    level = LEVEL_ALIASES.get(arguments.level, arguments.level)
+    outline = LEVELS[level]
     floorplan = Path(arguments.floorplan).read_text()
-    planned = re.search(r"^starting utilization\s+([\d.]+)\s*$", floorplan, re.M)
-    if not planned:
-        sys.exit(f"targets: no starting utilization in {arguments.floorplan}")
+    planned = {}
+    for name, pattern in (("utilization", r"starting utilization\s+([\d.]+)"),
+                          ("target", r"target starting utilization\s+([\d.]+)"),
+                          ("level", r"level\s+(\S+)"),
+                          ("core", r"core \(um\)\s+([\d.]+) x ([\d.]+)"),
+                          ("die", r"die \(um\)\s+([\d.]+) x ([\d.]+)"),
+                          ("die area", r"die area \(um2\)\s+([\d.]+)")):
+        match = re.search(rf"^{pattern}\s*$", floorplan, re.M)
+        if not match:
+            sys.exit(f"targets: no {name} line in {arguments.floorplan}")
+        planned[name] = match.groups()
 
     report = Report()
     report.figure("database", figures["database"])
     report.figure("parasitics", figures["parasitics"])
 
-    # outline
+    # outline, against the level's and the floorplan report's
+    report.figure("level in the floorplan report", f"{planned['level'][0]}, checked as {level}",
+                  LEVEL_ALIASES.get(planned["level"][0], planned["level"][0]) == level)
     die = (float(figures["die_width_um"]), float(figures["die_height_um"]))
     core = (float(figures["core_width_um"]), float(figures["core_height_um"]))
-    for name, (width, height) in (("die", die), ("core", core)):
+    for name, size in (("die", die), ("core", core)):
+        width, height = size
         aspect = width / height
-        report.figure(f"{name} (um)", f"{width:.2f} x {height:.2f}")
+        level_size = outline[name]
+        stated = tuple(float(value) for value in planned[name])
+        report.figure(f"{name} (um), level {level_size[0]:.2f} x {level_size[1]:.2f}", f"{width:.2f} x {height:.2f}",
+                      all(abs(a - b) <= SIZE_AGREEMENT for a, b in zip(size, level_size)))
+        report.figure(f"{name} in the floorplan report (um)", f"{stated[0]:.2f} x {stated[1]:.2f}",
+                      all(abs(a - b) <= SIZE_AGREEMENT for a, b in zip(size, stated)))
         report.figure(f"{name} width over height, target {ASPECT} +/- {ASPECT_TOLERANCE:.0%}",
                       f"{aspect:.4f}", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE)
+    die_area = die[0] * die[1]
+    if outline["die_area_max"] is None:
+        report.figure("die area (um2), no limit at this level", f"{die_area:.0f}")
+    else:
+        report.figure(f"die area (um2), at most {outline['die_area_max']}", f"{die_area:.0f}",
+                      die_area <= outline["die_area_max"])
+    report.figure("die area in the floorplan report (um2)", planned["die area"][0],
+                  abs(float(planned["die area"][0]) - die_area) <= 0.5)
 
     # starting utilization
     standard, macro, count = start_area(arguments.start_def, cells)
@@ -202,11 +231,14 @@ def main():
     report.figure("standard-cell area before tree and repair (um2)", f"{standard:.0f}")
     report.figure("macro area (um2)", f"{macro:.0f}")
     report.figure("core area (um2)", f"{core[0] * core[1]:.0f}")
-    report.figure(f"starting utilization, target {UTILIZATION:.2f} +/- {UTILIZATION_TOLERANCE:.2f}",
-                  f"{utilization:.4f}", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE)
-    stated = float(planned.group(1))
+    target = outline["utilization"]
+    report.figure(f"starting utilization, target {target} +/- {UTILIZATION_TOLERANCE:.2f}",
+                  f"{utilization:.4f}", abs(utilization - target) <= UTILIZATION_TOLERANCE)
+    stated = float(planned["utilization"][0])
     report.figure("starting utilization in the floorplan report", f"{stated:.3f}",
-                  abs(stated - UTILIZATION) <= UTILIZATION_TOLERANCE and abs(stated - utilization) <= AGREEMENT)
+                  abs(stated - target) <= UTILIZATION_TOLERANCE and abs(stated - utilization) <= AGREEMENT)
+    report.figure("target starting utilization in the floorplan report", planned["target"][0],
+                  abs(float(planned["target"][0]) - target) < 0.0005)
 
     # history file
     netlist = Netlist(arguments.netlist)
