@@ -10,7 +10,7 @@ SIGNOFF_OUT := build/signoff-full
 SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|$\
 	LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: cts grt route fill fill-bad finish gds picture-routed signoff-full signoff-137
+.PHONY: cts grt route fill fill-bad finish gds picture-routed signoff-full
 
 $(FLOW)/cts.sum: $(FLOW)/placed.sum FORCE
 	$(call content_sum,$< flow/settings_backend.tcl flow/cts.tcl tools/layout_hooks.tcl)
@@ -109,17 +109,9 @@ finish: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 picture-routed: $(ROUTED_PICTURE)
 
-# The whole sign-off of the routed layout at 160 MHz, and at the specification's 137.5 MHz on the
-# same layout; each empties its folder, so the log stands beside it. SIGNOFF_FLAGS=--record writes
-# the run's figures to runs/signoff.csv.
-SIGNOFF_137_OUT := build/signoff-137
-
+# The whole sign-off of release 3.0's layout at its level; the run empties its folder, so the log
+# stands beside it. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff-full: $(FINAL_FLOW)/final.gds $(FINAL_FLOW)/final.odb $(SYNTH)/hsync.v
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/hsync_160.toml --out $(SIGNOFF_OUT) \
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/hsync_compact.toml --out $(SIGNOFF_OUT) \
 		> $(SIGNOFF_OUT).log 2>&1; \
 		status=$$?; tail -n 40 $(SIGNOFF_OUT).log; exit $$status
-
-signoff-137: $(FINAL_FLOW)/final.gds $(FINAL_FLOW)/final.odb $(SYNTH)/hsync.v
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/hsync.toml --out $(SIGNOFF_137_OUT) \
-		> $(SIGNOFF_137_OUT).log 2>&1; \
-		status=$$?; tail -n 40 $(SIGNOFF_137_OUT).log; exit $$status

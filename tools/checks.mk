@@ -122,7 +122,7 @@ xcheck-bad:
 # floorplan targets and history-file figures
 targets_figures = TARGETS_DB=$(1) TARGETS_SPEF=$(TARGETS_SPEF) TARGETS_OUT=$(2) \
 	laypnr -exit scripts/targets.tcl > $(2:.txt=.log) 2>&1 || { tail -n 20 $(2:.txt=.log); exit 1; }
-targets_report = python3 scripts/targets.py --figures $(1) --start-def $(TARGETS_START_DEF) \
+targets_report = python3 scripts/targets.py --level $(LEVEL) --figures $(1) --start-def $(TARGETS_START_DEF) \
 	--floorplan $(2) --netlist $(SCAN_NETLIST) --lef $(CHECKS_LEF)/sg13g2_stdcell.lef \
 	--lef $(CHECKS_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --out $(3)
 

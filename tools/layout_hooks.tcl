@@ -37,8 +37,3 @@ proc router_check {report} {
 proc write_corner_model {corner args} {
     write_timing_model -corner $corner {*}$args
 }
-
-# Detailed route of a metal-only ECO: antennas are cured by metal bridges alone, never by diodes
-proc detailed_route_metal_only {stop_file args} {
-    detailed_route {*}$args -bridge_antennas -droute_stop_file $stop_file
-}
