@@ -1,9 +1,8 @@
 # HSYNC build
 
-# Release 2.2 is a metal-only ECO on the 2.1 layout, so the final layout is that ECO's (section
-# Metal-only ECO of release 2.2 below). build/flow builds the current RTL from scratch, for the
-# checks through placement.
-FINAL_FLOW := build/eco_metal
+# Release 3.0 is laid out by the flow on its own outline, so the final layout is build/flow's.
+# Releases 1.0 to 2.2 are rebuilt from their commits (make releases).
+FINAL_FLOW := build/flow
 
 include tools/tools.mk
 include tools/checks.mk
@@ -25,7 +24,7 @@ PICTURE_FILE := doc/images/hsync_placed.png
 	check-floorplan-bad ci-flow ci-checks equivalence early clean FORCE ci ci-signoff ci-model \
 	correlation sram-inputs
 
-all: place picture check-floorplan eco-metal
+all: gds picture check-floorplan
 
 # A stage's sum holds the hash of its scripts and of the stage before, and is rewritten only when
 # that changes, so stages rerun on new contents and never on new dates alone.
@@ -58,9 +57,16 @@ $(SYNTH)/hsync.v: $(SYNTH)/inputs.sum
 
 synth: $(SYNTH)/hsync.v
 
+# Level of the layout: its outline, pin table and placement density (flow/level_*.tcl). The
+# default is release 3.0's; LEVEL=hsync_160 lays the current RTL out on the 2.x outline.
+LEVEL ?= hsync_compact
+export HSYNC_LEVEL := $(LEVEL)
+LEVEL_SETTINGS := flow/level_$(LEVEL).tcl
+LEVEL_PINS := flow/$(shell sed -n 's/^set pins_table //p' $(LEVEL_SETTINGS))
+
 # layout stages
 $(FLOW)/floorplan.sum: $(SYNTH)/inputs.sum FORCE
-	$(call content_sum,$< flow/settings.tcl flow/floorplan.tcl flow/pins_release12.tsv)
+	$(call content_sum,$< flow/settings.tcl flow/floorplan.tcl $(LEVEL_SETTINGS) $(LEVEL_PINS))
 $(FLOW)/scan.sum: $(FLOW)/floorplan.sum FORCE
 	$(call content_sum,$< flow/scan_insert.tcl)
 $(FLOW)/pdn.sum: $(FLOW)/scan.sum FORCE
@@ -98,11 +104,22 @@ stitch: $(FLOW)/5_stitch.odb
 place: $(FLOW)/6_placed.odb
 
 # congestion estimate by a trial global route, not saved
-$(FLOW)/congestion.log: $(FLOW)/placed.sum flow/congestion.tcl | $(FLOW)/6_placed.odb
+$(FLOW)/congestion.log: $(FLOW)/placed.sum flow/congestion.tcl flow/settings_backend.tcl | $(FLOW)/6_placed.odb
 	$(call run_stage,congestion,congestion)
 	grep -E 'overflow|Overflow|GRT-' $(FLOW)/congestion.log | tail -n 20
 
 congestion: $(FLOW)/congestion.log
+
+# The placed cells coloured by unit, with the overflow of the congestion estimate in red
+CONGESTION_MAP := doc/images/hsync_congestion.png
+
+$(CONGESTION_MAP): $(FLOW)/congestion.log scripts/congestion_map.py
+	python3 scripts/congestion_map.py --def $(FLOW)/placed.def --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+		--lef $(PLATFORM)/lef/$(SRAM).lef --congestion $(FLOW)/congestion.rpt --width 800 --out $@
+
+congestion-map: $(CONGESTION_MAP)
+
+.PHONY: congestion-map
 
 # picture for the README, cut to 16 colours to keep it small
 $(PICTURE_FILE): $(FLOW)/placed.sum flow/picture.tcl | $(FLOW)/6_placed.odb
@@ -123,35 +140,37 @@ slews: $(FLOW)/8_grt.odb
 
 # floorplan and scan targets
 check-floorplan: $(FLOW)/6_placed.odb
-	python3 scripts/check_floorplan.py --def $(FLOW)/placed.def --start-def $(FLOW)/2_scan.def
+	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(FLOW)/placed.def --start-def $(FLOW)/2_scan.def
 
 # The check must fail on a placement with SRAM 3 turned to R180, a sample pin moved east and the
 # die one site wider.
 check-floorplan-bad: $(FLOW)/6_placed.odb
 	mkdir -p $(FLOW)/bad
-	python3 scripts/check_floorplan.py --def $(FLOW)/placed.def --start-def $(FLOW)/2_scan.def \
+	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(FLOW)/placed.def --start-def $(FLOW)/2_scan.def \
 		--spoil $(FLOW)/bad/placed.def
-	if python3 scripts/check_floorplan.py --def $(FLOW)/bad/placed.def --start-def $(FLOW)/2_scan.def \
+	if python3 scripts/check_floorplan.py --level $(LEVEL) --def $(FLOW)/bad/placed.def --start-def $(FLOW)/2_scan.def \
 		> $(FLOW)/bad/check.log 2>&1; then cat $(FLOW)/bad/check.log; echo "check_floorplan passed a bad placement"; exit 1; fi
 	grep -q 'FAIL orientation' $(FLOW)/bad/check.log
 	grep -q 'FAIL pin side' $(FLOW)/bad/check.log
-	grep -q 'FAIL outline frozen die' $(FLOW)/bad/check.log
+	grep -q 'FAIL outline die:' $(FLOW)/bad/check.log
 	echo "check_floorplan failed the bad placement, as it must:"; grep FAIL $(FLOW)/bad/check.log
 
-# Flow against sign-off at the worst endpoints, and the slowest stage into each input of SRAMs 0
-# to 3, on the final layout; the first needs a sign-off run of that layout.
-CORRELATION_SIGNOFF ?= build/signoff-full
+# The compact level's pin table, written by rule from release 1.2's
+pins-rule:
+	python3 scripts/pin_rule.py --source flow/pins_release12.tsv --source-level flow/level_hsync_160.tcl \
+		--level flow/level_hsync_compact.tcl --settings flow/settings.tcl \
+		--sram-lef $(PLATFORM)/lef/$(SRAM).lef --out flow/pins_compact.tsv
 
-correlation: $(FINAL_FLOW)/final.odb
-	python3 scripts/correlate_timing.py --flow $(FINAL_FLOW)/final_endpoints.tsv \
-		--signoff $(CORRELATION_SIGNOFF) --out $(FINAL_FLOW)/correlation.rpt
+# The committed table must be the rule's output.
+pins-rule-check:
+	mkdir -p build/pins-rule
+	python3 scripts/pin_rule.py --source flow/pins_release12.tsv --source-level flow/level_hsync_160.tcl \
+		--level flow/level_hsync_compact.tcl --settings flow/settings.tcl \
+		--sram-lef $(PLATFORM)/lef/$(SRAM).lef --out build/pins-rule/pins_compact.tsv
+	diff build/pins-rule/pins_compact.tsv flow/pins_compact.tsv \
+		|| { echo "flow/pins_compact.tsv is not the rule's output: make pins-rule"; exit 1; }
 
-sram-inputs: $(FINAL_FLOW)/final.odb
-	SRAM_DB=$(FINAL_FLOW)/final.odb SRAM_SPEF=$(FINAL_FLOW)/final.spef SRAM_OUT=$(FINAL_FLOW)/sram_inputs.tsv \
-		$(LAYOUT) scripts/sram_inputs.tcl > $(FINAL_FLOW)/sram_inputs.log 2>&1 \
-		|| { tail -n 20 $(FINAL_FLOW)/sram_inputs.log; exit 1; }
-	sort -t "$$(printf '\t')" -k6 -g -r $(FINAL_FLOW)/sram_inputs.tsv > $(FINAL_FLOW)/sram_inputs.rpt
-	sed -n '1,8p' $(FINAL_FLOW)/sram_inputs.rpt
+.PHONY: pins-rule pins-rule-check
 
 # CI: the flow through placement, its checks, equivalence with the RTL and sign-off before routing
 ci-checks: $(FLOW)/6_placed.odb
@@ -162,17 +181,17 @@ equivalence: $(FLOW)/6_placed.odb
 	$(EQUIVALENCE) $(shell readlink -f build)/flow/equivalence $(FLOW)/placed_func.v $(SYNTH)/stages $(RTL_FILES)
 
 early: $(FLOW)/6_placed.odb
-	$(SIGNOFF_EARLY) signoff/hsync_160.toml --early $(FLOW)/placed.def --out $(FLOW)/early
+	$(SIGNOFF_EARLY) signoff/hsync_compact.toml --early $(FLOW)/placed.def --out $(FLOW)/early
 
 ci-flow: ci-checks check-floorplan check-floorplan-bad equivalence early
 
 # landing checks: sign-off on the sources, the model's own tests, and the flow through placement
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := ci-signoff ci-model hold-check hold-check-bad ci-checks check-floorplan check-floorplan-bad \
-	equivalence early mutant-proofs mutant-tests
+	equivalence early mutant-proofs mutant-tests pins-rule-check
 
 ci-signoff:
-	signoff run -j $(THREADS) signoff/hsync_160.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci
+	signoff run -j $(THREADS) signoff/hsync_compact.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -187,7 +206,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(SYNTH) $(FLOW) $(RELEASE12) $(RELEASE20) $(RELEASE21) $(ECO_METAL) $(PATCH_CHECK)
+	rm -rf $(SYNTH) $(FLOW) $(RELEASE12) $(RELEASE20) $(RELEASE22) $(PATCH_CHECK)
 
 FORCE:
 
@@ -264,139 +283,48 @@ $(RELEASE20_TREE)/build/flow/final.gds: $(RELEASE20)/release.sum
 
 release20: $(RELEASE20_TREE)/build/flow/final.gds
 
-# Release 2.1 likewise, from its own commit; its final DEF must equal run 17's. It is the start
-# of the metal-only ECO of release 2.2.
+# Release 2.2 is a metal-only ECO on the 2.1 layout, built from its own commit: its tree builds
+# 2.1 from 9313099 inside it and then the ECO. Both final DEFs must equal runs 17 and 18's.
 RELEASE21_COMMIT := 9313099e42ceb8fcc6807f4b9e3ff5f78ba340ca
-RELEASE21 := build/release21
-RELEASE21_TREE := $(RELEASE21)/tree
-RELEASE21_FLOW := $(RELEASE21_TREE)/build/flow
+RELEASE22_COMMIT := de14b5be827da35b570d4aef155b2cfa648bba1a
+RELEASE22 := build/release22
+RELEASE22_TREE := $(RELEASE22)/tree
+RELEASE21_DEF := $(RELEASE22_TREE)/build/release21/tree/build/flow/final.def
+RELEASE22_DEF := $(RELEASE22_TREE)/build/eco_metal/final.def
 
-.PHONY: release21 release21-check-bad
+.PHONY: release22 release22-check-bad
 
-$(RELEASE21)/release.sum: FORCE
+$(RELEASE22)/release.sum: FORCE
 	@mkdir -p $(@D)
-	{ echo $(RELEASE21_COMMIT); cat runs/17_release_def.sha256; } | sha256sum > $@.new
+	{ echo $(RELEASE22_COMMIT); cat runs/17_release_def.sha256 runs/18_release_def.sha256; } | sha256sum > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(RELEASE21_FLOW)/final.gds: $(RELEASE21)/release.sum
-	git cat-file -e $(RELEASE21_COMMIT)^{commit} || { echo "release 2.1: commit $(RELEASE21_COMMIT) is not in this clone"; exit 1; }
-	rm -rf $(RELEASE21_TREE)
-	mkdir -p $(RELEASE21_TREE)
-	git archive $(RELEASE21_COMMIT) | tar -x -C $(RELEASE21_TREE)
-	$(MAKE) --no-print-directory -C $(RELEASE21_TREE) gds > $(RELEASE21)/build.log 2>&1 \
-		|| { tail -n 30 $(RELEASE21)/build.log; rm -f $@; exit 1; }
-	$(call same_def,$(RELEASE21_FLOW)/final.def,runs/17_release_def.sha256,release 2.1) \
-		|| { rm -f $@; exit 1; }
+$(RELEASE22_TREE)/build/eco_metal/final.gds: $(RELEASE22)/release.sum
+	for commit in $(RELEASE22_COMMIT) $(RELEASE21_COMMIT); do \
+		git cat-file -e $$commit^{commit} || { echo "release 2.2: commit $$commit is not in this clone"; exit 1; }; \
+	done
+	rm -rf $(RELEASE22_TREE)
+	mkdir -p $(RELEASE22_TREE)
+	git archive $(RELEASE22_COMMIT) | tar -x -C $(RELEASE22_TREE)
+	GIT_DIR=$(GIT_DIR_ABSOLUTE) $(MAKE) --no-print-directory -C $(RELEASE22_TREE) eco-metal \
+		> $(RELEASE22)/build.log 2>&1 || { tail -n 30 $(RELEASE22)/build.log; rm -f $@; exit 1; }
+	$(call same_def,$(RELEASE21_DEF),runs/17_release_def.sha256,release 2.1) || { rm -f $@; exit 1; }
+	$(call same_def,$(RELEASE22_DEF),runs/18_release_def.sha256,release 2.2) || { rm -f $@; exit 1; }
 
-release21: $(RELEASE21_FLOW)/final.gds
+release22: $(RELEASE22_TREE)/build/eco_metal/final.gds
 
-# The check of the rebuilt start must stop on a checksum with its first digit changed.
-release21-check-bad: $(RELEASE21_FLOW)/final.gds
-	mkdir -p $(RELEASE21)/bad
+# The check of a rebuilt release must stop on a checksum with its first digit changed.
+release22-check-bad: $(RELEASE22_TREE)/build/eco_metal/final.gds
+	mkdir -p $(RELEASE22)/bad
 	awk '{ first = substr($$1, 1, 1); $$1 = (first == "0" ? "1" : "0") substr($$1, 2); print }' \
-		runs/17_release_def.sha256 > $(RELEASE21)/bad/release_def.sha256
-	if ( $(call same_def,$(RELEASE21_FLOW)/final.def,$(RELEASE21)/bad/release_def.sha256,release 2.1) ) \
-		> $(RELEASE21)/bad/check.log 2>&1; then cat $(RELEASE21)/bad/check.log; \
+		runs/18_release_def.sha256 > $(RELEASE22)/bad/release_def.sha256
+	if ( $(call same_def,$(RELEASE22_DEF),$(RELEASE22)/bad/release_def.sha256,release 2.2) ) \
+		> $(RELEASE22)/bad/check.log 2>&1; then cat $(RELEASE22)/bad/check.log; \
 		echo "the DEF check passed a spoiled checksum"; exit 1; fi
-	grep -q 'the rebuilt final DEF differs' $(RELEASE21)/bad/check.log
-	echo "the DEF check stopped on a spoiled checksum, as it must:"; cat $(RELEASE21)/bad/check.log
+	grep -q 'the rebuilt final DEF differs' $(RELEASE22)/bad/check.log
+	echo "the DEF check stopped on a spoiled checksum, as it must:"; cat $(RELEASE22)/bad/check.log
 
-releases: release12 release20 release21
-
-# ------------------------------------------------------------------------------------------------
-# Metal-only ECO of release 2.2 on the 2.1 layout
-
-ECO_METAL := build/eco_metal
-
-# eco_metal_stage SCRIPT LOG DATABASE: one stage on the ECO's database, stopped by a constraint
-# that matches nothing, and the spare cells counted in the database that it saves, against the
-# ECO's list of spares in use
-eco_metal_stage = FLOW_BUILD=$(ECO_METAL) ECO_START=$(RELEASE21_FLOW) $(LAYOUT) flow/$(1).tcl \
-		> $(ECO_METAL)/$(2).log 2>&1 || { tail -n 30 $(ECO_METAL)/$(2).log; exit 1; }; \
-	if grep -E '$(NO_MATCH_PATTERN)' $(ECO_METAL)/$(2).log; then echo "$(2): a constraint matches nothing"; exit 1; fi; \
-	FLOW_BUILD=$(ECO_METAL) SPARE_STAGE=$(3) $(LAYOUT) scripts/spare_count.tcl > $(ECO_METAL)/spares_$(3).log 2>&1 \
-		|| { tail -n 5 $(ECO_METAL)/spares_$(3).log; exit 1; }; \
-	grep '^spares' $(ECO_METAL)/spares_$(3).log
-
-$(ECO_METAL)/eco.sum: $(RELEASE21)/release.sum FORCE
-	$(call content_sum,$< flow/settings.tcl flow/settings_backend.tcl tools/layout_hooks.tcl \
-		flow/eco_metal.tcl flow/eco_metal_slack.tcl flow/spare_check.tcl scripts/spare_count.tcl \
-		scripts/fill_clearance.py)
-$(ECO_METAL)/fill.sum: $(ECO_METAL)/eco.sum FORCE
-	$(call content_sum,$< flow/eco_metal_fill.tcl)
-$(ECO_METAL)/finish.sum: $(ECO_METAL)/fill.sum FORCE
-	$(call content_sum,$< flow/finish.tcl flow/report_timing.tcl flow/timing_paths.tcl \
-		flow/eco_metal_report.tcl scripts/layer_changes.py)
-$(ECO_METAL)/gds.sum: $(ECO_METAL)/finish.sum FORCE
-	$(call content_sum,$< scripts/gds_merge.py scripts/activ_fill.py)
-
-$(ECO_METAL)/9_route.odb: $(ECO_METAL)/eco.sum | $(RELEASE21_FLOW)/final.gds
-	$(call same_def,$(RELEASE21_FLOW)/final.def,runs/17_release_def.sha256,release 2.1 as the start of the ECO)
-	cp $(RELEASE21_FLOW)/scan_chains.rpt $(RELEASE21_FLOW)/2_scan.def $(RELEASE21_FLOW)/floorplan.rpt $(ECO_METAL)/
-	$(call eco_metal_stage,eco_metal,eco_metal,9_route)
-	sed -n '1,30p' $(ECO_METAL)/eco_metal.rpt
-$(ECO_METAL)/10_fill.odb: $(ECO_METAL)/fill.sum | $(ECO_METAL)/9_route.odb
-	$(call eco_metal_stage,eco_metal_fill,10_fill,10_fill)
-	cat $(ECO_METAL)/fill.rpt
-
-# Final checks and views, then the timing through the changed nets against 2.1 and the layers
-# that the ECO changed, which are the masks of a metal-only spin
-$(ECO_METAL)/final.odb: $(ECO_METAL)/finish.sum | $(ECO_METAL)/10_fill.odb
-	$(call eco_metal_stage,finish,finish,final)
-	sed -n '1,16p' $(ECO_METAL)/final.rpt
-	FLOW_BUILD=$(ECO_METAL) $(LAYOUT) flow/eco_metal_report.tcl > $(ECO_METAL)/eco_metal_report.log 2>&1 \
-		|| { tail -n 20 $(ECO_METAL)/eco_metal_report.log; rm -f $@; exit 1; }
-	sed -n '1,30p' $(ECO_METAL)/eco_metal_timing.rpt
-	python3 scripts/layer_changes.py --start $(RELEASE21_FLOW)/final.def --final $(ECO_METAL)/final.def \
-		--lef $(PLATFORM)/lef/sg13g2_tech.lef --touched $(ECO_METAL)/touched_nets.txt \
-		--report $(ECO_METAL)/layers.rpt || { rm -f $@; exit 1; }
-	sed -n '1,30p' $(ECO_METAL)/layers.rpt
-	cat $(ECO_METAL)/eco_metal.rpt $(ECO_METAL)/eco_metal_timing.rpt $(ECO_METAL)/layers.rpt \
-		> $(ECO_METAL)/report.rpt
-
-$(ECO_METAL)/final.gds: $(ECO_METAL)/gds.sum | $(ECO_METAL)/final.odb
-	$(GDS_PYTHON) scripts/gds_merge.py --def $(ECO_METAL)/final.def \
-		--tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
-		--lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
-		--lef $(PLATFORM)/lef/$(SRAM).lef \
-		--gds $(PLATFORM_GDS)/sg13g2_stdcell.gds --gds $(PLATFORM_GDS)/$(SRAM).gds \
-		--allow-empty '$(SRAM_EMPTY_CELLS)' --top hsync --out $(ECO_METAL)/merged.gds > $(ECO_METAL)/gds.log 2>&1 \
-		|| { tail -n 20 $(ECO_METAL)/gds.log; exit 1; }
-	$(GDS_PYTHON) scripts/activ_fill.py --gds $(ECO_METAL)/merged.gds --out $@ >> $(ECO_METAL)/gds.log 2>&1 \
-		|| { tail -n 20 $(ECO_METAL)/gds.log; exit 1; }
-	rm -f $(ECO_METAL)/merged.gds
-	cat $(ECO_METAL)/gds.log
-
-# The ECO's fill stage must stop on a fill across a supply strap, one too close to it and one on
-# TopMetal2, laid by a spoiled copy of the stage on a copy of the ECO's routed database.
-eco-fill-bad: $(ECO_METAL)/final.odb
-	rm -rf $(ECO_METAL)/fill-bad
-	mkdir -p $(ECO_METAL)/fill-bad
-	cp $(ECO_METAL)/9_route.odb $(ECO_METAL)/fill_windows.tsv $(ECO_METAL)/fill-bad/
-	if FLOW_BUILD=$(ECO_METAL)/fill-bad ECO_START=$(RELEASE21_FLOW) $(LAYOUT) scripts/eco_fill_spoil.tcl \
-		> $(ECO_METAL)/fill-bad/fill.log 2>&1; then echo "the ECO's fill stage passed a spoiled fill"; exit 1; fi
-	grep -q '^FAULT [0-9]* violations in the full check' $(ECO_METAL)/fill-bad/fill.rpt
-	grep -q '^FAULT [0-9]* router DRC violations' $(ECO_METAL)/fill-bad/fill.rpt
-	grep -q '^FAULT [0-9]* fill shapes on TopMetal2' $(ECO_METAL)/fill-bad/fill.rpt
-	echo "the ECO's fill stage stopped on the spoiled fill, as it must:"; grep FAULT $(ECO_METAL)/fill-bad/fill.rpt
-
-.PHONY: eco-metal eco-pictures eco-fill-bad
-
-eco-metal: $(ECO_METAL)/final.gds
-
-# Pictures of the ECO: spare cells in use red, the others blue, with the new wires, on the whole
-# block and on the region of the change
-ECO_PICTURE = python3 scripts/eco_picture.py --def $(ECO_METAL)/final.def --base $(RELEASE21_FLOW)/final.def \
-	--lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(PLATFORM)/lef/$(SRAM).lef --used $(ECO_METAL)/spares_used.tsv \
-	--tech $(PLATFORM)/lef/sg13g2_tech.lef
-
-doc/images/hsync_eco_metal.png: $(ECO_METAL)/finish.sum scripts/eco_picture.py | $(ECO_METAL)/final.odb
-	$(ECO_PICTURE) --region die --width 640 --out $@
-
-doc/images/hsync_eco_metal_region.png: $(ECO_METAL)/finish.sum scripts/eco_picture.py | $(ECO_METAL)/final.odb
-	$(ECO_PICTURE) --region patch --width 900 --out $@
-
-eco-pictures: doc/images/hsync_eco_metal.png doc/images/hsync_eco_metal_region.png
+releases: release12 release20 release22 release22-check-bad
 
 # The RTL changes of releases 1.1 and 1.2 are kept as patches, each against the RTL of the
 # release before. Applied in turn to a copy of the 1.0 RTL they must give the 1.2 RTL exactly,
@@ -476,27 +404,43 @@ clock-tree-bad: $(FINAL_FLOW)/final.odb
 	grep -q '^FAIL SRAM advance ' $(CLOCK_BAD)/advance/clock_tree_slow_func.rpt
 	echo "the clock tree check failed each spoil, as it must:"; grep -h -e '^SPOILED' -e '^FAIL' $(CLOCK_BAD)/*/clock_tree_*.rpt
 
-# Pins and die of the final layout against release 1.2's table, which make pins-table PINS_DEF=... writes
-# from the 1.2 layout's final DEF
+# Pins and die of the final layout against the level's table. The compact level's table holds the
+# signal pins alone, since supply pins come with the grid, and its pins must keep release 1.2's
+# names, directions, layers, sizes, edges and order along each edge. make pins-table PINS_DEF=...
+# writes release 1.2's table from the 1.2 layout's final DEF.
 PINS_TABLE := flow/pins_release12.tsv
+ifeq ($(LEVEL),hsync_compact)
+PINS_CHECK := --check $(LEVEL_PINS) --signals --order-of $(PINS_TABLE)
+PINS_SPOIL := --swap
+PINS_BAD_CHECK := --order-of $(PINS_TABLE)
+PINS_BAD_FAILS := 8
+else
+PINS_CHECK := --check $(LEVEL_PINS)
+PINS_SPOIL :=
+PINS_BAD_CHECK :=
+PINS_BAD_FAILS := 3
+endif
 
 .PHONY: pins-check pins-check-bad pins-table
 
 pins-check: $(FINAL_FLOW)/final.odb
-	python3 scripts/pin_table.py --def $(FINAL_FLOW)/final.def --check $(PINS_TABLE) --report $(FINAL_FLOW)/pins.rpt
+	python3 scripts/pin_table.py --def $(FINAL_FLOW)/final.def $(PINS_CHECK) --report $(FINAL_FLOW)/pins.rpt
 
-# The spoiled copy is checked against a table of its own unspoiled DEF, so that only the three
-# spoils differ.
+# The spoiled copy is checked against a table of its own unspoiled DEF, so that only the spoils
+# differ. At the compact level two neighbouring pins are swapped too, and the copy is also held
+# to release 1.2's order: 3 moved (the moved pin and the swapped two), 2 layer, 2 missing and 1
+# order.
 pins-check-bad: $(FINAL_FLOW)/final.odb
 	mkdir -p $(FINAL_FLOW)/pins-bad
 	python3 scripts/pin_table.py --def $(FINAL_FLOW)/final.def --write $(FINAL_FLOW)/pins-bad/table.tsv --source "the unspoiled layout"
-	python3 scripts/pin_table.py --def $(FINAL_FLOW)/final.def --spoil $(FINAL_FLOW)/pins-bad/final.def
-	if python3 scripts/pin_table.py --def $(FINAL_FLOW)/pins-bad/final.def --check $(FINAL_FLOW)/pins-bad/table.tsv \
+	python3 scripts/pin_table.py --def $(FINAL_FLOW)/final.def --spoil $(FINAL_FLOW)/pins-bad/final.def $(PINS_SPOIL)
+	if python3 scripts/pin_table.py --def $(FINAL_FLOW)/pins-bad/final.def --check $(FINAL_FLOW)/pins-bad/table.tsv $(PINS_BAD_CHECK) \
 		> $(FINAL_FLOW)/pins-bad/check.log 2>&1; then cat $(FINAL_FLOW)/pins-bad/check.log; echo "pin_table passed a bad layout"; exit 1; fi
 	grep -q 'FAIL moved' $(FINAL_FLOW)/pins-bad/check.log
 	grep -q 'FAIL layer' $(FINAL_FLOW)/pins-bad/check.log
 	grep -q 'FAIL missing' $(FINAL_FLOW)/pins-bad/check.log
-	test $$(grep -c FAIL $(FINAL_FLOW)/pins-bad/check.log) -eq 3
+	if [ -n "$(PINS_SPOIL)" ]; then grep -q 'FAIL order' $(FINAL_FLOW)/pins-bad/check.log; fi
+	test $$(grep -c FAIL $(FINAL_FLOW)/pins-bad/check.log) -eq $(PINS_BAD_FAILS)
 	echo "pin_table failed the bad layout, as it must:"; grep FAIL $(FINAL_FLOW)/pins-bad/check.log
 
 pins-table:
@@ -609,19 +553,18 @@ chip-grid-ir-bad: $(IR_DIR)/chip_grid_ir.rpt
 	grep -q '^FAIL .* is not the layout' $(IR_DIR)/bad/summary.rpt
 	echo "summary:"; grep '^FAIL ' $(IR_DIR)/bad/summary.rpt
 
-# hand-off: the 2.1 layout rebuilt from its commit and the metal-only ECO on it, the full sign-off
-# at 160 MHz and again at 137.5 MHz on the same layout, the flow's slack beside sign-off's, the
-# pin, spare and clock tree checks with their spoiled inputs, the RTL patch checks, the project's
-# own checks on the final layout, the hand-off views with their check, the drop under a chip grid,
-# the density by layer, the surviving mutants with their controls, the mutants of the readback,
-# detection, clock gate and BIST call-off logic, and the BIST runs on the RTL and on the final
-# netlists of 2.1 (which must fail) and 2.2
+# hand-off of release 3.0: the full sign-off of the layout, the flow's slack beside sign-off's,
+# the pin, spare, fill and clock tree checks with their spoiled inputs, the RTL patch checks, the
+# project's own checks on the final layout, the hand-off views with their check, the drop under a
+# chip grid, the density by layer, the surviving mutants with their controls, the mutants of the
+# readback, detection, clock gate and BIST call-off logic, and the gate and BIST testbenches on the
+# RTL and on the final netlist (the 2.1 RTL, which must fail the BIST runs, included)
 signoff:
 	$(MAKE) --no-print-directory signoff-full
-	$(MAKE) --no-print-directory signoff-137
 	$(MAKE) --no-print-directory correlation
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad pins-rule-check
 	$(MAKE) --no-print-directory pins-check pins-check-bad
-	$(MAKE) --no-print-directory spares-bad eco-fill-bad eco-patch-check release21-check-bad
+	$(MAKE) --no-print-directory spares-bad fill-bad eco-patch-check
 	$(MAKE) --no-print-directory clock-tree clock-tree-bad
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=final
 	$(MAKE) --no-print-directory views-check
@@ -632,7 +575,6 @@ signoff:
 	$(MAKE) --no-print-directory power-final power-bad power-breakdown power-breakdown-bad
 	$(MAKE) --no-print-directory gate-tests bist-tests bist-tests-21 bist-mutants bist-mutant-proof
 	$(MAKE) --no-print-directory bist-netlist NETLIST=$(FINAL_FLOW)/final.v
-	$(MAKE) --no-print-directory bist-netlist-21 NETLIST=$(RELEASE21_FLOW)/final.v
 
 .PHONY: signoff
 

@@ -2,12 +2,12 @@ include = "signoff/hsync_160.limits.toml"
 design = "design_160.json"
 patience = 3
 
-# Release 2.2, the 160 MHz speed grade: a metal-only ECO on the 2.1 layout. synth is the netlist
-# of the new RTL, and the layout is the ECO's, on the 2.1 layout built again from its own commit.
+# Release 2.2, the 160 MHz speed grade: a metal-only ECO on the 2.1 layout, both rebuilt from
+# 2.2's own commit by make release22. synth is the netlist of the 2.2 RTL, which is this tree's.
 [files]
 synth = "build/synth/hsync.v"
-def = "build/eco_metal/final.def"
-gds = "build/eco_metal/final.gds"
+def = "build/release22/tree/build/eco_metal/final.def"
+gds = "build/release22/tree/build/eco_metal/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -30,11 +30,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The ECO changes wires and vias on Metal1 to Metal3 (build/eco_metal/layers.rpt), Metal1 by the
+# The ECO changes wires and vias on Metal1 to Metal3 (its tree's build/eco_metal/layers.rpt), Metal1 by the
 # enclosures of new and removed Via1 cuts on the cells' pins. Via3 and the layers above keep
 # their wires, vias and fill.
 [frozen]
-start = "build/release21/tree/build/flow/final.def"
+start = "build/release22/tree/build/release21/tree/build/flow/final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 2.2 is a metal-only fix of the 2.1 layout, made with its spare cells"

@@ -1,15 +1,15 @@
 # The kit's density rules on the final layout of hsync, run by make density beside the sign-off.
 # They are chip rules, and the block leaves TopMetal2 to the chip, so TM2.c (a minimum over the
 # whole chip) fails here by design and the chip's own density run covers it.
-include = "signoff/hsync.limits.toml"
+include = "signoff/hsync_compact.limits.toml"
 name = "hsync-density"
-design = "design.json"
+design = "design_160.json"
 patience = 3
 
 [files]
 synth = "build/synth/hsync.v"
-def = "build/eco_metal/final.def"
-gds = "build/eco_metal/final.gds"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # The main and extra rules run in the sign-off itself, so this run takes the density rules and
 # the main ones alone.
