@@ -234,3 +234,93 @@ E3.5   A call-off of a carrier whose context is        minor     Both are stated
        ``advance`` low until the request has
        fallen, is dropped.
 =====  ==============================================  ========  ==============================================  ==========================
+
+Release 3.0
+-----------
+
+Release 3.0 keeps the RTL of release 2.2 and lays it out on a smaller outline,
+so there is no architecture change to review. A reading of the 2.x floorplan,
+scripts and run records against the smaller outline, with no flow run, found
+five cases, C1 to C5 below (not those of the second review). Each has its fix
+in the flow or its settings and a run or check that would show it again
+(specification, section Release 3.0, the compact derivative).
+
+=====  ==============================================  ========  ==============================================  ==========================
+No.    Failing case                                    Severity  Fix                                             Covered by
+=====  ==============================================  ========  ==============================================  ==========================
+C1     Two 784.48 um SRAMs a row leave a street of     serious   Channels CN and CS closed to logic, with soft   the trial's congestion by
+       about 144 um at 85% of the 2.x die (284 um in             blockages over the whole channels and their     tile in the north street
+       2.x). About 340 nets reach SRAMs 0 and 1                  strips. The read-data registers of SRAMs 0, 1   and the south gap (run 19)
+       through it (buses, BIST, scan hops, clock,                and 5 put in their strips below their           against the 109% of the
+       reset) against roughly 336 usable vertical                ``A_DOUT`` pins before global placement.        1.0 layouts (runs 05 and
+       tracks. The 161 south pins need about 137 um              Metal2 in the streets at 70% of its capacity    07), and ``make
+       plus 30 um from each SRAM corner, so about 176            (adjustment 0.3). The die margins beside the    pins-check``
+       fit at 85% and 68 at 80%, which is why the                SRAMs at the core's west and east edges closed
+       goal is 85%.                                              to vertical routes. Pins placed by rule in the
+                                                                 south gap (entry C3).
+C2     The outline is typed into the scripts:          minor     One flow for every level. Outline, pin table,   ``make check-floorplan``
+       ``flow/settings.tcl`` (core, utilization                  densities and street minimum are settings of    on the 3.0 layout, and
+       0.56), ``scripts/check_floorplan.py`` (frozen             the level in ``flow/level_*.tcl``, which the    ``make
+       die and core), ``scripts/targets.py``, and the            flow takes from ``HSYNC_LEVEL`` (``make         check-floorplan-bad`` on a
+       street minimum in ``flow/floorplan.tcl``.                 LEVEL=...``). The floorplan check holds each    spoiled outline
+                                                                 level to its own outline.
+C3     The pins come from                              serious   Pins placed by rule for the derivative's edges  ``make pins-check`` and
+       ``flow/pins_release12.tsv``, absolute 2.x                 and written as its own table,                   ``make pins-check-bad`` on
+       coordinates. On the smaller die the report                ``flow/pins_compact.tsv``, by                   3.0, beside the 2.x check
+       pins fall outside the east edge, and some                 ``scripts/pin_rule.py``. The pins check
+       south and clock pins land over SRAMs.                     compares names, layers, sizes, edges and order
+                                                                 with 2.x.
+C4     Scan stitching by column crosses row N2 for     minor     The flops north of row N2 are stitched as one   the street crossings in
+       the read-data registers in channel CN, a                  loop of one chain, which enters and leaves      ``scan_chains.rpt``, and
+       street track a hop.                                       beside the street. The chains cross the street  ``make scan-check`` (8
+                                                                 twice, where stitching by column made 52        chains, every flop, its
+                                                                 crossings.                                      position)
+C5     Placement density 0.60 and an SRAM clock        minor     Density and padding judged from the trial's     the congestion map before
+       advance that comes from the depth of two trees            congestion map: at T4 the history file's tiles  the clock tree (run 19),
+       were set for 2.x.                                         were at most 33 tracks over the cut capacity    SRAM advance and hold at
+                                                                 with free tracks on every edge, so density      slow and fast in
+                                                                 stays 0.60 and no padding was added; the        ``cts.rpt``, and ``make
+                                                                 history file's multiplexers got their room      clock-tree``
+                                                                 from the wider band (C1.3). The SRAM tree's
+                                                                 latency is set: buffers go in ahead of its
+                                                                 driver while the advance at the slow corner is
+                                                                 over 0.04 ns above the plan (one on the 3.0
+                                                                 layout, advance 0.735 ns after the tree).
+=====  ==============================================  ========  ==============================================  ==========================
+
+The trial (run 19) found four more, all in the floorplan of C1, that the
+reading had not foreseen. Each step of the trial took the fix of the finding
+before it, so the next step is the run that shows the fix.
+
+=====  ==============================================  ========  ==============================================  ==========================
+No.    Failing case                                    Severity  Fix                                             Covered by
+=====  ==============================================  ========  ==============================================  ==========================
+C1.1   With the 2.x rules (CN and CS 80 um at 20%      serious   CN and the north street soft-blocked with       run 19, step T2 (9,896
+       with free strips, read-data registers moved               their strips, the south street at 20%, and      tracks over, 469 nets
+       after placement), the placer filled CN's free             Metal2 in the streets at an adjustment of 0.3.  across row N2)
+       strip with lane and history file logic. 703
+       nets crossed row N2 against 285 planned, the
+       north street tiles were 1,891 and 1,096 tracks
+       over, and the block 15,890 (worst tile 205%).
+C1.2   The read-data registers, placed in the band     serious   The read-data registers of SRAMs 0 and 1 put    run 19, step T3 (271 nets
+       and moved to their strips after global                    in their strips below their ``A_DOUT`` pins     across row N2, the north
+       placement, left their read-data buffers south             before global placement, so that the placer's   street out of the worst
+       of row N2, so each bit crossed the street                 repair buffers are placed with them.            tiles)
+       twice (469 nets across row N2, placed setup
+       -1.78 ns).
+C1.3   With CN and the street closed, lane 1's         serious   CN and CS 50 um wide and closed to logic, and   run 19, step T4 (993
+       magnitude adder was placed inside CS at 20%               SRAM 5's read-data registers in CS's strip      tracks over, 258 nets
+       and spread over 200 um (placed setup -1.64                before placement. The main band grows to 554    across row N2, placed
+       ns), and the hot spot moved to the mouth of CS            um.                                             setup -0.50 ns)
+       and the south street corner east of SRAM 4
+       (297 tracks over). Run on through the tree,
+       its global route had 10,971 tracks over and
+       -7.9 ns of setup after slew repair on detoured
+       routes.
+C1.4   Routes that skirted row N2 went through the 10  minor     The die margins beside the SRAMs at the core's  run 19, the global route
+       um die margin beside SRAM 3 and overflowed it             west and east edges take no vertical routes     after the tree: the tile
+       (127% in the tile at x 1699 to 1733 um, y 864             (global-route capacity 0 on Metal2 and          stays the tightest
+       to 893 um, the worst of T4).                              Metal4). Not shown to work: the tile stays the  (121%), and detailed
+                                                                 block's tightest, and the log does not confirm  routing leaves no
+                                                                 the cut.                                        violation
+=====  ==============================================  ========  ==============================================  ==========================

@@ -858,6 +858,230 @@ E3, the report latency of 8 cycles, the turn of 42 cycles, the pipeline and
 the swap schedule, the pins, the outline, the power grid, the scan chains and
 the clock gates and tree.
 
+Release 3.0, the compact derivative
+-----------------------------------
+
+Release 3.0 is release 2.2 on a smaller outline, for a chip that places two
+HSYNC macros, one per polarization, and must cost less. The function, the
+160 MHz clock, the port budgets and the RTL are those of 2.2, so the report
+latency stays at 8 cycles and the turn at 42. The outline is a new 3:2
+rectangle of at most 85% of the 2.x die, and the pins keep their names,
+layers, sizes, edges and order at new positions. The chip takes every view
+again, so 3.0 is not a drop-in for 2.x. Release 2.2 stays released and is
+still built from its commit for the chip that uses it.
+
+The sign-off level is ``hsync_compact``, with the limits of the 160 MHz grade
+and two goals: at most 46.5 mW on the workload and a die of at most
+2,004,448 um2 (85% of the 2,358,174 um2 of 2.x). The flow takes the level from
+``HSYNC_LEVEL`` (``make LEVEL=...``, by default ``hsync_compact``) and reads
+the outline, pin table, densities and street minimum from
+``flow/level_<level>.tcl``. The level ``hsync_160`` gives the 2.x outline.
+
+Outline of 3.0
+~~~~~~~~~~~~~~
+
+In 2.x the rule of section Floorplan sized the core from the netlist. Here the
+goal gives the die, and the starting utilization follows. We take the largest
+die on the site (0.48 um) and row (3.78 um) grid that is 3:2 within 1% and at
+most 2,004,448 um2, with the margins of 2.x (10.08 um at the sides, 11.34 um
+at the bottom and top). The 2.2 netlist has 34,049 cells, and the floorplan
+stage reports the figures in ``build/flow/floorplan.rpt``.
+
+==============================================  ======================  ======================
+Figure                                          3.0                     2.x
+==============================================  ======================  ======================
+cell area, scan-inserted, flops as scan flops   630,912 um2             629,753 um2
+seven SRAMs (784.48 x 118.78 um each)           652,264 um2             652,264 um2
+cells and SRAMs                                 1,283,176 um2           1,282,017 um2
+core, sites x rows                              3568 x 300              3861 x 327
+core                                            1712.64 x 1134.00 um    1853.28 x 1236.06 um
+core area                                       1,942,134 um2           2,290,765 um2
+die                                             1732.80 x 1156.68 um    1873.44 x 1258.74 um
+die area                                        2,004,295 um2 (84.99%)  2,358,174 um2
+die aspect                                      1.498                   1.488
+starting utilization                            0.661                   0.5596
+street between the two SRAMs of a row           143.36 um               284.0 um
+channels CN and CS, set and on the row grid     50 um, 51.3 um          80 um, 81.6 um
+main band between the north and south rows      554.1 um                595.6 um
+==============================================  ======================  ======================
+
+Two sites more and one row fewer, 3570 x 299, would give a die of
+1733.76 x 1152.90 um (1,998,852 um2, aspect 1.504). We take the full area.
+The rule's core at 0.661 and an aspect of 1.5 would be 1706.4 x 1137.6 um,
+but the die is the chip's slot, so the die is kept at 3:2 and the core comes
+out at 1.510.
+
+Floorplan of 3.0
+~~~~~~~~~~~~~~~~
+
+The rows and orientations are those of 2.x (section Floorplan), with a 5 um
+halo round each SRAM. The lower left corners are at x 10.08 um for the west
+SRAMs and 937.92 um, the last site column inside the core, for the east ones,
+and at y 1024.38 um (N1), 854.28 um (N2), 181.44 um (S2) and 11.34 um (S1).
+
+The floorplan follows the data. A context access moves a 448-bit row, 64 bits
+in each SRAM. On a load the row goes from the seven read-data registers to the
+history file's swap port (a history word of 432 bits) and to the tail
+registers, the seven older samples of each lane's delay line (280 bits). On a
+write-back the swap engine's 447 write-data registers drive it back. The swap
+engine and the history file therefore stand in the centre of the main band
+below the north street. The buses of SRAMs 0 and 1 reach them sideways
+through CN and then down the street between SRAMs 2 and 3. Those of SRAMs 2,
+3, 4 and 6 face the band, and SRAM 5's runs east through CS. The lanes take
+the sample stream at the west edge between SRAMs 4 and 2, and the report unit
+drives the reports at the east edge between SRAMs 6 and 3. ``clk`` and
+``rst_n`` come in at the north street, and the 161 BIST and scan pins in the
+south gap between SRAMs 5 and 6.
+
+Every cell north of row N2 costs tracks of the north street, and logic in CS
+crowds its mouth and the south street (run 19), so both channels are closed to
+logic. Only the read-data registers of SRAMs 0, 1 and 5 (192)
+stand there, put in their 30 um strips below their ``A_DOUT`` pins before
+global placement so that the placer's repair buffers are placed with them.
+CN carries the buses of SRAMs 0 and 1 and CS that of SRAM 5, about 140 nets
+each, and 50 um gives about 160 horizontal tracks (Metal3 at half its
+capacity, and Metal5).
+
+=================================  =================================  ======================
+Region                             3.0                                2.x
+=================================  =================================  ======================
+CN and CS, with their strips       soft blockage, closed to logic     20% partial blockage,
+                                                                      strips free
+north street                       soft blockage                      20% partial blockage
+south street                       20% partial blockage               free
+read-data registers of SRAMs 0,    in their strips before global      moved there after it
+1 and 5                            placement
+Metal2 in both streets             adjustment 0.3, 70% of capacity    0.65, as elsewhere
+die margins beside the SRAMs at    no vertical routes (capacity 0     open
+the core's west and east edges     on Metal2 and Metal4)
+=================================  =================================  ======================
+
+No cell in the streets needs Metal2 for pin access, so Metal2 keeps more of
+its capacity there. The die margins are closed because routes that skirted
+SRAM 3 through its 10 um margin overflowed it (127% in the tile at x 1699 to
+1733 um, y 864 to 893 um, run 19).
+
+The pins are placed by rule (``scripts/pin_rule.py`` writes
+``flow/pins_compact.tsv``). Each edge's pins keep their 2.x order and their
+share of the edge's open stretch, which runs between the SRAMs at that edge,
+30 um clear of their corners. They stand on the tracks, at least one track
+apart. The south stretch holds 174 tracks of 0.48 um, so 93% of them carry
+one of the 161 pins, Metal2 and Metal4 alternating as in 2.x. The stretches
+are y 330.22 to 824.28 um on the west edge (51 pins), y 160.12 to 824.28 um on
+the east (66), and x 824.56 to 907.92 um on the south (161) and on the north
+(``clk`` and ``rst_n``).
+
+The power grid keeps the pitches of 2.x (section Floorplan), with Metal5
+straps in pairs every 30.24 um and TopMetal1 straps every 60 um, so the
+smaller die has 29 VSS and 28 VDD straps. The spare cells follow the rule of
+section Spare cells on the new core, with a grid pitch of 244.66 um across
+(1712.64 um / 7) and 272.03 um up (half the 544.06 um of band between the
+SRAM halos), which gives 25 clusters (17 on the grid and 8 near the control
+units), 450 cells.
+
+The flops north of row N2, the 128 read-data registers of SRAMs 0 and 1, form
+one loop of the scan chain whose band is nearest the street. The loop enters
+and leaves beside the street, so the eight chains cross it twice in all, where
+stitching by column crossed it 52 times.
+
+The SRAM clock pins are planned 0.8 ns ahead of the registers at the slow
+corner, as in 2.x, and the constraints give them a latency of -0.8 ns until
+the tree is built. The tree then sets the SRAM tree's latency against the
+registers', since the depths of two trees sized on the 2.x die no longer give
+the advance. After both trees are built, buffers go in ahead of the SRAM tree's
+driver while the advance at the slow corner is more than 0.04 ns over the
+plan. On the 3.0 layout one buffer went in, and the advance came to 0.735 ns
+after the tree and 0.784 to 0.825 ns on the final layout (0.332 to 0.361 ns at
+the fast corner). Without it the tree's depth gave 0.86 ns after the tree and
+0.93 to 0.97 ns on the final layout.
+
+Track demand against supply
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We counted the nets through the north street on the scan-inserted netlist
+before the trial. They join SRAMs 0 and 1 and their read-data registers to
+the rest of the block.
+
+=======================================  ====
+Nets through the north street            3.0
+=======================================  ====
+``A_DIN`` of SRAMs 0 and 1               128
+read data (read-data register outputs)   128
+``A_ADDR``                               16
+``A_MEN``, ``A_WEN``, ``A_REN``          6
+clock gate enables                       2
+``rst_n``, ``clk``, ``scan_en``          3
+ties (become local tie cells)            2
+scan hops of the one loop                2
+all                                      287
+=======================================  ====
+
+With the chains stitched by column the scan hops alone were 52, so about 337
+nets in all. The supply is counted between the halos on the 0.48 um track
+pitch of Metal2 and Metal4, and each share is 287 nets over the usable tracks.
+
+===============================================  ======================  ==================
+Vertical tracks in the north street              3.0                     2.x
+===============================================  ======================  ==================
+street between the halos                         133.4 um                274 um
+tracks on each of Metal2 and Metal4              277                     570
+at the route's cuts (Metal2 0.65, Metal4 0.15)   97 + 235 = 332 (86%)    199 + 484 = 683
+with the street's Metal2 at 0.3                  194 + 235 = 429 (67%)
+===============================================  ======================  ==================
+
+In the south gap the 161 BIST and scan pins take 93% of the 174 tracks of
+their stretch. The south street above them has 429 vertical tracks (Metal2 at
+0.3, Metal4 at 0.15) for about 161 nets and what CS sends north.
+
+The trial (run 19) placed the 2.2 netlist on the compact outline with scan,
+clock gates, OCV and uncertainty in, and estimated congestion by a global
+route after each placement. Each step kept the fixes of the one before.
+
+====  =======================================  ===================  ===================  ======  ======
+Step  Change                                   Overflow (tracks)    Worst tile           Nets    Placed
+                                                                                         across  WNS
+                                                                                         N2      (ns)
+====  =======================================  ===================  ===================  ======  ======
+T1    2.x rules on the compact outline         15,890 (h 5,663,     205% near            703     -0.85
+                                               v 10,227)            (1656, 821)
+T2    CN and the north street soft-blocked     9,896                not kept             469     -1.78
+      with their strips, south street 20%,
+      street Metal2 0.3
+T3    read-data registers in their strips      5,090                CS mouth and south   271     -1.64
+      before placement                                              street corner
+T4    CN and CS 50 um and closed, SRAM 5's     993 (h 341, v 652)   127%, east die       258     -0.50
+      registers in CS's strip                                       margin by SRAM 3
+====  =======================================  ===================  ===================  ======  ======
+
+In T1 the lanes and the history file had filled CN's strip, and the north
+street tiles were 1,891 and 1,096 tracks over. In T3 the street left the worst
+tiles, and the hot spot moved to the mouth of CS and the south street corner
+east of SRAM 4 (297 tracks over at x 800 to 900 um, y 200 to 300 um). Run on
+through the tree, T3 had +0.088 ns of setup after the tree, but its global
+route overflowed by 10,971 tracks, with -7.9 ns of setup after slew repair on
+detoured routes. The global route after the tree on T4 with the die margins
+closed gives these figures against the plan. The bar is the worst tile of
+the 1.0 layouts, 109% of what detailed routing can fill (runs 05 and 07). The
+global route counts overflow against the capacity left by its cuts, so an
+edge over that capacity can still have free tracks.
+
+===========================================  ================  ==============================
+Figure                                       Plan, by count    Global route, run 19
+===========================================  ================  ==============================
+overflow of the block                        none              783 tracks over the cut
+                                                               capacity, none over the real
+tightest tile of the block                   109% at most      121%, east die margin beside
+                                                               SRAM 3
+nets across row N2                           287               256 on the final layout
+north street, edges over the cut capacity    none              3, at most 119%
+south gap and street, edges over the cut     none              22, at most 150%
+capacity
+===========================================  ================  ==============================
+
+The tightest tile is over the bar of 1.0, at the east die margin, where the
+routes of SRAM 1 to the report unit skirt row N2. Detailed routing left no
+violation there or anywhere (run 19).
+
 Spare cells
 -----------
 
