@@ -253,11 +253,10 @@ C1     Two 784.48 um SRAMs a row leave a street of     serious   Channels CN and
        2.x). About 340 nets reach SRAMs 0 and 1                  strips. The read-data registers of SRAMs 0, 1   and the south gap (run 19)
        through it (buses, BIST, scan hops, clock,                and 5 put in their strips below their           against the 109% of the
        reset) against roughly 336 usable vertical                ``A_DOUT`` pins before global placement.        1.0 layouts (runs 05 and
-       tracks. The 161 south pins need about 137 um              Metal2 in the streets at 70% of its capacity    07), and ``make
-       plus 30 um from each SRAM corner, so about 176            (adjustment 0.3). The die margins beside the    pins-check``
-       fit at 85% and 68 at 80%, which is why the                SRAMs at the core's west and east edges closed
-       goal is 85%.                                              to vertical routes. Pins placed by rule in the
-                                                                 south gap (entry C3).
+       tracks. The 161 south pins need about 137 um              Routing obstructions on Metal2 to Metal4 in     07), and ``make
+       plus 30 um from each SRAM corner, so about 176            the die margins beside rows N1 and N2 (C1.4).   pins-check``
+       fit at 85% and 68 at 80%, which is why the                Pins placed by rule in the south gap (entry
+       goal is 85%.                                              C3).
 C2     The outline is typed into the scripts:          minor     One flow for every level. Outline, pin table,   ``make check-floorplan``
        ``flow/settings.tcl`` (core, utilization                  densities and street minimum are settings of    on the 3.0 layout, and
        0.56), ``scripts/check_floorplan.py`` (frozen             the level in ``flow/level_*.tcl``, which the    ``make
@@ -288,7 +287,7 @@ C5     Placement density 0.60 and an SRAM clock        minor     Density and pad
                                                                  layout, advance 0.735 ns after the tree).
 =====  ==============================================  ========  ==============================================  ==========================
 
-The trial (run 19) found four more, all in the floorplan of C1, that the
+The trial (run 19) found five more, all in the floorplan of C1, that the
 reading had not foreseen. Each step of the trial took the fix of the finding
 before it, so the next step is the run that shows the fix.
 
@@ -296,8 +295,8 @@ before it, so the next step is the run that shows the fix.
 No.    Failing case                                    Severity  Fix                                             Covered by
 =====  ==============================================  ========  ==============================================  ==========================
 C1.1   With the 2.x rules (CN and CS 80 um at 20%      serious   CN and the north street soft-blocked with       run 19, step T2 (9,896
-       with free strips, read-data registers moved               their strips, the south street at 20%, and      tracks over, 469 nets
-       after placement), the placer filled CN's free             Metal2 in the streets at an adjustment of 0.3.  across row N2)
+       with free strips, read-data registers moved               their strips, and the south street at 20%.      tracks over, 469 nets
+       after placement), the placer filled CN's free                                                             across row N2)
        strip with lane and history file logic. 703
        nets crossed row N2 against 285 planned, the
        north street tiles were 1,891 and 1,096 tracks
@@ -317,10 +316,15 @@ C1.3   With CN and the street closed, lane 1's         serious   CN and CS 50 um
        its global route had 10,971 tracks over and
        -7.9 ns of setup after slew repair on detoured
        routes.
-C1.4   Routes that skirted row N2 went through the 10  minor     The die margins beside the SRAMs at the core's  run 19, the global route
-       um die margin beside SRAM 3 and overflowed it             west and east edges take no vertical routes     after the tree: the tile
-       (127% in the tile at x 1699 to 1733 um, y 864             (global-route capacity 0 on Metal2 and          stays the tightest
-       to 893 um, the worst of T4).                              Metal4). Not shown to work: the tile stays the  (121%), and detailed
-                                                                 block's tightest, and the log does not confirm  routing leaves no
-                                                                 the cut.                                        violation
+C1.4   Routes that skirted row N2 went through the 10  minor     Routing obstructions on Metal2 to Metal4 in     run 19, step T5 (445
+       um die margin beside SRAM 3 and overflowed it             the die margins beside rows N1 and N2. A        tracks over, tightest tile
+       (127% in the tile at x 1699 to 1733 um, y 864             region adjustment there changed nothing, since  96%), and the global route
+       to 893 um, the worst of T4).                              a 10 um strip holds no whole gcell. Closing     after the tree (tightest
+                                                                 the margins beside rows S1 and S2 too sent      tile 94%)
+                                                                 SRAM 5's routes to CS's mouth (106%).
+C1.5   The cut of Metal2 in the streets (adjustment    minor     The cut taken out. The router's region          run 19, step T5
+       0.3), meant to leave Metal2 more capacity                 adjustment takes capacity away on top of the
+       there, gave it less: on T4's placement the                layer's cut.
+       estimate came to 993 tracks over with it and
+       890 without.
 =====  ==============================================  ========  ==============================================  ==========================

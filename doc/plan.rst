@@ -951,15 +951,15 @@ north street                       soft blockage                      20% partia
 south street                       20% partial blockage               free
 read-data registers of SRAMs 0,    in their strips before global      moved there after it
 1 and 5                            placement
-Metal2 in both streets             adjustment 0.3, 70% of capacity    0.65, as elsewhere
-die margins beside the SRAMs at    no vertical routes (capacity 0     open
-the core's west and east edges     on Metal2 and Metal4)
+die margins beside rows N1 and N2  routing obstructions on Metal2 to  open
+                                   Metal4
 =================================  =================================  ======================
 
-No cell in the streets needs Metal2 for pin access, so Metal2 keeps more of
-its capacity there. The die margins are closed because routes that skirted
-SRAM 3 through its 10 um margin overflowed it (127% in the tile at x 1699 to
-1733 um, y 864 to 893 um, run 19).
+The die margins beside rows N1 and N2 take no signal wires, because routes of
+SRAM 1 that skirted row N2 through its 10 um margin overflowed it (127% in the
+tile at x 1699 to 1733 um, y 864 to 893 um, run 19). Their routes now take
+the north street. The margins beside rows S1 and S2 stay open: closed too,
+they sent SRAM 5's routes to the mouth of CS instead.
 
 The pins are placed by rule (``scripts/pin_rule.py`` writes
 ``flow/pins_compact.tsv``). Each edge's pins keep their 2.x order and their
@@ -1026,12 +1026,11 @@ Vertical tracks in the north street              3.0                     2.x
 street between the halos                         133.4 um                274 um
 tracks on each of Metal2 and Metal4              277                     570
 at the route's cuts (Metal2 0.65, Metal4 0.15)   97 + 235 = 332 (86%)    199 + 484 = 683
-with the street's Metal2 at 0.3                  194 + 235 = 429 (67%)
 ===============================================  ======================  ==================
 
 In the south gap the 161 BIST and scan pins take 93% of the 174 tracks of
-their stretch. The south street above them has 429 vertical tracks (Metal2 at
-0.3, Metal4 at 0.15) for about 161 nets and what CS sends north.
+their stretch. The south street above them has 332 vertical tracks at the
+route's cuts for about 161 nets and what CS sends north.
 
 The trial (run 19) placed the 2.2 netlist on the compact outline with scan,
 clock gates, OCV and uncertainty in, and estimated congestion by a global
@@ -1051,7 +1050,17 @@ T3    read-data registers in their strips      5,090                CS mouth and
       before placement                                              street corner
 T4    CN and CS 50 um and closed, SRAM 5's     993 (h 341, v 652)   127%, east die       258     -0.50
       registers in CS's strip                                       margin by SRAM 3
+T5    street Metal2 cut taken out, margins     445 (h 167, v 278)   96%, at the north    259     -0.50
+      beside rows N1 and N2 obstructed                              street's mouth
 ====  =======================================  ===================  ===================  ======  ======
+
+Steps T2 to T4 carried a further cut of Metal2 in both streets, meant to give
+the street more of Metal2 than elsewhere. The router's region adjustment takes
+capacity away on top of the layer's cut, so it gave less. On T4's placement
+the estimate came to 890 tracks without it and 993 with it. A first closing of
+the die margins by a region adjustment changed nothing, since a 10 um strip
+holds no whole gcell of the global route. T5 takes the cut out and puts
+routing obstructions in the margins beside rows N1 and N2.
 
 In T1 the lanes and the history file had filled CN's strip, and the north
 street tiles were 1,891 and 1,096 tracks over. In T3 the street left the worst
@@ -1059,8 +1068,8 @@ tiles, and the hot spot moved to the mouth of CS and the south street corner
 east of SRAM 4 (297 tracks over at x 800 to 900 um, y 200 to 300 um). Run on
 through the tree, T3 had +0.088 ns of setup after the tree, but its global
 route overflowed by 10,971 tracks, with -7.9 ns of setup after slew repair on
-detoured routes. The global route after the tree on T4 with the die margins
-closed gives these figures against the plan. The bar is the worst tile of
+detoured routes. The global route after the tree on T5 gives these figures
+against the plan. The bar is the worst tile of
 the 1.0 layouts, 109% of what detailed routing can fill (runs 05 and 07). The
 global route counts overflow against the capacity left by its cuts, so an
 edge over that capacity can still have free tracks.
@@ -1068,19 +1077,19 @@ edge over that capacity can still have free tracks.
 ===========================================  ================  ==============================
 Figure                                       Plan, by count    Global route, run 19
 ===========================================  ================  ==============================
-overflow of the block                        none              783 tracks over the cut
+overflow of the block                        none              790 tracks over the cut
                                                                capacity, none over the real
-tightest tile of the block                   109% at most      121%, east die margin beside
-                                                               SRAM 3
-nets across row N2                           287               256 on the final layout
-north street, edges over the cut capacity    none              3, at most 119%
-south gap and street, edges over the cut     none              22, at most 150%
+tightest tile of the block                   109% at most      94%, at x 922 to 950 um,
+                                                               y 749 to 778 um
+nets across row N2                           287               259 on the final layout
+north street, edges over the cut capacity    none              42, at most 143%, 38 tracks
+south gap and street, edges over the cut     none              30, at most 156%, 20 tracks
 capacity
 ===========================================  ================  ==============================
 
-The tightest tile is over the bar of 1.0, at the east die margin, where the
-routes of SRAM 1 to the report unit skirt row N2. Detailed routing left no
-violation there or anywhere (run 19).
+Every tile is under the bar of 1.0, and detailed routing left no violation
+(run 19). The north street carries the routes that had skirted row N2, so
+more of its edges run over the cut capacity, all with free tracks.
 
 Spare cells
 -----------

@@ -128,6 +128,30 @@ foreach {index x y orient} $plan {
 # halos: no rows within them
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Where the level says so, no signal routes in the die margins beside rows N1 and N2. Routes of
+# SRAM 1 that skirted row N2 there overflowed the 10 um of tracks.
+if {$margins_blocked} {
+    set tech [ord::get_db_tech]
+    foreach {index x y orient} [lrange $plan 0 15] {
+        set box [[lindex $srams $index] getBBox]
+        set y0 [expr {[$box yMin] - round($macro_halo * $dbu)}]
+        set y1 [expr {[$box yMax] + round($macro_halo * $dbu)}]
+        set strips {}
+        if {[$box xMin] == round($core_x0 * $dbu)} {
+            lappend strips [list 0 [$box xMin]]
+        }
+        if {[$box xMax] >= round(($core_x1 - $site_width) * $dbu)} {
+            lappend strips [list [$box xMax] [expr {round($die_x1 * $dbu)}]]
+        }
+        foreach strip $strips {
+            foreach layer {Metal2 Metal3 Metal4} {
+                odb::dbObstruction_create $block [$tech findLayer $layer] [lindex $strip 0] $y0 \
+                    [lindex $strip 1] $y1
+            }
+        }
+    }
+}
+
 # Pins come from the level's table, supply pins with the grid.
 set pin_table [open $flow_dir/$pins_table]
 set placed_pins {}

@@ -18,5 +18,4 @@ set band_min 150.0
 set place_density 0.60
 set channels_closed 0
 set south_street_density {}
-set street_metal2_adjustment {}
-set margins_closed 0
+set margins_blocked 0

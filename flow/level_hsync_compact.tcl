@@ -25,7 +25,6 @@ set place_density 0.60
 # The south street keeps room for the routes of the 161 pins.
 set south_street_density 20
 
-# The streets hold no cells but the capture registers, so Metal2 there is not needed for pin
-# access and keeps more of its capacity than elsewhere.
-set street_metal2_adjustment 0.3
-set margins_closed 1
+# Routes that skirt rows N1 and N2 through the die margins overflowed them, so the margins beside
+# those rows take no signal wires on Metal2 to Metal4.
+set margins_blocked 1

@@ -48,7 +48,7 @@ if {$channels_closed} {
     }
 }
 if {$south_street_density ne ""} {
-    create_blockage -max_density $south_street_density -region [dict get [street_regions] south]
+    create_blockage -max_density $south_street_density -region [south_street_region]
 }
 
 # Where the channels are closed, the read-data registers of SRAMs 0, 1 and 5 stand in their strips below

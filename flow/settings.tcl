@@ -239,42 +239,12 @@ proc sram_outlines {} {
     return $outlines
 }
 
-# The streets between the two SRAMs of rows N1 and N2 and of row S1, inside the halos
-proc street_regions {} {
+# The street between SRAMs 5 and 6, inside the halos
+proc south_street_region {} {
     global macro_halo
     set outlines [sram_outlines]
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set core_y1 [expr {double([[$block getCoreArea] yMax]) / $dbu}]
-    lassign [dict get $outlines 0] - - west_x1 -
-    lassign [dict get $outlines 1] east_x0
-    lassign [dict get $outlines 2] - north2_y0
-    lassign [dict get $outlines 5] - south1_y0 - south1_y1
-    set x0 [expr {$west_x1 + $macro_halo}]
-    set x1 [expr {$east_x0 - $macro_halo}]
-    return [dict create \
-        north [list $x0 [expr {$north2_y0 - $macro_halo}] $x1 $core_y1] \
-        south [list $x0 $south1_y0 $x1 [expr {$south1_y1 + $macro_halo}]]]
-}
-
-# The strips between the die edge and the SRAMs that stand at the core's west or east edge
-proc margin_regions {} {
-    global macro_halo
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set core [$block getCoreArea]
-    set die [$block getDieArea]
-    set regions {}
-    foreach {index outline} [sram_outlines] {
-        lassign $outline x0 y0 x1 y1
-        set y0 [expr {$y0 - $macro_halo}]
-        set y1 [expr {$y1 + $macro_halo}]
-        if {abs($x0 - double([$core xMin]) / $dbu) < 1.0} {
-            lappend regions [list [expr {double([$die xMin]) / $dbu}] $y0 $x0 $y1]
-        }
-        if {abs(double([$core xMax]) / $dbu - $x1) < 1.0} {
-            lappend regions [list $x1 $y0 [expr {double([$die xMax]) / $dbu}] $y1]
-        }
-    }
-    return $regions
+    lassign [dict get $outlines 5] - south1_y0 west_x1 south1_y1
+    lassign [dict get $outlines 6] east_x0
+    list [expr {$west_x1 + $macro_halo}] $south1_y0 [expr {$east_x0 - $macro_halo}] \
+        [expr {$south1_y1 + $macro_halo}]
 }
