@@ -31,3 +31,9 @@ hsync_160,setup_slack_ns,0.346862
 hsync_160,synth_cells,34049
 hsync_160,timed_endpoints,35612
 hsync_160,wire_length_um,3.70404e+06
+hsync_compact,hold_slack_ns,0.049776
+hsync_compact,period_ns,6.25
+hsync_compact,power_mw,41.1361
+hsync_compact,setup_slack_ns,0.190949
+hsync_compact,synth_cells,34049
+hsync_compact,wire_length_um,3.49758e+06
