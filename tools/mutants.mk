@@ -167,6 +167,46 @@ gate-tests:
 		fi; \
 	done; exit $$status
 
+# The gate testbench on a gate-level netlist (NETLIST=path): the netlist drives every port, and a
+# copy of the RTL beside it gives the call-off that the called_off run reads as a stimulus guard
+# through dut.u_swap, which a flat netlist has no longer. Every run must pass.
+GATE_NETLIST_SIM = poppy sim --threads 4 --build-threads 4 -nospecify -DFUNCTIONAL --timescale 1ns/1ps \
+	--top hsync_gate_tb $(BIST_NETLIST_MODELS) $(GATE_NETLIST_BUILD)/top/hsync_layout.v \
+	$(filter-out rtl/hsync.sv,$(RTL_FILES)) $(GATE_NETLIST_BUILD)/top/hsync_shadow.sv \
+	$(GATE_NETLIST_BUILD)/top/hsync_gate_top.sv tb/hsync_gate_tb.sv
+
+gate-netlist gate-netlist-bad: GATE_NETLIST_BUILD = $(MUTANTS_BUILD)/gate/$@
+
+# gate_netlist_runs: every run of GATE_TESTS on the top in GATE_NETLIST_BUILD, false if one fails
+gate_netlist_runs = status=0; for test in $(GATE_TESTS); do \
+		log=$(GATE_NETLIST_BUILD)/$$test.log; \
+		$(GATE_NETLIST_SIM) +test=$$test > $$log 2>&1; \
+		if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|^ERROR' $$log; then \
+			echo "$$test: BENCH PASS"; \
+		else \
+			echo "$$test: FAIL $$(grep -m 1 'BENCH FAIL\|Assertion failed\|%Error\|^ERROR' $$log || echo 'no verdict')"; status=1; \
+		fi; \
+	done; test $$status -eq 0
+
+gate_netlist_top = test -n "$(NETLIST)" || { echo "give the netlist as NETLIST=path"; exit 1; }; \
+	test -s "$(NETLIST)" || { echo "no netlist $(NETLIST)"; exit 1; }; \
+	rm -rf $(GATE_NETLIST_BUILD); \
+	python3 scripts/gate_netlist_top.py --netlist $(NETLIST) --rtl-top rtl/hsync.sv --out $(GATE_NETLIST_BUILD)/top $(1)
+
+gate-netlist:
+	$(call gate_netlist_top,)
+	$(gate_netlist_runs)
+
+# The runs must fail on the netlist with bist_ready held low at the top: the grant never comes.
+gate-netlist-bad:
+	$(call gate_netlist_top,--spoil-output bist_ready)
+	if ( $(gate_netlist_runs) ) > $(GATE_NETLIST_BUILD)/summary.txt 2>&1; then cat $(GATE_NETLIST_BUILD)/summary.txt; \
+		echo "the gate testbench passed a netlist with bist_ready held low"; exit 1; fi
+	grep -q '^grant_end: FAIL' $(GATE_NETLIST_BUILD)/summary.txt
+	echo "the gate testbench failed the spoiled netlist, as it must:"; grep FAIL $(GATE_NETLIST_BUILD)/summary.txt
+
+.PHONY: gate-netlist gate-netlist-bad
+
 # Each mutant of the gate enables must be caught by one run. Two mutants change only what the
 # locked bench never drives, a strobe in the last cycle of a BIST grant and a turn called off
 # by a one-cycle bist_en pulse, and the gate testbench catches those. Two others stop every
