@@ -558,7 +558,8 @@ chip-grid-ir-bad: $(IR_DIR)/chip_grid_ir.rpt
 # project's own checks on the final layout, the hand-off views with their check, the drop under a
 # chip grid, the density by layer, the surviving mutants with their controls, the mutants of the
 # readback, detection, clock gate and BIST call-off logic, and the gate and BIST testbenches on the
-# RTL and on the final netlist (the 2.1 RTL, which must fail the BIST runs, included)
+# RTL and on the final netlist (the 2.1 RTL, which must fail the BIST runs, included; the gate
+# runs on a spoiled netlist, which must fail)
 signoff:
 	$(MAKE) --no-print-directory signoff-full
 	$(MAKE) --no-print-directory correlation
@@ -574,7 +575,7 @@ signoff:
 		detect-mutants gate-mutants
 	$(MAKE) --no-print-directory power-final power-bad power-breakdown power-breakdown-bad
 	$(MAKE) --no-print-directory gate-tests bist-tests bist-tests-21 bist-mutants bist-mutant-proof
-	$(MAKE) --no-print-directory bist-netlist NETLIST=$(FINAL_FLOW)/final.v
+	$(MAKE) --no-print-directory bist-netlist gate-netlist gate-netlist-bad NETLIST=$(FINAL_FLOW)/final.v
 
 .PHONY: signoff
 

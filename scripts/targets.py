@@ -240,6 +240,11 @@ def main():
     report.figure("target starting utilization in the floorplan report", planned["target"][0],
                   abs(float(planned["target"][0]) - target) < 0.0005)
 
+    # utilization of the database, its standard cells (fill aside) and the macros over the core
+    final_cells = float(figures["cell_area_um2"])
+    report.figure("standard-cell area of the database (um2)", f"{final_cells:.0f}")
+    report.figure("utilization of the database", f"{(final_cells + macro) / (core[0] * core[1]):.4f}")
+
     # history file
     netlist = Netlist(arguments.netlist)
     logic_count, logic_area, read_count, write_count = history_logic(netlist, cells)
