@@ -284,7 +284,7 @@ C5     Placement density 0.60 and an SRAM clock        minor     Density and pad
                                                                  latency is set: buffers go in ahead of its
                                                                  driver while the advance at the slow corner is
                                                                  over 0.04 ns above the plan (one on the 3.0
-                                                                 layout, advance 0.735 ns after the tree).
+                                                                 layout, advance 0.750 ns after the tree).
 =====  ==============================================  ========  ==============================================  ==========================
 
 The trial (run 19) found five more, all in the floorplan of C1, that the

@@ -1,11 +1,16 @@
 HSYNC integration notes
 =======================
 
-HSYNC is a flat hard macro, cell ``hsync``, in IHP SG13G2. It holds about 46,100 standard cells
-and seven 256x64 SRAMs, and release 2.2 closes at 160 MHz (6.25 ns) at the slow corner. It has
-one clock, one asynchronous reset, the sample and report streams, a BIST bus for the SRAMs and
-eight scan chains. What it does at its ports is defined in *HSYNC interface*. These notes give
-what a chip needs to place, supply, clock and time it.
+HSYNC is a flat hard macro, cell ``hsync``, in IHP SG13G2. It holds about 46,600 standard cells
+and seven 256x64 SRAMs, and closes at 160 MHz (6.25 ns) at the slow corner. It has one clock, one
+asynchronous reset, the sample and report streams, a BIST bus for the SRAMs and eight scan chains.
+What it does at its ports is defined in *HSYNC interface*. These notes give what a chip needs to
+place, supply, clock and time it.
+
+Release 3.0 is the compact derivative of release 2.2: its RTL and function at 160 MHz on a die of
+85% of the 2.x area, with the pins at new positions (section Release 3.0). The sections after
+that one describe release 2.2, which stays released for the chip that uses it, and hold for 3.0
+too where the 3.0 section says so.
 
 Release 2.2 is release 2.1 with the fault of *HSYNC design review*, entry E3, fixed by a change
 of the metal layers alone. A ``bist_en`` pulse that called off a packet whose first beat had not
@@ -39,6 +44,195 @@ change, from *Run 17: release 2.1, power recovery*, called run 17. Sign-off pass
 layout at 160 MHz and again at the specification's 137.5 MHz (7.27 ns), with every check that
 applies to the block, the power goal of 46.5 mW at 160 MHz included. The block's sign-off does
 not run the kit's density rules, which are chip rules (section Metal fill).
+
+Release 3.0
+-----------
+
+Release 3.0 is a compact derivative of release 2.2, for a chip that must cost less. It has the
+RTL, function, 160 MHz clock and port budgets of 2.2 in a 3:2 outline of 85% of the 2.x die area
+(*HSYNC specification*, section Release 3.0, the compact derivative). It is not a drop-in for 2.x.
+The outline is smaller, every pin stands at a new position and every hand-off view is new, so a
+chip that used 2.2 gives the block a slot of its own, routes to the new pins and takes every view
+and a full mask set again. Release 2.2 stays released for the chip that uses it, and the sections
+after this one describe 2.2. Figures of the 3.0 layout come from *Run 20: release 3.0, the compact derivative*
+(run 20) unless they name another run.
+
+==========================  ====================================================================
+Item                        3.0 against 2.2
+==========================  ====================================================================
+function, BIST rule         those of 2.2, with a report latency of 8 cycles and a turn of 42
+outline                     1732.80 x 1156.68 um (2.004 mm2), against 1873.44 x 1258.74 um
+                            (2.358 mm2)
+pins                        the same 280 signal pins, names, layers, sizes, edges and order, at
+                            new positions
+supply straps               the same width and pitch on TopMetal1, 29 VSS and 28 VDD straps
+                            against 31 and 31
+clock and port budgets      the same period, modes, uncertainty and budgets, a new clock tree
+scan                        8 chains of 721 and 722 flops as in 2.2, in a new order
+spare cells                 25 clusters of 18 (450 cells) on the new core, against 30 (540)
+cell and view names         unchanged, ``hsync``
+hand-off views              every one new
+==========================  ====================================================================
+
+Outline and name
+~~~~~~~~~~~~~~~~
+
+The die is 1732.80 x 1156.68 um (2,004,295 um2, 84.99% of 2.x), with its origin at the lower left
+corner. It is 3:2 within 1% (1.498), so it fits the shape of the 2.x slot. The core sits
+10.08 um inside the die on the west and east and 11.34 um on the south and north, as in 2.x, and
+is 1712.64 x 1134.00 um.
+
+The cell stays ``hsync``. The GDS top cell, the LEF macro, the Liberty cell and the netlists all
+carry that name, and the view files keep the names of 2.2 (section Hand-off views). A chip library
+therefore holds either 2.2 or 3.0, not both.
+
+Pin positions
+~~~~~~~~~~~~~
+
+The pins are placed by rule on this outline, and the table of their positions is
+``flow/pins_compact.tsv``. Names, layers, sizes (0.2 um wide, 0.72 um deep, on the die edge),
+edges and the order along each edge are those of 2.x. Each edge's pins keep their share of an open
+stretch that runs between the SRAMs at that edge, 30 um clear of their corners, and stand on the
+routing tracks at least one track apart. Take the positions from the LEF.
+
+=====  ==============================  ====  ==============  ==================  ==================
+Side   Ports                           Pins  Layers          Open stretch (um)   Pins span (um)
+=====  ==============================  ====  ==============  ==================  ==================
+West   ``s_axis_*``                    51    Metal3          y 330.22 to 824.28  y 330.4 to 420.5
+East   ``m_axis_*``                    66    Metal3          y 160.12 to 824.28  y 282.1 to 423.0
+North  ``clk``, ``rst_n``              2     Metal2          x 824.56 to 907.92  x 872.1 to 873.2
+South  ``bist_*``, ``scan_in``,        161   Metal2, Metal4  x 824.56 to 907.92  x 824.5 to 907.8
+       ``scan_out``, ``scan_en``,
+       ``test_mode``
+=====  ==============================  ====  ==============  ==================  ==================
+
+The sample stream still faces the channelizer on the west and the reports leave on the east. The
+south pins fill 93% of the 174 tracks between SRAMs 5 and 6, with Metal2 and Metal4 pins
+alternating as in 2.x. ``make pins-check`` compares the final layout with the table and with the
+names, layers, sizes, edges and order of 2.x. Both comparisons pass on the 3.0 layout (run 20).
+
+Supplies and grid
+~~~~~~~~~~~~~~~~~
+
+The grid is that of 2.x on the smaller die. VDD and VSS are vertical TopMetal1 straps, 4 um wide
+every 60 um, which are the block's supply pins, and TopMetal2 is left free over the whole block for
+the chip's grid, which should cross every strap and join it with TopVia2.
+
+=====  =========  ======  ==============  =====  ======  ==============================
+Net    Layer      Straps  First strap x   Pitch  Width   y
+=====  =========  ======  ==============  =====  ======  ==============================
+VSS    TopMetal1  29      23.08 um        60 um  4 um    11.12 to 1145.56 um (three
+                                                         straps 10.71 to 1145.97 um)
+VDD    TopMetal1  28      53.08 um        60 um  4 um    11.12 to 1145.56 um
+=====  =========  ======  ==============  =====  ======  ==============================
+
+The static drop limit is 3% on each rail, as in 2.x. The power at 160 MHz is 41.14 mW on the
+workload (goal 46.5 mW, 41.34 mW in 2.2). With every strap fed along its whole length the drop is
+0.045% (0.54 mV on VDD). Fed only where a 10 um TopMetal2 strap every 400 um crosses, through
+the TopVia2 arrays, it is 1.01 mV (0.085%) at most, against 0.078% for 2.2 (``make
+chip-grid-ir``).
+
+Clock
+~~~~~
+
+There is one clock, ``clk``, at 6.25 ns (160 MHz) in mode func and 50 ns (20 MHz) in mode shift,
+with the uncertainty and derates of 2.2. The clock tree is new, so a chip that balanced its tree
+for 2.2 must balance it again. The SRAM clock pins are planned 0.8 ns ahead of the registers at
+the slow corner, as in 2.x.
+
+======  ==========================  ================  ===============
+Corner  Registers, mean at the      SRAM advance      Register skew
+        pin (ns)                    (ns)              (ns)
+======  ==========================  ================  ===============
+slow    1.717                       0.816 to 0.851    0.232
+typ     1.083                       0.506 to 0.536    0.141
+fast    0.717                       0.325 to 0.350    0.104
+======  ==========================  ================  ===============
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets are those of 2.x (section Port budgets), absolute, with 2.9 ns on the sample stream,
+3.3 ns on the report stream, 3.6 ns on the BIST bus and the reset and test ports, and 20 ns on
+every port in mode shift. The worst slacks of each port class in mode func are below, input
+and output setup at the slow corner and hold at the worse of slow and fast. They were timed in
+OpenROAD on the sign-off parasitics and constraints of the 3.0 layout, class by class.
+
+======================  ============  ============  ============  ============
+Ports                   Input setup   Input hold    Output setup  Output hold
+                        (ns)          (ns)          (ns)          (ns)
+======================  ============  ============  ============  ============
+Sample stream           0.547         0.099         0.798         0.680
+Report stream           0.268         0.196         1.473         0.140
+BIST bus                0.702         0.050         0.642         0.252
+``rst_n`` (recovery)    0.317
+Scan and test ports     1.290         0.070         0.618         0.260
+======================  ============  ============  ============  ============
+
+The report stream's input is ``m_axis_tready`` into the report output register, which is also the
+block's second worst class after the history file's read path.
+
+Scan
+~~~~
+
+Every flop but the spare flops is a scan flop on one of eight chains, chain 0 with 721 flops and
+chains 1 to 7 with 722 each, as in 2.2. The chains were stitched on the new placement, so their
+order is new, and ``hsync_scan.txt`` gives it. The 128 read-data registers of SRAMs 0 and 1 form
+one loop of one chain. Shift is as in section Scan.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes the same files as for 2.2, with the same names and contents (section
+Hand-off views), and every one of them is new. The chip takes them all again.
+
+======================  ==================================================================
+File                    3.0 against 2.2
+======================  ==================================================================
+``hsync.lef``           new outline, pin positions and supply straps
+``hsync_slow.lib``,     new arcs and insertion delays from the new layout
+``hsync_typ.lib``,
+``hsync_fast.lib``
+``hsync.v``,            new netlists of the same RTL
+``hsync_sim.v``
+``hsync.spef``          new
+``hsync.sdc``,          the same budgets and clocks, written from the new layout
+``hsync_shift.sdc``
+``hsync.gds``           new layout, top cell ``hsync``
+``hsync_scan.txt``      new order
+======================  ==================================================================
+
+Spare cells by cluster
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spare cells follow the rule of 1.1 on the new core (*HSYNC specification*, section Spare
+cells), on a grid of 244.66 x 272.03 um with the half-pitch points near the control units. The
+layout holds 25 clusters of 18 cells (450 spare cells), each with the content of 2.2's: 17 on
+the grid and 8 near the control units. Their first cells stand at these points (x, y in um):
+
+=======  ==================  =======  ==================  =======  ==================
+Cluster  Point               Cluster  Point               Cluster  Point
+=======  ==================  =======  ==================  =======  ==================
+c00      1109.28, 173.88     c09      617.28, 446.04      c18      374.40, 725.76
+c01      1356.48, 173.88     c10      863.52, 442.26      c19      618.72, 721.98
+c02      1475.04, 177.66     c11      1108.32, 449.82     c20      861.12, 721.98
+c03      1597.44, 173.88     c12      1354.08, 446.04     c21      1115.52, 718.20
+c04      1352.64, 317.52     c13      1480.32, 446.04     c22      1352.64, 721.98
+c05      1475.04, 313.74     c14      1597.44, 453.60     c23      1475.04, 721.98
+c06      1597.44, 309.96     c15      1475.04, 578.34     c24      1597.44, 718.20
+c07      129.60, 446.04      c16      1598.40, 578.34
+c08      374.40, 442.26      c17      129.60, 721.98
+=======  ==================  =======  ==================  =======  ==================
+
+BIST bus
+~~~~~~~~
+
+The BIST rule of 2.2 holds, since the RTL is that of 2.2 (section BIST bus). The chip may raise
+and lower ``bist_en`` in any cycle, and a packet on the sample stream is never split by a grant. A
+packet whose first beat the block has taken completes before ``bist_ready`` rises. A packet whose
+first beat still waits has none of its beats taken before the grant, and the block calls it off if
+it has already started it. A pulse of ``bist_en`` too short for a grant (one cycle is always too
+short) calls off such a packet, and the block takes the packet again afterwards, whole.
 
 Release 2.2 for the chip
 ------------------------

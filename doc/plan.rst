@@ -990,10 +990,10 @@ the tree is built. The tree then sets the SRAM tree's latency against the
 registers', since the depths of two trees sized on the 2.x die no longer give
 the advance. After both trees are built, buffers go in ahead of the SRAM tree's
 driver while the advance at the slow corner is more than 0.04 ns over the
-plan. On the 3.0 layout one buffer went in, and the advance came to 0.735 ns
-after the tree and 0.784 to 0.825 ns on the final layout (0.332 to 0.361 ns at
+plan. On the 3.0 layout one buffer went in, and the advance came to 0.750 ns
+after the tree and 0.800 to 0.840 ns on the final layout (0.320 to 0.345 ns at
 the fast corner). Without it the tree's depth gave 0.86 ns after the tree and
-0.93 to 0.97 ns on the final layout.
+0.93 to 0.97 ns on the final layout (run 19).
 
 Track demand against supply
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

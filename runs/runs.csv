@@ -19,3 +19,8 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cel
 16_gates_tree_2_1,2026-12-26,e3ee987,sign-off (all checks pass but record; 41.34 mW),0.347,0.000,0.100,933,0,745065
 17_release_2_1,2026-12-26,9313099,sign-off (PASS at 160 and 137.5 MHz; release PASS),0.347,0.000,0.100,933,0,745065
 18_release_2_2,2026-12-26,de14b5b,sign-off (PASS at 160 and 137.5 MHz; release PASS),0.347,0.000,0.100,-,0,745065
+19_trial_T1,2026-12-26,uncommitted on d4ab14b,placement and congestion estimate (2.x rules),-0.85,-13.69,0.09,15890,-,-
+19_trial_T2,2026-12-26,uncommitted on d4ab14b,placement and congestion estimate,-1.78,-21.38,0.11,9896,-,-
+19_trial_T3,2026-12-26,uncommitted on d4ab14b,global route (overflow 10971 after the tree),-1.64,-23.77,0.11,5090,-,-
+19_trial_T4,2026-12-26,f80ef64,final (flow +0.239 ns setup),-0.50,-11.69,0.11,993,0,739232
+19_compact_trial,2026-12-26,e92e011,sign-off (all checks pass but record),0.191,0.000,0.050,790,0,743824
