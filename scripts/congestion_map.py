@@ -7,6 +7,9 @@ import sys
 import zlib
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_floorplan import read_lef_sizes  # noqa: E402
+
 UNITS = [
     ("g_lane[0]", (70, 110, 230)),
     ("g_lane[1]", (60, 170, 230)),
@@ -36,17 +39,6 @@ def png(path, width, height, pixels):
                            + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
 
 
-def macro_sizes(lefs):
-    sizes = {}
-    for lef in lefs:
-        text = Path(lef).read_text()
-        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
-            if size:
-                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
-    return sizes
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="design", required=True)
@@ -59,7 +51,7 @@ def main():
     text = Path(arguments.design).read_text()
     units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     die = [int(v) / units for v in re.search(r"DIEAREA\s*\(\s*(\d+)\s+(\d+)\s*\)\s*\(\s*(\d+)\s+(\d+)", text).groups()]
-    sizes = macro_sizes(arguments.lef)
+    sizes = read_lef_sizes(arguments.lef)
     scale = arguments.width / die[2]
     width, height = arguments.width, int(round(die[3] * scale))
     pixels = bytearray(width * height * 3)
