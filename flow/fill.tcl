@@ -19,9 +19,12 @@ global_connect
 # belongs to the chip. The platform's shapes on Metal1 to Metal5 (2 x 5 um, 1.2 um apart and
 # 1.0 um from wires) reach only 23 to 30% on Metal2 to Metal5 and next to nothing on Metal1,
 # against the 35% of the global rules. The copy tries shapes from 5 x 5 um down to the kit's
-# 1 um minimum width of fill, 0.5 um apart and 0.6 um from wires (the kit's minimum is 0.42 for
-# both). The 0.6 um clears the 0.56 um spacing of the clock nets' non-default rule.
-set fill_clearance 0.6
+# 1 um minimum width of fill, lying and standing, 0.5 um apart and 0.45 um from wires (the kit's
+# minimum is 0.42 for both). At 0.6 um from wires the compact outline, with less free room than
+# 2.x, kept Metal2 at 32.5% and Metal3 at 34.4%. Fill near the wires of a net with a non-default
+# rule is taken out again below, so that it keeps that rule's 0.56 um spacing.
+set fill_clearance 0.45
+set ndr_clearance 0.6
 set fill_rules $build_dir/fill_rules.json
 exec python3 - $platform/fill.json $fill_rules $fill_clearance << {
 import json
@@ -32,7 +35,8 @@ clearance = float(sys.argv[3])
 del rules["layers"]["TopMetal2"]
 for name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
     rules["layers"][name]["non-opc"].update(
-        width=[5.0, 3.0, 2.0, 1.0, 1.0, 1.0], height=[5.0, 5.0, 5.0, 5.0, 3.0, 1.0],
+        width=[5.0, 5.0, 3.0, 5.0, 2.0, 5.0, 1.0, 3.0, 3.0, 1.0, 2.0, 2.0, 1.0, 1.0],
+        height=[5.0, 3.0, 5.0, 2.0, 5.0, 1.0, 5.0, 3.0, 1.0, 3.0, 2.0, 1.0, 2.0, 1.0],
         space_to_fill=0.5, space_to_non_fill=clearance)
 json.dump(rules, open(sys.argv[2], "w"), indent=2)
 }
@@ -64,11 +68,34 @@ foreach inst [$block getInsts] {
     }
 }
 set macro_layers {Metal1 Metal2 Metal3 Metal4}
+
+# wires of the nets with a non-default rule, by layer and 50 um bin
+set bin [expr {50 * $dbu}]
+set ndr_margin [expr {round($ndr_clearance * $dbu)}]
+array set ndr_shapes {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} continue
+        set box [list [expr {[$shape xMin] - $ndr_margin}] [expr {[$shape yMin] - $ndr_margin}] \
+            [expr {[$shape xMax] + $ndr_margin}] [expr {[$shape yMax] + $ndr_margin}]]
+        set layer [[$shape getTechLayer] getName]
+        for {set x [expr {[lindex $box 0] / $bin}]} {$x <= [lindex $box 2] / $bin} {incr x} {
+            for {set y [expr {[lindex $box 1] / $bin}]} {$y <= [lindex $box 3] / $bin} {incr y} {
+                lappend ndr_shapes($layer,$x,$y) $box
+            }
+        }
+    }
+}
 set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 foreach layer [concat $fill_layers TopMetal2] {
     set fill_count($layer) 0
     set fill_area($layer) 0.0
 }
+set ndr_removed 0
 foreach fill [$block getFills] {
     set rect [$fill getRect]
     set layer [[$fill getTechLayer] getName]
@@ -78,6 +105,22 @@ foreach fill [$block getFills] {
         if {[$rect xMax] > $x0 && [$rect xMin] < $x1 && [$rect yMax] > $y0 && [$rect yMin] < $y1} {
             set inside 1
             break
+        }
+    }
+    if {!$inside} {
+        foreach x [lsort -unique [list [expr {[$rect xMin] / $bin}] [expr {[$rect xMax] / $bin}]]] {
+            foreach y [lsort -unique [list [expr {[$rect yMin] / $bin}] [expr {[$rect yMax] / $bin}]]] {
+                if {![info exists ndr_shapes($layer,$x,$y)]} continue
+                foreach keepout $ndr_shapes($layer,$x,$y) {
+                    lassign $keepout x0 y0 x1 y1
+                    if {[$rect xMax] > $x0 && [$rect xMin] < $x1 && [$rect yMax] > $y0 && [$rect yMin] < $y1} {
+                        set inside 1
+                    }
+                }
+            }
+        }
+        if {$inside} {
+            incr ndr_removed
         }
     }
     if {$inside} {
@@ -117,6 +160,7 @@ puts $report "Metal fill of $top"
 puts $report ""
 puts $report [format "%-30s %d" "router DRC violations" $drc_count]
 puts $report [format "%-30s %d" "full check violations" $check_count]
+puts $report [format "%-30s %d" "fill in non-default spacing" $ndr_removed]
 puts $report ""
 puts $report [format "%-10s %8s %12s %14s" layer shapes "area (um2)" "die share (%)"]
 foreach layer [concat $fill_layers TopMetal2] {
