@@ -287,7 +287,7 @@ C5     Placement density 0.60 and an SRAM clock        minor     Density and pad
                                                                  layout, advance 0.750 ns after the tree).
 =====  ==============================================  ========  ==============================================  ==========================
 
-The trial (run 19) found five more, all in the floorplan of C1, that the
+The trial (run 19) found five more in the floorplan of C1, and one in the fill (C6), that the
 reading had not foreseen. Each step of the trial took the fix of the finding
 before it, so the next step is the run that shows the fix.
 
@@ -327,4 +327,10 @@ C1.5   The cut of Metal2 in the streets (adjustment    minor     The cut taken o
        there, gave it less: on T4's placement the                layer's cut.
        estimate came to 993 tracks over with it and
        890 without.
+C6     The fill rules of 2.x (shapes standing only,    serious   Fill 0.45 um from wires (kit minimum 0.42),     ``make density`` (run 19
+       0.6 um from wires) left Metal2 at 32.5% and               shapes lying as well as standing, and the fill  and run 20)
+       Metal3 at 34.4% on the compact die, under                 within 0.6 um of a net with a non-default rule
+       the kit's 35%: the smaller die has less free              taken out again, so that the clock nets keep
+       room between wires than 2.x, whose wide                   their spacing.
+       channels and streets took much of the fill.
 =====  ==============================================  ========  ==============================================  ==========================

@@ -973,7 +973,12 @@ the east (66), and x 824.56 to 907.92 um on the south (161) and on the north
 
 The power grid keeps the pitches of 2.x (section Floorplan), with Metal5
 straps in pairs every 30.24 um and TopMetal1 straps every 60 um, so the
-smaller die has 29 VSS and 28 VDD straps. The spare cells follow the rule of
+smaller die has 29 VSS and 28 VDD straps. Metal fill follows section Floorplan,
+but 0.45 um from wires rather than 0.6 um, with shapes lying as well as
+standing, and never inside the 0.56 um spacing of the clock nets' non-default
+rule. With the 2.x rules the compact die, which has less free room between
+wires, reached only 32.5% on Metal2 and 34.4% on Metal3 against the kit's 35%
+(design review, entry C6). The spare cells follow the rule of
 section Spare cells on the new core, with a grid pitch of 244.66 um across
 (1712.64 um / 7) and 272.03 um up (half the 544.06 um of band between the
 SRAM halos), which gives 25 clusters (17 on the grid and 8 near the control
