@@ -202,6 +202,28 @@ File                    3.0 against 2.2
 ``hsync_scan.txt``      new order
 ======================  ==================================================================
 
+Metal fill
+~~~~~~~~~~
+
+The layout carries fill on Metal1 to TopMetal1 and Activ fill, as in 2.x (section Metal fill), with
+the fill 0.45 um from wires rather than 0.6 um. The kit's density rules, run by ``make density``,
+pass on every layer but TopMetal2, which is the chip's (TM2.c).
+
+=========  =========  =========
+Layer      3.0 (%)    2.2 (%)
+=========  =========  =========
+Activ      37.38      39.41
+GatPoly    20.09      19.96
+Metal1     44.03      45.61
+Metal2     36.47      38.10
+Metal3     35.48      38.64
+Metal4     44.61      45.08
+Metal5     51.64      50.80
+TopMetal1  38.37      38.45
+=========  =========  =========
+
+Metal3 has the least margin over the kit's 35%, 0.48 points.
+
 Spare cells by cluster
 ~~~~~~~~~~~~~~~~~~~~~~
 
