@@ -156,6 +156,40 @@ release run of run 20 signs it off. Flow against sign-off at the 20 worst
 endpoints (``make correlation``): setup 0.001 to 0.048 ns pessimistic (mean
 0.024 ns), hold within 4 ps, all within 30 ps or 5% of the path.
 
+Density
+-------
+
+``make density`` on T5 failed on Metal2 and Metal3, besides TM2.c, which
+belongs to the chip::
+
+    Metal2          32.52   35.00   60.00  -2.48
+    Metal3          34.35   35.00   60.00  -0.65
+    FAULT rule/M2.j failed, where only rule/TM2.c may
+    FAULT rule/M3.j failed, where only rule/TM2.c may
+
+The fill of 2.x took 21.7% of the die on Metal2, much of it in the wide
+channels and streets and the sparse east of the band; on the compact die it
+took 13.6%. A scratch copy of the fill stage on T5's routed database tried
+the changes one at a time (fill share of the die on Metal2 and Metal3):
+
+=========================================================  =======  =======
+Fill stage                                                 Metal2   Metal3
+=========================================================  =======  =======
+2.x rules: standing shapes, 0.5 um apart, 0.6 um to wires  13.60%   9.69%
+0.42 um apart                                              13.34%   8.94%
+shapes lying as well as standing                           13.94%   9.87%
+and 0.45 um to wires                                       17.58%   10.84%
+and 0.42 um to wires                                       17.80%   11.74%
+=========================================================  =======  =======
+
+At 0.45 um the full check warned of fill inside the 0.56 um spacing of the
+clock nets' non-default rule at 342 places (DRT-9801, which stops the flow).
+The fill stage now takes out every fill shape within 0.6 um of a wire of such
+a net (871 shapes), and keeps 0.45 um elsewhere, just over the kit's 0.42.
+``make density`` then passed with Metal2 at 36.47% and Metal3 at 35.48%
+(design review, entry C6). The fill change moves no cell or wire, and
+sign-off's extraction leaves fill out, so the timing figures above stand.
+
 Pictures
 --------
 
