@@ -31,9 +31,19 @@ hsync_160,setup_slack_ns,0.346862
 hsync_160,synth_cells,34049
 hsync_160,timed_endpoints,35612
 hsync_160,wire_length_um,3.70404e+06
+hsync_compact,bench_report_latency_max,8
+hsync_compact,bench_sustained_carriers,40
+hsync_compact,bench_turn_cycles_max,42
+hsync_compact,cell_area_um2,743824
+hsync_compact,core_area_um2,1.94213e+06
+hsync_compact,die_area_um2,2.0043e+06
+hsync_compact,excepted_endpoints,11556
+hsync_compact,exceptions,4
 hsync_compact,hold_slack_ns,0.049776
+hsync_compact,max_delays_ns,56.25
 hsync_compact,period_ns,6.25
 hsync_compact,power_mw,41.1361
 hsync_compact,setup_slack_ns,0.190949
 hsync_compact,synth_cells,34049
+hsync_compact,timed_endpoints,35612
 hsync_compact,wire_length_um,3.49758e+06
