@@ -172,6 +172,36 @@ pins-rule-check:
 
 .PHONY: pins-rule pins-rule-check
 
+# Flow against sign-off at the worst endpoints, and the slowest stage into each input of SRAMs 0
+# to 3, on the final layout; the first needs a sign-off run of that layout.
+CORRELATION_SIGNOFF ?= build/signoff-full
+
+correlation: $(FINAL_FLOW)/final.odb
+	python3 scripts/correlate_timing.py --flow $(FINAL_FLOW)/final_endpoints.tsv \
+		--signoff $(CORRELATION_SIGNOFF) --out $(FINAL_FLOW)/correlation.rpt
+
+sram-inputs: $(FINAL_FLOW)/final.odb
+	SRAM_DB=$(FINAL_FLOW)/final.odb SRAM_SPEF=$(FINAL_FLOW)/final.spef SRAM_OUT=$(FINAL_FLOW)/sram_inputs.tsv \
+		$(LAYOUT) scripts/sram_inputs.tcl > $(FINAL_FLOW)/sram_inputs.log 2>&1 \
+		|| { tail -n 20 $(FINAL_FLOW)/sram_inputs.log; exit 1; }
+	sort -t "$$(printf '\t')" -k6 -g -r $(FINAL_FLOW)/sram_inputs.tsv > $(FINAL_FLOW)/sram_inputs.rpt
+	sed -n '1,8p' $(FINAL_FLOW)/sram_inputs.rpt
+
+# Worst slack of each port class in mode func, at the slow and fast corners, on a sign-off run's
+# parasitics and constraints of the final layout; a report, judged by no limit of its own
+PORTS_SIGNOFF ?= build/signoff-full
+
+port-slacks: $(FINAL_FLOW)/final.odb
+	for corner in slow fast; do \
+		PORTS_SIGNOFF=$(PORTS_SIGNOFF) PORTS_CORNER=$$corner PORTS_DEF=$(FINAL_FLOW)/final.def \
+			PORTS_OUT=$(FINAL_FLOW)/port_slacks_$$corner.rpt openroad -no_init -no_splash -threads 4 \
+			-exit scripts/port_slacks.tcl > $(FINAL_FLOW)/port_slacks_$$corner.log 2>&1 \
+			|| { tail -n 10 $(FINAL_FLOW)/port_slacks_$$corner.log; exit 1; }; \
+	done
+	cat $(FINAL_FLOW)/port_slacks_slow.rpt; tail -n +2 $(FINAL_FLOW)/port_slacks_fast.rpt
+
+.PHONY: port-slacks
+
 # CI: the flow through placement, its checks, equivalence with the RTL and sign-off before routing
 ci-checks: $(FLOW)/6_placed.odb
 	$(call run_stage,ci_checks,ci_checks)
@@ -562,7 +592,7 @@ chip-grid-ir-bad: $(IR_DIR)/chip_grid_ir.rpt
 # runs on a spoiled netlist, which must fail)
 signoff:
 	$(MAKE) --no-print-directory signoff-full
-	$(MAKE) --no-print-directory correlation
+	$(MAKE) --no-print-directory correlation port-slacks
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad pins-rule-check
 	$(MAKE) --no-print-directory pins-check pins-check-bad
 	$(MAKE) --no-print-directory spares-bad fill-bad eco-patch-check

@@ -155,8 +155,8 @@ Port budgets
 The budgets are those of 2.x (section Port budgets), absolute, with 2.9 ns on the sample stream,
 3.3 ns on the report stream, 3.6 ns on the BIST bus and the reset and test ports, and 20 ns on
 every port in mode shift. The worst slacks of each port class in mode func are below, input
-and output setup at the slow corner and hold at the worse of slow and fast. They were timed in
-OpenROAD on the sign-off parasitics and constraints of the 3.0 layout, class by class.
+and output setup at the slow corner and hold at the worse of slow and fast, from ``make
+port-slacks`` on the parasitics and constraints of run 20's sign-off.
 
 ======================  ============  ============  ============  ============
 Ports                   Input setup   Input hold    Output setup  Output hold
