@@ -144,9 +144,9 @@ the slow corner, as in 2.x.
 Corner  Registers, mean at the      SRAM advance      Register skew
         pin (ns)                    (ns)              (ns)
 ======  ==========================  ================  ===============
-slow    1.717                       0.816 to 0.851    0.232
-typ     1.083                       0.506 to 0.536    0.141
-fast    0.717                       0.325 to 0.350    0.104
+slow    1.712                       0.815 to 0.849    0.232
+typ     1.080                       0.505 to 0.535    0.141
+fast    0.715                       0.324 to 0.349    0.103
 ======  ==========================  ================  ===============
 
 Port budgets

@@ -24,3 +24,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cel
 19_trial_T3,2026-12-26,uncommitted on d4ab14b,global route (overflow 10971 after the tree),-1.64,-23.77,0.11,5090,-,-
 19_trial_T4,2026-12-26,f80ef64,final (flow +0.239 ns setup),-0.50,-11.69,0.11,993,0,739232
 19_compact_trial,2026-12-26,e92e011,sign-off (all checks pass but record),0.191,0.000,0.050,790,0,743824
+20_release_3_0,2026-12-26,5dbbef0,sign-off (PASS at hsync_compact; release PASS),0.191,0.000,0.050,790,0,743824
