@@ -1,5 +1,9 @@
 // HSYNC top: units, SRAMs and ports
+`ifdef HSYNC64
+module hsync64
+`else
 module hsync
+`endif
   import hsync_pkg::*;
 (
   input  logic        clk,
@@ -18,7 +22,7 @@ module hsync
   input  logic        bist_en,
   output logic        bist_ready,
   input  logic [2:0]  bist_sel,
-  input  logic [7:0]  bist_addr,
+  input  logic [ROW_BITS-1:0] bist_addr,
   input  logic [63:0] bist_wdata,
   input  logic        bist_we,
   input  logic        bist_re,
@@ -103,7 +107,7 @@ module hsync
   // SRAMs and BIST
   logic [SRAMS-1:0]                  sram_read;
   logic [SRAMS-1:0]                  sram_write;
-  logic [SRAMS-1:0][7:0]             sram_address;
+  logic [SRAMS-1:0][ROW_BITS-1:0]    sram_address;
   logic [SRAMS-1:0][63:0]            sram_write_data;
   logic [SRAMS-1:0]                  sram_capture;
   logic [SRAMS-1:0][63:0]            sram_read_data;
@@ -113,7 +117,7 @@ module hsync
   logic [SRAMS-1:0]                  bist_read;
   logic [SRAMS-1:0]                  bist_write;
   logic [SRAMS-1:0]                  bist_capture;
-  logic [7:0]                        bist_address;
+  logic [ROW_BITS-1:0]               bist_address;
   logic [63:0]                       bist_write_data;
 
   hsync_reset_sync u_reset_sync (

@@ -12,7 +12,7 @@ module hsync_bist
   input  logic                     bist_en,
   output logic                     bist_ready,
   input  logic [2:0]               bist_sel,
-  input  logic [7:0]               bist_addr,
+  input  logic [ROW_BITS-1:0]      bist_addr,
   input  logic [63:0]              bist_wdata,
   input  logic                     bist_we,
   input  logic                     bist_re,
@@ -24,7 +24,7 @@ module hsync_bist
   output logic [SRAMS-1:0]         sram_read,
   output logic [SRAMS-1:0]         sram_write,
   output logic [SRAMS-1:0]         sram_capture,
-  output logic [7:0]               address,
+  output logic [ROW_BITS-1:0]      address,
   output logic [63:0]              write_data,
   input  logic [SRAMS-1:0][63:0]   read_data
 );

@@ -1,8 +1,17 @@
 package hsync_pkg;
 
+  // memory variant: HSYNC64 has 512-row SRAMs and 64 carriers
+`ifdef HSYNC64
+  localparam int SRAM_ROWS      = 512;
+  localparam int CARRIERS       = 64;
+`else
+  localparam int SRAM_ROWS      = 256;
+  localparam int CARRIERS       = 40;
+`endif
+  localparam int ROW_BITS       = $clog2(SRAM_ROWS);
+
   // sizes
   localparam int LANES          = 2;
-  localparam int CARRIERS       = 40;
   localparam int SAMPLE_BITS    = 10;
   localparam int SUM_BITS       = 14;
   localparam int MAG_BITS       = 12;
@@ -30,10 +39,10 @@ package hsync_pkg;
   localparam int REFINE_SAMPLES = 16;
   localparam int WINDOW         = 2;
 
-  // SRAM rows
+  // SRAM rows: history words, then state, then configuration, a row a carrier each
   localparam int HISTORY_ROW = 0;
-  localparam int STATE_ROW   = 160;
-  localparam int CONFIG_ROW  = 200;
+  localparam int STATE_ROW   = 4 * CARRIERS;
+  localparam int CONFIG_ROW  = 5 * CARRIERS;
 
   // TUSER packet types
   localparam logic [1:0] PACKET_TURN     = 2'd0;

@@ -5,7 +5,7 @@ module hsync_sram (
   input  logic        scan_en,
   input  logic        read,
   input  logic        write,
-  input  logic [7:0]  address,
+  input  logic [hsync_pkg::ROW_BITS-1:0] address,
   input  logic [63:0] write_data,
   input  logic        capture,
   output logic [63:0] read_data
@@ -19,7 +19,11 @@ module hsync_sram (
   assign memory_enable = (read | write) & ~scan_en;
 
   // A read together with a write returns the written word, which BIST uses.
+`ifdef HSYNC64
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+`else
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+`endif
     .A_CLK       (clk),
     .A_MEN       (memory_enable),
     .A_WEN       (write),
@@ -34,7 +38,7 @@ module hsync_sram (
     .A_BIST_MEN  (1'b0),
     .A_BIST_WEN  (1'b0),
     .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (8'd0),
+    .A_BIST_ADDR ('0),
     .A_BIST_DIN  (64'd0),
     .A_BIST_BM   (64'd0)
   );

@@ -66,7 +66,7 @@ module hsync_swap
   // SRAM pins and capture registers
   output logic [SRAMS-1:0]                   sram_read,
   output logic [SRAMS-1:0]                   sram_write,
-  output logic [SRAMS-1:0][7:0]              sram_address,
+  output logic [SRAMS-1:0][ROW_BITS-1:0]     sram_address,
   output logic [SRAMS-1:0][63:0]             sram_write_data,
   output logic [SRAMS-1:0]                   sram_capture,
   // bit 63 of SRAM 6 holds no field of any row
@@ -81,7 +81,7 @@ module hsync_swap
   input  logic [SRAMS-1:0]                   bist_read,
   input  logic [SRAMS-1:0]                   bist_write,
   input  logic [SRAMS-1:0]                   bist_capture,
-  input  logic [7:0]                         bist_address,
+  input  logic [ROW_BITS-1:0]                bist_address,
   input  logic [63:0]                        bist_write_data,
   output logic                               idle
 );
@@ -186,14 +186,14 @@ module hsync_swap
   // SRAM interface
   logic [SRAMS-1:0]      read_q;
   logic [SRAMS-1:0]      write_q;
-  logic [SRAMS-1:0][7:0] address_q;
+  logic [SRAMS-1:0][ROW_BITS-1:0] address_q;
   logic [SRAMS-1:0]      read_flight;
   logic [SRAMS-2:0][63:0] data_low;
   logic [62:0]           data_top;
   logic [SRAMS-1:0]      read_next;
   logic [SRAMS-1:0]      write_next;
-  logic [7:0]            row_low;
-  logic [7:0]            row_high;
+  logic [ROW_BITS-1:0]     row_low;
+  logic [ROW_BITS-1:0]     row_high;
   logic                  plan_wb_tail;
   logic                  plan_wb_word;
   logic                  plan_wb_state;
@@ -203,12 +203,12 @@ module hsync_swap
   logic                  plan_readback_state;
   logic [1:0]            wb_word_next;
   logic [1:0]            load_word_next;
-  logic [7:0]            wb_word_row;
-  logic [7:0]            load_word_row;
-  logic [7:0]            wb_state_row;
-  logic [7:0]            head_state_row;
-  logic [7:0]            front_state_row;
-  logic [7:0]            front_config_row;
+  logic [ROW_BITS-1:0]     wb_word_row;
+  logic [ROW_BITS-1:0]     load_word_row;
+  logic [ROW_BITS-1:0]     wb_state_row;
+  logic [ROW_BITS-1:0]     head_state_row;
+  logic [ROW_BITS-1:0]     front_state_row;
+  logic [ROW_BITS-1:0]     front_config_row;
   logic [SWAP_BITS-1:0]  read_row;
   logic [63:0]           config_row_low;
   logic [62:0]           config_row_high;
@@ -231,13 +231,13 @@ module hsync_swap
   logic [1:0]            readback_word;
 
   // row of a carrier
-  function automatic logic [7:0] row(input logic [7:0] base, input logic [5:0] carrier_number);
-    return base + {2'b00, carrier_number};
+  function automatic logic [ROW_BITS-1:0] row(input logic [ROW_BITS-1:0] base, input logic [5:0] carrier_number);
+    return base + ROW_BITS'(carrier_number);
   endfunction
 
   // first row of history word v
-  function automatic logic [7:0] word_row(input logic [1:0] word);
-    return 8'(HISTORY_ROW) + 8'(CARRIERS) * {6'd0, word};
+  function automatic logic [ROW_BITS-1:0] word_row(input logic [1:0] word);
+    return ROW_BITS'(HISTORY_ROW) + ROW_BITS'(CARRIERS) * ROW_BITS'(word);
   endfunction
 
   // History word v moves in phase or step 5 + 2v, so v is bits [2:1] less two.
@@ -251,7 +251,7 @@ module hsync_swap
   assign head_type      = head_tuser[7:6];
   assign config_padded  = 64'(config_valid);
   assign context_padded = 64'(context_valid);
-  assign head_live      = (head_type == PACKET_TURN) && (head_carrier < 6'(CARRIERS))
+  assign head_live      = (head_type == PACKET_TURN) && (7'(head_carrier) < 7'(CARRIERS))
                         && config_padded[head_carrier];
 
   // Nothing in flight but the packet in front.
@@ -277,10 +277,10 @@ module hsync_swap
   assign turn_end       = lane_valid && beat_last;
 
   // error causes of a packet that is not a live turn
-  assign causes[ERROR_CARRIER]      = front_carrier >= 6'(CARRIERS);
+  assign causes[ERROR_CARRIER]      = 7'(front_carrier) >= 7'(CARRIERS);
   assign causes[ERROR_TYPE]         = front_type == PACKET_RESERVED;
   assign causes[ERROR_LENGTH]       = packet_length_error;
-  assign causes[ERROR_UNCONFIGURED] = (front_type == PACKET_TURN) && (front_carrier < 6'(CARRIERS))
+  assign causes[ERROR_UNCONFIGURED] = (front_type == PACKET_TURN) && (7'(front_carrier) < 7'(CARRIERS))
                                     && !config_padded[front_carrier];
   assign causes[ERROR_FRAME]        = (front_type == PACKET_CONFIG)
                                     && (packet_beats == 7'(CONFIG_BEATS))
@@ -591,10 +591,10 @@ module hsync_swap
   // only access to SRAMs 5 and 6 not already planned is the next load's first read.
   assign wb_word_row      = row(word_row(wb_word_next), wb_carrier);
   assign load_word_row    = row(word_row(load_word_next), front_carrier);
-  assign wb_state_row     = row(8'(STATE_ROW), wb_carrier);
-  assign head_state_row   = row(8'(STATE_ROW), head_carrier);
-  assign front_state_row  = row(8'(STATE_ROW), front_carrier);
-  assign front_config_row = row(8'(CONFIG_ROW), front_carrier);
+  assign wb_state_row     = row(ROW_BITS'(STATE_ROW), wb_carrier);
+  assign head_state_row   = row(ROW_BITS'(STATE_ROW), head_carrier);
+  assign front_state_row  = row(ROW_BITS'(STATE_ROW), front_carrier);
+  assign front_config_row = row(ROW_BITS'(CONFIG_ROW), front_carrier);
 
   always_comb begin
     row_low = front_state_row;
