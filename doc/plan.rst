@@ -1096,6 +1096,192 @@ Every tile is under the bar of 1.0, and detailed routing left no violation
 (run 19). The north street carries the routes that had skirted row N2, so
 more of its edges run over the cut capacity, all with free tracks.
 
+Release 4.0, HSYNC64
+--------------------
+
+HSYNC64 is the 2.2 function with seven 512x64 SRAMs
+(``RM_IHPSG13_1P_512x64_c2_bm_bist``, 784.48 x 191.34 um each) in place of the
+256x64 ones, for a chip whose channelizer splits the same 160 Msps stream into
+up to 64 carriers of up to 2.5 Msps (1.25 Msym/s), 32 on each lane. The stream
+format, the report word and the engine's load are those of 2.2. Sixty-four
+carriers at 2.5 Msps give 2.5 M turns a second, one every 55 cycles at
+137.5 MHz, so the turn bound stays 48 cycles. The larger macro reads 1.27 ns
+slower than the 256x64 at the slow corner, so HSYNC64 runs at the
+specification's 137.5 MHz and not at 160 MHz. Releases 2.2 and 3.0 stay
+released and are built from their commits.
+
+The sign-off level is ``hsync64``, with the limits of section Budgets at
+137.5 MHz, the bench bounds (turn at most 48 cycles, 64 sustained carriers,
+latency at most 11 cycles) and one goal, a die of at most 3,150,000 um2. The
+top cell and macro are ``hsync64`` and every hand-off view is named after it,
+so a chip library can hold ``hsync`` and ``hsync64`` side by side.
+
+Memory variant
+~~~~~~~~~~~~~~
+
+One RTL serves both variants. The define ``HSYNC64`` selects the 512-row
+memory, and with it the top module name, the carrier count, the row address
+width and the SRAM master. Every width that holds a carrier number, a carrier
+count or a row follows the variant (design review, entry D3).
+
+==============================  ======================  ======================
+Figure                          ``hsync``               ``hsync64``
+==============================  ======================  ======================
+carriers and flags of each kind 40                      64
+SRAM rows, address bits         256, 8                  512, 9
+history word w of carrier c     40w + c (0 to 159)      64w + c (0 to 255)
+state row of carrier c          160 + c                 256 + c
+configuration row of carrier c  200 + c                 320 + c
+rows used by the engine         240                     384
+``bist_addr``                   ``[7:0]``               ``[8:0]``
+carrier-out-of-range error      carriers 40 to 63       cannot occur
+==============================  ======================  ======================
+
+Without the define the synthesized netlist is byte for byte the netlist of the
+2.2 RTL, and the equivalence checker proves it equal to that RTL (``make
+rtl-equivalence``). Release 3.0 is still rebuilt from its own commit, so that
+its layout does not depend on the head's RTL.
+
+Outline of 4.0
+~~~~~~~~~~~~~~
+
+The rule of section Floorplan sizes the core from the netlist at 56% starting
+utilization, on the site (0.48 um) and row (3.78 um) grid, with the margins of
+2.x (10.08 um at the sides, 11.34 um at the bottom and top). We take the
+smallest core at or under 0.56 whose die is 3:2 within 1%. The synthesized
+HSYNC64 netlist has 34,220 cells, 5,831 of them flops.
+
+==============================================  ======================  ======================
+Figure                                          4.0                     2.x
+==============================================  ======================  ======================
+cell area, scan-inserted, flops as scan flops   639,119 um2             629,753 um2
+seven SRAMs                                     1,050,717 um2           652,264 um2
+cells and SRAMs                                 1,689,836 um2           1,282,017 um2
+core by the rule, at 0.56                       3,017,564 um2           2,289,315 um2
+core, sites x rows                              4447 x 374              3861 x 327
+core                                            2134.56 x 1413.72 um    1853.28 x 1236.06 um
+die                                             2154.72 x 1436.40 um    1873.44 x 1258.74 um
+die area                                        3,095,040 um2           2,358,174 um2
+die aspect                                      1.500                   1.488
+starting utilization                            0.5600                  0.5596
+==============================================  ======================  ======================
+
+The die lies 54,960 um2 under the goal. A core of 4435 x 375 would be 96 um2
+smaller, but its die is 1.492:1.
+
+Floorplan of 4.0
+~~~~~~~~~~~~~~~~
+
+The taller macros keep the rows and orientations of 2.x (section Floorplan).
+Their signal pins lie on one long edge, as on the 256x64, so N1 and N2 face
+south and S2 and S1 north, and the Metal5 straps still cross their Metal4
+supply pins. Stood on end (R90), seven macros would take 1,339 um of the die's
+width and 784 um of its height, leave one band of 630 um for all the logic,
+and put the pin edges of all seven across the 448-bit row's way to the history
+file. The two-column arrangement leaves the history file and the swap engine
+where 2.x has them, in the band below the north street, with every SRAM's
+pins one channel or less away.
+
+==============================================  ======================  ======================
+Figure                                          4.0                     2.x
+==============================================  ======================  ======================
+street between the two SRAMs of a row           565.6 um                284.0 um
+channels CN and CS (80 um, on the row grid)     about 81.6 um           81.6 um
+main band between the north and south rows      about 487 um            595.6 um
+==============================================  ======================  ======================
+
+The band is 109 um lower than in 2.x, but the street is twice as wide and
+holds about 520,000 um2 of the core between the rows, so the room for cells
+outside the SRAMs and halos is about 1,900,000 um2 for 639,119 um2 of cells.
+CN, CS and the north street keep the 20% partial blockage of 2.x, with the
+30 um strips along the pin edges of SRAMs 0, 1 and 5 free for their
+read-data registers and the hold cells at their inputs. The pins follow the
+data as in 2.x: the sample stream on the west edge between S2 and N2, the
+reports on the east edge, ``clk`` and ``rst_n`` at the north street, and the
+BIST bus and scan ports in the south gap between SRAMs 5 and 6. There are 162
+of them there, since ``bist_addr[8]`` joins the BIST group after
+``bist_addr[7]``. They are placed by rule (``scripts/pin_rule.py`` writes
+``flow/pins_hsync64.tsv``), each edge's pins in their 2.x order, on tracks at
+least one track apart, 30 um clear of the SRAM corners. The power grid, fill,
+scan (8 chains, stitched by column) and the spare-cell rule are those of 2.x
+on the new core. The spare rule's grid pitch is the core width over seven,
+304.94 um across, and half the band between the SRAM halos up.
+
+SRAM read and input budget at 137.5 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The swap schedule captures ``A_DOUT`` in the read-data registers at the end of
+the cycle after the read (cycle c + 1), and HSYNC64 keeps that. The macros'
+clock-to-``A_DOUT`` over the Liberty tables is:
+
+================  =================  =================  ============
+Corner            256x64             512x64             difference
+================  =================  =================  ============
+slow              5.15 to 5.46 ns    6.42 to 6.73 ns    1.27 ns
+typical           3.07 to 3.27 ns    3.83 to 4.03 ns    0.76 ns
+fast              1.88 to 2.01 ns    2.35 to 2.48 ns    0.47 ns
+================  =================  =================  ============
+
+With the 5% derate the slow read is 1.33 ns longer, and the 7.27 ns period
+gives back 1.02 ns against 6.25 ns. The 2.x read had +0.100 ns at 6.25 ns with
+the SRAM clock 0.8 ns ahead of the registers, so the 512x64 read closes with
+an advance of about 1.05 ns at slow (design review, entry D2). We plan
+1.15 ns, which leaves about 0.1 ns of margin. The SRAM input paths start at
+registers and end at the SRAM pins, so they lose the whole advance. Their
+worst slack in 2.x was over 1 ns at 6.25 ns, and the longer period gives back
+the 0.35 ns that the larger advance takes. At the fast corner the SRAM clock
+leads by less than half the slow advance, and the read's 2.35 ns leaves the
+capture registers' hold far from a miss, while the SRAM pins' hold gains the
+lead.
+
+Placed timing with ideal clocks closes with any advance that the constraints
+write, so the decision on the capture is taken on the built tree. The SRAMs
+keep their own tree from a driver at the ``clk`` pin, three levels deep as in
+2.x. The register tree of the larger die is longer, which lengthens the
+advance, and the flow's delay buffers ahead of the SRAM tree's driver can only
+shorten it. If the built advance falls short of 1.05 ns at slow, the SRAM
+tree is made shallower before the capture moves. If the capture had to move
+to cycle c + 2, the read of SRAMs 5 and 6 at t + 5 would change ``A_DOUT``
+before the capture of their t + 4 read (design review, entry D1), so no SRAM
+could then be read in the cycle after a read of it, and the load pattern,
+turn, report latency and BIST read latency would have to be derived again.
+
+Track demand against supply of 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buses cross the SRAM rows in the north street (SRAMs 0 and 1, from CN to
+the band) and in the south gap (the BIST and scan pins). We counted them on
+the HSYNC64 netlist before the trial, in the way of release 3.0.
+
+=======================================  ====  ====
+Nets through the north street            4.0   3.0
+=======================================  ====  ====
+``A_DIN`` of SRAMs 0 and 1               128   128
+read data (read-data register outputs)   128   128
+``A_ADDR``                               18    16
+``A_MEN``, ``A_WEN``, ``A_REN``          6     6
+clock gate enables                       2     2
+``rst_n``, ``clk``, ``scan_en``          3     3
+ties (become local tie cells)            2     2
+scan hops, chains stitched by column     52    2
+all                                      339   287
+=======================================  ====  ====
+
+===============================================  ======================  ==================
+Vertical tracks in the north street              4.0                     3.0
+===============================================  ======================  ==================
+street between the halos                         555.6 um                133.4 um
+tracks on each of Metal2 and Metal4              1157                    277
+at the route's cuts (Metal2 0.65, Metal4 0.15)   405 + 983 = 1388 (24%)  97 + 235 = 332
+                                                                         (86%)
+===============================================  ======================  ==================
+
+The south stretch between SRAMs 5 and 6, 30 um clear of their corners, is
+505.6 um long and holds 1053 tracks for 162 pins (15%). The street above it
+has the north street's 1388 tracks at the cuts. By count neither crossing is
+tight, so the trial looks first at the band, which is lower than in 2.x, and
+at the read path.
+
 Spare cells
 -----------
 
