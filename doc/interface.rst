@@ -494,3 +494,31 @@ along one of eight chains from ``scan_in[i]`` to ``scan_out[i]``, all clock
 gates are open, and the SRAMs are not enabled. Shift runs at up to 20 MHz.
 In functional operation each ``scan_out`` shows the last register of its
 chain and carries no meaning: it may be unknown after reset.
+
+HSYNC64
+-------
+
+HSYNC64 (top cell ``hsync64``, release 4.0) has the interface of HSYNC with
+64 carriers in place of 40. It holds its contexts in seven 512-row SRAMs and
+runs at up to 137.5 MHz. Everything above holds for it except what this
+table lists.
+
+=================================  ======================  ======================
+Item                               HSYNC                   HSYNC64
+=================================  ======================  ======================
+carriers (TUSER[5:0])              0 to 39                 0 to 63
+sustained carriers                 40 at 4 Msps            64 at 2.5 Msps
+``bist_addr``                      8 bits, rows 0 to 255   9 bits, rows 0 to 511
+rows that the engine uses          0 to 239                0 to 383
+carrier error cause (bit 0)        carrier 40 or above     never set
+clock                              up to 160 MHz (2.x)     up to 137.5 MHz
+=================================  ======================  ======================
+
+Every 6-bit carrier number is in range, so HSYNC64 never reports the carrier
+cause, and a sample turn without a valid configuration reports the
+unconfigured cause for any carrier. The rows of carrier c are history word w
+at 64w + c (w = 0 to 3), state at 256 + c and configuration at 320 + c. BIST
+reaches all 512 rows of every SRAM, and rows 384 to 511 are free for test
+patterns that must survive normal operation, which leaves them alone. Port
+timing, the BIST read latency of four cycles and the report latency are those
+of HSYNC.
