@@ -1185,27 +1185,35 @@ pins one channel or less away.
 ==============================================  ======================  ======================
 Figure                                          4.0                     2.x
 ==============================================  ======================  ======================
-street between the two SRAMs of a row           565.6 um                284.0 um
-channels CN and CS (80 um, on the row grid)     about 81.6 um           81.6 um
-main band between the north and south rows      about 487 um            595.6 um
+street between the two SRAMs of a row           565.3 um                284.0 um
+channels CN and CS, set and on the row grid     50 um, 50.6 um          80 um, 81.6 um
+main band between the north and south rows      545.8 um                595.6 um
 ==============================================  ======================  ======================
 
-The band is 109 um lower than in 2.x, but the street is twice as wide and
-holds about 520,000 um2 of the core between the rows, so the room for cells
-outside the SRAMs and halos is about 1,900,000 um2 for 639,119 um2 of cells.
-CN, CS and the north street keep the 20% partial blockage of 2.x, with the
-30 um strips along the pin edges of SRAMs 0, 1 and 5 free for their
-read-data registers and the hold cells at their inputs. The pins follow the
-data as in 2.x: the sample stream on the west edge between S2 and N2, the
-reports on the east edge, ``clk`` and ``rst_n`` at the north street, and the
-BIST bus and scan ports in the south gap between SRAMs 5 and 6. There are 162
-of them there, since ``bist_addr[8]`` joins the BIST group after
-``bist_addr[7]``. They are placed by rule (``scripts/pin_rule.py`` writes
-``flow/pins_hsync64.tsv``), each edge's pins in their 2.x order, on tracks at
-least one track apart, 30 um clear of the SRAM corners. The power grid, fill,
-scan (8 chains, stitched by column) and the spare-cell rule are those of 2.x
-on the new core. The spare rule's grid pitch is the core width over seven,
-304.94 um across, and half the band between the SRAM halos up.
+The band is 50 um lower than in 2.x, but the street is twice as wide, so the
+room for cells outside the SRAMs and halos is about 1,900,000 um2 for 639,119
+um2 of cells. The channels are those of release 3.0, 50 um wide and closed to
+logic, with the read-data registers of SRAMs 0, 1 and 5 put in their 30 um
+strips below their ``A_DOUT`` pins before global placement, the north street
+soft-blocked, the south street at 20% and routing obstructions in the die
+margins beside rows N1 and N2. A first version of this section planned the 80
+um channels of 2.x under a 20% partial blockage; the trial (run 21) was run
+with the settings of 3.0 instead, met every bar at its first step, and they
+were kept. CN carries the buses of SRAMs 0 and 1 and CS that of SRAM 5, about
+145 nets each on some 160 horizontal tracks, as in 3.0.
+
+The pins follow the data as in 2.x: the sample stream on the west edge between
+S2 and N2, the reports on the east edge, ``clk`` and ``rst_n`` at the north
+street, and the BIST bus and scan ports in the south gap between SRAMs 5 and
+6. There are 162 of them there, since ``bist_addr[8]`` joins the BIST group
+after ``bist_addr[7]``. They are placed by rule (``scripts/pin_rule.py``
+writes ``flow/pins_hsync64.tsv``), each edge's pins in their 2.x order, on
+tracks at least one track apart, 30 um clear of the SRAM corners. The power
+grid and the spare-cell rule are those of 2.x on the new core, and the fill
+and scan those of 3.0: the 128 read-data registers north of row N2 form one
+loop of one of the 8 chains, which crosses the street twice. The spare rule's
+grid pitch is the core width over seven, 304.94 um across, and half the band
+between the SRAM halos up.
 
 SRAM read and input budget at 137.5 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1225,8 +1233,9 @@ fast              1.88 to 2.01 ns    2.35 to 2.48 ns    0.47 ns
 With the 5% derate the slow read is 1.33 ns longer, and the 7.27 ns period
 gives back 1.02 ns against 6.25 ns. The 2.x read had +0.100 ns at 6.25 ns with
 the SRAM clock 0.8 ns ahead of the registers, so the 512x64 read closes with
-an advance of about 1.05 ns at slow (design review, entry D2). We plan
-1.15 ns, which leaves about 0.1 ns of margin. The SRAM input paths start at
+an advance of about 1.05 ns at slow (design review, entry D2), and we plan
+1.05 ns. A first version of this section planned 1.15 ns for 0.1 ns of
+margin; the trial showed the read with 0.65 ns to spare at 1.0 ns (run 21). The SRAM input paths start at
 registers and end at the SRAM pins, so they lose the whole advance. Their
 worst slack in 2.x was over 1 ns at 6.25 ns, and the longer period gives back
 the 0.35 ns that the larger advance takes. At the fast corner the SRAM clock
@@ -1263,8 +1272,8 @@ read data (read-data register outputs)   128   128
 clock gate enables                       2     2
 ``rst_n``, ``clk``, ``scan_en``          3     3
 ties (become local tie cells)            2     2
-scan hops, chains stitched by column     52    2
-all                                      339   287
+scan hops of the one loop                2     2
+all                                      289   287
 =======================================  ====  ====
 
 ===============================================  ======================  ==================
@@ -1272,7 +1281,7 @@ Vertical tracks in the north street              4.0                     3.0
 ===============================================  ======================  ==================
 street between the halos                         555.6 um                133.4 um
 tracks on each of Metal2 and Metal4              1157                    277
-at the route's cuts (Metal2 0.65, Metal4 0.15)   405 + 983 = 1388 (24%)  97 + 235 = 332
+at the route's cuts (Metal2 0.65, Metal4 0.15)   405 + 983 = 1388 (21%)  97 + 235 = 332
                                                                          (86%)
 ===============================================  ======================  ==================
 
