@@ -1,6 +1,7 @@
 """HSYNC reference model: beats in, 64-bit report words out, sample by sample."""
 
 CARRIERS = 40
+SRAM_ROWS = 256
 TURN_BEATS = 32
 CONFIG_BEATS = 4
 READBACK_BEATS = 1
@@ -30,6 +31,46 @@ CAUSE_FRAME = 1 << 4
 
 class ModelError(Exception):
     """Raised for input whose result the interface leaves undefined."""
+
+
+# Memory variants
+
+class Variant:
+    """Carriers and SRAM rows of one memory variant, and the rows of each carrier."""
+
+    def __init__(self, name, carriers, sram_rows):
+        self.name = name
+        self.carriers = carriers
+        self.sram_rows = sram_rows
+
+    @property
+    def address_bits(self):
+        return (self.sram_rows - 1).bit_length()
+
+    @property
+    def engine_rows(self):
+        return 6 * self.carriers
+
+    def in_range(self, carrier):
+        return carrier < self.carriers
+
+    def history_row(self, carrier, word):
+        return self.carriers * word + carrier
+
+    def state_row(self, carrier):
+        return 4 * self.carriers + carrier
+
+    def config_row(self, carrier):
+        return 5 * self.carriers + carrier
+
+    def rows(self, carrier):
+        return [self.history_row(carrier, word) for word in range(4)] + [self.state_row(carrier),
+                                                                         self.config_row(carrier)]
+
+
+HSYNC = Variant("hsync", CARRIERS, SRAM_ROWS)
+HSYNC64 = Variant("hsync64", 64, 512)
+VARIANTS = {variant.name: variant for variant in (HSYNC, HSYNC64)}
 
 
 def field(word, low, width):
@@ -358,15 +399,15 @@ def readback_words(number, carrier):
 
 # Packet rules
 
-def packet_causes(carrier, packet_type, length_error, configured, frame_error):
+def packet_causes(carrier, packet_type, length_error, configured, frame_error, variant=HSYNC):
     causes = 0
-    if carrier >= CARRIERS:
+    if not variant.in_range(carrier):
         causes |= CAUSE_CARRIER
     if packet_type == RESERVED:
         causes |= CAUSE_TYPE
     if length_error:
         causes |= CAUSE_LENGTH
-    if packet_type == TURN and carrier < CARRIERS and not configured:
+    if packet_type == TURN and variant.in_range(carrier) and not configured:
         causes |= CAUSE_UNCONFIGURED
     if frame_error:
         causes |= CAUSE_FRAME
@@ -388,8 +429,9 @@ class Packet:
 
 
 class HsyncModel:
-    def __init__(self, observer=None):
-        self.carriers = [Carrier() for _ in range(CARRIERS)]
+    def __init__(self, observer=None, variant=HSYNC):
+        self.variant = variant
+        self.carriers = [Carrier() for _ in range(variant.carriers)]
         self.packet = None
         self.observer = observer
 
@@ -448,7 +490,7 @@ class HsyncModel:
         return reports
 
     def begin_packet(self, packet):
-        if packet.type != TURN or packet.carrier >= CARRIERS:
+        if packet.type != TURN or not self.variant.in_range(packet.carrier):
             return
         carrier = self.carriers[packet.carrier]
         if not carrier.valid:
@@ -479,17 +521,17 @@ class HsyncModel:
         if packet.type == READBACK:
             return self.end_readback(packet, length_error)
         return [error_word(packet.tuser, packet.beats,
-                           packet_causes(packet.carrier, packet.type, False, False, False))]
+                           packet_causes(packet.carrier, packet.type, False, False, False, self.variant))]
 
     def end_turn(self, packet, length_error):
-        configured = packet.carrier < CARRIERS and self.carriers[packet.carrier].valid
+        configured = self.variant.in_range(packet.carrier) and self.carriers[packet.carrier].valid
         if packet.processed:
             context = self.carriers[packet.carrier].context
             if packet.beats < TURN_BEATS:
                 self.carriers[packet.carrier].clear()
             else:
                 context.turns += 1
-        causes = packet_causes(packet.carrier, TURN, length_error, configured, False)
+        causes = packet_causes(packet.carrier, TURN, length_error, configured, False, self.variant)
         return [error_word(packet.tuser, packet.beats, causes)] if causes else []
 
     def end_configuration(self, packet, length_error):
@@ -498,7 +540,7 @@ class HsyncModel:
             word |= tdata << (40 * position)
         configuration = Configuration.from_word(word)
         bad_frame = packet.beats == CONFIG_BEATS and frame_error(configuration)
-        causes = packet_causes(packet.carrier, CONFIG, length_error, True, bad_frame)
+        causes = packet_causes(packet.carrier, CONFIG, length_error, True, bad_frame, self.variant)
         if causes:
             return [error_word(packet.tuser, packet.beats, causes)]
 
@@ -510,7 +552,7 @@ class HsyncModel:
         return []
 
     def end_readback(self, packet, length_error):
-        causes = packet_causes(packet.carrier, READBACK, length_error, True, False)
+        causes = packet_causes(packet.carrier, READBACK, length_error, True, False, self.variant)
         if causes:
             return [error_word(packet.tuser, packet.beats, causes)]
         return readback_words(packet.carrier, self.carriers[packet.carrier])

@@ -1,12 +1,13 @@
 import os
 import random
+import re
 
 import pytest
 
 import make_cases
 from hsync_model import (
     CAUSE_CARRIER, CAUSE_FRAME, CAUSE_LENGTH, CAUSE_TYPE, CAUSE_UNCONFIGURED,
-    CONFIG, LOCKED, READBACK, RESERVED, SEARCH, TURN, VERIFY,
+    CONFIG, HSYNC, HSYNC64, LOCKED, READBACK, RESERVED, SEARCH, TURN, VARIANTS, VERIFY,
     Configuration, HsyncModel, LockTracker, ModelError,
     average_step, configuration_beats, decode_report, detection_word, error_word,
     is_detected, magnitude, pack_samples, patterns_from_codes, readback_beats,
@@ -39,8 +40,8 @@ def steady_samples(count, sample=(150, -70)):
     return [sample] * count
 
 
-def configured_model(*carriers):
-    model = HsyncModel()
+def configured_model(*carriers, variant=HSYNC):
+    model = HsyncModel(variant=variant)
     for number, configuration in carriers:
         assert model.run(configuration_beats(number, configuration)) == []
     return model
@@ -837,16 +838,114 @@ def test_grant_after_a_stray_first_beat_is_refused(name):
         model.bist()
 
 
+# Memory variants
+
+@pytest.mark.parametrize("variant, history, state, config, engine, bits", [
+    (HSYNC, (0, 159), (160, 199), (200, 239), 240, 8),
+    (HSYNC64, (0, 255), (256, 319), (320, 383), 384, 9),
+])
+def test_variant_rows(variant, history, state, config, engine, bits):
+    last = variant.carriers - 1
+    assert (variant.history_row(0, 0), variant.history_row(last, 3)) == history
+    assert (variant.state_row(0), variant.state_row(last)) == state
+    assert (variant.config_row(0), variant.config_row(last)) == config
+    assert variant.engine_rows == engine and variant.address_bits == bits
+    rows = [row for carrier in range(variant.carriers) for row in variant.rows(carrier)]
+    assert sorted(rows) == list(range(engine))
+    assert engine < variant.sram_rows == 1 << bits
+
+
+def test_hsync64_has_no_carrier_out_of_range():
+    assert all(HSYNC64.in_range(carrier) for carrier in range(64))
+    assert [carrier for carrier in range(64) if not HSYNC.in_range(carrier)] == list(range(40, 64))
+
+
+@pytest.mark.parametrize("carrier", [40, 52, 63])
+def test_hsync64_high_carrier_unconfigured(carrier):
+    model = HsyncModel(variant=HSYNC64)
+    report = error_report(model.run(turn_beats(carrier, [(1, 1)] * 64)))
+    assert (report["carrier"], report["beats"], report["causes"]) == (carrier, 32, CAUSE_UNCONFIGURED)
+    report = error_report(model.run(turn_beats(carrier, [(1, 1)] * 6, tlast_beat=2)))
+    assert report["causes"] == CAUSE_UNCONFIGURED | CAUSE_LENGTH
+    assert model.run(readback_beats(carrier)) == unconfigured_words(carrier)
+    report = error_report(model.run(readback_beats(carrier, tlast=0)))
+    assert (report["type"], report["causes"]) == (READBACK, CAUSE_LENGTH)
+
+
+@pytest.mark.parametrize("carrier", [40, 63])
+def test_hsync64_high_carrier_configured(carrier):
+    rng = random.Random(carrier)
+    configuration = Configuration(130, 600, PATTERNS, 1, 7)
+    model = configured_model((carrier, configuration), variant=HSYNC64)
+    reports = run_turns(model, carrier, burst_samples(rng, 64 * 12, CODES, 130, 20), 12)
+    assert decode_report(reports[-1])["lock"] == LOCKED
+    assert all(decode_report(word)["kind"] == 0 and decode_report(word)["carrier"] == carrier
+               for word in reports)
+    payloads = readback(model, carrier)
+    assert payloads[0] == 130 | 600 << 20 | 1 << 36 | 1 << 37 | 1 << 38
+    assert payloads[3] == 64 * 7 + 64 * 12
+
+
+def test_hsync64_errors_without_the_carrier_cause():
+    model = HsyncModel(variant=HSYNC64)
+    beats = [(tuser_of(50, RESERVED), 0, 0), (tuser_of(50, READBACK), 1, 0)]
+    report = error_report(model.run(beats))
+    assert (report["carrier"], report["beats"], report["causes"]) == (50, 2, CAUSE_TYPE)
+    report = error_report(model.run(configuration_beats(45, Configuration(10, 0x100, 0, 1, 3))))
+    assert report["causes"] == CAUSE_FRAME
+    report = error_report(model.run(configuration_beats(63, Configuration(64, 1, 0, 1, 0),
+                                                        tlast_beat=None)))
+    assert report["causes"] == CAUSE_LENGTH
+    assert model.run(configuration_beats(63, Configuration(64, 1, 0, 1, 0))) == []
+
+
+def test_low_carriers_alike_in_both_variants():
+    rng = random.Random(23)
+    samples = {1: burst_samples(rng, 64 * 10, CODES, 96, 5), 39: random_samples(rng, 64 * 10)}
+    configurations = ((1, Configuration(96, 640, PATTERNS, 1, 3)),
+                      (39, Configuration(64, 256, PATTERNS, 1, 9)))
+    models = [configured_model(*configurations, variant=variant) for variant in (HSYNC, HSYNC64)]
+    got = [[], []]
+    for turn in range(10):
+        for carrier in (1, 39):
+            for number, model in enumerate(models):
+                got[number] += run_turns(model, carrier, samples[carrier], 1, turn)
+    assert got[0] == got[1]
+    assert len(detections(got[0])) > 20
+
+
 # Generated cases
 
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
 CASE_NAMES = [build.__name__[len("case_"):] for build in make_cases.CASES]
 
+# Each variant's cases by file name: its own, and the shared ones of the default variant.
+VARIANT_FILES = []
+for variant_name, builds in make_cases.VARIANT_CASES.items():
+    own = [build.__name__[len("case_"):] for build in builds]
+    for name in CASE_NAMES:
+        if name in own:
+            VARIANT_FILES.append((variant_name, make_cases.case_file_name(name, VARIANTS[variant_name])))
+        else:
+            VARIANT_FILES.append((variant_name, name))
 
-def read_case_file(path, digits):
+
+def test_bench_names_the_variant_cases():
+    """The testbench loads a variant's own cases by the names that the generator writes."""
+    with open(os.path.join(CASE_DIR, os.pardir, os.pardir, "tb", "hsync_tb.sv")) as handle:
+        bench = handle.read()
+    body = re.search(r"function automatic string case_file\(.*?endfunction", bench, re.S)
+    assert body
+    names = re.findall(r'name == "(\w+)"', body.group(0))
+    own = [build.__name__[len("case_"):] for build in make_cases.VARIANT_CASES["hsync64"]]
+    assert sorted(names) == sorted(own)
+    assert '{"hsync64_", name}' in body.group(0)
+
+
+def read_case_file(path, digits, header):
     with open(path) as handle:
         lines = handle.read().splitlines()
-    assert lines[0].startswith("// Generated by model/make_cases.py")
+    assert lines[0] == header
     values = []
     for line in lines:
         if line.startswith("//"):
@@ -856,13 +955,16 @@ def read_case_file(path, digits):
     return values
 
 
-@pytest.mark.parametrize("name", CASE_NAMES)
-def test_case_files_match_model(name):
-    stim = read_case_file(os.path.join(CASE_DIR, name + ".stim"), 13)
-    expected = read_case_file(os.path.join(CASE_DIR, name + ".exp"), 16)
+@pytest.mark.parametrize("variant_name, name", VARIANT_FILES)
+def test_case_files_match_model(variant_name, name):
+    header = make_cases.HEADER
+    if name.startswith(variant_name + "_"):
+        header = make_cases.VARIANT_HEADER % variant_name
+    stim = read_case_file(os.path.join(CASE_DIR, name + ".stim"), 13, header)
+    expected = read_case_file(os.path.join(CASE_DIR, name + ".exp"), 16, header)
     assert len(stim) <= 65536 and len(expected) <= 65536
 
-    model = HsyncModel()
+    model = HsyncModel(variant=VARIANTS[variant_name])
     reports = []
     for item in stim:
         tuser, code, tdata = item >> 44, (item >> 40) & 0xF, item & ((1 << 40) - 1)
