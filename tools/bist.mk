@@ -1,6 +1,7 @@
 # Directed runs of bist_en against the start of a packet (tb/hsync_bist_tb.sv), on the RTL, on the
 # 2.1 RTL, on a gate-level netlist, and on the mutants of the 2.2 TREADY term on the call-off.
-# Include it after tools/mutants.mk, whose SRAM models, gate bench and RTL_FILES it uses.
+# Include it after tools/mutants.mk, whose SRAM models, gate bench, variant and RTL_FILES it uses.
+# The 2.1 runs are of hsync alone, whatever variant TOP names.
 
 BIST_BUILD ?= build/bist
 BIST_THREADS ?= 4
@@ -27,18 +28,21 @@ BIST_E3_FAILURE := BENCH FAIL test=[a-z_]* cycle=[0-9]*: s_axis_tready high 2 cy
 # gate-level netlist for bist-netlist and bist-netlist-21
 NETLIST ?=
 BIST_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-BIST_NETLIST_MODELS := $(BIST_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(BIST_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+BIST_NETLIST_MODELS = $(BIST_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(BIST_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(BIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(BIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+	$(BIST_KIT)/sg13g2_sram/verilog/$(SRAM).v
 BIST_NETLIST_SIM = poppy sim --threads $(BIST_THREADS) --build-threads $(BIST_THREADS) -nospecify -DFUNCTIONAL \
-	--timescale 1ns/1ps --top hsync_bist_tb $(BIST_NETLIST_MODELS)
+	$(BENCH_DEFINES) --timescale 1ns/1ps --top hsync_bist_tb $(BIST_NETLIST_MODELS)
+BIST_21_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
 
 .PHONY: bist-tests bist-tests-21 bist-netlist bist-netlist-21 bist-mutants bist-mutant-proof
 
-# bist_bench DIR OPTIONS RTL_FILES..: the testbench in Verilator, built like the gate testbench
-bist_bench = mkdir -p $(1) && verilator --binary --timing $(2) -Wno-fatal -j $(BIST_THREADS) --timescale 1ns/1ps \
-	--top-module hsync_bist_tb -DFUNCTIONAL $(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v tb/models/sg13g2_slgcp_1.v $(3) tb/hsync_bist_tb.sv \
+# bist_bench DIR OPTIONS RTL_FILES.. [SRAM DEFINES]: the testbench in Verilator, built like the gate
+# testbench, by default for the variant of TOP
+bist_bench = $(bench_variant) && mkdir -p $(1) && verilator --binary --timing $(2) -Wno-fatal -j $(BIST_THREADS) \
+	--timescale 1ns/1ps --top-module hsync_bist_tb -DFUNCTIONAL $(if $(4),$(5),$(BENCH_DEFINES)) \
+	$(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(MUTANTS_SRAM_MODELS)/$(or $(4),$(SRAM)).v \
+	tb/models/sg13g2_slgcp_1.v $(3) tb/hsync_bist_tb.sv \
 	--Mdir $(1) -o hsync_bist_tb > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 
 # bist_runs DIR COMMAND: each run of BIST_TESTS as COMMAND +test=NAME, a line each into
@@ -82,17 +86,17 @@ bist-tests-21:
 	rm -rf $(BIST_BUILD)/2.1
 	mkdir -p $(BIST_BUILD)/2.1
 	git archive $(BIST_RELEASE21_COMMIT) rtl | tar -x -C $(BIST_BUILD)/2.1
-	$(call bist_bench,$(BIST_BUILD)/2.1/obj,--no-assert,$(addprefix $(BIST_BUILD)/2.1/,$(RTL_FILES)))
+	$(call bist_bench,$(BIST_BUILD)/2.1/obj,--no-assert,$(addprefix $(BIST_BUILD)/2.1/,$(RTL_FILES)),$(BIST_21_SRAM),)
 	$(call bist_runs,$(BIST_BUILD)/2.1/obj,$(BIST_BUILD)/2.1/obj/hsync_bist_tb) || true
 	$(call bist_e3_only,$(BIST_BUILD)/2.1/obj,bist-tests-21)
-	$(call gate_bench,$(BIST_BUILD)/2.1/gate,$(addprefix $(BIST_BUILD)/2.1/,$(RTL_FILES)))
+	$(call gate_bench,$(BIST_BUILD)/2.1/gate,$(addprefix $(BIST_BUILD)/2.1/,$(RTL_FILES)),$(BIST_21_SRAM),)
 	$(BIST_BUILD)/2.1/gate/hsync_gate_tb +test=called_off_open > $(BIST_BUILD)/2.1/gate/called_off_open.log 2>&1; \
 	if [ "$$(grep -v '^- ' $(BIST_BUILD)/2.1/gate/called_off_open.log | tail -n 1)" = "BENCH PASS" ]; then \
 		echo "bist-tests-21: the gate testbench's called_off_open run passed on the 2.1 RTL"; exit 1; fi; \
 	echo "called_off_open on 2.1: $$(grep -m 1 'BENCH FAIL\|Assertion failed' $(BIST_BUILD)/2.1/gate/called_off_open.log)"
 
 # bist_netlist DIR: every run on NETLIST in the simulator, with the cell and SRAM models
-bist_netlist = test -n "$(NETLIST)" || { echo "give the netlist as NETLIST=path"; exit 1; }; \
+bist_netlist = $(bench_variant); test -n "$(NETLIST)" || { echo "give the netlist as NETLIST=path"; exit 1; }; \
 	test -s "$(NETLIST)" || { echo "no netlist $(NETLIST)"; exit 1; }; \
 	rm -rf $(1) && mkdir -p $(1); \
 	$(call bist_runs,$(1),$(BIST_NETLIST_SIM) $(abspath $(NETLIST)) tb/hsync_bist_tb.sv)
@@ -100,7 +104,10 @@ bist_netlist = test -n "$(NETLIST)" || { echo "give the netlist as NETLIST=path"
 bist-netlist:
 	$(call bist_netlist,$(BIST_BUILD)/netlist)
 
-# passes only when the runs fail on the netlist as on the 2.1 RTL
+# passes only when the runs fail on the netlist as on the 2.1 RTL, which is of hsync
+bist-netlist-21: override TOP := hsync
+bist-netlist-21: override SRAM := $(BIST_21_SRAM)
+bist-netlist-21: override RTL_DEFINES :=
 bist-netlist-21:
 	$(call bist_netlist,$(BIST_BUILD)/netlist-21) || true
 	$(call bist_e3_only,$(BIST_BUILD)/netlist-21,bist-netlist-21)

@@ -2,6 +2,21 @@
 # Each *-bad target runs its check on a broken input and passes only if the check fails there.
 
 CHECKS := build/checks
+
+# Variant of the benches here and in tools/mutants.mk and tools/bist.mk. The Makefile sets these
+# from the layout level; the defaults are hsync's.
+TOP ?= hsync
+SRAM ?= RM_IHPSG13_1P_256x64_c2_bm_bist
+RTL_DEFINES ?=
+DESIGN_JSON ?= design.json
+BENCH_DEFINES = $(addprefix -D,$(RTL_DEFINES))
+
+# bench_variant: stop unless TOP, SRAM and RTL_DEFINES name one variant, since a bench built
+# without the define tests hsync even beside the 512-row SRAM model
+bench_variant = case "$(TOP) $(SRAM) $(strip $(RTL_DEFINES))" in \
+	"hsync RM_IHPSG13_1P_256x64_c2_bm_bist "|"hsync64 RM_IHPSG13_1P_512x64_c2_bm_bist HSYNC64") ;; \
+	*) echo "TOP '$(TOP)', SRAM '$(SRAM)' and RTL_DEFINES '$(RTL_DEFINES)' name no variant"; exit 1;; \
+	esac
 # Both stages are the flow's: placed, or final once the back end has run.
 CHECKS_FLOW = $(if $(filter final,$(CHECKS_STAGE)),$(FINAL_FLOW),build/flow)
 CHECKS_THREADS := 4
@@ -20,12 +35,13 @@ TARGETS_FLOORPLAN ?= $(CHECKS_FLOW)/floorplan.rpt
 CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECKS_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 CHECKS_CELLS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-CHECKS_SRAM := $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
-CHECKS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECKS_SRAM = $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(CHECKS_KIT)/sg13g2_sram/verilog/$(SRAM).v
+CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # Poppy in four states, the kit's cells without timing, the SRAM by its behavioural model
-CHECKS_SIM = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) -nospecify -DFUNCTIONAL
+CHECKS_SIM = $(bench_variant) && poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) -nospecify \
+	-DFUNCTIONAL $(BENCH_DEFINES)
 
 # need FILES..: stop on a missing input instead of building it here
 checks_need = @for file in $(1); do [ -f "$$file" ] || { echo "missing $$file"; exit 1; }; done
@@ -160,8 +176,9 @@ HOLD_CASE := tests/cases/hold.stim tests/cases/hold.exp
 HOLD_FAULT := tests/faults/hold_sram_enable.patch
 
 # hold_build DIR RTL_FILES..
-hold_build = verilator --binary --timing -Wno-fatal -j $(CHECKS_THREADS) --timescale 1ns/1ps \
-	--top-module hsync_hold_tb -DFUNCTIONAL $(CHECKS_SRAM) tb/models/sg13g2_slgcp_1.v $(2) tb/hsync_hold_tb.sv \
+hold_build = $(bench_variant) && verilator --binary --timing -Wno-fatal -j $(CHECKS_THREADS) --timescale 1ns/1ps \
+	--top-module hsync_hold_tb -DFUNCTIONAL $(BENCH_DEFINES) $(CHECKS_SRAM) tb/models/sg13g2_slgcp_1.v $(2) \
+	tb/hsync_hold_tb.sv \
 	--Mdir $(1) -o hsync_hold_tb > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 hold_poppy = $(CHECKS_SIM) --top hsync_hold_tb $(CHECKS_CELLS) $(CHECKS_SRAM) $(1) tb/hsync_hold_tb.sv
 

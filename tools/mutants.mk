@@ -1,6 +1,7 @@
 # Surviving mutants of the sign-off draw, settled by a proof or by a bench run
 # Each mutant is a patch in tests/mutants, applied to a copy of the RTL. The rules read SDC and
-# RTL_FILES of the Makefile, so this file is included after them.
+# RTL_FILES of the Makefile, so this file is included after them. The benches are built for the
+# variant of TOP, SRAM and RTL_DEFINES (tools/checks.mk).
 
 MUTANTS_BUILD ?= build/mutants
 MUTANTS_PATCHES := tests/mutants
@@ -24,9 +25,10 @@ mutant_proof = tools/mutant_proof.sh $(mutants_real)/$(1) $(THREADS) $(MUTANTS_S
 	$(MUTANTS_SYNTH)/stages $(MUTANTS_PATCHES)/$(1).patch $(2) $(RTL_FILES)
 
 # mutant_bench DIR RTL_FILES..: the testbench in Verilator, as tb/run.sh builds it
-mutant_bench = mkdir -p $(1) && verilator --binary --timing -Wno-fatal -j $(THREADS) --timescale 1ns/1ps \
-	--top-module hsync_tb -DFUNCTIONAL $(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v tb/models/sg13g2_slgcp_1.v $(2) tb/hsync_tb.sv \
+mutant_bench = $(bench_variant) && mkdir -p $(1) && verilator --binary --timing -Wno-fatal -j $(THREADS) \
+	--timescale 1ns/1ps --top-module hsync_tb -DFUNCTIONAL $(BENCH_DEFINES) \
+	$(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(MUTANTS_SRAM_MODELS)/$(SRAM).v \
+	tb/models/sg13g2_slgcp_1.v $(2) tb/hsync_tb.sv \
 	--Mdir $(1) -o hsync_tb > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 
 # mutant_caught NAME TEST [FAILURE] [PLUSARGS]: the bench run +test=TEST PLUSARGS on the RTL with
@@ -112,10 +114,12 @@ detect-mutants:
 GATE_TESTS := grant_end called_off called_off_open
 BIST_READ_FAILURE := bist_rdata [0-9a-f]*, expected
 
-# gate_bench DIR RTL_FILES..: the gate testbench in Verilator, built like the locked one
-gate_bench = mkdir -p $(1) && verilator --binary --timing -Wno-fatal -j $(THREADS) --timescale 1ns/1ps \
-	--top-module hsync_gate_tb -DFUNCTIONAL $(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v tb/models/sg13g2_slgcp_1.v $(2) tb/hsync_gate_tb.sv \
+# gate_bench DIR RTL_FILES.. [SRAM DEFINES]: the gate testbench in Verilator, built like the locked one,
+# by default for the variant of TOP
+gate_bench = $(bench_variant) && mkdir -p $(1) && verilator --binary --timing -Wno-fatal -j $(THREADS) \
+	--timescale 1ns/1ps --top-module hsync_gate_tb -DFUNCTIONAL $(if $(3),$(4),$(BENCH_DEFINES)) \
+	$(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(MUTANTS_SRAM_MODELS)/$(or $(3),$(SRAM)).v \
+	tb/models/sg13g2_slgcp_1.v $(2) tb/hsync_gate_tb.sv \
 	--Mdir $(1) -o hsync_gate_tb > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 
 # gate_caught NAME TEST FAILURE: the gate testbench run +test=TEST on the RTL with
@@ -170,7 +174,7 @@ gate-tests:
 # The gate testbench on a gate-level netlist (NETLIST=path): the netlist drives every port, and a
 # copy of the RTL beside it gives the call-off that the called_off run reads as a stimulus guard
 # through dut.u_swap, which a flat netlist has no longer. Every run must pass.
-GATE_NETLIST_SIM = poppy sim --threads 4 --build-threads 4 -nospecify -DFUNCTIONAL --timescale 1ns/1ps \
+GATE_NETLIST_SIM = poppy sim --threads 4 --build-threads 4 -nospecify -DFUNCTIONAL $(BENCH_DEFINES) --timescale 1ns/1ps \
 	--top hsync_gate_tb $(BIST_NETLIST_MODELS) $(GATE_NETLIST_BUILD)/top/hsync_layout.v \
 	$(filter-out rtl/hsync.sv,$(RTL_FILES)) $(GATE_NETLIST_BUILD)/top/hsync_shadow.sv \
 	$(GATE_NETLIST_BUILD)/top/hsync_gate_top.sv tb/hsync_gate_tb.sv
@@ -188,7 +192,7 @@ gate_netlist_runs = status=0; for test in $(GATE_TESTS); do \
 		fi; \
 	done; test $$status -eq 0
 
-gate_netlist_top = test -n "$(NETLIST)" || { echo "give the netlist as NETLIST=path"; exit 1; }; \
+gate_netlist_top = $(bench_variant); test -n "$(NETLIST)" || { echo "give the netlist as NETLIST=path"; exit 1; }; \
 	test -s "$(NETLIST)" || { echo "no netlist $(NETLIST)"; exit 1; }; \
 	rm -rf $(GATE_NETLIST_BUILD); \
 	python3 scripts/gate_netlist_top.py --netlist $(NETLIST) --rtl-top rtl/hsync.sv --out $(GATE_NETLIST_BUILD)/top $(1)
