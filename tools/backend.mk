@@ -1,9 +1,9 @@
-# Back-end stages of hsync, from the placed database to GDS, and the full sign-off run
+# Back-end stages of the level's top, from the placed database to GDS, and the full sign-off run
 # Include it at the end of the Makefile, after the paths and the stages that it builds on.
 
 PLATFORM_GDS = $(PLATFORM)/gds
 GDS_PYTHON = $(or $(PYTHON_EXE),python3)
-ROUTED_PICTURE := doc/images/hsync_routed.png
+ROUTED_PICTURE := doc/images/$(TOP)_routed.png
 SIGNOFF_OUT := build/signoff-full
 
 # The SRAM's layout holds placeholder cells without shapes.
@@ -90,9 +90,9 @@ $(FLOW)/final.gds: $(FLOW)/gds.sum | $(FLOW)/final.odb
 		--lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 		--lef $(PLATFORM)/lef/$(SRAM).lef \
 		--gds $(PLATFORM_GDS)/sg13g2_stdcell.gds --gds $(PLATFORM_GDS)/$(SRAM).gds \
-		--allow-empty '$(SRAM_EMPTY_CELLS)' --top hsync --out $(FLOW)/merged.gds > $(FLOW)/gds.log 2>&1 \
+		--allow-empty '$(SRAM_EMPTY_CELLS)' --top $(TOP) --out $(FLOW)/merged.gds > $(FLOW)/gds.log 2>&1 \
 		|| { tail -n 20 $(FLOW)/gds.log; exit 1; }
-	$(GDS_PYTHON) scripts/activ_fill.py --gds $(FLOW)/merged.gds --out $@ >> $(FLOW)/gds.log 2>&1 \
+	$(GDS_PYTHON) scripts/activ_fill.py --gds $(FLOW)/merged.gds --top $(TOP) --out $@ >> $(FLOW)/gds.log 2>&1 \
 		|| { tail -n 20 $(FLOW)/gds.log; exit 1; }
 	rm -f $(FLOW)/merged.gds
 	cat $(FLOW)/gds.log
@@ -109,9 +109,10 @@ finish: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 picture-routed: $(ROUTED_PICTURE)
 
-# The whole sign-off of release 3.0's layout at its level; the run empties its folder, so the log
-# stands beside it. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-signoff-full: $(FINAL_FLOW)/final.gds $(FINAL_FLOW)/final.odb $(SYNTH)/hsync.v
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/hsync_compact.toml --out $(SIGNOFF_OUT) \
+# The whole sign-off of the layout at its level (release 3.0's by default); the run empties its
+# folder, so the log stands beside it. SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv.
+signoff-full: $(FINAL_FLOW)/final.gds $(FINAL_FLOW)/final.odb $(NETLIST_FILE)
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) \
 		> $(SIGNOFF_OUT).log 2>&1; \
 		status=$$?; tail -n 40 $(SIGNOFF_OUT).log; exit $$status

@@ -29,16 +29,18 @@ NETLIST ?=
 BIST_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BIST_NETLIST_MODELS := $(BIST_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(BIST_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(BIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(BIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+	$(BIST_KIT)/sg13g2_sram/verilog/$(SRAM).v
 BIST_NETLIST_SIM = poppy sim --threads $(BIST_THREADS) --build-threads $(BIST_THREADS) -nospecify -DFUNCTIONAL \
+	$(addprefix -D,$(DEFINES)) \
 	--timescale 1ns/1ps --top hsync_bist_tb $(BIST_NETLIST_MODELS)
 
 .PHONY: bist-tests bist-tests-21 bist-netlist bist-netlist-21 bist-mutants bist-mutant-proof
 
 # bist_bench DIR OPTIONS RTL_FILES..: the testbench in Verilator, built like the gate testbench
 bist_bench = mkdir -p $(1) && verilator --binary --timing $(2) -Wno-fatal -j $(BIST_THREADS) --timescale 1ns/1ps \
-	--top-module hsync_bist_tb -DFUNCTIONAL $(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v tb/models/sg13g2_slgcp_1.v $(3) tb/hsync_bist_tb.sv \
+	--top-module hsync_bist_tb -DFUNCTIONAL $(addprefix -D,$(DEFINES)) \
+	$(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(MUTANTS_SRAM_MODELS)/$(SRAM).v tb/models/sg13g2_slgcp_1.v $(3) tb/hsync_bist_tb.sv \
 	--Mdir $(1) -o hsync_bist_tb > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 
 # bist_runs DIR COMMAND: each run of BIST_TESTS as COMMAND +test=NAME, a line each into
@@ -132,5 +134,5 @@ bist-mutants:
 	$(call bist_caught,bist_term_inverted,turn_window,beat 0 of the configuration .* not taken in 300 cycles)
 	$(call bist_caught,bist_term_or,grant_pulse,s_axis_tready high while bist_ready is high)
 
-bist-mutant-proof: $(MUTANTS_SYNTH)/hsync.v
+bist-mutant-proof: $(MUTANTS_SYNTH)/$(TOP).v
 	$(call mutant_proof,bist_term_advance,tools/mutant_bist_term.lec)

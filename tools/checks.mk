@@ -1,4 +1,4 @@
-# Own checks of hsync beside sign-off: scan shift, unknowns after reset, floorplan targets
+# Own checks of the level's top beside sign-off: scan shift, unknowns after reset, floorplan targets
 # Each *-bad target runs its check on a broken input and passes only if the check fails there.
 
 CHECKS := build/checks
@@ -11,7 +11,7 @@ CHECKS_STAGE ?= placed
 SCAN_NETLIST ?= $(CHECKS_FLOW)/$(CHECKS_STAGE).v
 SCAN_REPORT ?= $(CHECKS_FLOW)/scan_chains.rpt
 # Both stages take the chain order from the scan view of the final layout (tools/views.mk).
-SCAN_VIEW ?= $(VIEWS)/hsync_scan.txt
+SCAN_VIEW ?= $(VIEWS)/$(TOP)_scan.txt
 TARGETS_DB ?= $(if $(filter final,$(CHECKS_STAGE)),$(CHECKS_FLOW)/final.odb,$(CHECKS_FLOW)/6_placed.odb)
 TARGETS_SPEF ?= $(if $(filter final,$(CHECKS_STAGE)),$(CHECKS_FLOW)/final.spef,)
 TARGETS_START_DEF ?= $(CHECKS_FLOW)/2_scan.def
@@ -21,11 +21,12 @@ CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECKS_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 CHECKS_CELLS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 CHECKS_SRAM := $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
-CHECKS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+	$(CHECKS_KIT)/sg13g2_sram/verilog/$(SRAM).v
+CHECKS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # Poppy in four states, the kit's cells without timing, the SRAM by its behavioural model
-CHECKS_SIM = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) -nospecify -DFUNCTIONAL
+CHECKS_SIM = poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) -nospecify -DFUNCTIONAL \
+	$(addprefix -D,$(DEFINES))
 
 # need FILES..: stop on a missing input instead of building it here
 checks_need = @for file in $(1); do [ -f "$$file" ] || { echo "missing $$file"; exit 1; }; done
@@ -124,7 +125,7 @@ targets_figures = TARGETS_DB=$(1) TARGETS_SPEF=$(TARGETS_SPEF) TARGETS_OUT=$(2) 
 	laypnr -exit scripts/targets.tcl > $(2:.txt=.log) 2>&1 || { tail -n 20 $(2:.txt=.log); exit 1; }
 targets_report = python3 scripts/targets.py --level $(LEVEL) --figures $(1) --start-def $(TARGETS_START_DEF) \
 	--floorplan $(2) --netlist $(SCAN_NETLIST) --lef $(CHECKS_LEF)/sg13g2_stdcell.lef \
-	--lef $(CHECKS_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --out $(3)
+	--lef $(CHECKS_LEF)/$(SRAM).lef --out $(3)
 
 targets:
 	$(call checks_need,$(TARGETS_DB) $(TARGETS_SPEF) $(TARGETS_START_DEF) $(TARGETS_FLOORPLAN) $(SCAN_NETLIST))
@@ -161,7 +162,7 @@ HOLD_FAULT := tests/faults/hold_sram_enable.patch
 
 # hold_build DIR RTL_FILES..
 hold_build = verilator --binary --timing -Wno-fatal -j $(CHECKS_THREADS) --timescale 1ns/1ps \
-	--top-module hsync_hold_tb -DFUNCTIONAL $(CHECKS_SRAM) tb/models/sg13g2_slgcp_1.v $(2) tb/hsync_hold_tb.sv \
+	--top-module hsync_hold_tb -DFUNCTIONAL $(addprefix -D,$(DEFINES)) $(CHECKS_SRAM) tb/models/sg13g2_slgcp_1.v $(2) tb/hsync_hold_tb.sv \
 	--Mdir $(1) -o hsync_hold_tb > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 hold_poppy = $(CHECKS_SIM) --top hsync_hold_tb $(CHECKS_CELLS) $(CHECKS_SRAM) $(1) tb/hsync_hold_tb.sv
 

@@ -1,21 +1,28 @@
 #!/usr/bin/env bash
 # eqcheck of the netlist of the RTL against a patched copy of the RTL, from reset
-# usage: tools/mutant_proof.sh WORK_DIR THREADS NETLIST STAGES PATCH HINTS RTL_FILES..
+# usage: tools/mutant_proof.sh WORK_DIR THREADS TOP SRAM NETLIST STAGES PATCH HINTS [-define NAME].. RTL_FILES..
 # eqcheck refuses paths through links and inputs in its working folder, so WORK_DIR is a real
 # path and the inputs go one folder below it.
 set -euo pipefail
 
 work=$1
 threads=$2
-netlist=$3
-stages=$4
-patch_file=$5
-hints=$6
-shift 6
+top=$3
+sram=$4
+netlist=$5
+stages=$6
+patch_file=$7
+hints=$8
+shift 8
 root=$(pwd -P)
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 cell_lib=$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-sram_lib=$platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+sram_lib=$platform/lib/${sram}_slow_1p08V_125C.lib
+defines=()
+while [ "${1:-}" = "-define" ]; do
+    defines+=("-D" "$2")
+    shift 2
+done
 
 rm -rf "$work"
 mkdir -p "$work/inputs/copy"
@@ -30,8 +37,8 @@ for file in "$@"; do
 done
 
 # The patched copy is the golden (design A of the hints).
-gatesyn ref --top hsync --lib "$cell_lib" --lib "$sram_lib" --threads "$threads" \
-    --findings "$work/inputs/findings.txt" -o "$work/inputs/reference.v" \
+gatesyn ref --top "$top" --lib "$cell_lib" --lib "$sram_lib" --threads "$threads" \
+    ${defines[@]+"${defines[@]}"} --findings "$work/inputs/findings.txt" -o "$work/inputs/reference.v" \
     "${sources[@]}" > "$work/reference.log" 2>&1
 
 # Registers are free and both designs start from a reset, because a mutant can differ in states
@@ -43,8 +50,8 @@ cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['inputs/reference.v', 'inputs/reference.v.boxes']
   - ['inputs/netlist.v', 'inputs/reference.v.boxes']
-verilog_design1_top: 'hsync'
-verilog_design2_top: 'hsync'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: ['$cell_lib', '$sram_lib']
 mode: reset
 reset: {rst_n: 0}

@@ -1,4 +1,4 @@
-# gatesyn script: SYNTH_THREADS=N gatesyn tools/mutant_synth.tcl OUT_DIR SDC RTL_FILES..
+# gatesyn script: SYNTH_THREADS=N gatesyn tools/mutant_synth.tcl OUT_DIR TOP SRAM SDC [-define NAME].. RTL_FILES..
 
 # synth.tcl fixes its own thread count. The netlist is the same at any count, so the mutant
 # proofs cap it to run beside other jobs.

@@ -13,20 +13,22 @@ mutants_real = $(shell mkdir -p $(MUTANTS_BUILD) && readlink -f $(MUTANTS_BUILD)
 .PHONY: mutant-proofs mutant-proofs-bad mutant-tests mutant-tests-bad
 
 # netlist of the RTL as it stands, the candidate of every proof
-$(MUTANTS_SYNTH)/hsync.v: design.json $(RTL_FILES) $(SDC) tools/synth.tcl tools/mutant_synth.tcl
+$(MUTANTS_SYNTH)/$(TOP).v: $(DESIGN_JSON) $(RTL_FILES) $(SDC) tools/synth.tcl tools/mutant_synth.tcl
 	rm -rf $(MUTANTS_SYNTH)
 	mkdir -p $(MUTANTS_SYNTH)
-	SYNTH_THREADS=$(THREADS) gatesyn tools/mutant_synth.tcl $(MUTANTS_SYNTH) $(SDC) $(RTL_FILES) \
+	SYNTH_THREADS=$(THREADS) gatesyn tools/mutant_synth.tcl $(MUTANTS_SYNTH) $(TOP) $(SRAM) $(SDC) \
+		$(addprefix -define ,$(DEFINES)) $(RTL_FILES) \
 		> $(MUTANTS_SYNTH)/synth.log 2>&1 || { tail -n 30 $(MUTANTS_SYNTH)/synth.log; exit 1; }
 
 # mutant_proof NAME HINTS: the netlist against the RTL with tests/mutants/NAME.patch
-mutant_proof = tools/mutant_proof.sh $(mutants_real)/$(1) $(THREADS) $(MUTANTS_SYNTH)/hsync.v \
-	$(MUTANTS_SYNTH)/stages $(MUTANTS_PATCHES)/$(1).patch $(2) $(RTL_FILES)
+mutant_proof = tools/mutant_proof.sh $(mutants_real)/$(1) $(THREADS) $(TOP) $(SRAM) $(MUTANTS_SYNTH)/$(TOP).v \
+	$(MUTANTS_SYNTH)/stages $(MUTANTS_PATCHES)/$(1).patch $(2) $(addprefix -define ,$(DEFINES)) $(RTL_FILES)
 
 # mutant_bench DIR RTL_FILES..: the testbench in Verilator, as tb/run.sh builds it
 mutant_bench = mkdir -p $(1) && verilator --binary --timing -Wno-fatal -j $(THREADS) --timescale 1ns/1ps \
-	--top-module hsync_tb -DFUNCTIONAL $(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v tb/models/sg13g2_slgcp_1.v $(2) tb/hsync_tb.sv \
+	--top-module hsync_tb -DFUNCTIONAL $(addprefix -D,$(DEFINES)) \
+	$(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(MUTANTS_SRAM_MODELS)/$(SRAM).v tb/models/sg13g2_slgcp_1.v $(2) tb/hsync_tb.sv \
 	--Mdir $(1) -o hsync_tb > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 
 # mutant_caught NAME TEST [FAILURE] [PLUSARGS]: the bench run +test=TEST PLUSARGS on the RTL with
@@ -46,7 +48,7 @@ mutant_caught = rm -rf $(MUTANTS_BUILD)/bench/$(1) && mkdir -p $(MUTANTS_BUILD)/
 
 # load_active stuck at 1 in the tail_load of lane 0, and the consume state stuck at 1 in
 # packet_abort: proved equal
-mutant-proofs: $(MUTANTS_SYNTH)/hsync.v
+mutant-proofs: $(MUTANTS_SYNTH)/$(TOP).v
 	$(call mutant_proof,tail_load_active_high,tools/mutant_load_step.lec)
 	$(call mutant_proof,packet_abort_consume_high,tools/mutant_packet_front.lec)
 
@@ -68,7 +70,7 @@ mutant_refuted = if MUTANT_BUDGET=$(MUTANT_CONTROL_BUDGET) $(call mutant_proof,$
 	echo "mutant-proofs-bad: eqcheck refuted $(1), as it must:"; \
 	grep -o -E 'the designs differ at [^;"]*' $(mutants_real)/$(1)/report.json
 
-mutant-proofs-bad: $(MUTANTS_SYNTH)/hsync.v
+mutant-proofs-bad: $(MUTANTS_SYNTH)/$(TOP).v
 	$(call mutant_caught,tail_load_late,workload)
 	$(call mutant_refuted,tail_load_late,tools/mutant_load_step.lec)
 	$(call mutant_caught,tail_load_active_low,workload)
@@ -114,8 +116,9 @@ BIST_READ_FAILURE := bist_rdata [0-9a-f]*, expected
 
 # gate_bench DIR RTL_FILES..: the gate testbench in Verilator, built like the locked one
 gate_bench = mkdir -p $(1) && verilator --binary --timing -Wno-fatal -j $(THREADS) --timescale 1ns/1ps \
-	--top-module hsync_gate_tb -DFUNCTIONAL $(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v tb/models/sg13g2_slgcp_1.v $(2) tb/hsync_gate_tb.sv \
+	--top-module hsync_gate_tb -DFUNCTIONAL $(addprefix -D,$(DEFINES)) \
+	$(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(MUTANTS_SRAM_MODELS)/$(SRAM).v tb/models/sg13g2_slgcp_1.v $(2) tb/hsync_gate_tb.sv \
 	--Mdir $(1) -o hsync_gate_tb > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 
 # gate_caught NAME TEST FAILURE: the gate testbench run +test=TEST on the RTL with
@@ -170,10 +173,10 @@ gate-tests:
 # The gate testbench on a gate-level netlist (NETLIST=path): the netlist drives every port, and a
 # copy of the RTL beside it gives the call-off that the called_off run reads as a stimulus guard
 # through dut.u_swap, which a flat netlist has no longer. Every run must pass.
-GATE_NETLIST_SIM = poppy sim --threads 4 --build-threads 4 -nospecify -DFUNCTIONAL --timescale 1ns/1ps \
-	--top hsync_gate_tb $(BIST_NETLIST_MODELS) $(GATE_NETLIST_BUILD)/top/hsync_layout.v \
-	$(filter-out rtl/hsync.sv,$(RTL_FILES)) $(GATE_NETLIST_BUILD)/top/hsync_shadow.sv \
-	$(GATE_NETLIST_BUILD)/top/hsync_gate_top.sv tb/hsync_gate_tb.sv
+GATE_NETLIST_SIM = poppy sim --threads 4 --build-threads 4 -nospecify -DFUNCTIONAL $(addprefix -D,$(DEFINES)) \
+	--timescale 1ns/1ps --top hsync_gate_tb $(BIST_NETLIST_MODELS) $(GATE_NETLIST_BUILD)/top/$(TOP)_layout.v \
+	$(filter-out rtl/hsync.sv,$(RTL_FILES)) $(GATE_NETLIST_BUILD)/top/$(TOP)_shadow.sv \
+	$(GATE_NETLIST_BUILD)/top/$(TOP)_gate_top.sv tb/hsync_gate_tb.sv
 
 gate-netlist gate-netlist-bad: GATE_NETLIST_BUILD = $(MUTANTS_BUILD)/gate/$@
 
@@ -191,7 +194,7 @@ gate_netlist_runs = status=0; for test in $(GATE_TESTS); do \
 gate_netlist_top = test -n "$(NETLIST)" || { echo "give the netlist as NETLIST=path"; exit 1; }; \
 	test -s "$(NETLIST)" || { echo "no netlist $(NETLIST)"; exit 1; }; \
 	rm -rf $(GATE_NETLIST_BUILD); \
-	python3 scripts/gate_netlist_top.py --netlist $(NETLIST) --rtl-top rtl/hsync.sv --out $(GATE_NETLIST_BUILD)/top $(1)
+	python3 scripts/gate_netlist_top.py --netlist $(NETLIST) --top $(TOP) --rtl-top rtl/hsync.sv --out $(GATE_NETLIST_BUILD)/top $(1)
 
 gate-netlist:
 	$(call gate_netlist_top,)

@@ -1,4 +1,4 @@
-# Power of hsync on the workload's activity at placement, global route and the final layout
+# Power of the level's top on the workload's activity at placement, global route and the final layout
 # Include it after tools/backend.mk. Each stage writes build/power/STAGE: the netlist of its
 # database, the simulator's log and SAIF of the workload run on it, power.rpt and instances.tsv.
 
@@ -12,7 +12,8 @@ POWER_SOURCES := flow/power.tcl flow/settings.tcl flow/settings_backend.tcl tool
 	tools/power.mk $(SDC) tb/hsync_tb.sv tests/cases/workload.stim tests/cases/workload.exp
 
 # The whole workload run is the window, as at sign-off.
-POWER_SIM = poppy sim --threads 4 --build-threads 4 -nospecify -DFUNCTIONAL --timescale 1ns/1ps \
+POWER_SIM = poppy sim --threads 4 --build-threads 4 -nospecify -DFUNCTIONAL $(addprefix -D,$(DEFINES)) \
+	--timescale 1ns/1ps \
 	--top hsync_tb $(POWER_MODELS)
 
 .PHONY: power-placed power-grt power-final power-bad

@@ -1,9 +1,13 @@
-# gatesyn script: gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES..
+# gatesyn script: gatesyn tools/synth.tcl OUT_DIR TOP SRAM SDC [-define NAME].. RTL_FILES..
 
-lassign $argv out_dir sdc_file
-set sources [lrange $argv 2 end]
+lassign $argv out_dir top sram sdc_file
+set sources [lrange $argv 4 end]
+set defines {}
+while {[lindex $sources 0] eq "-define"} {
+    lappend defines -define [lindex $sources 1]
+    set sources [lrange $sources 2 end]
+}
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram RM_IHPSG13_1P_256x64_c2_bm_bist
 
 set_thread_count 8
 
@@ -20,7 +24,7 @@ set_dont_use {
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
 }
 
-read_rtl -top hsync {*}$sources
+read_rtl -top $top {*}$defines {*}$sources
 
 # Registers keep their names, places and polarity, so that the RTL check and eqcheck can pair them.
 set_design_rules -same_polarity
@@ -31,7 +35,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages
 
-write_netlist $out_dir/hsync.v
+write_netlist $out_dir/$top.v
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt

@@ -6,6 +6,7 @@ import sys
 
 def main():
     cells_report, results_report = sys.argv[1:3]
+    top = sys.argv[3] if len(sys.argv) > 3 else "hsync"
     rows = []
     for line in open(cells_report):
         match = re.match(r"\s*(\d+)\s+([\d.]+)\s+(\S+)\s*$", line)
@@ -34,7 +35,7 @@ def main():
 
     cells = sum(groups[g][0] for g in groups if g != "macros")
     area = sum(groups[g][1] for g in groups if g != "macros")
-    print("Synthesized netlist of hsync")
+    print(f"Synthesized netlist of {top}")
     print()
     print(f"{'group':<36}{'cells':>10}{'area (um2)':>14}")
     for group, (count, group_area) in groups.items():
