@@ -4,9 +4,6 @@
 # Releases 1.0 to 2.2 are rebuilt from their commits (make releases).
 FINAL_FLOW := build/flow
 
-include tools/tools.mk
-include tools/checks.mk
-
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
@@ -15,10 +12,28 @@ SHELL := bash
 SYNTH := build/synth
 FLOW := build/flow
 SDC := constraints/hsync.sdc
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
-PICTURE_FILE := doc/images/hsync_placed.png
+
+# Level of the layout: its top, SRAM, period, design, outline, pin table and placement density
+# (flow/level_*.tcl). The default is release 3.0's; LEVEL=hsync_160 lays the current RTL out on
+# the 2.x outline, and LEVEL=hsync64 the 64-carrier derivative.
+LEVEL ?= hsync_compact
+export HSYNC_LEVEL := $(LEVEL)
+LEVEL_SETTINGS := flow/level_$(LEVEL).tcl
+level_value = $(strip $(subst {,,$(subst },,$(shell sed -n 's/^set $(1) //p' $(LEVEL_SETTINGS)))))
+TOP := $(call level_value,top)
+SRAM := $(call level_value,sram_master)
+DESIGN_JSON := $(call level_value,design_json)
+DEFINES := $(call level_value,defines)
+FUNC_PERIOD := $(call level_value,func_period)
+LEVEL_PINS := flow/$(call level_value,pins_table)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+NETLIST_FILE := $(SYNTH)/$(TOP).v
+PICTURE_FILE := doc/images/$(TOP)_placed.png
+
+include tools/tools.mk
+include tools/checks.mk
 
 .PHONY: all synth floorplan scan pdn global stitch place picture congestion slews check-floorplan \
 	check-floorplan-bad ci-flow ci-checks equivalence early clean FORCE ci ci-signoff ci-model \
@@ -40,29 +55,22 @@ spare_count = FLOW_BUILD=$(FLOW) SPARE_STAGE=$(1) $(LAYOUT) scripts/spare_count.
 run_stage = $(LAYOUT) flow/$(1).tcl > $(FLOW)/$(2).log 2>&1 || { tail -n 30 $(FLOW)/$(2).log; exit 1; }; \
 	if grep -E '$(NO_MATCH_PATTERN)' $(FLOW)/$(2).log; then echo "$(2): a constraint matches nothing"; exit 1; fi
 
-# synthesis, at the layout's period (flow/settings.tcl)
-FUNC_PERIOD := $(shell sed -n 's/^set func_period //p' flow/settings.tcl)
-
+# synthesis, at the level's period, of its top with its SRAM and defines
 $(SYNTH)/inputs.sum: FORCE
 	@mkdir -p $(@D)
-	{ echo $(FUNC_PERIOD); cat design.json $(RTL_FILES) $(SDC) tools/synth.tcl tools/synth_summary.py; } \
+	{ echo $(FUNC_PERIOD) $(TOP) $(SRAM) $(DEFINES); \
+		cat $(DESIGN_JSON) $(RTL_FILES) $(SDC) tools/synth.tcl tools/synth_summary.py; } \
 		| sha256sum > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SYNTH)/hsync.v: $(SYNTH)/inputs.sum
+$(NETLIST_FILE): $(SYNTH)/inputs.sum
 	rm -rf $(SYNTH)/stages
-	HSYNC_FUNC_PERIOD=$(FUNC_PERIOD) $(SYNTHESIS) $(SYNTH) $(SDC) $(RTL_FILES) > $(SYNTH)/synth.log 2>&1 || { tail -n 30 $(SYNTH)/synth.log; exit 1; }
+	HSYNC_FUNC_PERIOD=$(FUNC_PERIOD) $(SYNTHESIS) $(SYNTH) $(TOP) $(SRAM) $(SDC) $(addprefix -define ,$(DEFINES)) \
+		$(RTL_FILES) > $(SYNTH)/synth.log 2>&1 || { tail -n 30 $(SYNTH)/synth.log; exit 1; }
 	if grep -E '$(NO_MATCH_PATTERN)' $(SYNTH)/synth.log; then echo "synthesis: a constraint matches nothing"; exit 1; fi
-	python3 tools/synth_summary.py $(SYNTH)/cells.rpt $(SYNTH)/results.rpt > $(SYNTH)/summary.rpt
+	python3 tools/synth_summary.py $(SYNTH)/cells.rpt $(SYNTH)/results.rpt $(TOP) > $(SYNTH)/summary.rpt
 	cat $(SYNTH)/summary.rpt
 
-synth: $(SYNTH)/hsync.v
-
-# Level of the layout: its outline, pin table and placement density (flow/level_*.tcl). The
-# default is release 3.0's; LEVEL=hsync_160 lays the current RTL out on the 2.x outline.
-LEVEL ?= hsync_compact
-export HSYNC_LEVEL := $(LEVEL)
-LEVEL_SETTINGS := flow/level_$(LEVEL).tcl
-LEVEL_PINS := flow/$(shell sed -n 's/^set pins_table //p' $(LEVEL_SETTINGS))
+synth: $(NETLIST_FILE)
 
 # layout stages
 $(FLOW)/floorplan.sum: $(SYNTH)/inputs.sum FORCE
@@ -79,7 +87,7 @@ $(FLOW)/placed.sum: $(FLOW)/stitch.sum FORCE
 	$(call content_sum,$< flow/detail_place.tcl flow/report_timing.tcl flow/timing_paths.tcl \
 		flow/spare_cells.tcl flow/spare_check.tcl scripts/spare_count.tcl)
 
-$(FLOW)/1_floorplan.odb: $(FLOW)/floorplan.sum | $(SYNTH)/hsync.v
+$(FLOW)/1_floorplan.odb: $(FLOW)/floorplan.sum | $(NETLIST_FILE)
 	$(call run_stage,floorplan,1_floorplan)
 	cat $(FLOW)/floorplan.rpt
 $(FLOW)/2_scan.odb: $(FLOW)/scan.sum | $(FLOW)/1_floorplan.odb
@@ -111,7 +119,7 @@ $(FLOW)/congestion.log: $(FLOW)/placed.sum flow/congestion.tcl flow/settings_bac
 congestion: $(FLOW)/congestion.log
 
 # The placed cells coloured by unit, with the overflow of the congestion estimate in red
-CONGESTION_MAP := doc/images/hsync_congestion.png
+CONGESTION_MAP := doc/images/$(TOP)_congestion.png
 
 $(CONGESTION_MAP): $(FLOW)/congestion.log scripts/congestion_map.py
 	python3 scripts/congestion_map.py --def $(FLOW)/placed.def --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -155,20 +163,23 @@ check-floorplan-bad: $(FLOW)/6_placed.odb
 	grep -q 'FAIL outline die:' $(FLOW)/bad/check.log
 	echo "check_floorplan failed the bad placement, as it must:"; grep FAIL $(FLOW)/bad/check.log
 
-# The compact level's pin table, written by rule from release 1.2's
+# A level's pin table, written by rule from release 1.2's (the compact level's by default).
+# The 2.x outline is that of the 256x64 SRAMs, whatever the level's SRAM.
+PINS_SOURCE_LEVEL := flow/level_hsync_160.tcl
+PINS_SOURCE_SRAM := $(strip $(shell sed -n 's/^set sram_master //p' $(PINS_SOURCE_LEVEL)))
+pin_rule = python3 scripts/pin_rule.py --source flow/pins_release12.tsv --source-level $(PINS_SOURCE_LEVEL) \
+	--level $(LEVEL_SETTINGS) --settings flow/settings.tcl --sram-lef $(PLATFORM)/lef/$(SRAM).lef \
+	--source-sram-lef $(PLATFORM)/lef/$(PINS_SOURCE_SRAM).lef --out $(1)
+
 pins-rule:
-	python3 scripts/pin_rule.py --source flow/pins_release12.tsv --source-level flow/level_hsync_160.tcl \
-		--level flow/level_hsync_compact.tcl --settings flow/settings.tcl \
-		--sram-lef $(PLATFORM)/lef/$(SRAM).lef --out flow/pins_compact.tsv
+	$(call pin_rule,$(LEVEL_PINS))
 
 # The committed table must be the rule's output.
 pins-rule-check:
 	mkdir -p build/pins-rule
-	python3 scripts/pin_rule.py --source flow/pins_release12.tsv --source-level flow/level_hsync_160.tcl \
-		--level flow/level_hsync_compact.tcl --settings flow/settings.tcl \
-		--sram-lef $(PLATFORM)/lef/$(SRAM).lef --out build/pins-rule/pins_compact.tsv
-	diff build/pins-rule/pins_compact.tsv flow/pins_compact.tsv \
-		|| { echo "flow/pins_compact.tsv is not the rule's output: make pins-rule"; exit 1; }
+	$(call pin_rule,build/pins-rule/$(notdir $(LEVEL_PINS)))
+	diff build/pins-rule/$(notdir $(LEVEL_PINS)) $(LEVEL_PINS) \
+		|| { echo "$(LEVEL_PINS) is not the rule's output: make pins-rule LEVEL=$(LEVEL)"; exit 1; }
 
 .PHONY: pins-rule pins-rule-check
 
@@ -193,7 +204,7 @@ PORTS_SIGNOFF ?= build/signoff-full
 
 port-slacks: $(FINAL_FLOW)/final.odb
 	for corner in slow fast; do \
-		PORTS_SIGNOFF=$(PORTS_SIGNOFF) PORTS_CORNER=$$corner PORTS_DEF=$(FINAL_FLOW)/final.def \
+		PORTS_SIGNOFF=$(PORTS_SIGNOFF) PORTS_CORNER=$$corner PORTS_SRAM=$(SRAM) PORTS_DEF=$(FINAL_FLOW)/final.def \
 			PORTS_OUT=$(FINAL_FLOW)/port_slacks_$$corner.rpt openroad -no_init -no_splash -threads 4 \
 			-exit scripts/port_slacks.tcl > $(FINAL_FLOW)/port_slacks_$$corner.log 2>&1 \
 			|| { tail -n 10 $(FINAL_FLOW)/port_slacks_$$corner.log; exit 1; }; \
@@ -208,10 +219,11 @@ ci-checks: $(FLOW)/6_placed.odb
 	cat $(FLOW)/ci_checks.rpt
 
 equivalence: $(FLOW)/6_placed.odb
-	$(EQUIVALENCE) $(shell readlink -f build)/flow/equivalence $(FLOW)/placed_func.v $(SYNTH)/stages $(RTL_FILES)
+	$(EQUIVALENCE) $(shell readlink -f build)/flow/equivalence $(TOP) $(SRAM) $(FLOW)/placed_func.v $(SYNTH)/stages \
+		$(addprefix -define ,$(DEFINES)) $(RTL_FILES)
 
 early: $(FLOW)/6_placed.odb
-	$(SIGNOFF_EARLY) signoff/hsync_compact.toml --early $(FLOW)/placed.def --out $(FLOW)/early
+	$(SIGNOFF_EARLY) $(SIGNOFF_CONFIG) --early $(FLOW)/placed.def --out $(FLOW)/early
 
 ci-flow: ci-checks check-floorplan check-floorplan-bad equivalence early
 
@@ -221,7 +233,7 @@ CI_STEPS := ci-signoff ci-model hold-check hold-check-bad ci-checks check-floorp
 	equivalence early mutant-proofs mutant-tests pins-rule-check
 
 ci-signoff:
-	signoff run -j $(THREADS) signoff/hsync_compact.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -434,15 +446,19 @@ clock-tree-bad: $(FINAL_FLOW)/final.odb
 	grep -q '^FAIL SRAM advance ' $(CLOCK_BAD)/advance/clock_tree_slow_func.rpt
 	echo "the clock tree check failed each spoil, as it must:"; grep -h -e '^SPOILED' -e '^FAIL' $(CLOCK_BAD)/*/clock_tree_*.rpt
 
-# Pins and die of the final layout against the level's table. The compact level's table holds the
-# signal pins alone, since supply pins come with the grid, and its pins must keep release 1.2's
-# names, directions, layers, sizes, edges and order along each edge. make pins-table PINS_DEF=...
+# Pins and die of the final layout against the level's table. The tables of the compact level and
+# of hsync64 hold the signal pins alone, since supply pins come with the grid, and their pins must
+# keep release 1.2's names, directions, layers, sizes, edges and order along each edge, but for
+# the pins that the level adds. make pins-table PINS_DEF=...
 # writes release 1.2's table from the 1.2 layout's final DEF.
 PINS_TABLE := flow/pins_release12.tsv
-ifeq ($(LEVEL),hsync_compact)
-PINS_CHECK := --check $(LEVEL_PINS) --signals --order-of $(PINS_TABLE)
+# new pins of a level, the first of each pair in its pins_added
+new_pins = $(if $(1),$(firstword $(1)) $(call new_pins,$(wordlist 3,$(words $(1)),$(1))))
+PINS_ADDED := $(foreach pin,$(call new_pins,$(call level_value,pins_added)),--added '$(pin)')
+ifneq ($(filter $(LEVEL),hsync_compact hsync64),)
+PINS_CHECK := --check $(LEVEL_PINS) --signals --order-of $(PINS_TABLE) $(PINS_ADDED)
 PINS_SPOIL := --swap
-PINS_BAD_CHECK := --order-of $(PINS_TABLE)
+PINS_BAD_CHECK := --order-of $(PINS_TABLE) $(PINS_ADDED)
 PINS_BAD_FAILS := 8
 else
 PINS_CHECK := --check $(LEVEL_PINS)

@@ -1,5 +1,16 @@
 # Outline and floorplan settings of the 2.x macro (levels hsync and hsync_160)
 
+# Design: hsync with the 256x64 SRAMs, laid out at 160 MHz
+set top hsync
+set design_json design.json
+set defines {}
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set func_period 6.25
+
+# The SRAM clock pins will run ahead of the registers by this much once the tree is built. Until
+# then the flow sets it as a pin latency of its own; the sign-off constraints do not carry it.
+set sram_clock_advance 0.8
+
 # The outline is frozen since the RTL freeze: a core of 3861 sites by 327 rows, sized then for a
 # starting utilization of 0.56 at an aspect ratio of 1.5.
 set core_sites 3861

@@ -1,5 +1,16 @@
 # Outline and floorplan settings of the compact derivative (level hsync_compact, release 3.0)
 
+# Design: hsync with the 256x64 SRAMs at 160 MHz
+set top hsync
+set design_json design.json
+set defines {}
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set func_period 6.25
+
+# The SRAM clock pins will run ahead of the registers by this much once the tree is built. Until
+# then the flow sets it as a pin latency of its own; the sign-off constraints do not carry it.
+set sram_clock_advance 0.8
+
 # The largest outline on the site and row grid whose die is 3:2 within a site and at most
 # 2,004,448 um2: 3568 sites by 300 rows, a starting utilization of 0.661 on the 2.2 netlist.
 set core_sites 3568

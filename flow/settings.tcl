@@ -1,4 +1,4 @@
-# Layout settings for hsync, by stage
+# Layout settings of the flow, by stage
 
 # paths
 set flow_dir [file dirname [file normalize [info script]]]
@@ -7,7 +7,20 @@ set build_dir $root_dir/build/flow
 if {[info exists ::env(FLOW_BUILD)]} {
     set build_dir [file normalize $::env(FLOW_BUILD)]
 }
-set synth_netlist $root_dir/build/synth/hsync.v
+
+# Level of the layout (the sign-off level): top, SRAM, period, outline, pins and densities.
+# hsync_compact is release 3.0, hsync_160 the 2.x outline (and the 137.5 MHz level hsync), and
+# hsync64 the 64-carrier derivative with 512x64 SRAMs.
+set level hsync_compact
+if {[info exists ::env(HSYNC_LEVEL)]} {
+    set level $::env(HSYNC_LEVEL)
+}
+if {![file exists $flow_dir/level_$level.tcl]} {
+    error "settings: no floorplan settings for level $level"
+}
+source $flow_dir/level_$level.tcl
+
+set synth_netlist $root_dir/build/synth/$top.v
 if {[info exists ::env(SYNTH_NETLIST)]} {
     set synth_netlist [file normalize $::env(SYNTH_NETLIST)]
 }
@@ -15,11 +28,9 @@ set sdc_file $root_dir/constraints/hsync.sdc
 if {[info exists ::env(FLOW_SDC)]} {
     set sdc_file [file normalize $::env(FLOW_SDC)]
 }
-set top hsync
 
-# The layout is built for the 160 MHz speed grade. The constraints read the period from the
-# environment, so that the same file serves 137.5 MHz.
-set func_period 6.25
+# The constraints read the level's period from the environment, so that one file serves every
+# speed grade.
 set ::env(HSYNC_FUNC_PERIOD) $func_period
 
 # the layout tool's own commands and options, behind procedures
@@ -27,7 +38,6 @@ source $root_dir/tools/layout_hooks.tcl
 
 # kit
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram_lef $platform/lef/$sram_master.lef
@@ -53,16 +63,6 @@ set dont_use_cells {
 set thread_count 8
 
 # floorplan
-# Outline, pins and placement density belong to the level (the sign-off level of the layout):
-# hsync_compact for release 3.0, hsync_160 for the 2.x outline (and the 137.5 MHz level hsync).
-set level hsync_compact
-if {[info exists ::env(HSYNC_LEVEL)]} {
-    set level $::env(HSYNC_LEVEL)
-}
-if {![file exists $flow_dir/level_$level.tcl]} {
-    error "settings: no floorplan settings for level $level"
-}
-source $flow_dir/level_$level.tcl
 set site_width 0.48
 set row_height 3.78
 set core_width [expr {$core_sites * $site_width}]
@@ -116,10 +116,6 @@ set slew_margin 75
 set channel_density 20
 set capture_strip 30.0
 set signal_layers Metal2-Metal5
-
-# The SRAM clock pins will run ahead of the registers by this much once the tree is built. Until
-# then the flow sets it as a pin latency of its own; the sign-off constraints do not carry it.
-set sram_clock_advance 0.8
 
 # views and checkpoints
 proc read_views {} {

@@ -1,4 +1,4 @@
-# Hand-off views of hsync from the final layout, one step a session
+# Hand-off views of the level's top from the final layout, one step a session
 # VIEWS_STEP: abstract, scan, slow, typ, fast or constraints (with SIGNOFF_MODE func or shift)
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -137,12 +137,12 @@ proc read_view_constraints {} {
 switch -- $step {
     abstract {
         load_final ""
-        write_abstract_lef -bloat_occupied_layers $views_dir/hsync.lef
+        write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
 
         # The netlist with supplies is for LVS and power at the chip, the one without for
         # gate-level simulation with the kit's cell models, which have no supply pins.
-        write_verilog -include_pwr_gnd -remove_cells $fill_cells $views_dir/hsync.v
-        write_verilog -remove_cells $fill_cells $views_dir/hsync_sim.v
+        write_verilog -include_pwr_gnd -remove_cells $fill_cells $views_dir/$top.v
+        write_verilog -remove_cells $fill_cells $views_dir/${top}_sim.v
     }
     scan {
         load_final ""
@@ -232,8 +232,8 @@ switch -- $step {
             error "views: [llength $unchained] scan flops on no chain, such as [lindex $unchained 0]"
         }
 
-        set out [open $views_dir/hsync_scan.txt w]
-        puts $out "# Scan chains of hsync, written by flow/views.tcl (step scan) from final.odb"
+        set out [open $views_dir/${top}_scan.txt w]
+        puts $out "# Scan chains of $top, written by flow/views.tcl (step scan) from final.odb"
         puts $out "# [llength $rows] flops in $chains chains. Position 0 takes scan_in\[chain\], the last\
             position drives scan_out\[chain\]."
         puts $out "# With scan_en and test_mode high, each rising edge of clk shifts one position\
@@ -266,8 +266,8 @@ switch -- $step {
         read_spef -corner $corner $spef
         file delete $spef
 
-        write_corner_model $corner -library_name hsync_$corner -cell_name hsync \
-            $views_dir/hsync_$corner.lib
+        write_corner_model $corner -library_name ${top}_$corner -cell_name $top \
+            $views_dir/${top}_$corner.lib
 
         # figures of the session, for the integration notes
         set latest [find_timing_paths -to [all_outputs] -path_delay max]
@@ -275,7 +275,7 @@ switch -- $step {
         lassign [clock_arrivals $corner] registers srams
         lassign [spread $registers] register_min register_mean register_max
         lassign [spread $srams] sram_min sram_mean sram_max
-        set report [open $views_dir/hsync_$corner.rpt w]
+        set report [open $views_dir/${top}_$corner.rpt w]
         puts $report [format "%-36s %s" corner $corner]
         puts $report [format "%-36s %s" "capacitance scale" [dict get $capacitance_scale $corner]]
         puts $report [format "%-36s %s" "setup slack (ns)" [worst_slack $corner max]]
@@ -294,7 +294,7 @@ switch -- $step {
         load_final typ
         read_view_constraints
         read_spef -corner typ $build_dir/final.spef
-        set name [dict get {func hsync.sdc shift hsync_shift.sdc} $mode]
+        set name [dict get [list func $top.sdc shift ${top}_shift.sdc] $mode]
         write_sdc -digits 4 $views_dir/$name
     }
     default {

@@ -11,13 +11,15 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 # Outline of each level: die and core (um), starting utilization, the core's tolerance on the
-# aspect ratio and the largest die area (um2). The compact core is 1.510 wide over high, since
-# its die, not its core, is held to 3:2.
+# aspect ratio and the largest die area (um2). The compact core is 1.510 wide over high and the
+# hsync64 core 1.510, since their dies, not their cores, are held to 3:2.
 LEVELS = {
     "hsync_160": {"die": (1873.44, 1258.74), "core": (1853.28, 1236.06), "utilization": 0.56,
                   "aspect_tolerance": 0.005, "die_area_max": None},
     "hsync_compact": {"die": (1732.80, 1156.68), "core": (1712.64, 1134.00), "utilization": 0.661,
                       "aspect_tolerance": 0.01, "die_area_max": 2004448},
+    "hsync64": {"die": (2154.72, 1436.40), "core": (2134.56, 1413.72), "utilization": 0.56,
+                "aspect_tolerance": 0.01, "die_area_max": 3150000},
 }
 LEVEL_ALIASES = {"hsync": "hsync_160"}
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the hand-off views of HSYNC to the netlist, the die and each other."""
+"""Holds the hand-off views of an HSYNC top to the netlist, the die and each other."""
 import argparse
 import re
 import shutil
@@ -19,8 +19,13 @@ SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
 BLOCKED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 GRID = 0.005
-FILES = ["hsync.lef", "hsync.v", "hsync_sim.v", "hsync.spef", "hsync.sdc", "hsync_shift.sdc",
-         "hsync.gds", "hsync_scan.txt"] + [f"hsync_{corner}.lib" for corner in CORNERS]
+
+
+def view_files():
+    return ([f"{TOP}.lef", f"{TOP}.v", f"{TOP}_sim.v", f"{TOP}.spef", f"{TOP}.sdc", f"{TOP}_shift.sdc",
+             f"{TOP}.gds", f"{TOP}_scan.txt"] + [f"{TOP}_{corner}.lib" for corner in CORNERS])
+
+
 SCAN_COLUMNS = ["chain", "position", "flop", "cell", "pin", "net", "driver"]
 SCAN_SPOILED = (2, 300)
 
@@ -274,20 +279,20 @@ def sdc_ports(path, command, option=""):
 
 def check(views, def_path):
     results = Results()
-    missing = [name for name in FILES if not (views / name).is_file()]
+    missing = [name for name in view_files() if not (views / name).is_file()]
     if missing:
         fail_to_read(f"missing in {views}: {', '.join(missing)}")
 
-    ports = read_ports(views / "hsync.v")
+    ports = read_ports(views / f"{TOP}.v")
     signal_ports = {name: direction for name, direction in ports.items() if name not in SUPPLIES}
     results.report("netlist supplies", all(ports.get(name) == "inout" for name in SUPPLIES),
-                   f"{', '.join(SUPPLIES)} are inout ports of hsync.v")
-    sim_ports = read_ports(views / "hsync_sim.v")
+                   f"{', '.join(SUPPLIES)} are inout ports of {TOP}.v")
+    sim_ports = read_ports(views / f"{TOP}_sim.v")
     results.report("simulation netlist ports", sim_ports == signal_ports,
-                   f"{len(sim_ports)} ports against {len(signal_ports)} signal ports of hsync.v")
+                   f"{len(sim_ports)} ports against {len(signal_ports)} signal ports of {TOP}.v")
 
     # scan chains against the netlist without supplies
-    table = read_scan_table(views / "hsync_scan.txt")
+    table = read_scan_table(views / f"{TOP}_scan.txt")
     chains = {}
     for chain, position, flop, cell in table:
         chains.setdefault(chain, []).append((position, flop, cell))
@@ -304,16 +309,16 @@ def check(views, def_path):
     results.report("scan chains", sorted(chains) == list(range(len(scan_inputs)))
                    and len(scan_inputs) == len(scan_outputs),
                    f"{len(chains)} chains in the view, {len(scan_inputs)} scan_in and "
-                   f"{len(scan_outputs)} scan_out ports in hsync_sim.v")
+                   f"{len(scan_outputs)} scan_out ports in {TOP}_sim.v")
 
-    netlist = Netlist(views / "hsync_sim.v")
+    netlist = Netlist(views / f"{TOP}_sim.v")
     # The spare flops stay off the chains until a fix wires them in.
     scan_flops = {name: inst.master for name, inst in netlist.instances.items()
                   if "SCD" in inst.pins and not name.startswith("spare_")}
     spares = sum(1 for name, inst in netlist.instances.items() if "SCD" in inst.pins and name.startswith("spare_"))
     unknown = [f"{flop} ({cell})" for _, _, flop, cell in table if scan_flops.get(flop) != cell]
     results.report("scan flops", len(table) == len(scan_flops) and not unknown,
-                   f"{len(table)} in the view, {len(scan_flops)} scan flops in hsync_sim.v and {spares} spare "
+                   f"{len(table)} in the view, {len(scan_flops)} scan flops in {TOP}_sim.v and {spares} spare "
                    f"flops apart, {len(unknown)} not found with their cell"
                    + (f": {', '.join(unknown[:4])}" if unknown else ""))
 
@@ -328,11 +333,11 @@ def check(views, def_path):
             differing.append(f"chain {chain} from position {first} ({len(traced)} traced, "
                              f"{len(listed)} listed, ends {ending})")
     results.report("scan order", not differing,
-                   "every chain of hsync_sim.v follows the view from scan_in to scan_out" if not differing
+                   f"every chain of {TOP}_sim.v follows the view from scan_in to scan_out" if not differing
                    else "; ".join(differing))
 
     # LEF against the netlist and the die
-    lef = read_lef(views / "hsync.lef")
+    lef = read_lef(views / f"{TOP}.lef")
     die = read_die(def_path)
     size_fits = all(abs(a - b) < GRID for a, b in zip(lef["size"], die))
     results.report("lef size", size_fits, f"{lef['size'][0]} x {lef['size'][1]} um, die "
@@ -376,17 +381,17 @@ def check(views, def_path):
                    + ("used" if CHIP_LAYER in blocked or chip_layer else "left free"))
 
     # Liberty views
-    sdc = views / "hsync.sdc"
+    sdc = views / f"{TOP}.sdc"
     held = sdc_ports(sdc, "set_case_analysis")
     no_hold = sdc_ports(sdc, "set_false_path", "-hold")
     if not held:
         fail_to_read(f"no set_case_analysis in {sdc}")
-    print(f"note: no arcs are expected on {', '.join(sorted(held))} (case analysis in hsync.sdc), "
+    print(f"note: no arcs are expected on {', '.join(sorted(held))} (case analysis in {TOP}.sdc), "
           f"and no hold arc on {', '.join(sorted(no_hold)) or 'any port'} (false path for hold)")
     delays = {}
     insertion = {}
     for corner in CORNERS:
-        library = parse_liberty(views / f"hsync_{corner}.lib")
+        library = parse_liberty(views / f"{TOP}_{corner}.lib")
         cells = [cell for cell in library.find("cell") if cell.args == [TOP]]
         if len(cells) != 1:
             results.report(f"lib {corner} cell", False, f"{len(cells)} cells named {TOP}")
@@ -454,7 +459,7 @@ def check(views, def_path):
                        + (f": {', '.join(out_of_order[:8])}" if out_of_order else ""))
 
     # constraints of both modes
-    for name in ("hsync.sdc", "hsync_shift.sdc"):
+    for name in (f"{TOP}.sdc", f"{TOP}_shift.sdc"):
         path = views / name
         clocks = sdc_ports(path, "create_clock")
         drivers = sdc_ports(path, "set_driving_cell")
@@ -466,7 +471,7 @@ def check(views, def_path):
                        + (f": {', '.join(open_ports[:8])}" if open_ports else ""))
 
     # parasitics and layout
-    with open(views / "hsync.spef") as handle:
+    with open(views / f"{TOP}.spef") as handle:
         header = [next(handle, "") for _ in range(12)]
     design = [line.split()[1].strip('"') for line in header if line.startswith("*DESIGN ")]
     results.report("spef design", design == [TOP], f"*DESIGN {' '.join(design) or 'missing'}")
@@ -476,7 +481,7 @@ def check(views, def_path):
     except ImportError:
         fail_to_read("the klayout module is needed to read the GDS")
     layout = kdb.Layout()
-    layout.read(str(views / "hsync.gds"))
+    layout.read(str(views / f"{TOP}.gds"))
     tops = [cell.name for cell in layout.top_cells()]
     box = layout.top_cell().dbbox() if len(tops) == 1 else None
     fits = box is not None and abs(box.left) < GRID and abs(box.bottom) < GRID \
@@ -494,46 +499,49 @@ def spoil(views, out):
     one missing and the width grown by a site, a typical view without the arcs of s_axis_tvalid,
     a fast view with the slow delays, and a scan view without one flop."""
     out.mkdir(parents=True, exist_ok=True)
-    for name in FILES:
+    for name in view_files():
         target = out / name
         if target.exists() or target.is_symlink():
             target.unlink()
-        if name not in ("hsync.lef", "hsync_typ.lib", "hsync_fast.lib", "hsync_scan.txt"):
+        if name not in (f"{TOP}.lef", f"{TOP}_typ.lib", f"{TOP}_fast.lib", f"{TOP}_scan.txt"):
             target.symlink_to((views / name).resolve())
 
-    lef = (views / "hsync.lef").read_text()
+    lef = (views / f"{TOP}.lef").read_text()
     lef, turned = re.subn(r"(PIN m_axis_tready\s+DIRECTION) INPUT", r"\1 OUTPUT", lef)
     lef, dropped = re.subn(r"^  PIN scan_out\[7\]$.*?^  END scan_out\[7\]\n", "", lef, flags=re.S | re.M)
     lef, grown = re.subn(r"SIZE ([\d.]+) BY", lambda m: f"SIZE {float(m.group(1)) + 0.48:.2f} BY", lef)
     if (turned, dropped, grown) != (1, 1, 1):
         fail_to_read("the LEF to spoil lacks m_axis_tready, scan_out[7] or SIZE")
-    (out / "hsync.lef").write_text(lef)
+    (out / f"{TOP}.lef").write_text(lef)
 
-    typical = (views / "hsync_typ.lib").read_text()
+    typical = (views / f"{TOP}_typ.lib").read_text()
     start = typical.find('    pin("s_axis_tvalid") {')
     timing = typical.find("      timing() {", start)
     end = typical.find('\n    pin("', start + 1)
     if start < 0 or timing < 0 or end < 0 or timing > end:
         fail_to_read("the typical view to spoil lacks the arcs of s_axis_tvalid")
-    (out / "hsync_typ.lib").write_text(typical[:timing] + "    }" + typical[end:])
+    (out / f"{TOP}_typ.lib").write_text(typical[:timing] + "    }" + typical[end:])
 
-    slow = (views / "hsync_slow.lib").read_text()
-    (out / "hsync_fast.lib").write_text(slow.replace("library (hsync_slow)", "library (hsync_fast)", 1))
+    slow = (views / f"{TOP}_slow.lib").read_text()
+    (out / f"{TOP}_fast.lib").write_text(slow.replace(f"library ({TOP}_slow)", f"library ({TOP}_fast)", 1))
     chain, position = SCAN_SPOILED
-    lines = (views / "hsync_scan.txt").read_text().splitlines(keepends=True)
+    lines = (views / f"{TOP}_scan.txt").read_text().splitlines(keepends=True)
     kept = [line for line in lines if line.split()[:2] != [str(chain), str(position)]]
     if len(kept) != len(lines) - 1:
         fail_to_read(f"the scan view to spoil has no flop {position} on chain {chain}")
-    (out / "hsync_scan.txt").write_text("".join(kept))
+    (out / f"{TOP}_scan.txt").write_text("".join(kept))
     print(f"spoiled views in {out}")
 
 
 def main():
+    global TOP
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", default=TOP, help="top module, which names every view")
     parser.add_argument("--views", required=True, type=Path)
     parser.add_argument("--def", dest="def_path", required=True, type=Path)
     parser.add_argument("--spoil", type=Path, help="write a spoiled copy of the views here and stop")
     args = parser.parse_args()
+    TOP = args.top
     if args.spoil:
         spoil(args.views, args.spoil)
         return 0

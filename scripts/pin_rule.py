@@ -23,6 +23,33 @@ def tcl_settings(*paths):
     return values
 
 
+def added_pins(path):
+    """Pins of a level that release 1.2 lacks, as pairs of the new pin and the pin it follows."""
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*set\s+pins_added\s+\{(.*)\}\s*$", line)
+        if match:
+            words = match.group(1).split()
+            if len(words) % 2:
+                sys.exit(f"pin_rule: pins_added of {path} is not a list of pairs")
+            return list(zip(words[0::2], words[1::2]))
+    return []
+
+
+def add_pins(pins, additions):
+    """Each new pin takes the direction, size and place of the pin it follows, on the other of the
+    two pin layers of its edge, so that it sorts right after that pin."""
+    other_layer = {"Metal2": "Metal4", "Metal4": "Metal2", "Metal3": "Metal5", "Metal5": "Metal3"}
+    for name, after in additions:
+        if name in pins:
+            sys.exit(f"pin_rule: {name} is in the release 1.2 table already")
+        if after not in pins or len(pins[after]["shapes"]) != 1:
+            sys.exit(f"pin_rule: {name} follows {after}, which has no single shape in the table")
+        if natural(name) <= natural(after):
+            sys.exit(f"pin_rule: {name} does not sort after {after}")
+        layer, box, extra = pins[after]["shapes"][0]
+        pins[name] = dict(pins[after], name=name, shapes=[(other_layer[layer], box, extra)])
+
+
 def sram_size(lef):
     match = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", Path(lef).read_text(), re.M)
     if not match:
@@ -142,18 +169,21 @@ def main():
     parser.add_argument("--source-level", required=True, help="level settings of the 2.x outline")
     parser.add_argument("--level", required=True, help="level settings of the new outline")
     parser.add_argument("--settings", required=True, help="flow settings")
-    parser.add_argument("--sram-lef", required=True)
+    parser.add_argument("--sram-lef", required=True, help="SRAM of the new level")
+    parser.add_argument("--source-sram-lef", help="SRAM of the 2.x outline, by default --sram-lef")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     pins, old_die_box, problems = read_table(arguments.source)
     if problems:
         sys.exit("pin_rule: " + "; ".join(problems))
-    sram = sram_size(arguments.sram_lef)
-    old_die, old_windows = outline(tcl_settings(arguments.settings, arguments.source_level), sram)
+    old_sram = sram_size(arguments.source_sram_lef or arguments.sram_lef)
+    old_die, old_windows = outline(tcl_settings(arguments.settings, arguments.source_level), old_sram)
     if (Decimal(0), Decimal(0)) + old_die != old_die_box:
         sys.exit(f"pin_rule: the 2.x settings give a die of {old_die}, the table {old_die_box}")
-    new_die, new_windows = outline(tcl_settings(arguments.settings, arguments.level), sram)
+    add_pins(pins, added_pins(arguments.level))
+    new_die, new_windows = outline(tcl_settings(arguments.settings, arguments.level),
+                                   sram_size(arguments.sram_lef))
     placed = place(old_die, old_windows, new_die, new_windows, pins)
 
     lines = [

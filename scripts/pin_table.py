@@ -331,10 +331,11 @@ def sign(value):
     return (value > 0) - (value < 0)
 
 
-def check_order(layout, reference_path):
+def check_order(layout, reference_path, added=()):
     """Signal pins of the DEF against those of a reference table, whose outline may differ: the
     same names, directions, layers, sizes and edges, and the same order along each edge. Pins that
-    share a place along an edge in the reference (stacked on two layers) may come in either order."""
+    share a place along an edge in the reference (stacked on two layers) may come in either order.
+    The added pins, which the level has and the reference lacks, are left out."""
     reference, reference_die, problems = read_table(reference_path)
     lines = [f"FAIL table {problem}" for problem in problems]
     if any(kind == "read" for kind, _ in layout.problems) or layout.die is None or len(layout.die) != 4 \
@@ -350,7 +351,8 @@ def check_order(layout, reference_path):
             lines.append(f"FAIL missing {name}: in {reference_path}, not in the DEF")
             continue
         if name not in reference:
-            lines.append(f"FAIL extra {name}: in the DEF, not in {reference_path}")
+            if name not in added:
+                lines.append(f"FAIL extra {name}: in the DEF, not in {reference_path}")
             continue
         if name not in layout.pins:
             continue
@@ -400,7 +402,7 @@ def check_order(layout, reference_path):
                 f"{places[first][1] / 2:.3f} and {places[second][1] / 2:.3f} um in the DEF, "
                 f"{places[first][2] / 2:.3f} and {places[second][2] / 2:.3f} um in {reference_path}")
     summary = (f"pin_table: {len(names)} signal pins of the DEF against {len(reference)} of "
-               f"{reference_path}, " + (f"{len(lines)} failed" if lines else
+               f"{reference_path}" + (f" and {len(set(added) & names)} added" if added else "") + ", " + (f"{len(lines)} failed" if lines else
                                         "names, directions, layers, sizes, edges and order equal"))
     return lines, summary
 
@@ -534,6 +536,8 @@ def main():
     parser.add_argument("--swap", action="store_true", help="with --spoil, also swap two neighbouring pins")
     parser.add_argument("--source", default="the release 1.2 layout",
                         help="with --write, the layout named in the table's first line")
+    parser.add_argument("--added", action="append", default=[], metavar="PIN",
+                        help="with --order-of, a pin of the level that the table lacks")
     parser.add_argument("--report", help="with --check or --order-of, also write the result here")
     arguments = parser.parse_args()
     if not (arguments.write or arguments.check or arguments.spoil or arguments.order_of):
@@ -567,7 +571,7 @@ def main():
     else:
         lines += [f"FAIL {kind} {problem}" for kind, problem in layout.problems]
     if arguments.order_of:
-        found, summary = check_order(layout, arguments.order_of)
+        found, summary = check_order(layout, arguments.order_of, set(arguments.added))
         lines += found
         summaries.append(summary)
     output = "\n".join(lines + summaries) + "\n"

@@ -4,7 +4,7 @@
 set signoff $::env(PORTS_SIGNOFF)
 set corner $::env(PORTS_CORNER)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram $::env(PORTS_SRAM)
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
