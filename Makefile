@@ -1,7 +1,7 @@
 # HSYNC build
 
-# Release 3.0 is laid out by the flow on its own outline, so the final layout is build/flow's.
-# Releases 1.0 to 2.2 are rebuilt from their commits (make releases).
+# Release 4.0 (HSYNC64) is laid out by the flow at level hsync64, so the final layout is
+# build/flow's. Releases 1.0 to 3.0 are rebuilt from their commits (make releases).
 FINAL_FLOW := build/flow
 
 SHELL := bash
@@ -15,9 +15,9 @@ SDC := constraints/hsync.sdc
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # Level of the layout: its top, SRAM, period, design, outline, pin table and placement density
-# (flow/level_*.tcl). The default is release 3.0's; LEVEL=hsync_160 lays the current RTL out on
-# the 2.x outline, and LEVEL=hsync64 the 64-carrier derivative.
-LEVEL ?= hsync_compact
+# (flow/level_*.tcl). The default is release 4.0's, HSYNC64; LEVEL=hsync_compact and
+# LEVEL=hsync_160 lay the 40-carrier hsync out on the outlines of 3.0 and 2.x.
+LEVEL ?= hsync64
 export HSYNC_LEVEL := $(LEVEL)
 LEVEL_SETTINGS := flow/level_$(LEVEL).tcl
 level_value = $(strip $(subst {,,$(subst },,$(shell sed -n 's/^set $(1) //p' $(LEVEL_SETTINGS)))))
@@ -248,7 +248,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(SYNTH) $(FLOW) $(RELEASE12) $(RELEASE20) $(RELEASE22) $(PATCH_CHECK)
+	rm -rf $(SYNTH) $(FLOW) $(RELEASE12) $(RELEASE20) $(RELEASE22) $(RELEASE30) $(PATCH_CHECK)
 
 FORCE:
 
@@ -366,13 +366,72 @@ release22-check-bad: $(RELEASE22_TREE)/build/eco_metal/final.gds
 	grep -q 'the rebuilt final DEF differs' $(RELEASE22)/bad/check.log
 	echo "the DEF check stopped on a spoiled checksum, as it must:"; cat $(RELEASE22)/bad/check.log
 
-releases: release12 release20 release22 release22-check-bad
+# Release 3.0 is built by the flow at level hsync_compact from its own commit, since the head's
+# RTL serves both memory variants. Its final DEF must equal run 20's.
+RELEASE30_COMMIT := 5dbbef090bac2a27f04c75a52557040531e78b64
+RELEASE30 := build/release30
+RELEASE30_TREE := $(RELEASE30)/tree
+
+.PHONY: release30
+
+$(RELEASE30)/release.sum: FORCE
+	@mkdir -p $(@D)
+	{ echo $(RELEASE30_COMMIT); cat runs/20_release_def.sha256; } | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RELEASE30_TREE)/build/flow/final.gds: $(RELEASE30)/release.sum
+	git cat-file -e $(RELEASE30_COMMIT)^{commit} || { echo "release 3.0: commit $(RELEASE30_COMMIT) is not in this clone"; exit 1; }
+	rm -rf $(RELEASE30_TREE)
+	mkdir -p $(RELEASE30_TREE)
+	git archive $(RELEASE30_COMMIT) | tar -x -C $(RELEASE30_TREE)
+	$(MAKE) --no-print-directory -C $(RELEASE30_TREE) gds > $(RELEASE30)/build.log 2>&1 \
+		|| { tail -n 30 $(RELEASE30)/build.log; rm -f $@; exit 1; }
+	$(call same_def,$(RELEASE30_TREE)/build/flow/final.def,runs/20_release_def.sha256,release 3.0) \
+		|| { rm -f $@; exit 1; }
+
+release30: $(RELEASE30_TREE)/build/flow/final.gds
+
+releases: release12 release20 release22 release22-check-bad release30
+
+# The head's RTL without the HSYNC64 define must build the logic of 2.2's RTL: its hsync,
+# synthesized as at level hsync_compact, is proved equal to 2.2's RTL by eqcheck.
+RTL_EQUIVALENCE := build/rtl-equivalence
+RTL40_LEVEL := flow/level_hsync_compact.tcl
+RTL40_SRAM := $(strip $(shell sed -n 's/^set sram_master //p' $(RTL40_LEVEL)))
+RTL40_PERIOD := $(strip $(shell sed -n 's/^set func_period //p' $(RTL40_LEVEL)))
+RTL40_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_160.json"))["files"]))')
+
+rtl-equivalence:
+	git cat-file -e $(RELEASE22_COMMIT)^{commit} || { echo "rtl-equivalence: commit $(RELEASE22_COMMIT) is not in this clone"; exit 1; }
+	rm -rf $(RTL_EQUIVALENCE)
+	mkdir -p $(RTL_EQUIVALENCE)/synth $(RTL_EQUIVALENCE)/2.2
+	git archive $(RELEASE22_COMMIT) rtl | tar -x -C $(RTL_EQUIVALENCE)/2.2
+	HSYNC_FUNC_PERIOD=$(RTL40_PERIOD) $(SYNTHESIS) $(RTL_EQUIVALENCE)/synth hsync $(RTL40_SRAM) $(SDC) $(RTL40_FILES) \
+		> $(RTL_EQUIVALENCE)/synth/synth.log 2>&1 || { tail -n 30 $(RTL_EQUIVALENCE)/synth/synth.log; exit 1; }
+	$(RTL_EQUIVALENCE_CHECK) $(shell mkdir -p build && readlink -f build)/rtl-equivalence/proof \
+		$(RTL_EQUIVALENCE)/synth/hsync.v $(RTL_EQUIVALENCE)/synth/stages hsync $(RTL40_SRAM) \
+		$(RTL_EQUIVALENCE)/2.2 $(RTL40_FILES)
+
+# The proof must fail against 2.2's RTL with the state rows moved up by one.
+rtl-equivalence-bad: rtl-equivalence
+	rm -rf $(RTL_EQUIVALENCE)/2.2-bad
+	cp -r $(RTL_EQUIVALENCE)/2.2 $(RTL_EQUIVALENCE)/2.2-bad
+	sed -i 's/localparam int STATE_ROW   = 160;/localparam int STATE_ROW   = 161;/' $(RTL_EQUIVALENCE)/2.2-bad/rtl/hsync_pkg.sv
+	grep -q 'STATE_ROW   = 161;' $(RTL_EQUIVALENCE)/2.2-bad/rtl/hsync_pkg.sv
+	if $(RTL_EQUIVALENCE_CHECK) $(shell mkdir -p build && readlink -f build)/rtl-equivalence/proof-bad \
+		$(RTL_EQUIVALENCE)/synth/hsync.v $(RTL_EQUIVALENCE)/synth/stages hsync $(RTL40_SRAM) \
+		$(RTL_EQUIVALENCE)/2.2-bad $(RTL40_FILES) > $(RTL_EQUIVALENCE)/bad.log 2>&1; then \
+		tail -n 5 $(RTL_EQUIVALENCE)/bad.log; echo "rtl-equivalence-bad: the proof passed a spoiled RTL"; exit 1; fi
+	grep -q 'Verdict: NOT-EQUIVALENT' $(RTL_EQUIVALENCE)/bad.log
+	echo "rtl-equivalence-bad: the spoiled 2.2 RTL is refuted, as it must be"
+
+.PHONY: rtl-equivalence rtl-equivalence-bad
 
 # The RTL changes of releases 1.1 and 1.2 are kept as patches, each against the RTL of the
 # release before. Applied in turn to a copy of the 1.0 RTL they must give the 1.2 RTL exactly,
 # and so must the second alone applied to the 1.1 RTL. Release 2.0 has the RTL of 1.2, and 2.1
 # adds clock gates to it. The fix of release 2.2 is a patch against the 2.1 RTL, which must give
-# the RTL of this tree.
+# the RTL of 2.2's commit.
 ECO_PATCHES := eco/readback_zero.patch eco/detect_off.patch
 RELEASE22_PATCH := eco/bist_call_off.patch
 PATCH_CHECK := build/patch-check
@@ -396,8 +455,11 @@ eco-patch-check:
 	mkdir -p $(PATCH_CHECK)/2.1
 	git archive $(RELEASE21_COMMIT) rtl | tar -x -C $(PATCH_CHECK)/2.1
 	patch -p1 -d $(PATCH_CHECK)/2.1 < $(RELEASE22_PATCH)
-	diff -r $(PATCH_CHECK)/2.1/rtl rtl || { echo "eco-patch-check: the 2.1 RTL with $(RELEASE22_PATCH) is not rtl"; exit 1; }
-	echo "eco-patch-check: the 2.1 RTL with $(RELEASE22_PATCH) equals rtl"
+	mkdir -p $(PATCH_CHECK)/2.2
+	git archive $(RELEASE22_COMMIT) rtl | tar -x -C $(PATCH_CHECK)/2.2
+	diff -r $(PATCH_CHECK)/2.1/rtl $(PATCH_CHECK)/2.2/rtl \
+		|| { echo "eco-patch-check: the 2.1 RTL with $(RELEASE22_PATCH) is not the RTL of 2.2"; exit 1; }
+	echo "eco-patch-check: the 2.1 RTL with $(RELEASE22_PATCH) equals the RTL of 2.2"
 
 .PHONY: eco-patch-check
 
@@ -611,7 +673,7 @@ signoff:
 	$(MAKE) --no-print-directory correlation port-slacks
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad pins-rule-check
 	$(MAKE) --no-print-directory pins-check pins-check-bad
-	$(MAKE) --no-print-directory spares-bad fill-bad eco-patch-check
+	$(MAKE) --no-print-directory spares-bad fill-bad eco-patch-check rtl-equivalence rtl-equivalence-bad
 	$(MAKE) --no-print-directory clock-tree clock-tree-bad
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=final
 	$(MAKE) --no-print-directory views-check

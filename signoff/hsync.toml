@@ -4,8 +4,9 @@ patience = 3
 
 # Release 2.2 at the specification's 137.5 MHz: the layout of the 160 MHz speed grade
 # (signoff/hsync_160.toml), rebuilt from 2.2's own commit by make release22, timed at 7.27 ns.
+# synth is the netlist of the 2.2 RTL at 6.25 ns from 3.0's tree (make release30).
 [files]
-synth = "build/synth/hsync.v"
+synth = "build/release30/tree/build/synth/hsync.v"
 def = "build/release22/tree/build/eco_metal/final.def"
 gds = "build/release22/tree/build/eco_metal/final.gds"
 

@@ -3,9 +3,10 @@ design = "design_160.json"
 patience = 3
 
 # Release 2.2, the 160 MHz speed grade: a metal-only ECO on the 2.1 layout, both rebuilt from
-# 2.2's own commit by make release22. synth is the netlist of the 2.2 RTL, which is this tree's.
+# 2.2's own commit by make release22. synth is the netlist of the 2.2 RTL at 6.25 ns, which
+# release 3.0 keeps, from 3.0's tree (make release30).
 [files]
-synth = "build/synth/hsync.v"
+synth = "build/release30/tree/build/synth/hsync.v"
 def = "build/release22/tree/build/eco_metal/final.def"
 gds = "build/release22/tree/build/eco_metal/final.gds"
 

@@ -3,11 +3,12 @@ design = "design_160.json"
 patience = 3
 
 # Release 3.0, the compact derivative: the 2.2 RTL at 160 MHz laid out by the flow on its own
-# outline (flow/level_hsync_compact.tcl). Nothing is frozen against an earlier layout.
+# outline (flow/level_hsync_compact.tcl), rebuilt from 3.0's own commit by make release30. Nothing
+# is frozen against an earlier layout.
 [files]
-synth = "build/synth/hsync.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/release30/tree/build/synth/hsync.v"
+def = "build/release30/tree/build/flow/final.def"
+gds = "build/release30/tree/build/flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
