@@ -1,11 +1,8 @@
 # HSYNC build
 
-# Release 3.0 is laid out by the flow on its own outline, so the final layout is build/flow's.
-# Releases 1.0 to 2.2 are rebuilt from their commits (make releases).
+# Release 4.0 (HSYNC64) is laid out by the flow at level hsync64, so the final layout is
+# build/flow's. Releases 1.0 to 3.0 are rebuilt from their commits (make releases).
 FINAL_FLOW := build/flow
-
-include tools/tools.mk
-include tools/checks.mk
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
@@ -15,10 +12,28 @@ SHELL := bash
 SYNTH := build/synth
 FLOW := build/flow
 SDC := constraints/hsync.sdc
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
-PICTURE_FILE := doc/images/hsync_placed.png
+
+# Level of the layout: its top, SRAM, period, design, outline, pin table and placement density
+# (flow/level_*.tcl). The default is release 4.0's, HSYNC64; LEVEL=hsync_compact and
+# LEVEL=hsync_160 lay the 40-carrier hsync out on the outlines of 3.0 and 2.x.
+LEVEL ?= hsync64
+export HSYNC_LEVEL := $(LEVEL)
+LEVEL_SETTINGS := flow/level_$(LEVEL).tcl
+level_value = $(strip $(subst {,,$(subst },,$(shell sed -n 's/^set $(1) //p' $(LEVEL_SETTINGS)))))
+TOP := $(call level_value,top)
+SRAM := $(call level_value,sram_master)
+DESIGN_JSON := $(call level_value,design_json)
+DEFINES := $(call level_value,defines)
+FUNC_PERIOD := $(call level_value,func_period)
+LEVEL_PINS := flow/$(call level_value,pins_table)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+NETLIST_FILE := $(SYNTH)/$(TOP).v
+PICTURE_FILE := doc/images/$(TOP)_placed.png
+
+include tools/tools.mk
+include tools/checks.mk
 
 .PHONY: all synth floorplan scan pdn global stitch place picture congestion slews check-floorplan \
 	check-floorplan-bad ci-flow ci-checks equivalence early clean FORCE ci ci-signoff ci-model \
@@ -40,29 +55,22 @@ spare_count = FLOW_BUILD=$(FLOW) SPARE_STAGE=$(1) $(LAYOUT) scripts/spare_count.
 run_stage = $(LAYOUT) flow/$(1).tcl > $(FLOW)/$(2).log 2>&1 || { tail -n 30 $(FLOW)/$(2).log; exit 1; }; \
 	if grep -E '$(NO_MATCH_PATTERN)' $(FLOW)/$(2).log; then echo "$(2): a constraint matches nothing"; exit 1; fi
 
-# synthesis, at the layout's period (flow/settings.tcl)
-FUNC_PERIOD := $(shell sed -n 's/^set func_period //p' flow/settings.tcl)
-
+# synthesis, at the level's period, of its top with its SRAM and defines
 $(SYNTH)/inputs.sum: FORCE
 	@mkdir -p $(@D)
-	{ echo $(FUNC_PERIOD); cat design.json $(RTL_FILES) $(SDC) tools/synth.tcl tools/synth_summary.py; } \
+	{ echo $(FUNC_PERIOD) $(TOP) $(SRAM) $(DEFINES); \
+		cat $(DESIGN_JSON) $(RTL_FILES) $(SDC) tools/synth.tcl tools/synth_summary.py; } \
 		| sha256sum > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SYNTH)/hsync.v: $(SYNTH)/inputs.sum
+$(NETLIST_FILE): $(SYNTH)/inputs.sum
 	rm -rf $(SYNTH)/stages
-	HSYNC_FUNC_PERIOD=$(FUNC_PERIOD) $(SYNTHESIS) $(SYNTH) $(SDC) $(RTL_FILES) > $(SYNTH)/synth.log 2>&1 || { tail -n 30 $(SYNTH)/synth.log; exit 1; }
+	HSYNC_FUNC_PERIOD=$(FUNC_PERIOD) $(SYNTHESIS) $(SYNTH) $(TOP) $(SRAM) $(SDC) $(addprefix -define ,$(DEFINES)) \
+		$(RTL_FILES) > $(SYNTH)/synth.log 2>&1 || { tail -n 30 $(SYNTH)/synth.log; exit 1; }
 	if grep -E '$(NO_MATCH_PATTERN)' $(SYNTH)/synth.log; then echo "synthesis: a constraint matches nothing"; exit 1; fi
-	python3 tools/synth_summary.py $(SYNTH)/cells.rpt $(SYNTH)/results.rpt > $(SYNTH)/summary.rpt
+	python3 tools/synth_summary.py $(SYNTH)/cells.rpt $(SYNTH)/results.rpt $(TOP) > $(SYNTH)/summary.rpt
 	cat $(SYNTH)/summary.rpt
 
-synth: $(SYNTH)/hsync.v
-
-# Level of the layout: its outline, pin table and placement density (flow/level_*.tcl). The
-# default is release 3.0's; LEVEL=hsync_160 lays the current RTL out on the 2.x outline.
-LEVEL ?= hsync_compact
-export HSYNC_LEVEL := $(LEVEL)
-LEVEL_SETTINGS := flow/level_$(LEVEL).tcl
-LEVEL_PINS := flow/$(shell sed -n 's/^set pins_table //p' $(LEVEL_SETTINGS))
+synth: $(NETLIST_FILE)
 
 # layout stages
 $(FLOW)/floorplan.sum: $(SYNTH)/inputs.sum FORCE
@@ -79,7 +87,7 @@ $(FLOW)/placed.sum: $(FLOW)/stitch.sum FORCE
 	$(call content_sum,$< flow/detail_place.tcl flow/report_timing.tcl flow/timing_paths.tcl \
 		flow/spare_cells.tcl flow/spare_check.tcl scripts/spare_count.tcl)
 
-$(FLOW)/1_floorplan.odb: $(FLOW)/floorplan.sum | $(SYNTH)/hsync.v
+$(FLOW)/1_floorplan.odb: $(FLOW)/floorplan.sum | $(NETLIST_FILE)
 	$(call run_stage,floorplan,1_floorplan)
 	cat $(FLOW)/floorplan.rpt
 $(FLOW)/2_scan.odb: $(FLOW)/scan.sum | $(FLOW)/1_floorplan.odb
@@ -111,7 +119,7 @@ $(FLOW)/congestion.log: $(FLOW)/placed.sum flow/congestion.tcl flow/settings_bac
 congestion: $(FLOW)/congestion.log
 
 # The placed cells coloured by unit, with the overflow of the congestion estimate in red
-CONGESTION_MAP := doc/images/hsync_congestion.png
+CONGESTION_MAP := doc/images/$(TOP)_congestion.png
 
 $(CONGESTION_MAP): $(FLOW)/congestion.log scripts/congestion_map.py
 	python3 scripts/congestion_map.py --def $(FLOW)/placed.def --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -155,20 +163,23 @@ check-floorplan-bad: $(FLOW)/6_placed.odb
 	grep -q 'FAIL outline die:' $(FLOW)/bad/check.log
 	echo "check_floorplan failed the bad placement, as it must:"; grep FAIL $(FLOW)/bad/check.log
 
-# The compact level's pin table, written by rule from release 1.2's
+# A level's pin table, written by rule from release 1.2's (the compact level's by default).
+# The 2.x outline is that of the 256x64 SRAMs, whatever the level's SRAM.
+PINS_SOURCE_LEVEL := flow/level_hsync_160.tcl
+PINS_SOURCE_SRAM := $(strip $(shell sed -n 's/^set sram_master //p' $(PINS_SOURCE_LEVEL)))
+pin_rule = python3 scripts/pin_rule.py --source flow/pins_release12.tsv --source-level $(PINS_SOURCE_LEVEL) \
+	--level $(LEVEL_SETTINGS) --settings flow/settings.tcl --sram-lef $(PLATFORM)/lef/$(SRAM).lef \
+	--source-sram-lef $(PLATFORM)/lef/$(PINS_SOURCE_SRAM).lef --out $(1)
+
 pins-rule:
-	python3 scripts/pin_rule.py --source flow/pins_release12.tsv --source-level flow/level_hsync_160.tcl \
-		--level flow/level_hsync_compact.tcl --settings flow/settings.tcl \
-		--sram-lef $(PLATFORM)/lef/$(SRAM).lef --out flow/pins_compact.tsv
+	$(call pin_rule,$(LEVEL_PINS))
 
 # The committed table must be the rule's output.
 pins-rule-check:
 	mkdir -p build/pins-rule
-	python3 scripts/pin_rule.py --source flow/pins_release12.tsv --source-level flow/level_hsync_160.tcl \
-		--level flow/level_hsync_compact.tcl --settings flow/settings.tcl \
-		--sram-lef $(PLATFORM)/lef/$(SRAM).lef --out build/pins-rule/pins_compact.tsv
-	diff build/pins-rule/pins_compact.tsv flow/pins_compact.tsv \
-		|| { echo "flow/pins_compact.tsv is not the rule's output: make pins-rule"; exit 1; }
+	$(call pin_rule,build/pins-rule/$(notdir $(LEVEL_PINS)))
+	diff build/pins-rule/$(notdir $(LEVEL_PINS)) $(LEVEL_PINS) \
+		|| { echo "$(LEVEL_PINS) is not the rule's output: make pins-rule LEVEL=$(LEVEL)"; exit 1; }
 
 .PHONY: pins-rule pins-rule-check
 
@@ -193,7 +204,7 @@ PORTS_SIGNOFF ?= build/signoff-full
 
 port-slacks: $(FINAL_FLOW)/final.odb
 	for corner in slow fast; do \
-		PORTS_SIGNOFF=$(PORTS_SIGNOFF) PORTS_CORNER=$$corner PORTS_DEF=$(FINAL_FLOW)/final.def \
+		PORTS_SIGNOFF=$(PORTS_SIGNOFF) PORTS_CORNER=$$corner PORTS_SRAM=$(SRAM) PORTS_DEF=$(FINAL_FLOW)/final.def \
 			PORTS_OUT=$(FINAL_FLOW)/port_slacks_$$corner.rpt openroad -no_init -no_splash -threads 4 \
 			-exit scripts/port_slacks.tcl > $(FINAL_FLOW)/port_slacks_$$corner.log 2>&1 \
 			|| { tail -n 10 $(FINAL_FLOW)/port_slacks_$$corner.log; exit 1; }; \
@@ -208,10 +219,11 @@ ci-checks: $(FLOW)/6_placed.odb
 	cat $(FLOW)/ci_checks.rpt
 
 equivalence: $(FLOW)/6_placed.odb
-	$(EQUIVALENCE) $(shell readlink -f build)/flow/equivalence $(FLOW)/placed_func.v $(SYNTH)/stages $(RTL_FILES)
+	$(EQUIVALENCE) $(shell readlink -f build)/flow/equivalence $(TOP) $(SRAM) $(FLOW)/placed_func.v $(SYNTH)/stages \
+		$(addprefix -define ,$(DEFINES)) $(RTL_FILES)
 
 early: $(FLOW)/6_placed.odb
-	$(SIGNOFF_EARLY) signoff/hsync_compact.toml --early $(FLOW)/placed.def --out $(FLOW)/early
+	$(SIGNOFF_EARLY) $(SIGNOFF_CONFIG) --early $(FLOW)/placed.def --out $(FLOW)/early
 
 ci-flow: ci-checks check-floorplan check-floorplan-bad equivalence early
 
@@ -221,7 +233,7 @@ CI_STEPS := ci-signoff ci-model hold-check hold-check-bad ci-checks check-floorp
 	equivalence early mutant-proofs mutant-tests pins-rule-check
 
 ci-signoff:
-	signoff run -j $(THREADS) signoff/hsync_compact.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -236,7 +248,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(SYNTH) $(FLOW) $(RELEASE12) $(RELEASE20) $(RELEASE22) $(PATCH_CHECK)
+	rm -rf $(SYNTH) $(FLOW) $(RELEASE12) $(RELEASE20) $(RELEASE22) $(RELEASE30) $(PATCH_CHECK)
 
 FORCE:
 
@@ -354,13 +366,72 @@ release22-check-bad: $(RELEASE22_TREE)/build/eco_metal/final.gds
 	grep -q 'the rebuilt final DEF differs' $(RELEASE22)/bad/check.log
 	echo "the DEF check stopped on a spoiled checksum, as it must:"; cat $(RELEASE22)/bad/check.log
 
-releases: release12 release20 release22 release22-check-bad
+# Release 3.0 is built by the flow at level hsync_compact from its own commit, since the head's
+# RTL serves both memory variants. Its final DEF must equal run 20's.
+RELEASE30_COMMIT := 5dbbef090bac2a27f04c75a52557040531e78b64
+RELEASE30 := build/release30
+RELEASE30_TREE := $(RELEASE30)/tree
+
+.PHONY: release30
+
+$(RELEASE30)/release.sum: FORCE
+	@mkdir -p $(@D)
+	{ echo $(RELEASE30_COMMIT); cat runs/20_release_def.sha256; } | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RELEASE30_TREE)/build/flow/final.gds: $(RELEASE30)/release.sum
+	git cat-file -e $(RELEASE30_COMMIT)^{commit} || { echo "release 3.0: commit $(RELEASE30_COMMIT) is not in this clone"; exit 1; }
+	rm -rf $(RELEASE30_TREE)
+	mkdir -p $(RELEASE30_TREE)
+	git archive $(RELEASE30_COMMIT) | tar -x -C $(RELEASE30_TREE)
+	$(MAKE) --no-print-directory -C $(RELEASE30_TREE) gds > $(RELEASE30)/build.log 2>&1 \
+		|| { tail -n 30 $(RELEASE30)/build.log; rm -f $@; exit 1; }
+	$(call same_def,$(RELEASE30_TREE)/build/flow/final.def,runs/20_release_def.sha256,release 3.0) \
+		|| { rm -f $@; exit 1; }
+
+release30: $(RELEASE30_TREE)/build/flow/final.gds
+
+releases: release12 release20 release22 release22-check-bad release30
+
+# The head's RTL without the HSYNC64 define must build the logic of 2.2's RTL: its hsync,
+# synthesized as at level hsync_compact, is proved equal to 2.2's RTL by eqcheck.
+RTL_EQUIVALENCE := build/rtl-equivalence
+RTL40_LEVEL := flow/level_hsync_compact.tcl
+RTL40_SRAM := $(strip $(shell sed -n 's/^set sram_master //p' $(RTL40_LEVEL)))
+RTL40_PERIOD := $(strip $(shell sed -n 's/^set func_period //p' $(RTL40_LEVEL)))
+RTL40_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_160.json"))["files"]))')
+
+rtl-equivalence:
+	git cat-file -e $(RELEASE22_COMMIT)^{commit} || { echo "rtl-equivalence: commit $(RELEASE22_COMMIT) is not in this clone"; exit 1; }
+	rm -rf $(RTL_EQUIVALENCE)
+	mkdir -p $(RTL_EQUIVALENCE)/synth $(RTL_EQUIVALENCE)/2.2
+	git archive $(RELEASE22_COMMIT) rtl | tar -x -C $(RTL_EQUIVALENCE)/2.2
+	HSYNC_FUNC_PERIOD=$(RTL40_PERIOD) $(SYNTHESIS) $(RTL_EQUIVALENCE)/synth hsync $(RTL40_SRAM) $(SDC) $(RTL40_FILES) \
+		> $(RTL_EQUIVALENCE)/synth/synth.log 2>&1 || { tail -n 30 $(RTL_EQUIVALENCE)/synth/synth.log; exit 1; }
+	$(RTL_EQUIVALENCE_CHECK) $(shell mkdir -p build && readlink -f build)/rtl-equivalence/proof \
+		$(RTL_EQUIVALENCE)/synth/hsync.v $(RTL_EQUIVALENCE)/synth/stages hsync $(RTL40_SRAM) \
+		$(RTL_EQUIVALENCE)/2.2 $(RTL40_FILES)
+
+# The proof must fail against 2.2's RTL with the state rows moved up by one.
+rtl-equivalence-bad: rtl-equivalence
+	rm -rf $(RTL_EQUIVALENCE)/2.2-bad
+	cp -r $(RTL_EQUIVALENCE)/2.2 $(RTL_EQUIVALENCE)/2.2-bad
+	sed -i 's/localparam int STATE_ROW   = 160;/localparam int STATE_ROW   = 161;/' $(RTL_EQUIVALENCE)/2.2-bad/rtl/hsync_pkg.sv
+	grep -q 'STATE_ROW   = 161;' $(RTL_EQUIVALENCE)/2.2-bad/rtl/hsync_pkg.sv
+	if $(RTL_EQUIVALENCE_CHECK) $(shell mkdir -p build && readlink -f build)/rtl-equivalence/proof-bad \
+		$(RTL_EQUIVALENCE)/synth/hsync.v $(RTL_EQUIVALENCE)/synth/stages hsync $(RTL40_SRAM) \
+		$(RTL_EQUIVALENCE)/2.2-bad $(RTL40_FILES) > $(RTL_EQUIVALENCE)/bad.log 2>&1; then \
+		tail -n 5 $(RTL_EQUIVALENCE)/bad.log; echo "rtl-equivalence-bad: the proof passed a spoiled RTL"; exit 1; fi
+	grep -q 'Verdict: NOT-EQUIVALENT' $(RTL_EQUIVALENCE)/bad.log
+	echo "rtl-equivalence-bad: the spoiled 2.2 RTL is refuted, as it must be"
+
+.PHONY: rtl-equivalence rtl-equivalence-bad
 
 # The RTL changes of releases 1.1 and 1.2 are kept as patches, each against the RTL of the
 # release before. Applied in turn to a copy of the 1.0 RTL they must give the 1.2 RTL exactly,
 # and so must the second alone applied to the 1.1 RTL. Release 2.0 has the RTL of 1.2, and 2.1
 # adds clock gates to it. The fix of release 2.2 is a patch against the 2.1 RTL, which must give
-# the RTL of this tree.
+# the RTL of 2.2's commit.
 ECO_PATCHES := eco/readback_zero.patch eco/detect_off.patch
 RELEASE22_PATCH := eco/bist_call_off.patch
 PATCH_CHECK := build/patch-check
@@ -384,8 +455,11 @@ eco-patch-check:
 	mkdir -p $(PATCH_CHECK)/2.1
 	git archive $(RELEASE21_COMMIT) rtl | tar -x -C $(PATCH_CHECK)/2.1
 	patch -p1 -d $(PATCH_CHECK)/2.1 < $(RELEASE22_PATCH)
-	diff -r $(PATCH_CHECK)/2.1/rtl rtl || { echo "eco-patch-check: the 2.1 RTL with $(RELEASE22_PATCH) is not rtl"; exit 1; }
-	echo "eco-patch-check: the 2.1 RTL with $(RELEASE22_PATCH) equals rtl"
+	mkdir -p $(PATCH_CHECK)/2.2
+	git archive $(RELEASE22_COMMIT) rtl | tar -x -C $(PATCH_CHECK)/2.2
+	diff -r $(PATCH_CHECK)/2.1/rtl $(PATCH_CHECK)/2.2/rtl \
+		|| { echo "eco-patch-check: the 2.1 RTL with $(RELEASE22_PATCH) is not the RTL of 2.2"; exit 1; }
+	echo "eco-patch-check: the 2.1 RTL with $(RELEASE22_PATCH) equals the RTL of 2.2"
 
 .PHONY: eco-patch-check
 
@@ -434,15 +508,19 @@ clock-tree-bad: $(FINAL_FLOW)/final.odb
 	grep -q '^FAIL SRAM advance ' $(CLOCK_BAD)/advance/clock_tree_slow_func.rpt
 	echo "the clock tree check failed each spoil, as it must:"; grep -h -e '^SPOILED' -e '^FAIL' $(CLOCK_BAD)/*/clock_tree_*.rpt
 
-# Pins and die of the final layout against the level's table. The compact level's table holds the
-# signal pins alone, since supply pins come with the grid, and its pins must keep release 1.2's
-# names, directions, layers, sizes, edges and order along each edge. make pins-table PINS_DEF=...
+# Pins and die of the final layout against the level's table. The tables of the compact level and
+# of hsync64 hold the signal pins alone, since supply pins come with the grid, and their pins must
+# keep release 1.2's names, directions, layers, sizes, edges and order along each edge, but for
+# the pins that the level adds. make pins-table PINS_DEF=...
 # writes release 1.2's table from the 1.2 layout's final DEF.
 PINS_TABLE := flow/pins_release12.tsv
-ifeq ($(LEVEL),hsync_compact)
-PINS_CHECK := --check $(LEVEL_PINS) --signals --order-of $(PINS_TABLE)
+# new pins of a level, the first of each pair in its pins_added
+new_pins = $(if $(1),$(firstword $(1)) $(call new_pins,$(wordlist 3,$(words $(1)),$(1))))
+PINS_ADDED := $(foreach pin,$(call new_pins,$(call level_value,pins_added)),--added '$(pin)')
+ifneq ($(filter $(LEVEL),hsync_compact hsync64),)
+PINS_CHECK := --check $(LEVEL_PINS) --signals --order-of $(PINS_TABLE) $(PINS_ADDED)
 PINS_SPOIL := --swap
-PINS_BAD_CHECK := --order-of $(PINS_TABLE)
+PINS_BAD_CHECK := --order-of $(PINS_TABLE) $(PINS_ADDED)
 PINS_BAD_FAILS := 8
 else
 PINS_CHECK := --check $(LEVEL_PINS)
@@ -595,7 +673,7 @@ signoff:
 	$(MAKE) --no-print-directory correlation port-slacks
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad pins-rule-check
 	$(MAKE) --no-print-directory pins-check pins-check-bad
-	$(MAKE) --no-print-directory spares-bad fill-bad eco-patch-check
+	$(MAKE) --no-print-directory spares-bad fill-bad eco-patch-check rtl-equivalence rtl-equivalence-bad
 	$(MAKE) --no-print-directory clock-tree clock-tree-bad
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=final
 	$(MAKE) --no-print-directory views-check

@@ -107,7 +107,7 @@ bist-netlist:
 # passes only when the runs fail on the netlist as on the 2.1 RTL, which is of hsync
 bist-netlist-21: override TOP := hsync
 bist-netlist-21: override SRAM := $(BIST_21_SRAM)
-bist-netlist-21: override RTL_DEFINES :=
+bist-netlist-21: override DEFINES :=
 bist-netlist-21:
 	$(call bist_netlist,$(BIST_BUILD)/netlist-21) || true
 	$(call bist_e3_only,$(BIST_BUILD)/netlist-21,bist-netlist-21)
@@ -139,5 +139,5 @@ bist-mutants:
 	$(call bist_caught,bist_term_inverted,turn_window,beat 0 of the configuration .* not taken in 300 cycles)
 	$(call bist_caught,bist_term_or,grant_pulse,s_axis_tready high while bist_ready is high)
 
-bist-mutant-proof: $(MUTANTS_SYNTH)/hsync.v
+bist-mutant-proof: $(MUTANTS_SYNTH)/$(TOP).v
 	$(call mutant_proof,bist_term_advance,tools/mutant_bist_term.lec)

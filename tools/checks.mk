@@ -1,4 +1,4 @@
-# Own checks of hsync beside sign-off: scan shift, unknowns after reset, floorplan targets
+# Own checks of the level's top beside sign-off: scan shift, unknowns after reset, floorplan targets
 # Each *-bad target runs its check on a broken input and passes only if the check fails there.
 
 CHECKS := build/checks
@@ -7,15 +7,15 @@ CHECKS := build/checks
 # from the layout level; the defaults are hsync's.
 TOP ?= hsync
 SRAM ?= RM_IHPSG13_1P_256x64_c2_bm_bist
-RTL_DEFINES ?=
+DEFINES ?=
 DESIGN_JSON ?= design.json
-BENCH_DEFINES = $(addprefix -D,$(RTL_DEFINES))
+BENCH_DEFINES = $(addprefix -D,$(DEFINES))
 
-# bench_variant: stop unless TOP, SRAM and RTL_DEFINES name one variant, since a bench built
+# bench_variant: stop unless TOP, SRAM and DEFINES name one variant, since a bench built
 # without the define tests hsync even beside the 512-row SRAM model
-bench_variant = case "$(TOP) $(SRAM) $(strip $(RTL_DEFINES))" in \
+bench_variant = case "$(TOP) $(SRAM) $(strip $(DEFINES))" in \
 	"hsync RM_IHPSG13_1P_256x64_c2_bm_bist "|"hsync64 RM_IHPSG13_1P_512x64_c2_bm_bist HSYNC64") ;; \
-	*) echo "TOP '$(TOP)', SRAM '$(SRAM)' and RTL_DEFINES '$(RTL_DEFINES)' name no variant"; exit 1;; \
+	*) echo "TOP '$(TOP)', SRAM '$(SRAM)' and DEFINES '$(DEFINES)' name no variant"; exit 1;; \
 	esac
 # Both stages are the flow's: placed, or final once the back end has run.
 CHECKS_FLOW = $(if $(filter final,$(CHECKS_STAGE)),$(FINAL_FLOW),build/flow)
@@ -26,7 +26,7 @@ CHECKS_STAGE ?= placed
 SCAN_NETLIST ?= $(CHECKS_FLOW)/$(CHECKS_STAGE).v
 SCAN_REPORT ?= $(CHECKS_FLOW)/scan_chains.rpt
 # Both stages take the chain order from the scan view of the final layout (tools/views.mk).
-SCAN_VIEW ?= $(VIEWS)/hsync_scan.txt
+SCAN_VIEW ?= $(VIEWS)/$(TOP)_scan.txt
 TARGETS_DB ?= $(if $(filter final,$(CHECKS_STAGE)),$(CHECKS_FLOW)/final.odb,$(CHECKS_FLOW)/6_placed.odb)
 TARGETS_SPEF ?= $(if $(filter final,$(CHECKS_STAGE)),$(CHECKS_FLOW)/final.spef,)
 TARGETS_START_DEF ?= $(CHECKS_FLOW)/2_scan.def
@@ -140,7 +140,7 @@ targets_figures = TARGETS_DB=$(1) TARGETS_SPEF=$(TARGETS_SPEF) TARGETS_OUT=$(2) 
 	laypnr -exit scripts/targets.tcl > $(2:.txt=.log) 2>&1 || { tail -n 20 $(2:.txt=.log); exit 1; }
 targets_report = python3 scripts/targets.py --level $(LEVEL) --figures $(1) --start-def $(TARGETS_START_DEF) \
 	--floorplan $(2) --netlist $(SCAN_NETLIST) --lef $(CHECKS_LEF)/sg13g2_stdcell.lef \
-	--lef $(CHECKS_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --out $(3)
+	--lef $(CHECKS_LEF)/$(SRAM).lef --out $(3)
 
 targets:
 	$(call checks_need,$(TARGETS_DB) $(TARGETS_SPEF) $(TARGETS_START_DEF) $(TARGETS_FLOORPLAN) $(SCAN_NETLIST))

@@ -1,7 +1,7 @@
 # Surviving mutants of the sign-off draw, settled by a proof or by a bench run
 # Each mutant is a patch in tests/mutants, applied to a copy of the RTL. The rules read SDC and
 # RTL_FILES of the Makefile, so this file is included after them. The benches are built for the
-# variant of TOP, SRAM and RTL_DEFINES (tools/checks.mk).
+# variant of TOP, SRAM and DEFINES (tools/checks.mk).
 
 MUTANTS_BUILD ?= build/mutants
 MUTANTS_PATCHES := tests/mutants
@@ -14,15 +14,16 @@ mutants_real = $(shell mkdir -p $(MUTANTS_BUILD) && readlink -f $(MUTANTS_BUILD)
 .PHONY: mutant-proofs mutant-proofs-bad mutant-tests mutant-tests-bad
 
 # netlist of the RTL as it stands, the candidate of every proof
-$(MUTANTS_SYNTH)/hsync.v: design.json $(RTL_FILES) $(SDC) tools/synth.tcl tools/mutant_synth.tcl
+$(MUTANTS_SYNTH)/$(TOP).v: $(DESIGN_JSON) $(RTL_FILES) $(SDC) tools/synth.tcl tools/mutant_synth.tcl
 	rm -rf $(MUTANTS_SYNTH)
 	mkdir -p $(MUTANTS_SYNTH)
-	SYNTH_THREADS=$(THREADS) gatesyn tools/mutant_synth.tcl $(MUTANTS_SYNTH) $(SDC) $(RTL_FILES) \
+	SYNTH_THREADS=$(THREADS) gatesyn tools/mutant_synth.tcl $(MUTANTS_SYNTH) $(TOP) $(SRAM) $(SDC) \
+		$(addprefix -define ,$(DEFINES)) $(RTL_FILES) \
 		> $(MUTANTS_SYNTH)/synth.log 2>&1 || { tail -n 30 $(MUTANTS_SYNTH)/synth.log; exit 1; }
 
 # mutant_proof NAME HINTS: the netlist against the RTL with tests/mutants/NAME.patch
-mutant_proof = tools/mutant_proof.sh $(mutants_real)/$(1) $(THREADS) $(MUTANTS_SYNTH)/hsync.v \
-	$(MUTANTS_SYNTH)/stages $(MUTANTS_PATCHES)/$(1).patch $(2) $(RTL_FILES)
+mutant_proof = tools/mutant_proof.sh $(mutants_real)/$(1) $(THREADS) $(TOP) $(SRAM) $(MUTANTS_SYNTH)/$(TOP).v \
+	$(MUTANTS_SYNTH)/stages $(MUTANTS_PATCHES)/$(1).patch $(2) $(addprefix -define ,$(DEFINES)) $(RTL_FILES)
 
 # mutant_bench DIR RTL_FILES..: the testbench in Verilator, as tb/run.sh builds it
 mutant_bench = $(bench_variant) && mkdir -p $(1) && verilator --binary --timing -Wno-fatal -j $(THREADS) \
@@ -48,7 +49,7 @@ mutant_caught = rm -rf $(MUTANTS_BUILD)/bench/$(1) && mkdir -p $(MUTANTS_BUILD)/
 
 # load_active stuck at 1 in the tail_load of lane 0, and the consume state stuck at 1 in
 # packet_abort: proved equal
-mutant-proofs: $(MUTANTS_SYNTH)/hsync.v
+mutant-proofs: $(MUTANTS_SYNTH)/$(TOP).v
 	$(call mutant_proof,tail_load_active_high,tools/mutant_load_step.lec)
 	$(call mutant_proof,packet_abort_consume_high,tools/mutant_packet_front.lec)
 
@@ -70,7 +71,7 @@ mutant_refuted = if MUTANT_BUDGET=$(MUTANT_CONTROL_BUDGET) $(call mutant_proof,$
 	echo "mutant-proofs-bad: eqcheck refuted $(1), as it must:"; \
 	grep -o -E 'the designs differ at [^;"]*' $(mutants_real)/$(1)/report.json
 
-mutant-proofs-bad: $(MUTANTS_SYNTH)/hsync.v
+mutant-proofs-bad: $(MUTANTS_SYNTH)/$(TOP).v
 	$(call mutant_caught,tail_load_late,workload)
 	$(call mutant_refuted,tail_load_late,tools/mutant_load_step.lec)
 	$(call mutant_caught,tail_load_active_low,workload)
@@ -175,9 +176,9 @@ gate-tests:
 # copy of the RTL beside it gives the call-off that the called_off run reads as a stimulus guard
 # through dut.u_swap, which a flat netlist has no longer. Every run must pass.
 GATE_NETLIST_SIM = poppy sim --threads 4 --build-threads 4 -nospecify -DFUNCTIONAL $(BENCH_DEFINES) --timescale 1ns/1ps \
-	--top hsync_gate_tb $(BIST_NETLIST_MODELS) $(GATE_NETLIST_BUILD)/top/hsync_layout.v \
-	$(filter-out rtl/hsync.sv,$(RTL_FILES)) $(GATE_NETLIST_BUILD)/top/hsync_shadow.sv \
-	$(GATE_NETLIST_BUILD)/top/hsync_gate_top.sv tb/hsync_gate_tb.sv
+	--top hsync_gate_tb $(BIST_NETLIST_MODELS) $(GATE_NETLIST_BUILD)/top/$(TOP)_layout.v \
+	$(filter-out rtl/hsync.sv,$(RTL_FILES)) $(GATE_NETLIST_BUILD)/top/$(TOP)_shadow.sv \
+	$(GATE_NETLIST_BUILD)/top/$(TOP)_gate_top.sv tb/hsync_gate_tb.sv
 
 gate-netlist gate-netlist-bad: GATE_NETLIST_BUILD = $(MUTANTS_BUILD)/gate/$@
 
@@ -195,7 +196,7 @@ gate_netlist_runs = status=0; for test in $(GATE_TESTS); do \
 gate_netlist_top = $(bench_variant); test -n "$(NETLIST)" || { echo "give the netlist as NETLIST=path"; exit 1; }; \
 	test -s "$(NETLIST)" || { echo "no netlist $(NETLIST)"; exit 1; }; \
 	rm -rf $(GATE_NETLIST_BUILD); \
-	python3 scripts/gate_netlist_top.py --netlist $(NETLIST) --rtl-top rtl/hsync.sv --out $(GATE_NETLIST_BUILD)/top $(1)
+	python3 scripts/gate_netlist_top.py --netlist $(NETLIST) --top $(TOP) --rtl-top rtl/hsync.sv --out $(GATE_NETLIST_BUILD)/top $(1)
 
 gate-netlist:
 	$(call gate_netlist_top,)
