@@ -79,13 +79,20 @@ foreach net [$block getNets] {
     $shapes begin [$net getWire]
     set shape [odb::dbShape]
     while {[$shapes next $shape]} {
-        if {[$shape isVia]} continue
         set box [list [expr {[$shape xMin] - $ndr_margin}] [expr {[$shape yMin] - $ndr_margin}] \
             [expr {[$shape xMax] + $ndr_margin}] [expr {[$shape yMax] + $ndr_margin}]]
-        set layer [[$shape getTechLayer] getName]
-        for {set x [expr {[lindex $box 0] / $bin}]} {$x <= [lindex $box 2] / $bin} {incr x} {
-            for {set y [expr {[lindex $box 1] / $bin}]} {$y <= [lindex $box 3] / $bin} {incr y} {
-                lappend ndr_shapes($layer,$x,$y) $box
+        # A via's pads lie on the layers below and above it; its box covers both.
+        if {[$shape isVia]} {
+            set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+            set layers [list [[$shape getTechLayer] getName]]
+        }
+        foreach layer $layers {
+            for {set x [expr {[lindex $box 0] / $bin}]} {$x <= [lindex $box 2] / $bin} {incr x} {
+                for {set y [expr {[lindex $box 1] / $bin}]} {$y <= [lindex $box 3] / $bin} {incr y} {
+                    lappend ndr_shapes($layer,$x,$y) $box
+                }
             }
         }
     }
