@@ -55,11 +55,12 @@ spare_count = FLOW_BUILD=$(FLOW) SPARE_STAGE=$(1) $(LAYOUT) scripts/spare_count.
 run_stage = $(LAYOUT) flow/$(1).tcl > $(FLOW)/$(2).log 2>&1 || { tail -n 30 $(FLOW)/$(2).log; exit 1; }; \
 	if grep -E '$(NO_MATCH_PATTERN)' $(FLOW)/$(2).log; then echo "$(2): a constraint matches nothing"; exit 1; fi
 
-# synthesis, at the level's period, of its top with its SRAM and defines
+# synthesis, at the level's period, of its top with its SRAM and defines. The design JSON's
+# bench entries do not reach synthesis, so only its list of RTL files counts.
 $(SYNTH)/inputs.sum: FORCE
 	@mkdir -p $(@D)
-	{ echo $(FUNC_PERIOD) $(TOP) $(SRAM) $(DEFINES); \
-		cat $(DESIGN_JSON) $(RTL_FILES) $(SDC) tools/synth.tcl tools/synth_summary.py; } \
+	{ echo $(FUNC_PERIOD) $(TOP) $(SRAM) $(DEFINES) $(RTL_FILES); \
+		cat $(RTL_FILES) $(SDC) tools/synth.tcl tools/synth_summary.py; } \
 		| sha256sum > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(NETLIST_FILE): $(SYNTH)/inputs.sum
