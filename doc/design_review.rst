@@ -334,3 +334,55 @@ C6     The fill rules of 2.x (shapes standing only,    serious   Fill 0.45 um fr
        room between wires than 2.x, whose wide                   their spacing.
        channels and streets took much of the fill.
 =====  ==============================================  ========  ==============================================  ==========================
+
+Release 4.0
+-----------
+
+HSYNC64 keeps the function of 2.2 and changes the memories, the carrier count
+and the clock. A reading of its plan against the 2.2 RTL, testbench,
+specification and run records, with no flow run, found four cases, D1 to D4
+(specification, section Release 4.0, HSYNC64). The trial of run 21 then
+measured what D2 had estimated.
+
+=====  ==============================================  ========  ==============================================  ==========================
+No.    Failing case                                    Severity  Fix                                             Covered by
+=====  ==============================================  ========  ==============================================  ==========================
+D1     A capture moved to the end of cycle c + 2       serious   The capture stays at c + 1, so the load         the bench runs
+       returns the next row. The read of SRAMs 5 and             pattern, turn, latency and BIST read latency    backtoback, workload and
+       6 at t + 5 changes ``A_DOUT`` at least 2.2 ns             are those of 2.2. The built tree gives the      bist_reads (a BIST read
+       (fast) before the capture edge of their t + 4             advance that the read needs (D2), so the        every cycle, each
+       read, so carrier B would load its                         capture did not have to move.                   checked) on hsync64, and
+       configuration row as its detector state, and                                                              ``make hold-check`` (hold
+       back-to-back BIST reads would fail alike.                                                                 in every swap cycle)
+D2     The SRAM tree may not give the advance that     serious   The SRAMs keep a tree of their own from a       ``cts.rpt`` and the read
+       the slower read needs. The plan estimated                 driver at the ``clk`` pin, planned 1.05 ns      class after the tree (run
+       about 1.05 ns at slow, against 0.82 to 0.97 ns            ahead at slow. The larger die's register tree   21): advance 1.002 to
+       on the 2.x and 3.0 dice, while placed timing              is longer, and the tree alone gave about 1.18   1.005 ns at slow and
+       with ideal clocks closes with any advance                 ns, which one delay buffer brought to 1.00 ns.  0.415 to 0.419 ns at
+       written into the constraints.                             The read then had 0.65 ns to spare at slow,     fast, read +0.651 ns, SRAM
+                                                                 since the capture registers sit behind their    pin hold +0.185 ns at
+                                                                 clock gate and see an effective advance of      fast; ``make
+                                                                 0.85 ns. The capture decision was taken on      clock-tree`` on the final
+                                                                 this built tree.                                layout
+D3     64 carriers refuse every packet: the swap       serious   Widths from the variant. The carrier compares   the bench runs config,
+       engine compares the carrier with                          are 7 bits wide (a constant at 64 carriers),    errors and workload on
+       ``6'(CARRIERS)``, which is 0 at 64, and its               and the row functions and addresses are as      hsync64 (carriers 0, 39,
+       8-bit row functions wrap at 256 and put                   wide as the SRAM address.                       40 and 63, and all of 40
+       carrier c's state row on its history word 0.                                                              to 63 in errors), and
+                                                                                                                 ``make rtl-equivalence``
+                                                                                                                 (hsync against 2.2's RTL)
+D4     The testbench holds 40-carrier constants: it    minor     The testbench and model take the variant from   the hsync64 workload
+       prints 40 sustained carriers as a constant,               the define: 64 carriers, 384 engine rows, free  prints sustained carriers
+       expects errors for carriers 40 and up, tracks             row 500, a 9-bit BIST address, no carrier       64, the bist run's
+       rows 0 to 239, uses row 250 as the free BIST              cause, and the sustained count measured from    BIST-after case on row
+       row (carrier 58's history word 3 in HSYNC64)              the run. The 40-carrier cases are unchanged;    500, and every hsync run
+       and drives an 8-bit BIST address.                         HSYNC64 has cases of its own.                   log equal to 12568cf's
+=====  ==============================================  ========  ==============================================  ==========================
+
+The estimate of D2 started from the worst placed read of release 3.0, +0.100
+ns at 6.25 ns with the SRAM clock pins at -0.8 ns (run 19). That path drove a
+60 fF wire from ``A_DOUT`` of SRAM 2 through two buffers (0.86 ns) to a
+read-data register placed away from its pin. In the HSYNC64 trial the worst
+placed read has 6 fF and one buffer (0.14 ns) after ``A_DOUT``, and +0.879 ns
+at 7.27 ns with -1.05 ns, so the macro's 1.33 ns of extra delay was more than
+covered by the period and the shorter wire.
