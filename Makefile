@@ -574,14 +574,15 @@ spares-bad: $(FINAL_FLOW)/final.odb
 .PHONY: spares-bad
 
 # Density by layer: the kit's density rules on the final layout, in a sign-off run of their own
-# (signoff/hsync_density.toml). That run fails on TM2.c alone, by design, and the figures script
-# stops on any other failure.
+# (signoff/TOP_density.toml, for the level's top). That run fails on TM2.c alone, by design, and
+# the figures script stops on any other failure.
 DENSITY_OUT := build/density
+DENSITY_CONFIG := signoff/$(TOP)_density.toml
 
 .PHONY: density density-bad
 
 density: $(FINAL_FLOW)/final.gds $(FINAL_FLOW)/final.odb
-	signoff run -j $(THREADS) signoff/hsync_density.toml --only drc --out $(DENSITY_OUT) \
+	signoff run -j $(THREADS) $(DENSITY_CONFIG) --only drc --out $(DENSITY_OUT) \
 		> $(DENSITY_OUT).log 2>&1; status=$$?; tail -n 6 $(DENSITY_OUT).log; [ $$status -le 1 ]
 	python3 scripts/density_figures.py --signoff $(DENSITY_OUT) --report $(FINAL_FLOW)/density.rpt
 
