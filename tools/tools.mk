@@ -15,8 +15,8 @@ NO_MATCH_PATTERN = \[SDC-002\].*(nothing is named|names nothing)|STA-0(349|363|3
 # tools/equivalence.sh WORK_DIR TOP SRAM NETLIST STAGES [-define NAME].. RTL_FILES..
 EQUIVALENCE = tools/equivalence.sh
 
-# equivalence of a netlist with the RTL of another commit:
-# tools/rtl_equivalence.sh WORK_DIR NETLIST STAGES TOP SRAM GOLDEN_DIR RTL_FILES..
+# equivalence of a synthesized netlist with the RTL of another commit, extracted below build/:
+# tools/rtl_equivalence.sh WORK_DIR TOP SRAM NETLIST STAGES RTL_FILES..
 RTL_EQUIVALENCE_CHECK = tools/rtl_equivalence.sh
 
 # sign-off before routing
