@@ -409,9 +409,8 @@ rtl-equivalence:
 	git archive $(RELEASE22_COMMIT) rtl | tar -x -C $(RTL_EQUIVALENCE)/2.2
 	HSYNC_FUNC_PERIOD=$(RTL40_PERIOD) $(SYNTHESIS) $(RTL_EQUIVALENCE)/synth hsync $(RTL40_SRAM) $(SDC) $(RTL40_FILES) \
 		> $(RTL_EQUIVALENCE)/synth/synth.log 2>&1 || { tail -n 30 $(RTL_EQUIVALENCE)/synth/synth.log; exit 1; }
-	$(RTL_EQUIVALENCE_CHECK) $(shell mkdir -p build && readlink -f build)/rtl-equivalence/proof \
-		$(RTL_EQUIVALENCE)/synth/hsync.v $(RTL_EQUIVALENCE)/synth/stages hsync $(RTL40_SRAM) \
-		$(RTL_EQUIVALENCE)/2.2 $(RTL40_FILES)
+	$(RTL_EQUIVALENCE_CHECK) $(shell mkdir -p build && readlink -f build)/rtl-equivalence/proof hsync $(RTL40_SRAM) \
+		$(RTL_EQUIVALENCE)/synth/hsync.v $(RTL_EQUIVALENCE)/synth/stages $(addprefix $(RTL_EQUIVALENCE)/2.2/,$(RTL40_FILES))
 
 # The proof must fail against 2.2's RTL with the state rows moved up by one.
 rtl-equivalence-bad: rtl-equivalence
@@ -419,9 +418,9 @@ rtl-equivalence-bad: rtl-equivalence
 	cp -r $(RTL_EQUIVALENCE)/2.2 $(RTL_EQUIVALENCE)/2.2-bad
 	sed -i 's/localparam int STATE_ROW   = 160;/localparam int STATE_ROW   = 161;/' $(RTL_EQUIVALENCE)/2.2-bad/rtl/hsync_pkg.sv
 	grep -q 'STATE_ROW   = 161;' $(RTL_EQUIVALENCE)/2.2-bad/rtl/hsync_pkg.sv
-	if $(RTL_EQUIVALENCE_CHECK) $(shell mkdir -p build && readlink -f build)/rtl-equivalence/proof-bad \
-		$(RTL_EQUIVALENCE)/synth/hsync.v $(RTL_EQUIVALENCE)/synth/stages hsync $(RTL40_SRAM) \
-		$(RTL_EQUIVALENCE)/2.2-bad $(RTL40_FILES) > $(RTL_EQUIVALENCE)/bad.log 2>&1; then \
+	if $(RTL_EQUIVALENCE_CHECK) $(shell mkdir -p build && readlink -f build)/rtl-equivalence/proof-bad hsync \
+		$(RTL40_SRAM) $(RTL_EQUIVALENCE)/synth/hsync.v $(RTL_EQUIVALENCE)/synth/stages \
+		$(addprefix $(RTL_EQUIVALENCE)/2.2-bad/,$(RTL40_FILES)) > $(RTL_EQUIVALENCE)/bad.log 2>&1; then \
 		tail -n 5 $(RTL_EQUIVALENCE)/bad.log; echo "rtl-equivalence-bad: the proof passed a spoiled RTL"; exit 1; fi
 	grep -q 'Verdict: NOT-EQUIVALENT' $(RTL_EQUIVALENCE)/bad.log
 	echo "rtl-equivalence-bad: the spoiled 2.2 RTL is refuted, as it must be"
