@@ -58,6 +58,10 @@ power_must_fail = if FLOW_BUILD=$(FINAL_FLOW) POWER_STAGE=final POWER_DIR=$(POWE
 	grep -q '$(2)' $(POWER)/spoiled/$(1).log || { tail -n 5 $(POWER)/spoiled/$(1).log; exit 1; }; \
 	echo "$(1): $$(grep -m1 '^Error' $(POWER)/spoiled/$(1).log)"
 
+# the level's period and twice it, as power.tcl prints them
+POWER_PERIOD = $(shell awk 'BEGIN { printf "%.4f", $(FUNC_PERIOD) }')
+POWER_LONG_PERIOD = $(shell awk 'BEGIN { printf "%.4f", 2 * $(FUNC_PERIOD) }')
+
 # The report must stop on the final stage's SAIF without the clock's record, with its scope
 # renamed, with every 50th net record taken out (2% of the nets) and with its duration doubled.
 power-bad: $(POWER)/final/power.rpt
@@ -72,5 +76,5 @@ power-bad: $(POWER)/final/power.rpt
 	$(call power_must_fail,no_clock,no record of the clock port clk)
 	$(call power_must_fail,other_scope,has no scope hsync_tb/dut)
 	$(call power_must_fail,few_nets,the SAIF has no record of [0-9]* of [0-9]* nets. over 0.1%)
-	$(call power_must_fail,long,the SAIF.s clock period is 12.5000 ns. the SDC.s 6.2500 ns)
+	$(call power_must_fail,long,the SAIF.s clock period is $(POWER_LONG_PERIOD) ns. the SDC.s $(POWER_PERIOD) ns)
 	echo "power.tcl stopped on each spoiled SAIF, as it must"
