@@ -7,6 +7,8 @@ asynchronous reset, the sample and report streams, a BIST bus for the SRAMs and 
 What it does at its ports is defined in *HSYNC interface*. These notes give what a chip needs to
 place, supply, clock and time it.
 
+Release 4.0 is HSYNC64, cell ``hsync64``: the function of 2.2 for 64 carriers with seven 512x64
+SRAMs at 137.5 MHz, a product of its own beside ``hsync`` (section Release 4.0, HSYNC64).
 Release 3.0 is the compact derivative of release 2.2: its RTL and function at 160 MHz on a die of
 85% of the 2.x area, with the pins at new positions (section Release 3.0). The sections after
 that one describe release 2.2, which stays released for the chip that uses it, and hold for 3.0
@@ -44,6 +46,128 @@ change, from *Run 17: release 2.1, power recovery*, called run 17. Sign-off pass
 layout at 160 MHz and again at the specification's 137.5 MHz (7.27 ns), with every check that
 applies to the block, the power goal of 46.5 mW at 160 MHz included. The block's sign-off does
 not run the kit's density rules, which are chip rules (section Metal fill).
+
+Release 4.0, HSYNC64
+--------------------
+
+Release 4.0 is HSYNC64, a derivative of release 2.2 with seven 512x64 SRAMs for up to 64
+carriers of 2.5 Msps at the specification's 137.5 MHz (*HSYNC specification*, section Release
+4.0, HSYNC64; *HSYNC interface*, section HSYNC64). The cell is ``hsync64``, with an outline,
+pins, clock tree and views of its own. It is a new product, not a drop-in for ``hsync``, and a
+chip library can hold both, since every view is named after its cell. Releases 2.2 and 3.0 stay
+released. Figures of the 4.0 layout come from *Run 22: release 4.0, HSYNC64* (run 22) unless
+they name another run.
+
+==========================  ====================================================================
+Item                        4.0 against 2.2
+==========================  ====================================================================
+function                    that of 2.2 for 64 carriers (TUSER[5:0] all in range), report
+                            latency 8 cycles, turn 42 cycles
+clock                       137.5 MHz (7.27 ns) only, against 160 MHz for 2.2
+SRAMs                       seven ``RM_IHPSG13_1P_512x64_c2_bm_bist``, rows 0 to 383 used
+outline                     2154.72 x 1436.40 um (3.095 mm2), against 1873.44 x 1258.74 um
+pins                        281 signal pins: those of 2.x and ``bist_addr[8]``, with the names,
+                            layers, sizes, edges and order of 2.x at new positions
+BIST                        ``bist_addr[8:0]``, all 512 rows; the BIST rule of 2.2
+scan                        8 chains, of 728 flops (chain 0) and 729
+spare cells                 28 clusters of 18 (504 cells)
+cell and view names         ``hsync64``
+==========================  ====================================================================
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 2154.72 x 1436.40 um (3,095,040 um2), 3:2 within 0.01%, with its origin at the lower
+left corner, and the core sits 10.08 um inside it at the west and east and 11.34 um at the south
+and north (2134.56 x 1413.72 um). The pins are placed by rule, as for 3.0, and the table of
+their positions is ``flow/pins_hsync64.tsv``. Take the positions from the LEF.
+
+=====  ==============================  ====  ==============  ====================
+Side   Ports                           Pins  Layers          Pins span (um)
+=====  ==============================  ====  ==============  ====================
+West   ``s_axis_*``                    51    Metal3          y 475.0 to 563.2
+East   ``m_axis_*``                    66    Metal3          y 366.2 to 520.8
+North  ``clk``, ``rst_n``              2     Metal2          x 1113.6 to 1120.3
+South  ``bist_*``, ``scan_in``,        162   Metal2, Metal4  x 825.6 to 1328.6
+       ``scan_out``, ``scan_en``,
+       ``test_mode``
+=====  ==============================  ====  ==============  ====================
+
+``bist_addr[8]`` stands on Metal2 next to ``bist_addr[7]``. ``make pins-check`` compares the
+final layout with the table and with the names, layers, sizes, edges and order of 2.x, with
+``bist_addr[8]`` as the one added pin.
+
+Supplies and grid
+~~~~~~~~~~~~~~~~~
+
+The grid is that of 2.x on the larger die: vertical TopMetal1 straps, 4 um wide every 60 um, 36
+of VSS centred from x 25.08 um and 35 of VDD from x 55.08 um, over y 11.12 to 1425.28 um. They are the
+block's supply pins, and TopMetal2 is free over the whole block for the chip's grid. The power on
+the workload is 36.46 mW at 137.5 MHz (2.2: 35.54 mW). The static drop is 5.57 mV (0.46%) on VDD
+with every strap fed along its whole length, and 5.64 mV (0.47%) fed only through the TopVia2
+arrays of a 10 um TopMetal2 strap every 400 um (``make chip-grid-ir``), against the limit of 3%.
+The worst cell sits in channel CN at the west edge, between two SRAM rows, where the rails reach
+the straps only at the channel's ends.
+
+Clock
+~~~~~
+
+There is one clock, ``clk``, at 7.27 ns (137.5 MHz) in mode func and 50 ns (20 MHz) in mode
+shift, with the uncertainty and derates of 2.x. HSYNC64 is not specified at 160 MHz. The SRAM
+clock pins are planned 1.05 ns ahead of the registers at the slow corner, and the read from the
+512x64 macros needs that lead (*HSYNC design review*, entry D2).
+
+======  ==========================  ================  ===============
+Corner  Registers, mean at the      SRAM advance      Register skew
+        pin (ns)                    (ns)              (ns)
+======  ==========================  ================  ===============
+slow    1.990                       1.024 to 1.057    0.159
+typ     1.265                       0.636 to 0.673    0.104
+fast    0.847                       0.412 to 0.448    0.082
+======  ==========================  ================  ===============
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets are those of 2.x, absolute: 2.9 ns on the sample stream, 3.3 ns on the report
+stream, 3.6 ns on the BIST bus and the reset and test ports, and 20 ns on every port in mode
+shift. The worst slacks of each class in mode func, from ``make port-slacks`` on the parasitics
+and constraints of the sign-off run (input and output setup at slow, hold at the worse corner):
+
+======================  ============  ============  ============  ============
+Ports                   Input setup   Input hold    Output setup  Output hold
+                        (ns)          (ns)          (ns)          (ns)
+======================  ============  ============  ============  ============
+Sample stream           1.062         0.153         2.302         0.530
+Report stream           0.682         0.184         2.788         0.160
+BIST bus                1.180         0.104         1.995         0.222
+``rst_n`` (recovery)    0.717
+Scan and test ports     1.374         0.073         1.530         0.211
+======================  ============  ============  ============  ============
+
+Scan, BIST and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every flop but the spare flops is a scan flop on one of eight chains, chain 0 with 728 flops and
+chains 1 to 7 with 729 each, and ``hsync64_scan.txt`` gives the order. The 128 read-data
+registers of SRAMs 0 and 1 form one loop of chain 3. Shift is as in section Scan.
+
+The BIST rule of 2.2 holds (section BIST bus): the chip may raise and lower ``bist_en`` in any
+cycle. ``bist_addr`` has 9 bits and reaches all 512 rows of every SRAM. Normal operation uses
+rows 0 to 383 and leaves rows 384 to 511 alone.
+
+The spare cells follow the rule of 1.1 on the new core, on a grid of 304.94 um across. The
+layout holds 28 clusters of 18 cells (504 spare cells), each with the content of 2.2's. The
+spare list is ``build/flow/spares.tsv``.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes the files of section Hand-off views, named after the cell:
+``hsync64.gds`` (top cell ``hsync64``), ``hsync64.lef``, ``hsync64_slow.lib``,
+``hsync64_typ.lib``, ``hsync64_fast.lib``, ``hsync64.v``, ``hsync64_sim.v``, ``hsync64.spef``,
+``hsync64.sdc``, ``hsync64_shift.sdc`` (both at 7.27 ns in mode func) and ``hsync64_scan.txt``.
+``make views-check`` passed on them (run 22).
 
 Release 3.0
 -----------
@@ -864,3 +988,18 @@ Not checked
   layout, whose chains and history file are those of 2.1, and both passed.
 * The drop under a chip grid leaves out the chip's TopMetal2 resistance, and its four grid
   offsets may miss the worst one by a few percent.
+* For release 4.0 (HSYNC64), run 22's sign-off and own checks replace the 2.2 figures above.
+  Its rtl check rests 22 of 19,612 compare points on 20,000 random cycles. Its mutation check
+  caught 28 of 30 and 20 of 20 in control logic, with the same two survivors, which ``make
+  mutant-proofs`` proves equal on the HSYNC64 RTL. A third mutant, ``advance`` stuck at 1 in
+  the capture enable (``hsync_swap.sv`` line 700), was set aside by sign-off's rule for reads
+  that no output uses. A capture during a hold takes the same ``A_DOUT`` that the delayed
+  capture would, since the SRAMs are disabled while the engine holds; this was reasoned, and no
+  proof of it was run.
+* HSYNC64's static drop, 0.46% on VDD, is ten times that of 2.x. Its worst cell stands at the
+  west end of channel CN between two SRAM rows. It was not traced further, since it is under
+  the 3% limit with a wide margin.
+* The read from the 512x64 macros closed with 0.65 ns to spare after the tree, where the design
+  review had estimated that it needs the whole 1.05 ns of lead (*HSYNC design review*, entry
+  D2). The capture at cycle c + 1 rests on the built tree, checked at every corner by ``make
+  clock-tree`` and by sign-off's timing, not on a margin in the plan.
