@@ -1291,6 +1291,28 @@ has the north street's 1388 tracks at the cuts. By count neither crossing is
 tight, so the trial looks first at the band, which is lower than in 2.x, and
 at the read path.
 
+The trial (run 21) placed the HSYNC64 netlist with scan, clock gates, OCV and
+uncertainty in, and estimated congestion by a global route after placement
+and again after the tree. Both crossings stayed clear, and most of the
+overflow that remained lies at the mouth of CS, where SRAM 5's read data
+turns into the band, with free tracks on every edge.
+
+===========================================  ================  ==============================
+Figure                                       Plan, by count    Global route, run 21
+===========================================  ================  ==============================
+overflow of the block                        none              at placement 233 tracks over
+                                                               the cut capacity on 224 edges,
+                                                               after the tree 536 on 497; none
+                                                               over the real capacity
+tightest tile of the block                   109% at most      95% at placement, x 1123 um,
+                                                               y 418 um
+north street and south gap                   21% and 15% of    after the tree, 1 and 27 of
+                                             their tracks      the 461 tiles of the route's
+                                                               congestion report (the 27 in
+                                                               the south street above the
+                                                               gap)
+===========================================  ================  ==============================
+
 Spare cells
 -----------
 
