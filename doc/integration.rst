@@ -160,6 +160,30 @@ The spare cells follow the rule of 1.1 on the new core, on a grid of 304.94 um a
 layout holds 28 clusters of 18 cells (504 spare cells), each with the content of 2.2's. The
 spare list is ``build/flow/spares.tsv``.
 
+Metal fill
+~~~~~~~~~~
+
+The layout carries the fill of 3.0 (0.45 um from wires, none inside the clock nets' rule
+spacing, around their vias too) and Activ fill. The kit's density rules, run by ``make
+density``, pass on every layer but TopMetal2, which is the chip's (TM2.c). The larger die, with
+its wide streets, fills more easily than 3.0's.
+
+=========  =========  =========
+Layer      4.0 (%)    2.2 (%)
+=========  =========  =========
+Activ      36.28      39.41
+GatPoly    22.47      19.96
+Metal1     46.49      45.61
+Metal2     44.98      38.10
+Metal3     43.86      38.64
+Metal4     49.33      45.08
+Metal5     56.62      50.80
+TopMetal1  38.57      38.45
+=========  =========  =========
+
+Activ has the least margin over the kit's 35%, 1.28 points. The block's 3.10 mm2 count with 0%
+of TopMetal2 until the chip's grid and fill cover them (section Metal fill).
+
 Hand-off views
 ~~~~~~~~~~~~~~
 
