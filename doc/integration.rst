@@ -187,11 +187,25 @@ of TopMetal2 until the chip's grid and fill cover them (section Metal fill).
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make views`` writes the files of section Hand-off views, named after the cell:
-``hsync64.gds`` (top cell ``hsync64``), ``hsync64.lef``, ``hsync64_slow.lib``,
-``hsync64_typ.lib``, ``hsync64_fast.lib``, ``hsync64.v``, ``hsync64_sim.v``, ``hsync64.spef``,
-``hsync64.sdc``, ``hsync64_shift.sdc`` (both at 7.27 ns in mode func) and ``hsync64_scan.txt``.
+``make views`` writes the hand-off files of the level's cell into ``build/views/``. For release
+4.0 the cell is ``hsync64``, and the files are those of section Hand-off views under its name.
 ``make views-check`` passed on them (run 22).
+
+==========================================  ====================================================
+File                                        Content
+==========================================  ====================================================
+``hsync64.gds``                             the final layout with cells, SRAMs and fill, top cell
+                                            ``hsync64``
+``hsync64.lef``                             abstract: pins with antenna figures, VDD and VSS on
+                                            TopMetal1, Metal1 to TopMetal1 blocked
+``hsync64_slow.lib``, ``hsync64_typ.lib``,  timing models by corner, each written in a session
+``hsync64_fast.lib``                        of its own
+``hsync64.v``, ``hsync64_sim.v``            final netlist with and without supplies
+``hsync64.spef``                            parasitics of the final layout, nominal
+``hsync64.sdc``, ``hsync64_shift.sdc``      the block's constraints in modes func (7.27 ns) and
+                                            shift (50 ns)
+``hsync64_scan.txt``                        the order of every scan chain
+==========================================  ====================================================
 
 Release 3.0
 -----------
@@ -798,6 +812,9 @@ history file. Its cell area is therefore 154,454 um2, of the block's 745,065 um2
 cells (``make targets CHECKS_STAGE=final``), against 163,592 um2 in 2.0 (run 15). Its RTL did
 not change in 2.1.
 
+The netlist is flat, so this count by cone is an estimate of the history file's area and not a
+measure of a boundary. For 4.0 it gives 154,571 um2 (run 22).
+
 In 2.1 the history read path is the block's worst setup path at 160 MHz. Sign-off times it at
 0.347 ns at the slow corner, from the one-hot pointer ``u_history.pointer[19]`` through a read
 port and the combiner's sum to ``g_lane[0].u_combiner.metric[12]``. The flow, on its own
@@ -1006,7 +1023,9 @@ Not checked
   test-mode reset bypass is exercised only by the scan shift simulation. Sign-off's own
   equivalence check rests 22 of its 19,430 compare points on 20,000 random cycles.
 * The power comes from a simulation of the workload without cell delays, so glitch power is in
-  neither the 2.1 nor the 2.0 figure.
+  neither the 2.1 nor the 2.0 figure, and in no later one. The flow's power report takes its
+  activity from the same kind of simulation and leaves glitches out too. It also counts the
+  registers' clock-pin energy about half as sign-off does (*Tools*, section Power report).
 * The scan shift simulation and the history file's area count were not run on the 2.1 layout
   for these notes (sections Scan and History file). ``make signoff`` ran both on the 2.2
   layout, whose chains and history file are those of 2.1, and both passed.
@@ -1019,7 +1038,8 @@ Not checked
   the capture enable (``hsync_swap.sv`` line 700), was set aside by sign-off's rule for reads
   that no output uses. A capture during a hold takes the same ``A_DOUT`` that the delayed
   capture would, since the SRAMs are disabled while the engine holds; this was reasoned, and no
-  proof of it was run.
+  proof of it was run. An earlier mutant check with ``--only`` on the development tree counted
+  it as a survivor (run 22).
 * HSYNC64's static drop, 0.46% on VDD, is ten times that of 2.x. Its worst cell stands at the
   west end of channel CN between two SRAM rows. It was not traced further, since it is under
   the 3% limit with a wide margin.
@@ -1027,3 +1047,11 @@ Not checked
   review had estimated that it needs the whole 1.05 ns of lead (*HSYNC design review*, entry
   D2). The capture at cycle c + 1 rests on the built tree, checked at every corner by ``make
   clock-tree`` and by sign-off's timing, not on a margin in the plan.
+* The first version of the specification's section on 4.0 planned the 80 um channels of 2.x and
+  a 1.15 ns advance. The trial ran 3.0's closed 50 um channels and 1.05 ns, met every bar at its
+  first step, and kept them. No second trial compared the two (run 21).
+* HSYNC64 is signed off at 137.5 MHz only. No power bound is set at this level, so its 36.46 mW
+  is reported and not judged.
+* The gate testbench on the final netlist takes its stimulus guard, the swap engine's call-off,
+  from a copy of the RTL beside the netlist, since a flat netlist has no ``u_swap``. The outputs
+  that it checks are the netlist's (runs 20 and 22).
