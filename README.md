@@ -54,14 +54,14 @@ of 2.2 are from run 18 at 137.5 MHz and of 3.0 from run 20 at 160 MHz. An empty 
 
 | Version | Commit | Product, level | Clock | Run record | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|---|---|
-| 1.0 | 56b68bf | `hsync`, `hsync` | 137.5 MHz | [Run 11](runs/11_release.rst) | SIGNOFF PASS | SIGNOFF PASS |
-| 1.1 | cfbe10d | `hsync`, `hsync` | 137.5 MHz | [Run 12](runs/12_release_1_1.rst) | SIGNOFF PASS | SIGNOFF PASS |
-| 1.2 | 45c206d | `hsync`, `hsync` | 137.5 MHz | [Run 13](runs/13_release_1_2.rst) | SIGNOFF PASS | SIGNOFF PASS |
-| 2.0 | 5d6a72f | `hsync`, `hsync_160` and `hsync` | 160 and 137.5 MHz | [Run 15](runs/15_release_2_0.rst) | SIGNOFF PASS at both | SIGNOFF PASS |
-| 2.1 | 9313099 | `hsync`, `hsync_160` and `hsync` | 160 and 137.5 MHz | [Run 17](runs/17_release_2_1.rst) | SIGNOFF PASS at both | SIGNOFF PASS |
-| 2.2 | de14b5b | `hsync`, `hsync_160` and `hsync` | 160 and 137.5 MHz | [Run 18](runs/18_release_2_2.rst) | SIGNOFF PASS at both | SIGNOFF PASS |
-| 3.0 | 5dbbef0 | `hsync`, `hsync_compact` | 160 MHz | [Run 20](runs/20_release_3_0.rst) | SIGNOFF PASS | SIGNOFF PASS |
-| 4.0 | 772ddf7 | `hsync64`, `hsync64` | 137.5 MHz | [Run 22](runs/22_release_4_0.rst) | SIGNOFF PASS | SIGNOFF PASS |
+| 1.0 | 56b68bf | `hsync`, `hsync` | 137.5 MHz | [Run 11: release 1.0, commit 56b68bf](runs/11_release.rst) | SIGNOFF PASS | SIGNOFF PASS |
+| 1.1 | cfbe10d | `hsync`, `hsync` | 137.5 MHz | [Run 12: release 1.1, an ECO on the 1.0 layout](runs/12_release_1_1.rst) | SIGNOFF PASS | SIGNOFF PASS |
+| 1.2 | 45c206d | `hsync`, `hsync` | 137.5 MHz | [Run 13: release 1.2, a metal-only ECO on the 1.1 layout](runs/13_release_1_2.rst) | SIGNOFF PASS | SIGNOFF PASS |
+| 2.0 | 5d6a72f | `hsync`, `hsync_160` and `hsync` | 160 and 137.5 MHz | [Run 15: release 2.0, the 160 MHz speed grade](runs/15_release_2_0.rst) | SIGNOFF PASS at both | SIGNOFF PASS |
+| 2.1 | 9313099 | `hsync`, `hsync_160` and `hsync` | 160 and 137.5 MHz | [Run 17: release 2.1, power recovery](runs/17_release_2_1.rst) | SIGNOFF PASS at both | SIGNOFF PASS |
+| 2.2 | de14b5b | `hsync`, `hsync_160` and `hsync` | 160 and 137.5 MHz | [Run 18: release 2.2, the fix of design review entry E3 as a metal-only ECO](runs/18_release_2_2.rst) | SIGNOFF PASS at both | SIGNOFF PASS |
+| 3.0 | 5dbbef0 | `hsync`, `hsync_compact` | 160 MHz | [Run 20: release 3.0, the compact derivative](runs/20_release_3_0.rst) | SIGNOFF PASS | SIGNOFF PASS |
+| 4.0 | 772ddf7 | `hsync64`, `hsync64` | 137.5 MHz | [Run 22: release 4.0, HSYNC64](runs/22_release_4_0.rst) | SIGNOFF PASS | SIGNOFF PASS |
 
 A release is named by its commit and run record, since a clone carries no release tags. What each
 release changed, and how `make releases` builds 1.0 to 3.0 again, is in *HSYNC release notes*.
