@@ -36,12 +36,17 @@ class ModelError(Exception):
 # Memory variants
 
 class Variant:
-    """Carriers and SRAM rows of one memory variant, and the rows of each carrier."""
+    """Carriers and SRAM rows of one memory variant, and the rows of each carrier.
 
-    def __init__(self, name, carriers, sram_rows):
+    free_row lies above the engine's rows, so the testbenches' BIST accesses may write it at
+    any time without touching a carrier.
+    """
+
+    def __init__(self, name, carriers, sram_rows, free_row):
         self.name = name
         self.carriers = carriers
         self.sram_rows = sram_rows
+        self.free_row = free_row
 
     @property
     def address_bits(self):
@@ -68,8 +73,8 @@ class Variant:
                                                                          self.config_row(carrier)]
 
 
-HSYNC = Variant("hsync", CARRIERS, SRAM_ROWS)
-HSYNC64 = Variant("hsync64", 64, 512)
+HSYNC = Variant("hsync", CARRIERS, SRAM_ROWS, 250)
+HSYNC64 = Variant("hsync64", 64, 512, 500)
 VARIANTS = {variant.name: variant for variant in (HSYNC, HSYNC64)}
 
 

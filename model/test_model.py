@@ -5,6 +5,7 @@ import re
 import pytest
 
 import make_cases
+import make_variant_include
 from hsync_model import (
     CAUSE_CARRIER, CAUSE_FRAME, CAUSE_LENGTH, CAUSE_TYPE, CAUSE_UNCONFIGURED,
     CONFIG, HSYNC, HSYNC64, LOCKED, READBACK, RESERVED, SEARCH, TURN, VARIANTS, VERIFY,
@@ -853,6 +854,7 @@ def test_variant_rows(variant, history, state, config, engine, bits):
     rows = [row for carrier in range(variant.carriers) for row in variant.rows(carrier)]
     assert sorted(rows) == list(range(engine))
     assert engine < variant.sram_rows == 1 << bits
+    assert engine <= variant.free_row < variant.sram_rows
 
 
 def test_hsync64_has_no_carrier_out_of_range():
@@ -912,6 +914,15 @@ def test_low_carriers_alike_in_both_variants():
                 got[number] += run_turns(model, carrier, samples[carrier], 1, turn)
     assert got[0] == got[1]
     assert len(detections(got[0])) > 20
+
+
+# Testbench include
+
+def test_variant_include_is_generated():
+    with open(make_variant_include.INCLUDE) as handle:
+        committed = handle.read()
+    assert committed == make_variant_include.include_text(), \
+        "tb/hsync_variant.svh differs from the model: run python3 model/make_variant_include.py"
 
 
 # Generated cases
