@@ -32,7 +32,7 @@ BIST_NETLIST_MODELS = $(BIST_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(BIST_KIT
 	$(BIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(BIST_KIT)/sg13g2_sram/verilog/$(SRAM).v
 BIST_NETLIST_SIM = poppy sim --threads $(BIST_THREADS) --build-threads $(BIST_THREADS) -nospecify -DFUNCTIONAL \
-	$(BENCH_DEFINES) --timescale 1ns/1ps --top hsync_bist_tb $(BIST_NETLIST_MODELS)
+	$(BENCH_DEFINES) +incdir+tb --timescale 1ns/1ps --top hsync_bist_tb $(BIST_NETLIST_MODELS)
 BIST_21_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
 
 .PHONY: bist-tests bist-tests-21 bist-netlist bist-netlist-21 bist-mutants bist-mutant-proof
@@ -40,7 +40,7 @@ BIST_21_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
 # bist_bench DIR OPTIONS RTL_FILES.. [SRAM DEFINES]: the testbench in Verilator, built like the gate
 # testbench, by default for the variant of TOP
 bist_bench = $(bench_variant) && mkdir -p $(1) && verilator --binary --timing $(2) -Wno-fatal -j $(BIST_THREADS) \
-	--timescale 1ns/1ps --top-module hsync_bist_tb -DFUNCTIONAL $(if $(4),$(5),$(BENCH_DEFINES)) \
+	--timescale 1ns/1ps --top-module hsync_bist_tb -DFUNCTIONAL $(if $(4),$(5),$(BENCH_DEFINES)) +incdir+tb \
 	$(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(MUTANTS_SRAM_MODELS)/$(or $(4),$(SRAM)).v \
 	tb/models/sg13g2_slgcp_1.v $(3) tb/hsync_bist_tb.sv \
 	--Mdir $(1) -o hsync_bist_tb > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }

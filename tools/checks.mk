@@ -41,7 +41,7 @@ CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 
 # Poppy in four states, the kit's cells without timing, the SRAM by its behavioural model
 CHECKS_SIM = $(bench_variant) && poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) -nospecify \
-	-DFUNCTIONAL $(BENCH_DEFINES)
+	-DFUNCTIONAL $(BENCH_DEFINES) +incdir+tb
 
 # need FILES..: stop on a missing input instead of building it here
 checks_need = @for file in $(1); do [ -f "$$file" ] || { echo "missing $$file"; exit 1; }; done
@@ -177,7 +177,7 @@ HOLD_FAULT := tests/faults/hold_sram_enable.patch
 
 # hold_build DIR RTL_FILES..
 hold_build = $(bench_variant) && verilator --binary --timing -Wno-fatal -j $(CHECKS_THREADS) --timescale 1ns/1ps \
-	--top-module hsync_hold_tb -DFUNCTIONAL $(BENCH_DEFINES) $(CHECKS_SRAM) tb/models/sg13g2_slgcp_1.v $(2) \
+	--top-module hsync_hold_tb -DFUNCTIONAL $(BENCH_DEFINES) +incdir+tb $(CHECKS_SRAM) tb/models/sg13g2_slgcp_1.v $(2) \
 	tb/hsync_hold_tb.sv \
 	--Mdir $(1) -o hsync_hold_tb > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 hold_poppy = $(CHECKS_SIM) --top hsync_hold_tb $(CHECKS_CELLS) $(CHECKS_SRAM) $(1) tb/hsync_hold_tb.sv

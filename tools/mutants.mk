@@ -27,7 +27,7 @@ mutant_proof = tools/mutant_proof.sh $(mutants_real)/$(1) $(THREADS) $(TOP) $(SR
 
 # mutant_bench DIR RTL_FILES..: the testbench in Verilator, as tb/run.sh builds it
 mutant_bench = $(bench_variant) && mkdir -p $(1) && verilator --binary --timing -Wno-fatal -j $(THREADS) \
-	--timescale 1ns/1ps --top-module hsync_tb -DFUNCTIONAL $(BENCH_DEFINES) \
+	--timescale 1ns/1ps --top-module hsync_tb -DFUNCTIONAL $(BENCH_DEFINES) +incdir+tb \
 	$(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(MUTANTS_SRAM_MODELS)/$(SRAM).v \
 	tb/models/sg13g2_slgcp_1.v $(2) tb/hsync_tb.sv \
 	--Mdir $(1) -o hsync_tb > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
@@ -118,7 +118,7 @@ BIST_READ_FAILURE := bist_rdata [0-9a-f]*, expected
 # gate_bench DIR RTL_FILES.. [SRAM DEFINES]: the gate testbench in Verilator, built like the locked one,
 # by default for the variant of TOP
 gate_bench = $(bench_variant) && mkdir -p $(1) && verilator --binary --timing -Wno-fatal -j $(THREADS) \
-	--timescale 1ns/1ps --top-module hsync_gate_tb -DFUNCTIONAL $(if $(3),$(4),$(BENCH_DEFINES)) \
+	--timescale 1ns/1ps --top-module hsync_gate_tb -DFUNCTIONAL $(if $(3),$(4),$(BENCH_DEFINES)) +incdir+tb \
 	$(MUTANTS_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(MUTANTS_SRAM_MODELS)/$(or $(3),$(SRAM)).v \
 	tb/models/sg13g2_slgcp_1.v $(2) tb/hsync_gate_tb.sv \
 	--Mdir $(1) -o hsync_gate_tb > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
@@ -175,7 +175,7 @@ gate-tests:
 # The gate testbench on a gate-level netlist (NETLIST=path): the netlist drives every port, and a
 # copy of the RTL beside it gives the call-off that the called_off run reads as a stimulus guard
 # through dut.u_swap, which a flat netlist has no longer. Every run must pass.
-GATE_NETLIST_SIM = poppy sim --threads 4 --build-threads 4 -nospecify -DFUNCTIONAL $(BENCH_DEFINES) --timescale 1ns/1ps \
+GATE_NETLIST_SIM = poppy sim --threads 4 --build-threads 4 -nospecify -DFUNCTIONAL $(BENCH_DEFINES) +incdir+tb --timescale 1ns/1ps \
 	--top hsync_gate_tb $(BIST_NETLIST_MODELS) $(GATE_NETLIST_BUILD)/top/$(TOP)_layout.v \
 	$(filter-out rtl/hsync.sv,$(RTL_FILES)) $(GATE_NETLIST_BUILD)/top/$(TOP)_shadow.sv \
 	$(GATE_NETLIST_BUILD)/top/$(TOP)_gate_top.sv tb/hsync_gate_tb.sv

@@ -9,10 +9,10 @@ POWER_MODELS := $(POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(POWER_KIT)/sg13g2_sram/verilog/$(SRAM).v
 POWER_SOURCES := flow/power.tcl flow/settings.tcl flow/settings_backend.tcl tools/layout_hooks.tcl \
-	tools/power.mk $(SDC) tb/hsync_tb.sv tests/cases/workload.stim tests/cases/workload.exp
+	tools/power.mk $(SDC) tb/hsync_tb.sv tb/hsync_variant.svh tests/cases/workload.stim tests/cases/workload.exp
 
 # The whole workload run is the window, as at sign-off.
-POWER_SIM = poppy sim --threads 4 --build-threads 4 -nospecify -DFUNCTIONAL $(addprefix -D,$(DEFINES)) \
+POWER_SIM = poppy sim --threads 4 --build-threads 4 -nospecify -DFUNCTIONAL $(addprefix -D,$(DEFINES)) +incdir+tb \
 	--timescale 1ns/1ps \
 	--top hsync_tb $(POWER_MODELS)
 
