@@ -36,7 +36,7 @@
     "files": [
       "tb/hsync_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": [
       "tests/cases"
     ],
