@@ -6,8 +6,10 @@
 BIST_BUILD ?= build/bist
 BIST_THREADS ?= 4
 BIST_RELEASE21_COMMIT := 9313099
-BIST_TESTS := turn_window config_window readback_window unconfigured_window keep_path first_last_beat \
+BIST_PORT_TESTS := turn_window config_window readback_window unconfigured_window keep_path first_last_beat \
 	back_to_back hold_window grant_pulse reset_window
+# these three also read the SRAM rows back after a grant at the end of each trial
+BIST_TESTS := $(BIST_PORT_TESTS) hold_start_turn hold_start_config reset_reoffer
 
 # Runs that fail on the 2.1 RTL and netlist. In each, a one-cycle bist_en pulse comes while a
 # packet's first beat waits in the two cycles before s_axis_tready rises for it, and 2.1 raises
@@ -20,9 +22,13 @@ BIST_TESTS := turn_window config_window readback_window unconfigured_window keep
 #   back_to_back         a turn that starts in the write-back of the turn before
 #   hold_window          a turn started in the write-back of a one-beat turn, around a full report buffer
 #   grant_pulse          a packet offered during a grant, when bist_en falls for one to six cycles
-# first_last_beat and reset_window put no pulse before a packet's first beat and pass on 2.1.
+#   hold_start_turn      a turn started after a hold that began behind a readback or a one-beat turn,
+#                        or called off in its load in the cycles before that hold
+#   hold_start_config    a configuration or readback started after such a hold
+# first_last_beat, reset_window and reset_reoffer put no pulse before a packet's first beat and pass
+# on 2.1.
 BIST_E3_RUNS := turn_window config_window readback_window unconfigured_window keep_path back_to_back \
-	hold_window grant_pulse
+	hold_window grant_pulse hold_start_turn hold_start_config
 BIST_E3_FAILURE := BENCH FAIL test=[a-z_]* cycle=[0-9]*: s_axis_tready high 2 cycles after bist_en with the first beat
 
 # gate-level netlist for bist-netlist and bist-netlist-21
@@ -35,7 +41,8 @@ BIST_NETLIST_SIM = poppy sim --threads $(BIST_THREADS) --build-threads $(BIST_TH
 	$(BENCH_DEFINES) --timescale 1ns/1ps --top hsync_bist_tb $(BIST_NETLIST_MODELS)
 BIST_21_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
 
-.PHONY: bist-tests bist-tests-21 bist-netlist bist-netlist-21 bist-mutants bist-mutant-proof
+.PHONY: bist-tests bist-tests-other bist-tests-21 bist-netlist bist-netlist-21 bist-mutants bist-mutant-proof \
+	bist-faults
 
 # bist_bench DIR OPTIONS RTL_FILES.. [SRAM DEFINES]: the testbench in Verilator, built like the gate
 # testbench, by default for the variant of TOP
@@ -75,6 +82,16 @@ bist-tests:
 	rm -rf $(BIST_BUILD)/rtl
 	$(call bist_bench,$(BIST_BUILD)/rtl,,$(RTL_FILES))
 	$(call bist_runs,$(BIST_BUILD)/rtl,$(BIST_BUILD)/rtl/hsync_bist_tb)
+
+# the variant that TOP does not name: hsync beside hsync64, and hsync64 beside hsync
+BIST_OTHER_TOP := $(if $(filter HSYNC64,$(DEFINES)),hsync,hsync64)
+BIST_OTHER_SRAM := $(if $(filter HSYNC64,$(DEFINES)),RM_IHPSG13_1P_256x64_c2_bm_bist,RM_IHPSG13_1P_512x64_c2_bm_bist)
+BIST_OTHER_DEFINES := $(if $(filter HSYNC64,$(DEFINES)),,-DHSYNC64)
+
+bist-tests-other:
+	rm -rf $(BIST_BUILD)/rtl-$(BIST_OTHER_TOP)
+	$(call bist_bench,$(BIST_BUILD)/rtl-$(BIST_OTHER_TOP),,$(RTL_FILES),$(BIST_OTHER_SRAM),$(BIST_OTHER_DEFINES))
+	$(call bist_runs,$(BIST_BUILD)/rtl-$(BIST_OTHER_TOP),$(BIST_BUILD)/rtl-$(BIST_OTHER_TOP)/hsync_bist_tb)
 
 bist-tests-21: THREADS := $(BIST_THREADS)
 
@@ -141,3 +158,31 @@ bist-mutants:
 
 bist-mutant-proof: $(MUTANTS_SYNTH)/$(TOP).v
 	$(call mutant_proof,bist_term_advance,tools/mutant_bist_term.lec)
+
+# bist_fault NAME RUNS FAILURE: every run on the RTL with tests/faults/NAME.patch, built without the
+# RTL's assertions. Each run of RUNS must end on the failure FAILURE (a grep pattern), and every run
+# of BIST_PORT_TESTS must pass, so the fault lies in a case that only the row-reading runs reach.
+bist_fault = rm -rf $(BIST_BUILD)/faults/$(1) && mkdir -p $(BIST_BUILD)/faults/$(1) \
+	&& cp -r rtl $(BIST_BUILD)/faults/$(1)/ \
+	&& patch -p1 -d $(BIST_BUILD)/faults/$(1) < tests/faults/$(1).patch > /dev/null \
+	&& $(call bist_bench,$(BIST_BUILD)/faults/$(1)/obj,--no-assert,$(addprefix $(BIST_BUILD)/faults/$(1)/,$(RTL_FILES))); \
+	$(call bist_runs,$(BIST_BUILD)/faults/$(1)/obj,$(BIST_BUILD)/faults/$(1)/obj/hsync_bist_tb); \
+	status=0; for test in $(BIST_PORT_TESTS); do \
+		grep -q "^$$test: BENCH PASS" $(BIST_BUILD)/faults/$(1)/obj/summary.txt \
+			|| { echo "$(1): $$test must pass: $$(grep "^$$test: " $(BIST_BUILD)/faults/$(1)/obj/summary.txt)"; status=1; }; \
+	done; \
+	for test in $(2); do \
+		line=$$(grep "^$$test: " $(BIST_BUILD)/faults/$(1)/obj/summary.txt); \
+		echo "$$line" | grep -q -E "^$$test: FAIL BENCH FAIL test=$$test .*: $(3)" \
+			|| { echo "$(1): $$test must fail with '$(3)': $$line"; status=1; }; \
+	done; \
+	test $$status -eq 0 && echo "$(1): $(strip $(2)) failed, as they must, and every port-only run passed:" \
+		&& grep -h -m 1 'BENCH FAIL' $(addprefix $(BIST_BUILD)/faults/$(1)/obj/,$(addsuffix .log,$(2)))
+
+# Planted faults in the cases that the row-reading runs add (tests/faults): a grant met by a hold
+# leaves the carriers configured, the state row's ring phase stands still, and the report
+# buffer's count of stored entries keeps its value through a reset.
+bist-faults:
+	$(call bist_fault,grant_clear_hold,hold_start_turn hold_start_config,report: expected [0-9a-f]*. got)
+	$(call bist_fault,state_ring_phase,hold_start_turn hold_start_config reset_reoffer,row [0-9]* of SRAM 4: expected)
+	$(call bist_fault,report_stored_reset,reset_reoffer,report 0* not expected)
