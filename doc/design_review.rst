@@ -229,10 +229,11 @@ E3.5   A call-off of a carrier whose context is        minor     Both are stated
        valid puts its context flag back, and the                 BIST) and the interface (section BIST): the     valid context called off,
        turn restarts on the keep path, which the                 turn continues its carrier's stream, and a      and the engine held by a
        gate testbench's ``called_off`` run never                 pulse dropped in a hold gives no call-off and   full report buffer during
-       reaches, as it uses cleared contexts only. A              no grant, so the packet goes on whole.          the window)
-       pulse that falls inside a hold, with
-       ``advance`` low until the request has
-       fallen, is dropped.
+       reaches, as it uses cleared contexts only. A              no grant, so the packet goes on whole.          the window; the runs
+       pulse that falls inside a hold, with                                                                      hold_start_turn and
+       ``advance`` low until the request has                                                                     hold_start_config start
+       fallen, is dropped.                                                                                       the hold in each cycle of
+                                                                                                                 it)
 =====  ==============================================  ========  ==============================================  ==========================
 
 Release 3.0
