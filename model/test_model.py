@@ -4,6 +4,7 @@ import re
 
 import pytest
 
+import make_bist_detections
 import make_cases
 import make_variant_include
 from hsync_model import (
@@ -923,6 +924,13 @@ def test_variant_include_is_generated():
         committed = handle.read()
     assert committed == make_variant_include.include_text(), \
         "tb/hsync_variant.svh differs from the model: run python3 model/make_variant_include.py"
+
+
+def test_bist_detections_include_is_generated():
+    with open(make_bist_detections.INCLUDE) as handle:
+        committed = handle.read()
+    assert committed == make_bist_detections.include_text(), \
+        "tb/hsync_bist_detections.svh differs from the model: run python3 model/make_bist_detections.py"
 
 
 # Generated cases
