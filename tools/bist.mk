@@ -8,8 +8,8 @@ BIST_THREADS ?= 4
 BIST_RELEASE21_COMMIT := 9313099
 BIST_PORT_TESTS := turn_window config_window readback_window unconfigured_window keep_path first_last_beat \
 	back_to_back hold_window grant_pulse reset_window
-# these three also read the SRAM rows back after a grant at the end of each trial
-BIST_TESTS := $(BIST_PORT_TESTS) hold_start_turn hold_start_config reset_reoffer
+# these four also read the SRAM rows back after a grant at the end of each trial
+BIST_TESTS := $(BIST_PORT_TESTS) hold_start_turn hold_start_config hold_start_load reset_reoffer
 
 # Runs that fail on the 2.1 RTL and netlist. In each, a one-cycle bist_en pulse comes while a
 # packet's first beat waits in the two cycles before s_axis_tready rises for it, and 2.1 raises
@@ -25,10 +25,12 @@ BIST_TESTS := $(BIST_PORT_TESTS) hold_start_turn hold_start_config reset_reoffer
 #   hold_start_turn      a turn started after a hold that began behind a readback or a one-beat turn,
 #                        or called off in its load in the cycles before that hold
 #   hold_start_config    a configuration or readback started after such a hold
+#   hold_start_load      a turn called off in its context load, behind a turn whose detections
+#                        start a hold in that load
 # first_last_beat, reset_window and reset_reoffer put no pulse before a packet's first beat and pass
 # on 2.1.
 BIST_E3_RUNS := turn_window config_window readback_window unconfigured_window keep_path back_to_back \
-	hold_window grant_pulse hold_start_turn hold_start_config
+	hold_window grant_pulse hold_start_turn hold_start_config hold_start_load
 BIST_E3_FAILURE := BENCH FAIL test=[a-z_]* cycle=[0-9]*: s_axis_tready high 2 cycles after bist_en with the first beat
 
 # gate-level netlist for bist-netlist and bist-netlist-21
@@ -180,9 +182,11 @@ bist_fault = rm -rf $(BIST_BUILD)/faults/$(1) && mkdir -p $(BIST_BUILD)/faults/$
 		&& grep -h -m 1 'BENCH FAIL' $(addprefix $(BIST_BUILD)/faults/$(1)/obj/,$(addsuffix .log,$(2)))
 
 # Planted faults in the cases that the row-reading runs add (tests/faults): a grant met by a hold
-# leaves the carriers configured, the state row's ring phase stands still, and the report
-# buffer's count of stored entries keeps its value through a reset.
+# leaves the carriers configured, the state row's ring phase stands still, the report buffer's
+# count of stored entries keeps its value through a reset, and a context load steps on through a
+# hold that starts in its first steps.
 bist-faults:
 	$(call bist_fault,grant_clear_hold,hold_start_turn hold_start_config,report: expected [0-9a-f]*. got)
-	$(call bist_fault,state_ring_phase,hold_start_turn hold_start_config reset_reoffer,row [0-9]* of SRAM 4: expected)
+	$(call bist_fault,state_ring_phase,hold_start_turn hold_start_config hold_start_load reset_reoffer,row [0-9]* of SRAM 4: expected)
 	$(call bist_fault,report_stored_reset,reset_reoffer,report 0* not expected)
+	$(call bist_fault,load_step_hold,hold_start_load,report: expected [0-9a-f]*. got)
