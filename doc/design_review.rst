@@ -233,7 +233,11 @@ E3.5   A call-off of a carrier whose context is        minor     Both are stated
        pulse that falls inside a hold, with                                                                      hold_start_turn and
        ``advance`` low until the request has                                                                     hold_start_config start
        fallen, is dropped.                                                                                       the hold in each cycle of
-                                                                                                                 it)
+                                                                                                                 it, and hold_start_load
+                                                                                                                 in a turn's start and
+                                                                                                                 context load, but for its
+                                                                                                                 cycles 6 and 7, in which
+                                                                                                                 no report is written)
 =====  ==============================================  ========  ==============================================  ==========================
 
 Release 3.0
