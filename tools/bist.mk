@@ -25,8 +25,9 @@ BIST_TESTS := $(BIST_PORT_TESTS) hold_start_turn hold_start_config hold_start_lo
 #   hold_start_turn      a turn started after a hold that began behind a readback or a one-beat turn,
 #                        or called off in its load in the cycles before that hold
 #   hold_start_config    a configuration or readback started after such a hold
-#   hold_start_load      a turn called off in its context load, behind a turn whose detections
-#                        start a hold in that load
+#   hold_start_load      a turn called off at the end of its context load, behind a 31-beat turn
+#                        whose length error starts a hold in the cycle of its first beat (the
+#                        earlier load cycles pass on 2.1)
 # first_last_beat, reset_window and reset_reoffer put no pulse before a packet's first beat and pass
 # on 2.1.
 BIST_E3_RUNS := turn_window config_window readback_window unconfigured_window keep_path back_to_back \
