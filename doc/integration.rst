@@ -988,12 +988,29 @@ Not checked
   the scan input of a correlator register. The worst hold slack at a port is 0.111 ns, at
   ``s_axis_tdata[21]``.
 * The fault of *HSYNC design review*, entry E3, is fixed in 2.2. The gate testbench's run
-  ``called_off_open`` and eight of the ten runs of the BIST testbench fail on the 2.1 RTL and
-  pass on 2.2. The sweep of the BIST testbench also ran in the simulator on the final netlists,
-  where the same eight runs fail on 2.1's and all ten pass on 2.2's. It checks at the ports
-  only. In its run with a full report buffer the hold can begin only in the cycle in which the
-  turn's TREADY would rise, so it covers the end of the window and not its first cycles, and its
-  reset run does not offer the packet that the reset cut off again.
+  ``called_off_open`` and eight of the ten runs that the BIST testbench had then fail on the 2.1
+  RTL and pass on 2.2. The sweep of the BIST testbench also ran in the simulator on the final
+  netlists, where the same eight runs fail on 2.1's and all ten pass on 2.2's.
+* Since the hand-off of 4.0 the BIST testbench has four more runs, which also read the SRAM rows
+  of the carriers involved and the free rows back through the BIST port after a grant and check
+  them against the specification's row formats. ``hold_start_turn`` and ``hold_start_config``
+  start the engine's hold in each cycle of a packet's window, counted from its offer, and
+  ``hold_start_load`` in each cycle of a turn's start and context load, from three cycles before
+  its start to its first beat. ``reset_reoffer`` offers the packet that a reset cut off again.
+  They pass on the RTL of both variants and on 4.0's final netlist, the three hold runs fail on
+  the 2.1 RTL by entry E3, and ``make bist-faults`` shows each failing on a planted fault that
+  the older runs pass. What they leave out:
+
+  * The sixth and seventh cycles of a context load get no hold start, because no report is
+    written in them. This follows from the engine's schedule and was not proved.
+  * The runs' samples are zero but for the turn ahead in ``hold_start_load``, so the row check
+    sees only the fields that such turns set (count, ring phase, warm-up count, configuration).
+  * Each trial's hold start is taken from its undisturbed reference trial. It was compared with
+    the engine's hold register on the RTL of both variants in a build that is not part of the
+    project, and not on the netlist.
+  * The planted fault that ``reset_reoffer`` catches, a report count kept through a reset, shows
+    in its trials with reports waiting at the reset. No fault was found that only the re-offered
+    packet shows.
 * Sign-off's mutation check of 2.2 draws its mutants afresh and counts two survivors, the two of
   the next item, both proved equal to the design by ``make mutant-proofs``. It caught 28 of 30
   and 20 of 20 in control logic (2.1: 29 of 30).

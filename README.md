@@ -75,7 +75,7 @@ Each item is explained in *HSYNC integration notes*, section Not checked, unless
 * The static drop of 0.46% is ten times that of 2.x and under the 3% limit, with its worst cell in channel CN (*HSYNC integration notes*, section Release 4.0, HSYNC64).
 * HSYNC64 is signed off at 137.5 MHz only, and its 36.46 mW is reported and not judged, since no power bound is set at this level.
 * The gate testbench on the final netlist takes its stimulus guard, the swap engine's call-off, from an RTL copy beside the netlist, since a flat netlist has no `u_swap`.
-* The BIST testbench checks at the ports only, its full-buffer run starts the hold only at the end of the window, and its reset run does not offer the cut-off packet again.
+* The BIST testbench's hold runs reach every cycle of a packet's window but the sixth and seventh of a turn's context load, in which no report is written, and its row check sees only the fields that zero samples set.
 * The flow's power report counts the registers' clock-pin energy about half as sign-off does (*Tools*, section Power report), and neither power figure counts glitches.
 * TopMetal2 density is the chip's to meet over the block (*HSYNC integration notes*, section Metal fill).
 * Sign-off's extraction does not count the metal fill, and the flow's final timing leaves it out for that reason.
