@@ -153,7 +153,7 @@ mutant_asserted = rm -rf $(MUTANTS_BUILD)/bench/$(1) && mkdir -p $(MUTANTS_BUILD
 	echo "$(1): the $(2) run stopped on an assertion, as it must:"; \
 	grep -m 1 'Assertion failed' $(MUTANTS_BUILD)/bench/$(1)/$(2).log
 
-.PHONY: gate-tests gate-mutants
+.PHONY: gate-tests gate-guard-bad gate-mutants
 
 # Every run of the gate testbench on the RTL must end on BENCH PASS. The called_off_open run
 # failed on 2.1, where a one-cycle bist_en pulse that calls a turn off in the two cycles before
@@ -172,43 +172,78 @@ gate-tests:
 		fi; \
 	done; exit $$status
 
-# The gate testbench on a gate-level netlist (NETLIST=path): the netlist drives every port, and a
-# copy of the RTL beside it gives the call-off that the called_off run reads as a stimulus guard
-# through dut.u_swap, which a flat netlist has no longer. Every run must pass.
-GATE_NETLIST_SIM = poppy sim --threads 4 --build-threads 4 -nospecify -DFUNCTIONAL $(BENCH_DEFINES) --timescale 1ns/1ps \
-	--top hsync_gate_tb $(BIST_NETLIST_MODELS) $(GATE_NETLIST_BUILD)/top/$(TOP)_layout.v \
-	$(filter-out rtl/hsync.sv,$(RTL_FILES)) $(GATE_NETLIST_BUILD)/top/$(TOP)_shadow.sv \
-	$(GATE_NETLIST_BUILD)/top/$(TOP)_gate_top.sv tb/hsync_gate_tb.sv
+# The guard's check on the RTL must stop the called_off run on a parser that keeps a packet
+# that the engine calls off.
+gate-guard-bad:
+	$(call gate_caught,parser_abort_kept,called_off,call-off sign 0 in the parser registers against 1)
 
-gate-netlist gate-netlist-bad: GATE_NETLIST_BUILD = $(MUTANTS_BUILD)/gate/$@
+# The gate testbench on a gate-level netlist (NETLIST=path): the netlist drives every port, and the
+# called_off runs read their stimulus guard from the parser's in_packet and s0_valid registers,
+# which the top takes from the netlist's own flip-flops by instance name. Every run must pass.
+GATE_NETLIST_BUILD = $(MUTANTS_BUILD)/gate/$@
 
-# gate_netlist_runs: every run of GATE_TESTS on the top in GATE_NETLIST_BUILD, false if one fails
-gate_netlist_runs = status=0; for test in $(GATE_TESTS); do \
-		log=$(GATE_NETLIST_BUILD)/$$test.log; \
-		$(GATE_NETLIST_SIM) +test=$$test > $$log 2>&1; \
+# gate_netlist_sim DIR: the simulator on the top written into DIR/top
+gate_netlist_sim = poppy sim --threads 4 --build-threads 4 -nospecify -DFUNCTIONAL -DHSYNC_NETLIST $(BENCH_DEFINES) \
+	--timescale 1ns/1ps --top hsync_gate_tb $(BIST_NETLIST_MODELS) $(1)/top/$(TOP)_layout.v $(1)/top/$(TOP)_gate_top.sv \
+	tb/hsync_gate_tb.sv
+
+# gate_netlist_runs DIR TESTS: each run of TESTS on the top in DIR, a line each into DIR/summary.txt;
+# false if one fails
+gate_netlist_runs = status=0; rm -f $(1)/summary.txt; for test in $(2); do \
+		log=$(1)/$$test.log; \
+		$(call gate_netlist_sim,$(1)) +test=$$test > $$log 2>&1; \
 		if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|^ERROR' $$log; then \
 			echo "$$test: BENCH PASS"; \
 		else \
 			echo "$$test: FAIL $$(grep -m 1 'BENCH FAIL\|Assertion failed\|%Error\|^ERROR' $$log || echo 'no verdict')"; status=1; \
-		fi; \
-	done; test $$status -eq 0
+		fi >> $(1)/summary.txt; \
+	done; cat $(1)/summary.txt; test $$status -eq 0
 
-gate_netlist_top = $(bench_variant); test -n "$(NETLIST)" || { echo "give the netlist as NETLIST=path"; exit 1; }; \
-	test -s "$(NETLIST)" || { echo "no netlist $(NETLIST)"; exit 1; }; \
-	rm -rf $(GATE_NETLIST_BUILD); \
-	python3 scripts/gate_netlist_top.py --netlist $(NETLIST) --top $(TOP) --rtl-top rtl/hsync.sv --out $(GATE_NETLIST_BUILD)/top $(1)
+# gate_netlist_top DIR NETLIST OPTIONS: the top of NETLIST into DIR/top
+gate_netlist_top = rm -rf $(1) && mkdir -p $(1) \
+	&& python3 scripts/gate_netlist_top.py --netlist $(2) --top $(TOP) --out $(1)/top $(3)
+
+gate_netlist_given = $(bench_variant); test -n "$(NETLIST)" || { echo "give the netlist as NETLIST=path"; exit 1; }; \
+	test -s "$(NETLIST)" || { echo "no netlist $(NETLIST)"; exit 1; }
 
 gate-netlist:
-	$(call gate_netlist_top,)
-	$(gate_netlist_runs)
+	$(gate_netlist_given)
+	$(call gate_netlist_top,$(GATE_NETLIST_BUILD),$(NETLIST),)
+	$(call gate_netlist_runs,$(GATE_NETLIST_BUILD),$(GATE_TESTS))
 
-# The runs must fail on the netlist with bist_ready held low at the top: the grant never comes.
+# Three spoiled inputs. With bist_ready held low at the top the grant never comes, and the
+# grant_end run must fail. With in_packet read as 0 the guard sees no call-off, and both
+# called_off runs must fail on it. A netlist whose in_packet register has another instance name
+# must stop the script before any run.
+GATE_GUARD_FAILURE := no bist_en pulse came while a turn had started without a beat
+
 gate-netlist-bad:
-	$(call gate_netlist_top,--spoil-output bist_ready)
-	if ( $(gate_netlist_runs) ) > $(GATE_NETLIST_BUILD)/summary.txt 2>&1; then cat $(GATE_NETLIST_BUILD)/summary.txt; \
+	$(gate_netlist_given)
+	$(call gate_netlist_top,$(GATE_NETLIST_BUILD)/ready,$(NETLIST),--spoil-output bist_ready)
+	if ( $(call gate_netlist_runs,$(GATE_NETLIST_BUILD)/ready,grant_end) ) > /dev/null 2>&1; then \
+		cat $(GATE_NETLIST_BUILD)/ready/summary.txt; \
 		echo "the gate testbench passed a netlist with bist_ready held low"; exit 1; fi
-	grep -q '^grant_end: FAIL' $(GATE_NETLIST_BUILD)/summary.txt
-	echo "the gate testbench failed the spoiled netlist, as it must:"; grep FAIL $(GATE_NETLIST_BUILD)/summary.txt
+	grep -q '^grant_end: FAIL' $(GATE_NETLIST_BUILD)/ready/summary.txt
+	echo "the grant_end run failed the netlist with bist_ready held low, as it must:"
+	cat $(GATE_NETLIST_BUILD)/ready/summary.txt
+	$(call gate_netlist_top,$(GATE_NETLIST_BUILD)/guard,$(NETLIST),--spoil-probe in_packet)
+	( $(call gate_netlist_runs,$(GATE_NETLIST_BUILD)/guard,called_off called_off_open) ) > /dev/null 2>&1 || true
+	for test in called_off called_off_open; do \
+		grep -q "^$$test: FAIL BENCH FAIL test=$$test .*: $(GATE_GUARD_FAILURE)" $(GATE_NETLIST_BUILD)/guard/summary.txt \
+			|| { cat $(GATE_NETLIST_BUILD)/guard/summary.txt; \
+				echo "the $$test run did not fail on its guard with in_packet read as 0"; exit 1; }; \
+	done
+	echo "the called_off runs failed on their guard with in_packet read as 0, as they must:"
+	cat $(GATE_NETLIST_BUILD)/guard/summary.txt
+	mkdir -p $(GATE_NETLIST_BUILD)/renamed
+	sed 's/\\u_input\.in_packet\$$/\\u_input.in_packet_renamed$$/' $(NETLIST) > $(GATE_NETLIST_BUILD)/renamed/netlist.v
+	! grep -q '\\u_input\.in_packet\$$' $(GATE_NETLIST_BUILD)/renamed/netlist.v
+	if python3 scripts/gate_netlist_top.py --netlist $(GATE_NETLIST_BUILD)/renamed/netlist.v --top $(TOP) \
+		--out $(GATE_NETLIST_BUILD)/renamed/top > $(GATE_NETLIST_BUILD)/renamed/script.log 2>&1; then \
+		echo "gate_netlist_top.py wrote a top without the in_packet register"; exit 1; fi
+	grep -q 'instances named .*in_packet.*not one' $(GATE_NETLIST_BUILD)/renamed/script.log
+	echo "the script stopped on the renamed register, as it must:"; cat $(GATE_NETLIST_BUILD)/renamed/script.log
+	rm $(GATE_NETLIST_BUILD)/renamed/netlist.v
 
 .PHONY: gate-netlist gate-netlist-bad
 
