@@ -683,7 +683,7 @@ signoff:
 	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-bad mutant-tests mutant-tests-bad readback-mutants \
 		detect-mutants gate-mutants
 	$(MAKE) --no-print-directory power-final power-bad power-breakdown power-breakdown-bad
-	$(MAKE) --no-print-directory gate-tests bist-tests bist-tests-21 bist-mutants bist-mutant-proof
+	$(MAKE) --no-print-directory gate-tests gate-guard-bad bist-tests bist-tests-21 bist-mutants bist-mutant-proof
 	$(MAKE) --no-print-directory bist-netlist gate-netlist gate-netlist-bad NETLIST=$(FINAL_FLOW)/final.v
 
 .PHONY: signoff
