@@ -5,13 +5,16 @@
 
 MUTANTS_BUILD ?= build/mutants
 MUTANTS_PATCHES := tests/mutants
-MUTANTS_SYNTH = $(MUTANTS_BUILD)/synth
+MUTANTS_SYNTH = $(MUTANTS_BUILD)/synth/$(TOP)
 MUTANTS_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-# eqcheck refuses a path through a link, and build may be one
+# eqcheck refuses a path through a link, and build may be one. Each variant proves in a folder
+# of its own.
 mutants_real = $(shell mkdir -p $(MUTANTS_BUILD) && readlink -f $(MUTANTS_BUILD))
+mutant_work = $(mutants_real)/proofs/$(TOP)
 
-.PHONY: mutant-proofs mutant-proofs-bad mutant-tests mutant-tests-bad
+.PHONY: mutant-proofs mutant-proofs-level mutant-proof-capture mutant-proof-capture-level mutant-proofs-bad \
+	mutant-tests mutant-tests-bad
 
 # netlist of the RTL as it stands, the candidate of every proof
 $(MUTANTS_SYNTH)/$(TOP).v: $(DESIGN_JSON) $(RTL_FILES) $(SDC) tools/synth.tcl tools/mutant_synth.tcl
@@ -22,7 +25,7 @@ $(MUTANTS_SYNTH)/$(TOP).v: $(DESIGN_JSON) $(RTL_FILES) $(SDC) tools/synth.tcl to
 		> $(MUTANTS_SYNTH)/synth.log 2>&1 || { tail -n 30 $(MUTANTS_SYNTH)/synth.log; exit 1; }
 
 # mutant_proof NAME HINTS: the netlist against the RTL with tests/mutants/NAME.patch
-mutant_proof = tools/mutant_proof.sh $(mutants_real)/$(1) $(THREADS) $(TOP) $(SRAM) $(MUTANTS_SYNTH)/$(TOP).v \
+mutant_proof = tools/mutant_proof.sh $(mutant_work)/$(1) $(THREADS) $(TOP) $(SRAM) $(MUTANTS_SYNTH)/$(TOP).v \
 	$(MUTANTS_SYNTH)/stages $(MUTANTS_PATCHES)/$(1).patch $(2) $(addprefix -define ,$(DEFINES)) $(RTL_FILES)
 
 # mutant_bench DIR RTL_FILES..: the testbench in Verilator, as tb/run.sh builds it
@@ -47,29 +50,53 @@ mutant_caught = rm -rf $(MUTANTS_BUILD)/bench/$(1) && mkdir -p $(MUTANTS_BUILD)/
 			echo "$(1): the $(2) run failed, but not with '$(or $(3),report [0-9]*: expected)'"; exit 1; }; \
 	echo "$(1): the $(2) run failed, as it must:"; grep -m 1 'BENCH FAIL' $(MUTANTS_BUILD)/bench/$(1)/$(2).log
 
+# The proofs run at both variants whatever LEVEL is given, each with its own netlist and folders.
+MUTANT_PROOF_LEVELS := hsync64 hsync_compact
+
+# mutant_levels TARGET: TARGET at each level of MUTANT_PROOF_LEVELS, false if one fails
+mutant_levels = status=0; for level in $(MUTANT_PROOF_LEVELS); do \
+		$(MAKE) --no-print-directory $(1) LEVEL=$$level || { echo "$(1): failed at level $$level"; status=1; }; \
+	done; exit $$status
+
 # load_active stuck at 1 in the tail_load of lane 0, and the consume state stuck at 1 in
 # packet_abort: proved equal
-mutant-proofs: $(MUTANTS_SYNTH)/$(TOP).v
+mutant-proofs:
+	$(call mutant_levels,mutant-proofs-level)
+
+mutant-proofs-level: $(MUTANTS_SYNTH)/$(TOP).v
 	$(call mutant_proof,tail_load_active_high,tools/mutant_load_step.lec)
 	$(call mutant_proof,packet_abort_consume_high,tools/mutant_packet_front.lec)
+
+# advance stuck at 1 in the capture enable of SRAM 0 (sign-off's mutant 18), not proved. eqcheck
+# ends without an answer (exit 2) at both variants, so this target fails and stays out of
+# mutant-proofs as a listed miss. No bench run can catch the mutant, which only loads the SRAM 0
+# capture register during a hold that a read is waiting out, while nothing reads it.
+mutant-proof-capture:
+	$(call mutant_levels,mutant-proof-capture-level)
+
+mutant-proof-capture-level: $(MUTANTS_SYNTH)/$(TOP).v
+	$(call mutant_proof,capture_advance_high,tools/mutant_capture.lec)
 
 # Controls on the line of each proved mutant. On the tail_load line, tail_load at load step 11 in
 # both lanes and load_active stuck at 0 in lane 0 change the reports, and the workload run must
 # catch each. On the packet_abort line, the consume state stuck at 0 leaves a consumed packet
-# that has taken no beat in front, so bist_ready never rises, and the bist run must catch it.
-# The same proof must end with a difference that eqcheck traces from reset. eqcheck finds those
-# traces only after some minutes, so the controls get a larger budget than the proofs.
+# that has taken no beat in front, so bist_ready never rises, and the bist run must catch it. On
+# the capture enable line, advance inverted for SRAM 0 captures its reads only during holds,
+# which the workload run must catch. The same proof must end with a difference that eqcheck
+# traces from reset. eqcheck finds those traces only after some minutes, so the controls get a
+# larger budget than the proofs. The capture enable control has no such proof, because eqcheck
+# found no trace for it within this budget either (exit 2).
 MUTANT_CONTROL_BUDGET := 900
 
 # mutant_refuted NAME HINTS: the proof of tests/mutants/NAME.patch ends not equivalent, with a trace
 mutant_refuted = if MUTANT_BUDGET=$(MUTANT_CONTROL_BUDGET) $(call mutant_proof,$(1),$(2)); then \
 		echo "mutant-proofs-bad: the proof passed $(1), which changes an output"; exit 1; fi; \
-	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(mutants_real)/$(1)/eqcheck.log \
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(mutant_work)/$(1)/eqcheck.log \
 		|| { echo "mutant-proofs-bad: eqcheck found no difference on $(1) within its budget"; exit 1; }; \
-	test -s $(mutants_real)/$(1)/difference.vcd \
+	test -s $(mutant_work)/$(1)/difference.vcd \
 		|| { echo "mutant-proofs-bad: eqcheck wrote no trace for $(1)"; exit 1; }; \
 	echo "mutant-proofs-bad: eqcheck refuted $(1), as it must:"; \
-	grep -o -E 'the designs differ at [^;"]*' $(mutants_real)/$(1)/report.json
+	grep -o -E 'the designs differ at [^;"]*' $(mutant_work)/$(1)/report.json
 
 mutant-proofs-bad: $(MUTANTS_SYNTH)/$(TOP).v
 	$(call mutant_caught,tail_load_late,workload)
@@ -78,6 +105,7 @@ mutant-proofs-bad: $(MUTANTS_SYNTH)/$(TOP).v
 	$(call mutant_refuted,tail_load_active_low,tools/mutant_load_step.lec)
 	$(call mutant_caught,packet_abort_consume_low,bist,bist_ready not high)
 	$(call mutant_refuted,packet_abort_consume_low,tools/mutant_packet_front.lec)
+	$(call mutant_caught,capture_advance_inverted,workload)
 
 # The hold mutants of the product register's enable are caught by the slow sink run, which must
 # pass on the RTL as it stands.
