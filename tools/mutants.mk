@@ -5,13 +5,16 @@
 
 MUTANTS_BUILD ?= build/mutants
 MUTANTS_PATCHES := tests/mutants
-MUTANTS_SYNTH = $(MUTANTS_BUILD)/synth
+MUTANTS_SYNTH = $(MUTANTS_BUILD)/synth/$(TOP)
 MUTANTS_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-# eqcheck refuses a path through a link, and build may be one
+# eqcheck refuses a path through a link, and build may be one. Each variant proves in a folder
+# of its own.
 mutants_real = $(shell mkdir -p $(MUTANTS_BUILD) && readlink -f $(MUTANTS_BUILD))
+mutant_work = $(mutants_real)/proofs/$(TOP)
 
-.PHONY: mutant-proofs mutant-proofs-bad mutant-tests mutant-tests-bad
+.PHONY: mutant-proofs mutant-proofs-level mutant-proof-capture mutant-proof-capture-level mutant-proofs-bad \
+	mutant-tests mutant-tests-bad
 
 # netlist of the RTL as it stands, the candidate of every proof
 $(MUTANTS_SYNTH)/$(TOP).v: $(DESIGN_JSON) $(RTL_FILES) $(SDC) tools/synth.tcl tools/mutant_synth.tcl
@@ -22,7 +25,7 @@ $(MUTANTS_SYNTH)/$(TOP).v: $(DESIGN_JSON) $(RTL_FILES) $(SDC) tools/synth.tcl to
 		> $(MUTANTS_SYNTH)/synth.log 2>&1 || { tail -n 30 $(MUTANTS_SYNTH)/synth.log; exit 1; }
 
 # mutant_proof NAME HINTS: the netlist against the RTL with tests/mutants/NAME.patch
-mutant_proof = tools/mutant_proof.sh $(mutants_real)/$(1) $(THREADS) $(TOP) $(SRAM) $(MUTANTS_SYNTH)/$(TOP).v \
+mutant_proof = tools/mutant_proof.sh $(mutant_work)/$(1) $(THREADS) $(TOP) $(SRAM) $(MUTANTS_SYNTH)/$(TOP).v \
 	$(MUTANTS_SYNTH)/stages $(MUTANTS_PATCHES)/$(1).patch $(2) $(addprefix -define ,$(DEFINES)) $(RTL_FILES)
 
 # mutant_bench DIR RTL_FILES..: the testbench in Verilator, as tb/run.sh builds it
@@ -47,29 +50,53 @@ mutant_caught = rm -rf $(MUTANTS_BUILD)/bench/$(1) && mkdir -p $(MUTANTS_BUILD)/
 			echo "$(1): the $(2) run failed, but not with '$(or $(3),report [0-9]*: expected)'"; exit 1; }; \
 	echo "$(1): the $(2) run failed, as it must:"; grep -m 1 'BENCH FAIL' $(MUTANTS_BUILD)/bench/$(1)/$(2).log
 
+# The proofs run at both variants whatever LEVEL is given, each with its own netlist and folders.
+MUTANT_PROOF_LEVELS := hsync64 hsync_compact
+
+# mutant_levels TARGET: TARGET at each level of MUTANT_PROOF_LEVELS, false if one fails
+mutant_levels = status=0; for level in $(MUTANT_PROOF_LEVELS); do \
+		$(MAKE) --no-print-directory $(1) LEVEL=$$level || { echo "$(1): failed at level $$level"; status=1; }; \
+	done; exit $$status
+
 # load_active stuck at 1 in the tail_load of lane 0, and the consume state stuck at 1 in
 # packet_abort: proved equal
-mutant-proofs: $(MUTANTS_SYNTH)/$(TOP).v
+mutant-proofs:
+	$(call mutant_levels,mutant-proofs-level)
+
+mutant-proofs-level: $(MUTANTS_SYNTH)/$(TOP).v
 	$(call mutant_proof,tail_load_active_high,tools/mutant_load_step.lec)
 	$(call mutant_proof,packet_abort_consume_high,tools/mutant_packet_front.lec)
+
+# advance stuck at 1 in the capture enable of SRAM 0 (sign-off's mutant 18), not proved. eqcheck
+# ends without an answer (exit 2) at both variants, so this target fails and stays out of
+# mutant-proofs as a listed miss. No bench run can catch the mutant, which only loads the SRAM 0
+# capture register during a hold that a read is waiting out, while nothing reads it.
+mutant-proof-capture:
+	$(call mutant_levels,mutant-proof-capture-level)
+
+mutant-proof-capture-level: $(MUTANTS_SYNTH)/$(TOP).v
+	$(call mutant_proof,capture_advance_high,tools/mutant_capture.lec)
 
 # Controls on the line of each proved mutant. On the tail_load line, tail_load at load step 11 in
 # both lanes and load_active stuck at 0 in lane 0 change the reports, and the workload run must
 # catch each. On the packet_abort line, the consume state stuck at 0 leaves a consumed packet
-# that has taken no beat in front, so bist_ready never rises, and the bist run must catch it.
-# The same proof must end with a difference that eqcheck traces from reset. eqcheck finds those
-# traces only after some minutes, so the controls get a larger budget than the proofs.
+# that has taken no beat in front, so bist_ready never rises, and the bist run must catch it. On
+# the capture enable line, advance inverted for SRAM 0 captures its reads only during holds,
+# which the workload run must catch. The same proof must end with a difference that eqcheck
+# traces from reset. eqcheck finds those traces only after some minutes, so the controls get a
+# larger budget than the proofs. The capture enable control has no such proof, because eqcheck
+# found no trace for it within this budget either (exit 2).
 MUTANT_CONTROL_BUDGET := 900
 
 # mutant_refuted NAME HINTS: the proof of tests/mutants/NAME.patch ends not equivalent, with a trace
 mutant_refuted = if MUTANT_BUDGET=$(MUTANT_CONTROL_BUDGET) $(call mutant_proof,$(1),$(2)); then \
 		echo "mutant-proofs-bad: the proof passed $(1), which changes an output"; exit 1; fi; \
-	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(mutants_real)/$(1)/eqcheck.log \
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(mutant_work)/$(1)/eqcheck.log \
 		|| { echo "mutant-proofs-bad: eqcheck found no difference on $(1) within its budget"; exit 1; }; \
-	test -s $(mutants_real)/$(1)/difference.vcd \
+	test -s $(mutant_work)/$(1)/difference.vcd \
 		|| { echo "mutant-proofs-bad: eqcheck wrote no trace for $(1)"; exit 1; }; \
 	echo "mutant-proofs-bad: eqcheck refuted $(1), as it must:"; \
-	grep -o -E 'the designs differ at [^;"]*' $(mutants_real)/$(1)/report.json
+	grep -o -E 'the designs differ at [^;"]*' $(mutant_work)/$(1)/report.json
 
 mutant-proofs-bad: $(MUTANTS_SYNTH)/$(TOP).v
 	$(call mutant_caught,tail_load_late,workload)
@@ -78,6 +105,7 @@ mutant-proofs-bad: $(MUTANTS_SYNTH)/$(TOP).v
 	$(call mutant_refuted,tail_load_active_low,tools/mutant_load_step.lec)
 	$(call mutant_caught,packet_abort_consume_low,bist,bist_ready not high)
 	$(call mutant_refuted,packet_abort_consume_low,tools/mutant_packet_front.lec)
+	$(call mutant_caught,capture_advance_inverted,workload)
 
 # The hold mutants of the product register's enable are caught by the slow sink run, which must
 # pass on the RTL as it stands.
@@ -153,7 +181,7 @@ mutant_asserted = rm -rf $(MUTANTS_BUILD)/bench/$(1) && mkdir -p $(MUTANTS_BUILD
 	echo "$(1): the $(2) run stopped on an assertion, as it must:"; \
 	grep -m 1 'Assertion failed' $(MUTANTS_BUILD)/bench/$(1)/$(2).log
 
-.PHONY: gate-tests gate-mutants
+.PHONY: gate-tests gate-guard-bad gate-mutants
 
 # Every run of the gate testbench on the RTL must end on BENCH PASS. The called_off_open run
 # failed on 2.1, where a one-cycle bist_en pulse that calls a turn off in the two cycles before
@@ -172,43 +200,78 @@ gate-tests:
 		fi; \
 	done; exit $$status
 
-# The gate testbench on a gate-level netlist (NETLIST=path): the netlist drives every port, and a
-# copy of the RTL beside it gives the call-off that the called_off run reads as a stimulus guard
-# through dut.u_swap, which a flat netlist has no longer. Every run must pass.
-GATE_NETLIST_SIM = poppy sim --threads 4 --build-threads 4 -nospecify -DFUNCTIONAL $(BENCH_DEFINES) +incdir+tb --timescale 1ns/1ps \
-	--top hsync_gate_tb $(BIST_NETLIST_MODELS) $(GATE_NETLIST_BUILD)/top/$(TOP)_layout.v \
-	$(filter-out rtl/hsync.sv,$(RTL_FILES)) $(GATE_NETLIST_BUILD)/top/$(TOP)_shadow.sv \
-	$(GATE_NETLIST_BUILD)/top/$(TOP)_gate_top.sv tb/hsync_gate_tb.sv
+# The guard's check on the RTL must stop the called_off run on a parser that keeps a packet
+# that the engine calls off.
+gate-guard-bad:
+	$(call gate_caught,parser_abort_kept,called_off,call-off sign 0 in the parser registers against 1)
 
-gate-netlist gate-netlist-bad: GATE_NETLIST_BUILD = $(MUTANTS_BUILD)/gate/$@
+# The gate testbench on a gate-level netlist (NETLIST=path): the netlist drives every port, and the
+# called_off runs read their stimulus guard from the parser's in_packet and s0_valid registers,
+# which the top takes from the netlist's own flip-flops by instance name. Every run must pass.
+GATE_NETLIST_BUILD = $(MUTANTS_BUILD)/gate/$@
 
-# gate_netlist_runs: every run of GATE_TESTS on the top in GATE_NETLIST_BUILD, false if one fails
-gate_netlist_runs = status=0; for test in $(GATE_TESTS); do \
-		log=$(GATE_NETLIST_BUILD)/$$test.log; \
-		$(GATE_NETLIST_SIM) +test=$$test > $$log 2>&1; \
+# gate_netlist_sim DIR: the simulator on the top written into DIR/top
+gate_netlist_sim = poppy sim --threads 4 --build-threads 4 -nospecify -DFUNCTIONAL -DHSYNC_NETLIST $(BENCH_DEFINES) \
+	+incdir+tb --timescale 1ns/1ps --top hsync_gate_tb $(BIST_NETLIST_MODELS) $(1)/top/$(TOP)_layout.v $(1)/top/$(TOP)_gate_top.sv \
+	tb/hsync_gate_tb.sv
+
+# gate_netlist_runs DIR TESTS: each run of TESTS on the top in DIR, a line each into DIR/summary.txt;
+# false if one fails
+gate_netlist_runs = status=0; rm -f $(1)/summary.txt; for test in $(2); do \
+		log=$(1)/$$test.log; \
+		$(call gate_netlist_sim,$(1)) +test=$$test > $$log 2>&1; \
 		if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|^ERROR' $$log; then \
 			echo "$$test: BENCH PASS"; \
 		else \
 			echo "$$test: FAIL $$(grep -m 1 'BENCH FAIL\|Assertion failed\|%Error\|^ERROR' $$log || echo 'no verdict')"; status=1; \
-		fi; \
-	done; test $$status -eq 0
+		fi >> $(1)/summary.txt; \
+	done; cat $(1)/summary.txt; test $$status -eq 0
 
-gate_netlist_top = $(bench_variant); test -n "$(NETLIST)" || { echo "give the netlist as NETLIST=path"; exit 1; }; \
-	test -s "$(NETLIST)" || { echo "no netlist $(NETLIST)"; exit 1; }; \
-	rm -rf $(GATE_NETLIST_BUILD); \
-	python3 scripts/gate_netlist_top.py --netlist $(NETLIST) --top $(TOP) --rtl-top rtl/hsync.sv --out $(GATE_NETLIST_BUILD)/top $(1)
+# gate_netlist_top DIR NETLIST OPTIONS: the top of NETLIST into DIR/top
+gate_netlist_top = rm -rf $(1) && mkdir -p $(1) \
+	&& python3 scripts/gate_netlist_top.py --netlist $(2) --top $(TOP) --out $(1)/top $(3)
+
+gate_netlist_given = $(bench_variant); test -n "$(NETLIST)" || { echo "give the netlist as NETLIST=path"; exit 1; }; \
+	test -s "$(NETLIST)" || { echo "no netlist $(NETLIST)"; exit 1; }
 
 gate-netlist:
-	$(call gate_netlist_top,)
-	$(gate_netlist_runs)
+	$(gate_netlist_given)
+	$(call gate_netlist_top,$(GATE_NETLIST_BUILD),$(NETLIST),)
+	$(call gate_netlist_runs,$(GATE_NETLIST_BUILD),$(GATE_TESTS))
 
-# The runs must fail on the netlist with bist_ready held low at the top: the grant never comes.
+# Three spoiled inputs. With bist_ready held low at the top the grant never comes, and the
+# grant_end run must fail. With in_packet read as 0 the guard sees no call-off, and both
+# called_off runs must fail on it. A netlist whose in_packet register has another instance name
+# must stop the script before any run.
+GATE_GUARD_FAILURE := no bist_en pulse came while a turn had started without a beat
+
 gate-netlist-bad:
-	$(call gate_netlist_top,--spoil-output bist_ready)
-	if ( $(gate_netlist_runs) ) > $(GATE_NETLIST_BUILD)/summary.txt 2>&1; then cat $(GATE_NETLIST_BUILD)/summary.txt; \
+	$(gate_netlist_given)
+	$(call gate_netlist_top,$(GATE_NETLIST_BUILD)/ready,$(NETLIST),--spoil-output bist_ready)
+	if ( $(call gate_netlist_runs,$(GATE_NETLIST_BUILD)/ready,grant_end) ) > /dev/null 2>&1; then \
+		cat $(GATE_NETLIST_BUILD)/ready/summary.txt; \
 		echo "the gate testbench passed a netlist with bist_ready held low"; exit 1; fi
-	grep -q '^grant_end: FAIL' $(GATE_NETLIST_BUILD)/summary.txt
-	echo "the gate testbench failed the spoiled netlist, as it must:"; grep FAIL $(GATE_NETLIST_BUILD)/summary.txt
+	grep -q '^grant_end: FAIL' $(GATE_NETLIST_BUILD)/ready/summary.txt
+	echo "the grant_end run failed the netlist with bist_ready held low, as it must:"
+	cat $(GATE_NETLIST_BUILD)/ready/summary.txt
+	$(call gate_netlist_top,$(GATE_NETLIST_BUILD)/guard,$(NETLIST),--spoil-probe in_packet)
+	( $(call gate_netlist_runs,$(GATE_NETLIST_BUILD)/guard,called_off called_off_open) ) > /dev/null 2>&1 || true
+	for test in called_off called_off_open; do \
+		grep -q "^$$test: FAIL BENCH FAIL test=$$test .*: $(GATE_GUARD_FAILURE)" $(GATE_NETLIST_BUILD)/guard/summary.txt \
+			|| { cat $(GATE_NETLIST_BUILD)/guard/summary.txt; \
+				echo "the $$test run did not fail on its guard with in_packet read as 0"; exit 1; }; \
+	done
+	echo "the called_off runs failed on their guard with in_packet read as 0, as they must:"
+	cat $(GATE_NETLIST_BUILD)/guard/summary.txt
+	mkdir -p $(GATE_NETLIST_BUILD)/renamed
+	sed 's/\\u_input\.in_packet\$$/\\u_input.in_packet_renamed$$/' $(NETLIST) > $(GATE_NETLIST_BUILD)/renamed/netlist.v
+	! grep -q '\\u_input\.in_packet\$$' $(GATE_NETLIST_BUILD)/renamed/netlist.v
+	if python3 scripts/gate_netlist_top.py --netlist $(GATE_NETLIST_BUILD)/renamed/netlist.v --top $(TOP) \
+		--out $(GATE_NETLIST_BUILD)/renamed/top > $(GATE_NETLIST_BUILD)/renamed/script.log 2>&1; then \
+		echo "gate_netlist_top.py wrote a top without the in_packet register"; exit 1; fi
+	grep -q 'instances named .*in_packet.*not one' $(GATE_NETLIST_BUILD)/renamed/script.log
+	echo "the script stopped on the renamed register, as it must:"; cat $(GATE_NETLIST_BUILD)/renamed/script.log
+	rm $(GATE_NETLIST_BUILD)/renamed/netlist.v
 
 .PHONY: gate-netlist gate-netlist-bad
 
