@@ -1051,12 +1051,21 @@ Not checked
 * For release 4.0 (HSYNC64), run 22's sign-off and own checks replace the 2.2 figures above.
   Its rtl check rests 22 of 19,612 compare points on 20,000 random cycles. Its mutation check
   caught 28 of 30 and 20 of 20 in control logic, with the same two survivors, which ``make
-  mutant-proofs`` proves equal on the HSYNC64 RTL. A third mutant, ``advance`` stuck at 1 in
-  the capture enable (``hsync_swap.sv`` line 700), was set aside by sign-off's rule for reads
-  that no output uses. A capture during a hold takes the same ``A_DOUT`` that the delayed
-  capture would, since the SRAMs are disabled while the engine holds; this was reasoned, and no
-  proof of it was run. An earlier mutant check with ``--only`` on the development tree counted
-  it as a survivor (run 22).
+  mutant-proofs`` proves equal from reset on the RTL of both variants since the hand-off of 4.0.
+  A third mutant, ``advance`` stuck at 1 in the capture enable of SRAM 0 (``hsync_swap.sv`` line
+  700, sign-off's mutant 18), was set aside by sign-off's rule for reads that no output uses. An
+  earlier mutant check with ``--only`` on the development tree counted it as a survivor (run 22).
+  It has no proof. ``make mutant-proof-capture`` runs eqcheck on it from reset at both variants
+  and ends without an answer (exit 2), also in trials with an invariant on the capture register
+  and with the clock gates taken as enables, of up to an hour, so the target fails and is listed
+  in ``tb/pending``. The mutant loads SRAM 0's capture register during a hold that a read is
+  waiting out. Both designs load the same word in the first cycle after the hold, and the engine
+  reads the register only in the load step after a capture, since SRAM 0 is never read in two
+  running cycles of the engine. That the two are equal is therefore reasoned, not proved. No
+  bench run can catch the mutant: all twelve pass on it at both variants, with holds that wait
+  out an SRAM 0 read in the slow-sink and stall runs. Its control on the same line, ``advance``
+  inverted there, fails the workload run (``make mutant-proofs-bad``); eqcheck found no trace
+  for the control within its budget either.
 * HSYNC64's static drop, 0.46% on VDD, is ten times that of 2.x. Its worst cell stands at the
   west end of channel CN between two SRAM rows. It was not traced further, since it is under
   the 3% limit with a wide margin.
@@ -1070,5 +1079,10 @@ Not checked
 * HSYNC64 is signed off at 137.5 MHz only. No power bound is set at this level, so its 36.46 mW
   is reported and not judged.
 * The gate testbench on the final netlist takes its stimulus guard, the swap engine's call-off,
-  from a copy of the RTL beside the netlist, since a flat netlist has no ``u_swap``. The outputs
-  that it checks are the netlist's (runs 20 and 22).
+  from the netlist's own parser registers ``in_packet`` and ``s0_valid``, found by instance name:
+  a started packet dropped while no beat waits in S0. On the RTL every cycle's sign is compared
+  with the engine's call-off of the cycle before, over the three gate runs, which have no holds,
+  and ``make gate-guard-bad`` shows that comparison failing on a parser that keeps a packet that
+  is called off. On the netlist the sign is not compared with anything; the script finds each
+  register's flip-flop and its Q net but does not check its polarity. Up to release 4.0 the
+  guard came from a copy of the RTL beside the netlist (runs 20 and 22).

@@ -74,12 +74,11 @@ Each item is explained in *HSYNC integration notes*, section Not checked, unless
 * The built tree gave the read 1.0 ns of lead and 0.65 ns to spare, so design review D2's estimate of 1.05 ns was pessimistic, and the capture rests on the built tree (run 21).
 * The static drop of 0.46% is ten times that of 2.x and under the 3% limit, with its worst cell in channel CN (*HSYNC integration notes*, section Release 4.0, HSYNC64).
 * HSYNC64 is signed off at 137.5 MHz only, and its 36.46 mW is reported and not judged, since no power bound is set at this level.
-* The gate testbench on the final netlist takes its stimulus guard, the swap engine's call-off, from an RTL copy beside the netlist, since a flat netlist has no `u_swap`.
 * The BIST testbench's hold runs reach every cycle of a packet's window but the sixth and seventh of a turn's context load, in which no report is written, and its row check sees only the fields that zero samples set.
 * The flow's power report counts the registers' clock-pin energy about half as sign-off does (*Tools*, section Power report), and neither power figure counts glitches.
 * TopMetal2 density is the chip's to meet over the block (*HSYNC integration notes*, section Metal fill).
 * Sign-off's extraction does not count the metal fill, and the flow's final timing leaves it out for that reason.
-* Two mutants (`rtl/hsync_swap.sv` lines 530 and 271) survive sign-off's draw and are proved equivalent by `make mutant-proofs`. A third, `advance` stuck at 1 in the capture enable (line 700), was set aside by sign-off's rule and has no proof.
+* Two mutants (`rtl/hsync_swap.sv` lines 530 and 271) survive sign-off's draw and are proved equivalent at both variants by `make mutant-proofs`. A third, `advance` stuck at 1 in the capture enable of SRAM 0 (line 700), has no proof: `make mutant-proof-capture` ends undecided at both variants and is listed in `tb/pending`, and no bench run can catch it.
 * Design review entry R3, two detections in a beat, rests on a carrier at factor 1.0 on a constant sample, an artificial worst case (*HSYNC design review*, section First review).
 * Equivalence holds with `scan_en` and `test_mode` low, and 22 of sign-off's compare points rest on random simulation.
 * The history file's area is an estimate by cone in a flat netlist (*HSYNC integration notes*, section History file).
