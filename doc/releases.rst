@@ -186,13 +186,17 @@ sign-off's, the port slacks by class, and the project's own checks:
 * the clock tree at every corner and mode, and scan shift with every flop's position
 * the four-state run, the forced hold and the targets
 * the hand-off views and their check, the drop under a chip grid and the density by layer
-* the mutant proofs, and the mutants of the readback and detection gates, of the 2.1 clock gates
-  and of the 2.2 call-off term
+* the mutant proofs at both variants with their controls, and the mutants of the readback and
+  detection gates, of the 2.1 clock gates and of the 2.2 call-off term
 * the flow's power report and the breakdown by unit
-* the gate testbench, and the BIST testbench on the RTL, on the 2.1 RTL (where the runs of E3
-  must fail) and on the final netlist
+* the gate testbench, with its guard's check on a planted fault, and the BIST testbench on the
+  RTL of both variants, on the 2.1 RTL (where the runs of E3 must fail), on planted faults that
+  only its row-reading runs catch, and on the final netlist
 
-Every own check has a ``-bad`` target or a spoiled input that it must fail on.
+Every own check has a ``-bad`` target or a spoiled input that it must fail on. The proof of
+sign-off's mutant 18, ``make mutant-proof-capture``, is not part of ``make signoff``, because it
+ends without an answer. It stands in ``tb/pending`` as a miss, and a release run runs it on its
+own (*HSYNC integration notes*, section Not checked).
 
 Rebuilding the releases
 -----------------------
