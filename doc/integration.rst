@@ -189,7 +189,10 @@ Hand-off views
 
 ``make views`` writes the hand-off files of the level's cell into ``build/views/``. For release
 4.0 the cell is ``hsync64``, and the files are those of section Hand-off views under its name.
-``make views-check`` passed on them (run 22).
+``make views-check`` passed on them (run 22). The release run of the head after 4.0 wrote them
+again with the same contents: every file but the GDS is equal byte for byte, and the GDS differs
+only in the dates of its header records (*Run 23: hand-off of release 4.0, a release run of the
+head*, which lists their checksums). A chip that took the views of 4.0 needs nothing new.
 
 ==========================================  ====================================================
 File                                        Content

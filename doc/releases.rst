@@ -8,6 +8,29 @@ SRAMs at 137.5 MHz. A release is named by its commit and its run record, since a
 repository carries no release tags. These notes give what each release changed and why, newest
 first. What a chip needs of each release's views is in *HSYNC integration notes*.
 
+The head after release 4.0
+--------------------------
+
+The work after 4.0 prepares its hand-off and makes no release. No RTL, constraint, floorplan or
+flow changed, so the final DEF at level ``hsync64`` is still 97046b3b963e. What changed:
+
+* The README was cut to the design, its targets and the releases, and the release history moved
+  into these notes.
+* The BIST testbench gained four runs that start the engine's hold in each cycle of a packet's
+  window and in a turn's context load, offer a packet cut off by a reset again, and read the SRAM
+  rows back after a grant. They run on the RTL of both variants, on the 2.1 RTL and on the final
+  netlist, and planted faults show each failing (*HSYNC design review*, entry E3.5).
+* The gate testbench on a netlist takes its stimulus guard from the netlist's own parser
+  registers instead of an RTL copy beside it.
+* ``make mutant-proofs`` proves the two surviving mutants at both variants. The proof of
+  sign-off's mutant 18 ends undecided and stands in ``tb/pending``.
+* The six testbenches take the variant's constants from one include, which the model writes.
+
+*Run 23: hand-off of release 4.0, a release run of the head* ran the release steps on commit
+d1e0964: SIGNOFF PASS at level ``hsync64`` with every figure of run 22, every own check with its
+spoiled input, and SIGNOFF PASS with ``--release``. Its hand-off views equal release 4.0's, the
+GDS but for its dates, so release 4.0 stays commit 772ddf7.
+
 Release 4.0, HSYNC64
 --------------------
 

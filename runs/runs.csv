@@ -27,3 +27,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cel
 20_release_3_0,2026-12-26,5dbbef0,sign-off (PASS at hsync_compact; release PASS),0.191,0.000,0.050,790,0,743824
 21_hsync64_trial,2026-12-26,a8726f3,sign-off (all checks pass but record),0.555,0.000,0.073,536,0,750512
 22_release_4_0,2026-12-26,772ddf7,sign-off (PASS at hsync64; release PASS),0.555,0.000,0.073,536,0,750512
+23_hand_off_4_0,2026-12-26,d1e0964,sign-off (PASS at hsync64; release PASS),0.555,0.000,0.073,536,0,750512
