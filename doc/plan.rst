@@ -81,8 +81,11 @@ must move that change with it.
 The input register S0 has a second entry. TREADY and the hold are both
 registered, so TREADY cannot see a hold a cycle ahead, and the second entry
 takes the one beat that TREADY still lets in during the first held cycle.
-TREADY's register also takes ``s_axis_tlast`` and ``bist_en`` from the ports
-through two gates each. Without the TLAST term the first beat of the next
+TREADY's register also takes ``s_axis_tvalid``, ``s_axis_tlast`` and
+``bist_en`` from the ports. Only an accepted beat counts toward the packet's
+length and the queue's room, so a cycle in which TREADY is high and no beat is
+offered leaves TREADY high, and a source that offers its beat only in every
+other cycle still meets it. Without the TLAST term the first beat of the next
 packet would be taken after an early TLAST and parked, and its report would
 come 20 cycles after acceptance. From release 2.2 the register's input also
 takes the engine's call-off of a packet that has taken no beat (section
