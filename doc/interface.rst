@@ -88,21 +88,23 @@ Type  Packet               Beats   Effect
 
 A packet of type 0, 1 or 2 ends at its TLAST or after its type's number of
 beats, whichever comes first, and the next beat always starts a new packet.
-A reserved packet ends at its TLAST only. So a lost TLAST costs one error
-report and never takes the next packet into the current one.
+A reserved packet ends at its TLAST only. So for types 0 to 2 a lost TLAST
+costs one error report and never takes the next packet into the current one,
+whereas a reserved packet without TLAST takes in every later beat up to the
+next TLAST, whole packets of other carriers included.
 
 The carrier number must be below 40. Each packet gives at most one error
 report, which lists every cause that applies:
 
-====  ==================  =====================================================
+====  ==================  =======================================================================
 Bit   Cause               Condition
-====  ==================  =====================================================
+====  ==================  =======================================================================
 0     carrier             carrier number 40 or above
 1     type                packet type 3
 2     length              TLAST missing on the last beat, or set on an earlier one
 3     unconfigured        sample turn for a carrier below 40 without a valid configuration
-4     frame               configuration with enable set and frame length below 64
-====  ==================  =====================================================
+4     frame               configuration of four beats with enable set and frame length below 64
+====  ==================  =======================================================================
 
 What a packet with an error does:
 
@@ -299,14 +301,21 @@ the wrap of the sample count. For each sample n with metric m:
 4. Otherwise, when d > 2 the window has passed without a hit. In VERIFY the
    tracker returns to SEARCH. In LOCKED the miss count goes up by one and E
    moves on by L, and the fourth miss in a row returns to SEARCH. Entering
-   SEARCH clears the hit, miss and refine counts. The sample that closes a
-   window does nothing else, even if it is detected.
+   SEARCH clears the hit, miss and refine counts. E and the anchor metric
+   have no meaning in SEARCH. The sample that closes a window does nothing
+   else, even if it is detected.
 
 Rule 2 lets the anchor follow a burst to its peak. A strong burst detects for
 a few samples before its peak, and without it the expected index would creep
 earlier by up to two samples a frame, until bursts that arrive on time fall
 outside the window. L is at least 64, so a refine period (16 samples) always
 ends before the next window (L - 2 after the anchor) opens.
+
+The rules assume a unique word whose metric stays under the threshold until
+16 samples before its peak. A pattern that crosses the threshold earlier
+starts VERIFY on a sidelobe that the refine period cannot leave, so the
+tracker follows the sidelobe, and where the sidelobe is marginal the lock
+comes and goes.
 
 Reporting
 ~~~~~~~~~
@@ -325,11 +334,14 @@ input stream, and configuration and readback packets use the spare cycles.
 A packet other than a sample turn of a configured carrier, and a turn whose
 first beat arrives after the previous turn's swap has started, waits until
 the previous turn's context has been written back (at most 15 cycles after
-that turn's last beat).
+that turn's last beat, or 17 after the last beat of a turn that ended early).
 
 A detection report is valid on the output at most 11 cycles after the beat
 that holds the detected sample was accepted, while ``m_axis_tready`` is high.
-The design gives 8.
+The design gives 8 when no other report waits in the report buffer and
+``m_axis_tready`` stays high. Each report waiting ahead of it adds one cycle,
+up to six after a hold, so a beat taken just after a hold can be reported 14
+cycles after it was accepted.
 
 When fewer than two of the eight report buffer entries are free, HSYNC stops
 the whole engine, including the input, until the report stream drains.
@@ -406,8 +418,10 @@ The strobes are ignored until ``bist_ready`` is high.
 
 Entering BIST clears every carrier's configuration and context, because the
 test overwrites the SRAMs: after BIST every carrier is unconfigured, as after
-a reset. When ``bist_en`` falls, ``bist_ready`` falls in the next cycle and
-normal operation resumes.
+a reset. Rows that the engine does not use (240 to 255 in HSYNC, 384 to 511 in
+HSYNC64) keep their contents through normal operation and reset, so they can
+hold test patterns. When ``bist_en`` falls, ``bist_ready`` falls in the next
+cycle and normal operation resumes.
 
 ``bist_ready`` rises only after ``bist_en`` has been high for two cycles
 running with nothing in flight, and then stays high as long as ``bist_en``
@@ -518,7 +532,5 @@ Every 6-bit carrier number is in range, so HSYNC64 never reports the carrier
 cause, and a sample turn without a valid configuration reports the
 unconfigured cause for any carrier. The rows of carrier c are history word w
 at 64w + c (w = 0 to 3), state at 256 + c and configuration at 320 + c. BIST
-reaches all 512 rows of every SRAM, and rows 384 to 511 are free for test
-patterns that must survive normal operation, which leaves them alone. Port
-timing, the BIST read latency of four cycles and the report latency are those
-of HSYNC.
+reaches all 512 rows of every SRAM. Port timing, the BIST read latency of four
+cycles and the report latency are those of HSYNC.

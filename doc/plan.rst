@@ -211,7 +211,8 @@ Row                   Bits         Field
 ====================  ===========  ==========================================
 history word          [431:0]      entries 12v to 12v+11
 state, SRAMs 0 to 4   [279:0]      tail: lane l, age j (1 to 7) at
-                                   [20(7l + j - 1) +: 20]
+                                   [20(7l + j - 1) +: 20], I in the
+                                   low 10 bits, as in TDATA
                       [311:280]    sample count
                       [313:312]    ring phase
                       [316:314]    warm-up count
@@ -226,9 +227,10 @@ state, SRAMs 5, 6     [19:0]       average after the last beat
 configuration         [126:0]      C[126:0] of the configuration packet
 ====================  ===========  ==========================================
 
-Two flags in flops for each carrier mark its configuration and its context
-as valid. A context that is not valid loads as zeros, except the sample
-count, which loads as 64 x start turn from the configuration row.
+In SEARCH the expected index and the anchor metric have no meaning. Two flags
+in flops for each carrier mark its configuration and its context as valid. A
+context that is not valid loads as zeros, except the sample count, which loads
+as 64 x start turn from the configuration row.
 
 Flags
 ~~~~~
@@ -290,9 +292,12 @@ follows the write of its row and returns the new data. If A's flag is clear
 (the turn ended early), B loads as zeros like any cleared context.
 
 A turn that ends early has its last beat at some t' before the previous
-turn's schedule is done. Its own write-back then starts as if its last beat
-had come at max(t', t_prev + 13), so that its first access follows the
-previous turn's t+14 access, and the next packet waits until then. Its
+turn's schedule is done, or so soon after its own load's start s that its
+write-back would meet the load. Its own write-back then starts as if its last
+beat had come at max(t', t_prev + 13, s + 8), so that its first access
+follows both the previous turn's t+14 access and its own load's s+9 read, and
+the next packet waits until then. A one-beat turn taken at s+7 from an idle
+engine thus lets the next waiting turn's first beat in at t'+12. Its
 history and state are written as usual, but its context flag is cleared, so
 the data is never loaded.
 
