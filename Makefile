@@ -394,9 +394,11 @@ release30: $(RELEASE30_TREE)/build/flow/final.gds
 
 releases: release12 release20 release22 release22-check-bad release30
 
-# The head's RTL without the HSYNC64 define must build the logic of 2.2's RTL: its hsync,
-# synthesized as at level hsync_compact, is proved equal to 2.2's RTL by eqcheck.
+# The head's RTL without the HSYNC64 define must build the logic of 2.2's RTL with the TREADY
+# repair (eco/tready_accept.patch): its hsync, synthesized as at level hsync_compact, is proved
+# equal to that RTL by eqcheck.
 RTL_EQUIVALENCE := build/rtl-equivalence
+TREADY_PATCH := eco/tready_accept.patch
 RTL40_LEVEL := flow/level_hsync_compact.tcl
 RTL40_SRAM := $(strip $(shell sed -n 's/^set sram_master //p' $(RTL40_LEVEL)))
 RTL40_PERIOD := $(strip $(shell sed -n 's/^set func_period //p' $(RTL40_LEVEL)))
@@ -407,12 +409,14 @@ rtl-equivalence:
 	rm -rf $(RTL_EQUIVALENCE)
 	mkdir -p $(RTL_EQUIVALENCE)/synth $(RTL_EQUIVALENCE)/2.2
 	git archive $(RELEASE22_COMMIT) rtl | tar -x -C $(RTL_EQUIVALENCE)/2.2
+	patch -p1 -d $(RTL_EQUIVALENCE)/2.2 < $(TREADY_PATCH)
 	HSYNC_FUNC_PERIOD=$(RTL40_PERIOD) $(SYNTHESIS) $(RTL_EQUIVALENCE)/synth hsync $(RTL40_SRAM) $(SDC) $(RTL40_FILES) \
 		> $(RTL_EQUIVALENCE)/synth/synth.log 2>&1 || { tail -n 30 $(RTL_EQUIVALENCE)/synth/synth.log; exit 1; }
 	$(RTL_EQUIVALENCE_CHECK) $(shell mkdir -p build && readlink -f build)/rtl-equivalence/proof hsync $(RTL40_SRAM) \
 		$(RTL_EQUIVALENCE)/synth/hsync.v $(RTL_EQUIVALENCE)/synth/stages $(addprefix $(RTL_EQUIVALENCE)/2.2/,$(RTL40_FILES))
 
-# The proof must fail against 2.2's RTL with the state rows moved up by one.
+# The proof must fail against 2.2's RTL with the state rows moved up by one, and against 2.2's
+# RTL without the TREADY repair.
 rtl-equivalence-bad: rtl-equivalence
 	rm -rf $(RTL_EQUIVALENCE)/2.2-bad
 	cp -r $(RTL_EQUIVALENCE)/2.2 $(RTL_EQUIVALENCE)/2.2-bad
@@ -424,6 +428,15 @@ rtl-equivalence-bad: rtl-equivalence
 		tail -n 5 $(RTL_EQUIVALENCE)/bad.log; echo "rtl-equivalence-bad: the proof passed a spoiled RTL"; exit 1; fi
 	grep -q 'Verdict: NOT-EQUIVALENT' $(RTL_EQUIVALENCE)/bad.log
 	echo "rtl-equivalence-bad: the spoiled 2.2 RTL is refuted, as it must be"
+	rm -rf $(RTL_EQUIVALENCE)/2.2-unrepaired
+	mkdir -p $(RTL_EQUIVALENCE)/2.2-unrepaired
+	git archive $(RELEASE22_COMMIT) rtl | tar -x -C $(RTL_EQUIVALENCE)/2.2-unrepaired
+	if $(RTL_EQUIVALENCE_CHECK) $(shell mkdir -p build && readlink -f build)/rtl-equivalence/proof-unrepaired hsync \
+		$(RTL40_SRAM) $(RTL_EQUIVALENCE)/synth/hsync.v $(RTL_EQUIVALENCE)/synth/stages \
+		$(addprefix $(RTL_EQUIVALENCE)/2.2-unrepaired/,$(RTL40_FILES)) > $(RTL_EQUIVALENCE)/unrepaired.log 2>&1; then \
+		tail -n 5 $(RTL_EQUIVALENCE)/unrepaired.log; echo "rtl-equivalence-bad: the proof passed 2.2's RTL without the repair"; exit 1; fi
+	grep -q 'Verdict: NOT-EQUIVALENT' $(RTL_EQUIVALENCE)/unrepaired.log
+	echo "rtl-equivalence-bad: 2.2's RTL without the TREADY repair is refuted, as it must be"
 
 .PHONY: rtl-equivalence rtl-equivalence-bad
 

@@ -375,7 +375,8 @@ D3     64 carriers refuse every packet: the swap       serious   Widths from the
        8-bit row functions wrap at 256 and put                   wide as the SRAM address.                       40 and 63, and all of 40
        carrier c's state row on its history word 0.                                                              to 63 in errors), and
                                                                                                                  ``make rtl-equivalence``
-                                                                                                                 (hsync against 2.2's RTL)
+                                                                                                                 (hsync against 2.2's RTL
+                                                                                                                 with the TREADY repair)
 D4     The testbench holds 40-carrier constants: it    minor     The testbench and model take the variant from   the hsync64 workload
        prints 40 sustained carriers as a constant,               the define: 64 carriers, 384 engine rows, free  prints sustained carriers
        expects errors for carriers 40 and up, tracks             row 500, a 9-bit BIST address, no carrier       64, the bist run's

@@ -1145,8 +1145,9 @@ rows used by the engine         240                     384
 carrier-out-of-range error      carriers 40 to 63       cannot occur
 ==============================  ======================  ======================
 
-Without the define the synthesized netlist is byte for byte the netlist of the
-2.2 RTL, and the equivalence checker proves it equal to that RTL (``make
+Without the define the synthesized netlist is the logic of the 2.2 RTL with
+the TREADY repair of section Pipeline (the patch ``eco/tready_accept.patch``),
+and the equivalence checker proves it equal to that RTL (``make
 rtl-equivalence``). Release 3.0 is still rebuilt from its own commit, so that
 its layout does not depend on the head's RTL.
 

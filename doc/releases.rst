@@ -241,4 +241,5 @@ Each release is signed off as it was released, by its own commit's ``make signof
 the commit and run it there. At the head, ``signoff/hsync_160.toml`` and ``signoff/hsync.toml``
 sign off the 2.2 rebuild that ``make release22`` leaves, ``signoff/hsync_compact.toml`` the 3.0
 rebuild of ``make release30``, and ``signoff/hsync64.toml`` release 4.0. ``make
-rtl-equivalence`` proves that the head's RTL without the define builds the logic of 2.2's RTL.
+rtl-equivalence`` proves that the head's RTL without the define builds the logic of 2.2's RTL with
+the TREADY repair, ``eco/tready_accept.patch``.
