@@ -48,9 +48,8 @@
       "+test=errors +seed=2",
       "+test=backtoback +seed=3",
       "+test=fullscale +seed=4",
-      "+test=warmup +seed=5",
-      "+test=wrap +seed=6",
-      "+test=peak +seed=7",
+      "+test=plain +case=warmup,wrap,peak +seed=5",
+      "+test=alternate +case=readback,errors",
       "+test=stall +seed=8",
       "+test=resets",
       "+test=bist +seed=9", "+test=slowsink"
