@@ -36,10 +36,10 @@ R5    Two chained noise-average updates as four       serious   Each step is one
 R6    A turn's first beats would need an average      minor     The context keeps the last two averages.        model test (cut stream),
       from two beats back that the context did not                                                              test=workload
       keep.
-R7    Indexing the ring by the 32-bit count jumps     minor     A 2-bit ring phase in the context, a warm-up    test=wrap
+R7    Indexing the ring by the 32-bit count jumps     minor     A 2-bit ring phase in the context, a warm-up    test=plain (case wrap)
       at the wrap, since 2^32 mod 48 is 16.                     count instead of a count compare, and a
                                                                 signed lock window.
-R8    Warm-up after 128 samples left the average      minor     Detection starts after 384 samples.             test=warmup
+R8    Warm-up after 128 samples left the average      minor     Detection starts after 384 samples.             test=plain (case warmup)
       75% settled and raised false detections.
 R9    13-bit sums overflow at +4096.                  minor     14-bit sums, magnitude saturating to 4095.      test=fullscale
 R10   SRAM input hold of up to 1 ns at the slow       minor     SRAM clock pins about 0.8 ns early.             hold at slow and fast on the
@@ -59,7 +59,7 @@ Second review
 ====  ==============================================  ========  ==============================================  ==========================
 No.   Failing case                                    Severity  Fix                                             Covered by
 ====  ==============================================  ========  ==============================================  ==========================
-C1    A strong burst detects a few samples before     serious   After a starting detection or a hit, a larger   test=peak
+C1    A strong burst detects a few samples before     serious   After a starting detection or a hit, a larger   test=plain (case peak)
       its peak. The first detection in the window               detected metric within the next 16 samples
       re-anchored the tracker early, the anchor                 becomes the anchor. The anchor metric and
       crept two samples a frame, and bursts that                refine count are kept in the lock state.

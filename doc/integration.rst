@@ -1014,6 +1014,12 @@ Not checked
   * The planted fault that ``reset_reoffer`` catches, a report count kept through a reset, shows
     in its trials with reports waiting at the reset. No fault was found that only the re-offered
     packet shows.
+* The bench's alternate run offers beats only in even or only in odd cycles. The block's timing
+  follows the accepted beats, so on the current RTL both phases take every last beat the same way,
+  and they differ only in where the block stands against the reset. In that run no readback's beat
+  was taken in the cycle in which TREADY rose: each met a TREADY that had been high in the cycle
+  before with no beat offered. Turns and configurations met both alignments only in the errors
+  case, whose short and faulty packets shift the block's timing.
 * Sign-off's mutation check of 2.2 draws its mutants afresh and counts two survivors, the two of
   the next item, both proved equal to the design by ``make mutant-proofs``. It caught 28 of 30
   and 20 of 20 in control logic (2.1: 29 of 30).
@@ -1065,7 +1071,7 @@ Not checked
   waiting out. Both designs load the same word in the first cycle after the hold, and the engine
   reads the register only in the load step after a capture, since SRAM 0 is never read in two
   running cycles of the engine. That the two are equal is therefore reasoned, not proved. No
-  bench run can catch the mutant: all twelve pass on it at both variants, with holds that wait
+  bench run can catch the mutant: every run passes on it at both variants, with holds that wait
   out an SRAM 0 read in the slow-sink and stall runs. Its control on the same line, ``advance``
   inverted there, fails the workload run (``make mutant-proofs-bad``); eqcheck found no trace
   for the control within its budget either.
