@@ -392,7 +392,32 @@ $(RELEASE30_TREE)/build/flow/final.gds: $(RELEASE30)/release.sum
 
 release30: $(RELEASE30_TREE)/build/flow/final.gds
 
-releases: release12 release20 release22 release22-check-bad release30
+# Release 4.0, which release 4.1 replaces, is built by the flow at level hsync64 from its own
+# commit. Its final DEF must equal run 22's.
+RELEASE40_COMMIT := 772ddf7334276c65b8a2a3ca281e036489790e5a
+RELEASE40 := build/release40
+RELEASE40_TREE := $(RELEASE40)/tree
+
+.PHONY: release40
+
+$(RELEASE40)/release.sum: FORCE
+	@mkdir -p $(@D)
+	{ echo $(RELEASE40_COMMIT); cat runs/22_release_def.sha256; } | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RELEASE40_TREE)/build/flow/final.gds: $(RELEASE40)/release.sum
+	git cat-file -e $(RELEASE40_COMMIT)^{commit} || { echo "release 4.0: commit $(RELEASE40_COMMIT) is not in this clone"; exit 1; }
+	rm -rf $(RELEASE40_TREE)
+	mkdir -p $(RELEASE40_TREE)
+	git archive $(RELEASE40_COMMIT) | tar -x -C $(RELEASE40_TREE)
+	$(MAKE) --no-print-directory -C $(RELEASE40_TREE) gds > $(RELEASE40)/build.log 2>&1 \
+		|| { tail -n 30 $(RELEASE40)/build.log; rm -f $@; exit 1; }
+	$(call same_def,$(RELEASE40_TREE)/build/flow/final.def,runs/22_release_def.sha256,release 4.0) \
+		|| { rm -f $@; exit 1; }
+
+release40: $(RELEASE40_TREE)/build/flow/final.gds
+
+releases: release12 release20 release22 release22-check-bad release30 release40
 
 # The head's RTL without the HSYNC64 define must build the logic of 2.2's RTL with the TREADY
 # repair (eco/tready_accept.patch): its hsync, synthesized as at level hsync_compact, is proved
