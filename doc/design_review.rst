@@ -392,3 +392,24 @@ read-data register placed away from its pin. In the HSYNC64 trial the worst
 placed read has 6 fF and one buffer (0.14 ns) after ``A_DOUT``, and +0.879 ns
 at 7.27 ns with -1.05 ns, so the macro's 1.33 ns of extra delay was more than
 covered by the period and the shorter wire.
+
+Release 4.1
+-----------
+
+Release 4.1 repairs a fault of the input unit that every release since 1.0
+has. It changes what the ports show for a source that drops
+``s_axis_tvalid`` between offers, so it is listed here with its check, in the
+manner of E3.
+
+=====  ==============================================  ========  ==============================================  ==========================
+No.    Failing case                                    Severity  Fix                                             Covered by
+=====  ==============================================  ========  ==============================================  ==========================
+E4     A source that offers a packet's last beat only  serious   The TREADY register counts only accepted        test=alternate (last
+       in every other cycle never gets it in. The                beats: ``port_full`` and the queue's ``room``   beat, then every beat, of
+       TREADY register counted a raised TREADY as a              take ``s_axis_tvalid`` and TREADY together.     readbacks, configurations
+       taken beat, so with all but the last beat in              ``port_full`` compares registers, or the        and turns, offered in even
+       and no offer TREADY fell, rose again in the               accept of the last beat.                        and odd cycles), at both
+       next cycle, and toggled out of phase with the                                                             variants and on the
+       offers. The input stopped for good.                                                                       netlists; ``make
+                                                                                                                 rtl-equivalence-bad``
+=====  ==============================================  ========  ==============================================  ==========================
