@@ -13,8 +13,8 @@ MUTANTS_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mutants_real = $(shell mkdir -p $(MUTANTS_BUILD) && readlink -f $(MUTANTS_BUILD))
 mutant_work = $(mutants_real)/proofs/$(TOP)
 
-.PHONY: mutant-proofs mutant-proofs-level mutant-proof-capture mutant-proof-capture-level mutant-proofs-bad \
-	mutant-tests mutant-tests-bad
+.PHONY: mutant-proofs mutant-proofs-level mutant-proof-capture mutant-proof-capture-level mutant-proof-room \
+	mutant-proof-room-level mutant-proofs-bad mutant-tests mutant-tests-bad
 
 # netlist of the RTL as it stands, the candidate of every proof
 $(MUTANTS_SYNTH)/$(TOP).v: $(DESIGN_JSON) $(RTL_FILES) $(SDC) tools/synth.tcl tools/mutant_synth.tcl
@@ -76,6 +76,21 @@ mutant-proof-capture:
 
 mutant-proof-capture-level: $(MUTANTS_SYNTH)/$(TOP).v
 	$(call mutant_proof,capture_advance_high,tools/mutant_capture.lec)
+
+# skid_valid stuck at 0 as the condition of the queue's room (sign-off's mutant 92), not proved.
+# eqcheck ends without an answer (exit 2) at hsync64 with tools/mutant_room.lec, so this target
+# fails and stays out of mutant-proofs as a listed miss. By reasoning the mutant changes no
+# output: the second entry fills only in a held cycle of a turn or a consumed packet, and when
+# the engine runs again S0 leaves, so room is the same with either condition. The two inversions
+# of !accept on that line (mutants 24 and 104) have no target. Each raises s_axis_tready one
+# cycle later than the RTL, 24 after a hold that filled the second entry and 104 after a hold
+# that took a turn's first beat at load step 7, and the documents state no TREADY timing after
+# a hold that a bench run could check.
+mutant-proof-room:
+	$(call mutant_levels,mutant-proof-room-level)
+
+mutant-proof-room-level: $(MUTANTS_SYNTH)/$(TOP).v
+	$(call mutant_proof,room_skid_valid_low,tools/mutant_room.lec)
 
 # Controls on the line of each proved mutant. On the tail_load line, tail_load at load step 11 in
 # both lanes and load_active stuck at 0 in lane 0 change the reports, and the workload run must
