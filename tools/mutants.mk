@@ -81,11 +81,11 @@ mutant-proof-capture-level: $(MUTANTS_SYNTH)/$(TOP).v
 # eqcheck ends without an answer (exit 2) at hsync64 with tools/mutant_room.lec, so this target
 # fails and stays out of mutant-proofs as a listed miss. By reasoning the mutant changes no
 # output: the second entry fills only in a held cycle of a turn or a consumed packet, and when
-# the engine runs again S0 leaves, so room is the same with either condition. The two inversions
-# of !accept on that line (mutants 24 and 104) have no target. Each raises s_axis_tready one
-# cycle later than the RTL, 24 after a hold that filled the second entry and 104 after a hold
-# that took a turn's first beat at load step 7, and the documents state no TREADY timing after
-# a hold that a bench run could check.
+# the engine runs again S0 leaves, so the TREADY input is the same under either condition. The
+# two inversions of !accept on that line (mutants 24 and 104) have no target. By reasoning each
+# raises s_axis_tready one cycle later than the RTL, 24 after a hold that filled the second
+# entry and 104 after a hold that took a turn's first beat at load step 7, and the documents
+# state no TREADY timing after a hold that a bench run could check.
 mutant-proof-room:
 	$(call mutant_levels,mutant-proof-room-level)
 
