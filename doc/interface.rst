@@ -345,6 +345,11 @@ cycles after it was accepted.
 
 When fewer than two of the eight report buffer entries are free, HSYNC stops
 the whole engine, including the input, until the report stream drains.
+When ``s_axis_tready`` falls while a packet has taken some but not all of its
+beats (``bist_en`` low), the stop began in the last cycle with
+``s_axis_tready`` high, and ``s_axis_tready`` is high again exactly two cycles
+after the first report transfer (``m_axis_tvalid`` and ``m_axis_tready`` high)
+in that cycle or later.
 
 Sequences that meet on one resource
 -----------------------------------
