@@ -82,10 +82,10 @@ mutant-proof-capture-level: $(MUTANTS_SYNTH)/$(TOP).v
 # fails and stays out of mutant-proofs as a listed miss. By reasoning the mutant changes no
 # output: the second entry fills only in a held cycle of a turn or a consumed packet, and when
 # the engine runs again S0 leaves, so the TREADY input is the same under either condition. The
-# two inversions of !accept on that line (mutants 24 and 104) have no target. By reasoning each
-# raises s_axis_tready one cycle later than the RTL, 24 after a hold that filled the second
-# entry and 104 after a hold that took a turn's first beat at load step 7, and the documents
-# state no TREADY timing after a hold that a bench run could check.
+# two inversions of !accept on that line (mutants 24 and 104) raise s_axis_tready one cycle late,
+# 24 after a hold that filled the second entry and 104 after a hold that took a turn's first beat
+# at load step 7. The bench checks TREADY's return after a hold, and the stall run catches 24
+# (mutant-tests). No bench run reaches 104's case, so it has no target.
 mutant-proof-room:
 	$(call mutant_levels,mutant-proof-room-level)
 
@@ -123,13 +123,15 @@ mutant-proofs-bad: $(MUTANTS_SYNTH)/$(TOP).v
 	$(call mutant_caught,capture_advance_inverted,workload)
 
 # The hold mutants of the product register's enable are caught by the slow sink run, which must
-# pass on the RTL as it stands.
+# pass on the RTL as it stands. Sign-off's mutant 24 returns s_axis_tready a cycle late after a
+# hold that filled the second entry, which the stall run must catch.
 mutant-tests:
 	rm -rf $(MUTANTS_BUILD)/bench/rtl
 	$(call mutant_bench,$(MUTANTS_BUILD)/bench/rtl,$(RTL_FILES))
 	$(MUTANTS_BUILD)/bench/rtl/hsync_tb +test=slowsink > $(MUTANTS_BUILD)/bench/rtl/slowsink.log 2>&1 || true
 	grep -v '^- ' $(MUTANTS_BUILD)/bench/rtl/slowsink.log | tail -n 3
 	test "$$(grep -v '^- ' $(MUTANTS_BUILD)/bench/rtl/slowsink.log | tail -n 1)" = "BENCH PASS"
+	$(call mutant_caught,room_skid_accept_inverted,stall,s_axis_tready still low,+seed=8)
 
 mutant-tests-bad:
 	$(call mutant_caught,product_hold_low,slowsink)
