@@ -1075,19 +1075,20 @@ Not checked
   out an SRAM 0 read in the slow-sink and stall runs. Its control on the same line, ``advance``
   inverted there, fails the workload run (``make mutant-proofs-bad``); eqcheck found no trace
   for the control within its budget either.
-* On the RTL with the TREADY repair, sign-off's mutation check at ``hsync64`` caught 27 of 30 and
+* On the RTL with the TREADY repair, sign-off's mutation check at ``hsync64`` caught 28 of 30 and
   18 of 20 in control logic, besides two mutants that it proved equivalent itself and mutant 18,
-  which it set aside. Two of its five survivors are those of ``hsync_swap.sv`` lines 530 and 271
-  above. The other three lie in the queue's room term (``hsync_input.sv`` line 135). With
+  which it set aside. Two of its four survivors are those of ``hsync_swap.sv`` lines 530 and 271
+  above. The other two lie in the queue's room term (``hsync_input.sv`` line 135). With
   ``skid_valid`` stuck at 0 as the condition of that term (mutant 92) the TREADY input stays the
   same in every reachable state, because the second entry fills only while the engine is held in a
   turn or a consumed packet and S0 leaves as soon as it runs again. That is reasoned, not proved:
   the proof of ``make mutant-proof-room`` ends without an answer (exit 2) at ``hsync64``, also
-  with a budget of 1200 s. The two inversions of ``!accept`` in the term (mutants 24 and 104)
-  change no report by reasoning, but each raises ``s_axis_tready`` one cycle later than the design
-  after certain holds: mutant 24 after a hold that filled the second entry, mutant 104 after a
-  hold that took a turn's first beat at load step 7. The interface gives no TREADY timing after a
-  hold, so the bench does not check it, and both remain survivors.
+  with a budget of 1200 s. The two inversions of ``!accept`` in the term change no report, but
+  each raises ``s_axis_tready`` one cycle later than the design after certain holds. The bench
+  checks the return of ``s_axis_tready`` after a hold (*HSYNC interface*, section Throughput and
+  latency), and its stall run catches mutant 24, which is late after a hold that filled the
+  second entry. Mutant 104 is late, by reasoning, only after a hold that took a turn's first
+  beat at load step 7, which no bench run reaches, so it remains a survivor.
 * HSYNC64's static drop, 0.46% on VDD, is ten times that of 2.x. Its worst cell stands at the
   west end of channel CN between two SRAM rows. It was not traced further, since it is under
   the 3% limit with a wide margin.
