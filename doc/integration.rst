@@ -7,8 +7,11 @@ asynchronous reset, the sample and report streams, a BIST bus for the SRAMs and 
 What it does at its ports is defined in *HSYNC interface*. These notes give what a chip needs to
 place, supply, clock and time it.
 
-Release 4.0 is HSYNC64, cell ``hsync64``: the function of 2.2 for 64 carriers with seven 512x64
-SRAMs at 137.5 MHz, a product of its own beside ``hsync`` (section Release 4.0, HSYNC64).
+Release 4.1 is HSYNC64, cell ``hsync64``: the function of 2.2 for 64 carriers with seven 512x64
+SRAMs at 137.5 MHz, a product of its own beside ``hsync`` (section Release 4.1, HSYNC64). It
+replaces release 4.0, whose input stops for good on a source that offers a packet's last beat
+only in every other cycle (*HSYNC design review*, entry E4). Every release of ``hsync`` below
+has the same fault, and none of them was laid out again with the repair.
 Release 3.0 is the compact derivative of release 2.2: its RTL and function at 160 MHz on a die of
 85% of the 2.x area, with the pins at new positions (section Release 3.0). The sections after
 that one describe release 2.2, which stays released for the chip that uses it, and hold for 3.0
@@ -47,19 +50,26 @@ layout at 160 MHz and again at the specification's 137.5 MHz (7.27 ns), with eve
 applies to the block, the power goal of 46.5 mW at 160 MHz included. The block's sign-off does
 not run the kit's density rules, which are chip rules (section Metal fill).
 
-Release 4.0, HSYNC64
+Release 4.1, HSYNC64
 --------------------
 
-Release 4.0 is HSYNC64, a derivative of release 2.2 with seven 512x64 SRAMs for up to 64
+Release 4.1 is HSYNC64, a derivative of release 2.2 with seven 512x64 SRAMs for up to 64
 carriers of 2.5 Msps at the specification's 137.5 MHz (*HSYNC specification*, section Release
 4.0, HSYNC64; *HSYNC interface*, section HSYNC64). The cell is ``hsync64``, with an outline,
 pins, clock tree and views of its own. It is a new product, not a drop-in for ``hsync``, and a
 chip library can hold both, since every view is named after its cell. Releases 2.2 and 3.0 stay
-released. Figures of the 4.0 layout come from *Run 22: release 4.0, HSYNC64* (run 22) unless
-they name another run.
+released. Figures of the 4.1 layout come from *Run 24: release 4.1, the TREADY repair* (run 24)
+unless they name another run.
+
+Release 4.1 is release 4.0 with the TREADY repair, laid out again by the same flow from the
+repaired RTL. It is a drop-in for 4.0: the outline, every pin with its name, layer, size and
+position, and the supply straps are those of 4.0, and the LEF differs only in its antenna
+figures. The placement, tree and routing are new, so a chip that used 4.0 takes every hand-off
+view again and a full mask set, and looks again at the port slacks, the clock insertion delay
+and the drop under its grid below.
 
 ==========================  ====================================================================
-Item                        4.0 against 2.2
+Item                        4.1 against 2.2
 ==========================  ====================================================================
 function                    that of 2.2 for 64 carriers (TUSER[5:0] all in range), report
                             latency 8 cycles, turn 42 cycles
@@ -103,11 +113,10 @@ Supplies and grid
 The grid is that of 2.x on the larger die: vertical TopMetal1 straps, 4 um wide every 60 um, 36
 of VSS centred from x 25.08 um and 35 of VDD from x 55.08 um, over y 11.12 to 1425.28 um. They are the
 block's supply pins, and TopMetal2 is free over the whole block for the chip's grid. The power on
-the workload is 36.46 mW at 137.5 MHz (2.2: 35.54 mW). The static drop is 5.57 mV (0.46%) on VDD
-with every strap fed along its whole length, and 5.64 mV (0.47%) fed only through the TopVia2
-arrays of a 10 um TopMetal2 strap every 400 um (``make chip-grid-ir``), against the limit of 3%.
-The worst cell sits in channel CN at the west edge, between two SRAM rows, where the rails reach
-the straps only at the channel's ends.
+the workload is 36.24 mW at 137.5 MHz (2.2: 35.54 mW). The static drop is 1.32 mV (0.11%) on VSS
+and 0.48 mV on VDD with every strap fed along its whole length, and 1.62 mV (0.13%) fed only
+through the TopVia2 arrays of a 10 um TopMetal2 strap every 400 um (``make chip-grid-ir``),
+against the limit of 3%. The worst cell is a read-data register of SRAM 6 at the east edge.
 
 Clock
 ~~~~~
@@ -121,9 +130,9 @@ clock pins are planned 1.05 ns ahead of the registers at the slow corner, and th
 Corner  Registers, mean at the      SRAM advance      Register skew
         pin (ns)                    (ns)              (ns)
 ======  ==========================  ================  ===============
-slow    1.990                       1.024 to 1.057    0.159
-typ     1.265                       0.636 to 0.673    0.104
-fast    0.847                       0.412 to 0.448    0.082
+slow    1.888                       1.073 to 1.096    0.223
+typ     1.200                       0.668 to 0.694    0.132
+fast    0.802                       0.433 to 0.457    0.118
 ======  ==========================  ================  ===============
 
 Port budgets
@@ -138,11 +147,11 @@ and constraints of the sign-off run (input and output setup at slow, hold at the
 Ports                   Input setup   Input hold    Output setup  Output hold
                         (ns)          (ns)          (ns)          (ns)
 ======================  ============  ============  ============  ============
-Sample stream           1.062         0.153         2.302         0.530
-Report stream           0.682         0.184         2.788         0.160
-BIST bus                1.180         0.104         1.995         0.222
-``rst_n`` (recovery)    0.717
-Scan and test ports     1.374         0.073         1.530         0.211
+Sample stream           1.036         0.144         2.589         0.468
+Report stream           0.913         0.169         2.815         0.156
+BIST bus                1.466         0.079         1.854         0.268
+``rst_n`` (recovery)    0.976
+Scan and test ports     1.764         0.084         1.867         0.187
 ======================  ============  ============  ============  ============
 
 Scan, BIST and spare cells
@@ -169,30 +178,29 @@ density``, pass on every layer but TopMetal2, which is the chip's (TM2.c). The l
 its wide streets, fills more easily than 3.0's.
 
 =========  =========  =========
-Layer      4.0 (%)    2.2 (%)
+Layer      4.1 (%)    2.2 (%)
 =========  =========  =========
-Activ      36.28      39.41
-GatPoly    22.47      19.96
-Metal1     46.49      45.61
-Metal2     44.98      38.10
-Metal3     43.86      38.64
-Metal4     49.33      45.08
-Metal5     56.62      50.80
+Activ      36.29      39.41
+GatPoly    22.50      19.96
+Metal1     46.54      45.61
+Metal2     45.08      38.10
+Metal3     43.70      38.64
+Metal4     49.17      45.08
+Metal5     56.93      50.80
 TopMetal1  38.57      38.45
 =========  =========  =========
 
-Activ has the least margin over the kit's 35%, 1.28 points. The block's 3.10 mm2 count with 0%
+Activ has the least margin over the kit's 35%, 1.29 points. The block's 3.10 mm2 count with 0%
 of TopMetal2 until the chip's grid and fill cover them (section Metal fill).
 
 Hand-off views
 ~~~~~~~~~~~~~~
 
 ``make views`` writes the hand-off files of the level's cell into ``build/views/``. For release
-4.0 the cell is ``hsync64``, and the files are those of section Hand-off views under its name.
-``make views-check`` passed on them (run 22). The release run of the head after 4.0 wrote them
-again with the same contents: every file but the GDS is equal byte for byte, and the GDS differs
-only in the dates of its header records (*Run 23: hand-off of release 4.0, a release run of the
-head*, which lists their checksums). A chip that took the views of 4.0 needs nothing new.
+4.1 the cell is ``hsync64``, and the files are those of section Hand-off views under its name.
+``make views-check`` passed on them (run 24). Every file differs from 4.0's. The LEF keeps 4.0's
+size, pins, layers and obstructions and changes only the pins' antenna figures, and the SDC files
+keep 4.0's budgets with another register as the reference pin of the port delays.
 
 ==========================================  ====================================================
 File                                        Content
@@ -816,7 +824,7 @@ cells (``make targets CHECKS_STAGE=final``), against 163,592 um2 in 2.0 (run 15)
 not change in 2.1.
 
 The netlist is flat, so this count by cone is an estimate of the history file's area and not a
-measure of a boundary. For 4.0 it gives 154,571 um2 (run 22).
+measure of a boundary. For 4.0 it gives 154,571 um2 (run 22), and for 4.1 153,340 um2 (run 24).
 
 In 2.1 the history read path is the block's worst setup path at 160 MHz. Sign-off times it at
 0.347 ns at the slow corner, from the one-hot pointer ``u_history.pointer[19]`` through a read
@@ -1000,7 +1008,7 @@ Not checked
   start the engine's hold in each cycle of a packet's window, counted from its offer, and
   ``hold_start_load`` in each cycle of a turn's start and context load, from three cycles before
   its start to its first beat. ``reset_reoffer`` offers the packet that a reset cut off again.
-  They pass on the RTL of both variants and on 4.0's final netlist, the three hold runs fail on
+  They pass on the RTL of both variants and on 4.1's final netlist, the three hold runs fail on
   the 2.1 RTL by entry E3, and ``make bist-faults`` shows each failing on a planted fault that
   the older runs pass. What they leave out:
 
@@ -1057,10 +1065,11 @@ Not checked
   layout, whose chains and history file are those of 2.1, and both passed.
 * The drop under a chip grid leaves out the chip's TopMetal2 resistance, and its four grid
   offsets may miss the worst one by a few percent.
-* For release 4.0 (HSYNC64), run 22's sign-off and own checks replace the 2.2 figures above.
-  Its rtl check rests 22 of 19,612 compare points on 20,000 random cycles. Its mutation check
-  caught 28 of 30 and 20 of 20 in control logic, with the same two survivors, which ``make
-  mutant-proofs`` proves equal from reset on the RTL of both variants since the hand-off of 4.0.
+* For release 4.1 (HSYNC64), run 24's sign-off and own checks replace the 2.2 figures above.
+  Its rtl check rests 22 of 19,612 compare points on 20,000 random cycles. On the 4.0 RTL the
+  mutation check caught 28 of 30 and 20 of 20 in control logic (run 22), with the same two
+  survivors as 2.2, which ``make mutant-proofs`` proves equal from reset on the RTL of both
+  variants.
   A third mutant, ``advance`` stuck at 1 in the capture enable of SRAM 0 (``hsync_swap.sv`` line
   700, sign-off's mutant 18), was set aside by sign-off's rule for reads that no output uses. An
   earlier mutant check with ``--only`` on the development tree counted it as a survivor (run 22).
@@ -1089,9 +1098,10 @@ Not checked
   latency), and its stall run catches mutant 24, which is late after a hold that filled the
   second entry. Mutant 104 is late, by reasoning, only after a hold that took a turn's first
   beat at load step 7, which no bench run reaches, so it remains a survivor.
-* HSYNC64's static drop, 0.46% on VDD, is ten times that of 2.x. Its worst cell stands at the
-  west end of channel CN between two SRAM rows. It was not traced further, since it is under
-  the 3% limit with a wide margin.
+* HSYNC64's static drop was 0.46% on VDD in 4.0, with its worst cell at the west end of channel
+  CN between two SRAM rows, and is 0.11% on VSS in 4.1, with its worst cell a read-data register
+  of SRAM 6 at the east edge. The grid and floorplan are the same and the power within 1%. The
+  difference was not traced, since both are under the 3% limit with a wide margin.
 * The read from the 512x64 macros closed with 0.65 ns to spare after the tree, where the design
   review had estimated that it needs the whole 1.05 ns of lead (*HSYNC design review*, entry
   D2). The capture at cycle c + 1 rests on the built tree, checked at every corner by ``make
@@ -1099,7 +1109,7 @@ Not checked
 * The first version of the specification's section on 4.0 planned the 80 um channels of 2.x and
   a 1.15 ns advance. The trial ran 3.0's closed 50 um channels and 1.05 ns, met every bar at its
   first step, and kept them. No second trial compared the two (run 21).
-* HSYNC64 is signed off at 137.5 MHz only. No power bound is set at this level, so its 36.46 mW
+* HSYNC64 is signed off at 137.5 MHz only. No power bound is set at this level, so its 36.24 mW
   is reported and not judged.
 * The gate testbench on the final netlist takes its stimulus guard, the swap engine's call-off,
   from the netlist's own parser registers ``in_packet`` and ``s0_valid``, found by instance name:

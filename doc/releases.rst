@@ -1,17 +1,53 @@
 HSYNC release notes
 ===================
 
-HSYNC has had eight releases of two products from one RTL. Releases 1.0 to 3.0 are ``hsync``,
+HSYNC has had nine releases of two products from one RTL. Releases 1.0 to 3.0 are ``hsync``,
 which holds 40 carriers in seven 256x64 SRAMs, at 137.5 MHz and from release 2.0 on at 160 MHz.
-Release 4.0 is ``hsync64`` (HSYNC64), which holds up to 64 carriers of 2.5 Msps in seven 512x64
-SRAMs at 137.5 MHz. A release is named by its commit and its run record, since a clone of the
+Releases 4.0 and 4.1 are ``hsync64`` (HSYNC64), which holds up to 64 carriers of 2.5 Msps in
+seven 512x64 SRAMs at 137.5 MHz. A release is named by its commit and its run record, since a clone of the
 repository carries no release tags. These notes give what each release changed and why, newest
 first. What a chip needs of each release's views is in *HSYNC integration notes*.
 
-The head after release 4.0
---------------------------
+Release 4.1, the TREADY repair
+------------------------------
 
-The work after 4.0 prepares its hand-off and makes no release. No RTL, constraint, floorplan or
+Release 4.1 (commit a913e70) is release 4.0 with the fault of *HSYNC design review*, entry E4,
+repaired. The input unit counted a raised TREADY as a taken beat, so a source that offered a
+packet's last beat only in every other cycle never met TREADY, and the input stopped for good.
+Only an accepted beat counts now, in the packet's length and in the queue's room (*HSYNC
+specification*, section Pipeline). The RTL change is the patch ``eco/tready_accept.patch``. The
+function is otherwise that of 4.0, with the report latency of 8 cycles and the turn of 42.
+
+The repaired RTL was laid out again by the flow of 4.0 at level ``hsync64``, with no change to the
+floorplan, pins, constraints or settings, and no ECO was needed. The outline, pins and supply
+straps are those of 4.0, so 4.1 is a drop-in for it, and every hand-off view is new (*HSYNC
+integration notes*, section Release 4.1, HSYNC64). The figures of 4.1 come from *Run 24: release
+4.1, the TREADY repair*. Beside 4.0 (run 22):
+
+=============================  ==================  ==================
+Figure                         4.1                 4.0
+=============================  ==================  ==================
+setup slack (func, slow)       +0.574 ns           +0.555 ns
+hold slack (fast)              +0.079 ns           +0.073 ns
+power on the workload          36.24 mW            36.46 mW
+static drop                    0.11% (VSS)         0.46% (VDD)
+placed cells (spares)          45,959 (504)        46,631 (504)
+synthesized cells              34,261              34,220
+SRAM advance at slow           1.073 to 1.096 ns   1.024 to 1.057 ns
+mutants caught                 27 of 30, 18 of 20  28 of 30, 20 of 20
+=============================  ==================  ==================
+
+The bench's new ``alternate`` run offers the last beat, and then every beat, of readbacks,
+configurations and turns only in every other cycle, in even and in odd cycles. It fails on the
+RTL of every release up to 4.0 and on 4.0's synthesized and final netlists, and passes on 4.1's.
+Releases 1.0 to 3.0 of ``hsync`` carry the same fault and were not laid out again. The head's RTL
+without the define carries the repair and is proved equal to 2.2's RTL with the patch, but no
+layout of it has been made.
+
+After release 4.0, the hand-off
+-------------------------------
+
+The work after 4.0 prepared its hand-off and made no release. No RTL, constraint, floorplan or
 flow changed, so the final DEF at level ``hsync64`` is still 97046b3b963e. What changed:
 
 * The README was cut to the design, its targets and the releases, and the release history moved
@@ -44,7 +80,7 @@ sized by the plan's rule at 56% starting utilization, with the SRAM rows of 2.x,
 channels of 3.0 and the pins of 2.x and ``bist_addr[8]`` placed by rule
 (``flow/pins_hsync64.tsv``). The SRAM clock pins run about 1.0 ns ahead of the registers at
 slow, which the slower 512-row read needs (*HSYNC specification*, section Release 4.0, HSYNC64;
-*HSYNC integration notes*, section Release 4.0, HSYNC64). The cell and every view are named
+*HSYNC integration notes*, section Release 4.1, HSYNC64). The cell and every view are named
 ``hsync64``. The names differ from those of ``hsync``, so a chip library can hold both side by
 side.
 
@@ -82,8 +118,8 @@ Leakage                                       0.012     0.011
 Total                                         36.46     35.54
 ============================================  ========  ========
 
-The spare cells, the density by layer and the hand-off views of 4.0 are given in *HSYNC
-integration notes*, section Release 4.0, HSYNC64.
+The spare cells and the density by layer of 4.0 are given in *Run 22: release 4.0, HSYNC64*.
+*HSYNC integration notes*, section Release 4.1, HSYNC64, gives those of release 4.1.
 
 Closed in 4.0
 ~~~~~~~~~~~~~
@@ -224,7 +260,7 @@ own (*HSYNC integration notes*, section Not checked).
 Rebuilding the releases
 -----------------------
 
-``make releases`` builds releases 1.0 to 3.0 again from the files of their own commits.
+``make releases`` builds releases 1.0 to 4.0 again from the files of their own commits.
 
 * ``make release12`` extracts commit 45c206d into ``build/release12/``, whose Makefile builds 1.1
   from cfbe10d, which builds 1.0 from 56b68bf in turn. It stops unless the three final DEFs equal
@@ -236,10 +272,12 @@ Rebuilding the releases
   (``runs/17_release_def.sha256``, ``runs/18_release_def.sha256``, 629898770303).
 * ``make release30`` builds 3.0 from 5dbbef0 at level ``hsync_compact`` and compares its final
   DEF with run 20's (``runs/20_release_def.sha256``, e46fc463613e).
+* ``make release40`` builds 4.0 from 772ddf7 at level ``hsync64`` and compares its final DEF with
+  run 22's (``runs/22_release_def.sha256``, 97046b3b963e).
 
 Each release is signed off as it was released, by its own commit's ``make signoff``: check out
 the commit and run it there. At the head, ``signoff/hsync_160.toml`` and ``signoff/hsync.toml``
 sign off the 2.2 rebuild that ``make release22`` leaves, ``signoff/hsync_compact.toml`` the 3.0
-rebuild of ``make release30``, and ``signoff/hsync64.toml`` release 4.0. ``make
+rebuild of ``make release30``, and ``signoff/hsync64.toml`` release 4.1, the head's own layout. ``make
 rtl-equivalence`` proves that the head's RTL without the define builds the logic of 2.2's RTL with
 the TREADY repair, ``eco/tready_accept.patch``.
