@@ -249,7 +249,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(SYNTH) $(FLOW) $(RELEASE12) $(RELEASE20) $(RELEASE22) $(RELEASE30) $(PATCH_CHECK)
+	rm -rf $(SYNTH) $(FLOW) $(RELEASE12) $(RELEASE20) $(RELEASE22) $(RELEASE30) $(RELEASE40) $(PATCH_CHECK)
 
 FORCE:
 
@@ -367,55 +367,35 @@ release22-check-bad: $(RELEASE22_TREE)/build/eco_metal/final.gds
 	grep -q 'the rebuilt final DEF differs' $(RELEASE22)/bad/check.log
 	echo "the DEF check stopped on a spoiled checksum, as it must:"; cat $(RELEASE22)/bad/check.log
 
-# Release 3.0 is built by the flow at level hsync_compact from its own commit, since the head's
-# RTL serves both memory variants. Its final DEF must equal run 20's.
-RELEASE30_COMMIT := 5dbbef090bac2a27f04c75a52557040531e78b64
+# flow_release NAME COMMIT CHECKSUM LABEL: the release of COMMIT, built by the flow of its own
+# files into build/NAME/tree, whose final DEF must equal the one recorded in CHECKSUM
+define flow_release
+.PHONY: $(1)
+
+build/$(1)/release.sum: FORCE
+	@mkdir -p $$(@D)
+	{ echo $(2); cat $(3); } | sha256sum > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/$(1)/tree/build/flow/final.gds: build/$(1)/release.sum
+	git cat-file -e $(2)^{commit} || { echo "$(4): commit $(2) is not in this clone"; exit 1; }
+	rm -rf build/$(1)/tree
+	mkdir -p build/$(1)/tree
+	git archive $(2) | tar -x -C build/$(1)/tree
+	$$(MAKE) --no-print-directory -C build/$(1)/tree gds > build/$(1)/build.log 2>&1 \
+		|| { tail -n 30 build/$(1)/build.log; rm -f $$@; exit 1; }
+	$$(call same_def,build/$(1)/tree/build/flow/final.def,$(3),$(4)) \
+		|| { rm -f $$@; exit 1; }
+
+$(1): build/$(1)/tree/build/flow/final.gds
+endef
+
+# Release 3.0 is built at level hsync_compact from its own commit, since the head's RTL serves
+# both memory variants, and release 4.0, which 4.1 replaces, at level hsync64 from its own.
 RELEASE30 := build/release30
-RELEASE30_TREE := $(RELEASE30)/tree
-
-.PHONY: release30
-
-$(RELEASE30)/release.sum: FORCE
-	@mkdir -p $(@D)
-	{ echo $(RELEASE30_COMMIT); cat runs/20_release_def.sha256; } | sha256sum > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(RELEASE30_TREE)/build/flow/final.gds: $(RELEASE30)/release.sum
-	git cat-file -e $(RELEASE30_COMMIT)^{commit} || { echo "release 3.0: commit $(RELEASE30_COMMIT) is not in this clone"; exit 1; }
-	rm -rf $(RELEASE30_TREE)
-	mkdir -p $(RELEASE30_TREE)
-	git archive $(RELEASE30_COMMIT) | tar -x -C $(RELEASE30_TREE)
-	$(MAKE) --no-print-directory -C $(RELEASE30_TREE) gds > $(RELEASE30)/build.log 2>&1 \
-		|| { tail -n 30 $(RELEASE30)/build.log; rm -f $@; exit 1; }
-	$(call same_def,$(RELEASE30_TREE)/build/flow/final.def,runs/20_release_def.sha256,release 3.0) \
-		|| { rm -f $@; exit 1; }
-
-release30: $(RELEASE30_TREE)/build/flow/final.gds
-
-# Release 4.0, which release 4.1 replaces, is built by the flow at level hsync64 from its own
-# commit. Its final DEF must equal run 22's.
-RELEASE40_COMMIT := 772ddf7334276c65b8a2a3ca281e036489790e5a
 RELEASE40 := build/release40
-RELEASE40_TREE := $(RELEASE40)/tree
-
-.PHONY: release40
-
-$(RELEASE40)/release.sum: FORCE
-	@mkdir -p $(@D)
-	{ echo $(RELEASE40_COMMIT); cat runs/22_release_def.sha256; } | sha256sum > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(RELEASE40_TREE)/build/flow/final.gds: $(RELEASE40)/release.sum
-	git cat-file -e $(RELEASE40_COMMIT)^{commit} || { echo "release 4.0: commit $(RELEASE40_COMMIT) is not in this clone"; exit 1; }
-	rm -rf $(RELEASE40_TREE)
-	mkdir -p $(RELEASE40_TREE)
-	git archive $(RELEASE40_COMMIT) | tar -x -C $(RELEASE40_TREE)
-	$(MAKE) --no-print-directory -C $(RELEASE40_TREE) gds > $(RELEASE40)/build.log 2>&1 \
-		|| { tail -n 30 $(RELEASE40)/build.log; rm -f $@; exit 1; }
-	$(call same_def,$(RELEASE40_TREE)/build/flow/final.def,runs/22_release_def.sha256,release 4.0) \
-		|| { rm -f $@; exit 1; }
-
-release40: $(RELEASE40_TREE)/build/flow/final.gds
+$(eval $(call flow_release,release30,5dbbef090bac2a27f04c75a52557040531e78b64,runs/20_release_def.sha256,release 3.0))
+$(eval $(call flow_release,release40,772ddf7334276c65b8a2a3ca281e036489790e5a,runs/22_release_def.sha256,release 4.0))
 
 releases: release12 release20 release22 release22-check-bad release30 release40
 
