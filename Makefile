@@ -420,6 +420,14 @@ rtl-equivalence:
 	$(RTL_EQUIVALENCE_CHECK) $(shell mkdir -p build && readlink -f build)/rtl-equivalence/proof hsync $(RTL40_SRAM) \
 		$(RTL_EQUIVALENCE)/synth/hsync.v $(RTL_EQUIVALENCE)/synth/stages $(addprefix $(RTL_EQUIVALENCE)/2.2/,$(RTL40_FILES))
 
+# refuted NAME RTL_DIR WHAT: the proof of the head's hsync against the RTL in RTL_DIR must end
+# NOT-EQUIVALENT
+refuted = if $(RTL_EQUIVALENCE_CHECK) $(shell mkdir -p build && readlink -f build)/rtl-equivalence/proof-$(1) hsync \
+		$(RTL40_SRAM) $(RTL_EQUIVALENCE)/synth/hsync.v $(RTL_EQUIVALENCE)/synth/stages \
+		$(addprefix $(2)/,$(RTL40_FILES)) > $(RTL_EQUIVALENCE)/$(1).log 2>&1; then \
+		tail -n 5 $(RTL_EQUIVALENCE)/$(1).log; echo "rtl-equivalence-bad: the proof passed $(3)"; exit 1; fi; \
+	grep -q 'Verdict: NOT-EQUIVALENT' $(RTL_EQUIVALENCE)/$(1).log
+
 # The proof must fail against 2.2's RTL with the state rows moved up by one, and against 2.2's
 # RTL without the TREADY repair.
 rtl-equivalence-bad: rtl-equivalence
@@ -427,20 +435,12 @@ rtl-equivalence-bad: rtl-equivalence
 	cp -r $(RTL_EQUIVALENCE)/2.2 $(RTL_EQUIVALENCE)/2.2-bad
 	sed -i 's/localparam int STATE_ROW   = 160;/localparam int STATE_ROW   = 161;/' $(RTL_EQUIVALENCE)/2.2-bad/rtl/hsync_pkg.sv
 	grep -q 'STATE_ROW   = 161;' $(RTL_EQUIVALENCE)/2.2-bad/rtl/hsync_pkg.sv
-	if $(RTL_EQUIVALENCE_CHECK) $(shell mkdir -p build && readlink -f build)/rtl-equivalence/proof-bad hsync \
-		$(RTL40_SRAM) $(RTL_EQUIVALENCE)/synth/hsync.v $(RTL_EQUIVALENCE)/synth/stages \
-		$(addprefix $(RTL_EQUIVALENCE)/2.2-bad/,$(RTL40_FILES)) > $(RTL_EQUIVALENCE)/bad.log 2>&1; then \
-		tail -n 5 $(RTL_EQUIVALENCE)/bad.log; echo "rtl-equivalence-bad: the proof passed a spoiled RTL"; exit 1; fi
-	grep -q 'Verdict: NOT-EQUIVALENT' $(RTL_EQUIVALENCE)/bad.log
+	$(call refuted,bad,$(RTL_EQUIVALENCE)/2.2-bad,a spoiled RTL)
 	echo "rtl-equivalence-bad: the spoiled 2.2 RTL is refuted, as it must be"
 	rm -rf $(RTL_EQUIVALENCE)/2.2-unrepaired
 	mkdir -p $(RTL_EQUIVALENCE)/2.2-unrepaired
 	git archive $(RELEASE22_COMMIT) rtl | tar -x -C $(RTL_EQUIVALENCE)/2.2-unrepaired
-	if $(RTL_EQUIVALENCE_CHECK) $(shell mkdir -p build && readlink -f build)/rtl-equivalence/proof-unrepaired hsync \
-		$(RTL40_SRAM) $(RTL_EQUIVALENCE)/synth/hsync.v $(RTL_EQUIVALENCE)/synth/stages \
-		$(addprefix $(RTL_EQUIVALENCE)/2.2-unrepaired/,$(RTL40_FILES)) > $(RTL_EQUIVALENCE)/unrepaired.log 2>&1; then \
-		tail -n 5 $(RTL_EQUIVALENCE)/unrepaired.log; echo "rtl-equivalence-bad: the proof passed 2.2's RTL without the repair"; exit 1; fi
-	grep -q 'Verdict: NOT-EQUIVALENT' $(RTL_EQUIVALENCE)/unrepaired.log
+	$(call refuted,unrepaired,$(RTL_EQUIVALENCE)/2.2-unrepaired,2.2's RTL without the repair)
 	echo "rtl-equivalence-bad: 2.2's RTL without the TREADY repair is refuted, as it must be"
 
 .PHONY: rtl-equivalence rtl-equivalence-bad
