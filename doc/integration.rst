@@ -1090,7 +1090,7 @@ Not checked
   above. The other two lie in the queue's room term (``hsync_input.sv`` line 135). With
   ``skid_valid`` stuck at 0 as the condition of that term (mutant 92) the TREADY input stays the
   same in every reachable state, because the second entry fills only while the engine is held in a
-  turn or a consumed packet and S0 leaves as soon as it runs again. That is reasoned, not proved:
+  turn or a consumed packet, where S0 leaves as soon as the engine runs again. That is reasoned, not proved:
   the proof of ``make mutant-proof-room`` ends without an answer (exit 2) at ``hsync64``, also
   with a budget of 1200 s. The two inversions of ``!accept`` in the term change no report, but
   each raises ``s_axis_tready`` one cycle later than the design after certain holds. The bench

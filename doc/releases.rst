@@ -11,7 +11,7 @@ first. What a chip needs of each release's views is in *HSYNC integration notes*
 Release 4.1, the TREADY repair
 ------------------------------
 
-Release 4.1 (commit a913e70) is release 4.0 with the fault of *HSYNC design review*, entry E4,
+Release 4.1 (commit 85c54fa) is release 4.0 with the fault of *HSYNC design review*, entry E4,
 repaired. The input unit counted a raised TREADY as a taken beat, so a source that offered a
 packet's last beat only in every other cycle never met TREADY, and the input stopped for good.
 Only an accepted beat counts now, in the packet's length and in the queue's room (*HSYNC
@@ -34,7 +34,7 @@ static drop                    0.11% (VSS)         0.46% (VDD)
 placed cells (spares)          45,959 (504)        46,631 (504)
 synthesized cells              34,261              34,220
 SRAM advance at slow           1.073 to 1.096 ns   1.024 to 1.057 ns
-mutants caught                 27 of 30, 18 of 20  28 of 30, 20 of 20
+mutants caught                 28 of 30, 18 of 20  28 of 30, 20 of 20
 =============================  ==================  ==================
 
 The bench's new ``alternate`` run offers the last beat, and then every beat, of readbacks,
@@ -43,6 +43,11 @@ RTL of every release up to 4.0 and on 4.0's synthesized and final netlists, and 
 Releases 1.0 to 3.0 of ``hsync`` carry the same fault and were not laid out again. The head's RTL
 without the define carries the repair and is proved equal to 2.2's RTL with the patch, but no
 layout of it has been made.
+
+The bench also checks when ``s_axis_tready`` returns after the report stream has stopped the
+engine in mid-packet: exactly two cycles after the first report taken (*HSYNC interface*,
+section Throughput and latency). Sign-off's draw put three mutants on the repaired line. The
+check catches one, and two survive (*HSYNC integration notes*, section Not checked).
 
 After release 4.0, the hand-off
 -------------------------------
@@ -252,10 +257,11 @@ sign-off's, the port slacks by class, and the project's own checks:
   RTL of both variants, on the 2.1 RTL (where the runs of E3 must fail), on planted faults that
   only its row-reading runs catch, and on the final netlist
 
-Every own check has a ``-bad`` target or a spoiled input that it must fail on. The proof of
-sign-off's mutant 18, ``make mutant-proof-capture``, is not part of ``make signoff``, because it
-ends without an answer. It stands in ``tb/pending`` as a miss, and a release run runs it on its
-own (*HSYNC integration notes*, section Not checked).
+Every own check has a ``-bad`` target or a spoiled input that it must fail on. The proofs of
+sign-off's mutants 18 and 92, ``make mutant-proof-capture`` and ``make mutant-proof-room``, are
+not part of ``make signoff``, because they end without an answer. They stand in ``tb/pending``
+as misses, and a release run runs them on their own (*HSYNC integration notes*, section Not
+checked).
 
 Rebuilding the releases
 -----------------------

@@ -28,4 +28,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cel
 21_hsync64_trial,2026-12-26,a8726f3,sign-off (all checks pass but record),0.555,0.000,0.073,536,0,750512
 22_release_4_0,2026-12-26,772ddf7,sign-off (PASS at hsync64; release PASS),0.555,0.000,0.073,536,0,750512
 23_hand_off_4_0,2026-12-26,d1e0964,sign-off (PASS at hsync64; release PASS),0.555,0.000,0.073,536,0,750512
-24_release_4_1,2026-12-27,a913e70,sign-off (PASS at hsync64; release PASS),0.574,0.000,0.079,513,0,747578
+24_release_4_1,2026-12-27,85c54fa,sign-off (PASS at hsync64; release PASS),0.574,0.000,0.079,513,0,747578

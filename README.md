@@ -9,7 +9,7 @@ each carrier's context in and out of seven SRAMs. The block is a flat hard macro
 
 Two products come from the one RTL. The define `HSYNC64` selects `hsync64`, a new product beside
 `hsync` and not a drop-in for it, for a chip that splits the same stream into more, narrower
-carriers. Without the define the RTL builds the logic of 2.2.
+carriers. Without the define the RTL builds the logic of 2.2 with the TREADY repair.
 
 | Product | Releases | Carriers | SRAMs | Layout level and clock |
 |---|---|---|---|---|
@@ -31,7 +31,7 @@ RTL at the head (without the define) carries the repair and is proved equal to 2
 ## Targets and results
 
 Figures of 4.1 come from *Run 24: release 4.1, the TREADY repair*, the release run of commit
-a913e70 (SIGNOFF PASS at level `hsync64`, die goal met), unless the Run column names another run.
+85c54fa (SIGNOFF PASS at level `hsync64`, die goal met), unless the Run column names another run.
 Figures of 4.0 are from run 23 (equal to run 22's), of 2.2 from run 18 at 137.5 MHz and of 3.0
 from run 20 at 160 MHz. An empty cell holds the figure on its left.
 
@@ -57,7 +57,7 @@ from run 20 at 160 MHz. An empty cell holds the figure on its left.
 | Source offering every other cycle (*HSYNC interface*, section Ports) | every beat taken | every beat of readbacks, configurations and turns taken, in even and odd cycles | 24 | the input stops at the packet's last beat | as 4.0 | as 4.0 | bench alternate run | met in 4.1 only |
 | History file | no macro, no timing exception | flops, 153,340 um2 (estimate); worst read path +0.463 ns in the flow | 24 | 154,571 um2; +0.534 ns | 154,454 um2; +0.247 ns at 160 MHz | 154,877 um2; +0.113 ns | `make targets` | met |
 | Cells | about 31,000 (limit 62,000) | 45,959 placed cells, 504 of them spare; 34,261 synthesized | 24 | 46,631, 504 spare; 34,220 | 46,099, 540 spare; 34,049 | 46,631, 450 spare; 34,049 | sign-off `size` | met |
-| Coverage and mutants | 90% of lines and branches; 85% of all mutants, 70% in control | 99.5% and 99.0%; 27 of 30, 18 of 20 (five survivors: lines 530 and 271 of `hsync_swap.sv` proved equivalent by `make mutant-proofs`; three on the repaired line 135 of `hsync_input.sv` not settled; mutant 18 set aside by sign-off's rule, its proof undecided) | 24 | 99.5% and 99.0%; 28 of 30, 20 of 20 | | met, no figures in run 20 | sign-off `coverage`, `mutants`; `make mutant-proofs` | met |
+| Coverage and mutants | 90% of lines and branches; 85% of all mutants, 70% in control | 99.5% and 99.0%; 28 of 30, 18 of 20 (four survivors: lines 530 and 271 of `hsync_swap.sv` proved equivalent by `make mutant-proofs`; two on the repaired line 135 of `hsync_input.sv` not settled; mutant 18 set aside by sign-off's rule, its proof undecided) | 24 | 99.5% and 99.0%; 28 of 30, 20 of 20 | | met, no figures in run 20 | sign-off `coverage`, `mutants`; `make mutant-proofs` | met |
 
 ## Releases
 
@@ -71,17 +71,17 @@ from run 20 at 160 MHz. An empty cell holds the figure on its left.
 | 2.2 | de14b5b | `hsync`, `hsync_160` and `hsync` | 160 and 137.5 MHz | [Run 18: release 2.2, the fix of design review entry E3 as a metal-only ECO](runs/18_release_2_2.rst) | SIGNOFF PASS at both | SIGNOFF PASS |
 | 3.0 | 5dbbef0 | `hsync`, `hsync_compact` | 160 MHz | [Run 20: release 3.0, the compact derivative](runs/20_release_3_0.rst) | SIGNOFF PASS | SIGNOFF PASS |
 | 4.0 | 772ddf7 | `hsync64`, `hsync64` | 137.5 MHz | [Run 22: release 4.0, HSYNC64](runs/22_release_4_0.rst) | SIGNOFF PASS | SIGNOFF PASS |
-| 4.1 | a913e70 | `hsync64`, `hsync64` | 137.5 MHz | [Run 24: release 4.1, the TREADY repair](runs/24_release_4_1.rst) | SIGNOFF PASS | SIGNOFF PASS |
+| 4.1 | 85c54fa | `hsync64`, `hsync64` | 137.5 MHz | [Run 24: release 4.1, the TREADY repair](runs/24_release_4_1.rst) | SIGNOFF PASS | SIGNOFF PASS |
 
 Every release up to 4.0 carries the fault of *HSYNC design review*, entry E4: its input stops
-for good on a source that offers a packet's last beat only in every other cycle. The bench's
-`alternate` run of the head's bench fails on the RTL of 1.0, 1.1, 1.2 (and so 2.0), 2.1, 2.2 (and so 3.0) and 4.0,
-and on 4.0's synthesized and final netlists. Release 4.1 repairs it for `hsync64`. No release of
+for good on a source that offers a packet's last beat only in every other cycle. The
+`alternate` run of the head's bench fails on the RTL of 1.0, 1.1, 1.2 (and so 2.0), 2.1, 2.2
+(and so 3.0) and 4.0, and on 4.0's synthesized and final netlists. Release 4.1 repairs it for `hsync64`. No release of
 the 40-carrier `hsync` has the repair, and its levels `hsync`, `hsync_160` and `hsync_compact`
 were not laid out again.
 
 A release is named by its commit and run record, since a clone carries no release tags. Commits
-after a913e70 change documents and run records only. *HSYNC release notes* give what each release
+after 85c54fa change documents and run records only. *HSYNC release notes* give what each release
 changed and how `make releases` builds 1.0 to 4.0 again. The RTL patches in `eco/` stay in the
 tree for that, outside the layout and CI: `readback_zero.patch` applies to 56b68bf (1.0),
 `detect_off.patch` to cfbe10d (1.1), `bist_call_off.patch` to 9313099 (2.1) and
@@ -100,8 +100,8 @@ Each item is explained in *HSYNC integration notes*, section Not checked, unless
 * The flow's power report counts the registers' clock-pin energy about half as sign-off does (*Tools*, section Power report), and neither power figure counts glitches.
 * Sign-off's extraction does not count the metal fill, and the flow's final timing leaves it out for that reason.
 * Two mutants (`rtl/hsync_swap.sv` lines 530 and 271) survive sign-off's draw and are proved equivalent at both variants by `make mutant-proofs`. A third, `advance` stuck at 1 in the capture enable of SRAM 0 (line 700), has no proof: `make mutant-proof-capture` ends undecided at both variants and is listed in `tb/pending`, and no bench run can catch it.
-* Three mutants on the repaired room term (`rtl/hsync_input.sv` line 135) survive. Mutant 92 is reasoned equivalent, and `make mutant-proof-room` ends undecided and is listed in `tb/pending`. Mutants 24 and 104 raise `s_axis_tready` one cycle late after certain holds, which the interface does not time, so no bench run checks it.
-* The `alternate` run's two phases take every last beat alike but after a reset, and its wait limit of 27 cycles has three cycles over the longest wait seen.
+* Two mutants on the repaired room term (`rtl/hsync_input.sv` line 135) survive. Mutant 92 is reasoned equivalent, and `make mutant-proof-room` ends undecided and is listed in `tb/pending`. Mutant 104 raises `s_axis_tready` one cycle late after a hold at a turn's load step 7, by reasoning, which no bench run reaches; the bench's check of TREADY's return after a hold catches mutant 24 in the stall run.
+* The `alternate` run's even and odd phases meet TREADY the same way except just after a reset, and its wait limit of 27 cycles is three over the longest wait seen.
 * Design review entry R3, two detections in a beat, rests on a carrier at factor 1.0 on a constant sample, an artificial worst case (*HSYNC design review*, section First review).
 * Equivalence holds with `scan_en` and `test_mode` low, and 22 of sign-off's compare points rest on random simulation.
 * The history file's area is an estimate by cone in a flat netlist (*HSYNC integration notes*, section History file).
@@ -120,8 +120,7 @@ runs, and the check that the pin table is the rule's output.
 signoff/hsync64.toml` on it (the die goal included), and then the project's own checks, each with
 a spoiled input that it must fail on (*HSYNC release notes*, section Release runs). `make
 mutant-proof-capture` and `make mutant-proof-room`, the proofs of mutants 18 and 92, end
-undecided and are run on their own. `make views`
-writes the hand-off files of the level's cell into `build/views/`, and `make releases` builds
+undecided and are run on their own. `make views` writes the hand-off files of the level's cell into `build/views/`, and `make releases` builds
 releases 1.0 to 4.0 from their commits. `make LEVEL=hsync_compact ...` or `LEVEL=hsync_160` lays
 the 40-carrier `hsync` out on the outline of 3.0 or 2.x, and `DESIGN=design_hsync64.json
 tb/run.sh` runs the HSYNC64 testbench alone. Build output goes to `build/`.
