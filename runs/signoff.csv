@@ -18,19 +18,19 @@ hsync,wire_length_um,3.70404e+06
 hsync64,bench_report_latency_max,8
 hsync64,bench_sustained_carriers,64
 hsync64,bench_turn_cycles_max,42
-hsync64,cell_area_um2,750512
+hsync64,cell_area_um2,747578
 hsync64,core_area_um2,3.01767e+06
 hsync64,die_area_um2,3.09504e+06
 hsync64,excepted_endpoints,11668
 hsync64,exceptions,4
-hsync64,hold_slack_ns,0.072627
+hsync64,hold_slack_ns,0.078838
 hsync64,max_delays_ns,57.27
 hsync64,period_ns,7.27
-hsync64,power_mw,36.4595
-hsync64,setup_slack_ns,0.55549
-hsync64,synth_cells,34220
+hsync64,power_mw,36.2442
+hsync64,setup_slack_ns,0.574075
+hsync64,synth_cells,34261
 hsync64,timed_endpoints,35955
-hsync64,wire_length_um,3.86559e+06
+hsync64,wire_length_um,3.8682e+06
 hsync_160,bench_report_latency_max,8
 hsync_160,bench_sustained_carriers,40
 hsync_160,bench_turn_cycles_max,42
